@@ -1,0 +1,105 @@
+Caisson-ESR microarchitecture
+=============================
+
+The core (``caisson_core``) is one flat level of units joined by the wiring in ``rtl/caisson_core.sv``. That file fixes every unit's ports. This document gives the rules that the wiring alone does not show. Every unit runs on ``core_clk`` unless stated, and every one-cycle pulse named below comes straight from a register.
+
+Clocks and resets
+-----------------
+
+``clock_mux`` instances at the roots of the RMII and TCK domains select ``core_clk`` when ``test_mode`` is high. ``reset_sync`` asserts its output asynchronously when ``reset_n`` is low or ``soft_reset`` is high, and releases it after two clock edges. With ``test_mode`` high its output follows ``reset_n`` and ``soft_reset`` is ignored, so no scan pattern can reset a domain.
+
+.. list-table:: Reset domains
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Units
+   * - ``core_rst_n``
+     - ``core_clk``
+     - timebase, SPI slave, configuration registers, MBIST controller, classifiers, stream counters, redundancy, DMA, completion queue, host port, memory collars
+   * - ``port_a_rst_n``, ``port_b_rst_n``
+     - ``core_clk``
+     - ``rx_frame`` and the read side of ``rx_cdc_fifo`` of one port
+   * - ``rmii_a_rst_n``, ``rmii_b_rst_n``
+     - RMII reference clock
+     - ``rmii_rx`` and the write side of ``rx_cdc_fifo`` of one port
+   * - ``tck_rst_n``
+     - ``tck``
+     - ``jtag_tap``
+
+``port_reset_a`` and ``port_reset_b`` (high while a port's core side is in reset) tell the units outside the port reset, the redundancy unit and the DMA, that a port has gone away.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``sram_1p_256x64``, ``sram_1p_256x32``, ``sram_2p_512x32``) that holds the macro (instance ``u_macro``), its test collar (``u_collar``) and the read-data register. The macro's read data goes straight into that register, because its clock-to-output at the slow corner (5.1 ns single port, 6.6 ns two port) leaves no room for logic. A read requested in cycle t (enable high, write low) gives ``read_data`` in cycle t + 2, held until the next read. ``A_DLY`` and ``B_DLY`` are tied to 1, the byte masks to all ones, and each BIST clock pin to the functional clock net. While ``mbist_hold`` is high the wrapper forces every functional enable low.
+
+In a staging buffer, port A of the macro is the write side (``rx_frame``) and port B the read side (the DMA). The macro has no collision logic, so the DMA reads a word no earlier than the cycle after the one in which it was written. ``rx_frame`` publishes ``stage_write_pointer`` one cycle after the write, which keeps that rule.
+
+Table access
+------------
+
+``config_regs`` drives one shared bus (``table_write``, ``table_index``, ``table_write_data``) and a separate request to each table owner. A request is a level held until the owner's one-cycle ``table_done``, with read data valid in that cycle. Each owner serves its own traffic first and the table access in the first free SRAM slot, as a single read or a single write, so the access is atomic against traffic. ``config_regs`` raises no request while MBIST runs.
+
+Frame path
+----------
+
+``rmii_rx`` assembles dibits into bytes and bytes into 37-bit words: [31:0] data, [33:32] number of valid bytes minus one, [34] first word, [35] last word, [36] error. The last word carries the error flag when ``rx_er`` was seen, when the frame exceeds 1522 bytes, or when a byte was left incomplete. ``rx_cdc_fifo`` carries the words into the core domain (eight entries, Gray-coded pointers through ``sync_2ff``). The FIFO cannot fill, because the core side takes a word every cycle.
+
+``rx_frame`` computes the CRC, writes every word of a frame into the staging buffer from the frame's first address, and parses the tag in word 3 and the sequence number in word 4. After word 3 it asks its classifier (``classify_valid`` with the stream and the arrival time) and gets ``classify_done`` with the schedule result within eight cycles. A frame that is untagged, unscheduled or outside its window is dropped: ``rx_frame`` moves its write pointer back to the frame's first address and the frame leaves no trace. A scheduled frame is looked up in the redundancy unit when word 4 arrives.
+
+.. list-table:: Acceptance pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - word 4 registered at the FIFO output
+   * - 1
+     - ``lookup_valid`` with stream and sequence number, registered in ``rx_frame``
+   * - 2 to 4
+     - waiting in the redundancy arbiter, three cycles at most
+   * - 5
+     - grant, history address presented to the SRAM
+   * - 6
+     - history read data registered at the wrapper
+   * - 7
+     - window check with same-stream bypass and tentative match, decision registered
+   * - 8
+     - decision registered in ``rx_frame``
+
+``decision_valid`` comes no later than nine cycles after ``lookup_valid``, so ``rx_frame`` registers it no later than cycle 11. An assertion in ``rx_frame`` checks this bound on every frame, and ``latency_valid`` with ``latency`` reports each frame's count to the ``LATENCY`` registers.
+
+On accept or hold, ``rx_frame`` opens the frame to the DMA in the next cycle (``frame_open`` with hold, stream, sequence number, first address and arrival time) unless ``descriptor_full`` is high. From then on it sends each word to the staging buffer as before, and ``stage_write_pointer`` shows how far the frame is readable. At the frame's end it closes it (``frame_close`` with status and length) and sends ``end_valid`` with ``end_good`` to the redundancy unit. ``end_valid`` never comes before the frame's decision, and comes only for frames decided accept or hold. A frame that cannot be opened (queue full), or whose next word would reach ``stage_read_pointer`` (buffer full), ends at once as an overflow: close status 3 if it was opened, ``end_good`` low, the rest of the frame discarded and ``overflow`` pulsed. Words that the DMA has not read are never overwritten.
+
+.. list-table:: Close status
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - good: CRC, length and error flag right
+   * - 1
+     - failed: CRC, length, error flag, too long, or 512 cycles without a word
+   * - 3
+     - overflow of the staging buffer
+
+``held_release`` and ``held_cancel`` for a port never come earlier than the second cycle after the ``decision_valid`` that made the hold, so the DMA always sees ``frame_open`` first.
+
+Each tagged frame gives exactly one ``count_valid`` event on its port once its outcome is known: field 0 when its copy is committed, field 1 when it is dropped as duplicate or late (including a held copy cancelled because the other copy committed), field 2 for every error (unscheduled, window, CRC, length, error flag, too long, timeout, overflow, a held copy that ended bad). ``untagged`` pulses for each frame dropped without the tag.
+
+DMA and host port
+-----------------
+
+The DMA has one channel per port and a descriptor queue of 16 frames per channel. A channel takes its frames in order. It stalls on a held frame until ``held_release`` (send it) or ``held_cancel`` (drop its words, no completion). For an accepted frame it reserves the stream's next buffer from the buffer-pointer table at the first chunk (a read-modify-write of the entry, atomic because the DMA is the table's only traffic user), and sends chunks of up to 8 words as soon as they are readable. After the last chunk, or when the frame fails, it pushes a completion entry. ``stage_read_pointer`` is the first word of the oldest frame still needed.
+
+A port reset makes its channel pad any record it has started with zero beats up to the announced count, push a completion with status 2 for a frame whose data had started, and drop every other descriptor of that port. ``stage_read_pointer`` then returns to 0, which is where the port's ``rx_frame`` starts after the reset.
+
+The host arbiter takes whole records from channel A, channel B and the completion queue in turn. The completion entry is 93 bits: [0] port, [2:1] status, [10:3] stream, [26:11] sequence number, [37:27] length in bytes, [69:38] buffer address, [92:70] arrival time. The completion index is counted in the DMA.
+
+``host_port`` keeps one output beat. It loads ``host_valid`` and ``host_data`` on the core edge at which ``host_clk`` falls, and samples ``host_ready`` on the core edge at which ``host_clk`` rises. A beat is taken by the host when ``host_valid`` and the sampled ``host_ready`` are both high. ``beat_ready`` is high in the cycle in which a new beat can be loaded, and a beat is handed over when ``beat_valid`` and ``beat_ready`` are both high. ``host_clk`` comes from a toggle register that shares one clock branch with the 18 output registers.
+
+Memory test
+-----------
+
+``mbist_ctrl`` takes the start from the TAP as a toggle through ``sync_2ff``, and accepts it only while ``start_allowed`` is high. It raises ``mbist_hold`` one cycle before it raises ``mbist_bist_enable``, and drops ``mbist_hold`` one cycle after it drops ``mbist_bist_enable``, with every BIST enable low in those cycles, as the SRAM datasheet requires. It then broadcasts March C- operations (``mbist_valid``, ``mbist_write``, ``mbist_data`` as the background bit for every data bit, ``mbist_address``) to all eight collars. Single-port macros of 256 words ignore addresses of 256 and above. The march runs twice: with ``mbist_port_b`` low the two-port macros are marched through port A, and with it high through port B. Each collar compares its read data with the expected background two cycles after each read and keeps a sticky fail flag and the first failing address. The controller reports done, pass, the lowest-numbered failing macro and its failing address, and holds them until the next accepted start. The TAP reads them through ``sync_2ff`` on ``done`` and takes the other bits once done is seen, because they are stable from then on.

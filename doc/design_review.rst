@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. A second set of cases was read later against the plan and the requirements. Each fault below has the case that shows it, its severity, the fix made to the plan, and the test or run that covers it. The result column names the run that last exercised it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Host port timing as first planned cannot close. Paired with the ``host_clk`` rise of the same core edge, a 1.5 ns hold and a 7 ns setup leave no delay that meets both, and ``host_ready`` reaches the core 2 ns after the next edge's required time.
+     - high
+     - Data changes only on the edge at which ``host_clk`` falls, so the output hold check moves back one core cycle. ``host_ready`` is sampled only on the edge at which ``host_clk`` rises, a setup multicycle of 2. Both exceptions carry written reasons and assertions.
+     - host-port assertions in the bench (every run) and in ``host_port``, ``func`` timing with no violation on ``host_*``
+   * - R2
+     - The host output skew budget is 0.7 ns, not 1.5 ns, once pad OCV and unshared clock paths are counted. A scan mux on eight outputs would add up to 0.3 ns.
+     - medium
+     - The divider and the 18 output registers share one clock branch with at most 0.3 ns of skew. Chains end on the ``host_data[7:0]`` output registers.
+     - skew of the host group from the clock script, ``func`` timing
+   * - R3
+     - A record cleared to zero meets a stream at number 40000 and drops 25505 frames. A sender restarting at 0 under a top of 5000 loses 5001 frames.
+     - high
+     - Valid bit (an empty record accepts any number), serial-number comparison modulo 2^16, SPI clearing single records through the arbiter. The restart distance of the first fix was withdrawn by S4.
+     - bench run ``first_wrap_restart``, message-level model
+   * - R4
+     - A bad-CRC copy reading 17385 for 1001 moves the top, drops the good copy as late and loses 16353 frames.
+     - high
+     - The record is written only at commit. A lookup is decided against the committed record and the other port's tentative register, and a failure writes nothing.
+     - bench run ``bad_copy``, both models
+   * - R5
+     - A tentative port that is reset, or whose reference clock stops, never ends its frame, so the other port's held copy stalls its channel and fills its staging buffer. In the mirror case held words are overwritten and sent as good.
+     - high
+     - Tentative and held registers sit in the redundancy unit outside the port resets. A reset or frame timeout of the tentative port resolves as a failure, a reset of the holding port cancels its held copy, and a reset channel closes its host record with an error completion.
+     - bench runs ``reset_port_a``, ``reset_port_b``, ``clock_stop``, both models (deadlock)
+   * - R6
+     - Traffic beside a ``BIST_EN`` change breaks the SRAM's idle-cycle rule, which timing analysis cannot see.
+     - medium
+     - A start is accepted only while both ports are in soft reset with no table access pending. The sequencer drives ``BIST_EN`` with every memory enable low one cycle on each side, and the start is a synchronized pulse.
+     - assertion in ``mbist_ctrl``, bench run ``mbist``, gate-level MBIST run
+   * - R7
+     - A 1 shifting through a soft reset bit resets a port's domain in mid-shift and breaks every chain through it.
+     - medium
+     - In the test modes every ``reset_sync`` output follows ``rst_n`` and the soft reset bits are gated off.
+     - scan shift simulation of every chain, ``crossings`` in the test modes
+   * - R8
+     - The 18 host outputs switch on one edge with their nearest I/O supply pads 800 um of ring away.
+     - medium
+     - One IOVDD and one IOVSS pad flank ``host_clk`` on the north side, and the die is at least 2,330 um.
+     - floorplan check (pad sides and counts)
+   * - S1
+     - Network A lost frame 10 of stream S and receives 11 while network B receives 10. Both are accepted and both DMA channels use the stream's single buffer pointer, so their chunks mix in one host buffer under good completions.
+     - high
+     - Each buffer-pointer entry is a ring of buffers. The DMA takes the next slot at a frame's first chunk, and the completion reports the buffer address. A ring must have two slots or more.
+     - bench run ``review_cases`` (case a)
+   * - S2
+     - The held copy ends good one cycle before the tentative copy fails. Promoted into its port's tentative register after its end, it is never committed, or it overwrites that port's next tentative frame.
+     - high
+     - The held register keeps its copy's end and result. A finished held copy is committed straight from there when the tentative copy fails.
+     - bench run ``review_cases`` (case b), both models
+   * - S3
+     - A full staging buffer under host backpressure loses words of a tentative frame whose CRC still passes, so the damaged frame is committed and the intact held copy dropped.
+     - high
+     - A full buffer ends the frame as a failure with status 3. Unread words are never overwritten, and the held copy is accepted.
+     - bench run ``backpressure`` and ``review_cases`` (case c)
+   * - S4
+     - With a restart distance and network B two frames behind A, the old numbers of B count as ahead of A's restarted numbers and four duplicates are delivered.
+     - high
+     - No automatic reload. A number behind the window is late. Software clears the record after a restart once old copies have drained.
+     - bench run ``review_cases`` (case d), message-level model

@@ -41,7 +41,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - Traffic beside a ``BIST_EN`` change breaks the SRAM's idle-cycle rule, which timing analysis cannot see.
      - medium
      - A start is accepted only while both ports are in soft reset with no table access pending. The sequencer drives ``BIST_EN`` with every memory enable low one cycle on each side, and the start is a synchronized pulse.
-     - assertion in ``mbist_ctrl``, bench run ``mbist``, gate-level MBIST run
+     - assertion in each SRAM wrapper (it sees both the functional and the BIST enables), bench run ``mbist``, gate-level MBIST run
    * - R7
      - A 1 shifting through a soft reset bit resets a port's domain in mid-shift and breaks every chain through it.
      - medium

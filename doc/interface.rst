@@ -54,7 +54,7 @@ All signal pins are 3.3 V I/O pads. Inputs have no pull resistors, outputs are p
    * - ``spi_miso``
      - out
      - ``core_clk``
-     - SPI read data, driven low while ``spi_cs_n`` is high
+     - SPI read data, low from the third ``core_clk`` cycle after ``spi_cs_n`` rises
    * - ``pps``
      - in
      - asynchronous
@@ -96,7 +96,7 @@ Clocks and resets
      - the TAP controller (Test-Logic-Reset) and its instruction register (IDCODE)
      - an MBIST run in progress and its result
 
-No port accepts a transfer while the logic behind it is in reset. A network port ignores its RMII pins while in reset, and a frame already in progress when the reset ends is ignored up to the end of its carrier; the first frame whose preamble starts after the reset ends is received. The SPI slave ignores a transaction that started while ``rst_n`` was low. The host port drives ``host_valid`` low during ``rst_n``. Software sets or clears a soft reset bit with an ordinary SPI write, and the port's logic leaves reset in the fourth ``core_clk`` cycle after that write.
+No port accepts a transfer while the logic behind it is in reset. A network port ignores its RMII pins while in reset, and a frame already in progress when the reset ends is ignored up to the end of its carrier; the first frame whose preamble starts after the reset ends is received. The SPI slave ignores a transaction that started while ``rst_n`` was low. The host port drives ``host_valid`` low during ``rst_n``. Software sets or clears a soft reset bit with an ordinary SPI write. The register changes within four ``core_clk`` cycles after the 40th rising edge of ``spi_sclk``, and the port's logic leaves reset three cycles after the register clears.
 
 Frames
 ------
@@ -336,6 +336,14 @@ Registers
      - [7:0] completion queue level, [15:8] highest level seen
 
 Other addresses read as 0 and ignore writes.
+
+Where a write meets the chip's own activity, the outcome is fixed:
+
+* A write to ``CONTROL`` while MBIST runs is ignored.
+* A write to ``TABLE_DATA_LOW`` or ``TABLE_DATA_HIGH`` while a table access is busy is ignored.
+* A saturating counter that counts an event in the cycle in which software clears it reads 1 afterwards.
+* A table number of 6 or 7 starts no access and never sets busy.
+* An MBIST start that reaches the core in the same cycle as a write to ``CONTROL`` or ``TABLE_CONTROL`` is refused.
 
 A table access is started by writing ``TABLE_CONTROL`` after ``TABLE_DATA_LOW`` and ``TABLE_DATA_HIGH``. Busy stays set until the access is done, and a read's data is then in the data registers. A write to ``TABLE_CONTROL`` while busy is ignored. Table accesses take the lowest priority at each table, so they wait behind traffic but are never refused. An access that meets traffic on the same entry is atomic: it is ordered before or after each lookup, commit or counter update, and which one is free. Counter updates are never lost across an SPI write of the same entry, except those ordered before it.
 

@@ -102,4 +102,4 @@ The host arbiter takes whole records from channel A, channel B and the completio
 Memory test
 -----------
 
-``mbist_ctrl`` takes the start from the TAP as a toggle through ``sync_2ff``, and accepts it only while ``start_allowed`` is high. It raises ``mbist_hold`` one cycle before it raises ``mbist_bist_enable``, and drops ``mbist_hold`` one cycle after it drops ``mbist_bist_enable``, with every BIST enable low in those cycles, as the SRAM datasheet requires. It then broadcasts March C- operations (``mbist_valid``, ``mbist_write``, ``mbist_data`` as the background bit for every data bit, ``mbist_address``) to all eight collars. Single-port macros of 256 words ignore addresses of 256 and above. The march runs twice: with ``mbist_port_b`` low the two-port macros are marched through port A, and with it high through port B. Each collar compares its read data with the expected background two cycles after each read and keeps a sticky fail flag and the first failing address. The controller reports done, pass, the lowest-numbered failing macro and its failing address, and holds them until the next accepted start. The TAP reads them through ``sync_2ff`` on ``done`` and takes the other bits once done is seen, because they are stable from then on.
+``mbist_ctrl`` takes the start request from the TAP through ``sync_2ff``, acts on its rising edge, and accepts the start only while ``start_allowed`` is high. It raises ``mbist_hold`` one cycle before it raises ``mbist_bist_enable``, and drops ``mbist_hold`` one cycle after it drops ``mbist_bist_enable``, with every BIST enable low in those cycles, as the SRAM datasheet requires. It then broadcasts March C- operations (``mbist_valid``, ``mbist_write``, ``mbist_data`` as the background bit for every data bit, ``mbist_address``) to all eight collars. Single-port macros of 256 words ignore addresses of 256 and above. The march runs twice: with ``mbist_port_b`` low the two-port macros are marched through port A, and with it high through port B. Each collar compares its read data with the expected background two cycles after each read and keeps a sticky fail flag and the first failing address. The controller reports done, pass, the lowest-numbered failing macro and its failing address, and holds them until the next accepted start. The TAP reads them through ``sync_2ff`` on ``done`` and takes the other bits once done is seen, because they are stable from then on.

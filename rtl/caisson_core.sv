@@ -177,7 +177,7 @@ module caisson_core #(
   logic [7:0]  queue_level;
 
   logic        mbist_start_allowed;
-  logic        mbist_start_toggle;
+  logic        mbist_start_request;
   logic        mbist_running;
   logic        mbist_done;
   logic        mbist_pass;
@@ -262,7 +262,7 @@ module caisson_core #(
     .tms                (tms),
     .tdi                (tdi),
     .tdo                (tdo),
-    .mbist_start_toggle (mbist_start_toggle),
+    .mbist_start_request (mbist_start_request),
     .mbist_running      (mbist_running),
     .mbist_done         (mbist_done),
     .mbist_pass         (mbist_pass),
@@ -293,7 +293,7 @@ module caisson_core #(
   mbist_ctrl u_mbist_ctrl (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
-    .start_toggle        (mbist_start_toggle),
+    .start_request        (mbist_start_request),
     .start_allowed       (mbist_start_allowed),
     .mbist_hold          (mbist_hold),
     .mbist_bist_enable   (mbist_bist_enable),

@@ -1,0 +1,99 @@
+module sram_1p_256x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data,
+  input  logic        mbist_hold,
+  input  logic        mbist_bist_enable,
+  input  logic        mbist_valid,
+  input  logic        mbist_write,
+  input  logic        mbist_data,
+  input  logic [8:0]  mbist_address,
+  input  logic        mbist_port_b,
+  input  logic        mbist_clear,
+  output logic        mbist_fail,
+  output logic [8:0]  mbist_fail_address
+);
+
+  logic        memory_enable;
+  logic        read_pending;
+  logic [31:0] macro_read_data;
+  logic        bist_memory_enable;
+  logic        bist_write;
+  logic        bist_read;
+  logic [7:0]  bist_address;
+  logic        bist_data;
+  logic        bist_read_capture;
+
+  assign memory_enable = enable && !mbist_hold;
+
+  // one flop drives every BIST data bit, so hold repair needs one delay chain rather than one per bit
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write),
+    .A_REN       (!write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_read_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (mbist_bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({32{bist_data}}),
+    .A_BIST_BM   ({32{1'b1}})
+  );
+
+  mbist_collar #(
+    .ADDRESS_BITS (8),
+    .DATA_BITS    (32),
+    .WORDS        (256),
+    .TWO_PORT     (1'b0)
+  ) u_collar (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .mbist_valid          (mbist_valid),
+    .mbist_write          (mbist_write),
+    .mbist_data           (mbist_data),
+    .mbist_address        (mbist_address),
+    .mbist_port_b         (mbist_port_b),
+    .mbist_clear          (mbist_clear),
+    .bist_memory_enable_a (bist_memory_enable),
+    .bist_memory_enable_b (),
+    .bist_write           (bist_write),
+    .bist_read            (bist_read),
+    .bist_address         (bist_address),
+    .bist_data            (bist_data),
+    .read_capture         (bist_read_capture),
+    .read_port_a          (),
+    .read_data            (read_data),
+    .mbist_fail           (mbist_fail),
+    .mbist_fail_address   (mbist_fail_address)
+  );
+
+  // read data register, straight from the macro output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_data    <= '0;
+    end else begin
+      read_pending <= memory_enable && !write;
+      if (read_pending || bist_read_capture) begin
+        read_data <= macro_read_data;
+      end
+    end
+  end
+
+  // no access in the cycle before or after a BIST_EN change, as the datasheet requires
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $changed(mbist_bist_enable) |-> !(memory_enable || bist_memory_enable)
+                                    && !$past(memory_enable || bist_memory_enable));
+
+endmodule

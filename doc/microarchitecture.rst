@@ -68,9 +68,9 @@ Frame path
    * - 8
      - decision registered in ``rx_frame``
 
-``decision_valid`` comes no later than nine cycles after ``lookup_valid``, so ``rx_frame`` registers it no later than cycle 11. An assertion in ``rx_frame`` checks this bound on every frame, and ``latency_valid`` with ``latency`` reports each frame's count to the ``LATENCY`` registers.
+``decision`` is coded 0 drop as duplicate, 1 accept, 2 hold, 3 drop as late. ``decision_valid`` comes no later than nine cycles after ``lookup_valid``, so ``rx_frame`` registers it no later than cycle 11. An assertion in ``rx_frame`` checks this bound on every frame, and ``latency_valid`` with ``latency`` reports each frame's count to the ``LATENCY`` registers.
 
-On accept or hold, ``rx_frame`` opens the frame to the DMA in the next cycle (``frame_open`` with hold, stream, sequence number, first address and arrival time) unless ``descriptor_full`` is high. From then on it sends each word to the staging buffer as before, and ``stage_write_pointer`` shows how far the frame is readable. At the frame's end it closes it (``frame_close`` with status and length) and sends ``end_valid`` with ``end_good`` to the redundancy unit. ``end_valid`` never comes before the frame's decision, and comes only for frames decided accept or hold. A frame that cannot be opened (queue full), or whose next word would reach ``stage_read_pointer`` (buffer full), ends at once as an overflow: close status 3 if it was opened, ``end_good`` low, the rest of the frame discarded and ``overflow`` pulsed. Words that the DMA has not read are never overwritten.
+On accept or hold, ``rx_frame`` opens the frame to the DMA in the next cycle (``frame_open`` with hold, stream, sequence number, first address and arrival time) unless ``descriptor_full`` is high. From then on it sends each word to the staging buffer as before, and ``stage_write_pointer`` shows how far the frame is readable. At the frame's end it closes it (``frame_close`` with status and length) and sends ``end_valid`` with ``end_good`` to the redundancy unit. ``end_valid`` never comes before the frame's decision, and comes once for every frame decided accept or hold, also for a held copy that was cancelled before its end, which the redundancy unit then ignores. A frame that cannot be opened (queue full), or whose next word would reach ``stage_read_pointer`` (buffer full), ends at once as an overflow: close status 3 if it was opened, ``end_good`` low, the rest of the frame discarded and ``overflow`` pulsed. Words that the DMA has not read are never overwritten.
 
 .. list-table:: Close status
    :header-rows: 1

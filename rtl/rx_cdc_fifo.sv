@@ -1,0 +1,107 @@
+module rx_cdc_fifo (
+  input  logic        write_clk,
+  input  logic        write_rst_n,
+  input  logic        write_valid,
+  input  logic [36:0] write_data,
+  input  logic        read_clk,
+  input  logic        read_rst_n,
+  output logic        read_valid,
+  output logic [36:0] read_data,
+  input  logic        read_ready
+);
+
+  localparam int DEPTH = 8;
+  localparam int POINTER_BITS = 4;
+
+  logic [36:0]             entries [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] write_gray_sync;
+  logic [POINTER_BITS-1:0] write_sync_binary;
+  logic                    write_alive;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic                    aligned;
+  logic [1:0]              settle;
+  logic                    empty;
+
+  // write side
+  assign write_pointer_next = write_pointer + 1'b1;
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+    end else if (write_valid) begin
+      write_pointer <= write_pointer_next;
+      write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_valid) begin
+      entries[write_pointer[POINTER_BITS-2:0]] <= write_data;
+    end
+  end
+
+  // pointer crossing
+  sync_2ff #(
+    .WIDTH (POINTER_BITS)
+  ) u_pointer_sync (
+    .clk   (read_clk),
+    .rst_n (read_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_sync)
+  );
+
+  // Low as soon as the write side enters reset, high two read clocks after it
+  // leaves. The read side drops everything in flight meanwhile, because the
+  // write pointer jumps back to zero in more than one bit.
+  sync_2ff u_write_alive_sync (
+    .clk   (read_clk),
+    .rst_n (write_rst_n),
+    .d     (1'b1),
+    .q     (write_alive)
+  );
+
+  // read side
+  always_comb begin
+    write_sync_binary[POINTER_BITS-1] = write_gray_sync[POINTER_BITS-1];
+    for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--) begin
+      write_sync_binary[bit_index] = write_sync_binary[bit_index+1] ^ write_gray_sync[bit_index];
+    end
+  end
+
+  assign read_gray = read_pointer ^ (read_pointer >> 1);
+  assign empty     = read_gray == write_gray_sync;
+
+  // after either reset the read pointer is aligned to the synchronized write
+  // pointer, so the fifo restarts empty whatever the write side did meanwhile
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_pointer <= '0;
+      aligned      <= 1'b0;
+      settle       <= 2'd0;
+      read_valid   <= 1'b0;
+      read_data    <= '0;
+    end else if (!write_alive) begin
+      aligned    <= 1'b0;
+      settle     <= 2'd0;
+      read_valid <= 1'b0;
+    end else if (!aligned) begin
+      settle <= settle + 2'd1;
+      if (settle == 2'd2) begin
+        read_pointer <= write_sync_binary;
+        aligned      <= 1'b1;
+      end
+    end else if (!read_valid || read_ready) begin
+      read_valid <= !empty;
+      if (!empty) begin
+        read_data    <= entries[read_pointer[POINTER_BITS-2:0]];
+        read_pointer <= read_pointer + 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -19,6 +19,10 @@ rtl/crc32_word.sv
 rtl/classifier.sv
 rtl/stream_counters.sv
 rtl/redundancy.sv
+rtl/dma_channel.sv
+rtl/dma_bufptr.sv
+rtl/dma_completion.sv
+rtl/dma_arbiter.sv
 rtl/dma.sv
 rtl/completion_queue.sv
 rtl/host_port.sv

@@ -87,7 +87,7 @@ Clocks and resets
      - every register and state machine of the core and both RMII domains, the configuration registers (to their reset values), the completion queue. ``host_valid`` is low and ``spi_miso`` is low.
      - SRAM contents (tables and counters), the TAP and its instruction
    * - port A soft reset (``CONTROL[0]`` = 1)
-     - network A RMII receiver, its clock-crossing FIFO, the core-side frame logic and classifier lookups of port A. Port A's tentative frame in the redundancy unit fails (the network B held copy of it, if any, is accepted) and port A's held copy is cancelled. DMA channel A closes an open host record with padding beats (zeros) and posts a completion with status 2, then discards every frame of port A not yet sent.
+     - network A RMII receiver, its clock-crossing FIFO, the core-side frame logic and classifier lookups of port A. Port A's tentative frame in the redundancy unit fails (the network B held copy of it, if any, is accepted) and port A's held copy is cancelled. DMA channel A closes an open host record with padding beats (zeros) and, for a frame whose first chunk had started, posts a completion with status 2 whose length is four times the words written. It then discards every frame of port A not yet sent.
      - tables and counters, every register, network B traffic, the host port and the completion queue
    * - port B soft reset (``CONTROL[1]`` = 1)
      - as port A, for network B
@@ -232,7 +232,7 @@ After the last chunk of a frame, a completion record of 8 data beats is written 
    * - 3
      - staging buffer or frame queue overflow
 
-A completion is posted for every accepted frame, including a held copy once it is accepted. A dropped copy, and a held copy that is dropped, gives no record at all. Records of one port go out in the order the port received its frames, and each frame's completion follows its last data record. Records of the two ports interleave at record boundaries, and their order is free.
+A completion is posted for every accepted frame, including a held copy once it is accepted. A frame that fails before its first chunk reports buffer address 0, and its stream's ring does not advance. Each port's records are in strict frame order: a frame's first data record waits until the completion of the port's previous frame has left the completion queue. A dropped copy, and a held copy that is dropped, gives no record at all. Records of one port go out in the order the port received its frames, and each frame's completion follows its last data record. Records of the two ports interleave at record boundaries, and their order is free.
 
 While ``host_ready`` is low, completions wait in the completion queue (32 entries) and frame data waits in the staging buffers (512 words per port). A frame that finds its port's staging buffer full, or its port's queue of 16 frames full, ends as not good with status 3, is counted in ``OVERFLOW_A`` or ``OVERFLOW_B``, and is never overwritten by later words. A frame that finds the staging buffer full before its decision, or the frame queue full at its decision, is dropped with no completion record but is counted the same way. The redundant copy on the other network, if held, is then accepted.
 

@@ -1,0 +1,145 @@
+module dma_bufptr (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reserve_request_a,
+  input  logic [7:0]  reserve_stream_a,
+  output logic        reserve_done_a,
+  input  logic        reserve_request_b,
+  input  logic [7:0]  reserve_stream_b,
+  output logic        reserve_done_b,
+  output logic [20:0] reserve_block,
+  input  logic        table_request,
+  input  logic        table_write,
+  input  logic [7:0]  table_index,
+  input  logic [31:0] table_write_data,
+  output logic        table_done,
+  output logic [31:0] table_read_data,
+  output logic        bufptr_enable,
+  output logic        bufptr_write,
+  output logic [7:0]  bufptr_address,
+  output logic [31:0] bufptr_write_data,
+  input  logic [31:0] bufptr_read_data
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    READ_WAIT,
+    MODIFY
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  wait_count;
+  logic        for_table;
+  logic        for_b;
+  logic        prefer_b;
+  logic [31:0] entry;
+  logic        take_a;
+  logic        take_b;
+  logic        take_table;
+  logic [7:0]  slot;
+  logic [3:0]  ring_bits;
+  logic [7:0]  slot_mask;
+  logic [7:0]  slot_next;
+
+  // a requester whose done is showing has not yet dropped its request
+  assign take_a = reserve_request_a && !reserve_done_a;
+  assign take_b = reserve_request_b && !reserve_done_b;
+  assign take_table = table_request && !table_done;
+
+  // table reads see the macro output register directly
+  assign table_read_data = bufptr_read_data;
+
+  // next slot modulo the ring size
+  assign slot = entry[31:24];
+  assign ring_bits = entry[23:20];
+  assign slot_mask = (ring_bits >= 4'd8) ? 8'hff : ((8'd1 << ring_bits) - 8'd1);
+  assign slot_next = (slot + 8'd1) & slot_mask;
+
+  // a reservation is a read-modify-write with nothing between the read and the
+  // write, and a table access takes the SRAM only when no reservation waits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      wait_count <= 2'd0;
+      for_table <= 1'b0;
+      for_b <= 1'b0;
+      prefer_b <= 1'b0;
+      entry <= 32'd0;
+      reserve_done_a <= 1'b0;
+      reserve_done_b <= 1'b0;
+      reserve_block <= 21'd0;
+      table_done <= 1'b0;
+      bufptr_enable <= 1'b0;
+      bufptr_write <= 1'b0;
+      bufptr_address <= 8'd0;
+      bufptr_write_data <= 32'd0;
+    end else begin
+      reserve_done_a <= 1'b0;
+      reserve_done_b <= 1'b0;
+      table_done <= 1'b0;
+      bufptr_enable <= 1'b0;
+      bufptr_write <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          wait_count <= 2'd0;
+          if (take_a && (!take_b || !prefer_b)) begin
+            bufptr_enable <= 1'b1;
+            bufptr_address <= reserve_stream_a;
+            for_table <= 1'b0;
+            for_b <= 1'b0;
+            prefer_b <= 1'b1;
+            state <= READ_WAIT;
+          end else if (take_b) begin
+            bufptr_enable <= 1'b1;
+            bufptr_address <= reserve_stream_b;
+            for_table <= 1'b0;
+            for_b <= 1'b1;
+            prefer_b <= 1'b0;
+            state <= READ_WAIT;
+          end else if (take_table && table_write) begin
+            bufptr_enable <= 1'b1;
+            bufptr_write <= 1'b1;
+            bufptr_address <= table_index;
+            bufptr_write_data <= table_write_data;
+            table_done <= 1'b1;
+          end else if (take_table) begin
+            bufptr_enable <= 1'b1;
+            bufptr_address <= table_index;
+            for_table <= 1'b1;
+            state <= READ_WAIT;
+          end
+        end
+
+        // read data is valid two cycles after the request cycle
+        READ_WAIT: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd2) begin
+            if (for_table) begin
+              table_done <= 1'b1;
+              state <= IDLE;
+            end else begin
+              entry <= bufptr_read_data;
+              state <= MODIFY;
+            end
+          end
+        end
+
+        MODIFY: begin
+          bufptr_enable <= 1'b1;
+          bufptr_write <= 1'b1;
+          bufptr_write_data <= {slot_next, entry[23:0]};
+          reserve_block <= {1'b0, entry[19:0]} + {13'd0, slot};
+          reserve_done_a <= !for_b;
+          reserve_done_b <= for_b;
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

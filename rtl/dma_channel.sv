@@ -1,0 +1,571 @@
+module dma_channel #(
+  parameter int   COMPLETION_BITS = 93,
+  parameter logic PORT = 1'b0
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       port_reset,
+  input  logic                       frame_open,
+  input  logic                       frame_open_hold,
+  input  logic [7:0]                 frame_open_stream,
+  input  logic [15:0]                frame_open_sequence,
+  input  logic [8:0]                 frame_open_address,
+  input  logic [22:0]                frame_open_time,
+  input  logic                       frame_close,
+  input  logic [1:0]                 frame_close_status,
+  input  logic [10:0]                frame_close_bytes,
+  input  logic [8:0]                 stage_write_pointer,
+  output logic [8:0]                 stage_read_pointer,
+  output logic                       descriptor_full,
+  input  logic                       held_release,
+  input  logic                       held_cancel,
+  output logic                       stage_read,
+  output logic [8:0]                 stage_read_address,
+  input  logic [31:0]                stage_read_data,
+  output logic                       reserve_request,
+  output logic [7:0]                 reserve_stream,
+  input  logic                       reserve_done,
+  input  logic [20:0]                reserve_block,
+  output logic                       push_request,
+  output logic [COMPLETION_BITS-1:0] push_entry,
+  input  logic                       push_grant,
+  input  logic                       completion_waiting,
+  output logic                       record_valid,
+  output logic                       record_start,
+  output logic                       record_last,
+  output logic [15:0]                record_data,
+  input  logic                       record_grant,
+  input  logic                       record_pop
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    RESERVE,
+    CHUNK,
+    RECORD,
+    DRAIN,
+    COMPLETE
+  } state_t;
+
+  state_t state;
+
+  // descriptor queue
+  logic [15:0] entry_hold;
+  logic [15:0] entry_cancel;
+  logic [15:0] entry_closed;
+  logic [1:0]  entry_status   [16];
+  logic [10:0] entry_bytes    [16];
+  logic [7:0]  entry_stream   [16];
+  logic [15:0] entry_sequence [16];
+  logic [8:0]  entry_first    [16];
+  logic [22:0] entry_time     [16];
+
+  logic [3:0] head;
+  logic [3:0] tail;
+  logic [4:0] count;
+  logic [4:0] count_next;
+  logic [3:0] close_index;
+
+  logic        head_valid;
+  logic        head_hold;
+  logic        head_cancel;
+  logic        head_closed;
+  logic [1:0]  head_status;
+  logic [10:0] head_bytes;
+  logic [7:0]  head_stream;
+  logic [15:0] head_sequence;
+  logic [8:0]  head_first;
+  logic [22:0] head_time;
+  logic        head_failed;
+
+  logic        retire;
+  logic        keep_head;
+  logic        port_reset_seen;
+  logic [10:0] abort_bytes;
+
+  assign head_valid = (count != 5'd0);
+  assign head_hold = entry_hold[head];
+  assign head_cancel = entry_cancel[head];
+  assign head_closed = entry_closed[head];
+  assign head_status = entry_status[head];
+  assign head_bytes = entry_bytes[head];
+  assign head_stream = entry_stream[head];
+  assign head_sequence = entry_sequence[head];
+  assign head_first = entry_first[head];
+  assign head_time = entry_time[head];
+  assign head_failed = head_valid && head_closed && (head_status != 2'd0);
+
+  // a close belongs to the newest frame, which may open in the same cycle
+  assign close_index = frame_open ? tail : tail - 4'd1;
+
+  // frame progress
+  logic [8:0]  write_pointer;
+  logic [8:0]  words_sent;
+  logic [8:0]  first_address;
+  logic [9:0]  frame_words;
+  logic        closed_seen;
+  logic [8:0]  next_address;
+  logic [8:0]  written;
+  logic [9:0]  frame_left;
+  logic        closed_good;
+  logic [11:0] bytes_rounded;
+  logic [10:0] frame_remaining;
+  logic [9:0]  readable;
+  logic [3:0]  chunk_words;
+  logic        frame_done;
+  logic        chunk_start;
+  logic [1:0]  idle_age;
+  logic        settled;
+  logic        started;
+  logic        aborted;
+  logic [20:0] block;
+
+  // chunk being sent
+  logic [4:0] load_index;
+  logic [4:0] last_index;
+  logic [3:0] chunk_count;
+  logic [8:0] chunk_offset;
+  logic       chunk_final;
+  logic [1:0] tail_bytes;
+  logic       zero_mode;
+  logic [8:0] read_address;
+  logic [3:0] reads_left;
+  logic       withdraw;
+
+  // words read ahead of the beats
+  logic [31:0] fifo_word [2];
+  logic        fifo_write_pointer;
+  logic        fifo_read_pointer;
+  logic [1:0]  fifo_count;
+  logic [1:0]  read_pipe;
+  logic [1:0]  in_flight;
+  logic        read_issue;
+  logic        fifo_push;
+  logic        fifo_pop;
+
+  // queue pointers
+  assign retire = ((state == COMPLETE) && push_grant)
+               || ((state == IDLE) && settled && head_cancel && head_closed);
+
+  assign keep_head = (state != IDLE) && !((state == COMPLETE) && push_grant);
+
+  always_comb begin
+    count_next = count;
+    if (port_reset) begin
+      count_next = keep_head ? 5'd1 : 5'd0;
+    end else if (frame_open && !retire) begin
+      count_next = count + 5'd1;
+    end else if (retire && !frame_open) begin
+      count_next = count - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= 4'd0;
+      tail <= 4'd0;
+      count <= 5'd0;
+      descriptor_full <= 1'b0;
+    end else begin
+      if (retire) begin
+        head <= head + 4'd1;
+      end
+      if (port_reset) begin
+        tail <= keep_head ? head + 4'd1 : head + {3'd0, retire};
+      end else if (frame_open) begin
+        tail <= tail + 4'd1;
+      end
+      count <= count_next;
+      descriptor_full <= (count_next == 5'd16);
+    end
+  end
+
+  // the length of a frame cut short by a port reset is what had been written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_reset_seen <= 1'b0;
+      abort_bytes <= 11'd0;
+    end else begin
+      port_reset_seen <= port_reset;
+      if (port_reset && !port_reset_seen) begin
+        abort_bytes <= {write_pointer - first_address, 2'b00};
+      end
+    end
+  end
+
+  // descriptor flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_hold <= 16'd0;
+      entry_cancel <= 16'd0;
+      entry_closed <= 16'd0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (frame_open && (tail == 4'(i))) begin
+          entry_hold[i] <= frame_open_hold;
+          entry_cancel[i] <= 1'b0;
+        end else if (port_reset || held_release) begin
+          entry_hold[i] <= 1'b0;
+        end else if (held_cancel && entry_hold[i]) begin
+          entry_hold[i] <= 1'b0;
+          entry_cancel[i] <= 1'b1;
+        end
+        if (frame_close && (close_index == 4'(i))) begin
+          entry_closed[i] <= 1'b1;
+        end else if (frame_open && (tail == 4'(i))) begin
+          entry_closed[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // descriptor fields
+  always_ff @(posedge clk) begin
+    if (frame_open) begin
+      entry_stream[tail] <= frame_open_stream;
+      entry_sequence[tail] <= frame_open_sequence;
+      entry_first[tail] <= frame_open_address;
+      entry_time[tail] <= frame_open_time;
+    end
+    if (frame_close) begin
+      entry_status[close_index] <= frame_close_status;
+      entry_bytes[close_index] <= frame_close_bytes;
+    end
+  end
+
+  // readable words are computed over three register stages from the head entry,
+  // and every decision that uses them waits until they have settled
+  assign bytes_rounded = {1'b0, head_bytes} + 12'd3;
+  assign frame_remaining = {1'b0, frame_words} - {2'b00, words_sent};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 9'd0;
+      first_address <= 9'd0;
+      frame_words <= 10'd0;
+      closed_seen <= 1'b0;
+      next_address <= 9'd0;
+      written <= 9'd0;
+      frame_left <= 10'd0;
+      closed_good <= 1'b0;
+    end else begin
+      write_pointer <= stage_write_pointer;
+      first_address <= head_first;
+      frame_words <= bytes_rounded[11:2];
+      closed_seen <= head_valid && head_closed && (head_status == 2'd0);
+      next_address <= first_address + words_sent;
+      written <= write_pointer - next_address;
+      frame_left <= frame_remaining[10] ? 10'd0 : frame_remaining[9:0];
+      closed_good <= closed_seen;
+    end
+  end
+
+  // an open frame holds back its newest word, so the last word of a frame is
+  // always sent after the close, when its length is known
+  assign readable = (frame_left < {1'b0, written}) ? frame_left : {1'b0, written};
+
+  always_comb begin
+    if (closed_good) begin
+      chunk_words = (readable >= 10'd8) ? 4'd8 : readable[3:0];
+    end else begin
+      chunk_words = (written >= 9'd9) ? 4'd8 : 4'd0;
+    end
+  end
+
+  assign frame_done = closed_good && (frame_left == 10'd0);
+
+  // the first record of a frame waits until the previous completion of this port has gone out
+  assign chunk_start = (state == CHUNK) && !port_reset && !aborted && !head_failed && !frame_done
+                    && (chunk_words != 4'd0) && ((words_sent != 9'd0) || !completion_waiting);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_age <= 2'd0;
+    end else if ((state != IDLE) || !head_valid || retire || port_reset) begin
+      idle_age <= 2'd0;
+    end else if (idle_age != 2'd3) begin
+      idle_age <= idle_age + 2'd1;
+    end
+  end
+
+  assign settled = (idle_age == 2'd3) && head_valid;
+
+  // a header still waiting for the host port is taken back on a port reset
+  assign withdraw = (state == RECORD) && port_reset && record_start && !record_grant;
+
+  // frame sequencing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      words_sent <= 9'd0;
+      started <= 1'b0;
+      aborted <= 1'b0;
+      block <= 21'd0;
+      reserve_request <= 1'b0;
+      reserve_stream <= 8'd0;
+      chunk_count <= 4'd0;
+      last_index <= 5'd0;
+      chunk_offset <= 9'd0;
+      chunk_final <= 1'b0;
+      tail_bytes <= 2'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (settled && !port_reset && !head_cancel && !head_hold) begin
+            if (head_failed) begin
+              state <= COMPLETE;
+            end else if (chunk_words != 4'd0) begin
+              reserve_request <= 1'b1;
+              reserve_stream <= head_stream;
+              state <= RESERVE;
+            end
+          end
+        end
+
+        RESERVE: begin
+          if (port_reset) begin
+            aborted <= 1'b1;
+          end
+          if (reserve_done) begin
+            reserve_request <= 1'b0;
+            block <= reserve_block;
+            started <= 1'b1;
+            state <= (aborted || port_reset) ? COMPLETE : CHUNK;
+          end
+        end
+
+        CHUNK: begin
+          if (port_reset || aborted) begin
+            aborted <= 1'b1;
+            state <= COMPLETE;
+          end else if (head_failed || frame_done) begin
+            state <= COMPLETE;
+          end else if (chunk_start) begin
+            chunk_count <= chunk_words;
+            last_index <= {chunk_words, 1'b0} + 5'd2;
+            chunk_offset <= words_sent;
+            chunk_final <= closed_good && ({6'd0, chunk_words} == frame_left);
+            tail_bytes <= head_bytes[1:0];
+            words_sent <= words_sent + {5'd0, chunk_words};
+            state <= RECORD;
+          end
+        end
+
+        RECORD: begin
+          if (port_reset) begin
+            aborted <= 1'b1;
+          end
+          if (withdraw || (record_pop && record_last)) begin
+            state <= DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          if (port_reset) begin
+            aborted <= 1'b1;
+          end
+          if (in_flight == 2'd0) begin
+            state <= (aborted || port_reset) ? COMPLETE : CHUNK;
+          end
+        end
+
+        COMPLETE: begin
+          if (push_grant) begin
+            started <= 1'b0;
+            aborted <= 1'b0;
+            words_sent <= 9'd0;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // staging buffer reads, at most two words read ahead
+  assign in_flight = {1'b0, stage_read} + {1'b0, read_pipe[0]} + {1'b0, read_pipe[1]};
+
+  assign read_issue = (state == RECORD) && !zero_mode && !port_reset && (reads_left != 4'd0)
+                   && (({1'b0, fifo_count} + {1'b0, in_flight}) < 3'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_read <= 1'b0;
+      stage_read_address <= 9'd0;
+      read_address <= 9'd0;
+      reads_left <= 4'd0;
+      read_pipe <= 2'd0;
+    end else begin
+      stage_read <= read_issue;
+      read_pipe <= {read_pipe[0], stage_read};
+      if (chunk_start) begin
+        read_address <= next_address;
+        reads_left <= chunk_words;
+      end else if (read_issue) begin
+        stage_read_address <= read_address;
+        read_address <= read_address + 9'd1;
+        reads_left <= reads_left - 4'd1;
+      end
+    end
+  end
+
+  // read data arrives two cycles after the request
+  assign fifo_push = read_pipe[1];
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_word[fifo_write_pointer] <= stage_read_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write_pointer <= 1'b0;
+      fifo_read_pointer <= 1'b0;
+      fifo_count <= 2'd0;
+    end else if ((state == DRAIN) && (in_flight == 2'd0)) begin
+      fifo_write_pointer <= 1'b0;
+      fifo_read_pointer <= 1'b0;
+      fifo_count <= 2'd0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write_pointer <= ~fifo_write_pointer;
+      end
+      if (fifo_pop) begin
+        fifo_read_pointer <= ~fifo_read_pointer;
+      end
+      fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
+    end
+  end
+
+  // record beats
+  logic        pending_free;
+  logic        beat_load;
+  logic        beat_available;
+  logic [4:0]  data_index;
+  logic        final_word;
+  logic [31:0] word;
+  logic [15:0] half_word;
+  logic [15:0] beat;
+
+  assign pending_free = !record_valid || record_pop;
+  assign data_index = load_index - 5'd3;
+  assign final_word = chunk_final && (data_index[4:1] == chunk_count - 4'd1);
+  assign word = fifo_word[fifo_read_pointer];
+
+  // bytes past the end of the frame go out as zeros
+  always_comb begin
+    half_word = data_index[0] ? word[31:16] : word[15:0];
+    if (final_word) begin
+      if (!data_index[0] && (tail_bytes == 2'd1)) begin
+        half_word[15:8] = 8'h00;
+      end
+      if (data_index[0] && (tail_bytes != 2'd0)) begin
+        half_word[15:8] = 8'h00;
+      end
+      if (data_index[0] && ((tail_bytes == 2'd1) || (tail_bytes == 2'd2))) begin
+        half_word[7:0] = 8'h00;
+      end
+    end
+  end
+
+  always_comb begin
+    case (load_index)
+      5'd1:    beat = block[20:5];
+      5'd2:    beat = {block[4:0], chunk_offset, 2'b00};
+      default: beat = zero_mode ? 16'h0000 : half_word;
+    endcase
+  end
+
+  assign beat_available = (load_index < 5'd3) || zero_mode || (fifo_count != 2'd0);
+  assign beat_load = (state == RECORD) && !withdraw && pending_free
+                  && (load_index <= last_index) && beat_available;
+  assign fifo_pop = beat_load && (load_index >= 5'd3) && data_index[0] && !zero_mode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+      record_start <= 1'b0;
+      record_last <= 1'b0;
+      record_data <= 16'h0000;
+      load_index <= 5'd0;
+      zero_mode <= 1'b0;
+    end else begin
+      if (chunk_start) begin
+        record_valid <= 1'b1;
+        record_start <= 1'b1;
+        record_last <= 1'b0;
+        record_data <= {4'h1, 7'h00, chunk_words, 1'b0};
+        load_index <= 5'd1;
+        zero_mode <= 1'b0;
+      end else if (withdraw) begin
+        record_valid <= 1'b0;
+        record_start <= 1'b0;
+      end else begin
+        // an announced record is padded to its beat count with zeros
+        if ((state == RECORD) && port_reset) begin
+          zero_mode <= 1'b1;
+        end
+        if (beat_load) begin
+          record_valid <= 1'b1;
+          record_start <= 1'b0;
+          record_last <= (load_index == last_index);
+          record_data <= beat;
+          load_index <= load_index + 5'd1;
+        end else if (record_pop) begin
+          record_valid <= 1'b0;
+          record_start <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // end of the newest closed frame, taken two cycles after its close so that its last word is counted
+  logic [1:0] close_delay;
+  logic [8:0] close_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_delay <= 2'd0;
+      close_pointer <= 9'd0;
+    end else if (port_reset) begin
+      close_delay <= 2'd0;
+      close_pointer <= 9'd0;
+    end else begin
+      close_delay <= {close_delay[0], frame_close};
+      if (close_delay[1]) begin
+        close_pointer <= stage_write_pointer;
+      end
+    end
+  end
+
+  // oldest frame still needed in the staging buffer
+  // with the queue empty the pointer moves to the end of the last frame, so a retired frame holds no space
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_read_pointer <= 9'd0;
+    end else if (port_reset) begin
+      stage_read_pointer <= 9'd0;
+    end else if (head_valid && !aborted) begin
+      stage_read_pointer <= head_first;
+    end else if (!head_valid) begin
+      stage_read_pointer <= close_pointer;
+    end
+  end
+
+  // completion entry of the head frame
+  logic [1:0]  push_status;
+  logic [10:0] push_bytes;
+  logic [31:0] buffer_address;
+
+  assign push_status = aborted ? 2'd2 : head_status;
+  assign push_bytes = (aborted && !head_closed) ? abort_bytes : head_bytes;
+  assign buffer_address = started ? {block, 11'd0} : 32'd0;
+  assign push_request = (state == COMPLETE);
+  assign push_entry = {head_time, buffer_address, push_bytes, head_sequence, head_stream,
+                       push_status, PORT};
+
+endmodule

@@ -1,5 +1,5 @@
 module caisson_core #(
-  parameter int CQ_DEPTH = 32
+  parameter int CQ_DEPTH = 16
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

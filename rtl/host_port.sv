@@ -52,19 +52,20 @@ module host_port (
   end
 
   // launch and sample edges behind the host port timing exceptions
+  // the sampled reset in each antecedent keeps the edge that releases reset out of the check
   output_launch_edge : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !host_clk |=> $stable(host_valid) && $stable(host_data)
+    rst_n && !host_clk |=> $stable(host_valid) && $stable(host_data)
   );
 
   ready_sample_edge : assert property (
     @(posedge clk) disable iff (!rst_n)
-    host_clk |=> $stable(ready_sample)
+    rst_n && host_clk |=> $stable(ready_sample)
   );
 
   ready_sample_taken : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !host_clk |=> ready_sample == $past(host_ready)
+    rst_n && !host_clk |=> ready_sample == $past(host_ready)
   );
 
 endmodule

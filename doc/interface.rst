@@ -165,7 +165,7 @@ Acceptance is tentative until the frame ends. Each port has one tentative frame 
 * The held copy ends not good while still held: it is dropped at once.
 * The holding port is reset: its held copy is dropped.
 
-A commit sets the valid bit. When n is ahead of the top, the top moves to n and the bitmap shifts by the distance (numbers more than 31 behind the new top leave the window). When n lies in the window, its bit is set.
+A commit sets the valid bit. A commit into a record whose valid bit was clear sets the top to n and the bitmap to bit 0 alone. When n is ahead of the top, the top moves to n and the bitmap shifts by the distance (numbers more than 31 behind the new top leave the window). When n lies in the window, its bit is set.
 
 There is no automatic reload after a sender restart. A sender that restarts at a lower number is dropped as late until software clears the stream's record (a history write with the valid bit 0). Software should do so once old copies have drained from both networks, because an old number still on the slower network would count as ahead of the restarted numbers and be delivered again.
 
@@ -376,7 +376,7 @@ Tables are SRAM and are not cleared by any reset. After power-up and after an MB
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Boundary scan is not part of this chip. The instruction register captures 0b0101. ``trst_n`` low, or five ``tck`` cycles with ``tms`` high, selects IDCODE.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Boundary scan is not part of this chip. The instruction register captures 0b0101. ``trst_n`` low, or five ``tck`` cycles with ``tms`` high, selects IDCODE. ``trst_n`` is released through a synchronizer, so the TAP stays in Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n`` rises and follows ``tms`` from the third.
 
 .. list-table:: Instructions
    :header-rows: 1

@@ -44,7 +44,7 @@ Table access
 Frame path
 ----------
 
-``rmii_rx`` assembles dibits into bytes and bytes into 37-bit words: [31:0] data, [33:32] number of valid bytes minus one, [34] first word, [35] last word, [36] error. The last word carries the error flag when ``rx_er`` was seen, when the frame exceeds 1522 bytes, or when a byte was left incomplete. ``rx_cdc_fifo`` carries the words into the core domain (eight entries, Gray-coded pointers through ``sync_2ff``). The FIFO cannot fill, because the core side takes a word every cycle.
+``rmii_rx`` assembles dibits into bytes and bytes into 37-bit words: [31:0] data, [33:32] number of valid bytes minus one, [34] first word, [35] last word, [36] error. The last word carries the error flag when ``rx_er`` was seen or when the frame exceeds 1522 bytes. Dibits after the last complete byte are dropped. ``rx_cdc_fifo`` carries the words into the core domain (eight entries, Gray-coded pointers through ``sync_2ff``). The FIFO cannot fill, because the core side takes a word every cycle.
 
 ``rx_frame`` computes the CRC, writes every word of a frame into the staging buffer from the frame's first address, and parses the tag in word 3 and the sequence number in word 4. After word 3 it asks its classifier (``classify_valid`` with the stream and the arrival time) and gets ``classify_done`` with the schedule result within eight cycles. A frame that is untagged, unscheduled or outside its window is dropped: ``rx_frame`` moves its write pointer back to the frame's first address and the frame leaves no trace. A scheduled frame is looked up in the redundancy unit when word 4 arrives.
 

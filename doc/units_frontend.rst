@@ -42,7 +42,7 @@ The pins are registered twice before use. A dibit is taken when ``crs_dv`` is hi
 
 ``SKIP`` is the reset state, so a frame in progress when the reset ends is ignored to the end of its carrier, while a preamble that starts after the reset is found. A full word is held until the first byte of the next word is complete, because only then is it known not to be the last word. At the end of carrier the held word, or the partly filled word, goes out as the last word one reference cycle later. Bytes of the last word beyond the frame read as 0. Words therefore leave the receiver at least two reference cycles apart, which ``crc32_word`` relies on.
 
-The last word carries the error flag when ``rx_er`` was high in any data cycle, when one to three dibits of a byte were left over at the end, or when the frame reached byte 1523. In the last case the word holding byte 1523 is sent as the last word and the rest of the carrier is ignored.
+The last word carries the error flag when ``rx_er`` was high in any data cycle or when the frame reached byte 1523. One to three dibits left over after the last complete byte are dropped without an error. In the last case the word holding byte 1523 is sent as the last word and the rest of the carrier is ignored.
 
 Clock-crossing FIFO
 -------------------

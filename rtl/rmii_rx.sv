@@ -37,7 +37,6 @@ module rmii_rx (
   logic        byte_done;
   logic        too_long;
   logic [1:0]  partial_bytes;
-  logic        partial_dibits;
 
   // The input stages have no reset and keep sampling the pins during reset,
   // so a receiver leaving reset knows whether it is inside a carrier.
@@ -64,7 +63,6 @@ module rmii_rx (
   assign too_long  = byte_done & (byte_count == MAX_BYTES);
 
   assign partial_bytes  = position[3:2];
-  assign partial_dibits = position[1:0] != 2'd0;
 
   // bytes beyond the frame end read as zero
   always_comb begin
@@ -158,11 +156,11 @@ module rmii_rx (
       if (closing) begin
         if (partial_bytes != 2'd0) begin
           word_valid <= 1'b1;
-          word       <= {error | partial_dibits, 1'b1, first_pending, partial_bytes - 2'd1, data & byte_mask};
+          word       <= {error, 1'b1, first_pending, partial_bytes - 2'd1, data & byte_mask};
         end else if (held) begin
           word_valid <= 1'b1;
           word[35]   <= 1'b1;
-          word[36]   <= error | partial_dibits;
+          word[36]   <= error;
           held       <= 1'b0;
         end
       end

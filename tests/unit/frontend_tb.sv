@@ -840,7 +840,7 @@ module frontend_tb;
     clear_tallies();
     plan_decision = plan;
     plan_delay = delay;
-    expect_words(frame, words_error || error_byte >= 0 || extra_dibits % 4 != 0);
+    expect_words(frame, words_error || error_byte >= 0);
     send_frame(frame, error_byte, extra_dibits, toggle_end);
     settle();
     check_case(name, result);
@@ -899,7 +899,7 @@ module frontend_tb;
     run("rx_er", frame, outcome(.opens(1), .status(1), .bytes(64), .ends(1), .counts(1), .field(2)),
         .error_byte(30));
     frame = build_frame(8'd1, 16'd14, 64, ETHERTYPE, HIGH);
-    run("trailing dibits", frame, outcome(.opens(1), .status(1), .bytes(64), .ends(1), .counts(1), .field(2)),
+    run("trailing dibits", frame, outcome(.opens(1), .status(0), .bytes(64), .ends(1), .good(1), .counts(1), .field(0)),
         .extra_dibits(2));
 
     // untagged

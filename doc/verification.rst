@@ -1,0 +1,200 @@
+Caisson-ESR verification
+========================
+
+The chip is verified at its pins by one self-checking testbench, ``caisson_tb``, which instantiates ``caisson_chip`` once as ``dut`` with the kit's pad, standard-cell and SRAM models. It drives both RMII ports, SPI, JTAG, ``pps`` and ``host_ready``, and checks everything the host and software can see against a reference model written from the interface document (Caisson-ESR interface). Each run is chosen by ``+test=NAME`` and ``+seed=N``, prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and stops itself on a watchdog. ``make bench`` runs all twelve in Verilator on the RTL, and the four-state runs are set up under ``tools/``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/caisson_pins.sv``
+     - pin interfaces, the RMII reference clocks (20 ns, each with its own phase, able to stop) and TCK (50 ns)
+   * - ``model/reference_model.sv``
+     - reference model: frames, events, history records, counters, expected completions
+   * - ``tb/caisson_tb_pkg.sv``
+     - frame builder with CRC-32, random source, host scoreboard (record parser, buffer rings, completion ring)
+   * - ``tb/caisson_bfm_pkg.sv``
+     - RMII transmitter, SPI master (mode 0, 10 MHz), JTAG master
+   * - ``tb/host_sink.sv``
+     - ``host_ready`` patterns and the host-port checks
+   * - ``tb/caisson_test_pkg.sv``
+     - register and table access, run start and end, the twelve runs
+   * - ``tb/caisson_tb.sv``
+     - top: ``dut``, core clock from ``+period_ns``, model clock, watchdog
+
+The core clock period comes from ``+period_ns`` (8.511 ns by default). ``rst_n`` is low from time 0 and no output is judged until two core cycles after it has been asserted or six after it is released. The testbench uses no DPI, writes no file and reaches into no instance of the chip.
+
+Every run starts the same way: ``rst_n``, ``trst_n``, ID, CONTROL and STATUS read back, a ``pps`` pulse, the completion ring at 0x40000000, and for each stream used its schedule entries, a cleared history record, zeroed counters and a buffer ring of four slots at block 0x10000 + 8 * stream. Every run ends the same way: traffic drained, ``LATENCY_A`` and ``LATENCY_B`` at 11 or less, ``QUEUE`` at level 0 with its highest level at 32 or less, the counters of every stream used, ``UNTAGGED_A/B`` and ``OVERFLOW_A/B`` read and compared with the model.
+
+Reference model
+---------------
+
+The model follows the interface rules for classification, decision, hold, commit, failure, reset and overflow, event by event, and predicts for each port the ordered list of completions with status, length, arrival time and data, together with history records, counters and the global registers. The host scoreboard parses every record, keeps an image of every receive buffer and hands each completion with a copy of its buffer to the model.
+
+Events are placed in time from the pins, and the chip acts on them some cycles later. Each event therefore carries a window, and two events from different sources whose windows overlap and which touch the same stream (resets, TAG writes and register reads touch all) are taken in every order. Each order that the specification allows becomes a branch of the model, equal branches merge, and a branch dies on the first completion or read that it does not predict. A miss is reported when no branch is left, with the reason each branch died. The windows are wider than any plausible pipeline, so they only widen the set of allowed outcomes.
+
+.. list-table:: Event windows, from the reference clock edge that samples the last dibit of the word concerned
+   :header-rows: 1
+
+   * - Event
+     - Window
+   * - schedule lookup (word 3)
+     - 0 to 250 ns
+   * - decision (word 4)
+     - 0 to 250 ns
+   * - frame end, commit and counter update (second low ``crs_dv``)
+     - 0 to 550 ns
+   * - frame timeout (last whole word)
+     - 512 core cycles, less one word time, to 512 cycles plus 450 ns
+   * - register write, soft reset taken or released (40th rising ``spi_sclk`` edge)
+     - 0 to 8 core cycles
+   * - table access (40th edge of the ``TABLE_CONTROL`` write)
+     - until the read that shows busy clear
+   * - ``rst_n`` low
+     - 0 to 2 core cycles
+
+The arrival time is checked against the ``TIME`` ticks that the first word's window spans, counted from the last ``pps`` edge (0 to 4 core cycles after it) or from the release of ``rst_n``.
+
+Where the interface leaves the order free, every order is accepted: records of the two ports interleave freely, copies of one number whose lookups fall within each other's window may be delivered by either port, the two frames of a stream accepted at the same time may take its ring slots in either order, and a table access is atomic before or after any event of its entry within its window. A counter read during traffic must lie between the counts before and after its window. Reads are not accepted on their own; they kill every branch that does not predict them.
+
+The interface leaves two things open, and the bench accepts both outcomes:
+
+* A completion whose frame sent no data before failing gives buffer address 0 or the stream's next slot (which it then takes).
+* A port's frames still waiting for its DMA channel at a soft reset are discarded or sent whole, and the frame in progress gets status 2 or no completion.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 30 18
+
+   * - Run
+     - Stimulus
+     - Checks beyond the model
+     - Covers
+   * - ``workload``
+     - Both ports at line rate with 64-byte frames, one every 336 reference cycles (789.6 core cycles), copies of every frame on both networks over eight streams. B starts three frames behind A, then five frames of an A-only stream put A two frames behind B. About 3% of the copies carry a bit error on one network. One stream wraps.
+     - ``FIGURE frame_cycles`` at 790 or less, ``FIGURE accept_latency_cycles`` at 11 or less
+     - throughput, decision latency, power activity
+   * - ``first_wrap_restart``
+     - A cleared record meeting 40000, a wrap from 65533 to 2 with B two frames behind, a sender restart dropped as late until the record is cleared over SPI, and on one network a repeat, a late number and an out-of-order number inside the window
+     - history records read back
+     - R3
+   * - ``bad_copy``
+     - 1001 corrupted to read 17385 on a bad-CRC first copy, the same with B first, an ``rx_er`` first copy, a long first copy failing its expected length, and two bad copies
+     - history record read back (top never 17385)
+     - R4
+   * - ``reset_port_a``, ``reset_port_b``
+     - Redundant traffic with the reset port leading. Soft reset while its copy is tentative and the other port holds, frames during the reset, a frame whose preamble starts in the first cycle after the release, a soft reset while the port holds a copy, and a release in the middle of one of its frames.
+     - STATUS bits of the reset port
+     - R5, resets alone
+   * - ``clock_stop``
+     - On each network in turn the reference clock stops for 6 us at byte 40 of a tentative copy, the other network's copy held
+     - the other copy delivered, the stopped port's next frames received
+     - R5
+   * - ``reset_chip``
+     - ``trst_n`` pulsed in mid-traffic, then IDCODE from the first TCK cycle after it. ``rst_n`` in mid-frame with an SPI write that starts while it is low. A second ``rst_n`` followed by an SPI read that starts in the fourth core cycle after its release.
+     - CONTROL, TAG and COMPLETION_SIZE at reset values, the ignored write, counters kept, completion index restarting at 0
+     - resets alone, access after each reset
+   * - ``max_frames``
+     - 1518-byte frames on both networks with B 3 us behind (held copies of a full frame), a 1522-byte frame with its expected length, a 1530-byte frame, B 3 us ahead
+     - 
+     - maximum frames, too long
+   * - ``backpressure``
+     - ``host_ready`` random on every core edge, then in random bursts. With ``host_ready`` low, 20 frames on A to fill its 16-frame queue, then two 1518-byte frames to fill its staging buffer.
+     - ``OVERFLOW_A``, status 3
+     - R1, S3
+   * - ``spi_traffic``
+     - Counter reads, a counter clear, a schedule change, a new schedule entry and a buffer ring change during line-rate traffic. Then an expected length, ``rx_er``, a trailing dibit, a foreign EtherType, a foreign high byte, a 16-byte frame, an unscheduled stream, a receive window that wraps through the second, and a new TAG.
+     - register reset values, unused address, a write cut short, ``COMPLETION_BASE`` bits 3:0, ``TIME``, ``SECONDS``, ``QUEUE`` clear
+     - tables and registers
+   * - ``mbist``
+     - IDCODE after ``trst_n``, BYPASS, an unused instruction, five TMS-high cycles, an MBIST start refused with port A running, an accepted start with ``trst_n`` pulsed during the run and IDCODE from the first TCK cycle after it, then tables reloaded and traffic
+     - capture 0101, status through the TAP and in STATUS and MBIST_RESULT, run length at least 9000 core cycles, status stable after done
+     - R6
+   * - ``review_cases``
+     - Cases a to d of the design review, then the testbench cases of the protocol models (Redundancy protocol models, section Testbench cases) as far as the pins reach them
+     - history records read back
+     - S1 to S4, protocol models
+
+Review cases and protocol cases
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Stimulus at the pins
+   * - a (S1)
+     - A receives 8, 9, 11 while B receives 8, 9, 10, with 11 on A and 10 on B starting together. Both are delivered into different slots of the stream's ring.
+   * - b (S2)
+     - 18 pairs in which one copy fails (CRC, four bytes too long, or ``rx_er``) and the other is good, the starts 40 ns apart at most, with B's reference clock 0.25% slow so that the sub-cycle offset moves from pair to pair. Each pair is followed by the next number on both networks.
+   * - c (S3)
+     - With ``host_ready`` low, a 1518-byte frame on A fills most of its staging buffer. The next number arrives on A and, 2 us later, on B. A's copy overflows with status 3 and B's held copy is delivered.
+   * - d (S4)
+     - 100 to 104, then a restart at 0, on both networks with B two frames behind and a gap of 40 us after 1. The record is cleared once B has sent 1. No number is delivered twice.
+   * - release crossing a held copy's bad end
+     - A's 300-byte copy is tentative, B's 64-byte copy is held and ends bad, A's soft reset is taken within 60 ns of that end, three times
+   * - good end followed by a port reset
+     - A's reset is taken at A's good end, B's copy arrives 4.5 us after A's
+   * - lookup against a queued commit
+     - B's lookup is swept in 50 ns steps across A's frame end
+   * - reset of the tentative port, of the holding port
+     - soft reset 500 ns after the held copy's lookup
+   * - corrupted copy on the holding port
+     - B holds 60 and ends good while A's long copy of 60 is still arriving; B's next frame, 61 corrupted to read 60, is dropped
+   * - held copy that ended good
+     - A holds 70 and ends good, A's 71 is accepted behind it, B's long copy of 70 then fails. A delivers 70, then 71.
+   * - reset of a port around its own decision
+     - the soft reset taken at A's word 4, 100 ns and 200 ns later
+   * - SPI clear against a lookup and a commit
+     - a history clear taken at a pair's lookup, then at its end
+
+The protocol models' cycle-by-cycle traces and the lookup behind a port's own commit need two lookups on one port closer than line rate allows, so they stay with the unit testbench.
+
+Host-port checks
+----------------
+
+These checks run at every core edge in every run and fail the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - output edge
+     - ``host_valid`` and ``host_data`` change only on a core edge at which ``host_clk`` falls, and ``host_clk`` toggles on every core edge
+   * - ready sampling
+     - ``host_ready`` changes just after every core edge, and a beat is taken only at a rising edge of ``host_clk`` with ``host_valid`` and the ``host_ready`` seen there both high. A chip that samples it on another edge repeats or loses beats, which the record parser and the buffer images catch.
+   * - records
+     - a header of type 1 or 2 with bits 11:5 at 0 and 1 to 16 beats, completions of 8 beats at ``COMPLETION_BASE + 16 * index``, data records of whole words in a known ring, chunks of a frame contiguous from byte 0, no byte written twice, nothing after a frame's completion
+   * - completion after data
+     - a good completion finds every byte of its frame already written and the bytes beyond its length 0
+   * - reset
+     - ``host_valid`` low during ``rst_n``, ``spi_miso`` low while ``spi_cs_n`` is high, ``tdo`` never unknown
+   * - decision latency
+     - ``LATENCY_A`` and ``LATENCY_B`` at 11 or less at the end of every run
+
+Figures
+-------
+
+``frame_cycles`` is taken in the ``workload`` run. For each port, the frames that the port received and delivered itself form runs of consecutive frames, and the figure is the least-squares slope of their completion times in core cycles against their frame numbers, with one intercept per run. The worse port is printed. A completion can wait for a record of the other channel, and the slope keeps that wait at the ends of a run out of the figure. ``accept_latency_cycles`` is the larger of ``LATENCY_A`` and ``LATENCY_B`` at the end of the run.
+
+What the pins do not show
+-------------------------
+
+Some rules are checked only indirectly, or not at all, from the pins:
+
+* The decision latency is seen only as the largest value in the ``LATENCY`` registers, which the chip itself measures. The assertion in ``rx_frame`` checks every frame.
+* Which frame was tentative and which held, and in which cycle two lookups met, cannot be seen. The bench brings events within a few cycles of each other and sweeps their offset, and the model accepts every order inside the windows above. The protocol models and the unit testbench cover the exact cycles.
+* The idle cycles around each ``BIST_EN`` change (R6) are checked by the assertion in each SRAM wrapper, not here.
+* A failing MBIST run cannot be made from the pins, because the SRAM models inject no fault. Only the passing values of the failing macro and address fields are seen.
+* Staging-buffer words that a failed frame never sends, and the exact word at which a frame overflows, are not visible. The bench checks only the bytes sent.
+* The completion queue cannot be filled from the pins: completions follow their data, and the host arbiter serves the channels and the queue in turn. ``QUEUE`` shows its highest level.
+* The bench assumes that the 40th bit of an SPI write is taken within four core cycles of its ``spi_sclk`` edge, two for the synchronizer and one each for edge detection and the register. A soft reset then ends eight core cycles after that edge, which is where the first frame after a release starts.

@@ -1,0 +1,1373 @@
+`timescale 1ns/1ps
+
+package caisson_test_pkg;
+  import caisson_model_pkg::*;
+  import caisson_tb_pkg::*;
+  import caisson_bfm_pkg::*;
+
+  class caisson_test;
+    virtual host_pins host;
+    rmii_transmitter network_a;
+    rmii_transmitter network_b;
+    spi_master spi;
+    jtag_master jtag;
+    string test_name;
+    int seed;
+    random_source random;
+    realtime watchdog_ns = 5.0e6;
+    realtime t_reset_release = 0;
+    bit [1:0] control_value = 2'b11;
+    bit traffic_on = 0;
+    bit data_low_known = 0;
+    bit data_high_known = 0;
+    bit [31:0] data_low_cache = 0;
+    bit [31:0] data_high_cache = 0;
+    int streams_used[$];
+    int latency_worst = 0;
+
+    function new(virtual host_pins host, virtual rmii_pins pins_a, virtual rmii_pins pins_b,
+                 virtual spi_pins spi_pins, virtual jtag_pins jtag_pins, string test_name, int seed);
+      this.host = host;
+      network_a = new(pins_a, 0);
+      network_b = new(pins_b, 1);
+      spi = new(spi_pins);
+      jtag = new(jtag_pins);
+      this.test_name = test_name;
+      this.seed = seed;
+      random = new(seed);
+    endfunction
+
+    task run();
+      case (test_name)
+        "workload": run_workload();
+        "first_wrap_restart": run_first_wrap_restart();
+        "bad_copy": run_bad_copy();
+        "reset_port_a": run_port_reset(0);
+        "reset_port_b": run_port_reset(1);
+        "clock_stop": run_clock_stop();
+        "reset_chip": run_reset_chip();
+        "max_frames": run_max_frames();
+        "backpressure": run_backpressure();
+        "spi_traffic": run_spi_traffic();
+        "mbist": run_mbist();
+        "review_cases": run_review_cases();
+        default: begin
+          bench_miss($sformatf("unknown run %s", test_name));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+      end_run();
+    endtask
+
+    task core_cycles(int count);
+      repeat (count) @(posedge host.core_clk);
+    endtask
+
+    task wait_ns(realtime delay);
+      #(delay);
+    endtask
+
+    task start_networks(realtime period_a, realtime period_b, realtime phase_b);
+      network_a.start(period_a, 1.3);
+      network_b.start(period_b, phase_b);
+    endtask
+
+    task pulse_pps();
+      @(posedge host.core_clk);
+      #(2.0);
+      host.pps = 1;
+      origin_min = $realtime;
+      origin_max = $realtime + 4 * core_period;
+      #(200.0);
+      host.pps = 0;
+    endtask
+
+    task chip_reset(int cycles);
+      @(posedge host.core_clk);
+      #(1.0);
+      host.rst_n = 0;
+      host.checking = 0;
+      model.chip_reset_seen();
+      scoreboard.chip_reset();
+      model.post_software(EV_CHIP_RESET, 0, 0, 0, 0, $realtime, $realtime + 2 * core_period, TOUCH_ALL);
+      core_cycles(cycles);
+      #(core_period / 3);
+      host.rst_n = 1;
+      t_reset_release = $realtime;
+      origin_min = $realtime;
+      origin_max = $realtime + 5 * core_period;
+      control_value = 2'b11;
+      data_low_known = 0;
+      data_high_known = 0;
+      model.post_software(EV_CHIP_RELEASE, 0, 0, 0, 0, $realtime, $realtime + 4 * core_period, TOUCH_ALL);
+      fork
+        begin
+          core_cycles(6);
+          host.checking = 1;
+        end
+      join_none
+    endtask
+
+    // registers
+
+    task reg_write(bit [6:0] address, bit [31:0] data);
+      bit [31:0] unused;
+      spi.transfer(1, address, data, unused);
+    endtask
+
+    task reg_read(bit [6:0] address, output bit [31:0] data);
+      spi.transfer(0, address, 32'h0, data);
+      if (spi.unknown_bits != 0) begin
+        bench_miss($sformatf("spi: %0d unknown bits on spi_miso reading register %h", spi.unknown_bits, address));
+        spi.unknown_bits = 0;
+      end
+    endtask
+
+    task reg_expect(bit [6:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+      bit [31:0] value;
+      reg_read(address, value);
+      if ((value & mask) !== (expected & mask))
+        bench_miss($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+    endtask
+
+    // The 40th bit is taken within four core cycles of its spi_sclk edge (two-flop synchronizer and
+    // an edge detector), and the port leaves or enters reset four cycles after that.
+    function realtime write_taken_latest();
+      return spi.t_last_edge + 8 * core_period;
+    endfunction
+
+    task control_write(bit [1:0] value);
+      reg_write(REG_CONTROL, {30'h0, value});
+      for (int port = 0; port < 2; port++) begin
+        if (value[port] && !control_value[port])
+          model.post_software(EV_PORT_RESET, port, 0, 0, 0, spi.t_last_edge, write_taken_latest(), TOUCH_ALL);
+        if (!value[port] && control_value[port])
+          model.post_software(EV_PORT_RELEASE, port, 0, 0, 0, spi.t_last_edge, write_taken_latest(), TOUCH_ALL);
+      end
+      control_value = value;
+    endtask
+
+    task tag_write(bit [23:0] tag);
+      reg_write(REG_TAG, {8'h0, tag});
+      model.post_software(EV_TAG_WRITE, 0, 0, 0, {40'h0, tag}, spi.t_last_edge, write_taken_latest(), TOUCH_ALL);
+    endtask
+
+    // tables
+
+    function bit [63:0] schedule_entry(int expected_length, bit valid = 1, bit window_on = 0,
+                                                  int open = 0, int close = 0);
+      return {5'h0, 23'(close), 23'(open), window_on, valid, 11'(expected_length)};
+    endfunction
+
+    function bit [31:0] ring_entry(int stream, int size_log2 = 2, int next = 0);
+      return {8'(next), 4'(size_log2), 20'(20'h10000 + 8 * stream)};
+    endfunction
+
+    function bit wide_table(int table_id);
+      return table_id <= TABLE_HISTORY;
+    endfunction
+
+    task wait_table_idle(output realtime t_done);
+      bit [31:0] value;
+      int polls = 0;
+      do begin
+        reg_read(REG_TABLE_CONTROL, value);
+        polls++;
+      end while (value[31] && polls < 50);
+      if (value[31]) bench_miss("table access still busy after 50 polls");
+      t_done = spi.t_command + REGISTER_WINDOW;
+    endtask
+
+    task table_write(int table_id, int index, bit [63:0] data, bit poll = 0);
+      realtime t_start;
+      realtime t_done;
+      int touch = table_id == TABLE_BUFFER_POINTER ? TOUCH_NONE : index;
+      if (!data_low_known || data_low_cache != data[31:0]) begin
+        reg_write(REG_TABLE_DATA_LOW, data[31:0]);
+        data_low_cache = data[31:0];
+        data_low_known = 1;
+      end
+      if (wide_table(table_id) && (!data_high_known || data_high_cache != data[63:32])) begin
+        reg_write(REG_TABLE_DATA_HIGH, data[63:32]);
+        data_high_cache = data[63:32];
+        data_high_known = 1;
+      end
+      reg_write(REG_TABLE_CONTROL, 32'h1000 | (table_id << 8) | index);
+      t_start = spi.t_last_edge;
+      if (poll || traffic_on) wait_table_idle(t_done);
+      else t_done = t_start + 1000.0;
+      model.post_software(EV_TABLE_WRITE, 0, table_id, index, data, t_start, t_done, touch);
+      if (table_id == TABLE_BUFFER_POINTER) begin
+        if (traffic_on) scoreboard.change_ring(index, data[31:0]);
+        else scoreboard.set_ring(index, data[31:0]);
+      end
+    endtask
+
+    task table_read(int table_id, int index, output bit [63:0] data);
+      realtime t_start;
+      realtime t_done;
+      data = 0;
+      reg_write(REG_TABLE_CONTROL, (table_id << 8) | index);
+      t_start = spi.t_last_edge;
+      wait_table_idle(t_done);
+      reg_read(REG_TABLE_DATA_LOW, data[31:0]);
+      if (wide_table(table_id)) reg_read(REG_TABLE_DATA_HIGH, data[63:32]);
+      data_low_known = 0;
+      data_high_known = 0;
+      model.post_software(EV_TABLE_READ, 0, table_id, index, data, t_start, t_done, index);
+    endtask
+
+    task counted_register_read(bit [6:0] address);
+      bit [31:0] value;
+      reg_read(address, value);
+      model.post_software(EV_REGISTER_READ, 0, 0, address, {32'h0, value}, spi.t_select, spi.t_command + REGISTER_WINDOW, TOUCH_ALL);
+    endtask
+
+    task counted_register_clear(bit [6:0] address);
+      reg_write(address, 32'h0);
+      model.post_software(EV_REGISTER_CLEAR, 0, 0, address, 0, spi.t_last_edge, write_taken_latest(), TOUCH_ALL);
+    endtask
+
+    task configure_stream(int stream, bit [63:0] schedule, int ring_log2 = 2, int ring_next = 0,
+                                    bit [63:0] schedule_b = 64'h1);
+      table_write(TABLE_SCHEDULE_A, stream, schedule);
+      table_write(TABLE_SCHEDULE_B, stream, schedule_b == 64'h1 ? schedule : schedule_b);
+      table_write(TABLE_HISTORY, stream, 64'h0);
+      table_write(TABLE_COUNTERS_A, stream, 64'h0);
+      table_write(TABLE_COUNTERS_B, stream, 64'h0);
+      table_write(TABLE_BUFFER_POINTER, stream, {32'h0, ring_entry(stream, ring_log2, ring_next)});
+      foreach (streams_used[i]) if (streams_used[i] == stream) return;
+      streams_used.push_back(stream);
+    endtask
+
+    task configure_streams(int first, int count, bit [63:0] schedule);
+      for (int stream = first; stream < first + count; stream++) table_write(TABLE_SCHEDULE_A, stream, schedule);
+      for (int stream = first; stream < first + count; stream++) table_write(TABLE_SCHEDULE_B, stream, schedule);
+      for (int stream = first; stream < first + count; stream++) table_write(TABLE_HISTORY, stream, 64'h0);
+      for (int stream = first; stream < first + count; stream++) table_write(TABLE_COUNTERS_A, stream, 64'h0);
+      for (int stream = first; stream < first + count; stream++) table_write(TABLE_COUNTERS_B, stream, 64'h0);
+      for (int stream = first; stream < first + count; stream++)
+        table_write(TABLE_BUFFER_POINTER, stream, {32'h0, ring_entry(stream, 2, stream % 4)});
+      for (int stream = first; stream < first + count; stream++) streams_used.push_back(stream);
+    endtask
+
+    // run start and end
+
+    task start_run(int completion_size_log2 = 5);
+      bit [31:0] value;
+      model = new();
+      scoreboard = new(model);
+      jtag.pins.trst_n = 0;
+      host.rst_n = 0;
+      core_cycles(3);
+      #(1.0);
+      host.rst_n = 1;
+      t_reset_release = $realtime;
+      origin_min = $realtime;
+      origin_max = $realtime + 5 * core_period;
+      model.post_software(EV_CHIP_RELEASE, 0, 0, 0, 0, $realtime, $realtime + 4 * core_period, TOUCH_ALL);
+      core_cycles(6);
+      host.checking = 1;
+      #(30.0);
+      jtag.pins.trst_n = 1;
+      reg_expect(REG_ID, 32'hFFFFFFFF, CHIP_ID, "ID after rst_n");
+      reg_expect(REG_CONTROL, 32'hFFFFFFFF, 32'h3, "CONTROL after rst_n");
+      reg_expect(REG_STATUS, 32'h3, 32'h3, "STATUS after rst_n");
+      pulse_pps();
+      reg_write(REG_COMPLETION_BASE, 32'h40000000);
+      reg_write(REG_COMPLETION_SIZE, completion_size_log2);
+      scoreboard.completion_base = 32'h40000000;
+      scoreboard.completion_size_log2 = completion_size_log2;
+    endtask
+
+    task wait_quiet(realtime quiet_ns = 20000.0);
+      wait (!network_a.busy && !network_b.busy);
+      do #(2000.0); while ($realtime - host.last_take < quiet_ns || host.valid === 1'b1);
+    endtask
+
+    task read_latency();
+      bit [31:0] value;
+      reg_read(REG_LATENCY_A, value);
+      if (value[3:0] > latency_worst) latency_worst = value[3:0];
+      if (value[3:0] > 11) bench_miss($sformatf("LATENCY_A is %0d cycles, above 11", value[3:0]));
+      reg_read(REG_LATENCY_B, value);
+      if (value[3:0] > latency_worst) latency_worst = value[3:0];
+      if (value[3:0] > 11) bench_miss($sformatf("LATENCY_B is %0d cycles, above 11", value[3:0]));
+    endtask
+
+    task end_run();
+      bit [31:0] value;
+      bit [63:0] entry;
+      traffic_on = 0;
+      wait_quiet();
+      read_latency();
+      reg_read(REG_QUEUE, value);
+      if (value[7:0] != 0) bench_miss($sformatf("QUEUE level is %0d after the traffic drained", value[7:0]));
+      if (value[15:8] > 32) bench_miss($sformatf("QUEUE highest level %0d is above 32", value[15:8]));
+      foreach (streams_used[i]) begin
+        table_read(TABLE_COUNTERS_A, streams_used[i], entry);
+        table_read(TABLE_COUNTERS_B, streams_used[i], entry);
+      end
+      counted_register_read(7'h0A);
+      counted_register_read(7'h0B);
+      counted_register_read(7'h0C);
+      counted_register_read(7'h0D);
+      #(1000.0);
+      void'(model.finish());
+      scoreboard.finish();
+      if (jtag.unknown_bits != 0) bench_miss($sformatf("tdo unknown on %0d sampled bits", jtag.unknown_bits));
+      $display("run %s: %0d frames sent, %0d completions (%0d without data at buffer 0, %0d at the next slot), %0d data records, %0d beats, %0d model branches at most, queue peak %0d",
+               test_name, model.frames.size(), scoreboard.completions.size(), scoreboard.no_data_zero, scoreboard.no_data_slot,
+               scoreboard.data_records, host.beats, model.branch_peak, value[15:8]);
+      if (miss_count == 0) $display("BENCH PASS");
+      else begin
+        $display("BENCH FAIL");
+        $error("%0d misses in run %s", miss_count, test_name);
+      end
+      $finish;
+    endtask
+
+    // frame helpers
+
+    function tt_frame frame(int stream, int seq, int length = 64, string label = "");
+      return make_frame(stream, seq, length, random, 24'h00F1C1, label);
+    endfunction
+
+    // sends a frame on both networks, network B starting skew_ns after network A (negative: before)
+    task send_both(tt_frame original, realtime skew_ns, tt_frame copy_a = null, tt_frame copy_b = null);
+      realtime now = $realtime;
+      if (copy_a == null) copy_a = copy_frame(original, 0);
+      if (copy_b == null) copy_b = copy_frame(original, 1);
+      fork
+        network_a.send(copy_a, skew_ns < 0 ? now - skew_ns : now);
+        network_b.send(copy_b, skew_ns < 0 ? now : now + skew_ns);
+      join
+    endtask
+
+    // shared senders
+
+    task send_on(int port, tt_frame frame, realtime not_before = 0, int gap_bytes = 12);
+      if (port == 0) network_a.send(frame, not_before, gap_bytes);
+      else network_b.send(frame, not_before, gap_bytes);
+    endtask
+
+    // Each network sends its own list back to back. Network B starts skew_ns after network A
+    // (before it when negative). A gap entry, where given, is the gap in bytes before that frame.
+    task send_lists(tt_frame list_a[$], tt_frame list_b[$], realtime skew_ns, int gaps_a[$] = {}, int gaps_b[$] = {});
+      realtime now = $realtime;
+      fork
+        begin
+          foreach (list_a[i]) send_on(0, list_a[i], i == 0 && skew_ns < 0 ? now - skew_ns : 0, i < gaps_a.size() ? gaps_a[i] : 12);
+        end
+        begin
+          foreach (list_b[i]) send_on(1, list_b[i], i == 0 && skew_ns > 0 ? now + skew_ns : 0, i < gaps_b.size() ? gaps_b[i] : 12);
+        end
+      join
+    endtask
+
+    // copies of one list for both networks
+    task send_redundant(tt_frame frames[$], realtime skew_ns, int gaps[$] = {});
+      tt_frame list_a[$];
+      tt_frame list_b[$];
+      foreach (frames[i]) begin
+        list_a.push_back(copy_frame(frames[i], 0));
+        list_b.push_back(copy_frame(frames[i], 1));
+      end
+      send_lists(list_a, list_b, skew_ns, gaps, gaps);
+    endtask
+
+    // a pair in which the leading port is ahead by lead_ns
+    task send_led(int leader, tt_frame original, realtime lead_ns);
+      send_both(original, leader == 0 ? lead_ns : -lead_ns);
+    endtask
+
+    task history_read(int stream);
+      bit [63:0] entry;
+      table_read(TABLE_HISTORY, stream, entry);
+    endtask
+
+    function realtime slot_ns();
+      return 84 * 8 * 10.0;
+    endfunction
+
+    // line-rate workload
+
+    task run_workload();
+      tt_frame source[$];
+      tt_frame list_a[$];
+      tt_frame list_b[$];
+      int next_seq[int];
+      int slots = 150;
+      int flip = 60;
+      realtime delivered[string];
+      real worst_mean = 0;
+      tt_frame last_frame[2];
+
+      watchdog_ns = 2.5e6;
+      start_networks(20.0, 20.0004, 7.3);
+      start_run();
+      configure_streams(0, 8, schedule_entry(64));
+      configure_stream(9, schedule_entry(64));
+      configure_stream(10, schedule_entry(64));
+      control_write(2'b00);
+      traffic_on = 1;
+
+      for (int stream = 0; stream < 8; stream++) next_seq[stream] = stream == 7 ? 65520 : 1000 * stream + random.below(500);
+      next_seq[9] = 0;
+      next_seq[10] = 0;
+      for (int k = 0; k < slots; k++) begin
+        int stream = k % 8;
+        source.push_back(frame(stream, next_seq[stream], 64, "workload"));
+        next_seq[stream] = (next_seq[stream] + 1) % 65536;
+      end
+
+      // B starts three frames behind A; five frames of an A-only stream then put A two frames behind B
+      for (int i = 0; i < 3; i++) begin
+        list_b.push_back(copy_frame(frame(10, next_seq[10], 64, "B only"), 1));
+        next_seq[10]++;
+      end
+      foreach (source[k]) begin
+        tt_frame copy_a = copy_frame(source[k], 0);
+        tt_frame copy_b = copy_frame(source[k], 1);
+        if (k == flip) begin
+          for (int i = 0; i < 5; i++) begin
+            list_a.push_back(copy_frame(frame(9, next_seq[9], 64, "A only"), 0));
+            next_seq[9]++;
+          end
+        end
+        // a bit error on one network now and then
+        if (random.chance(3)) corrupt(random.chance(50) ? copy_a : copy_b, 30, 8'h10);
+        list_a.push_back(copy_a);
+        list_b.push_back(copy_b);
+      end
+      send_lists(list_a, list_b, 0);
+
+      // figures
+      wait_quiet();
+      foreach (scoreboard.completions[i])
+        if (scoreboard.completions[i].status == STATUS_GOOD)
+          delivered[$sformatf("%0d.%0d.%0d", scoreboard.completions[i].port, scoreboard.completions[i].stream, scoreboard.completions[i].seq)] = scoreboard.completions[i].t;
+      // The figure is taken over runs of consecutive frames that a port delivered itself, so that
+      // the other network's skew does not enter it. It is the least-squares slope of completion
+      // time against frame number, with one intercept per run, because a completion waits up to
+      // a record of the other channel and the two ends of a run alone would carry that wait.
+      foreach (model.frames[i]) last_frame[model.frames[i].port] = model.frames[i];
+      for (int port = 0; port < 2; port++) begin
+        real numbers[$];
+        real times[$];
+        real products = 0;
+        real squares = 0;
+        int position = 0;
+        foreach (model.frames[i]) begin
+          tt_frame sent = model.frames[i];
+          string key = $sformatf("%0d.%0d.%0d", port, sent.stream(), sent.seq());
+          if (sent.port != port) continue;
+          position++;
+          if (position > 8 && delivered.exists(key)) begin
+            numbers.push_back(position);
+            times.push_back(delivered[key] / core_period);
+          end
+          if (!(position > 8 && delivered.exists(key)) || sent == last_frame[port]) begin
+            if (numbers.size() > 1) begin
+              real number_mean = 0;
+              real time_mean = 0;
+              foreach (numbers[k]) begin
+                number_mean += numbers[k] / numbers.size();
+                time_mean += times[k] / numbers.size();
+              end
+              foreach (numbers[k]) begin
+                products += (numbers[k] - number_mean) * (times[k] - time_mean);
+                squares += (numbers[k] - number_mean) * (numbers[k] - number_mean);
+              end
+            end
+            numbers.delete();
+            times.delete();
+          end
+        end
+        if (squares > 0) begin
+          real mean = products / squares;
+          $display("port %s: %0.2f core cycles between its own completions", port == 0 ? "A" : "B", mean);
+          if (mean > worst_mean) worst_mean = mean;
+        end
+      end
+      read_latency();
+      $display("FIGURE frame_cycles %0d", $rtoi(worst_mean + 0.5));
+      $display("FIGURE accept_latency_cycles %0d", latency_worst);
+      if (worst_mean > 790.0) bench_miss($sformatf("frame_cycles %0.1f above the goal of 790", worst_mean));
+      if (latency_worst > 11) bench_miss($sformatf("accept_latency_cycles %0d above the goal of 11", latency_worst));
+    endtask
+
+    // first frame, wrap, sender restart
+
+    task run_first_wrap_restart();
+      tt_frame frames[$];
+      int numbers[$];
+      int gaps[$];
+      int restart_index;
+
+      watchdog_ns = 1.5e6;
+      start_networks(20.0, 20.0, 9.1);
+      start_run();
+      jtag.pins.clock_on = 1;
+      configure_stream(20, schedule_entry(64));
+      configure_stream(21, schedule_entry(64));
+      configure_stream(22, schedule_entry(64));
+      configure_stream(24, schedule_entry(64));
+      host.ready_mode = READY_RANDOM;
+      host.ready_percent = 70;
+      control_write(2'b00);
+      traffic_on = 1;
+
+      // cleared record, first number far from 0; B's copies are held and then dropped
+      send_both(frame(20, 40000), 2000);
+      send_both(frame(20, 40001), 2000);
+
+      // wrap with B two frames behind
+      numbers = '{65533, 65534, 65535, 0, 1, 2};
+      foreach (numbers[i]) frames.push_back(frame(21, numbers[i]));
+      send_redundant(frames, 2 * slot_ns());
+
+      // restart: the new numbers are late until the record is cleared
+      frames.delete();
+      numbers = '{100, 101, 102, 103, 104, 0, 1};
+      foreach (numbers[i]) frames.push_back(frame(22, numbers[i]));
+      send_redundant(frames, 2000);
+      table_write(TABLE_HISTORY, 22, 64'h0, 1);
+      frames.delete();
+      numbers = '{2, 3, 4, 5};
+      foreach (numbers[i]) frames.push_back(frame(22, numbers[i]));
+      send_redundant(frames, 2000);
+
+      // one network alone: repeat, late number, out of order inside the window, repeat
+      numbers = '{50, 51, 52, 52, 10, 30, 30};
+      foreach (numbers[i]) send_on(0, copy_frame(frame(24, numbers[i]), 0));
+
+      wait_quiet();
+      history_read(20);
+      history_read(21);
+      history_read(22);
+      history_read(24);
+    endtask
+
+    // bad copies
+
+    task run_bad_copy();
+      tt_frame original;
+      tt_frame copy_a;
+      tt_frame copy_b;
+
+      watchdog_ns = 2.0e6;
+      start_networks(20.0, 20.05, 3.7);
+      start_run();
+      configure_stream(30, schedule_entry(64));
+      configure_stream(32, schedule_entry(64));
+      host.ready_mode = READY_RANDOM;
+      host.ready_percent = 70;
+      control_write(2'b00);
+      traffic_on = 1;
+
+      // 1001 reads 17385 on A, whose CRC then fails; B's good 1001 and later numbers go through
+      send_both(frame(30, 1000), 2000);
+      original = frame(30, 1001, 64, "corrupted on A");
+      copy_a = copy_frame(original, 0);
+      corrupt(copy_a, 16, 8'h40);
+      send_both(original, 2000, copy_a);
+      for (int seq = 1002; seq < 1005; seq++) send_both(frame(30, seq), 2000);
+
+      // the same with B first and corrupted, A lagging only a little
+      original = frame(30, 1005, 64, "corrupted on B");
+      copy_b = copy_frame(original, 1);
+      corrupt(copy_b, 16, 8'h40);
+      send_both(original, -300, null, copy_b);
+      for (int seq = 1006; seq < 1008; seq++) send_both(frame(30, seq), 500);
+      history_read(30);
+
+      // rx_er and a wrong length on the first copy
+      original = frame(30, 1008, 64, "rx_er on A");
+      copy_a = copy_frame(original, 0);
+      copy_a.error_byte = 50;
+      send_both(original, 1500, copy_a);
+      original = frame(30, 1009, 64, "long on B");
+      copy_b = make_frame(30, 1009, 72, random, 24'h00F1C1, "long on B");
+      copy_b.port = 1;
+      send_both(original, -1500, null, copy_b);
+      send_both(frame(30, 1010), 0);
+
+      // both copies bad
+      original = frame(32, 200, 64, "both bad");
+      copy_a = copy_frame(original, 0);
+      copy_b = copy_frame(original, 1);
+      corrupt(copy_a, 30, 8'h02);
+      corrupt(copy_b, 31, 8'h04);
+      begin
+        realtime now = $realtime;
+        fork
+          network_a.send(copy_a, now);
+          network_b.send(copy_b, now + 40.0);
+        join
+      end
+      send_both(frame(32, 201), 0);
+      history_read(32);
+    endtask
+
+    // soft reset of one port in mid-traffic
+
+    task run_port_reset(int port);
+      int other = 1 - port;
+      bit [1:0] held_in_reset = port == 0 ? 2'b01 : 2'b10;
+      int seq = 0;
+      tt_frame stopped;
+      tt_frame copy_other;
+
+      watchdog_ns = 2.0e6;
+      start_networks(20.0, 20.0007, 5.5);
+      start_run();
+      configure_stream(40, schedule_entry(64));
+      configure_stream(41, schedule_entry(64));
+      configure_stream(42, schedule_entry(0));
+      control_write(2'b00);
+      traffic_on = 1;
+
+      for (int i = 0; i < 4; i++) send_led(port, frame(40 + i % 2, seq++), 1200);
+
+      // reset while this port's copy is tentative and the other port holds its copy
+      fork
+        send_led(port, frame(42, seq++, 300, "cut by reset"), 1200);
+        begin
+          #(300.0);
+          control_write(held_in_reset);
+        end
+      join
+      reg_expect(REG_STATUS, 32'h3, {30'h0, held_in_reset}, "STATUS with one port in reset");
+      for (int i = 0; i < 2; i++) send_led(port, frame(41, seq++, 64, "during reset"), 1200);
+
+      // a frame whose preamble starts in the first cycle after the reset ends
+      begin
+        tt_frame first = frame(40, seq++, 64, "first after release");
+        realtime start;
+        fork
+          control_write(2'b00);
+          begin
+            wait (spi.pins.cs_n === 1'b0);
+            start = $realtime + 79 * spi.half_period + 8 * core_period + 1.0;
+            fork
+              send_on(port, copy_frame(first, port), start);
+              send_on(other, copy_frame(first, other), start + 1200.0);
+            join
+          end
+        join
+      end
+
+      // reset while this port holds the other's copy
+      send_led(other, frame(41, seq++), 1200);
+      fork
+        send_led(other, frame(42, seq++, 300, "held at reset"), 1200);
+        begin
+          #(400.0);
+          control_write(held_in_reset);
+        end
+      join
+
+      // release during a frame on this port: that frame is ignored up to its end
+      fork
+        send_led(port, frame(42, seq++, 300, "release mid-frame"), 1200);
+        begin
+          #(1000.0);
+          control_write(2'b00);
+        end
+      join
+      for (int i = 0; i < 3; i++) send_led(port, frame(40 + i % 2, seq++), 1200);
+
+      history_read(40);
+      history_read(41);
+    endtask
+
+    // rst_n and trst_n in mid-traffic
+
+    task run_reset_chip();
+      tt_frame frames[$];
+      bit [63:0] entry;
+      int seq = 0;
+
+      watchdog_ns = 2.0e6;
+      start_networks(20.0, 20.0003, 3.3);
+      start_run();
+      configure_stream(50, schedule_entry(64));
+      configure_stream(51, schedule_entry(64));
+      configure_stream(52, schedule_entry(64));
+      control_write(2'b00);
+      traffic_on = 1;
+      for (int i = 0; i < 3; i++) send_both(frame(52, 300 + i), 1000);
+
+      // trst_n in mid-traffic, then IDCODE from the first TCK cycle after it
+      jtag.pins.clock_on = 1;
+      for (int i = 0; i < 8; i++) frames.push_back(frame(50 + i % 2, seq++));
+      fork
+        send_redundant(frames, 700);
+        begin
+          bit [3:0] captured;
+          bit [63:0] data_out;
+          @(negedge jtag.pins.tck);
+          jtag.reset_by_tms();
+          jtag.shift_ir(IR_BYPASS, captured);
+          if (captured != 4'b0101) bench_miss($sformatf("TAP: instruction register captured %b, expected 0101", captured));
+          #(12000.0);
+          jtag.pulse_trst();
+          jtag.idle(1);
+          jtag.shift_dr(32, 64'h0, data_out);
+          if (data_out[31:0] != JTAG_IDCODE) bench_miss($sformatf("TAP: first access after trst_n read %h, expected IDCODE %h", data_out[31:0], JTAG_IDCODE));
+          jtag.reset_by_tms();
+        end
+      join
+      jtag.pins.clock_on = 0;
+
+      // rst_n in mid-frame, with an SPI write that starts while rst_n is low
+      frames.delete();
+      for (int i = 0; i < 6; i++) frames.push_back(frame(50 + i % 2, seq++, 64, "around rst_n"));
+      fork
+        send_redundant(frames, 900);
+        begin
+          #(2.4 * slot_ns());
+          fork
+            chip_reset(40);
+            begin
+              bit [31:0] unused;
+              core_cycles(10);
+              spi.transfer(1, REG_CONTROL, 32'h0, unused);
+            end
+          join
+        end
+      join
+      reg_expect(REG_CONTROL, 32'hFFFFFFFF, 32'h3, "CONTROL after a write that started during rst_n");
+      reg_expect(REG_TAG, 32'hFFFFFFFF, 32'h0000F1C1, "TAG after rst_n");
+      reg_expect(REG_COMPLETION_SIZE, 32'hF, 32'h4, "COMPLETION_SIZE after rst_n");
+      table_read(TABLE_COUNTERS_A, 52, entry);
+      table_read(TABLE_COUNTERS_B, 52, entry);
+      reg_write(REG_COMPLETION_BASE, 32'h40000000);
+      reg_write(REG_COMPLETION_SIZE, 5);
+      scoreboard.completion_base = 32'h40000000;
+      scoreboard.completion_size_log2 = 5;
+      for (int stream = 50; stream < 52; stream++) begin
+        table_write(TABLE_HISTORY, stream, 64'h0);
+        table_write(TABLE_BUFFER_POINTER, stream, {32'h0, ring_entry(stream, 2, 1)});
+      end
+      control_write(2'b00);
+      frames.delete();
+      for (int i = 0; i < 4; i++) frames.push_back(frame(50 + i % 2, seq++));
+      send_redundant(frames, 900);
+
+      // rst_n again, and an SPI read that starts in the fourth core cycle after its release
+      frames.delete();
+      for (int i = 0; i < 4; i++) frames.push_back(frame(50 + i % 2, seq++, 64, "around rst_n"));
+      fork
+        send_redundant(frames, 900);
+        begin
+          #(1.5 * slot_ns());
+          chip_reset(20);
+          repeat (4) @(posedge host.core_clk);
+          #(1.0);
+          reg_expect(REG_ID, 32'hFFFFFFFF, CHIP_ID, "ID read from the fourth core cycle after rst_n");
+        end
+      join
+      reg_write(REG_COMPLETION_BASE, 32'h40000000);
+      reg_write(REG_COMPLETION_SIZE, 5);
+      scoreboard.completion_base = 32'h40000000;
+      scoreboard.completion_size_log2 = 5;
+      for (int stream = 50; stream < 52; stream++) begin
+        table_write(TABLE_HISTORY, stream, 64'h0);
+        table_write(TABLE_BUFFER_POINTER, stream, {32'h0, ring_entry(stream, 2, 2)});
+      end
+      control_write(2'b00);
+      frames.delete();
+      for (int i = 0; i < 4; i++) frames.push_back(frame(50 + i % 2, seq++));
+      send_redundant(frames, 900);
+    endtask
+
+    // maximum-size frames
+
+    task run_max_frames();
+      tt_frame frames[$];
+
+      watchdog_ns = 3.0e6;
+      start_networks(20.0, 20.0002, 11.0);
+      start_run();
+      configure_stream(60, schedule_entry(0));
+      configure_stream(61, schedule_entry(1522));
+      control_write(2'b00);
+      traffic_on = 1;
+
+      for (int i = 0; i < 3; i++) frames.push_back(frame(60, 500 + i, 1518, "maximum"));
+      frames.push_back(frame(61, 7, 1522, "1522 bytes"));
+      frames.push_back(frame(60, 503, 1530, "too long"));
+      send_redundant(frames, 3000);
+      send_both(frame(60, 504, 1518, "maximum, B first"), -3000);
+      frames.delete();
+      for (int i = 0; i < 4; i++) frames.push_back(frame(61, 8 + i, 1522));
+      send_redundant(frames, 500);
+      history_read(60);
+      history_read(61);
+    endtask
+
+    // host backpressure, frame queue and staging buffer overflow
+
+    task run_backpressure();
+      tt_frame frames[$];
+      tt_frame none[$];
+      tt_frame list_a[$];
+
+      watchdog_ns = 3.0e6;
+      start_networks(20.0, 20.0005, 2.2);
+      start_run();
+      configure_streams(70, 2, schedule_entry(0));
+      configure_streams(74, 2, schedule_entry(0));
+      control_write(2'b00);
+      traffic_on = 1;
+
+      // ready toggling on every core edge, then in bursts
+      host.ready_mode = READY_RANDOM;
+      host.ready_percent = 50;
+      for (int i = 0; i < 24; i++) frames.push_back(frame(74 + i % 2, i));
+      send_redundant(frames, 1.5 * slot_ns());
+      host.ready_mode = READY_BURSTS;
+      frames.delete();
+      for (int i = 24; i < 40; i++) frames.push_back(frame(74 + i % 2, i));
+      send_redundant(frames, 1.5 * slot_ns());
+      host.ready_mode = READY_ALWAYS;
+      wait_quiet();
+
+      // host stalled: the 16-frame queue of port A fills
+      host.ready_mode = READY_STALL;
+      #(2000.0);
+      for (int i = 0; i < 20; i++) begin
+        tt_frame copy = copy_frame(frame(70, i, 64, "queue"), 0);
+        if (i >= 16) begin
+          copy.may_overflow = 1;
+          copy.must_overflow = i >= 18;
+        end
+        list_a.push_back(copy);
+      end
+      send_lists(list_a, none, 0);
+      #(20000.0);
+      counted_register_read(7'h0C);
+      reg_expect(REG_QUEUE, 32'h0, 32'h0, "QUEUE while stalled");
+      host.ready_mode = READY_ALWAYS;
+      wait_quiet();
+
+      // host stalled: the second maximum frame finds the staging buffer full
+      host.ready_mode = READY_STALL;
+      #(2000.0);
+      list_a.delete();
+      list_a.push_back(copy_frame(frame(71, 0, 1518, "fills staging"), 0));
+      list_a.push_back(copy_frame(frame(71, 1, 1518, "overflows staging"), 0));
+      list_a[1].must_overflow = 1;
+      send_lists(list_a, none, 0);
+      #(20000.0);
+      host.ready_mode = READY_ALWAYS;
+      wait_quiet();
+
+    endtask
+
+    // SPI against traffic, and the drop reasons
+
+    task run_spi_traffic();
+      tt_frame frames[$];
+      tt_frame copy_a;
+      tt_frame copy_b;
+      bit [63:0] entry;
+      bit [31:0] value;
+      int seq[int];
+
+      watchdog_ns = 3.0e6;
+      start_networks(20.0, 20.0006, 6.0);
+      start_run(4);
+
+      // registers
+      reg_expect(REG_TAG, 32'hFFFFFFFF, 32'h0000F1C1, "TAG reset value");
+      reg_expect(REG_COMPLETION_SIZE, 32'hFFFFFFFF, 32'h4, "COMPLETION_SIZE");
+      reg_write(REG_COMPLETION_BASE, 32'h4000002F);
+      reg_expect(REG_COMPLETION_BASE, 32'hFFFFFFFF, 32'h40000020, "COMPLETION_BASE bits 3:0");
+      reg_write(REG_COMPLETION_BASE, 32'h40000000);
+      reg_write(7'h7E, 32'h12345678);
+      reg_expect(7'h7E, 32'hFFFFFFFF, 32'h0, "unused address");
+      spi.transfer(1, REG_TAG, 32'h00ABCDEF, value, 30);
+      reg_expect(REG_TAG, 32'hFFFFFFFF, 32'h0000F1C1, "TAG after a write cut short");
+      reg_expect(REG_SECONDS, 32'hFFFFFFFF, 32'h1, "SECONDS after one pps");
+
+      for (int stream = 80; stream < 84; stream++) configure_stream(stream, schedule_entry(64));
+      configure_stream(84, schedule_entry(64, 0));
+      configure_stream(85, schedule_entry(0, 1, 1, 7000000, 600));
+      configure_stream(86, schedule_entry(64));
+      configure_stream(87, schedule_entry(64, 0));
+      control_write(2'b00);
+      traffic_on = 1;
+      for (int stream = 80; stream < 88; stream++) seq[stream] = 10 * stream;
+
+      // traffic with table accesses against it
+      for (int i = 0; i < 40; i++) begin
+        int stream = 80 + i % 4;
+        frames.push_back(frame(stream, seq[stream]++));
+      end
+      fork
+        send_redundant(frames, 1.5 * slot_ns());
+        begin
+          #(2 * slot_ns());
+          for (int i = 0; i < 4; i++) begin
+            table_read(TABLE_COUNTERS_A, 80 + i, entry);
+            table_read(TABLE_COUNTERS_B, 80 + i, entry);
+          end
+          table_write(TABLE_COUNTERS_A, 81, 64'h0);
+          table_write(TABLE_SCHEDULE_B, 82, schedule_entry(64, 0));
+          table_write(TABLE_BUFFER_POINTER, 83, {32'h0, ring_entry(83, 3, 5)});
+          table_write(TABLE_SCHEDULE_A, 84, schedule_entry(64));
+          table_write(TABLE_SCHEDULE_B, 84, schedule_entry(64));
+          history_read(80);
+          reg_read(REG_QUEUE, value);
+          if (value[15:8] > 32) bench_miss($sformatf("QUEUE highest level %0d", value[15:8]));
+          for (int i = 0; i < 4; i++) table_read(TABLE_COUNTERS_A, 80 + i, entry);
+        end
+      join
+      scoreboard.settle_ring(83);
+
+      // newly scheduled stream, expected length, rx_er, trailing dibits
+      frames.delete();
+      frames.push_back(frame(84, seq[84]++));
+      frames.push_back(frame(84, seq[84]++));
+      send_redundant(frames, 1000);
+      send_both(frame(86, seq[86]++, 68, "wrong length"), 1000);
+      send_both(frame(86, seq[86]++), 1000);
+      copy_a = copy_frame(frame(80, seq[80], 64, "rx_er on A"), 0);
+      copy_a.error_byte = 33;
+      copy_b = copy_frame(copy_a, 1);
+      copy_b.error_byte = -1;
+      send_on(0, copy_a);
+      send_on(1, copy_b);
+      seq[80]++;
+      copy_a = copy_frame(frame(81, seq[81]++, 64, "trailing dibits"), 0);
+      copy_a.trailing_dibits = 3;
+      send_on(0, copy_a);
+
+      // drops without the tag, and an unscheduled stream
+      copy_a = copy_frame(make_frame(80, 5, 64, random, 24'h0008AA, "foreign EtherType"), 0);
+      send_on(0, copy_a);
+      copy_b = copy_frame(make_frame(80, 5, 64, random, 24'h05F1C1, "foreign high byte"), 1);
+      send_on(1, copy_b);
+      copy_b = copy_frame(frame(80, 6, 64, "short"), 1);
+      copy_b.bytes = copy_b.bytes[0:15];
+      copy_b.received = 16;
+      send_on(1, copy_b);
+      send_both(frame(87, seq[87]++, 64, "unscheduled"), 1000);
+      counted_register_read(7'h0A);
+      counted_register_clear(7'h0A);
+      counted_register_read(7'h0B);
+
+      // receive window through the end of the second
+      pulse_pps();
+      send_both(frame(85, seq[85]++, 64, "inside window"), 500);
+      reg_read(REG_TIME, value);
+      begin
+        realtime tick = 16.0 * core_period;
+        int low = int'($floor((spi.t_select - origin_max) / tick)) - 1;
+        int high = int'($floor((spi.t_command + REGISTER_WINDOW - origin_min) / tick)) + 1;
+        if (value[22:0] < low || value[22:0] > high) bench_miss($sformatf("TIME reads %0d, expected %0d..%0d", value[22:0], low, high));
+      end
+      reg_expect(REG_SECONDS, 32'hFFFFFFFF, 32'h2, "SECONDS after two pps");
+      wait ($realtime > origin_max + 100000.0);
+      send_both(frame(85, seq[85]++, 64, "outside window"), 500);
+
+      // new tag: frames with the old one are untagged
+      tag_write(24'h01F1C2);
+      send_both(frame(80, seq[80]++, 64, "old tag"), 1000);
+      send_both(make_frame(80, seq[80]++, 64, random, 24'h01F1C2, "new tag"), 1000);
+      tag_write(24'h00F1C1);
+      send_both(frame(80, seq[80]++), 1000);
+      reg_write(REG_QUEUE, 32'h0);
+      wait_quiet();
+      reg_expect(REG_QUEUE, 32'hFFFF, 32'h0, "QUEUE after its highest level was cleared");
+      history_read(80);
+      history_read(84);
+    endtask
+
+    // TAP and memory test
+
+    task run_mbist();
+      bit [3:0] captured;
+      bit [63:0] data_out;
+      bit [63:0] status;
+      realtime t_start;
+      realtime t_done;
+      tt_frame frames[$];
+      int polls = 0;
+
+      watchdog_ns = 1.5e6;
+      start_networks(20.0, 20.0, 4.0);
+      start_run();
+      jtag.pins.clock_on = 1;
+
+      // after trst_n the TAP holds IDCODE
+      @(negedge jtag.pins.tck);
+      jtag.idle(1);
+      jtag.shift_dr(32, 64'h0, data_out);
+      if (data_out[31:0] != JTAG_IDCODE) bench_miss($sformatf("TAP: IDCODE %h after trst_n, expected %h", data_out[31:0], JTAG_IDCODE));
+      jtag.reset_by_tms();
+      jtag.shift_ir(IR_BYPASS, captured);
+      if (captured != 4'b0101) bench_miss($sformatf("TAP: instruction register captured %b, expected 0101", captured));
+      jtag.shift_dr(9, 64'h1A5, data_out);
+      if (data_out[8:0] != 9'h14A) bench_miss($sformatf("TAP: BYPASS returned %h for 1A5, expected 14A", data_out[8:0]));
+      jtag.shift_ir(4'h3, captured);
+      jtag.shift_dr(9, 64'h0F3, data_out);
+      if (data_out[8:0] != 9'h1E6) bench_miss($sformatf("TAP: unused instruction 3 returned %h for 0F3, expected BYPASS (1E6)", data_out[8:0]));
+      jtag.reset_by_tms();
+      jtag.shift_dr(32, 64'h0, data_out);
+      if (data_out[31:0] != JTAG_IDCODE) bench_miss($sformatf("TAP: IDCODE %h after five TMS-high cycles", data_out[31:0]));
+
+      // refused while port A is out of soft reset
+      control_write(2'b10);
+      jtag.shift_ir(IR_MBIST_START, captured);
+      jtag.shift_dr(1, 64'h1, data_out);
+      #(2000.0);
+      jtag.shift_ir(IR_MBIST_STATUS, captured);
+      jtag.shift_dr(16, 64'h0, status);
+      if (status[15] != 1 || status[2] != 0 || status[0] != 0)
+        bench_miss($sformatf("TAP: MBIST_STATUS %h after a start with port A running, expected refused (bit 15) and not running", status[15:0]));
+      reg_expect(REG_STATUS, 32'h38, 32'h0, "STATUS after a refused start");
+      control_write(2'b11);
+
+      // accepted start, trst_n during the run and IDCODE from the first TCK cycle after it
+      model.post_software(EV_MEMORY_TEST, 0, 0, 0, 0, $realtime, $realtime + 200000.0, TOUCH_ALL);
+      jtag.shift_ir(IR_MBIST_START, captured);
+      jtag.shift_dr(1, 64'h1, data_out);
+      t_start = $realtime;
+      #(3000.0);
+      reg_expect(REG_STATUS, 32'h38, 32'h08, "STATUS while MBIST runs");
+      jtag.shift_ir(IR_MBIST_STATUS, captured);
+      jtag.shift_dr(16, 64'h0, status);
+      if (status[2] != 1 || status[0] != 0 || status[15] != 0)
+        bench_miss($sformatf("TAP: MBIST_STATUS %h during a run, expected running", status[15:0]));
+      #(10000.0);
+      jtag.pulse_trst();
+      jtag.idle(1);
+      jtag.shift_dr(32, 64'h0, data_out);
+      if (data_out[31:0] != JTAG_IDCODE) bench_miss($sformatf("TAP: first access after trst_n read %h, expected IDCODE", data_out[31:0]));
+      jtag.reset_by_tms();
+      jtag.shift_ir(IR_MBIST_STATUS, captured);
+      do begin
+        #(5000.0);
+        jtag.shift_dr(16, 64'h0, status);
+        polls++;
+      end while (status[0] != 1 && polls < 60);
+      t_done = $realtime;
+      $display("MBIST done after %0.0f core cycles, status %h", (t_done - t_start) / core_period, status[15:0]);
+      if (status[0] != 1) bench_miss("TAP: MBIST never reports done");
+      if (status[1] != 1 || status[2] != 0 || status[14:3] != 0 || status[15] != 0)
+        bench_miss($sformatf("TAP: MBIST_STATUS %h at the end, expected done and pass only", status[15:0]));
+      if ((t_done - t_start) / core_period < 9000.0)
+        bench_miss($sformatf("MBIST finished after %0.0f core cycles, a full run takes about 10240", (t_done - t_start) / core_period));
+      reg_expect(REG_STATUS, 32'h38, 32'h30, "STATUS after MBIST");
+      reg_expect(REG_MBIST_RESULT, 32'h1FFF, 32'h0, "MBIST_RESULT after a passing run");
+      jtag.shift_dr(16, 64'h0, data_out);
+      if (data_out[15:0] != status[15:0]) bench_miss($sformatf("TAP: MBIST_STATUS changed from %h to %h after done", status[15:0], data_out[15:0]));
+      jtag.pins.clock_on = 0;
+
+      // tables reloaded, traffic flows again
+      configure_stream(90, schedule_entry(64));
+      configure_stream(91, schedule_entry(64));
+      control_write(2'b00);
+      traffic_on = 1;
+      for (int i = 0; i < 6; i++) frames.push_back(frame(90 + i % 2, i));
+      send_redundant(frames, 1500);
+    endtask
+
+    // a reference clock that stops mid-frame, on each network in turn
+
+    task run_clock_stop();
+      int seq = 0;
+
+      watchdog_ns = 1.0e6;
+      start_networks(20.0, 20.0007, 5.5);
+      start_run();
+      configure_stream(40, schedule_entry(64));
+      configure_stream(41, schedule_entry(64));
+      host.ready_mode = READY_RANDOM;
+      host.ready_percent = 70;
+      control_write(2'b00);
+      traffic_on = 1;
+      for (int port = 0; port < 2; port++) begin
+        int other = 1 - port;
+        tt_frame stopped;
+        tt_frame copy_other;
+        for (int i = 0; i < 2; i++) send_led(port, frame(40 + i % 2, seq++), 1200);
+        // the stopped copy is tentative: it times out and the held copy goes out
+        stopped = frame(40, seq++, 64, "clock stops");
+        copy_other = copy_frame(stopped, other);
+        stopped = copy_frame(stopped, port);
+        stopped.stop_byte = 40;
+        begin
+          realtime now = $realtime;
+          fork
+            send_on(port, stopped, now);
+            send_on(other, copy_other, now + 1200.0);
+          join
+        end
+        for (int i = 0; i < 3; i++) send_led(port, frame(41 - i % 2, seq++, 64, "after the stop"), 1200);
+      end
+      history_read(40);
+      history_read(41);
+    endtask
+
+    // a soft-reset write whose last bit is taken at_ns from now
+    task control_at(bit [1:0] value, realtime at_ns);
+      #(at_ns - 79 * spi.half_period);
+      control_write(value);
+    endtask
+
+    // a history clear whose table access starts at_ns from now; the data registers are zeroed first
+    task clear_at(int stream, realtime at_ns);
+      realtime start = $realtime;
+      reg_write(REG_TABLE_DATA_LOW, 32'h0);
+      reg_write(REG_TABLE_DATA_HIGH, 32'h0);
+      data_low_cache = 0;
+      data_high_cache = 0;
+      data_low_known = 1;
+      data_high_known = 1;
+      #(start + at_ns - 79 * spi.half_period - $realtime);
+      reg_write(REG_TABLE_CONTROL, 32'h1000 | (TABLE_HISTORY << 8) | stream);
+      model.post_software(EV_TABLE_WRITE, 0, TABLE_HISTORY, stream, 64'h0, spi.t_last_edge, spi.t_last_edge + 2000.0, stream);
+    endtask
+
+    // copies of one number on both networks from given starts
+    task send_copies(tt_frame copy_a, tt_frame copy_b, realtime start_a, realtime start_b);
+      realtime now = $realtime;
+      fork
+        network_a.send(copy_a, now + start_a);
+        network_b.send(copy_b, now + start_b);
+      join
+    endtask
+
+    function tt_frame bad_copy(int stream, int seq, int length, int port, string label);
+      tt_frame copy = copy_frame(make_frame(stream, seq, length, random, 24'h00F1C1, label), port);
+      corrupt(copy, length - 10, 8'h20);
+      return copy;
+    endfunction
+
+    // Cases of the protocol models. The models step cycle by cycle; from the pins the crossing
+    // events are only brought within a few cycles of each other, and swept across that range.
+    task protocol_cases();
+      int stream = 34;
+      realtime word4 = 32 * 20.0 + 20 * 80.0;
+      realtime end_64 = 32 * 20.0 + 64 * 80.0 + 40.0;
+      realtime end_300 = 32 * 20.0 + 300 * 80.0 + 40.0;
+      realtime lead = 4000.0;
+      tt_frame copy_a;
+      tt_frame copy_b;
+
+      // release crossing the held copy's bad end: A's long copy is tentative, B holds a bad copy
+      for (int i = 0; i < 3; i++) begin
+        copy_a = copy_frame(make_frame(stream, 12 + i, 300, random, 24'h00F1C1, "tentative, reset"), 0);
+        copy_b = bad_copy(stream, 12 + i, 64, 1, "held, ends bad");
+        fork
+          send_copies(copy_a, copy_b, lead, lead + 400.0);
+          control_at(2'b01, lead + 400.0 + end_64 + (i - 1) * 60.0);
+        join
+        control_write(2'b00);
+      end
+
+      // good end followed by a port reset: B's later copy is a duplicate
+      for (int i = 0; i < 2; i++) begin
+        tt_frame original = frame(stream, 30 + i, 64, "good end then reset");
+        fork
+          send_copies(copy_frame(original, 0), copy_frame(original, 1), lead, lead + 4500.0);
+          control_at(2'b01, lead + end_64 + i * 60.0);
+        join
+        control_write(2'b00);
+      end
+
+      // lookup against a queued commit: B's lookup meets A's end
+      for (int i = 0; i < 5; i++) begin
+        tt_frame original = frame(stream, 40 + i, 64, "lookup at the commit");
+        send_copies(copy_frame(original, 0), copy_frame(original, 1), 0, end_64 - word4 + (i - 2) * 50.0);
+      end
+
+      // reset of the tentative port, then of the holding port
+      begin
+        tt_frame original = frame(stream, 50, 64, "tentative port reset");
+        fork
+          send_copies(copy_frame(original, 0), copy_frame(original, 1), lead, lead + 600.0);
+          control_at(2'b01, lead + 600.0 + word4 + 500.0);
+        join
+        control_write(2'b00);
+        original = frame(stream, 51, 64, "holding port reset");
+        fork
+          send_copies(copy_frame(original, 0), copy_frame(original, 1), lead, lead + 600.0);
+          control_at(2'b10, lead + 600.0 + word4 + 500.0);
+        join
+        control_write(2'b00);
+        send_both(frame(stream, 52), 600);
+      end
+
+      // corrupted copy on the holding port: B's next frame reads as the number B holds
+      copy_a = bad_copy(stream, 60, 300, 0, "long, ends bad");
+      copy_b = copy_frame(frame(stream, 60, 64, "held, ends good"), 1);
+      fork
+        send_copies(copy_a, copy_b, 0, 500.0);
+        begin
+          tt_frame corrupted = copy_frame(frame(stream, 61, 64, "61 read as 60"), 1);
+          corrupt(corrupted, 17, 8'h01);
+          #(600.0);
+          network_b.send(corrupted);
+        end
+      join
+      send_on(0, copy_frame(frame(stream, 61, 64, "61 on A"), 0));
+
+      // held copy that ended good, with the holding port's next frame accepted behind it
+      copy_b = bad_copy(stream, 70, 300, 1, "long, ends bad");
+      copy_a = copy_frame(frame(stream, 70, 64, "held, ends good"), 0);
+      fork
+        send_copies(copy_a, copy_b, 500.0, 0);
+        begin
+          #(600.0);
+          network_a.send(copy_frame(frame(stream, 71, 64, "behind the held copy"), 0));
+        end
+      join
+      history_read(stream);
+
+      // reset of a port around its own decision
+      for (int i = 0; i < 3; i++) begin
+        tt_frame original = frame(stream, 80 + i, 64, "reset at the decision");
+        fork
+          send_copies(copy_frame(original, 0), copy_frame(original, 1), lead, lead + 800.0);
+          control_at(2'b01, lead + word4 + i * 100.0);
+        join
+        control_write(2'b00);
+      end
+
+      // SPI clear of the record against a lookup and against a commit
+      for (int i = 0; i < 2; i++) begin
+        tt_frame original = frame(35, 5 + i, 64, "clear against traffic");
+        fork
+          send_copies(copy_frame(original, 0), copy_frame(original, 1), 3 * lead, 3 * lead + 300.0);
+          clear_at(35, 3 * lead + (i == 0 ? word4 : end_64));
+        join
+      end
+      send_both(frame(35, 7), 300);
+      history_read(35);
+    endtask
+
+    // cases from the design review and the protocol models
+
+    task run_review_cases();
+      tt_frame frames[$];
+      tt_frame original;
+      tt_frame copy_a;
+      tt_frame copy_b;
+      tt_frame filler;
+      int numbers[$];
+      int gaps[$];
+      int restart_index;
+
+      watchdog_ns = 3.0e6;
+      start_networks(20.0, 20.05, 3.7);
+      start_run();
+      configure_stream(31, schedule_entry(64));
+      configure_stream(32, schedule_entry(64));
+      configure_stream(33, schedule_entry(64));
+      configure_stream(72, schedule_entry(0));
+      configure_stream(73, schedule_entry(0));
+      configure_stream(22, schedule_entry(64));
+      configure_stream(34, schedule_entry(0));
+      configure_stream(35, schedule_entry(64));
+      control_write(2'b00);
+      traffic_on = 1;
+
+      // case a: A loses 10 and receives 11 while B receives 10
+      send_both(frame(31, 8), 0);
+      send_both(frame(31, 9), 0);
+      begin
+        realtime now = $realtime;
+        fork
+          network_a.send(copy_frame(frame(31, 11, 64, "A after losing 10"), 0), now);
+          network_b.send(copy_frame(frame(31, 10, 64, "B"), 1), now);
+        join
+      end
+      send_on(1, copy_frame(frame(31, 11), 1));
+      send_both(frame(31, 12), 0);
+      history_read(31);
+
+      // case b: one copy fails at its end with the other within a few core cycles of it: CRC, length
+      // (four bytes long, so it ends after the good copy) or rx_er. Network B's clock runs 0.25%
+      // slow, so the sub-cycle offset moves from pair to pair.
+      for (int i = 0; i < 18; i++) begin
+        int bad_port = i % 2;
+        int kind = (i / 2) % 3;
+        realtime skew = (i % 5 - 2) * 20.0;
+        int seq = 100 + 2 * i;
+        int stream = kind == 1 ? 33 : 32;
+        tt_frame good = frame(stream, seq, 64, "near pair");
+        tt_frame bad;
+        if (kind == 1) begin
+          bad = make_frame(stream, seq, 68, random, 24'h00F1C1, "long copy");
+        end else begin
+          bad = copy_frame(good, bad_port);
+          if (kind == 0) corrupt(bad, 40, 8'h01);
+          else bad.error_byte = 60;
+        end
+        bad.port = bad_port;
+        if (bad_port == 0) begin
+          realtime now = $realtime;
+          fork
+            network_a.send(bad, now);
+            network_b.send(copy_frame(good, 1), now + skew);
+          join
+        end else begin
+          realtime now = $realtime;
+          fork
+            network_a.send(copy_frame(good, 0), now + skew);
+            network_b.send(bad, now);
+          join
+        end
+        // the holding port's next frame
+        send_both(frame(stream, seq + 1, 64, "next"), skew);
+      end
+
+      history_read(32);
+      history_read(33);
+
+      // case c: the tentative copy on A overflows while B holds the good one
+      wait_quiet();
+      host.ready_mode = READY_STALL;
+      #(2000.0);
+      filler = copy_frame(frame(72, 0, 1518, "fills staging A"), 0);
+      send_on(0, filler);
+      original = frame(73, 0, 1518, "overflow with held copy");
+      copy_a = copy_frame(original, 0);
+      copy_a.must_overflow = 1;
+      send_both(original, 2000, copy_a);
+      #(20000.0);
+      host.ready_mode = READY_ALWAYS;
+      wait_quiet();
+      frames.delete();
+      for (int i = 1; i < 4; i++) frames.push_back(frame(73, i));
+      send_redundant(frames, 1000);
+      history_read(73);
+
+      // case d: restart with B two frames behind, the record cleared once both networks are past the old numbers
+      frames.delete();
+      numbers = '{100, 101, 102, 103, 104, 0, 1, 2, 3, 4, 5};
+      foreach (numbers[i]) frames.push_back(frame(22, numbers[i]));
+      restart_index = 7;
+      gaps = '{12, 12, 12, 12, 12, 12, 12, 500};
+      fork
+        send_redundant(frames, 2 * slot_ns(), gaps);
+        begin
+          int base = network_b.frames_sent;
+          wait (network_b.frames_sent >= base + restart_index);
+          table_write(TABLE_HISTORY, 22, 64'h0);
+        end
+      join
+      history_read(22);
+
+      protocol_cases();
+    endtask
+  endclass
+
+endpackage

@@ -1,0 +1,21 @@
+set constraint_dir [file dirname [file normalize [info script]]]
+
+source $constraint_dir/clocks_func.tcl
+
+# functional clock at every clock_mux, reset synchronizers in use
+set_case_analysis 0 [get_ports test_mode]
+# scan flops take their functional input
+set_case_analysis 0 [get_ports scan_en]
+
+# The clock_mux already passes only the functional clock, but the timer's check for registers
+# with several clocks ignores the case analysis.
+set_disable_timing -from A1 -to X [get_cells {u_core.u_rmii_a_clock_mux.u_mux u_core.u_rmii_b_clock_mux.u_mux u_core.u_tck_clock_mux.u_mux}]
+
+source $constraint_dir/environment.tcl
+
+source /opt/signoff/sdc.tcl
+source $constraint_dir/io_rmii.tcl
+source $constraint_dir/io_host.tcl
+source $constraint_dir/io_jtag.tcl
+source $constraint_dir/io_async.tcl
+source $constraint_dir/crossings.tcl

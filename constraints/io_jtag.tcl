@@ -1,0 +1,12 @@
+set reference [at_mean_arrival tck]
+set_input_delay {*}$reference -max 15.0 [get_ports {tms tdi}]
+set_input_delay {*}$reference -min 0.0 [get_ports {tms tdi}]
+set_output_delay {*}$reference -max 15.0 [get_ports tdo]
+set_output_delay {*}$reference -min 0.0 [get_ports tdo]
+set_input_delay {*}$reference 0.0 [get_ports trst_n]
+
+# trst_n is released through the TAP reset synchronizer, so one core period bounds it as it
+# bounds the other asynchronous inputs.
+set_max_delay 8.511 -ignore_clock_latency -from [get_ports trst_n]
+# no removal check on an asynchronous input
+set_false_path -hold -from [get_ports trst_n]

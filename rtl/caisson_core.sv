@@ -74,6 +74,7 @@ module caisson_core #(
     .reset_n    (rst_n),
     .soft_reset (1'b0),
     .test_mode  (test_mode),
+    .test_reset_n (rst_n),
     .reset_n_out(core_rst_n)
   );
 
@@ -82,6 +83,7 @@ module caisson_core #(
     .reset_n    (rst_n),
     .soft_reset (soft_reset_a),
     .test_mode  (test_mode),
+    .test_reset_n (rst_n),
     .reset_n_out(port_a_rst_n)
   );
 
@@ -90,6 +92,7 @@ module caisson_core #(
     .reset_n    (rst_n),
     .soft_reset (soft_reset_b),
     .test_mode  (test_mode),
+    .test_reset_n (rst_n),
     .reset_n_out(port_b_rst_n)
   );
 
@@ -98,6 +101,7 @@ module caisson_core #(
     .reset_n    (rst_n),
     .soft_reset (soft_reset_a),
     .test_mode  (test_mode),
+    .test_reset_n (rst_n),
     .reset_n_out(rmii_a_rst_n)
   );
 
@@ -106,15 +110,17 @@ module caisson_core #(
     .reset_n    (rst_n),
     .soft_reset (soft_reset_b),
     .test_mode  (test_mode),
+    .test_reset_n (rst_n),
     .reset_n_out(rmii_b_rst_n)
   );
 
-  // the tap is reset by trst_n alone, except in test mode
+  // the tap is reset by trst_n alone, and by rst_n in test mode
   reset_sync u_tck_reset_sync (
     .clk        (tck_clk),
-    .reset_n    (test_mode ? rst_n : trst_n),
+    .reset_n    (trst_n),
     .soft_reset (1'b0),
     .test_mode  (test_mode),
+    .test_reset_n (rst_n),
     .reset_n_out(tck_rst_n)
   );
 

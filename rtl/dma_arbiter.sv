@@ -67,7 +67,8 @@ module dma_arbiter (
   end
 
   assign space = !beat_valid || beat_ready;
-  assign transfer = owner_valid && source_valid[owner] && space;
+  // owner never takes the value 3, and the guard keeps the three-entry selects defined
+  assign transfer = owner_valid && (owner != 2'd3) && source_valid[owner] && space;
 
   always_comb begin
     source_pop = 3'd0;

@@ -3,6 +3,7 @@ module reset_sync (
   input  logic reset_n,
   input  logic soft_reset,
   input  logic test_mode,
+  input  logic test_reset_n,
   output logic reset_n_out
 );
 
@@ -19,7 +20,14 @@ module reset_sync (
     .q     (released)
   );
 
-  // in test mode the pad drives the domain reset, so no scan pattern can reset it
-  assign reset_n_out = test_mode ? reset_n : released;
+  // In test mode the rst_n pad drives the domain reset, so no scan pattern can reset it. The
+  // select is a kit mux, so that synthesis keeps test_mode as its only select and rst_n never
+  // reaches a domain that another reset owns in functional mode.
+  sg13g2_mux2_1 u_mux (
+    .A0 (released),
+    .A1 (test_reset_n),
+    .S  (test_mode),
+    .X  (reset_n_out)
+  );
 
 endmodule

@@ -46,6 +46,7 @@ module control_tb;
     .reset_n     (rst_n),
     .soft_reset  (1'b0),
     .test_mode   (1'b0),
+    .test_reset_n (1'b1),
     .reset_n_out (core_rst_n)
   );
 
@@ -54,6 +55,7 @@ module control_tb;
     .reset_n     (rst_n),
     .soft_reset  (soft_reset_a),
     .test_mode   (1'b0),
+    .test_reset_n (1'b1),
     .reset_n_out (port_a_rst_n)
   );
 
@@ -62,6 +64,7 @@ module control_tb;
     .reset_n     (rst_n),
     .soft_reset  (soft_reset_b),
     .test_mode   (1'b0),
+    .test_reset_n (1'b1),
     .reset_n_out (port_b_rst_n)
   );
 
@@ -70,6 +73,7 @@ module control_tb;
     .reset_n     (trst_n),
     .soft_reset  (1'b0),
     .test_mode   (1'b0),
+    .test_reset_n (1'b1),
     .reset_n_out (tck_rst_n)
   );
 

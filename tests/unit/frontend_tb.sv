@@ -54,6 +54,7 @@ module frontend_tb;
     .reset_n     (~write_reset),
     .soft_reset  (1'b0),
     .test_mode   (1'b0),
+    .test_reset_n (1'b1),
     .reset_n_out (rmii_rst_n)
   );
 
@@ -62,6 +63,7 @@ module frontend_tb;
     .reset_n     (~read_reset),
     .soft_reset  (1'b0),
     .test_mode   (1'b0),
+    .test_reset_n (1'b1),
     .reset_n_out (port_rst_n)
   );
 
@@ -70,6 +72,7 @@ module frontend_tb;
     .reset_n     (~core_reset),
     .soft_reset  (1'b0),
     .test_mode   (1'b0),
+    .test_reset_n (1'b1),
     .reset_n_out (core_rst_n)
   );
 

@@ -91,11 +91,16 @@ dict for {row spec} $macro_rows {
 
 # the design
 set_thread_count 4
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
+read_lef $platform_lef/sg13g2_io.lef
 foreach master $sram_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
+  if {[file exists $platform_lef/$master.lef]} {
+    read_lef $platform_lef/$master.lef
+  } else {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
 }
 read_def $::env(DEF)
 set block [ord::get_db_block]

@@ -1,0 +1,50 @@
+BUILD := build
+RTL_FILES := $(shell cat rtl/files.f)
+
+.PHONY: all ci model unit bench synth floorplan place eqcheck picture check-floorplan early signoff signoff-ci clean
+
+all: place
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/checks.mk
+-include checks/checks.mk
+include tools/sim.mk
+include tb.mk
+include tests/unit/redundancy.mk
+include tests/unit/frontend.mk
+include tests/unit/host.mk
+include tests/unit/control.mk
+
+# protocol models, outside continuous integration
+model:
+	$(MAKE) -C model/murphi
+
+unit: unit-redundancy unit-frontend unit-host unit-control
+
+# sign-off groups that need only the sources
+signoff-ci:
+	signoff run signoff/caisson.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+
+early: $(BUILD)/place/caisson_chip.def
+	signoff run signoff/caisson.toml --early $(BUILD)/place/caisson_chip.def --out $(BUILD)/signoff/early
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS = signoff-ci place check-floorplan check-floorplan-bad eqcheck early check-reset-x check-reset-x-bad
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		echo "== make $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff:
+	signoff run signoff/caisson.toml --out $(BUILD)/signoff/caisson
+
+clean:
+	rm -rf $(BUILD)/*

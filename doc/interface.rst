@@ -232,7 +232,7 @@ After the last chunk of a frame, a completion record of 8 data beats is written 
    * - 3
      - staging buffer or frame queue overflow
 
-A completion is posted for every accepted frame, including a held copy once it is accepted. A frame that fails before its first chunk reports buffer address 0, and its stream's ring does not advance. Each port's records are in strict frame order: a frame's first data record waits until the completion of the port's previous frame has left the completion queue. A dropped copy, and a held copy that is dropped, gives no record at all. Records of one port go out in the order the port received its frames, and each frame's completion follows its last data record. Records of the two ports interleave at record boundaries, and their order is free.
+A completion is posted for every accepted frame, including a held copy once it is accepted. The DMA takes a frame's buffer when it prepares the frame's first chunk. A frame that fails before any of its data has left reports either buffer address 0 with its ring unchanged, or the ring's next buffer with the ring advanced, depending on whether the failure reached the DMA before or after it took the buffer. Each port's records are in strict frame order: a frame's first data record waits until the completion of the port's previous frame has left the completion queue. A dropped copy, and a held copy that is dropped, gives no record at all. Records of one port go out in the order the port received its frames, and each frame's completion follows its last data record. Records of the two ports interleave at record boundaries, and their order is free.
 
 While ``host_ready`` is low, completions wait in the completion queue (16 entries) and frame data waits in the staging buffers (512 words per port). A frame that finds its port's staging buffer full, or its port's queue of 16 frames full, ends as not good with status 3, is counted in ``OVERFLOW_A`` or ``OVERFLOW_B``, and is never overwritten by later words. A frame that finds the staging buffer full before its decision, or the frame queue full at its decision, is dropped with no completion record but is counted the same way. The redundant copy on the other network, if held, is then accepted.
 

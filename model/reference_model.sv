@@ -50,6 +50,7 @@ package caisson_model_pkg;
   localparam int FATE_HELD = 4;
   localparam int FATE_DONE = 5;
   localparam int FATE_KILLED = 6;
+  localparam int FATE_REFUSED = 7;
 
   typedef enum int {
     EV_CLASSIFY,
@@ -195,8 +196,11 @@ package caisson_model_pkg;
     int error_byte = -1;
     int stop_byte = -1;
     int trailing_dibits = 0;
+    bit bad_delimiter;
     bit may_overflow;
     bit must_overflow;
+    bit may_find_full;
+    bit must_find_full;
     string label;
     realtime t_start;
     realtime t_word[$];
@@ -720,10 +724,7 @@ package caisson_model_pkg;
       end
       case (e.kind)
         EV_CLASSIFY: classify(state, e.frame, after);
-        EV_LOOKUP: begin
-          lookup(state, e.frame);
-          after.push_back(state);
-        end
+        EV_LOOKUP: lookup_full(state, e.frame, after);
         EV_END: frame_end(state, e.frame, after);
         EV_PORT_RESET: begin
           port_reset(state, e.port, e.t_max);
@@ -793,6 +794,14 @@ package caisson_model_pkg;
         ignored.fate[frame.id] = FATE_KILLED;
         after.push_back(ignored);
       end
+      // A carrier with no byte after the delimiter may or may not count as a frame. Without a
+      // delimiter the receiver may find a false one among the bytes and count a frame without the tag.
+      if (frame.received == 0 || frame.bad_delimiter) begin
+        state.untagged_high[port]++;
+        state.fate[frame.id] = FATE_DROPPED;
+        after.push_back(state);
+        return;
+      end
       if (frame.received < 18 || frame.ethertype() != state.tag[15:0] || frame.stream_high() != state.tag[23:16]) begin
         state.untagged_low[port]++;
         state.untagged_high[port]++;
@@ -853,6 +862,23 @@ package caisson_model_pkg;
       entry.length_high = frame.received;
       entry.epoch = epoch;
       return entry;
+    endfunction
+
+    // a frame that finds its staging buffer or frame queue full at the decision is refused
+    function void lookup_full(branch_state state, tt_frame frame, ref branch_state after[$]);
+      bit needs_room = state.fate.exists(frame.id) && state.fate[frame.id] == FATE_CLASSIFIED &&
+                       !state.port_reset[frame.port] && !state.chip_reset;
+      if (needs_room && (frame.may_find_full || frame.must_find_full)) begin
+        branch_state refused = frame.must_find_full ? state : state.copy();
+        count(refused, frame.port, frame.stream(), 2, 1);
+        refused.overflow_low[frame.port]++;
+        refused.overflow_high[frame.port]++;
+        refused.fate[frame.id] = FATE_REFUSED;
+        after.push_back(refused);
+        if (frame.must_find_full) return;
+      end
+      lookup(state, frame);
+      after.push_back(state);
     endfunction
 
     function void lookup(branch_state state, tt_frame frame);

@@ -56,7 +56,11 @@ module rmii_rx (
   // byte and word assembly
   always_comb begin
     data_next = data;
-    data_next[{position, 1'b0} +: 2] = dibit;
+    for (int slot = 0; slot < 16; slot++) begin
+      if (position == 4'(slot)) begin
+        data_next[slot*2 +: 2] = dibit;
+      end
+    end
   end
 
   assign byte_done = (state == DATA) & dibit_valid & (position[1:0] == 2'd3);

@@ -41,6 +41,7 @@ package caisson_bfm_pkg;
 
       // preamble and start-of-frame delimiter
       for (int i = 0; i < 31; i++) dibits.push_back(2'b01);
+      if (frame.bad_delimiter) dibits[30] = 2'b00;
       dibits.push_back(2'b11);
       foreach (frame.bytes[b])
         for (int d = 0; d < 4; d++) dibits.push_back(frame.bytes[b][2*d +: 2]);
@@ -211,6 +212,77 @@ package caisson_bfm_pkg;
       step(0, 0, unused);
       step(0, 0, unused);
       for (int i = 0; i < length; i++) step(i == length - 1, data_in[i], data_out[i]);
+      step(1, 0, unused);
+      step(0, 0, unused);
+    endtask
+
+    // The TAP must ignore the two edges after trst_n rises. Moving tms here would take a TAP
+    // without the synchronizer to Select-DR-Scan, and the access that follows would fail.
+    task skip_trst_sync();
+      bit unused;
+      step(0, 0, unused);
+      step(1, 0, unused);
+    endtask
+
+    // A data scan that pauses once after pause_at bits, resumes through Exit2-DR and ends
+    // in Update-DR from Exit2-DR after a second pause.
+    task shift_dr_paused(int length, int pause_at, bit [63:0] data_in, output bit [63:0] data_out);
+      bit unused;
+      data_out = 0;
+      step(1, 0, unused);
+      step(0, 0, unused);
+      step(0, 0, unused);
+      for (int i = 0; i < length; i++) begin
+        step(i == pause_at - 1 || i == length - 1, data_in[i], data_out[i]);
+        if (i == pause_at - 1 || i == length - 1) begin
+          step(0, 0, unused);
+          step(0, 0, unused);
+          step(1, 0, unused);
+          if (i != length - 1) step(0, 0, unused);
+        end
+      end
+      step(1, 0, unused);
+      step(0, 0, unused);
+    endtask
+
+    // an instruction scan through Pause-IR and Exit2-IR
+    task shift_ir_paused(bit [3:0] instruction, output bit [3:0] captured);
+      bit unused;
+      step(1, 0, unused);
+      step(1, 0, unused);
+      step(0, 0, unused);
+      step(0, 0, unused);
+      for (int i = 0; i < 2; i++) step(i == 1, instruction[i], captured[i]);
+      step(0, 0, unused);
+      step(0, 0, unused);
+      step(1, 0, unused);
+      step(0, 0, unused);
+      for (int i = 2; i < 4; i++) step(i == 3, instruction[i], captured[i]);
+      step(0, 0, unused);
+      step(1, 0, unused);
+      step(1, 0, unused);
+      step(0, 0, unused);
+    endtask
+
+    // Capture-DR straight to Exit1-DR and Update-DR, with no bit shifted
+    task empty_dr();
+      bit unused;
+      step(1, 0, unused);
+      step(0, 0, unused);
+      step(1, 0, unused);
+      step(1, 0, unused);
+      step(0, 0, unused);
+    endtask
+
+    // Capture-IR straight to Exit1-IR, then Pause-IR and back out through Update-IR
+    task empty_ir();
+      bit unused;
+      step(1, 0, unused);
+      step(1, 0, unused);
+      step(0, 0, unused);
+      step(1, 0, unused);
+      step(0, 0, unused);
+      step(1, 0, unused);
       step(1, 0, unused);
       step(0, 0, unused);
     endtask

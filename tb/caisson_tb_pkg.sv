@@ -34,6 +34,7 @@ package caisson_tb_pkg;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALL = 2;
   localparam int READY_BURSTS = 3;
+  localparam int READY_FOLLOW = 4;
 
   class random_source;
     bit [31:0] state;
@@ -102,6 +103,7 @@ package caisson_tb_pkg;
     frame.error_byte = original.error_byte;
     frame.stop_byte = original.stop_byte;
     frame.trailing_dibits = original.trailing_dibits;
+    frame.bad_delimiter = original.bad_delimiter;
     frame.label = original.label;
     frame.port = port;
     return frame;
@@ -150,8 +152,7 @@ package caisson_tb_pkg;
 
     completion_seen completions[$];
     bit trace;
-    int no_data_zero;
-    int no_data_slot;
+    int no_data;
     int data_records;
     int data_beats;
     realtime last_beat;
@@ -164,8 +165,7 @@ package caisson_tb_pkg;
       in_record = 0;
       data_records = 0;
       data_beats = 0;
-      no_data_zero = 0;
-      no_data_slot = 0;
+      no_data = 0;
       trace = $test$plusargs("trace");
       last_beat = 0;
     endfunction
@@ -346,12 +346,15 @@ package caisson_tb_pkg;
         seen.written = fills[block].written;
         fills[block].open = 0;
       end else begin
-        // A frame that failed before its first chunk. Its buffer address is left open by the
-        // interface: 0, or the ring's next slot, which it then takes, are both accepted.
+        // failed before any data left: buffer 0 with the ring unchanged, or the ring's next
+        // buffer with the ring advanced, as the failure met the buffer taken or not
         seen.had_data = 0;
-        if (seen.buffer == 0) no_data_zero++;
-        else if (stream == seen.stream && seen.buffer[10:0] == 0 && take_slot(stream, block)) no_data_slot++;
-        else bench_miss($sformatf("host: %s names buffer %h, neither 0 nor the next slot of stream %0d's ring", seen.name(), seen.buffer, seen.stream));
+        no_data++;
+        if (seen.buffer != 0) begin
+          if (stream != seen.stream || seen.buffer[10:0] != 0 || !take_slot(stream, block))
+            bench_miss($sformatf("host: %s sent no data and names buffer %h, expected 0 or the ring's next buffer",
+                                 seen.name(), seen.buffer));
+        end
       end
       completions.push_back(seen);
       if (trace) $display("%s%s", seen.name(), seen.had_data ? "" : ", no data");

@@ -131,10 +131,12 @@ package caisson_test_pkg;
         bench_miss($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
     endtask
 
-    // The 40th bit is taken within four core cycles of its spi_sclk edge (two-flop synchronizer and
-    // an edge detector), and the port leaves or enters reset four cycles after that.
     function realtime write_taken_latest();
-      return spi.t_last_edge + 8 * core_period;
+      return spi.t_last_edge + 4 * core_period;
+    endfunction
+
+    function realtime release_latest();
+      return write_taken_latest() + 3 * core_period;
     endfunction
 
     task control_write(bit [1:0] value);
@@ -143,7 +145,7 @@ package caisson_test_pkg;
         if (value[port] && !control_value[port])
           model.post_software(EV_PORT_RESET, port, 0, 0, 0, spi.t_last_edge, write_taken_latest(), TOUCH_ALL);
         if (!value[port] && control_value[port])
-          model.post_software(EV_PORT_RELEASE, port, 0, 0, 0, spi.t_last_edge, write_taken_latest(), TOUCH_ALL);
+          model.post_software(EV_PORT_RELEASE, port, 0, 0, 0, spi.t_last_edge, release_latest(), TOUCH_ALL);
       end
       control_value = value;
     endtask
@@ -296,6 +298,19 @@ package caisson_test_pkg;
       if (value[3:0] > 11) bench_miss($sformatf("LATENCY_B is %0d cycles, above 11", value[3:0]));
     endtask
 
+    // the next-slot field has moved once for every frame that sent data
+    task check_ring(int stream);
+      bit [63:0] entry;
+      ring slot_ring;
+      if (!scoreboard.rings.exists(stream)) return;
+      slot_ring = scoreboard.rings[stream];
+      if (slot_ring.change_pending) return;
+      table_read(TABLE_BUFFER_POINTER, stream, entry);
+      if (entry[31:0] != {8'(slot_ring.next), 4'(slot_ring.size_log2), slot_ring.base})
+        bench_miss($sformatf("buffer pointer entry %0d reads %h, expected next slot %0d of %0d at block %h",
+                             stream, entry[31:0], slot_ring.next, 1 << slot_ring.size_log2, slot_ring.base));
+    endtask
+
     task end_run();
       bit [31:0] value;
       bit [63:0] entry;
@@ -304,10 +319,11 @@ package caisson_test_pkg;
       read_latency();
       reg_read(REG_QUEUE, value);
       if (value[7:0] != 0) bench_miss($sformatf("QUEUE level is %0d after the traffic drained", value[7:0]));
-      if (value[15:8] > 32) bench_miss($sformatf("QUEUE highest level %0d is above 32", value[15:8]));
+      if (value[15:8] > 16) bench_miss($sformatf("QUEUE highest level %0d is above its 16 entries", value[15:8]));
       foreach (streams_used[i]) begin
         table_read(TABLE_COUNTERS_A, streams_used[i], entry);
         table_read(TABLE_COUNTERS_B, streams_used[i], entry);
+        check_ring(streams_used[i]);
       end
       counted_register_read(7'h0A);
       counted_register_read(7'h0B);
@@ -317,8 +333,8 @@ package caisson_test_pkg;
       void'(model.finish());
       scoreboard.finish();
       if (jtag.unknown_bits != 0) bench_miss($sformatf("tdo unknown on %0d sampled bits", jtag.unknown_bits));
-      $display("run %s: %0d frames sent, %0d completions (%0d without data at buffer 0, %0d at the next slot), %0d data records, %0d beats, %0d model branches at most, queue peak %0d",
-               test_name, model.frames.size(), scoreboard.completions.size(), scoreboard.no_data_zero, scoreboard.no_data_slot,
+      $display("run %s: %0d frames sent, %0d completions (%0d without data), %0d data records, %0d beats, %0d model branches at most, queue peak %0d",
+               test_name, model.frames.size(), scoreboard.completions.size(), scoreboard.no_data,
                scoreboard.data_records, host.beats, model.branch_peak, value[15:8]);
       if (miss_count == 0) $display("BENCH PASS");
       else begin
@@ -513,7 +529,9 @@ package caisson_test_pkg;
       configure_stream(20, schedule_entry(64));
       configure_stream(21, schedule_entry(64));
       configure_stream(22, schedule_entry(64));
+      configure_stream(23, schedule_entry(64));
       configure_stream(24, schedule_entry(64));
+      configure_stream(25, schedule_entry(64));
       host.ready_mode = READY_RANDOM;
       host.ready_percent = 70;
       control_write(2'b00);
@@ -543,11 +561,24 @@ package caisson_test_pkg;
       numbers = '{50, 51, 52, 52, 10, 30, 30};
       foreach (numbers[i]) send_on(0, copy_frame(frame(24, numbers[i]), 0));
 
+      // Records cleared with a stale top and bitmap. The first commit must start a new window at
+      // its number, so 500 is accepted below the stale top and 1001 after a commit of 1003.
+      table_write(TABLE_HISTORY, 23, {15'h0, 1'b0, 16'd505, 32'hAAAA5555}, 1);
+      send_both(frame(23, 500), 1500);
+      history_read(23);
+      send_both(frame(23, 501), -1500);
+      table_write(TABLE_HISTORY, 25, {15'h0, 1'b0, 16'd1000, 32'hFFFFFFFF}, 1);
+      send_both(frame(25, 1003), 1500);
+      history_read(25);
+      send_both(frame(25, 1001), 1500);
+
       wait_quiet();
       history_read(20);
       history_read(21);
       history_read(22);
+      history_read(23);
       history_read(24);
+      history_read(25);
     endtask
 
     // bad copies
@@ -608,6 +639,18 @@ package caisson_test_pkg;
         join
       end
       send_both(frame(32, 201), 0);
+
+      // one and two dibits after the last byte are dropped, and the copies stay good
+      original = frame(32, 202, 64, "trailing dibits");
+      copy_a = copy_frame(original, 0);
+      copy_b = copy_frame(original, 1);
+      copy_a.trailing_dibits = 1;
+      copy_b.trailing_dibits = 2;
+      send_both(original, 1500, copy_a, copy_b);
+      original = frame(32, 203, 64, "trailing dibits");
+      copy_b = copy_frame(original, 1);
+      copy_b.trailing_dibits = 2;
+      send_both(original, -1500, null, copy_b);
       history_read(32);
     endtask
 
@@ -650,7 +693,7 @@ package caisson_test_pkg;
           control_write(2'b00);
           begin
             wait (spi.pins.cs_n === 1'b0);
-            start = $realtime + 79 * spi.half_period + 8 * core_period + 1.0;
+            start = $realtime + 79 * spi.half_period + 7 * core_period + 1.0;
             fork
               send_on(port, copy_frame(first, port), start);
               send_on(other, copy_frame(first, other), start + 1200.0);
@@ -714,6 +757,7 @@ package caisson_test_pkg;
           if (captured != 4'b0101) bench_miss($sformatf("TAP: instruction register captured %b, expected 0101", captured));
           #(12000.0);
           jtag.pulse_trst();
+          jtag.skip_trst_sync();
           jtag.idle(1);
           jtag.shift_dr(32, 64'h0, data_out);
           if (data_out[31:0] != JTAG_IDCODE) bench_miss($sformatf("TAP: first access after trst_n read %h, expected IDCODE %h", data_out[31:0], JTAG_IDCODE));
@@ -809,6 +853,23 @@ package caisson_test_pkg;
       history_read(61);
     endtask
 
+    // B's record holds the stalled host port, and A's first header waits behind it
+    task reset_behind_record(int stream_b, int seq_b, int stream_a, int seq_a, int port);
+      host.ready_mode = READY_STALL;
+      #(2000.0);
+      fork
+        send_on(1, copy_frame(frame(stream_b, seq_b, 300, "holds the host port"), 1));
+        send_on(0, copy_frame(frame(stream_a, seq_a, 300, "header waits"), 0), $realtime + 3000.0);
+        begin
+          #(12000.0);
+          control_write(port == 1 ? 2'b10 : 2'b01);
+        end
+      join
+      host.ready_mode = READY_ALWAYS;
+      control_write(2'b00);
+      wait_quiet();
+    endtask
+
     // host backpressure, frame queue and staging buffer overflow
 
     task run_backpressure();
@@ -836,14 +897,28 @@ package caisson_test_pkg;
       host.ready_mode = READY_ALWAYS;
       wait_quiet();
 
+      // a host that waits for host_valid before it raises host_ready still gets every record
+      begin
+        int delivered = scoreboard.completions.size();
+        host.ready_mode = READY_FOLLOW;
+        frames.delete();
+        for (int i = 40; i < 46; i++) frames.push_back(frame(74 + i % 2, i, 100));
+        send_redundant(frames, 1.5 * slot_ns());
+        wait_quiet();
+        if (scoreboard.completions.size() - delivered != 6)
+          bench_miss($sformatf("host: %0d of 6 completions reached a host that raises host_ready after host_valid",
+                               scoreboard.completions.size() - delivered));
+        host.ready_mode = READY_ALWAYS;
+      end
+
       // host stalled: the 16-frame queue of port A fills
       host.ready_mode = READY_STALL;
       #(2000.0);
       for (int i = 0; i < 20; i++) begin
         tt_frame copy = copy_frame(frame(70, i, 64, "queue"), 0);
         if (i >= 16) begin
-          copy.may_overflow = 1;
-          copy.must_overflow = i >= 18;
+          copy.may_find_full = 1;
+          copy.must_find_full = i >= 18;
         end
         list_a.push_back(copy);
       end
@@ -860,11 +935,51 @@ package caisson_test_pkg;
       list_a.delete();
       list_a.push_back(copy_frame(frame(71, 0, 1518, "fills staging"), 0));
       list_a.push_back(copy_frame(frame(71, 1, 1518, "overflows staging"), 0));
+      list_a.push_back(copy_frame(frame(71, 2, 1518, "finds staging full"), 0));
       list_a[1].must_overflow = 1;
+      list_a[2].may_find_full = 1;
+      list_a[2].must_overflow = 1;
       send_lists(list_a, none, 0);
       #(20000.0);
       host.ready_mode = READY_ALWAYS;
       wait_quiet();
+
+      // a reset of B while its record holds the stalled host port closes the record with zeros
+      reset_behind_record(75, 47, 70, 20, 1);
+      send_both(frame(70, 21), 1000);
+      wait_quiet();
+
+      // With the host stalled behind a good frame on each port, failed frames queue up. They
+      // send no data, so their completions follow each other and fill the completion queue.
+      // Frames on A first bring the queue's write pointer to 6, so that the 30 completions keep
+      // it full while the pointer passes every entry.
+      list_a.delete();
+      for (int i = 0; i < (22 - scoreboard.completions.size() % 16) % 16; i++)
+        list_a.push_back(copy_frame(frame(74, 60 + i, 64, "queue pointer"), 0));
+      send_lists(list_a, none, 0);
+      wait_quiet();
+      host.ready_mode = READY_STALL;
+      #(2000.0);
+      list_a.delete();
+      begin
+        tt_frame list_b[$];
+        list_a.push_back(copy_frame(frame(74, 80, 64, "ahead of failed frames"), 0));
+        list_b.push_back(copy_frame(frame(75, 81, 64, "ahead of failed frames"), 1));
+        for (int i = 0; i < 14; i++) begin
+          list_a.push_back(bad_copy(70, 30 + i, 64, 0, "fails while queued"));
+          list_b.push_back(bad_copy(71, 10 + i, 64, 1, "fails while queued"));
+        end
+        send_lists(list_a, list_b, 0);
+      end
+      #(5000.0);
+      host.ready_mode = READY_ALWAYS;
+      wait_quiet();
+      begin
+        bit [31:0] value;
+        reg_read(REG_QUEUE, value);
+        $display("completion queue highest level %0d after the failed frames", value[15:8]);
+        if (value[15:8] > 16) bench_miss($sformatf("QUEUE highest level %0d is above its 16 entries", value[15:8]));
+      end
 
     endtask
 
@@ -899,9 +1014,14 @@ package caisson_test_pkg;
       configure_stream(85, schedule_entry(0, 1, 1, 7000000, 600));
       configure_stream(86, schedule_entry(64));
       configure_stream(87, schedule_entry(64, 0));
+      configure_stream(88, schedule_entry(64));
+      table_write(TABLE_COUNTERS_A, 88, 64'hFFFFFFFF);
+      table_write(TABLE_COUNTERS_B, 88, 64'hFFFFFFFF);
+      configure_stream(89, schedule_entry(0));
+      table_write(TABLE_BUFFER_POINTER, 89, {32'h0, 8'd254, 4'd8, 20'h20000});
       control_write(2'b00);
       traffic_on = 1;
-      for (int stream = 80; stream < 88; stream++) seq[stream] = 10 * stream;
+      for (int stream = 80; stream < 90; stream++) seq[stream] = 10 * stream;
 
       // traffic with table accesses against it
       for (int i = 0; i < 40; i++) begin
@@ -923,7 +1043,7 @@ package caisson_test_pkg;
           table_write(TABLE_SCHEDULE_B, 84, schedule_entry(64));
           history_read(80);
           reg_read(REG_QUEUE, value);
-          if (value[15:8] > 32) bench_miss($sformatf("QUEUE highest level %0d", value[15:8]));
+          if (value[15:8] > 16) bench_miss($sformatf("QUEUE highest level %0d is above its 16 entries", value[15:8]));
           for (int i = 0; i < 4; i++) table_read(TABLE_COUNTERS_A, 80 + i, entry);
         end
       join
@@ -975,6 +1095,50 @@ package caisson_test_pkg;
       wait ($realtime > origin_max + 100000.0);
       send_both(frame(85, seq[85]++, 64, "outside window"), 500);
 
+      // every tail length, the shortest tagged frame, and a ring of 256 slots wrapping
+      begin
+        int lengths[5] = '{22, 65, 66, 67, 69};
+        foreach (lengths[i]) send_both(frame(89, seq[89]++, lengths[i], "odd length"), i % 2 == 0 ? 900 : -900);
+      end
+
+      // runts: no byte after the delimiter, one byte, and one byte short of the sequence number
+      begin
+        tt_frame runt = new();
+        runt.label = "no byte";
+        runt.port = 0;
+        send_on(0, runt);
+        runt = copy_frame(frame(80, 7, 64, "one byte"), 1);
+        runt.bytes = runt.bytes[0:0];
+        runt.received = 1;
+        send_on(1, runt);
+        runt = copy_frame(frame(80, 8, 64, "17 bytes"), 0);
+        runt.bytes = runt.bytes[0:16];
+        runt.received = 17;
+        send_on(0, runt);
+      end
+
+      // the dibit before the delimiter's closing 11 is 00, so the carrier holds no delimiter
+      begin
+        tt_frame broken = frame(80, seq[80], 64, "no delimiter");
+        broken.bad_delimiter = 1;
+        send_both(broken, 1000);
+      end
+
+      // saturated counters stay at their top
+      send_both(frame(88, 1), 1000);
+      copy_a = bad_copy(88, 2, 64, 0, "bad on A, counters saturated");
+      send_both(frame(88, 2), 1000, copy_a);
+      send_on(0, copy_frame(frame(88, 1, 64, "repeat"), 0));
+
+      // LATENCY clears on a write, and the next decision sets it again
+      reg_write(REG_LATENCY_A, 32'h0);
+      reg_write(REG_LATENCY_B, 32'h0);
+      reg_expect(REG_LATENCY_A, 32'hFFFFFFFF, 32'h0, "LATENCY_A after its clear");
+      reg_expect(REG_LATENCY_B, 32'hFFFFFFFF, 32'h0, "LATENCY_B after its clear");
+      send_both(frame(88, 3), 1000);
+      reg_read(REG_LATENCY_A, value);
+      if (value[3:0] == 0 || value[31:4] != 0) bench_miss($sformatf("LATENCY_A reads %h after a decision", value));
+
       // new tag: frames with the old one are untagged
       tag_write(24'h01F1C2);
       send_both(frame(80, seq[80]++, 64, "old tag"), 1000);
@@ -994,7 +1158,7 @@ package caisson_test_pkg;
       bit [3:0] captured;
       bit [63:0] data_out;
       bit [63:0] status;
-      realtime t_start;
+      realtime t_start = 0;
       realtime t_done;
       tt_frame frames[$];
       int polls = 0;
@@ -1005,7 +1169,7 @@ package caisson_test_pkg;
       jtag.pins.clock_on = 1;
 
       // after trst_n the TAP holds IDCODE
-      @(negedge jtag.pins.tck);
+      jtag.skip_trst_sync();
       jtag.idle(1);
       jtag.shift_dr(32, 64'h0, data_out);
       if (data_out[31:0] != JTAG_IDCODE) bench_miss($sformatf("TAP: IDCODE %h after trst_n, expected %h", data_out[31:0], JTAG_IDCODE));
@@ -1021,6 +1185,20 @@ package caisson_test_pkg;
       jtag.shift_dr(32, 64'h0, data_out);
       if (data_out[31:0] != JTAG_IDCODE) bench_miss($sformatf("TAP: IDCODE %h after five TMS-high cycles", data_out[31:0]));
 
+      // scans through the pause states
+      jtag.shift_dr_paused(32, 13, 64'h0, data_out);
+      if (data_out[31:0] != JTAG_IDCODE) bench_miss($sformatf("TAP: IDCODE %h through Pause-DR", data_out[31:0]));
+      jtag.shift_ir_paused(IR_BYPASS, captured);
+      if (captured != 4'b0101) bench_miss($sformatf("TAP: instruction register captured %b through Pause-IR, expected 0101", captured));
+      jtag.shift_dr_paused(9, 4, 64'h0B3, data_out);
+      if (data_out[8:0] != 9'h166) bench_miss($sformatf("TAP: BYPASS through Pause-DR returned %h for 0B3, expected 166", data_out[8:0]));
+      jtag.shift_dr(9, 64'h0F3, data_out);
+      if (data_out[8:0] != 9'h1E6) bench_miss($sformatf("TAP: BYPASS after Update-DR from Exit2-DR returned %h for 0F3, expected 1E6", data_out[8:0]));
+      jtag.shift_ir(IR_IDCODE, captured);
+      jtag.empty_ir();
+      jtag.shift_dr(9, 64'h0F3, data_out);
+      if (data_out[8:0] != 9'h1E6) bench_miss($sformatf("TAP: after an IR scan with no shift, DR returned %h for 0F3, expected BYPASS (1E6)", data_out[8:0]));
+
       // refused while port A is out of soft reset
       control_write(2'b10);
       jtag.shift_ir(IR_MBIST_START, captured);
@@ -1033,19 +1211,67 @@ package caisson_test_pkg;
       reg_expect(REG_STATUS, 32'h38, 32'h0, "STATUS after a refused start");
       control_write(2'b11);
 
-      // accepted start, trst_n during the run and IDCODE from the first TCK cycle after it
-      model.post_software(EV_MEMORY_TEST, 0, 0, 0, 0, $realtime, $realtime + 200000.0, TOUCH_ALL);
+      // Update-DR without a shifted bit leaves the captured 0, which is no start
       jtag.shift_ir(IR_MBIST_START, captured);
-      jtag.shift_dr(1, 64'h1, data_out);
-      t_start = $realtime;
+      jtag.empty_dr();
+      #(2000.0);
+      reg_expect(REG_STATUS, 32'h38, 32'h0, "STATUS after Update-DR with nothing shifted");
+
+      // table 6 starts no access, and TABLE_CONTROL reads back its fields
+      reg_write(REG_TABLE_CONTROL, 32'h0000_1642);
+      reg_expect(REG_TABLE_CONTROL, 32'h8000_17FF, 32'h0000_1642, "TABLE_CONTROL after a start on table 6");
+      reg_expect(REG_STATUS, 32'h4, 32'h0, "STATUS busy after a start on table 6");
+      reg_write(REG_TABLE_CONTROL, 32'h0000_0759);
+      reg_expect(REG_TABLE_CONTROL, 32'h8000_17FF, 32'h0000_0759, "TABLE_CONTROL after a start on table 7");
+
+      // A start that reaches the core in the cycle of a CONTROL write is refused. A write of 0 is
+      // moved in 4 ns steps from before the start to after it, and the first start that is taken
+      // must have left the write ignored. TCK is stopped and restarted 2 ns after a core edge for
+      // every step, so that only the write moves against the core clock.
+      jtag.shift_ir(IR_MBIST_START, captured);
+      for (realtime offset = -48.0; offset <= 48.0 && t_start == 0; offset += 4.0) begin
+        bit [31:0] value;
+        realtime t_update;
+        jtag.pins.clock_on = 0;
+        #(2 * jtag.pins.period);
+        @(posedge host.core_clk);
+        #(2.0);
+        jtag.pins.clock_on = 1;
+        t_update = $realtime + 0.5 * jtag.pins.period + 85 * jtag.pins.period;
+        fork
+          begin
+            jtag.idle(80);
+            jtag.shift_dr(1, 64'h1, data_out);
+          end
+          begin
+            #(t_update + offset - 79 * spi.half_period - $realtime);
+            reg_write(REG_CONTROL, 32'h0);
+          end
+        join
+        reg_read(REG_STATUS, value);
+        if (value[3]) begin
+          t_start = t_update;
+          $display("MBIST start taken with the CONTROL write %0.0f ns from its start", offset);
+          model.post_software(EV_MEMORY_TEST, 0, 0, 0, 0, t_update, t_update + 200000.0, TOUCH_ALL);
+          if (value[1:0] != 2'b11)
+            bench_miss($sformatf("MBIST runs with STATUS %h after a CONTROL write %0.0f ns from its start", value, offset));
+        end else begin
+          reg_write(REG_CONTROL, 32'h3);
+        end
+      end
+      if (t_start == 0) bench_miss("MBIST start never taken in the sweep against a CONTROL write");
       #(3000.0);
       reg_expect(REG_STATUS, 32'h38, 32'h08, "STATUS while MBIST runs");
+      reg_write(REG_CONTROL, 32'h0);
+      reg_expect(REG_CONTROL, 32'hFFFFFFFF, 32'h3, "CONTROL after a write during MBIST");
+      reg_expect(REG_STATUS, 32'h3, 32'h3, "STATUS ports during MBIST");
       jtag.shift_ir(IR_MBIST_STATUS, captured);
       jtag.shift_dr(16, 64'h0, status);
       if (status[2] != 1 || status[0] != 0 || status[15] != 0)
         bench_miss($sformatf("TAP: MBIST_STATUS %h during a run, expected running", status[15:0]));
       #(10000.0);
       jtag.pulse_trst();
+      jtag.skip_trst_sync();
       jtag.idle(1);
       jtag.shift_dr(32, 64'h0, data_out);
       if (data_out[31:0] != JTAG_IDCODE) bench_miss($sformatf("TAP: first access after trst_n read %h, expected IDCODE", data_out[31:0]));
@@ -1367,6 +1593,12 @@ package caisson_test_pkg;
       history_read(22);
 
       protocol_cases();
+
+      // A reset of A while its first header waits takes the header back before any beat of it
+      // went out, so the frame has sent no data.
+      wait_quiet();
+      reset_behind_record(73, 10, 72, 1, 0);
+      send_on(0, copy_frame(frame(72, 2), 0));
     endtask
   endclass
 

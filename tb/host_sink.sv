@@ -30,6 +30,8 @@ module host_sink (
       READY_ALWAYS: next_ready = 1;
       READY_STALL: next_ready = 0;
       READY_RANDOM: next_ready = random.chance(pins.ready_percent);
+      // a host that raises ready only once it sees valid
+      READY_FOLLOW: next_ready = pins.valid === 1'b1;
       default: begin
         next_ready = pins.ready;
         burst_count++;

@@ -26,7 +26,7 @@ All signal pins are 3.3 V I/O pads. Inputs have no pull resistors, outputs are p
    * - ``rmii_a_ref_clk``
      - in
      - own
-     - network A RMII reference clock, 50 MHz, asynchronous to ``core_clk``
+     - network A RMII reference clock, 50 MHz with a high time of 35% to 65% of the period, asynchronous to ``core_clk``
    * - ``rmii_a_crs_dv``, ``rmii_a_rxd[1:0]``, ``rmii_a_rx_er``
      - in
      - ``rmii_a_ref_clk``

@@ -8,6 +8,7 @@ interface rmii_pins;
   logic rx_er;
   realtime period = 20.0;
   realtime phase = 0.0;
+  realtime high_time = 0.0;
   realtime stop_length = 6000.0;
   bit clock_on = 0;
   bit stop_request = 0;
@@ -19,11 +20,12 @@ interface rmii_pins;
     ref_clk = 0;
     wait (clock_on);
     #(phase);
+    // a high time of 0 keeps a 50% duty cycle
     forever begin
       ref_clk = 1;
-      #(period / 2);
+      #(high_time > 0.0 ? high_time : period / 2);
       ref_clk = 0;
-      #(period / 2);
+      #(high_time > 0.0 ? period - high_time : period / 2);
       if (stop_request) begin
         #(stop_length);
         stop_request = 0;

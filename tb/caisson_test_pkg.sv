@@ -994,6 +994,12 @@ package caisson_test_pkg;
       int seq[int];
 
       watchdog_ns = 3.0e6;
+      // the narrowest high time and the latest data change that RMII allows, so that a receiver
+      // sampling on the wrong edge takes the previous dibit
+      network_a.pins.high_time = 7.0;
+      network_b.pins.high_time = 7.0;
+      network_a.output_delay = 9.0;
+      network_b.output_delay = 9.0;
       start_networks(20.0, 20.0006, 6.0);
       start_run(4);
 

@@ -8,7 +8,7 @@ all: place
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
--include checks/checks.mk
+include checks/checks.mk
 include tools/sim.mk
 include tb.mk
 include tests/unit/redundancy.mk

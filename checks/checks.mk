@@ -1,0 +1,75 @@
+CHECKS_DIR ?= $(BUILD)/checks
+NETLIST ?= $(BUILD)/final/caisson_chip.v
+DEF ?= $(BUILD)/final/caisson_chip.def
+CHAINS ?= $(BUILD)/final/scan_chains.txt
+CHECK_TIMEOUT = timeout 1800
+IR_WORKLOADS = traffic capture mbist
+
+# require MESSAGE,FILE: a missing input fails the check with its message
+require = test -n "$(2)" && test -f "$(2)" || { echo "FAIL $(1) $(2)"; exit 1; }
+
+.PHONY: own-checks check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad \
+	check-ir-drop check-ir-drop-bad
+
+check-clock-tree:
+	@$(call require,clock tree: no clock tree without a layout,$(DEF))
+	mkdir -p $(CHECKS_DIR)
+	DEF=$(DEF) $(CHECK_TIMEOUT) openroad -no_splash -exit checks/clock_tree_check.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/clock_tree.log || tail -n 5 $(CHECKS_DIR)/clock_tree.log; \
+		test $$status -eq 0
+
+# four buffers ahead of one host output register must break the host group's skew
+check-clock-tree-bad:
+	@$(call require,clock tree: no clock tree without a layout,$(DEF))
+	mkdir -p $(CHECKS_DIR)
+	! DEF=$(DEF) CASE=tests/cases/host_clock_detour.tcl $(CHECK_TIMEOUT) openroad -no_splash -exit \
+		checks/clock_tree_check.tcl > $(CHECKS_DIR)/clock_tree_bad.log 2>&1
+	grep -E '^FAIL clock tree: core_clk insertion' $(CHECKS_DIR)/clock_tree_bad.log
+
+check-hold-area:
+	@$(call require,hold buffers: no layout,$(DEF))
+	python3 checks/hold_area.py $(DEF)
+
+check-hold-area-bad:
+	! python3 checks/hold_area.py tests/cases/hold_heavy.def
+	python3 checks/hold_area.py tests/cases/hold_heavy.def | grep -q '^FAIL hold buffers: 3 cells'
+
+# ir_run WORKLOAD,RESULT,CASE: power and drop of one workload on each rail
+ir_run = DEF=$(DEF) WORKLOAD=$(1) RESULT=$(2) CASE=$(3) VCD=$(CHECKS_DIR)/workload/activity.vcd \
+	$(CHECK_TIMEOUT) openroad -no_splash -exit checks/ir_drop.tcl > $(basename $(2)).log 2>&1; \
+	status=$$?; grep -E '^(ir drop|FAIL)' $(basename $(2)).log || tail -n 5 $(basename $(2)).log; test $$status -eq 0
+
+check-ir-drop:
+	@$(call require,ir drop: no final database,$(DEF))
+	$(MAKE) --no-print-directory activity-workload
+	mkdir -p $(CHECKS_DIR)/ir
+	rm -f $(CHECKS_DIR)/ir/*.ir
+	failed=0; \
+	for workload in $(IR_WORKLOADS); do \
+		$(call ir_run,$$workload,$(CHECKS_DIR)/ir/$$workload.ir,) || failed=1; \
+	done; \
+	python3 checks/ir_drop_summary.py $(foreach workload,$(IR_WORKLOADS),$(CHECKS_DIR)/ir/$(workload).ir) \
+		&& test $$failed -eq 0
+
+check-ir-drop-bad:
+	@$(call require,ir drop: no final database,$(DEF))
+	mkdir -p $(CHECKS_DIR)/ir
+	rm -f $(CHECKS_DIR)/ir/heavy.ir
+	-$(call ir_run,capture,$(CHECKS_DIR)/ir/heavy.ir,tests/cases/ir_heavy_activity.tcl)
+	! python3 checks/ir_drop_summary.py $(CHECKS_DIR)/ir/heavy.ir
+	python3 checks/ir_drop_summary.py $(CHECKS_DIR)/ir/heavy.ir | grep -Eq '^FAIL ir drop at .* VDD ([2-9]|[1-9][0-9]+)\.'
+
+OWN_CHECKS = check-scan-shift check-scan-shift-bad check-mbist check-mbist-bad check-floorplan \
+	check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad
+
+# every check runs, one at a time, and the last line counts them
+own-checks:
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== make $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed checks:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -114,6 +114,12 @@ proc clock_domain {inst} {
   return $::scan_core_clock
 }
 
+# a register clocked through an inverter takes the falling edge
+proc falling_edge {inst} {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  return [expr {$driver ne "NULL" && [string match "sg13g2_inv_*" [[$driver getMaster] getName]]}]
+}
+
 proc plain_name {name} {
   return [string map {\\ ""} $name]
 }
@@ -328,7 +334,11 @@ proc scan_stitch {block chain_file} {
     set lines {}
     set lockups 0
     foreach inst $order {
-      if {$previous ne "NULL" && $branch($previous) ne $branch($inst)} {
+      # Only two rising-edge registers on different branches need a latch between them. Next to
+      # a falling-edge register half a shift cycle separates launch and capture, and a latch
+      # there would add a cycle that the chain file does not count.
+      if {$previous ne "NULL" && $branch($previous) ne $branch($inst)
+          && ![falling_edge $previous] && ![falling_edge $inst]} {
         set name "scan_lockup_${chain}_$lockups"
         set clock [[$previous findITerm CLK] getNet]
         set latch [odb::dbInst_create $block $latch_master $name]

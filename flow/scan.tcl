@@ -343,7 +343,7 @@ proc scan_stitch {block chain_file} {
         set clock [[$previous findITerm CLK] getNet]
         set latch [odb::dbInst_create $block $latch_master $name]
         set tie [odb::dbInst_create $block $tie_master "scan_tie_${chain}_$lockups"]
-        set tie_net [odb::dbNet_create $block "scan_tie_${chain}_$lockups"]
+        set tie_net [odb::dbNet_create $block "scan_tie_${chain}_${lockups}_high"]
         [$tie findITerm L_HI] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
         [$latch findITerm D] connect $net

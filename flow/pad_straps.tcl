@@ -40,7 +40,7 @@ proc free_span {shapes low high along width reach_low reach_high} {
       if {$d <= $reach_low - 2000 || $c >= $reach_high + 2000} {
         continue
       }
-      if {$b > $start - 2000 && $a < $start + $width + 2000} {
+      if {$b > $start - 3000 && $a < $start + $width + 3000} {
         set clear 0
         break
       }
@@ -50,6 +50,25 @@ proc free_span {shapes low high along width reach_low reach_high} {
     }
   }
   error "no free span for a pad strap between $low and $high"
+}
+
+# start of a strap and whether it lies over a stripe of its own net
+proc strap_span {own_stripes blockers low high along width reach_low reach_high} {
+  foreach shape $own_stripes {
+    lassign $shape x0 y0 x1 y1
+    set a [expr {$along eq "x" ? $x0 : $y0}]
+    set b [expr {$along eq "x" ? $x1 : $y1}]
+    set c [expr {$along eq "x" ? $y0 : $x0}]
+    set d [expr {$along eq "x" ? $y1 : $x1}]
+    set start [expr {($a + $b - $width) / 2}]
+    if {$c <= $reach_high && $d >= $reach_high - 1000 && $start >= $low && $start + $width <= $high} {
+      return [list $start 1]
+    }
+    if {$d >= $reach_low && $c <= $reach_low + 1000 && $start >= $low && $start + $width <= $high} {
+      return [list $start 1]
+    }
+  }
+  return [list [free_span [concat $blockers $own_stripes] $low $high $along $width $reach_low $reach_high] 0]
 }
 
 proc layer_shapes {net layer} {
@@ -70,7 +89,7 @@ proc connect_supply_pads {block} {
   set tm2 [$tech findLayer TopMetal2]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set width [expr {30 * $dbu}]
+  set width [expr {20 * $dbu}]
   set count 0
   foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
@@ -107,12 +126,16 @@ proc connect_supply_pads {block} {
     }
     lassign $ring rx0 ry0 rx1 ry1
 
-    # The VDD pad's rail is on TopMetal2 at 23.5 to 38.5 um from its core edge; the VSS pad's on
-    # TopMetal1 at 2 to 20 um, reached by a via array.
+    # The VDD pad's rail pin is on TopMetal2 at 23.5 to 38.5 um from its core edge, inside the
+    # pad's obstruction, so the strap abuts its inner edge. The VSS pad's rail is on TopMetal1 at
+    # 2 to 20 um, reached by a via array where TopMetal2 is free.
     if {$own eq "VDD"} {
       set depth_low [expr {int(23.5 * $dbu)}]
-      set depth_high [expr {int(38.5 * $dbu)}]
+      set depth_high [expr {int(23.5 * $dbu)}]
+      # within the rail pin's length, so that the abutting edge meets pin and not obstruction
+      set margin [expr {int(8 * $dbu)}]
     } else {
+      set margin [expr {int(3 * $dbu)}]
       set depth_low [expr {int(2 * $dbu)}]
       set depth_high [expr {int(20 * $dbu)}]
     }
@@ -123,7 +146,16 @@ proc connect_supply_pads {block} {
     if {$own eq "VSS" && $side in {n s}} {
       set strap_layer $tm1
     }
+    # The strap runs over a stripe of its own net that already reaches the ring through the
+    # grid's vias, so it needs no via there and leaves no notch; otherwise it keeps clear of
+    # both nets' stripes.
     set blockers [layer_shapes $other_net $strap_layer]
+    set own_stripes {}
+    foreach shape [layer_shapes $net $strap_layer] {
+      if {$shape ne $ring} {
+        lappend own_stripes $shape
+      }
+    }
     if {$side in {w e}} {
       if {$side eq "w"} {
         set x0 [expr {[$box xMax] - $depth_high}]
@@ -132,7 +164,7 @@ proc connect_supply_pads {block} {
         set x0 $rx0
         set x1 [expr {[$box xMin] + $depth_high}]
       }
-      set y0 [free_span $blockers [expr {[$box yMin] + 3 * $dbu}] [expr {[$box yMax] - 3 * $dbu}] y $width $x0 $x1]
+      lassign [strap_span $own_stripes $blockers [expr {[$box yMin] + $margin}] [expr {[$box yMax] - $margin}] y $width $x0 $x1] y0 on_stripe
       set y1 [expr {$y0 + $width}]
     } else {
       if {$side eq "s"} {
@@ -142,14 +174,14 @@ proc connect_supply_pads {block} {
         set y0 $ry0
         set y1 [expr {[$box yMin] + $depth_high}]
       }
-      set x0 [free_span $blockers [expr {[$box xMin] + 3 * $dbu}] [expr {[$box xMax] - 3 * $dbu}] x $width $y0 $y1]
+      lassign [strap_span $own_stripes $blockers [expr {[$box xMin] + $margin}] [expr {[$box xMax] - $margin}] x $width $y0 $y1] x0 on_stripe
       set x1 [expr {$x0 + $width}]
     }
     odb::dbSBox_create $swire $strap_layer $x0 $y0 $x1 $y1 STRIPE
 
     # vias: at the ring where the strap changes layer, and on the VSS pad's TopMetal1 rail
     set cuts [expr {int(($width - 2 * $dbu) / (1960))}]
-    if {$strap_layer ne $ring_layer} {
+    if {$strap_layer ne $ring_layer && !$on_stripe} {
       set cx [expr {max($x0, $rx0)}]
       set cy [expr {max($y0, $ry0)}]
       set ux [expr {min($x1, $rx1)}]

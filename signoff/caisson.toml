@@ -1,10 +1,15 @@
 include = "signoff/caisson.limits.toml"
 design = "design.json"
 
+# the build folder of the layout under judgement
+[vars]
+build = "build"
+stage = "final"
+
 [files]
-synth = "build/synth/caisson_chip.v"
-def = "build/final/caisson_chip.def"
-gds = "build/final/caisson_chip.gds"
+synth = "$build/synth/caisson_chip.v"
+def = "$build/$stage/caisson_chip.def"
+gds = "$build/final/caisson_chip.gds"
 
 # the pad ring's cells are in the flow platform's I/O LEF, which the layout was made with
 [platform]
@@ -62,3 +67,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_en", "test_mode"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds both test inputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitcher puts between branches of a chain, open while the launching clock is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+to = ["u_core.u_timebase.u_pps_sync.stage1"]
+reason = "pulse per second from outside, asynchronous, sampled by the core clock through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_mosi", "spi_cs_n"]
+reason = "SPI pins from outside, asynchronous, oversampled by the core clock through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_jtag_tap.mbist_start_request", "u_core.u_mbist_ctrl.done", "u_core.u_mbist_ctrl.refused", "u_core.u_mbist_ctrl.running", "u_core.u_rx_fifo_a.write_gray", "u_core.u_rx_fifo_b.write_gray"]
+reason = "single-bit levels between the TAP and the core, and the Gray-coded write pointers of the CDC FIFOs, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo_a.entries", "u_core.u_rx_fifo_b.entries"]
+reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist_ctrl.fail_address_out", "u_core.u_mbist_ctrl.fail_macro", "u_core.u_mbist_ctrl.pass"]
+reason = "MBIST result, held stable from the cycle done is set, captured by the TAP only once the synchronized done is seen"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist", "tap"]
+from = ["rst_n", "trst_n", "u_core.u_config_regs.soft_reset_a", "u_core.u_config_regs.soft_reset_b", "u_core.u_rmii_a_reset_sync.u_sync.stage2", "u_core.u_rmii_b_reset_sync.u_sync.stage2"]
+reason = "chip reset, TAP reset and port soft resets, each asserted asynchronously and released through reset_sync in its domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture", "shift"]
+from = ["rst_n", "trst_n"]
+reason = "in the test modes every reset_sync passes the rst_n pad straight through and the soft resets are gated off, so rst_n is a static test input"

@@ -2,17 +2,21 @@ PNR = laypnr
 PNR_VIEWER = openroad
 PNR_NETLIST ?= $(BUILD)/synth/caisson_chip.v
 PNR_SDC ?= constraints/flow.sdc
-PNR_ENV = BUILD=$(BUILD) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC)
+# laypnr reads each port net, which is only the port pin on its pad pin, as an open, and then
+# keeps no parasitics at all unless told to keep them.
+PNR_EXTRACT_OPTIONS = -allow_connection_faults
+PNR_ENV = BUILD=$(BUILD) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) EXTRACT_OPTIONS='$(PNR_EXTRACT_OPTIONS)'
 
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/scan.tcl
 SDC_FILES = $(PNR_SDC) $(wildcard constraints/*.tcl)
-FLOORPLAN_INPUTS = $(PNR_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS = $(PNR_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pad_straps.tcl
 PLACE_INPUTS = $(FLOORPLAN_DIR)/caisson_chip.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl
 REPORT_INPUTS = $(PLACE_DIR)/caisson_chip.odb $(SDC_FILES) $(FLOW_COMMON) flow/report.tcl
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-bad pnr-force
+.PHONY: cts grt drt final layout picture-final check-modes
 
 floorplan: $(FLOORPLAN_DIR)/caisson_chip.odb
 
@@ -48,7 +52,8 @@ $(FLOORPLAN_DIR)/caisson_chip.odb $(FLOORPLAN_DIR)/caisson_chip.def &: $(FLOORPL
 	if grep -E $(PNR_FAILURES) $(FLOORPLAN_DIR)/floorplan.log; then rm -f $(FLOORPLAN_DIR)/caisson_chip.*; exit 1; fi
 	cat $(FLOORPLAN_DIR)/floorplan.rpt
 
-$(PLACE_DIR)/caisson_chip.odb $(PLACE_DIR)/caisson_chip.def $(PLACE_DIR)/caisson_chip.v &: $(PLACE_DIR)/inputs.sha256
+$(PLACE_DIR)/caisson_chip.odb $(PLACE_DIR)/caisson_chip.def $(PLACE_DIR)/caisson_chip.v \
+		$(PLACE_DIR)/scan_chains.txt &: $(PLACE_DIR)/inputs.sha256
 	$(PNR_ENV) $(PNR) -exit flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 		|| { tail -n 30 $(PLACE_DIR)/place.log; exit 1; }
 	if grep -E $(PNR_FAILURES) $(PLACE_DIR)/place.log; then rm -f $(PLACE_DIR)/caisson_chip.*; exit 1; fi
@@ -81,3 +86,102 @@ check-floorplan-bad: $(FLOORPLAN_DIR)/caisson_chip.def
 		$(PNR_VIEWER) -no_splash -exit checks/floorplan_check.tcl > $(FLOORPLAN_DIR)/check_bad.log 2>&1; \
 		status=$$?; grep -E '^FAIL|passed' $(FLOORPLAN_DIR)/check_bad.log; \
 		test $$status -ne 0 && grep -q '^FAIL pad side' $(FLOORPLAN_DIR)/check_bad.log
+
+# clock tree, routing and the final views, each stage from the database of the one before
+CTS_DIR = $(BUILD)/cts
+GRT_DIR = $(BUILD)/grt
+DRT_DIR = $(BUILD)/drt
+FINAL_DIR = $(BUILD)/final
+GDS_DIR = $(BUILD)/gds
+MODES = func shift capture mbist tap
+ROUTE_COMMON = $(FLOW_COMMON) $(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl) flow/clock.tcl \
+	flow/scenes.tcl flow/summary.tcl
+CTS_INPUTS = $(PLACE_DIR)/caisson_chip.odb $(PLACE_DIR)/scan_chains.txt $(ROUTE_COMMON) flow/cts.tcl
+GRT_INPUTS = $(CTS_DIR)/caisson_chip.odb $(ROUTE_COMMON) flow/route.tcl
+DRT_INPUTS = $(GRT_DIR)/caisson_chip.odb $(ROUTE_COMMON) flow/route.tcl
+FINAL_INPUTS = $(DRT_DIR)/caisson_chip.odb $(PLACE_DIR)/scan_chains.txt $(ROUTE_COMMON) flow/finish.tcl
+GDS_INPUTS = $(FINAL_DIR)/caisson_chip.def flow/gds.py flow/fill.py
+
+cts: $(CTS_DIR)/caisson_chip.def
+
+grt: $(GRT_DIR)/caisson_chip.def
+
+drt: $(DRT_DIR)/caisson_chip.def
+
+final: $(FINAL_DIR)/caisson_chip.def
+
+layout: $(FINAL_DIR)/caisson_chip.gds
+
+picture-final: $(FINAL_DIR)/layout.png
+
+check-modes: $(foreach mode,$(MODES),$(FINAL_DIR)/modes/$(mode).rpt)
+
+$(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) pnr-force
+	$(content_stamp)
+
+$(GRT_DIR)/inputs.sha256: $(GRT_INPUTS) pnr-force
+	$(content_stamp)
+
+$(DRT_DIR)/inputs.sha256: $(DRT_INPUTS) pnr-force
+	$(content_stamp)
+
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) pnr-force
+	$(content_stamp)
+
+$(GDS_DIR)/inputs.sha256: $(GDS_INPUTS) pnr-force
+	$(content_stamp)
+
+# run_stage,DIR,SCRIPT,LOG,ENV: one laypnr session for a stage, failed on any error or miss
+define run_stage
+	$(PNR_ENV) $(4) $(PNR) -exit $(2) > $(1)/$(3) 2>&1 || { tail -n 30 $(1)/$(3); exit 1; }
+	if grep -E $(PNR_FAILURES) $(1)/$(3); then rm -f $(1)/caisson_chip.*; exit 1; fi
+endef
+
+$(CTS_DIR)/caisson_chip.odb $(CTS_DIR)/caisson_chip.def $(CTS_DIR)/caisson_chip.v &: $(CTS_DIR)/inputs.sha256
+	$(call run_stage,$(CTS_DIR),flow/cts.tcl,cts.log)
+	cat $(CTS_DIR)/summary.rpt
+
+$(GRT_DIR)/caisson_chip.odb $(GRT_DIR)/caisson_chip.def &: $(GRT_DIR)/inputs.sha256
+	$(call run_stage,$(GRT_DIR),flow/route.tcl,grt.log,STAGE=grt)
+	grep -E 'GRT-(9010|9011)' $(GRT_DIR)/grt.log
+	cat $(GRT_DIR)/summary.rpt
+
+$(DRT_DIR)/caisson_chip.odb $(DRT_DIR)/caisson_chip.def &: $(DRT_DIR)/inputs.sha256
+	$(call run_stage,$(DRT_DIR),flow/route.tcl,drt.log,STAGE=drt)
+	grep -E 'DRT-0199' $(DRT_DIR)/drt.log | tail -n 1
+
+$(FINAL_DIR)/caisson_chip.odb $(FINAL_DIR)/caisson_chip.def $(FINAL_DIR)/caisson_chip.v \
+		$(FINAL_DIR)/scan_chains.txt &: $(FINAL_DIR)/inputs.sha256
+	$(call run_stage,$(FINAL_DIR),flow/finish.tcl,finish.log)
+	cat $(FINAL_DIR)/summary.rpt
+
+# each mode's own constraints on the final database and its extracted wires
+$(FINAL_DIR)/modes/%.rpt: $(FINAL_DIR)/caisson_chip.odb constraints/%.sdc
+	mkdir -p $(@D)
+	$(PNR_ENV) STAGE=final MODE=$* $(PNR) -exit flow/modes.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -n 30 $(@D)/$*.log; exit 1; }
+	head -n 4 $@
+
+# The GDS merges the cells' layouts into the DEF with the platform's layer map, then takes the
+# kit's seal ring and the fill.
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEAL_RING = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+
+$(FINAL_DIR)/caisson_chip.gds: $(GDS_DIR)/inputs.sha256
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/caisson_chip.def $(GDS_DIR)/merged.gds > $(GDS_DIR)/merge.log 2>&1 \
+		|| { tail -n 30 $(GDS_DIR)/merge.log; exit 1; }
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(FINAL_DIR)/caisson_chip.def); \
+	$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(SEAL_RING) -rd width=$$die -rd height=$$die \
+		-rd output=$(GDS_DIR)/sealring.gds > $(GDS_DIR)/sealring.log 2>&1 \
+		|| { tail -n 30 $(GDS_DIR)/sealring.log; exit 1; }
+	$(PYTHON_EXE) flow/fill.py $(GDS_DIR)/merged.gds $(GDS_DIR)/sealring.gds $@ > $(GDS_DIR)/fill.log 2>&1 \
+		|| { rm -f $@; tail -n 30 $(GDS_DIR)/fill.log; exit 1; }
+	cat $(GDS_DIR)/fill.log
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/caisson_chip.def flow/picture_routed.tcl
+	DEF=$(FINAL_DIR)/caisson_chip.def IMAGE=$(abspath $@) CLOCK_IMAGE=$(abspath $(FINAL_DIR)/clock.png) \
+		QT_QPA_PLATFORM=offscreen \
+		$(PNR_VIEWER) -no_splash -exit flow/picture_routed.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+		|| { tail -n 30 $(FINAL_DIR)/picture.log; exit 1; }
+	test -s $@
+

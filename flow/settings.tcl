@@ -90,5 +90,23 @@ set tie_high sg13g2_tiehi
 # placement
 set place_density 0.60
 
+# clock tree
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_step 400
+set clock_branches {host nw ne sw se test}
+set clock_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set clock_branch_tolerance 0.05
+set clock_delay_cell sg13g2_buf_2
+set hold_margin 0.1
+set test_modes {shift capture}
+
 # routing
 set signal_layers Metal1-Metal5
+set layer_adjustments {Metal1 0.7 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set detail_route_threads 8

@@ -8,13 +8,18 @@ set_thread_count 4
 
 # corners
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+set liberty_files(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set liberty_files(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  lappend liberty_files(slow) $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  lappend liberty_files(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+foreach corner {slow fast} {
+  foreach file $liberty_files($corner) {
+    read_liberty -corner $corner $file
+  }
 }
 
 # physical views, or the database of an earlier stage
@@ -53,3 +58,12 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # cells the repairs must not pick
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate*}
+
+# parasitics of the routed wires for the timer, with the options that the layout tool needs
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+proc extract_wires {spef} {
+  set options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
+  extract_parasitics -ext_model_file $::rc_rules {*}$options
+  write_spef $spef
+  read_spef $spef
+}

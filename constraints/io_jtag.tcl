@@ -1,4 +1,5 @@
-set reference [at_mean_arrival tck]
+# at a pad the budget counts from the clock at its pin, not from the registers' arrival
+set reference [list -clock tck]
 set_input_delay {*}$reference -max 15.0 [get_ports {tms tdi}]
 set_input_delay {*}$reference -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$reference -max 15.0 [get_ports tdo]

@@ -109,6 +109,25 @@ connect_by_abutment
 remove_io_rows
 place_io_terminals [get_pins u_pad_*/pad]
 
+# Signals stay on Metal1 to Metal5, so each port pin moves from the pad pin's TopMetal2 shape
+# to its Metal5 shape, which lies at the same place.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $metal5 {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
 # pads the plan does not list
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isPad] && ![$inst isPlaced]} {

@@ -110,3 +110,13 @@ scheme = "other"
 modes = ["capture", "shift"]
 from = ["rst_n", "trst_n"]
 reason = "in the test modes every reset_sync passes the rst_n pad straight through and the soft resets are gated off, so rst_n is a static test input"
+
+# The core supplies are fed where each supply pad's strap leaves the pad; the pads themselves
+# are not part of the drop.
+[power]
+sources.VDD = [["TopMetal2", 2080.07, 579.1], ["TopMetal2", 2080.07, 1636.0], ["TopMetal2", 362.0, 317.8], ["TopMetal2", 1993.0, 317.8], ["TopMetal2", 319.93, 739.1], ["TopMetal2", 319.93, 1636.0]]
+sources.VSS = [["TopMetal2", 2070.82, 716.0], ["TopMetal2", 2070.82, 1819.1], ["TopMetal1", 463.36, 327.05], ["TopMetal1", 1903.36, 327.05], ["TopMetal2", 329.18, 859.1], ["TopMetal2", 329.18, 1756.0]]
+
+[[timing.macro_pin]]
+name = ["u_pad_host_clk/pad", "u_pad_host_valid/pad", "u_pad_host_data_*/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
+reason = "the outside pins of the output pads drive the board's 5 pF, above the pads' Liberty limits of 2.1 pF and 1.2 ns though within their timing tables"

@@ -42,6 +42,11 @@ source $constraint_dir/crossings.tcl
 # host_clk is timed as the clock of the beat at that pin. One core period bounds it here.
 set_max_delay 8.511 -to [get_ports host_clk]
 
+# With test_mode free, rst_n also reaches every domain through the reset bypass that only the
+# test modes use, where the clock is 40 ns. That path gets the test period, so hold buffers that
+# the test modes need on it cannot fail it at the functional period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -through [get_pins {u_core.u_*_reset_sync.u_mux/A1}]
+
 set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports {scan_en test_mode}]
 # The tester changes scan_en and test_mode only between patterns, with a slow test cycle of 40 ns.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]

@@ -83,7 +83,10 @@ set scan_flop_map {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_gate_map {sg13g2_lgcp_1 sg13g2_slgcp_1}
-set scan_skip {*[./]stage1*}
+# Synchronizer first stages stay out of the chains, and so does the TAP's falling-edge tdo
+# register: between rising-edge registers it passes data within the same shift cycle, so a
+# chain through it would shift one cycle short of its register count.
+set scan_skip {*[./]stage1* *u_jtag_tap.tdo*}
 set lockup_latch sg13g2_dllrq_1
 set tie_high sg13g2_tiehi
 

@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Setup slack is at the slow corner with 5% on-chip variation and 0.25 ns uncertainty; hold slack at the worst corner. Slacks before the clock tree use ideal clocks. Area is standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC markers
+     - Area (um2)
+   * - first synthesis, CQ_DEPTH 32 (runs/synthesis.rst)
+     - 11f9263
+     - synthesis
+     - -1.88 (fan-out wires, before repair)
+     - -42.3
+     - 
+     - 
+     - 
+     - 2,394,282 with pads
+   * - synthesis, CQ_DEPTH 16 (runs/synthesis.rst)
+     - b89816e
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 642,734 standard cells
+   * - first placement (runs/placement.rst)
+     - 6499b6a
+     - placement
+     - +0.359
+     - 0
+     - -0.616 (ideal clocks)
+     - 0
+     - 
+     - 1,518,368
+   * - clock tree and routing, first netlist (runs/cts.rst, runs/route.rst)
+     - 4f9792f (RTL), flow of 6f3a10a
+     - detailed route, GDS
+     - +0.801
+     - 0
+     - +0.063
+     - 0
+     - 0 (supply pads unconnected)
+     - 1,577,278
+   * - full flow on the current RTL, pad straps first drawn
+     - 57ba9c4
+     - detailed route
+     - +0.808
+     - 0
+     - +0.066
+     - 0
+     - 202 (192 TopVia2 cut spacing, 6 shorts, 4 spacing, all at pad straps)
+     - 1,576,159
+   * - full flow on the current RTL, pad straps clear of the grid
+     - d217ff8
+     - GDS
+     - +0.808
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1,576,159

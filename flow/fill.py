@@ -97,11 +97,10 @@ fill(inside, [(cells, 1.5), (trans, 1.1)],
      [("feol", (9.0, 4.4), [(1, 22, (0.5, 0.5, 3.9, 3.9)), (5, 22, (5.0, 0.5, 8.4, 3.9))]),
       ("activ", (3.0, 3.0), [(1, 22, (0.5, 0.5, 2.5, 2.5))])])
 
-# Metal fill keeps 0.45 um from drawn metal and 1 um from devices. It stays out of the pad cells
-# and, below Metal5, out of the SRAMs, except where a layer misses the 25 % window density without
-# them: Metal2 over both, Metal3 over the SRAMs. The small squares go between the routes, at the
-# least fill spacing.
-keep_out = {8: pads + macros, 10: db.Region(), 30: pads, 50: pads + macros, 67: pads}
+# Metal fill keeps 0.45 um from drawn metal and 1 um from devices. Below Metal5 it stays out of
+# the SRAMs, whose own metal leaves no room for it, and on every layer but Metal2 out of the pad
+# cells. Metal2 misses its global density without them. The small squares go between the routes.
+keep_out = {8: pads + macros, 10: macros, 30: pads + macros, 50: pads + macros, 67: pads}
 for number in (8, 10, 30, 50, 67):
     fill(inside - no_metal - shapes(number, (23,)) - keep_out[number], [(shapes(number), 0.45), (trans, 1.0)],
          [(f"m{number}_large", (4.8, 4.8), [(number, 22, (0.4, 0.4, 4.4, 4.4))]),

@@ -11,7 +11,11 @@ file mkdir $out_dir
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
 write_verilog -remove_cells $filler_cells $out_dir/$design_top.v
-file copy -force $build_dir/place/scan_chains.txt $out_dir/scan_chains.txt
+set source [open $build_dir/place/scan_chains.txt]
+set target [open $out_dir/scan_chains.txt w]
+fcopy $source $target
+close $source
+close $target
 
 # routed design checks
 drt::check_drc -output_file $out_dir/drc.rpt

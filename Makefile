@@ -24,7 +24,7 @@ unit: unit-redundancy unit-frontend unit-host unit-control
 
 # sign-off groups that need only the sources
 signoff-ci:
-	signoff run signoff/caisson.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run signoff/caisson.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 early: $(BUILD)/place/caisson_chip.def
 	signoff run signoff/caisson.toml --early $(BUILD)/place/caisson_chip.def --out $(BUILD)/signoff/early

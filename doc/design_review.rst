@@ -16,59 +16,69 @@ The plan was reviewed before design work by readers who had only the requirement
      - Host port timing as first planned cannot close. Paired with the ``host_clk`` rise of the same core edge, a 1.5 ns hold and a 7 ns setup leave no delay that meets both, and ``host_ready`` reaches the core 2 ns after the next edge's required time.
      - high
      - Data changes only on the edge at which ``host_clk`` falls, so the output hold check moves back one core cycle. ``host_ready`` is sampled only on the edge at which ``host_clk`` rises, a setup multicycle of 2. Both exceptions carry written reasons and assertions.
-     - host-port assertions in the bench (every run) and in ``host_port``, ``func`` timing with no violation on ``host_*``
+     - host-port assertions in the bench (every run passes) and in ``host_port``; sign-off ``slack`` passes in ``func`` at both corners on the routed layout
    * - R2
      - The host output skew budget is 0.7 ns, not 1.5 ns, once pad OCV and unshared clock paths are counted. A scan mux on eight outputs would add up to 0.3 ns.
      - medium
      - The divider and the 18 output registers share one clock branch with at most 0.3 ns of skew. Chains end on the ``host_data[7:0]`` output registers.
-     - skew of the host group from the clock script, ``func`` timing
+     - clock-tree check: host group skew 0.015 ns on the routed layout; sign-off ``slack`` and ``clocks`` pass
    * - R3
      - A record cleared to zero meets a stream at number 40000 and drops 25505 frames. A sender restarting at 0 under a top of 5000 loses 5001 frames.
      - high
      - Valid bit (an empty record accepts any number), serial-number comparison modulo 2^16, SPI clearing single records through the arbiter. The restart distance of the first fix was withdrawn by S4.
-     - bench run ``first_wrap_restart``, message-level model
+     - bench run ``first_wrap_restart`` (passes), message-level model (no error)
    * - R4
      - A bad-CRC copy reading 17385 for 1001 moves the top, drops the good copy as late and loses 16353 frames.
      - high
      - The record is written only at commit. A lookup is decided against the committed record and the other port's tentative register, and a failure writes nothing.
-     - bench run ``bad_copy``, both models
+     - bench run ``bad_copy`` (passes), both models (no error)
    * - R5
      - A tentative port that is reset, or whose reference clock stops, never ends its frame, so the other port's held copy stalls its channel and fills its staging buffer. In the mirror case held words are overwritten and sent as good.
      - high
      - Tentative and held registers sit in the redundancy unit outside the port resets. A reset or frame timeout of the tentative port resolves as a failure, a reset of the holding port cancels its held copy, and a reset channel closes its host record with an error completion.
-     - bench runs ``reset_port_a``, ``reset_port_b``, ``clock_stop``, both models (deadlock)
+     - bench runs ``reset_port_a``, ``reset_port_b``, ``clock_stop`` (pass), both models (no error, no deadlock)
    * - R6
      - Traffic beside a ``BIST_EN`` change breaks the SRAM's idle-cycle rule, which timing analysis cannot see.
      - medium
      - A start is accepted only while both ports are in soft reset with no table access pending. The sequencer drives ``BIST_EN`` with every memory enable low one cycle on each side, and the start is a synchronized pulse.
-     - assertion in each SRAM wrapper (it sees both the functional and the BIST enables), bench run ``mbist``, gate-level MBIST run
+     - assertion in each SRAM wrapper (it sees both the functional and the BIST enables), bench run ``mbist`` (passes), gate-level MBIST run through the TAP on the routed netlist (status 0x0003, pass)
    * - R7
      - A 1 shifting through a soft reset bit resets a port's domain in mid-shift and breaks every chain through it.
      - medium
      - In the test modes every ``reset_sync`` output follows ``rst_n`` and the soft reset bits are gated off.
-     - scan shift simulation of every chain, ``crossings`` in the test modes
+     - scan shift simulation of all eight chains on the routed netlist (0 mismatches), sign-off ``crossings`` in the test modes (passes)
    * - R8
      - The 18 host outputs switch on one edge with their nearest I/O supply pads 800 um of ring away.
      - medium
      - One IOVDD and one IOVSS pad flank ``host_clk`` on the north side, and the die is at least 2,330 um.
-     - floorplan check (pad sides and counts)
+     - floorplan check (pad sides and counts, passes; a pad on the wrong side fails it)
    * - S1
      - Network A lost frame 10 of stream S and receives 11 while network B receives 10. Both are accepted and both DMA channels use the stream's single buffer pointer, so their chunks mix in one host buffer under good completions.
      - high
      - Each buffer-pointer entry is a ring of buffers. The DMA takes the next slot at a frame's first chunk, and the completion reports the buffer address. A ring must have two slots or more.
-     - bench run ``review_cases`` (case a)
+     - bench run ``review_cases`` case a (passes)
    * - S2
      - The held copy ends good one cycle before the tentative copy fails. Promoted into its port's tentative register after its end, it is never committed, or it overwrites that port's next tentative frame.
      - high
      - The held register keeps its copy's end and result. A finished held copy is committed straight from there when the tentative copy fails.
-     - bench run ``review_cases`` (case b), both models
+     - bench run ``review_cases`` case b (passes), both models (no error)
    * - S3
      - A full staging buffer under host backpressure loses words of a tentative frame whose CRC still passes, so the damaged frame is committed and the intact held copy dropped.
      - high
      - A full buffer ends the frame as a failure with status 3. Unread words are never overwritten, and the held copy is accepted.
-     - bench run ``backpressure`` and ``review_cases`` (case c)
+     - bench runs ``backpressure`` and ``review_cases`` case c (pass)
    * - S4
      - With a restart distance and network B two frames behind A, the old numbers of B count as ahead of A's restarted numbers and four duplicates are delivered.
      - high
      - No automatic reload. A number behind the window is late. Software clears the record after a restart once old copies have drained.
-     - bench run ``review_cases`` (case d), message-level model
+     - bench run ``review_cases`` case d (passes), message-level model (no error)
+   * - P1
+     - The bench cannot see from the pins how long a decision took, so the 11-cycle bound could not be measured at the chip.
+     - medium
+     - Each port keeps the largest decision latency it has seen in a register (``LATENCY_A``, ``LATENCY_B``), and ``rx_frame`` asserts the bound on every frame.
+     - bench run ``workload`` reads 8 cycles; the assertion holds in every run
+   * - P2
+     - The kit's supply pads carry the core rails 2 to 40 um inside their core edge, and the ring's own pad connection drew nothing, so no VDD pad fed the grid.
+     - high
+     - A drawn strap and via array from each supply pad's rail to its ring.
+     - own IR check on the routed layout, sign-off ``grid``

@@ -120,3 +120,7 @@ sources.VSS = [["TopMetal2", 2070.82, 716.0], ["TopMetal2", 2070.82, 1819.1], ["
 [[timing.macro_pin]]
 name = ["u_pad_host_clk/pad", "u_pad_host_valid/pad", "u_pad_host_data_*/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
 reason = "the outside pins of the output pads drive the board's 5 pF, above the pads' Liberty limits of 2.1 pF and 1.2 ns though within their timing tables"
+
+# the extra rules run on one core for over an hour on this die; a release leaves them out too
+[decks]
+extra_rules = false

@@ -60,12 +60,12 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 202 (192 TopVia2 cut spacing, 6 shorts, 4 spacing, all at pad straps)
      - 1,576,159
-   * - full flow on the current RTL, pad straps clear of the grid
-     - d217ff8
-     - GDS
-     - +0.808
+   * - full flow on the current RTL, pad straps clear of the grid, port budgets at the pins, tdo out of the chains (runs/signoff.rst)
+     - 7458cd0 flow, 32d2184 RTL
+     - whole sign-off: DRC and LVS pass, mutants and I/O supply feed open
+     - +0.397
      - 0
-     - +0.066
+     - +0.061
      - 0
      - 0
-     - 1,576,159
+     - 1,579,464

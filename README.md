@@ -8,25 +8,26 @@ The picture is the routed chip of the sign-off run in runs/signoff.rst: the pad 
 
 ## Status
 
-The design is **not signed off**: the sign-off command's verdict on the routed, filled GDS is not SIGNOFF PASS. Every open item stands in signoff/pending with its figure and cause, and runs/signoff.rst records the run. RTL freeze is declared at commit `32d2184`, the last change to rtl/. A later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
+The design is **not signed off**: the sign-off command's verdict on the routed, filled GDS is not SIGNOFF PASS. Of its checks, 27 pass, DRC and LVS among them, and two are open: mutants (25 of 30 caught) and the feed of the I/O supply rails. Every open item stands in signoff/pending with its figure and cause, and runs/signoff.rst records the run. RTL freeze is declared at commit `32d2184`, the last change to rtl/. A later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Frame spacing at line rate, both ports | at most 790 core cycles | 790 | bench `workload` |
 | Decision after the sequence-number word | at most 11 core cycles | 8 | bench `workload` (LATENCY registers) |
 | Cells (planned about 31,000) | CQ_DEPTH 16 to 40 | 31,424 at 16 entries | runs/synthesis.rst |
-| Setup and hold, five modes, slow and fast corners, 5% OCV | no negative slack | setup +0.36 ns, hold +0.06 ns, all 105 items pass | runs/signoff.rst |
+| Setup and hold, five modes, slow and fast corners, 5% OCV | no negative slack | setup +0.397 ns, hold +0.061 ns, all 105 items pass | runs/signoff.rst |
 | Core clock insertion and skew | 3.5 ns, 0.6 ns | 2.00 to 2.31 ns, 0.303 ns | own clock-tree check, runs/signoff.rst |
 | Host output group skew | 0.3 ns | 0.015 ns | own clock-tree check |
 | Hold buffers | under 8% of cell area | 3.19% | own hold-area check |
 | Scan chains | 8, longest within 2% of shortest | 1,011 to 1,012 flops, 0.10%, all shift | own scan shift simulation |
 | MBIST through the TAP on the final netlist | done and pass | status 0x0003 after 10,422 cycles | own gate-level MBIST run |
 | Static IR drop at 1.25 times the worst workload | 2% a rail | VDD 2.14%, VSS 1.60% (MBIST) | own IR check, open |
+| DRC with density, and LVS, of the filled GDS with seal ring | no marker, every pin on its net | pass, pass | runs/signoff.rst |
 | Utilization at the floorplan | 53% | 52.94% | runs/placement.rst |
 | RTL lines and branches covered | 90% | pass | sign-off `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | 83.3% (25 of 30) and 75% | sign-off `mutants`, open |
 
-Figures come from the runs named, on commit `b155ee2` and later of the flow; the table of runs is runs/runs.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
+Figures come from the runs named, with the flow of commit `7458cd0` and the RTL of `32d2184`; the table of runs is runs/runs.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
 
 ## Using the repository
 

@@ -1,7 +1,7 @@
 BUILD := build
 RTL_FILES := $(shell cat rtl/files.f)
 
-.PHONY: all ci model unit bench synth floorplan place eqcheck picture check-floorplan early signoff signoff-ci clean
+.PHONY: all ci model unit bench synth floorplan place eqcheck picture check-floorplan early signoff signoff-ci handoff clean
 
 all: place
 
@@ -43,8 +43,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff:
-	signoff run signoff/caisson.toml --out $(BUILD)/signoff/caisson
+# the whole level from the sources to GDS, the project's own checks, then the sign-off command
+signoff: layout
+	-$(MAKE) --no-print-directory own-checks
+	signoff run signoff/caisson.toml -D build=$(BUILD) --out $(BUILD)/signoff/caisson
 
 clean:
 	rm -rf $(BUILD)/*

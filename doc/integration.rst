@@ -31,10 +31,10 @@ Hand-off views
      - committed
      - ``constraints/<mode>.sdc``
    * - Scan chain definition
-     - ``make place``
-     - ``build/place/scan_chains.txt``
+     - ``make handoff``
+     - ``build/handoff/scan_chains.txt``
 
-No view is committed. Each rebuilds from the repository with ``make handoff``.
+No view is committed. Each rebuilds from the repository with ``make handoff``, which takes the final database of ``make layout``. Each corner's Liberty view is written in a session of its own from the functional constraints and the routed parasitics. Path exceptions with ``-through`` or ``-to`` are left out of the timing models, so the models are tighter than the chip.
 
 Supplies
 --------

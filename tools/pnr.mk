@@ -16,7 +16,7 @@ PLACE_INPUTS = $(FLOORPLAN_DIR)/caisson_chip.odb $(SDC_FILES) $(FLOW_COMMON) flo
 REPORT_INPUTS = $(PLACE_DIR)/caisson_chip.odb $(SDC_FILES) $(FLOW_COMMON) flow/report.tcl
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-bad pnr-force
-.PHONY: cts grt drt final layout picture-final check-modes
+.PHONY: cts grt drt final layout picture-final check-modes handoff
 
 floorplan: $(FLOORPLAN_DIR)/caisson_chip.odb
 
@@ -185,3 +185,16 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/caisson_chip.def flow/picture_routed.tcl
 		|| { tail -n 30 $(FINAL_DIR)/picture.log; exit 1; }
 	test -s $@
 
+
+# hand-off views from the final database; each corner's timing view in a session of its own
+HANDOFF_DIR = $(BUILD)/handoff
+
+handoff: $(FINAL_DIR)/caisson_chip.gds
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+		$(PNR_ENV) CORNER=$$corner $(PNR) -exit flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -n 20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/caisson_chip.gds $(FINAL_DIR)/caisson_chip.v $(FINAL_DIR)/caisson_chip.spef $(FINAL_DIR)/scan_chains.txt $(HANDOFF_DIR)/
+	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)

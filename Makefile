@@ -1,7 +1,7 @@
 BUILD := build
 RTL_FILES := $(shell cat rtl/files.f)
 
-.PHONY: all ci model unit bench synth floorplan place eqcheck picture check-floorplan early signoff signoff-ci handoff clean
+.PHONY: all ci model unit bench synth floorplan place equivalence picture check-floorplan early signoff signoff-ci handoff clean
 
 all: place
 
@@ -30,7 +30,7 @@ early: $(BUILD)/place/caisson_chip.def
 	signoff run signoff/caisson.toml --early $(BUILD)/place/caisson_chip.def --out $(BUILD)/signoff/early
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS = signoff-ci place check-floorplan check-floorplan-bad eqcheck early check-reset-x check-reset-x-bad
+CI_STEPS = signoff-ci place check-floorplan check-floorplan-bad equivalence early check-reset-x check-reset-x-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

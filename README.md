@@ -33,7 +33,7 @@ Figures come from the runs named, with the flow of commit `7458cd0` and the RTL 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test: sign-off of the sources (lock, design, bench, mutants), synthesis and the flow through placement, the floorplan check and its failing case, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the four-state reset check and its failing case. `.ci/run` calls it. |
+| `make ci` | the continuous-integration test: sign-off of the sources (lock, design, bench, coverage, mutants), synthesis and the flow through placement, the floorplan check and its failing case, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the four-state reset check and its failing case. `.ci/run` calls it. |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make unit` | the unit testbenches |
 | `make model` | the Murphi models of the redundancy protocol (needs the Debian package `rumur`), outside CI |

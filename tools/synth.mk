@@ -12,7 +12,7 @@ SLOW_LIBERTY = $(IHP_CELLS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 SYNTH_MODES = func shift capture mbist tap flow
 
-.PHONY: synth synth-counts synth-timing eqcheck
+.PHONY: synth synth-counts synth-timing equivalence
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
@@ -61,7 +61,7 @@ comma = ,
 EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBERTY)))
 EQ_CONSTANTS = $(subst |,$(space),$(subst $(space),$(comma)$(space),$(foreach port,$(EQ_HELD),$(port):|0)))
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_rtl.yaml tools/eqcheck_layout.yaml tools/eqcheck_hold.tcl
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_rtl.yaml tools/eqcheck_layout.yaml tools/eqcheck_hold.tcl
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/rtl/in $(EQ_DIR)/layout/in
 	gatesyn ref --top caisson_chip $(addprefix --lib ,$(SLOW_LIBERTY)) --threads 4 \

@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-The whole sign-off ran on the routed, filled GDS with seal ring built by ``make layout`` with the flow of commit 7458cd0 and the RTL of 32d2184, in a build folder of its own, as ``signoff run signoff/caisson.toml -D build=BUILD --record`` with twelve cores. It covers all five modes (``func``, ``shift``, ``capture``, ``mbist``, ``tap``) at the slow, typical and fast corners with parasitics extracted from the layout. The kit's extra DRC rules were left out, as a release of a block this size leaves them out, and the run says so.
+The whole sign-off ran on the routed, filled GDS with seal ring built by ``make layout`` with the flow of commit 7458cd0 and the RTL of 32d2184, in a build folder of its own, as ``signoff run signoff/caisson.toml -D build=BUILD --record`` with twelve cores. The steps were those of ``make signoff`` (``make layout`` into an empty build folder, the project's own checks, then the sign-off command), run one by one rather than as that single target. It covers all five modes (``func``, ``shift``, ``capture``, ``mbist``, ``tap``) at the slow, typical and fast corners with parasitics extracted from the layout. The kit's extra DRC rules were left out, as a release of a block this size leaves them out, and the run says so.
 
 .. image:: layout.png
    :width: 450

@@ -83,3 +83,7 @@ max = 790
 [[goal]]
 figure = "bench_accept_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 5760000

@@ -68,7 +68,7 @@ Units
      - March C- sequencer and per-macro collars
      - 3,000
 
-The completion-queue depth ``CQ_DEPTH`` is the sizing parameter. It may lie between 16 and 40 and was planned at 32. It is set after the first synthesis to the value that brings the cell count nearest 31,000 (runs/ holds the count per unit). SRAMs, clock gates, clock muxes, synchronizers and lockup latches are used only through wrappers (``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``lockup_latch``).
+The completion-queue depth ``CQ_DEPTH`` is the sizing parameter. It may lie between 16 and 40 and was planned at 32. It is set after the first synthesis to the value that brings the cell count nearest 31,000 (runs/ holds the count per unit). The 31,000 cells are an estimate. The sign-off limit of 62,000 cells is a ceiling set at twice the estimate on purpose, because synthesis settings alone can move the count by half. SRAMs, clock gates, clock muxes, synchronizers and lockup latches are used only through wrappers (``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``lockup_latch``).
 
 Throughput
 ----------

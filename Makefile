@@ -44,9 +44,12 @@ ci:
 	test $$failed -eq 0
 
 # the whole level from the sources to GDS, the project's own checks, then the sign-off command
+# The command runs even when an own check fails, and the target then fails after it.
 signoff: layout
-	-$(MAKE) --no-print-directory own-checks
-	signoff run signoff/caisson.toml -D build=$(BUILD) --out $(BUILD)/signoff/caisson
+	@own=0; $(MAKE) --no-print-directory own-checks || own=1; \
+	signoff run signoff/caisson.toml -D build=$(BUILD) --out $(BUILD)/signoff/caisson; status=$$?; \
+	test $$own -eq 0 || echo "own checks failed"; \
+	test $$own -eq 0 && test $$status -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

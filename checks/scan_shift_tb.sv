@@ -15,11 +15,11 @@ module scan_shift_tb;
   wire         spi_miso;
   wire         tdo;
 
-  always #20 core_clk = ~core_clk;
+  always #(SHIFT_PERIOD / 2) core_clk = ~core_clk;
 
   caisson_chip dut (
     .core_clk       (core_clk),
-    .rst_n          (1'b1),
+    .rst_n          (SHIFT_RST_N),
     .rmii_a_ref_clk (1'b0),
     .rmii_a_crs_dv  (scan_in[0]),
     .rmii_a_rxd     (scan_in[2:1]),
@@ -42,8 +42,8 @@ module scan_shift_tb;
     .tdi            (1'b0),
     .trst_n         (1'b1),
     .tdo            (tdo),
-    .test_mode      (1'b1),
-    .scan_en        (1'b1)
+    .test_mode      (SHIFT_TEST_MODE),
+    .scan_en        (SHIFT_SCAN_EN)
   );
 
   // marker, then 0011 repeated

@@ -3,34 +3,44 @@ Caisson-ESR test
 
 Caisson-ESR is tested in production through eight full-scan chains and a March C- memory test of its eight SRAMs. The chains run from the RMII input pads to the ``host_data[7:0]`` output registers, and the memory test is started and read back through the TAP. Both are checked by simulation of the netlist of the layout. Beside them stand the checks of the layout targets that the sign-off command does not measure, which are clock insertion and skew, the share of hold buffers and the static IR drop at the project's own workloads.
 
-Every check reads the netlist, DEF and chain file that the make variables ``NETLIST``, ``DEF`` and ``CHAINS`` name. They default to ``build/final/caisson_chip.v``, ``build/final/caisson_chip.def`` and ``build/final/scan_chains.txt``. A missing input, a line that a check cannot read, a crash or a time-out fails the check. Each check prints one line that starts with ``PASS`` or ``FAIL`` and gives its figure, and writes its logs under ``build/checks``.
+Every check reads the netlist, DEF and chain definition that the make variables ``NETLIST``, ``DEF`` and ``SCAN_DEFINITION`` name. They default to ``build/final/caisson_chip.v``, ``build/final/caisson_chip.def`` and ``build/final/scan_definition.txt``. A missing input, a line that a check cannot read, a crash or a time-out fails the check. Each check prints one line that starts with ``PASS`` or ``FAIL`` and gives its figure, and writes its logs under ``build/checks``.
 
 Scan chains
 -----------
 
-The layout writes the chain definition as ``scan_chains.txt`` beside its netlist, and the file is handed off with it. Lines that start with ``#`` are comments. Each chain is a block of lines in shift order, from the scan input to the scan output.
+Placement stitches the chains and records them in ``build/place/scan_chains.txt``, which the clock tree stage and the floorplan check read. The chain definition for the tester is traced afresh through the routed database by ``flow/scan_definition.tcl`` (target ``scan-definition``), which writes ``build/final/scan_definition.txt``, and that file is handed off with the netlist.
+
+The script follows each chain from the output pin of its scan input pad to the scan output pad. It passes through buffers, delay cells and inverter pairs that repair inserted, and takes the next scan flip-flop at its ``SCD`` pin or the next lockup latch at its ``D`` pin. The clock of every cell is followed back through the tree, the clock gates and the clock muxes to its port, once along the functional input of each mux (the clock domain) and once along the test input, which must end on ``core_clk``. An odd number of inverters on the test path gives a falling-edge flip-flop, or a latch that is open while the clock is high. The script stops with an error where a chain forks, inverts its data, reaches a cell twice, ends elsewhere than on an output pad, or where a scan flip-flop of the netlist lies on no chain.
+
+The definition is a text file of one record a line. Lines that start with ``#`` are comments, and each chain is a block of lines in shift order, from the scan input to the scan output.
 
 .. list-table:: Chain definition lines
    :header-rows: 1
 
    * - Line
      - Meaning
+   * - ``design NAME``
+     - the top module of the netlist (``caisson_chip``)
+   * - ``clock PORT PERIOD``
+     - the shift and capture clock and its period in ns (``core_clk``, 40.0)
+   * - ``mode NAME PIN=VALUE ...``
+     - the pins held during shift (``test_mode=1 scan_en=1 rst_n=1``) and during capture (``test_mode=1 scan_en=0 rst_n=1``)
    * - ``chain INDEX SCAN_IN SCAN_OUT CELLS LOCKUPS``
      - opens chain ``INDEX`` (0 to 7) from port ``SCAN_IN`` to port ``SCAN_OUT``, with ``CELLS`` flip-flops and ``LOCKUPS`` lockup latches
-   * - ``flop INSTANCE BRANCH``
-     - a scan flip-flop and the clock branch it sits on (``core_clk/ne``, ``rmii_a_ref_clk`` and so on)
-   * - ``lockup INSTANCE CLOCK_NET``
-     - a lockup latch, transparent while ``CLOCK_NET`` is low
+   * - ``flop INSTANCE DOMAIN EDGE``
+     - a scan flip-flop, its functional clock domain (``core_clk``, ``rmii_a_ref_clk``, ``rmii_b_ref_clk`` or ``tck``) and the edge of ``core_clk`` that it takes in test mode (``rise`` or ``fall``)
+   * - ``lockup INSTANCE DOMAIN LEVEL``
+     - a lockup latch, the clock domain of its gate and the level of ``core_clk`` at which it is open (``low``)
    * - ``end``
      - closes the chain. Its last flip-flop drives the scan output.
 
-A chain shifts exactly ``CELLS`` cycles from its scan input to its scan output, because every lockup latch passes its data within the same cycle. That holds where the flip-flop after each latch takes the rising edge. A falling-edge flip-flop (the TAP's ``tdo`` register) must follow its predecessor directly, with the lockup latch after it, because a latch ahead of it opens just as the flip-flop samples and the chain then gains a cycle. Chains 0 to 3 start on ``rmii_a_crs_dv``, ``rmii_a_rxd[0]``, ``rmii_a_rxd[1]`` and ``rmii_a_rx_er``, chains 4 to 7 on the network B twins, and chain ``k`` ends on ``host_data[7 - k]``.
+With ``test_mode`` high every domain takes ``core_clk``, and ``rst_n`` must stay high, because every reset synchronizer then follows it directly. A chain shifts one cycle for each rising-edge flip-flop, because every lockup latch passes its data within the same cycle. A falling-edge flip-flop adds no cycle and must follow a rising-edge flip-flop directly, because a latch ahead of it opens just as it samples. The chains stitched today hold rising-edge flip-flops alone. Chains 0 to 3 start on ``rmii_a_crs_dv``, ``rmii_a_rxd[0]``, ``rmii_a_rxd[1]`` and ``rmii_a_rx_er``, chains 4 to 7 on the network B twins, and chain ``k`` ends on ``host_data[7 - k]``.
 
 The chains are checked in three ways.
 
-* ``checks/scan_chains.py`` reads the file, compares each chain's lines with its header and the ports with the pinout, and requires the longest chain to be within 2% of the shortest, counted in flip-flops.
-* ``checks/floorplan_check.tcl`` follows every chain through the placed DEF from its scan input pad to its scan output pad (target ``check-floorplan``).
-* ``checks/scan_shift_tb.sv`` shifts the netlist with ``test_mode`` and ``scan_en`` high and the core clock at 40 ns. The same pattern enters all eight scan inputs: the marker 1, 1, 1, 0, 1, then 0011 repeated until the longest chain has been filled. Each output must stay unknown until exactly ``CELLS`` clock edges have passed and then repeat the input bit for bit, ``CELLS`` cycles late. The marker cannot be mistaken for a shifted part of the repeated pattern, so a chain one cycle too long or too short fails on hundreds of bits.
+* ``checks/scan_chains.py`` reads the definition and compares the test setup with the one above, each chain's lines with its header and the ports with the pinout. It requires a lockup latch between rising-edge flip-flops of different domains, and the longest chain to be within 2% of the shortest, counted in flip-flops.
+* ``checks/floorplan_check.tcl`` follows every chain of the placement record through the placed DEF from its scan input pad to its scan output pad (target ``check-floorplan``).
+* ``checks/scan_shift_tb.sv`` shifts the netlist with the pins of the shift mode and the clock period of the definition. The same pattern enters all eight scan inputs: the marker 1, 1, 1, 0, 1, then 0011 repeated until the longest chain has been filled. Each output must stay unknown until exactly as many clock edges have passed as the chain has shift cycles, and then repeat the input bit for bit, that many cycles late. The marker cannot be mistaken for a shifted part of the repeated pattern, so a chain one cycle too long or too short fails on hundreds of bits.
 
 The netlist is simulated in four states from unknown registers with the kit's cell models, whose flip-flop and latch outputs are given 100 ps in a run-time copy. The simulator gives the clock buffers no delay, so without that delay a register behind a longer branch of the tree would take its neighbour's new value.
 
@@ -64,7 +74,16 @@ Memory test through the TAP
      - 16-bit data scans until done or refused, at most 40,000 core cycles
      - 0x0003 (done and pass, failing macro and address 0, neither running nor refused)
 
-One status scan takes 21 TCK cycles (about 123 core cycles), so the length of the run is known to within that step. The run with ``+release_port_a`` first writes ``CONTROL`` with 0x2 over SPI, so port A leaves its soft reset, and the start must be refused with status 0x8000.
+One status scan takes 21 TCK cycles (about 123 core cycles), so the length of the run is known to within that step. The testbench prints every step with the count of TCK cycles since time zero. The run with ``+release_port_a`` first writes ``CONTROL`` with 0x2 over SPI, so port A leaves its soft reset, and the start must be refused with status 0x8000.
+
+The run with ``+fault`` gives staging buffer B (macro 1) a stuck-at-1 cell, bit 17 of word 421, as seen through port A. The netlist is left as it is. The testbench watches the macro's BIST pins, and after each BIST read of that word it forces bit 17 of the macro's ``A_DOUT`` pin to 1 for the cycle in which the read data register takes it. The first such read is the read of 0 in the second March element, so the collar records word 421, and the run must end with status 0x6949 (done, not passing, failing macro 1, failing address 421, neither running nor refused).
+
+Layout delays
+~~~~~~~~~~~~~
+
+``flow/sdf.tcl`` writes SDF of the slow and the fast corner from the final database and its extracted parasitics (target ``sdf``, ``build/final/caisson_chip_slow.sdf`` and ``caisson_chip_fast.sdf``). The kit's SRAM Liberty times the read data from ``A_CLK`` and ``B_CLK`` alone. The BIST clock pins share the core clock net with them, so the timer times BIST reads with those arcs, and the script repeats the arcs for ``A_BIST_CLK`` and ``B_BIST_CLK``. Without them the SRAM model gives BIST read data after its own 1 ns.
+
+Target ``check-mbist-sdf`` runs the passing and the fault run with each file, the slow corner at its maximum delays and the fast corner at its minimum. These runs take the kit's cell models as they are, without the 100 ps output delay, and keep the timing checks. Registers start unknown, so checks fail at the first clock edges while ``rst_n`` is low. Those are not counted, and a single failed check after ``rst_n`` rises fails the run. The testbench prints the clock insertion at the staging buffer B macro and the macro's read access time, which show whether the delays took effect (both are 0 and 1 ns without SDF).
 
 .. list-table:: Result on the final netlist
    :header-rows: 1
@@ -130,7 +149,7 @@ Each of the six VDD and six VSS core pads feeds its rail at the point of the cor
 Targets
 -------
 
-``make own-checks`` runs every target below, one after another, and ends with the count of those that passed and failed. Each ``-bad`` target runs its check on a known bad input and passes only when the check fails for that reason.
+``make own-checks`` runs the targets below, one after another, and ends with the count of those that passed and failed. ``check-mbist-fault`` and ``check-mbist-sdf`` are run by name. Each ``-bad`` target runs its check on a known bad input and passes only when the check fails for that reason.
 
 .. list-table::
    :header-rows: 1
@@ -139,11 +158,17 @@ Targets
      - Inputs
      - Bad input of the ``-bad`` target
    * - ``check-scan-shift``
-     - ``NETLIST``, ``CHAINS``
-     - a copy of the chain file with the tenth flip-flop of chain 0 left out
+     - ``NETLIST``, ``SCAN_DEFINITION``, written first from ``build/final/caisson_chip.odb``
+     - a copy of the chain definition with the tenth flip-flop of chain 0 left out
    * - ``check-mbist``
      - ``NETLIST``
      - port A taken out of soft reset before the start
+   * - ``check-mbist-fault``
+     - ``NETLIST``
+     - (the fault is the bad input, status 0x6949)
+   * - ``check-mbist-sdf``
+     - ``NETLIST``, the SDF files, written first from ``build/final/caisson_chip.odb`` and ``caisson_chip.spef``
+     - 
    * - ``check-floorplan``
      - the floorplan and the placed design, for utilization at the floorplan (53% +- 1%)
      - one pad on the wrong side

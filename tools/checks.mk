@@ -27,7 +27,8 @@ check-reset-x-bad: $(CHECKS_DIR)/reset_x.f
 GATE_SIM = timeout 900 poppy sim --threads 4 --seed 1
 GATE_MODELS = $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v $(filter-out %/sg13g2_stdcell.v,$(CHECK_MODELS))
 
-.PHONY: check-scan-shift check-scan-shift-bad check-mbist check-mbist-bad activity-workload
+.PHONY: scan-definition check-scan-shift check-scan-shift-bad check-mbist check-mbist-bad check-mbist-fault \
+	sdf check-mbist-sdf activity-workload
 
 # Flop and latch outputs get 100 ps in a copy of the cell models. The clock tree's buffers have no
 # delay in the simulator, so without it a register behind more buffers takes its neighbour's new value.
@@ -37,9 +38,19 @@ $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_st
 		-e 's/^\(\s*\)buf (Q_N, int_fwire_IQN);/\1buf #0.1 (Q_N, int_fwire_IQN);/' $< > $@
 	grep -q 'buf #0.1 (Q,' $@
 
-# scan_shift RUN,CHAINS,NETLIST: chain lengths and balance from the chain file, then the shift
+# The chain definition is traced through the final database, and the scan shift reads it.
+SCAN_DEFINITION ?= $(FINAL_DIR)/scan_definition.txt
+
+scan-definition:
+	@$(call require,scan definition: no final database,$(FINAL_DIR)/caisson_chip.odb)
+	rm -f $(FINAL_DIR)/scan_definition.txt
+	$(PNR_ENV) $(PNR) -exit flow/scan_definition.tcl > $(FINAL_DIR)/scan_definition.log 2>&1; \
+		status=$$?; grep -E '^(scan definition|Error)' $(FINAL_DIR)/scan_definition.log || tail -n 5 $(FINAL_DIR)/scan_definition.log; \
+		[ $$status -eq 0 ] && grep -q '^scan definition:' $(FINAL_DIR)/scan_definition.log
+
+# scan_shift RUN,DEFINITION,NETLIST: chain lengths, lockups and balance from the definition, then the shift
 define scan_shift
-	$(call require,scan shift: no chain file,$(2)); \
+	$(call require,scan shift: no chain definition,$(2)); \
 	$(call require,scan shift: no netlist,$(3)); \
 	rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1); \
 	printf '%s\n' $(GATE_MODELS) $(3) checks/scan_shift_tb.sv > $(CHECKS_DIR)/$(1)/files.f; \
@@ -51,16 +62,16 @@ define scan_shift
 	[ $$balance -eq 0 ] && [ $$shifted -eq 0 ] && grep -q '^scan_shift_tb: PASS' $(CHECKS_DIR)/$(1)/sim.log
 endef
 
-check-scan-shift: $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
-	@$(call scan_shift,scan_shift,$(CHAINS),$(NETLIST))
+check-scan-shift: scan-definition $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
+	@$(call scan_shift,scan_shift,$(SCAN_DEFINITION),$(NETLIST))
 
-# The bad case drops the tenth flop of chain 0 from a copy of the chain file and lowers its count,
+# The bad case drops the tenth flop of chain 0 from a copy of the definition and lowers its count,
 # so the netlist's chain 0 shifts one cycle longer than the file says.
-check-scan-shift-bad: $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
-	@$(call require,scan shift: no chain file,$(CHAINS))
+check-scan-shift-bad: scan-definition $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
+	@$(call require,scan shift: no chain definition,$(SCAN_DEFINITION))
 	awk '/^chain 0 /{$$5 = $$5 - 1; inside = 1; print; next} inside && /^ *flop / && ++flops == 10 {next} \
-		/^end/{inside = 0} {print}' $(CHAINS) > $(CHECKS_DIR)/scan_chains_short.txt
-	@! ( $(call scan_shift,scan_shift_bad,$(CHECKS_DIR)/scan_chains_short.txt,$(NETLIST)) )
+		/^end/{inside = 0} {print}' $(SCAN_DEFINITION) > $(CHECKS_DIR)/scan_definition_short.txt
+	@! ( $(call scan_shift,scan_shift_bad,$(CHECKS_DIR)/scan_definition_short.txt,$(NETLIST)) )
 	grep -Eq '^scan_shift_tb: chain 0, [0-9]+ flops, .*, [1-9][0-9]* mismatches' $(CHECKS_DIR)/scan_shift_bad/sim.log
 
 # mbist_run RUN,NETLIST,PLUSARGS: reset, MBIST_START and MBIST_STATUS over the TAP
@@ -81,6 +92,57 @@ check-mbist: $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
 check-mbist-bad: $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
 	@! ( $(call mbist_run,mbist_bad,$(NETLIST),+release_port_a) )
 	grep -q '^mbist_tap_tb: MBIST_STATUS 8000 .* done 0 .* refused 1' $(CHECKS_DIR)/mbist_bad/sim.log
+
+# A stuck-at-1 bit in word 421 of staging buffer B (macro 1) must end the run done, failed, with
+# that macro and word in MBIST_STATUS (0x6949).
+check-mbist-fault: $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
+	@$(call mbist_run,mbist_fault,$(NETLIST),+fault)
+	grep -q '^mbist_tap_tb: MBIST_STATUS 6949 .* done 1 pass 0 running 0 macro 1 address 421 refused 0' \
+		$(CHECKS_DIR)/mbist_fault/sim.log
+
+# Layout delays: SDF of each corner from the final database and its parasitics, and the passing
+# and the fault MBIST runs with each, slow at its maximum and fast at its minimum delays. These
+# runs take the kit's cell models as they are, without the 100 ps output delay, and keep the
+# timing checks. Checks that fail before rst_n rises come from registers that start unknown and
+# are left out of the count.
+SDF_CORNERS = slow fast
+
+sdf:
+	@$(call require,sdf: no final database,$(FINAL_DIR)/caisson_chip.odb)
+	@$(call require,sdf: no parasitics,$(FINAL_DIR)/caisson_chip.spef)
+	for corner in $(SDF_CORNERS); do \
+		rm -f $(FINAL_DIR)/caisson_chip_$$corner.sdf; \
+		$(PNR_ENV) CORNER=$$corner $(PNR) -exit flow/sdf.tcl > $(FINAL_DIR)/sdf_$$corner.log 2>&1 \
+			|| { tail -n 5 $(FINAL_DIR)/sdf_$$corner.log; exit 1; }; \
+		grep '^sdf:' $(FINAL_DIR)/sdf_$$corner.log || exit 1; \
+	done
+
+# mbist_sdf_run RUN,CORNER,DELAYS,PLUSARGS: the MBIST run with one corner's SDF
+define mbist_sdf_run
+	$(call require,mbist: no netlist,$(NETLIST)); \
+	$(call require,mbist: no SDF,$(FINAL_DIR)/caisson_chip_$(2).sdf); \
+	rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1); \
+	printf '%s\n' $(CHECK_MODELS) $(NETLIST) checks/mbist_tap_tb.sv > $(CHECKS_DIR)/$(1)/files.f; \
+	$(GATE_SIM) -f $(CHECKS_DIR)/$(1)/files.f --top mbist_tap_tb \
+		+sdf=$(FINAL_DIR)/caisson_chip_$(2).sdf +sdf_corner=$(3) $(4) > $(CHECKS_DIR)/$(1)/sim.log 2>&1; status=$$?; \
+	grep 'mbist_tap_tb:' $(CHECKS_DIR)/$(1)/sim.log || tail -n 5 $(CHECKS_DIR)/$(1)/sim.log; \
+	late=$$(awk '/^mbist_tap_tb: rst_n released at tick/ {release = $$NF} \
+		/warning: timing check/ {match($$0, /at tick [0-9]+/); ticks[++count] = substr($$0, RSTART + 8, RLENGTH - 8)} \
+		END {if (release == "") {print "none"; exit} for (i = 1; i <= count; i++) if (ticks[i] + 0 >= release + 0) late++; print late + 0}' \
+		$(CHECKS_DIR)/$(1)/sim.log); \
+	echo "$(1): $$(grep -c 'warning: timing check' $(CHECKS_DIR)/$(1)/sim.log) timing check warnings, $$late after rst_n rises"; \
+	[ $$status -eq 0 ] && [ "$$late" = 0 ] && grep -q '^mbist_tap_tb: PASS' $(CHECKS_DIR)/$(1)/sim.log
+endef
+
+check-mbist-sdf: sdf
+	@failed=0; \
+	( $(call mbist_sdf_run,mbist_sdf_slow,slow,MAXIMUM,) ) || failed=1; \
+	( $(call mbist_sdf_run,mbist_fault_sdf_slow,slow,MAXIMUM,+fault) ) || failed=1; \
+	grep -q '^mbist_tap_tb: MBIST_STATUS 6949 ' $(CHECKS_DIR)/mbist_fault_sdf_slow/sim.log || failed=1; \
+	( $(call mbist_sdf_run,mbist_sdf_fast,fast,MINIMUM,) ) || failed=1; \
+	( $(call mbist_sdf_run,mbist_fault_sdf_fast,fast,MINIMUM,+fault) ) || failed=1; \
+	grep -q '^mbist_tap_tb: MBIST_STATUS 6949 ' $(CHECKS_DIR)/mbist_fault_sdf_fast/sim.log || failed=1; \
+	test $$failed -eq 0
 
 # line-rate run of the testbench on the netlist, with the activity of four frame slots dumped
 activity-workload: $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v

@@ -186,15 +186,99 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/caisson_chip.def flow/picture_routed.tcl
 	test -s $@
 
 
-# hand-off views from the final database; each corner's timing view in a session of its own
+# Hand-off views from the final layout. The final files are named in recipes only, never as
+# prerequisites, so that a hand-off never sets off a new layout, and a stamp of their content
+# redoes the views after a new one.
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_CHAINS ?= $(FINAL_DIR)/scan_chains.txt
+HANDOFF_LAYOUT = $(FINAL_DIR)/caisson_chip.odb $(FINAL_DIR)/caisson_chip.def $(FINAL_DIR)/caisson_chip.v \
+	$(FINAL_DIR)/caisson_chip.gds $(HANDOFF_CHAINS)
+HANDOFF_SCRIPTS = flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/mode_sdc.tcl flow/views.tcl \
+	$(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl
+HANDOFF_MODES = func shift capture mbist tap
+HANDOFF_SPEF = $(foreach set,max nom min,$(HANDOFF_DIR)/caisson_chip_$(set).spef)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
+HANDOFF_LIBERTY = $(foreach corner,slow typ fast,$(HANDOFF_DIR)/caisson_chip_$(corner).lib)
+HANDOFF_COPIES = $(HANDOFF_DIR)/caisson_chip.gds $(HANDOFF_DIR)/caisson_chip.v $(HANDOFF_DIR)/scan_chains.txt
+HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_DIR)/caisson_chip.lef $(HANDOFF_DIR)/caisson_chip.pg.v \
+	$(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
-handoff: $(FINAL_DIR)/caisson_chip.gds
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-		$(PNR_ENV) CORNER=$$corner $(PNR) -exit flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-			|| { tail -n 20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+# laypnr's own extraction came out 2.5% above the sign-off's parasitics in total capacitance, and up
+# to 30% apart on single nets. OpenROAD on the same rules gives the sign-off's parasitics exactly.
+RC_EXTRACTOR = openroad
+
+.PHONY: handoff handoff-record check-handoff check-handoff-bad
+
+handoff: $(HANDOFF_DIR)/manifest.rst
+	cat $<
+
+$(HANDOFF_DIR)/inputs.sha256: $(HANDOFF_SCRIPTS) pnr-force
+	@for file in $(HANDOFF_LAYOUT); do \
+		test -s $$file || { echo "FAIL handoff: $$file is missing; the views come from a finished layout (make layout)"; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/caisson_chip.gds $(FINAL_DIR)/caisson_chip.v $(FINAL_DIR)/caisson_chip.spef $(FINAL_DIR)/scan_chains.txt $(HANDOFF_DIR)/
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_DIR)/
-	ls $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@sha256sum $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# handoff_session,SCRIPT,LOG,ENV: one laypnr session for a view, failed on any error or miss
+define handoff_session
+	$(PNR_ENV) $(3) $(PNR) -exit $(1) > $(HANDOFF_DIR)/logs/$(2) 2>&1 || { tail -n 30 $(HANDOFF_DIR)/logs/$(2); exit 1; }
+	if grep -E $(PNR_FAILURES) $(HANDOFF_DIR)/logs/$(2); then exit 1; fi
+endef
+
+$(HANDOFF_SPEF) &: $(HANDOFF_DIR)/inputs.sha256
+	BUILD=$(BUILD) $(RC_EXTRACTOR) -no_splash -threads 1 -exit flow/parasitics.tcl > $(HANDOFF_DIR)/logs/parasitics.log 2>&1 \
+		|| { rm -f $(HANDOFF_SPEF); tail -n 30 $(HANDOFF_DIR)/logs/parasitics.log; exit 1; }
+	if grep -E '^(\[ERROR|Error)' $(HANDOFF_DIR)/logs/parasitics.log; then rm -f $(HANDOFF_SPEF); exit 1; fi
+
+$(HANDOFF_DIR)/%.sdc: $(HANDOFF_SPEF)
+	rm -f $@
+	$(call handoff_session,flow/mode_sdc.tcl,sdc_$*.log,MODE=$*)
+
+$(HANDOFF_DIR)/caisson_chip_slow.lib $(HANDOFF_DIR)/caisson_chip.lef $(HANDOFF_DIR)/caisson_chip.pg.v &: \
+		$(HANDOFF_DIR)/func.sdc $(HANDOFF_SPEF)
+	$(call handoff_session,flow/views.tcl,views_slow.log,CORNER=slow)
+
+$(HANDOFF_DIR)/caisson_chip_typ.lib: $(HANDOFF_DIR)/func.sdc $(HANDOFF_SPEF)
+	$(call handoff_session,flow/views.tcl,views_typ.log,CORNER=typ)
+
+$(HANDOFF_DIR)/caisson_chip_fast.lib: $(HANDOFF_DIR)/func.sdc $(HANDOFF_SPEF)
+	$(call handoff_session,flow/views.tcl,views_fast.log,CORNER=fast)
+
+# The GDS is the very file that DRC and LVS judged, and the netlist the one that the final stage wrote.
+$(HANDOFF_DIR)/caisson_chip.gds $(HANDOFF_DIR)/caisson_chip.v: $(HANDOFF_DIR)/inputs.sha256
+	cp $(FINAL_DIR)/$(@F) $@
+
+$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/inputs.sha256
+	cp $(HANDOFF_CHAINS) $@
+
+$(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) flow/manifest.py
+	python3 flow/manifest.py $(HANDOFF_DIR) $(HANDOFF_VIEWS) > $@.new
+	mv $@.new $@
+
+handoff-record: $(HANDOFF_DIR)/manifest.rst
+	cp $< runs/handoff.rst
+
+# each view once in a fresh session
+HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --final $(FINAL_DIR) --chains $(HANDOFF_CHAINS) --jobs 4
+
+check-handoff:
+	$(HANDOFF_CHECK) --handoff $(HANDOFF_DIR) --logs $(CHECKS_DIR)/handoff
+
+# A copy of the views with the tck clock taken out of the functional constraints and the tdo pin
+# moved by 10 um in the LEF must fail on exactly those two.
+HANDOFF_BAD = $(CHECKS_DIR)/handoff_bad
+
+check-handoff-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	for view in $(HANDOFF_VIEWS); do ln -s $$view $(HANDOFF_BAD)/; done
+	rm $(HANDOFF_BAD)/func.sdc $(HANDOFF_BAD)/caisson_chip.lef
+	grep -v '^create_clock -name tck ' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_BAD)/func.sdc
+	awk '/^  PIN tdo$$/ {pin = 1} /^  END tdo$$/ {pin = 0} \
+		pin && $$1 == "RECT" {$$2 += 10; $$4 += 10; $$0 = "        " $$0} {print}' \
+		$(HANDOFF_DIR)/caisson_chip.lef > $(HANDOFF_BAD)/caisson_chip.lef
+	! $(HANDOFF_CHECK) --handoff $(HANDOFF_BAD) --logs $(HANDOFF_BAD)/logs --only sdc:func --only lef \
+		> $(HANDOFF_BAD)/check.log 2>&1
+	grep -E '^FAIL' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL sdc func slow: .*clocks ' $(HANDOFF_BAD)/check.log
+	grep -qE '^FAIL lef pins: [0-9]+ faults, on [^;]*\btdo\b' $(HANDOFF_BAD)/check.log

@@ -25,7 +25,8 @@ check-reset-x-bad: $(CHECKS_DIR)/reset_x.f
 # Gate-level runs on a netlist of the layout: scan shift, MBIST through the TAP, and the line-rate
 # run of the testbench whose activity feeds the IR drop check.
 GATE_SIM = timeout 900 poppy sim --threads 4 --seed 1
-GATE_MODELS = $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v $(filter-out %/sg13g2_stdcell.v,$(CHECK_MODELS))
+GATE_MODELS = $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v $(filter-out %/sg13g2_stdcell.v,$(CHECK_MODELS)) $(BOND_PAD_MODEL)
+GATE_MODEL_FILES = $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v $(BOND_PAD_MODEL)
 
 .PHONY: scan-definition check-scan-shift check-scan-shift-bad check-mbist check-mbist-bad check-mbist-fault \
 	sdf check-mbist-sdf activity-workload
@@ -37,6 +38,14 @@ $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_st
 	sed -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' \
 		-e 's/^\(\s*\)buf (Q_N, int_fwire_IQN);/\1buf #0.1 (Q_N, int_fwire_IQN);/' $< > $@
 	grep -q 'buf #0.1 (Q,' $@
+
+# The kit has no simulation model of the bond pad, a bare metal pad on its I/O cell's pin, so the
+# gate-level runs take an empty one.
+BOND_PAD_MODEL = $(CHECKS_DIR)/bondpad_70x70.v
+
+$(BOND_PAD_MODEL):
+	mkdir -p $(CHECKS_DIR)
+	printf 'module bondpad_70x70 (pad);\n  inout pad;\nendmodule\n' > $@
 
 # The chain definition is traced through the final database, and the scan shift reads it.
 SCAN_DEFINITION ?= $(FINAL_DIR)/scan_definition.txt
@@ -62,12 +71,12 @@ define scan_shift
 	[ $$balance -eq 0 ] && [ $$shifted -eq 0 ] && grep -q '^scan_shift_tb: PASS' $(CHECKS_DIR)/$(1)/sim.log
 endef
 
-check-scan-shift: scan-definition $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
+check-scan-shift: scan-definition $(GATE_MODEL_FILES)
 	@$(call scan_shift,scan_shift,$(SCAN_DEFINITION),$(NETLIST))
 
 # The bad case drops the tenth flop of chain 0 from a copy of the definition and lowers its count,
 # so the netlist's chain 0 shifts one cycle longer than the file says.
-check-scan-shift-bad: scan-definition $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
+check-scan-shift-bad: scan-definition $(GATE_MODEL_FILES)
 	@$(call require,scan shift: no chain definition,$(SCAN_DEFINITION))
 	awk '/^chain 0 /{$$5 = $$5 - 1; inside = 1; print; next} inside && /^ *flop / && ++flops == 10 {next} \
 		/^end/{inside = 0} {print}' $(SCAN_DEFINITION) > $(CHECKS_DIR)/scan_definition_short.txt
@@ -85,17 +94,17 @@ define mbist_run
 	[ $$status -eq 0 ] && grep -q '^mbist_tap_tb: PASS' $(CHECKS_DIR)/$(1)/sim.log
 endef
 
-check-mbist: $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
+check-mbist: $(GATE_MODEL_FILES)
 	@$(call mbist_run,mbist,$(NETLIST),)
 
 # With port A out of soft reset the start must be refused, so the run never reports done.
-check-mbist-bad: $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
+check-mbist-bad: $(GATE_MODEL_FILES)
 	@! ( $(call mbist_run,mbist_bad,$(NETLIST),+release_port_a) )
 	grep -q '^mbist_tap_tb: MBIST_STATUS 8000 .* done 0 .* refused 1' $(CHECKS_DIR)/mbist_bad/sim.log
 
 # A stuck-at-1 bit in word 421 of staging buffer B (macro 1) must end the run done, failed, with
 # that macro and word in MBIST_STATUS (0x6949).
-check-mbist-fault: $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
+check-mbist-fault: $(GATE_MODEL_FILES)
 	@$(call mbist_run,mbist_fault,$(NETLIST),+fault)
 	grep -q '^mbist_tap_tb: MBIST_STATUS 6949 .* done 1 pass 0 running 0 macro 1 address 421 refused 0' \
 		$(CHECKS_DIR)/mbist_fault/sim.log
@@ -122,7 +131,7 @@ define mbist_sdf_run
 	$(call require,mbist: no netlist,$(NETLIST)); \
 	$(call require,mbist: no SDF,$(FINAL_DIR)/caisson_chip_$(2).sdf); \
 	rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1); \
-	printf '%s\n' $(CHECK_MODELS) $(NETLIST) checks/mbist_tap_tb.sv > $(CHECKS_DIR)/$(1)/files.f; \
+	printf '%s\n' $(CHECK_MODELS) $(BOND_PAD_MODEL) $(NETLIST) checks/mbist_tap_tb.sv > $(CHECKS_DIR)/$(1)/files.f; \
 	$(GATE_SIM) -f $(CHECKS_DIR)/$(1)/files.f --top mbist_tap_tb \
 		+sdf=$(FINAL_DIR)/caisson_chip_$(2).sdf +sdf_corner=$(3) $(4) > $(CHECKS_DIR)/$(1)/sim.log 2>&1; status=$$?; \
 	grep 'mbist_tap_tb:' $(CHECKS_DIR)/$(1)/sim.log || tail -n 5 $(CHECKS_DIR)/$(1)/sim.log; \
@@ -134,7 +143,7 @@ define mbist_sdf_run
 	[ $$status -eq 0 ] && [ "$$late" = 0 ] && grep -q '^mbist_tap_tb: PASS' $(CHECKS_DIR)/$(1)/sim.log
 endef
 
-check-mbist-sdf: sdf
+check-mbist-sdf: sdf $(BOND_PAD_MODEL)
 	@failed=0; \
 	( $(call mbist_sdf_run,mbist_sdf_slow,slow,MAXIMUM,) ) || failed=1; \
 	( $(call mbist_sdf_run,mbist_fault_sdf_slow,slow,MAXIMUM,+fault) ) || failed=1; \
@@ -145,7 +154,7 @@ check-mbist-sdf: sdf
 	test $$failed -eq 0
 
 # line-rate run of the testbench on the netlist, with the activity of four frame slots dumped
-activity-workload: $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v
+activity-workload: $(GATE_MODEL_FILES)
 	@$(call require,activity: no netlist,$(NETLIST))
 	rm -rf $(CHECKS_DIR)/workload && mkdir -p $(CHECKS_DIR)/workload
 	printf '%s\n' $(GATE_MODELS) $(NETLIST) $(BENCH_FILES) checks/activity_window.sv > $(CHECKS_DIR)/workload/files.f

@@ -36,7 +36,7 @@ def sha256(path):
 
 
 def views(handoff):
-    names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.pg.v", "scan_chains.txt"]
+    names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.pg.v", "scan_definition.txt"]
     names += [f"{TOP}_{corner}.lib" for corner in LIBERTY_CORNERS]
     names += [f"{TOP}_{rc}.spef" for rc in RC_SCALE]
     names += [f"{mode}.sdc" for mode in MODES]
@@ -52,7 +52,7 @@ def check_files(args):
 def check_copies(args):
     for name, source in [(f"{TOP}.gds", os.path.join(args.final, f"{TOP}.gds")),
                          (f"{TOP}.v", os.path.join(args.final, f"{TOP}.v")),
-                         ("scan_chains.txt", args.chains)]:
+                         ("scan_definition.txt", args.chains)]:
         path = os.path.join(args.handoff, name)
         if not os.path.isfile(path) or not os.path.isfile(source):
             report(False, f"copy {name}", f"{path} or {source} is missing")

@@ -19,7 +19,7 @@ KINDS = [
     ("capture.sdc", "constraints, scan capture"),
     ("mbist.sdc", "constraints, memory self-test"),
     ("tap.sdc", "constraints, TAP access in operation"),
-    ("scan_chains.txt", "scan chain definition"),
+    ("scan_definition.txt", "scan chain definition"),
 ]
 
 # files whose changes would change a view

@@ -190,7 +190,7 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/caisson_chip.def flow/picture_routed.tcl
 # prerequisites, so that a hand-off never sets off a new layout, and a stamp of their content
 # redoes the views after a new one.
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_CHAINS ?= $(FINAL_DIR)/scan_chains.txt
+HANDOFF_CHAINS = $(SCAN_DEFINITION)
 HANDOFF_LAYOUT = $(FINAL_DIR)/caisson_chip.odb $(FINAL_DIR)/caisson_chip.def $(FINAL_DIR)/caisson_chip.v \
 	$(FINAL_DIR)/caisson_chip.gds $(HANDOFF_CHAINS)
 HANDOFF_SCRIPTS = flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/mode_sdc.tcl flow/views.tcl \
@@ -199,7 +199,7 @@ HANDOFF_MODES = func shift capture mbist tap
 HANDOFF_SPEF = $(foreach set,max nom min,$(HANDOFF_DIR)/caisson_chip_$(set).spef)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
 HANDOFF_LIBERTY = $(foreach corner,slow typ fast,$(HANDOFF_DIR)/caisson_chip_$(corner).lib)
-HANDOFF_COPIES = $(HANDOFF_DIR)/caisson_chip.gds $(HANDOFF_DIR)/caisson_chip.v $(HANDOFF_DIR)/scan_chains.txt
+HANDOFF_COPIES = $(HANDOFF_DIR)/caisson_chip.gds $(HANDOFF_DIR)/caisson_chip.v $(HANDOFF_DIR)/scan_definition.txt
 HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_DIR)/caisson_chip.lef $(HANDOFF_DIR)/caisson_chip.pg.v \
 	$(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
@@ -207,12 +207,13 @@ HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_DIR)/caisson_chip.lef $(HANDOFF_DIR)
 # to 30% apart on single nets. OpenROAD on the same rules gives the sign-off's parasitics exactly.
 RC_EXTRACTOR = openroad
 
-.PHONY: handoff handoff-record check-handoff check-handoff-bad
+.PHONY: handoff handoff-record pad-table check-handoff check-handoff-bad
 
 handoff: $(HANDOFF_DIR)/manifest.rst
 	cat $<
 
-$(HANDOFF_DIR)/inputs.sha256: $(HANDOFF_SCRIPTS) pnr-force
+# The scan definition is traced afresh from the final database each time, as its own target does.
+$(HANDOFF_DIR)/inputs.sha256: $(HANDOFF_SCRIPTS) scan-definition pnr-force
 	@for file in $(HANDOFF_LAYOUT); do \
 		test -s $$file || { echo "FAIL handoff: $$file is missing; the views come from a finished layout (make layout)"; exit 1; }; \
 	done
@@ -249,7 +250,7 @@ $(HANDOFF_DIR)/caisson_chip_fast.lib: $(HANDOFF_DIR)/func.sdc $(HANDOFF_SPEF)
 $(HANDOFF_DIR)/caisson_chip.gds $(HANDOFF_DIR)/caisson_chip.v: $(HANDOFF_DIR)/inputs.sha256
 	cp $(FINAL_DIR)/$(@F) $@
 
-$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/inputs.sha256
+$(HANDOFF_DIR)/scan_definition.txt: $(HANDOFF_DIR)/inputs.sha256
 	cp $(HANDOFF_CHAINS) $@
 
 $(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) flow/manifest.py
@@ -258,6 +259,10 @@ $(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) flow/manifest.py
 
 handoff-record: $(HANDOFF_DIR)/manifest.rst
 	cp $< runs/handoff.rst
+
+# the bond-pad table of the integration notes, from the final layout
+pad-table:
+	python3 flow/pad_table.py $(FINAL_DIR)/caisson_chip.def doc/integration.rst
 
 # each view once in a fresh session
 HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --final $(FINAL_DIR) --chains $(HANDOFF_CHAINS) --jobs 4

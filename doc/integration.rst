@@ -1,57 +1,742 @@
-Integration notes
-=================
+Caisson-ESR integration notes
+=============================
 
-Caisson-ESR is handed to chip integration as a finished die: a GDS with seal ring and fill, the netlist, the constraints of each mode, the scan chain definition, and the MBIST and TAP simulation results. This document gives what the package and board designer, and the test engineer, need beyond the interface document (Caisson-ESR interface).
+Caisson-ESR is handed to chip integration as a finished, padded die of 2,400 um by 2,400 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. The design is not signed off yet, and every item that is still open stands in the last section.
 
 Hand-off views
 --------------
 
+``make handoff`` writes every view into the ``handoff`` folder of a build from the final layout of ``make layout``, which it never rebuilds. The GDS and the netlist are the files of the final stage, copied unchanged. The other views are written from the final database, each in a session of its own, and none of them needs a file of the repository or the sign-off command to be read.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-     - File
-   * - GDS with seal ring and fill
-     - ``make handoff``
-     - ``build/handoff/caisson_chip.gds``
-   * - LEF abstract of the die
-     - ``make handoff``
-     - ``build/handoff/caisson_chip.lef``
-   * - Liberty timing views, slow and fast
-     - ``make handoff``
-     - ``build/handoff/caisson_chip_<corner>.lib``
-   * - Netlist
-     - ``make handoff``
-     - ``build/handoff/caisson_chip.v``
-   * - Parasitics
-     - ``make handoff``
-     - ``build/handoff/caisson_chip_<corner>.spef``
-   * - Constraints, one file per mode
-     - committed
-     - ``constraints/<mode>.sdc``
-   * - Scan chain definition
-     - ``make handoff``
-     - ``build/handoff/scan_chains.txt``
+   * - File
+     - View
+   * - ``caisson_chip.gds``
+     - layout with bond pads, seal ring and fill, the file that DRC and LVS judged
+   * - ``caisson_chip.lef``
+     - abstract of the die, with each terminal on its bond pad
+   * - ``caisson_chip_slow.lib``, ``caisson_chip_typ.lib``, ``caisson_chip_fast.lib``
+     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
+   * - ``caisson_chip.v``
+     - final netlist
+   * - ``caisson_chip.pg.v``
+     - netlist with the supply connections, for LVS, without fill and other cells that have no signal pin
+   * - ``caisson_chip_max.spef``, ``caisson_chip_nom.spef``, ``caisson_chip_min.spef``
+     - parasitics for the slow, typical and fast corners
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``, ``tap.sdc``
+     - constraints of each mode
+   * - ``scan_definition.txt``
+     - scan chain definition, traced through the final database
+   * - ``manifest.rst``
+     - size, SHA-256 checksum and commit of every view
 
-No view is committed. Each rebuilds from the repository with ``make handoff``, which takes the final database of ``make layout``. Each corner's Liberty view is written in a session of its own from the functional constraints and the routed parasitics. Path exceptions with ``-through`` or ``-to`` are left out of the timing models, so the models are tighter than the chip.
+The parasitics are extracted once with the flow platform's rules for IHP SG13G2 and the technology LEF's via resistances. The max and min sets are the nominal set with every capacitance scaled by 1.12 and 0.88 through the unit line of the file, and the resistances kept. The sign-off times the slow corner with max RC and the fast corner with min RC, and derives them from the same rules in the same way.
+
+Each mode's SDC is written out with the clock tree built and every clock propagated, so it is read with the netlist and the parasitics and no other file. Where a port's budget counts from the mean clock arrival at the registers (``rst_n``, the SPI pins, ``pps`` and ``spi_miso`` in the functional modes), the delay names a ``-reference_pin`` on the register whose arrival lies nearest that mean at both corners, and the timer finds the latency at each corner itself. The board's driving cell is named without its library, so each corner takes its own ``sg13g2_buf_8``.
+
+The timing models are written from the functional constraints without the driving cell, which would otherwise be counted into every arc from an input. Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models are tighter than the chip. Budgets at the pins are given below.
+
+``make check-handoff`` reads every view again in a fresh session. Each hand-off SDC is timed in OpenSTA on the final netlist with the max and min SPEF, one corner a session, beside the committed constraints of its mode in the same kind of session. The worst setup and hold slack must agree within 3 ps, with the same clocks and the same ``check_setup`` result. The LEF's die size must equal the GDS boundary, and every LEF pin shape must equal a pin shape of the GDS that carries a label of the pin's name. The Liberty views must read without error, carry the LEF's signal pins, and order every output arc slow, typical, fast. ``make check-handoff-bad`` runs the same check with the ``tck`` clock taken out of the functional SDC and the ``tdo`` pin moved by 10 um in the LEF, and passes only when the check fails on both.
+
+.. list-table:: Hand-off SDC against the committed constraints (commit d4abb44, layout of the recorded sign-off run)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - ``func``, ``tap``
+     - +0.3233
+     - +0.1833
+     - +1.1749
+     - +0.0454
+   * - ``mbist``
+     - +0.3233
+     - +0.2512
+     - +1.1749
+     - +0.0528
+   * - ``shift``
+     - +2.0179
+     - +0.1833
+     - +6.4585
+     - +0.0455
+   * - ``capture``
+     - +2.0179
+     - +0.1833
+     - +6.4585
+     - +0.0454
+
+Every figure is the same for the hand-off SDC and the committed constraints. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.397 ns of setup and +0.061 ns of hold for the same layout.
+
+Bond pads
+---------
+
+The die carries 65 bond pads of 70 um by 70 um, one over each pad cell, with their centres 105 um from the die edge. Each chip terminal sits on its bond pad, and the supplies have one terminal on each of their pads. Pads are numbered clockwise from the west end of the north side. Coordinates are the bond-pad centres, from the die's lower left corner.
+
+.. The bond-pad table is generated by flow/pad_table.py from the final DEF; edit the generator.
+
+.. list-table:: Bond pads
+   :header-rows: 1
+
+   * - Pad
+     - Side
+     - Instance
+     - Cell
+     - Terminal
+     - x (um)
+     - y (um)
+   * - 1
+     - north
+     - ``u_pad_host_valid``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_valid``
+     - 366.0
+     - 2295.0
+   * - 2
+     - north
+     - ``u_pad_host_data_15``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[15]``
+     - 449.0
+     - 2295.0
+   * - 3
+     - north
+     - ``u_pad_host_data_14``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[14]``
+     - 532.0
+     - 2295.0
+   * - 4
+     - north
+     - ``u_pad_host_data_13``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[13]``
+     - 615.0
+     - 2295.0
+   * - 5
+     - north
+     - ``u_pad_host_data_12``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[12]``
+     - 698.0
+     - 2295.0
+   * - 6
+     - north
+     - ``u_pad_host_data_11``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[11]``
+     - 781.0
+     - 2295.0
+   * - 7
+     - north
+     - ``u_pad_host_data_10``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[10]``
+     - 864.0
+     - 2295.0
+   * - 8
+     - north
+     - ``u_pad_host_data_9``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[9]``
+     - 947.0
+     - 2295.0
+   * - 9
+     - north
+     - ``u_pad_host_data_8``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[8]``
+     - 1030.0
+     - 2295.0
+   * - 10
+     - north
+     - ``u_pad_iovdd_n0``
+     - ``sg13g2_IOPadIOVdd``
+     - ``IOVDD``
+     - 1115.0
+     - 2295.0
+   * - 11
+     - north
+     - ``u_pad_host_clk``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_clk``
+     - 1200.0
+     - 2295.0
+   * - 12
+     - north
+     - ``u_pad_iovss_n0``
+     - ``sg13g2_IOPadIOVss``
+     - ``IOVSS``
+     - 1285.0
+     - 2295.0
+   * - 13
+     - north
+     - ``u_pad_host_data_7``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[7]``
+     - 1370.0
+     - 2295.0
+   * - 14
+     - north
+     - ``u_pad_host_data_6``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[6]``
+     - 1453.0
+     - 2295.0
+   * - 15
+     - north
+     - ``u_pad_host_data_5``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[5]``
+     - 1536.0
+     - 2295.0
+   * - 16
+     - north
+     - ``u_pad_host_data_4``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[4]``
+     - 1619.0
+     - 2295.0
+   * - 17
+     - north
+     - ``u_pad_host_data_3``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[3]``
+     - 1702.0
+     - 2295.0
+   * - 18
+     - north
+     - ``u_pad_host_data_2``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[2]``
+     - 1785.0
+     - 2295.0
+   * - 19
+     - north
+     - ``u_pad_host_data_1``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[1]``
+     - 1868.0
+     - 2295.0
+   * - 20
+     - north
+     - ``u_pad_host_data_0``
+     - ``sg13g2_IOPadOut16mA``
+     - ``host_data[0]``
+     - 1951.0
+     - 2295.0
+   * - 21
+     - north
+     - ``u_pad_host_ready``
+     - ``sg13g2_IOPadIn``
+     - ``host_ready``
+     - 2034.0
+     - 2295.0
+   * - 22
+     - east
+     - ``u_pad_iovss_e0``
+     - ``sg13g2_IOPadIOVss``
+     - ``IOVSS``
+     - 2295.0
+     - 1966.0
+   * - 23
+     - east
+     - ``u_pad_vss_e1``
+     - ``sg13g2_IOPadVss``
+     - ``VSS``
+     - 2295.0
+     - 1812.0
+   * - 24
+     - east
+     - ``u_pad_vdd_e1``
+     - ``sg13g2_IOPadVdd``
+     - ``VDD``
+     - 2295.0
+     - 1658.0
+   * - 25
+     - east
+     - ``u_pad_rmii_b_rx_er``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_b_rx_er``
+     - 2295.0
+     - 1504.0
+   * - 26
+     - east
+     - ``u_pad_rmii_b_rxd_1``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_b_rxd[1]``
+     - 2295.0
+     - 1352.0
+   * - 27
+     - east
+     - ``u_pad_rmii_b_ref_clk``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_b_ref_clk``
+     - 2295.0
+     - 1200.0
+   * - 28
+     - east
+     - ``u_pad_rmii_b_rxd_0``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_b_rxd[0]``
+     - 2295.0
+     - 1048.0
+   * - 29
+     - east
+     - ``u_pad_rmii_b_crs_dv``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_b_crs_dv``
+     - 2295.0
+     - 896.0
+   * - 30
+     - east
+     - ``u_pad_vss_e0``
+     - ``sg13g2_IOPadVss``
+     - ``VSS``
+     - 2295.0
+     - 742.0
+   * - 31
+     - east
+     - ``u_pad_vdd_e0``
+     - ``sg13g2_IOPadVdd``
+     - ``VDD``
+     - 2295.0
+     - 588.0
+   * - 32
+     - east
+     - ``u_pad_iovdd_e0``
+     - ``sg13g2_IOPadIOVdd``
+     - ``IOVDD``
+     - 2295.0
+     - 434.0
+   * - 33
+     - south
+     - ``u_pad_vdd_s1``
+     - ``sg13g2_IOPadVdd``
+     - ``VDD``
+     - 2015.0
+     - 105.0
+   * - 34
+     - south
+     - ``u_pad_vss_s1``
+     - ``sg13g2_IOPadVss``
+     - ``VSS``
+     - 1918.0
+     - 105.0
+   * - 35
+     - south
+     - ``u_pad_tdo``
+     - ``sg13g2_IOPadOut16mA``
+     - ``tdo``
+     - 1821.0
+     - 105.0
+   * - 36
+     - south
+     - ``u_pad_trst_n``
+     - ``sg13g2_IOPadIn``
+     - ``trst_n``
+     - 1726.0
+     - 105.0
+   * - 37
+     - south
+     - ``u_pad_tdi``
+     - ``sg13g2_IOPadIn``
+     - ``tdi``
+     - 1631.0
+     - 105.0
+   * - 38
+     - south
+     - ``u_pad_tms``
+     - ``sg13g2_IOPadIn``
+     - ``tms``
+     - 1536.0
+     - 105.0
+   * - 39
+     - south
+     - ``u_pad_tck``
+     - ``sg13g2_IOPadIn``
+     - ``tck``
+     - 1441.0
+     - 105.0
+   * - 40
+     - south
+     - ``u_pad_iovss_s0``
+     - ``sg13g2_IOPadIOVss``
+     - ``IOVSS``
+     - 1344.0
+     - 105.0
+   * - 41
+     - south
+     - ``u_pad_spi_miso``
+     - ``sg13g2_IOPadOut16mA``
+     - ``spi_miso``
+     - 1247.0
+     - 105.0
+   * - 42
+     - south
+     - ``u_pad_spi_mosi``
+     - ``sg13g2_IOPadIn``
+     - ``spi_mosi``
+     - 1152.0
+     - 105.0
+   * - 43
+     - south
+     - ``u_pad_spi_cs_n``
+     - ``sg13g2_IOPadIn``
+     - ``spi_cs_n``
+     - 1057.0
+     - 105.0
+   * - 44
+     - south
+     - ``u_pad_spi_sclk``
+     - ``sg13g2_IOPadIn``
+     - ``spi_sclk``
+     - 962.0
+     - 105.0
+   * - 45
+     - south
+     - ``u_pad_iovdd_s0``
+     - ``sg13g2_IOPadIOVdd``
+     - ``IOVDD``
+     - 865.0
+     - 105.0
+   * - 46
+     - south
+     - ``u_pad_pps``
+     - ``sg13g2_IOPadIn``
+     - ``pps``
+     - 768.0
+     - 105.0
+   * - 47
+     - south
+     - ``u_pad_scan_en``
+     - ``sg13g2_IOPadIn``
+     - ``scan_en``
+     - 673.0
+     - 105.0
+   * - 48
+     - south
+     - ``u_pad_test_mode``
+     - ``sg13g2_IOPadIn``
+     - ``test_mode``
+     - 578.0
+     - 105.0
+   * - 49
+     - south
+     - ``u_pad_vss_s0``
+     - ``sg13g2_IOPadVss``
+     - ``VSS``
+     - 481.0
+     - 105.0
+   * - 50
+     - south
+     - ``u_pad_vdd_s0``
+     - ``sg13g2_IOPadVdd``
+     - ``VDD``
+     - 384.0
+     - 105.0
+   * - 51
+     - west
+     - ``u_pad_core_clk``
+     - ``sg13g2_IOPadIn``
+     - ``core_clk``
+     - 105.0
+     - 399.0
+   * - 52
+     - west
+     - ``u_pad_rst_n``
+     - ``sg13g2_IOPadIn``
+     - ``rst_n``
+     - 105.0
+     - 512.0
+   * - 53
+     - west
+     - ``u_pad_iovdd_w0``
+     - ``sg13g2_IOPadIOVdd``
+     - ``IOVDD``
+     - 105.0
+     - 627.0
+   * - 54
+     - west
+     - ``u_pad_vdd_w0``
+     - ``sg13g2_IOPadVdd``
+     - ``VDD``
+     - 105.0
+     - 742.0
+   * - 55
+     - west
+     - ``u_pad_vss_w0``
+     - ``sg13g2_IOPadVss``
+     - ``VSS``
+     - 105.0
+     - 857.0
+   * - 56
+     - west
+     - ``u_pad_rmii_a_crs_dv``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_a_crs_dv``
+     - 105.0
+     - 972.0
+   * - 57
+     - west
+     - ``u_pad_rmii_a_rxd_0``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_a_rxd[0]``
+     - 105.0
+     - 1085.0
+   * - 58
+     - west
+     - ``u_pad_rmii_a_ref_clk``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_a_ref_clk``
+     - 105.0
+     - 1198.0
+   * - 59
+     - west
+     - ``u_pad_rmii_a_rxd_1``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_a_rxd[1]``
+     - 105.0
+     - 1311.0
+   * - 60
+     - west
+     - ``u_pad_rmii_a_rx_er``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_a_rx_er``
+     - 105.0
+     - 1424.0
+   * - 61
+     - west
+     - ``u_pad_iovss_w0``
+     - ``sg13g2_IOPadIOVss``
+     - ``IOVSS``
+     - 105.0
+     - 1539.0
+   * - 62
+     - west
+     - ``u_pad_vdd_w1``
+     - ``sg13g2_IOPadVdd``
+     - ``VDD``
+     - 105.0
+     - 1654.0
+   * - 63
+     - west
+     - ``u_pad_vss_w1``
+     - ``sg13g2_IOPadVss``
+     - ``VSS``
+     - 105.0
+     - 1769.0
+   * - 64
+     - west
+     - ``u_pad_iovdd_w1``
+     - ``sg13g2_IOPadIOVdd``
+     - ``IOVDD``
+     - 105.0
+     - 1884.0
+   * - 65
+     - west
+     - ``u_pad_iovss_w1``
+     - ``sg13g2_IOPadIOVss``
+     - ``IOVSS``
+     - 105.0
+     - 1999.0
+
+.. End of the generated bond-pad table.
 
 Supplies
 --------
 
-The core runs at 1.2 V nominal (1.08 V slow, 1.32 V fast) and the pads at 3.3 V. The six VDD and six VSS core pads feed a ring on TopMetal1 and TopMetal2. The five IOVDD and five IOVSS pads feed the pad ring. One IOVDD and one IOVSS pad flank ``host_clk`` on the north side and serve the 18 host outputs that switch on one edge. Every supply pad should have its own bond wire.
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Pads
+     - Voltage
+     - Feeds
+   * - ``VDD``, ``VSS``
+     - 6 each
+     - 1.2 V nominal, timed at 1.08 V and 1.32 V
+     - the core ring on TopMetal1 and TopMetal2, through a drawn strap from each pad
+   * - ``IOVDD``, ``IOVSS``
+     - 5 each
+     - 3.3 V nominal, timed at 3.0 V and 3.6 V
+     - the pad ring's own abutting rails
+
+One IOVDD and one IOVSS pad flank ``host_clk`` on the north side and serve the 18 host outputs that switch on one edge. Every supply pad should have its own bond wire, because the static drop was computed with all six core pads of each rail feeding the ring.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Requirement
+   * - ``core_clk``
+     - 117.5 MHz (8.511 ns); 25 MHz in scan test
+     - timed with 0.25 ns of setup and 0.05 ns of hold uncertainty
+   * - ``rmii_a_ref_clk``, ``rmii_b_ref_clk``
+     - 50 MHz, asynchronous to ``core_clk``
+     - high time 35% to 65% of the period
+   * - ``tck``
+     - 20 MHz, asynchronous
+     - 
+   * - ``host_clk`` (output)
+     - 58.75 MHz, ``core_clk`` divided by 2
+     - 
+
+``rst_n`` is asserted asynchronously and released through a reset synchronizer in each clock domain, so ``core_clk`` must run for the release to take effect. The chip responds from the fourth ``core_clk`` cycle after the rising edge of ``rst_n``, with both network ports held in their soft reset. ``trst_n`` resets the TAP alone, and the TAP stays in Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n`` rises.
 
 Board timing
 ------------
 
-The RMII pins follow RMII timing at 50 MHz with at least 2 ns hold and at most 10 ns clock-to-output from the PHY, counted at the chip's pins. The host samples ``host_data`` and ``host_valid`` on the rising edge of ``host_clk`` with a 7 ns setup and a 1.5 ns hold window at the pins, and drives ``host_ready`` within 7 ns after the rising edge. The timing was closed with 5 pF on every output and a ``sg13g2_buf_8``-like driver on every input. The TAP closes at 20 MHz with 15 ns budgets on ``tms``, ``tdi`` and ``tdo``.
+The timing was closed with 5 pF on every output and an ``sg13g2_buf_8`` driving every input. Budgets count at the chip's pins, against the clock named, at both corners with 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Clock
+     - Budget at the pins
+   * - RMII, each network
+     - ``rmii_x_crs_dv``, ``rmii_x_rxd[1:0]``, ``rmii_x_rx_er`` in
+     - rising edge of ``rmii_x_ref_clk``
+     - input valid from 2 ns to 10 ns after the edge (PHY hold at least 2 ns, clock-to-output at most 10 ns)
+   * - Host port, data
+     - ``host_valid``, ``host_data[15:0]`` out
+     - rising edge of ``host_clk``
+     - valid at least 7 ns before, and held 1.5 ns after, the edge that samples them
+   * - Host port, ready
+     - ``host_ready`` in
+     - rising edge of ``host_clk``
+     - valid 7 ns after the previous rising edge, sampled two ``core_clk`` cycles after it is driven
+   * - TAP
+     - ``tms``, ``tdi`` in, ``tdo`` out
+     - ``tck``
+     - 15 ns for inputs from the rising edge and for ``tdo``, which changes on the falling edge
+   * - SPI
+     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` in, ``spi_miso`` out
+     - asynchronous, sampled by ``core_clk``
+     - mode 0 up to 10 MHz, ``spi_sclk`` high and low at least 40 ns, ``spi_cs_n`` high at least 100 ns between transactions
+   * - Others
+     - ``rst_n``, ``trst_n``, ``pps`` in
+     - asynchronous, synchronized inside
+     - no board budget; the chip bounds each path inside to one ``core_clk`` period
 
 Production test
 ---------------
 
-``test_mode`` high puts every clock domain on ``core_clk`` and every reset on ``rst_n``. With ``scan_en`` high the eight chains shift at up to 25 MHz from the RMII input pins to ``host_data[7:0]``. The chain definition lists each chain's flops in shift order, its lockup latches, its scan input and output. Memory test runs from the TAP with ``test_mode`` low (Caisson-ESR interface, Test access port). Both ports must be in soft reset, which they are after ``rst_n``.
+``test_mode`` high puts every clock domain on ``core_clk``, makes every reset synchronizer follow ``rst_n`` and gates the soft reset bits off. ``scan_en`` high shifts the eight chains, and low captures. Both are 0 in operation and are changed only between patterns. The chains run from the RMII input pins to the ``host_data[7:0]`` outputs, each of 1,011 or 1,012 flip-flops.
+
+.. list-table:: Scan pins
+   :header-rows: 1
+
+   * - Chain
+     - Scan input
+     - Scan output
+   * - 0 to 3
+     - ``rmii_a_crs_dv``, ``rmii_a_rxd[0]``, ``rmii_a_rxd[1]``, ``rmii_a_rx_er``
+     - ``host_data[7]`` to ``host_data[4]``
+   * - 4 to 7
+     - ``rmii_b_crs_dv``, ``rmii_b_rxd[0]``, ``rmii_b_rxd[1]``, ``rmii_b_rx_er``
+     - ``host_data[3]`` to ``host_data[0]``
+
+.. list-table:: Tester timing in shift and capture
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``core_clk`` period
+     - 40 ns (25 MHz), the only clock; the other clock pins are driven as data
+   * - ``test_mode``, ``scan_en``
+     - static during a pattern: 1 and 1 in shift, 1 and 0 in capture
+   * - every other input, clock pins of the RMII ports and the TAP included
+     - changes from 0 ns to 10 ns after the rising edge of ``core_clk``
+   * - every output
+     - valid from 10 ns before the next rising edge of ``core_clk`` until that edge
+
+The chain definition lists each chain's flip-flops in shift order with their clock branches, and the lockup latches between branches. A chain shifts exactly as many cycles as it has flip-flops.
+
+Memory test through the TAP
+---------------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture value is 0b0101. Boundary scan is not part of this chip.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+   * - 0x1
+     - ``IDCODE``, selected by ``trst_n`` or Test-Logic-Reset
+     - 32 bits, 0x1CA15001
+   * - 0x8
+     - ``MBIST_START``
+     - 1 bit; Update-DR with 1 starts a run
+   * - 0x9
+     - ``MBIST_STATUS``
+     - 16 bits: [0] done, [1] pass, [2] running, [5:3] failing macro, [14:6] failing address, [15] last start refused
+   * - every other code
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+The memory test runs March C- on all eight SRAMs at the ``core_clk`` rate, with ``test_mode`` low. A start is accepted only while both network ports are in soft reset and no table access is pending, which holds after ``rst_n``. A ``trst_n`` during a run does not stop it.
+
+.. list-table:: MBIST sequence
+   :header-rows: 1
+
+   * - Step
+     - TAP action
+     - Expected
+   * - reset
+     - ``rst_n`` and ``trst_n`` low, then high, with ``core_clk`` running; five ``tck`` cycles with ``tms`` high, then Run-Test/Idle
+     - 
+   * - identify
+     - 32-bit data scan
+     - 0x1CA15001
+   * - select start
+     - instruction scan of 0x8
+     - instruction capture 0b0101
+   * - start
+     - 1-bit data scan of 1, Update-DR
+     - 
+   * - select status
+     - instruction scan of 0x9
+     - 
+   * - poll
+     - 16-bit data scans until done or refused, for at most 40,000 ``core_clk`` cycles
+     - 0x0003 (done and pass)
+
+A run takes about 10 * 512 * 2 ``core_clk`` cycles, and done was first seen 10,422 cycles after the start on the final netlist. A start made while a network port is out of soft reset is refused with status 0x8000. A failing run reads done without pass, with the failing macro (0 and 1 staging buffers A and B, 2 and 3 schedules A and B, 4 history, 5 buffer pointer, 6 and 7 counters A and B) and the failing address. The SRAM contents are unknown after a run, so software must write every table again.
 
 Software
 --------
 
-After ``rst_n``, software writes the tag, the completion ring base and size, the schedule entry and buffer ring of every stream it uses, and clears the history record of each (valid bit 0). It then clears the soft reset bits. A buffer ring must have at least two slots. After a sender restart, software clears the stream's history record once old copies have drained from both networks. After an MBIST run every table must be written again.
+After ``rst_n``, software writes the tag, the completion ring base and size, the schedule entry and buffer ring of every stream it uses, and clears the history record of each (valid bit 0). It then clears the soft reset bits. A buffer ring must have at least two slots. After a sender restart, software clears the stream's history record once old copies have drained from both networks.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - sign-off verdict
+     - not SIGNOFF PASS; the open checks are listed in the sign-off's pending list
+   * - mutants
+     - 25 of 30 caught (83.3%) against 85%
+   * - I/O supply feed
+     - ``IOVDD`` and ``IOVSS`` are the pad cells' abutting rails, with no wire from their bond pads for the sign-off to trace
+   * - static IR drop
+     - VDD 2.14% and VSS 1.60% of 1.08 V at 1.25 times all-macro MBIST, against 2% a rail
+   * - antennas of the output pads' inputs
+     - not checked, for want of antenna areas in the pad LEF
+   * - timing of the bond-pad layout
+     - the hand-off views of the layout without bond pads pass every timing comparison; those of the bond-pad layout are recorded in the hand-off record (Hand-off views)

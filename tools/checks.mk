@@ -113,8 +113,10 @@ check-mbist-fault: $(GATE_MODEL_FILES)
 # and the fault MBIST runs with each, slow at its maximum and fast at its minimum delays. These
 # runs take the kit's cell models as they are, without the 100 ps output delay, and keep the
 # timing checks. Checks that fail before rst_n rises come from registers that start unknown and
-# are left out of the count.
+# are left out of the count. So are the checks of the scan data pins, which the kit's models make
+# whatever scan_en is, and scan_en is low in these runs.
 SDF_CORNERS = slow fast
+STDCELL_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 sdf:
 	@$(call require,sdf: no final database,$(FINAL_DIR)/caisson_chip.odb)
@@ -135,11 +137,15 @@ define mbist_sdf_run
 	$(GATE_SIM) -f $(CHECKS_DIR)/$(1)/files.f --top mbist_tap_tb \
 		+sdf=$(FINAL_DIR)/caisson_chip_$(2).sdf +sdf_corner=$(3) $(4) > $(CHECKS_DIR)/$(1)/sim.log 2>&1; status=$$?; \
 	grep 'mbist_tap_tb:' $(CHECKS_DIR)/$(1)/sim.log || tail -n 5 $(CHECKS_DIR)/$(1)/sim.log; \
-	late=$$(awk '/^mbist_tap_tb: rst_n released at tick/ {release = $$NF} \
-		/warning: timing check/ {match($$0, /at tick [0-9]+/); ticks[++count] = substr($$0, RSTART + 8, RLENGTH - 8)} \
-		END {if (release == "") {print "none"; exit} for (i = 1; i <= count; i++) if (ticks[i] + 0 >= release + 0) late++; print late + 0}' \
-		$(CHECKS_DIR)/$(1)/sim.log); \
-	echo "$(1): $$(grep -c 'warning: timing check' $(CHECKS_DIR)/$(1)/sim.log) timing check warnings, $$late after rst_n rises"; \
+	scan_lines=$$(grep -n 'setuphold.*SCD' $(STDCELL_MODEL) | cut -d: -f1 | tr '\n' ' '); \
+	late=$$(awk -v scan_lines="$$scan_lines" 'BEGIN {split(scan_lines, lines, " "); for (i in lines) scan[lines[i]] = 1} \
+		/^mbist_tap_tb: rst_n released at tick/ {release = $$NF} \
+		/warning: timing check/ {split($$1, place, ":"); if (place[2] in scan) {scan_pin++; next} \
+			match($$0, /at tick [0-9]+/); ticks[++count] = substr($$0, RSTART + 8, RLENGTH - 8)} \
+		END {if (release == "") {print "none"; exit} for (i = 1; i <= count; i++) if (ticks[i] + 0 >= release + 0) late++; \
+			print late + 0, scan_pin + 0}' $(CHECKS_DIR)/$(1)/sim.log); \
+	set -- $$late; late=$$1; \
+	echo "$(1): $$(grep -c 'warning: timing check' $(CHECKS_DIR)/$(1)/sim.log) timing check warnings, $${2:-0} of them on scan data pins, $$late of the others after rst_n rises"; \
 	[ $$status -eq 0 ] && [ "$$late" = 0 ] && grep -q '^mbist_tap_tb: PASS' $(CHECKS_DIR)/$(1)/sim.log
 endef
 

@@ -83,7 +83,7 @@ Layout delays
 
 ``flow/sdf.tcl`` writes SDF of the slow and the fast corner from the final database and its extracted parasitics (target ``sdf``, ``build/final/caisson_chip_slow.sdf`` and ``caisson_chip_fast.sdf``). The kit's SRAM Liberty times the read data from ``A_CLK`` and ``B_CLK`` alone. The BIST clock pins share the core clock net with them, so the timer times BIST reads with those arcs, and the script repeats the arcs for ``A_BIST_CLK`` and ``B_BIST_CLK``. Without them the SRAM model gives BIST read data after its own 1 ns.
 
-Target ``check-mbist-sdf`` runs the passing and the fault run with each file, the slow corner at its maximum delays and the fast corner at its minimum. These runs take the kit's cell models as they are, without the 100 ps output delay, and keep the timing checks. Registers start unknown, so checks fail at the first clock edges while ``rst_n`` is low. Those are not counted, and a single failed check after ``rst_n`` rises fails the run. The testbench prints the clock insertion at the staging buffer B macro and the macro's read access time, which show whether the delays took effect (both are 0 and 1 ns without SDF).
+Target ``check-mbist-sdf`` runs the passing and the fault run with each file, the slow corner at its maximum delays and the fast corner at its minimum. These runs take the kit's cell models as they are, without the 100 ps output delay, and keep the timing checks. Registers start unknown, so checks fail at the first clock edges while ``rst_n`` is low. Those are not counted. Nor are the checks of the scan data pins (``SCD``), which the kit's models make whatever ``scan_en`` is, while ``scan_en`` is low in these runs and the timer disables those arcs. A single other failed check after ``rst_n`` rises fails the run. The testbench prints the clock insertion at the staging buffer B macro and the macro's read access time, which show whether the delays took effect (both are 0 and 1 ns without SDF).
 
 .. list-table:: Result on the final netlist
    :header-rows: 1

@@ -78,13 +78,6 @@ One status scan takes 21 TCK cycles (about 123 core cycles), so the length of th
 
 The run with ``+fault`` gives staging buffer B (macro 1) a stuck-at-1 cell, bit 17 of word 421, as seen through port A. The netlist is left as it is. The testbench watches the macro's BIST pins, and after each BIST read of that word it forces bit 17 of the macro's ``A_DOUT`` pin to 1 for the cycle in which the read data register takes it. The first such read is the read of 0 in the second March element, so the collar records word 421, and the run must end with status 0x6949 (done, not passing, failing macro 1, failing address 421, neither running nor refused).
 
-Layout delays
-~~~~~~~~~~~~~
-
-``flow/sdf.tcl`` writes SDF of the slow and the fast corner from the final database and its extracted parasitics (target ``sdf``, ``build/final/caisson_chip_slow.sdf`` and ``caisson_chip_fast.sdf``). The kit's SRAM Liberty times the read data from ``A_CLK`` and ``B_CLK`` alone. The BIST clock pins share the core clock net with them, so the timer times BIST reads with those arcs, and the script repeats the arcs for ``A_BIST_CLK`` and ``B_BIST_CLK``. Without them the SRAM model gives BIST read data after its own 1 ns.
-
-Target ``check-mbist-sdf`` runs the passing and the fault run with each file, the slow corner at its maximum delays and the fast corner at its minimum. These runs take the kit's cell models as they are, without the 100 ps output delay, and keep the timing checks. Registers start unknown, so checks fail at the first clock edges while ``rst_n`` is low. Those are not counted. Nor are the checks of the scan data pins (``SCD``), which the kit's models make whatever ``scan_en`` is, while ``scan_en`` is low in these runs and the timer disables those arcs. A single other failed check after ``rst_n`` rises fails the run. The testbench prints the clock insertion at the staging buffer B macro and the macro's read access time, which show whether the delays took effect (both are 0 and 1 ns without SDF).
-
 .. list-table:: Result on the final netlist
    :header-rows: 1
 
@@ -98,6 +91,13 @@ Target ``check-mbist-sdf`` runs the passing and the fault run with each file, th
      - 10,422 core cycles after Update-DR of the start
    * - refused start (port A out of soft reset)
      - 0x8000
+
+Layout delays
+~~~~~~~~~~~~~
+
+``flow/sdf.tcl`` writes SDF of the slow and the fast corner from the final database and its extracted parasitics (target ``sdf``, ``build/final/caisson_chip_slow.sdf`` and ``caisson_chip_fast.sdf``). The kit's SRAM Liberty times the read data from ``A_CLK`` and ``B_CLK`` alone. The BIST clock pins share the core clock net with them, so the timer times BIST reads with those arcs, and the script repeats the arcs for ``A_BIST_CLK`` and ``B_BIST_CLK``. Without them the SRAM model gives BIST read data after its own 1 ns.
+
+Target ``check-mbist-sdf`` runs the passing and the fault run with each file, the slow corner at its maximum delays and the fast corner at its minimum. These runs take the kit's cell models as they are, without the 100 ps output delay, and keep the timing checks. Registers start unknown, so checks fail at the first clock edges while ``rst_n`` is low. Those are not counted. Nor are the checks of the scan data pins (``SCD``), which the kit's models make whatever ``scan_en`` is. With ``scan_en`` low those pins are out of use, and one behind a lockup latch of another clock domain changes at any time against its own clock. A single other failed check after ``rst_n`` rises fails the run. The testbench prints the clock insertion at the staging buffer B macro and the macro's read access time, which show whether the delays took effect (both are 0 and 1 ns without SDF).
 
 Clock tree
 ----------

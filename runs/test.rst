@@ -1,0 +1,216 @@
+Scan shift and MBIST on the final netlist
+=========================================
+
+The scan chains and the memory test were checked by simulation on two routed layouts. The first is the layout of the flow of commit 7458cd0 and the RTL of 32d2184, the one of the sign-off run (build ``ci3``). The second is the first layout with bond pads (build ``b2``), made from a working tree whose ``flow/settings.tcl`` and ``flow/setup.tcl`` held the bond pads before they were committed, so it is no committed state. Both final folders were copied unchanged into a build folder of their own. The checks were those of commit a0b04c2 and, for the runs with layout delays, of 5bd2a38. The simulator is the one that tools/README.rst names for the gate-level runs.
+
+Commands, each with ``BUILD`` set to the copied folder::
+
+   make check-scan-shift check-scan-shift-bad
+   make check-mbist check-mbist-bad check-mbist-fault
+   make check-mbist-sdf
+
+``check-scan-shift`` first runs ``make scan-definition``, which writes ``final/scan_definition.txt`` from ``final/caisson_chip.odb``, and ``check-mbist-sdf`` first runs ``make sdf``, which writes ``final/caisson_chip_slow.sdf`` and ``caisson_chip_fast.sdf``.
+
+Scan chains
+-----------
+
+The chains traced through each routed database are those that placement stitched, cell for cell and in the same order, with every scan flip-flop of the netlist (8,092) on one chain and the 28 lockup latches in place. Every flip-flop takes the rising edge of ``core_clk`` in test mode: 7,233 of the core clock domain, 405 of each RMII domain and 49 of the TCK domain. Both builds gave the same chains, and every chain shifted exactly its length.
+
+.. list-table:: Scan shift, both builds
+   :header-rows: 1
+
+   * - Chain
+     - Scan input
+     - Scan output
+     - Flip-flops
+     - Lockup latches
+     - First known output after edge
+     - Mismatches
+   * - 0
+     - ``rmii_a_crs_dv``
+     - ``host_data[7]``
+     - 1,012
+     - 3
+     - 1,012
+     - 0
+   * - 1
+     - ``rmii_a_rxd[0]``
+     - ``host_data[6]``
+     - 1,012
+     - 3
+     - 1,012
+     - 0
+   * - 2
+     - ``rmii_a_rxd[1]``
+     - ``host_data[5]``
+     - 1,012
+     - 3
+     - 1,012
+     - 0
+   * - 3
+     - ``rmii_a_rx_er``
+     - ``host_data[4]``
+     - 1,012
+     - 5
+     - 1,012
+     - 0
+   * - 4
+     - ``rmii_b_crs_dv``
+     - ``host_data[3]``
+     - 1,011
+     - 4
+     - 1,011
+     - 0
+   * - 5
+     - ``rmii_b_rxd[0]``
+     - ``host_data[2]``
+     - 1,011
+     - 4
+     - 1,011
+     - 0
+   * - 6
+     - ``rmii_b_rxd[1]``
+     - ``host_data[1]``
+     - 1,011
+     - 3
+     - 1,011
+     - 0
+   * - 7
+     - ``rmii_b_rx_er``
+     - ``host_data[0]``
+     - 1,011
+     - 3
+     - 1,011
+     - 0
+
+::
+
+   scan definition: 8 chains of 1011 to 1012 flops, 8092 scan flops, 8120 cells in all
+   PASS scan chain balance: 8 chains of 1011 to 1012 flops, 0.10 % apart (limit 2 %), 28 lockup latches
+   scan_shift_tb: PASS, 8 chains, 2032 shift edges, every pattern out exactly its chain length behind
+
+The bad case, with the tenth flip-flop of chain 0 left out of a copy of the definition, failed as it must on both builds::
+
+   scan_shift_tb: chain 0, 1011 flops, first known output after edge 1012, 512 mismatches
+
+The definition writer was also seen to stop on a broken chain. With the ``SCD`` pin of one flip-flop of chain 0 disconnected in a copy of the ``ci3`` database, it ended with an error and wrote no file::
+
+   Error: scan_definition.tcl, 201 chain 0 ends on u_core.u_rx_fifo_a.entries\[6\]\[36\]$_DFFE_PP_, which drives 0 output ports, not one scan output
+
+Memory test
+-----------
+
+Every run took the same TAP sequence, at 20 MHz TCK with ``core_clk`` at 117.5 MHz. The TCK counts run from time zero and include the reset.
+
+.. list-table:: TAP sequence
+   :header-rows: 1
+
+   * - TCK cycle
+     - Step
+     - Read back
+   * - 51
+     - 32-bit data scan under the reset instruction
+     - 0x1CA15001
+   * - 61
+     - instruction scan of ``MBIST_START`` (0x8)
+     - capture 0b0101
+   * - 67
+     - 1-bit data scan of 1, Update-DR starts the run
+     - 
+   * - 77
+     - instruction scan of ``MBIST_STATUS`` (0x9)
+     - 
+   * - 98
+     - first 16-bit status scan
+     - 0x0004 (running)
+   * - 1,841
+     - 84th status scan, the first with done set
+     - 0x0003 or 0x6949
+
+.. list-table:: MBIST runs, both builds
+   :header-rows: 1
+
+   * - Run
+     - Status
+     - Done seen after the start
+     - Clock insertion at staging buffer B, ``ci3`` / ``b2``
+     - Read access of staging buffer B
+     - Failed timing checks after ``rst_n`` rises
+   * - ``check-mbist``
+     - 0x0003
+     - 10,422 core cycles
+     - 0 ns
+     - 1.000 ns (model)
+     - checks off
+   * - ``check-mbist-bad``
+     - 0x8000 (refused), fails as it must
+     - 
+     - 0 ns
+     - 
+     - checks off
+   * - ``check-mbist-fault``
+     - 0x6949
+     - 10,422 core cycles
+     - 0 ns
+     - 1.000 ns (model)
+     - checks off
+   * - slow SDF, maximum delays, passing and fault
+     - 0x0003 and 0x6949
+     - 10,422 core cycles
+     - 2.337 / 3.250 ns
+     - 6.463 / 6.461 ns
+     - none
+   * - fast SDF, minimum delays, passing and fault
+     - 0x0003 and 0x6949
+     - 10,422 core cycles
+     - 0.985 / 1.343 ns
+     - 2.358 / 2.357 ns
+     - none
+
+Status 0x6949 is done, not passing, failing macro 1 and failing address 421, neither running nor refused, which is exactly what the stuck-at-1 bit 17 of word 421 of staging buffer B implies. The fault run on the ``ci3`` netlist::
+
+   mbist_tap_tb: fault: macro 1 (u_stage_b) word 421 bit 17 stuck at 1 on port A reads
+   mbist_tap_tb: tck 67: DR scan 1 bit of 1, Update-DR starts the run
+   mbist_tap_tb: tck 77: IR scan 9 (MBIST_STATUS)
+   mbist_tap_tb: tck 98: first DR scan 16 bits, MBIST_STATUS 0004
+   mbist_tap_tb: tck 1841: 84 status scans, last MBIST_STATUS 6949
+   mbist_tap_tb: MBIST_STATUS 6949 after 10422 core cycles: done 1 pass 0 running 0 macro 1 address 421 refused 0
+
+The slow-corner run on ``b2``::
+
+   mbist_tap_tb: SDF caisson_chip_slow.sdf, MAXIMUM delays
+   mbist_tap_tb: core_clk reaches the staging buffer B macro 3.250 ns after the pin
+   mbist_tap_tb: staging buffer B read data 6.461 ns after the macro clock
+   mbist_tap_tb: PASS, status 0003, IDCODE 1ca15001, done seen 10422 core cycles after the start
+   mbist_sdf_slow: 137 timing check warnings, 103 of them on scan data pins, 0 of the others after rst_n rises
+
+Causes and fixes
+----------------
+
+The kit's SRAM Liberty has read arcs from ``A_CLK`` and ``B_CLK`` only. The first slow-corner run therefore took the SRAM model's own 1.000 ns from the BIST clock to the read data, not the 6.5 ns access time that the timer uses. ``flow/sdf.tcl`` now repeats the 416 read arcs for the BIST clock pins, and the same run then showed 6.463 ns.
+
+The final netlist of ``b2`` holds 65 ``bondpad_70x70`` instances, of which the kit has no simulation model, and every gate-level run stopped at elaboration. The runs now take an empty module of that name.
+
+The slow-corner runs on ``b2`` first failed on one setup check 1,003 ns into the run, during the identification scan, at the ``SCD`` pin of ``u_core.u_redundancy.history_write_data[62]``. That pin follows lockup latch ``scan_lockup_4_1``, which ``tck`` clocks, so outside test mode it changes at any time against ``core_clk``. The timer takes the path as a crossing under a maximum delay, with 7.831 ns of slack. The kit's models check ``SCD`` whatever ``scan_en`` is, so these checks are now counted apart. The run still ended with the right status. A failed check also sets the model's notifier, which can leave the register unknown until its next load.
+
+.. list-table:: ``check-mbist-sdf`` on ``b2``
+   :header-rows: 1
+
+   * - 
+     - Before
+     - After
+   * - slow corner, failed checks after ``rst_n`` rises
+     - 1 (``SCD`` of ``history_write_data[62]``)
+     - 0, with 103 checks on ``SCD`` pins counted apart
+   * - target result
+     - fail
+     - pass
+
+Not checked
+-----------
+
+* The scan shift and a capture cycle with layout delays. The scan shift runs without delays, with 100 ps on every flip-flop and latch output.
+* The completeness of the SDF annotation. The simulator reports no instance that it did not find. The clock insertion and the read access time above show that the clock tree, the wires and the SRAM arcs took effect.
+* The SDF comes from the parasitics that the layout tool extracted in the final stage, not from the sign-off's own extraction.
+* The ``tck`` and ``core_clk`` periods of the testbench are rounded to the 1 ps step, so the core clock runs at 8.512 ns, and the cycle counts divide by 8.511 ns.
+* The capture mode and any pattern beyond the shift pattern. No ATPG patterns were run.

@@ -210,7 +210,7 @@ if {$chained != $scan_cells} {
   error "[expr {$scan_cells - $chained}] of $scan_cells scan flops lie on no chain"
 }
 
-# test setup as the test document gives it, then the chains
+# shift and capture setup, then the chains
 set definition $build_dir/final/scan_definition.txt
 set out [open $definition w]
 puts $out "# Scan chain definition of $design_top, traced through the routed database by"

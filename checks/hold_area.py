@@ -52,6 +52,7 @@ def main():
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef")
     sizes = cell_sizes(os.path.join(lef_dir, "sg13g2_stdcell.lef"))
     pad_cells = cell_sizes(os.path.join(lef_dir, "sg13g2_io.lef"))
+    pad_cells.update(cell_sizes(os.path.join(lef_dir, "bondpad_70x70.lef")))
 
     # standard cells without fill and decap
     total = 0.0

@@ -106,26 +106,84 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
     sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
 connect_by_abutment
-remove_io_rows
-place_io_terminals [get_pins u_pad_*/pad]
 
-# Signals stay on Metal1 to Metal5, so each port pin moves from the pad pin's TopMetal2 shape
-# to its Metal5 shape, which lies at the same place.
-set metal5 [[[ord::get_db] getTech] findLayer Metal5]
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set boxes {}
-    foreach box [$bpin getBoxes] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# bond pads, abutting each pad's outer tab inside the 140 um kept to the die edge
+place_bondpad -bond $bond_pad_master u_pad_* -offset [list [expr {($pad_width - $bond_pad_size) / 2.0}] -$bond_pad_size]
+remove_io_rows
+
+proc bond_pad_of {block pad} {
+  set box [$pad getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::bond_pad_master} {
+      continue
     }
+    set bond [$inst getBBox]
+    if {[$bond xMin] <= [$box xMax] && [$bond xMax] >= [$box xMin] && [$bond yMin] <= [$box yMax] && [$bond yMax] >= [$box yMin]} {
+      return $inst
+    }
+  }
+  error "pad [$pad getName] has no bond pad"
+}
+
+# each bond pad on the net of the pad tab it abuts, and the chip's terminals on the bond pads
+set supply_of_pad {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+set bond_pins {}
+foreach pad [$block getInsts] {
+  if {![string match u_pad_* [$pad getName]] || ![[$pad getMaster] isPad]} {
+    continue
+  }
+  set bond [bond_pad_of $block $pad]
+  set bond_pin [$bond findITerm pad]
+  set master [[$pad getMaster] getName]
+  if {[dict exists $supply_of_pad $master]} {
+    $bond_pin connect [$block findNet [dict get $supply_of_pad $master]]
+  } else {
+    set net [[$pad findITerm pad] getNet]
+    if {$net eq "NULL"} {
+      error "pad [$pad getName] has no net on its pad pin"
+    }
+    $bond_pin connect $net
+    lappend bond_pins [$bond getName]/pad
+  }
+}
+place_io_terminals [get_pins $bond_pins]
+
+# Signals stay on Metal1 to Metal5, so each port pin moves from the bond pad's TopMetal2 shape
+# to its Metal5 shape. The pin is a small square at the bond pad's centre, because a pin over the
+# whole pad is extracted against the pad's own obstructions above and below it, 1.6 pF that the
+# pad's joined metal stack does not have.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set half_pin [expr {$port_pin_size * $dbu / 2}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set status [$bpin getPlacementStatus]
     odb::dbBPin_destroy $bpin
     set bpin [odb::dbBPin_create $bterm]
-    foreach box $boxes {
-      odb::dbBox_create $bpin $metal5 {*}$box
-    }
+    odb::dbBox_create $bpin $metal5 [expr {$x - $half_pin}] [expr {$y - $half_pin}] [expr {$x + $half_pin}] [expr {$y + $half_pin}]
     $bpin setPlacementStatus $status
   }
+}
+
+# The terminal placement gives each supply net a terminal too, with one pin on each of its
+# bond pads on TopMetal2.
+dict for {master net_name} $supply_of_pad {
+  set bterm [$block findBTerm $net_name]
+  set pads 0
+  foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getName] eq $master} {
+      incr pads
+    }
+  }
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] != $pads} {
+    error "supply $net_name has no terminal on each of its $pads bond pads"
+  }
+  $bterm setIoType INOUT
 }
 
 # pads the plan does not list

@@ -24,10 +24,10 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.map_file = os.path.join(platform, "sg13g2.map")
 lefdef.lef_files = [os.path.join(platform, "lef", name) for name in
-                    ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef")] + \
+                    ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")] + \
                    [view("lef", name, "lef") for name in srams]
 lefdef.macro_layout_files = [os.path.join(platform, "gds", name) for name in
-                             ("sg13g2_stdcell.gds", "sg13g2_io.gds")] + \
+                             ("sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds")] + \
                             [view("gds", name, "gds") for name in srams]
 lefdef.produce_cell_outlines = False
 lefdef.produce_placement_blockages = False

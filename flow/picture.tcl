@@ -5,6 +5,7 @@ set_thread_count 4
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/$bond_pad_master.lef
 foreach master $sram_masters {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }

@@ -7,6 +7,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform_lef/sg13g2_tech.lef
 read_lef $platform_lef/sg13g2_stdcell.lef
 read_lef $platform_lef/sg13g2_io.lef
+read_lef $platform_lef/$bond_pad_master.lef
 foreach master $sram_masters {
   if {[file exists $platform_lef/$master.lef]} {
     read_lef $platform_lef/$master.lef

@@ -13,6 +13,9 @@ set pad_height 180
 set pad_width 80
 set core_ring_space 40
 set supply_pad_gap 2
+set bond_pad_master bondpad_70x70
+set bond_pad_size 70
+set port_pin_size 10
 
 # pads by instance suffix, north and south from west to east, east and west from south to north
 set pad_side(north) {

@@ -13,7 +13,7 @@ gds = "$build/final/caisson_chip.gds"
 
 # the pad ring's cells are in the flow platform's I/O LEF, which the layout was made with
 [platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -111,8 +111,10 @@ modes = ["capture", "shift"]
 from = ["rst_n", "trst_n"]
 reason = "in the test modes every reset_sync passes the rst_n pad straight through and the soft resets are gated off, so rst_n is a static test input"
 
-# The core supplies are fed where each supply pad's strap leaves the pad; the pads themselves
-# are not part of the drop.
+# The core supplies are fed where each supply pad's strap leaves the pad. The kit's VDD and VSS
+# pad cells hide the path from their bond pad to that rail, so the feed stays where the pad hands
+# the rail over, and the pads themselves are not part of the drop. IOVDD and IOVSS are fed at
+# their terminals on the bond pads of their five pads each.
 [power]
 sources.VDD = [["TopMetal2", 2080.07, 579.1], ["TopMetal2", 2080.07, 1636.0], ["TopMetal2", 362.0, 317.8], ["TopMetal2", 1993.0, 317.8], ["TopMetal2", 319.93, 739.1], ["TopMetal2", 319.93, 1636.0]]
 sources.VSS = [["TopMetal2", 2070.82, 716.0], ["TopMetal2", 2070.82, 1819.1], ["TopMetal1", 463.36, 327.05], ["TopMetal1", 1903.36, 327.05], ["TopMetal2", 329.18, 859.1], ["TopMetal2", 329.18, 1756.0]]

@@ -1,9 +1,9 @@
 CHECKS_DIR ?= $(BUILD)/checks
 NETLIST ?= $(BUILD)/final/caisson_chip.v
 DEF ?= $(BUILD)/final/caisson_chip.def
-CHAINS ?= $(BUILD)/final/scan_chains.txt
 CHECK_TIMEOUT = timeout 1800
 IR_WORKLOADS = traffic capture mbist
+DIE_UM = 2400
 
 # require MESSAGE,FILE: a missing input fails the check with its message
 require = test -n "$(2)" && test -f "$(2)" || { echo "FAIL $(1) $(2)"; exit 1; }
@@ -48,6 +48,10 @@ check-ir-drop:
 	for workload in $(IR_WORKLOADS); do \
 		$(call ir_run,$$workload,$(CHECKS_DIR)/ir/$$workload.ir,) || failed=1; \
 	done; \
+	for workload in $(IR_WORKLOADS); do for rail in VDD VSS; do \
+		python3 checks/ir_map.py $(CHECKS_DIR)/ir/$$workload.$$rail.voltage.csv $$rail $(DIE_UM) \
+			$(CHECKS_DIR)/ir/$$workload.$$rail.png || failed=1; \
+	done; done; \
 	python3 checks/ir_drop_summary.py $(foreach workload,$(IR_WORKLOADS),$(CHECKS_DIR)/ir/$(workload).ir) \
 		&& test $$failed -eq 0
 
@@ -57,10 +61,10 @@ check-ir-drop-bad:
 	rm -f $(CHECKS_DIR)/ir/heavy.ir
 	-$(call ir_run,capture,$(CHECKS_DIR)/ir/heavy.ir,tests/cases/ir_heavy_activity.tcl)
 	! python3 checks/ir_drop_summary.py $(CHECKS_DIR)/ir/heavy.ir
-	python3 checks/ir_drop_summary.py $(CHECKS_DIR)/ir/heavy.ir | grep -Eq '^FAIL ir drop at .* VDD ([2-9]|[1-9][0-9]+)\.'
+	python3 checks/ir_drop_summary.py $(CHECKS_DIR)/ir/heavy.ir | grep -E '^FAIL ir drop at .* VDD ([2-9]|[1-9][0-9]+)\.' > /dev/null
 
-OWN_CHECKS = check-scan-shift check-scan-shift-bad check-mbist check-mbist-bad check-floorplan \
-	check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad
+OWN_CHECKS = check-scan-shift check-scan-shift-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
+	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad
 
 # every check runs, one at a time, and the last line counts them
 own-checks:

@@ -20,10 +20,14 @@ switch $workload {
     set_propagated_clock [all_clocks]
     set parasitics [load_parasitics]
     read_vcd -scope caisson_tb/dut $::env(VCD)
-    with_output_to_variable annotation {report_activity_annotation}
-    if {![regexp {vcd\s+([0-9]+)} $annotation -> annotated] || ![regexp {unannotated\s+([0-9]+)} $annotation -> missing]} {
-      fail "activity annotation not understood: $annotation"
+    # The summary's unannotated count wraps below zero on the layout with bond pads, which have
+    # no timing view, so the pins listed as unannotated are counted instead.
+    with_output_to_variable annotation {report_activity_annotation -report_unannotated}
+    set listed [string first "Unannotated pins:" $annotation]
+    if {![regexp {vcd\s+([0-9]+)} $annotation -> annotated] || $listed < 0} {
+      fail "activity annotation not understood: [string range $annotation 0 200]"
     }
+    set missing [llength [lrange [split [string trim [string range $annotation $listed end]] \n] 1 end]]
     if {$missing > 0.05 * ($annotated + $missing)} {
       fail "the dump gives the activity of $annotated pins, $missing have none"
     }
@@ -83,9 +87,87 @@ foreach inst [$block getInsts] {
 
 # Each supply pad feeds the core ring where it faces it. A pad whose pin touches no shape of its
 # net feeds nothing and fails the check, but the drop is still worked out as if it were joined.
+# worst current density of the ring, the pad straps, the mesh and the vias between the top
+# layers, each against the technology LEF's DC limit: wire current over the width of the shape
+# that holds the segment, via current as if one cut carried all of it
+proc current_density {net csv_file} {
+  set core [$::block getCoreArea]
+  set dbu $::dbu
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {$layer ni {TopMetal1 TopMetal2}} {
+        continue
+      }
+      if {[$wire getWireShapeType] eq "RING"} {
+        set kind ring
+      } elseif {[$wire xMax] < [$core xMin] || [$wire xMin] > [$core xMax] || [$wire yMax] < [$core yMin] || [$wire yMin] > [$core yMax]} {
+        set kind strap
+      } else {
+        set kind mesh
+      }
+      lappend boxes [list $layer $kind [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] \
+        [expr {double(min([$wire getDX], [$wire getDY])) / $dbu}]]
+    }
+  }
+  set worst [dict create]
+  set csv [open $csv_file]
+  gets $csv
+  while {[gets $csv line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 6]]} {
+      fail "$csv_file line not understood: $line"
+    }
+    lassign $fields layer0 x0 y0 layer1 x1 y1 current
+    set current [expr {abs($current) * 1000}]
+    if {$layer0 ne $layer1} {
+      if {[lsort [list $layer0 $layer1]] eq {TopMetal1 TopMetal2}} {
+        set key "via TopVia2"
+      } elseif {[lsort [list $layer0 $layer1]] eq {Metal5 TopMetal1}} {
+        set key "via TopVia1"
+      } else {
+        continue
+      }
+      if {$current > [expr {[dict exists $worst $key] ? [dict get $worst $key] : 0.0}]} {
+        dict set worst $key $current
+      }
+      continue
+    }
+    if {$layer0 ni {TopMetal1 TopMetal2}} {
+      continue
+    }
+    set x [expr {($x0 + $x1) / 2 * $dbu}]
+    set y [expr {($y0 + $y1) / 2 * $dbu}]
+    foreach box $boxes {
+      lassign $box layer kind bx0 by0 bx1 by1 width
+      if {$layer eq $layer0 && $x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+        set key "$kind $layer"
+        set density [expr {$current / $width}]
+        if {$density > [expr {[dict exists $worst $key] ? [dict get $worst $key] : 0.0}]} {
+          dict set worst $key $density
+        }
+        break
+      }
+    }
+  }
+  close $csv
+  return $worst
+}
+
 set ring_offset [expr {$ring_width * $dbu / 2}]
+set pad_ring [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isPad]} {
+    dict set pad_ring [$inst getName] 1
+  }
+}
 set unjoined {}
 set drops {}
+set densities {}
 dict for {net_name pad_master} $supply_pads {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -158,15 +240,25 @@ dict for {net_name pad_master} $supply_pads {
   # worst cell pin of the rail
   set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
   set voltage_file $stem.$net_name.voltage.csv
-  analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $voltage_file
+  analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $voltage_file \
+    -enable_em -em_outfile $stem.$net_name.current.csv
+  dict set densities $net_name [current_density $net $stem.$net_name.current.csv]
+
+  # The pad ring's cells draw no current here, so their rail nodes carry only the solver's
+  # residual (2 mV with every instance at zero power), and the worst drop is read at the pins
+  # of cells and macros.
   set csv [open $voltage_file]
   gets $csv
   set worst 0.0
   set nodes 0
   while {[gets $csv line] >= 0} {
-    set voltage [lindex [split $line ,] end]
-    if {![string is double -strict $voltage]} {
+    set fields [split $line ,]
+    set voltage [lindex $fields end]
+    if {[llength $fields] != 6 || ![string is double -strict $voltage]} {
       fail "$voltage_file line not understood: $line"
+    }
+    if {[dict exists $pad_ring [lindex $fields 0]]} {
+      continue
     }
     set drop [expr {$net_name eq "VDD" ? $supply - $voltage : $voltage}]
     set worst [expr {max($worst, $drop)}]
@@ -174,7 +266,7 @@ dict for {net_name pad_master} $supply_pads {
   }
   close $csv
   if {$nodes == 0} {
-    fail "no voltages in $voltage_file"
+    fail "no voltages of cells or macros in $voltage_file"
   }
   dict set drops $net_name $worst
 }
@@ -182,6 +274,11 @@ dict for {net_name pad_master} $supply_pads {
 set summary [open $result_file w]
 puts $summary [format "%s %.3f %.5f %.5f %d" $workload [expr {1000 * $core_power}] [dict get $drops VDD] [dict get $drops VSS] \
   [llength $unjoined]]
+dict for {net_name worst} $densities {
+  dict for {key value} $worst {
+    puts $summary [format "density %s %s %.4f" $net_name [join $key -] $value]
+  }
+}
 close $summary
 puts [format "ir drop %s: %.1f mW without pads, VDD %.1f mV, VSS %.1f mV, wires %s, %s" $workload \
   [expr {1000 * $core_power}] [expr {1000 * [dict get $drops VDD]}] [expr {1000 * [dict get $drops VSS]}] \

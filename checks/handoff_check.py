@@ -14,8 +14,9 @@ RC_SCALE = {"max": "1.12", "nom": "1", "min": "0.88"}
 TOLERANCE_NS = 0.003
 STA_TIMEOUT = 900
 
-# the timer's warnings that a finished netlist of a padded die gives anyway
-EXPECTED_WARNINGS = re.compile(r"Warning 198: .* module sg13g2_(Corner|Filler\d+) not found|"
+# the timer's warnings that a finished netlist of a padded die gives anyway: pad fillers, corners and
+# bond pads have no timing view
+EXPECTED_WARNINGS = re.compile(r"Warning 198: .* module (sg13g2_(Corner|Filler\d+)|bondpad_\w+) not found|"
                                r"Warning 1010: No common period")
 
 failures = []

@@ -69,7 +69,7 @@ The timing models are written from the functional constraints without the drivin
      - +6.4585
      - +0.0454
 
-Every figure is the same for the hand-off SDC and the committed constraints. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.397 ns of setup and +0.061 ns of hold for the same layout.
+Every figure is the same for the hand-off SDC and the committed constraints. On the layout with bond pads (commit efb6027) every mode agreed as well, with setup +0.2907 ns at slow and hold +0.0570 ns at fast at worst. The LEF check passed there with 47 pins on the 65 bond pads, where the layout of the recorded sign-off run fails it, because that layout has no supply terminals. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.397 ns of setup and +0.061 ns of hold for the same layout.
 
 Bond pads
 ---------
@@ -738,5 +738,5 @@ Open items
      - VDD 2.14% and VSS 1.60% of 1.08 V at 1.25 times all-macro MBIST, against 2% a rail
    * - antennas of the output pads' inputs
      - not checked, for want of antenna areas in the pad LEF
-   * - timing of the bond-pad layout
-     - the hand-off views of the layout without bond pads pass every timing comparison; those of the bond-pad layout are recorded in the hand-off record (Hand-off views)
+   * - layout with bond pads
+     - no recorded sign-off run yet; its hand-off views pass every hand-off check

@@ -70,6 +70,7 @@
  "bench": {
   "top": "caisson_tb",
   "files": [
+   "tb/sram_2p_512x32_model.sv",
    "tb/caisson_pins.sv",
    "model/reference_model.sv",
    "tb/caisson_tb_pkg.sv",

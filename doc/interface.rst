@@ -344,6 +344,8 @@ Where a write meets the chip's own activity, the outcome is fixed:
 * A saturating counter that counts an event in the cycle in which software clears it reads 1 afterwards.
 * A table number of 6 or 7 starts no access and never sets busy.
 * An MBIST start that reaches the core in the same cycle as a write to ``CONTROL`` or ``TABLE_CONTROL`` is refused.
+* An MBIST start that reaches the core while a table access is busy is refused, and the access is made as if no start had come.
+* A table access whose ``TABLE_CONTROL`` write reaches the core after an accepted MBIST start, from the next cycle to the end of the run, stays busy until the run has ended and is then made: a write stores its entry over what the run left, and a read returns the entry as the run left it. The run's result is the same as without the access.
 
 A table access is started by writing ``TABLE_CONTROL`` after ``TABLE_DATA_LOW`` and ``TABLE_DATA_HIGH``. Busy stays set until the access is done, and a read's data is then in the data registers. A write to ``TABLE_CONTROL`` while busy is ignored. Table accesses take the lowest priority at each table, so they wait behind traffic but are never refused. An access that meets traffic on the same entry is atomic: it is ordered before or after each lookup, commit or counter update, and which one is free. Counter updates are never lost across an SPI write of the same entry, except those ordered before it.
 

@@ -18,15 +18,19 @@ Testbench
    * - ``tb/caisson_tb_pkg.sv``
      - frame builder with CRC-32, random source, host scoreboard (record parser, buffer rings, completion ring)
    * - ``tb/caisson_bfm_pkg.sv``
-     - RMII transmitter, SPI master (mode 0, 10 MHz), JTAG master
+     - RMII transmitter (able to hold each value only inside the PHY's output window), SPI master (mode 0, 10 MHz), JTAG master
    * - ``tb/host_sink.sv``
      - ``host_ready`` patterns and the host-port checks
    * - ``tb/caisson_test_pkg.sv``
      - register and table access, run start and end, the twelve runs
    * - ``tb/caisson_tb.sv``
      - top: ``dut``, core clock from ``+period_ns``, model clock, watchdog
+   * - ``tb/sram_2p_512x32_model.sv``
+     - model of the two-port macro ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (both staging buffers): the kit's core model, connected as the kit's file connects it, with a stuck cell that the bench can switch on. With the cell off its outputs are the core model's.
+   * - ``tb/caisson_fault_pkg.svh``
+     - the stuck cell: the macro instance, word, bit and value, set by the bench and read by the model
 
-The core clock period comes from ``+period_ns`` (8.511 ns by default). ``rst_n`` is low from time 0 and no output is judged until two core cycles after it has been asserted or six after it is released. The testbench uses no DPI, writes no file and reaches into no instance of the chip.
+The core clock period comes from ``+period_ns`` (8.511 ns by default). ``rst_n`` is low from time 0 and no output is judged until two core cycles after it has been asserted or six after it is released. The testbench uses no DPI, writes no file and reaches into no instance of the chip. It puts a fault into a memory only through its own model of the two-port macro, which reads the fault from ``caisson_fault_pkg``. That model stands in for the kit's file of the macro in ``tb.mk`` and in the four-state runs, and is the first of the bench's files in ``design.json``, so that the sign-off's bench takes it in place of the kit's. The gate-level activity run of ``tools/checks.mk`` keeps the kit's file, so the model is kept out of ``BENCH_FILES``.
 
 Every run starts the same way: ``rst_n``, ``trst_n``, ID, CONTROL and STATUS read back, a ``pps`` pulse, the completion ring at 0x40000000, and for each stream used its schedule entries, a cleared history record, zeroed counters and a buffer ring of four slots at block 0x10000 + 8 * stream. Every run ends the same way: traffic drained, ``LATENCY_A`` and ``LATENCY_B`` at 11 or less, ``QUEUE`` at level 0 with its highest level at 16 or less, the counters of every stream used, ``UNTAGGED_A/B`` and ``OVERFLOW_A/B`` read and compared with the model, and the buffer-pointer entry of every stream used read and compared with the ring that the host scoreboard followed.
 
@@ -114,13 +118,13 @@ Runs
      - refused frames without a completion, ``OVERFLOW_A``, status 3, padding of a record cut by a reset, every record delivered to a host that waits for ``host_valid``, ``QUEUE`` highest level
      - R1, S3, overflow
    * - ``spi_traffic``
-     - Counter reads, a counter clear, a schedule change, a new schedule entry and a buffer ring change during line-rate traffic. Then an expected length, ``rx_er``, three trailing dibits, frames of 22, 65, 66, 67 and 69 bytes into a ring of 256 slots wrapping from slot 254, runts of 0, 1 and 17 bytes, a carrier without a delimiter, saturated counters, a foreign EtherType, a foreign high byte, a 16-byte frame, an unscheduled stream, a receive window that wraps through the second, and a new TAG.
+     - RMII pins on both networks that hold each value only from 10 ns after a rising edge of the reference clock (the PHY's latest clock-to-output) to 2 ns after the next (its least hold) and carry the inverted values in between, with a high time of 7 ns (35%). Counter reads, a counter clear, a schedule change, a new schedule entry and a buffer ring change during line-rate traffic. Then an expected length, ``rx_er``, three trailing dibits, frames of 22, 65, 66, 67 and 69 bytes into a ring of 256 slots wrapping from slot 254, runts of 0, 1 and 17 bytes, a carrier without a delimiter, saturated counters, a foreign EtherType, a foreign high byte, a 16-byte frame, an unscheduled stream, a receive window that wraps through the second, and a new TAG.
      - register reset values, unused address, a write cut short, ``COMPLETION_BASE`` bits 3:0, ``TIME``, ``SECONDS``, ``LATENCY_A/B`` clear, ``QUEUE`` clear
-     - tables and registers
+     - tables and registers, the sampling edge of the RMII receivers
    * - ``mbist``
-     - IDCODE with its first TCK edge at the third after ``trst_n`` rises, scans through Pause-DR, Pause-IR and Exit2, scans with no bit shifted, BYPASS, an unused instruction, five TMS-high cycles, an MBIST start refused with port A running, an Update-DR with nothing shifted, starts on table 6 and 7, then MBIST starts swept in 4 ns steps against a CONTROL write of 0 until one is taken, a CONTROL write during the run, ``trst_n`` pulsed during the run with IDCODE after it, then tables reloaded and traffic
-     - capture 0101, status through the TAP and in STATUS and MBIST_RESULT, run length at least 9000 core cycles, status stable after done, a taken start with the ports still in reset, CONTROL unchanged by a write during the run, no busy and the written fields in TABLE_CONTROL for tables 6 and 7
-     - R6
+     - IDCODE with its first TCK edge at the third after ``trst_n`` rises, scans through Pause-DR, Pause-IR and Exit2, scans with no bit shifted, BYPASS, an unused instruction, five TMS-high cycles, an MBIST start refused with port A running, an Update-DR with nothing shifted, starts on table 6 and 7, then MBIST starts swept in 4 ns steps against a CONTROL write of 0 until one is taken, a CONTROL write during the run, ``trst_n`` pulsed during the run with IDCODE after it. Then a run with a stuck cell in staging buffer B (bit 13 of word 0x16D reads 1 on either port), starts against a history write (``TABLE_CONTROL``) at the offset where the CONTROL sweep's start was first taken and at the five offsets before it, a history read during a run, then tables reloaded and traffic
+     - capture 0101, status through the TAP and in STATUS and MBIST_RESULT, run length at least 9000 core cycles, status stable after done, a taken start with the ports still in reset, CONTROL unchanged by a write during the run, no busy and the written fields in TABLE_CONTROL for tables 6 and 7. The faulty run: MBIST_STATUS exactly 0x5B49 (done, pass clear, failing macro 1, failing address 0x16D), STATUS done without pass, MBIST_RESULT 0x1B69. Against the history write: starts refused (MBIST_STATUS bit 15) with the write made at once, up to the offset before the CONTROL sweep's; the start taken at that offset, the write busy throughout the run, a ``TABLE_DATA_LOW`` write during the wait ignored, busy clear once the run has ended, and the entry then read back as written. The read: busy throughout the run and the entry read as 0, which March C- leaves in every word. Both runs done and passing.
+     - R6, MBIST failure, table accesses against MBIST
    * - ``review_cases``
      - Cases a to d of the design review, the testbench cases of the protocol models (Redundancy protocol models, section Testbench cases) as far as the pins reach them, and a reset of A while its first header waits behind B's record
      - history records read back
@@ -204,15 +208,15 @@ Some rules are checked only indirectly, or not at all, from the pins:
 * The decision latency is seen only as the largest value in the ``LATENCY`` registers, which the chip itself measures. The assertion in ``rx_frame`` checks every frame.
 * Which frame was tentative and which held, and in which cycle two lookups met, cannot be seen. The bench brings events within a few cycles of each other and sweeps their offset, and the model accepts every order inside the windows above. The protocol models and the unit testbench cover the exact cycles.
 * The idle cycles around each ``BIST_EN`` change (R6) are checked by the assertion in each SRAM wrapper, not here.
-* A failing MBIST run cannot be made from the pins, because the SRAM models inject no fault. Only the passing values of the failing macro and address fields are seen.
+* A failing MBIST run cannot be made from the pins. The bench's model of the two-port macro holds a stuck cell that ``mbist`` switches on in staging buffer B. The other macros are the kit's models, so a failure is seen for macro 1 alone, and which of several failing macros the status names is not checked.
 * Staging-buffer words that a failed frame never sends, and the exact word at which a frame overflows, are not visible. The bench checks only the bytes sent.
 * Completions of good frames alone cannot fill the completion queue, because a port's next data record waits until its last completion has left the queue. Failed frames that sent no data do not wait, so ``backpressure`` fills the queue with them. Which entry a completion took is not visible, and the bench sets the queue's write pointer only by the number of completions since ``rst_n``.
-* The cycle in which an MBIST start and a register write reach the core is not visible. The sweep in ``mbist`` steps the write through every core cycle around the start, with TCK restarted at a fixed phase of the core clock, and checks whichever start is taken. For TABLE_CONTROL a write in the start's cycle and one a cycle later look the same at the pins, because a table access waits for the end of a run either way.
+* The cycle in which an MBIST start and a register write reach the core is not visible. The sweep in ``mbist`` steps the write through every core cycle around the start, with TCK restarted at a fixed phase of the core clock, and checks whichever start is taken. The history write is stepped on the same grid against the same start, ending at the offset where the CONTROL sweep's start was first taken. There the write reaches the core one cycle after the start, and 4 ns earlier in the start's cycle, so a start taken before that offset (a write in the start's cycle that does not refuse it) shows as a running MBIST where a refused one is expected.
 
 Results
 -------
 
-The runs below were taken on the RTL with the seeds of the ``bench`` entry of ``design.json`` (Verilator 5.046). Together they take 17 s of simulation on one thread.
+The runs below were taken on the RTL with the seeds of the ``bench`` entry of ``design.json`` (Verilator 5.046). Together they took 17 s of simulation on one thread. With the stuck-cell, history-write and history-read runs added to ``mbist`` and the RMII output window in ``spi_traffic``, the sign-off's bench check measured 21.6 s and 18.7 s of processor time for all twelve in two runs of the same tree, against 16.6 s before the change, on a machine shared with other jobs (``mbist`` 1.0 s before, 1.2 to 1.7 s after). The seconds below are from the second run. All twelve runs also pass in the four-state simulator (``make bench-four-state``), ``spi_traffic`` only since its wait for the end of the receive window became a delay: a wait on ``$realtime`` alone never woke there, and the run stopped on its watchdog.
 
 .. list-table::
    :header-rows: 1
@@ -224,23 +228,23 @@ The runs below were taken on the RTL with the seeds of the ``bench`` entry of ``
    * - ``workload``
      - 1
      - pass, ``frame_cycles`` 790, ``accept_latency_cycles`` 8
-     - 2.4
+     - 2.9
    * - ``first_wrap_restart``
      - 2
      - pass
-     - 1.1
+     - 1.0
    * - ``bad_copy``
      - 3
      - pass
-     - 0.5
+     - 0.4
    * - ``reset_port_a``
      - 4
      - pass
-     - 0.7
+     - 0.5
    * - ``reset_port_b``
      - 5
      - pass
-     - 0.6
+     - 0.8
    * - ``clock_stop``
      - 6
      - pass
@@ -248,23 +252,23 @@ The runs below were taken on the RTL with the seeds of the ``bench`` entry of ``
    * - ``reset_chip``
      - 7
      - pass
-     - 0.8
+     - 1.1
    * - ``max_frames``
      - 8
      - pass
-     - 2.1
+     - 2.0
    * - ``backpressure``
      - 9
      - pass, completion queue highest level 16
-     - 2.1
+     - 2.0
    * - ``spi_traffic``
      - 10
      - pass
      - 2.0
    * - ``mbist``
      - 11
-     - pass, start taken with the CONTROL write 0 ns after it, run of 10901 core cycles
-     - 0.7
+     - pass, start taken with the CONTROL write 0 ns after it, run of 10901 core cycles, the stuck cell reported as MBIST_STATUS 0x5B49, starts against the history write refused from -20 ns to -4 ns and taken at 0 ns
+     - 1.2
    * - ``review_cases``
      - 12
      - pass
@@ -301,6 +305,34 @@ Coverage and mutants need every run to pass, and the mutant flow needs every run
      - 15 of 20
      - 14 of 20
 
+The faulty MBIST run, the history accesses against MBIST and the RMII output window were then added (runs ``mbist`` and ``spi_traffic`` above), and the same command, run from the tree itself, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Before
+     - After
+     - Limit
+   * - RTL lines
+     - 98.98 % (1754 of 1772)
+     - 99.32 % (1760 of 1772)
+     - 90 %
+   * - RTL branches
+     - 98.21 % (713 of 726)
+     - 98.48 % (715 of 726)
+     - 90 %
+   * - mutants, all modules
+     - 25 of 30 (83.3 %)
+     - 27 of 30 (90 %, 2 proved equivalent): 12 and 26 caught
+     - 26 of 30
+   * - mutants, control logic
+     - 15 of 20 (75 %)
+     - 16 of 20 (80 %): 98 caught
+     - 14 of 20
+
+Survivor 12 is caught by the stuck cell (the run passes), 26 by the RMII output window (network A's receiver takes the inverted values and loses its frames), and 98 by the history write against the start (the start is taken with the write in its cycle). Each was also seen to fail its run on a copy of the RTL with the change made by hand, and the faulty run fails with ``+no_mbist_fault`` (no fault, the same expectations).
+
 The points not reached are listed below. Those marked as unreachable cannot be driven from the pins and can be excluded.
 
 .. list-table::
@@ -310,15 +342,12 @@ The points not reached are listed below. Those marked as unreachable cannot be d
    * - Place
      - Kind
      - Reason
-   * - ``dma_bufptr`` 138, ``dma_channel`` 381, ``mbist_ctrl`` 177, ``rmii_rx`` 150: ``default: begin``
+   * - ``dma_bufptr`` 138, ``dma_channel`` 381, ``mbist_ctrl`` 177, ``rmii_rx`` 153: ``default: begin``
      - unreachable
      - state codes that no transition produces
    * - ``stream_counters`` 91: ``default: begin``
      - unreachable
      - field 3 is never sent by ``rx_frame``
-   * - ``mbist_collar`` 122: ``end else if (mismatch && !mbist_fail) begin``, ``mbist_ctrl`` 189: ``if (fail[index]) begin``
-     - unreachable
-     - the SRAM models inject no fault, so MBIST never fails
    * - ``rx_frame`` 395: ``latency_next = (latency_count == 4'd15)``
      - unreachable
      - a decision comes within 11 cycles (asserted in ``rx_frame``), so the count never reaches 15
@@ -347,33 +376,24 @@ The mutants that survive, with the reason no test at the pins catches them:
    * - Number
      - Change
      - Reason
-   * - 12
-     - ``mbist_collar`` of staging buffer B, ``compare_valid`` stuck at 0
-     - no fault can be injected, so a collar that never compares still passes
    * - 15
      - ``sram_1p_256x64`` of the history, read data loaded in every cycle
-     - the macro output changes only on a read, so the register holds the same value
+     - The kit's model changes its output only on a read: the wrapper never raises REN with WEN, so a write leaves the output as it was, and with no access it holds. Every user takes the register only in the cycle after its own read, when the loaded and the held register carry the same word. They differ only after ``rst_n``, which clears the register and not the macro's output, and no user takes the register then before its next read loads it. Tried: all twelve runs on a copy of the RTL with every ``sram_1p_256x64`` register loaded in every cycle, the MBIST runs with and without the stuck cell among them; all pass.
    * - 19
      - ``sram_2p_512x32`` of staging buffer B, ``read_pending`` stuck at 1
-     - as 15, for port B of the staging buffer
-   * - 27
-     - ``clock_mux`` of network A, functional clock inverted
-     - with the PHY's input delay of 2 to 10 ns the dibits are stable at both edges, so a receiver on the falling edge takes the same dibits
+     - As 15. In operation port A of the macro only writes and port B only reads. In MBIST the register is loaded on every BIST read through its other condition, and a BIST write never reads through. Tried: all twelve runs with every ``sram_2p_512x32`` register loaded in every cycle; all pass.
    * - 31
      - ``mbist_ctrl``, ``mbist_hold`` never set
-     - the soft resets and the table request gate already keep every functional access off the macros during a run
+     - ``mbist_hold`` gates the macros' functional enables from the cycle after an accepted start to the cycle after BIST_EN falls. Through that time the ports stay in soft reset (a CONTROL write is ignored while MBIST runs), table requests are held off by ``mbist_running``, which rises with ``mbist_hold`` and falls a cycle after it, and while BIST_EN is high the macros take their BIST pins alone. Of the two cycles with ``mbist_hold`` high and BIST_EN low, the one after the start can see only an access already under way, and the march's first element then writes every word; in the one after BIST_EN falls nothing requests a macro. The wrappers' assertion on BIST_EN would see an access there, but mutants are simulated without assertions. Tried: history writes against the start in the start's cycle, before it and after it, and a history read during a run (``mbist``), and all twelve runs on a copy of the RTL without ``mbist_hold``; all pass.
    * - 90 (control)
      - ``dma_bufptr``, ``prefer_b`` inverted
      - changes only which port reserves first, and the interface leaves that order free
    * - 94 (control)
      - ``rmii_rx`` of network A, ``word_valid`` without reset
      - the flop clears itself on the first reference edge while the receiver is in reset
-   * - 98 (control)
-     - ``config_regs``, TABLE_CONTROL write not refusing an MBIST start
-     - the table access waits for the end of the run either way, so the pins show no difference
    * - 100 (control)
      - ``dma_channel`` A, ``idle_age`` wrapping
      - delays the channel's next step by up to three cycles
-   * - 103 (control)
-     - ``dma_channel`` B, ``chunk_count`` never loaded
+   * - 104 (control)
+     - ``dma_channel`` B, ``chunk_count``: the condition ``port_reset || aborted`` inverted (103 in the earlier run, described there as never loaded)
      - only the zeroing of bytes past a frame's end depends on it, and the receiver already writes those bytes as 0

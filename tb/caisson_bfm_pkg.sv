@@ -8,6 +8,9 @@ package caisson_bfm_pkg;
     virtual rmii_pins pins;
     int port;
     realtime output_delay = 4.0;
+    // Above 0, the pins hold each value only from output_delay after one rising edge of the
+    // reference clock to hold_time after the next, and carry the inverted values in between.
+    realtime hold_time = 0.0;
     bit busy = 0;
     realtime line_free = 0;
     int frames_sent = 0;
@@ -61,7 +64,7 @@ package caisson_bfm_pkg;
           stop_clock(frame, byte_time[(frame.stop_byte & ~3) - 1]);
           return;
         end
-        #(output_delay);
+        settle(i > 0);
         pins.crs_dv = 1;
         pins.rxd = dibits[i];
         pins.rx_er = byte_index >= 0 && byte_index == frame.error_byte;
@@ -82,7 +85,7 @@ package caisson_bfm_pkg;
       end
 
       // end of carrier, seen low on two edges
-      #(output_delay);
+      settle(1);
       pins.crs_dv = 0;
       pins.rxd = 2'b00;
       pins.rx_er = 0;
@@ -96,6 +99,22 @@ package caisson_bfm_pkg;
       model.post_end(frame, $realtime, $realtime + END_WINDOW);
       frames_sent++;
       busy = 0;
+    endtask
+
+    // Waits from the rising edge just taken to the moment the next values go out. A PHY may
+    // change its outputs anywhere from hold_time to output_delay after the edge, so when hold_time
+    // is set the pins carry the inverse of the values just sampled over that span: a receiver that
+    // samples inside it, on the falling edge of a high time of 35%, takes wrong values.
+    task settle(bit after_edge);
+      if (hold_time > 0.0 && after_edge) begin
+        #(hold_time);
+        pins.crs_dv = ~pins.crs_dv;
+        pins.rxd = ~pins.rxd;
+        pins.rx_er = ~pins.rx_er;
+        #(output_delay - hold_time);
+      end else begin
+        #(output_delay);
+      end
     endtask
 
     // The clock stops before the frame's stop byte. The frame has then timed out in the chip

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "caisson_fault_pkg.svh"
+
 package caisson_test_pkg;
   import caisson_model_pkg::*;
   import caisson_tb_pkg::*;
@@ -994,12 +996,17 @@ package caisson_test_pkg;
       int seq[int];
 
       watchdog_ns = 3.0e6;
-      // the narrowest high time and the latest data change that RMII allows, so that a receiver
-      // sampling on the wrong edge takes the previous dibit
+      // The narrowest high time that the interface allows (35%), and RMII pins that hold each value
+      // only inside the PHY's window at the chip's pins: from 10 ns after one rising edge (the
+      // latest clock-to-output) to 2 ns after the next (the least hold), inverted in between. A
+      // receiver that samples on the falling edge, 7 ns after the rising one, takes the inverted
+      // values and loses every frame of its network.
       network_a.pins.high_time = 7.0;
       network_b.pins.high_time = 7.0;
-      network_a.output_delay = 9.0;
-      network_b.output_delay = 9.0;
+      network_a.output_delay = 10.0;
+      network_b.output_delay = 10.0;
+      network_a.hold_time = 2.0;
+      network_b.hold_time = 2.0;
       start_networks(20.0, 20.0006, 6.0);
       start_run(4);
 
@@ -1098,7 +1105,8 @@ package caisson_test_pkg;
         if (value[22:0] < low || value[22:0] > high) bench_miss($sformatf("TIME reads %0d, expected %0d..%0d", value[22:0], low, high));
       end
       reg_expect(REG_SECONDS, 32'hFFFFFFFF, 32'h2, "SECONDS after two pps");
-      wait ($realtime > origin_max + 100000.0);
+      // a wait on $realtime alone never wakes in an event-driven simulator, so this is a delay
+      if ($realtime < origin_max + 100000.0) #(origin_max + 100000.0 - $realtime);
       send_both(frame(85, seq[85]++, 64, "outside window"), 500);
 
       // every tail length, the shortest tagged frame, and a ring of 256 slots wrapping
@@ -1166,10 +1174,11 @@ package caisson_test_pkg;
       bit [63:0] status;
       realtime t_start = 0;
       realtime t_done;
+      realtime control_offset = 0;
       tt_frame frames[$];
       int polls = 0;
 
-      watchdog_ns = 1.5e6;
+      watchdog_ns = 2.5e6;
       start_networks(20.0, 20.0, 4.0);
       start_run();
       jtag.pins.clock_on = 1;
@@ -1238,25 +1247,10 @@ package caisson_test_pkg;
       for (realtime offset = -48.0; offset <= 48.0 && t_start == 0; offset += 4.0) begin
         bit [31:0] value;
         realtime t_update;
-        jtag.pins.clock_on = 0;
-        #(2 * jtag.pins.period);
-        @(posedge host.core_clk);
-        #(2.0);
-        jtag.pins.clock_on = 1;
-        t_update = $realtime + 0.5 * jtag.pins.period + 85 * jtag.pins.period;
-        fork
-          begin
-            jtag.idle(80);
-            jtag.shift_dr(1, 64'h1, data_out);
-          end
-          begin
-            #(t_update + offset - 79 * spi.half_period - $realtime);
-            reg_write(REG_CONTROL, 32'h0);
-          end
-        join
-        reg_read(REG_STATUS, value);
+        start_against_write(REG_CONTROL, 32'h0, offset, value, t_update);
         if (value[3]) begin
           t_start = t_update;
+          control_offset = offset;
           $display("MBIST start taken with the CONTROL write %0.0f ns from its start", offset);
           model.post_software(EV_MEMORY_TEST, 0, 0, 0, 0, t_update, t_update + 200000.0, TOUCH_ALL);
           if (value[1:0] != 2'b11)
@@ -1299,6 +1293,10 @@ package caisson_test_pkg;
       reg_expect(REG_MBIST_RESULT, 32'h1FFF, 32'h0, "MBIST_RESULT after a passing run");
       jtag.shift_dr(16, 64'h0, data_out);
       if (data_out[15:0] != status[15:0]) bench_miss($sformatf("TAP: MBIST_STATUS changed from %h to %h after done", status[15:0], data_out[15:0]));
+
+      mbist_fault_run();
+      mbist_table_write_meets_start(control_offset);
+      mbist_table_read_meets_run();
       jtag.pins.clock_on = 0;
 
       // tables reloaded, traffic flows again
@@ -1308,6 +1306,185 @@ package caisson_test_pkg;
       traffic_on = 1;
       for (int i = 0; i < 6; i++) frames.push_back(frame(90 + i % 2, i));
       send_redundant(frames, 1500);
+    endtask
+
+    // MBIST starts against a register write. TCK is stopped and restarted 2 ns after a core edge,
+    // the start's Update-DR follows 85.5 TCK periods later, and the write's last SPI edge lies
+    // offset ns from it, so that only the write moves against the core clock from step to step.
+    // The instruction register must hold MBIST_START. Returns STATUS as read after the write.
+    task start_against_write(bit [6:0] address, bit [31:0] data, realtime offset, output bit [31:0] value,
+                             output realtime t_update);
+      bit [63:0] data_out;
+      jtag.pins.clock_on = 0;
+      #(2 * jtag.pins.period);
+      @(posedge host.core_clk);
+      #(2.0);
+      jtag.pins.clock_on = 1;
+      t_update = $realtime + 0.5 * jtag.pins.period + 85 * jtag.pins.period;
+      fork
+        begin
+          jtag.idle(80);
+          jtag.shift_dr(1, 64'h1, data_out);
+        end
+        begin
+          #(t_update + offset - 79 * spi.half_period - $realtime);
+          reg_write(address, data);
+        end
+      join
+      reg_read(REG_STATUS, value);
+    endtask
+
+    // an MBIST start through the TAP, with MBIST_STATUS selected afterwards
+    task mbist_start(output realtime t_update);
+      bit [3:0] captured;
+      bit [63:0] data_out;
+      jtag.shift_ir(IR_MBIST_START, captured);
+      jtag.shift_dr(1, 64'h1, data_out);
+      t_update = $realtime;
+      model.post_software(EV_MEMORY_TEST, 0, 0, 0, 0, t_update - jtag.pins.period, t_update + 200000.0, TOUCH_ALL);
+      jtag.shift_ir(IR_MBIST_STATUS, captured);
+    endtask
+
+    // polls MBIST_STATUS through the TAP until done, and returns it
+    task mbist_wait_done(output bit [15:0] status);
+      bit [63:0] data_out;
+      int polls = 0;
+      do begin
+        #(5000.0);
+        jtag.shift_dr(16, 64'h0, data_out);
+        polls++;
+      end while (data_out[0] != 1 && polls < 60);
+      status = data_out[15:0];
+      if (!status[0]) bench_miss("TAP: MBIST never reports done");
+    endtask
+
+    // A stuck cell in staging buffer B (macro 1): bit 13 of word 0x16D reads 1 on either port. The
+    // first element of March C- that reads the word expecting 0 (r0 up, through port A) fails, so
+    // the run must end with done set, pass clear, failing macro 1 and failing address 0x16D, in
+    // MBIST_STATUS, STATUS and MBIST_RESULT. +no_mbist_fault runs the same checks without the fault.
+    task mbist_fault_run();
+      localparam int FAULT_MACRO = 1;
+      localparam int FAULT_ADDRESS = 'h16D;
+      bit [15:0] status;
+      bit [15:0] expected;
+      realtime t_update;
+      caisson_fault_pkg::fault_instance = "u_stage_b";
+      caisson_fault_pkg::fault_address = FAULT_ADDRESS;
+      caisson_fault_pkg::fault_bit = 13;
+      caisson_fault_pkg::fault_value = 1'b1;
+      caisson_fault_pkg::fault_on = !$test$plusargs("no_mbist_fault");
+      mbist_start(t_update);
+      mbist_wait_done(status);
+      caisson_fault_pkg::fault_on = 0;
+      // [0] done, [1] pass, [2] running, [5:3] failing macro, [14:6] failing address, [15] refused
+      expected = {1'b0, 9'(FAULT_ADDRESS), 3'(FAULT_MACRO), 1'b0, 1'b0, 1'b1};
+      $display("MBIST with a stuck cell in macro %0d at %h: status %h", FAULT_MACRO, FAULT_ADDRESS, status);
+      if (status != expected)
+        bench_miss($sformatf("TAP: MBIST_STATUS %h after a run over a stuck cell in macro %0d at word %h, expected %h (done, failing macro %0d, address %h)",
+                             status, FAULT_MACRO, FAULT_ADDRESS, expected, FAULT_MACRO, FAULT_ADDRESS));
+      reg_expect(REG_STATUS, 32'h38, 32'h10, "STATUS after a failing MBIST");
+      reg_expect(REG_MBIST_RESULT, 32'hFFFFFFFF, {19'h0, 1'b1, 9'(FAULT_ADDRESS), 3'(FAULT_MACRO)}, "MBIST_RESULT after a failing MBIST");
+    endtask
+
+    // A history write against an MBIST start, on the same grid as the CONTROL sweep. control_offset
+    // is the first offset at which a start was taken against a CONTROL write: there the write reaches
+    // the core one cycle after the start, and 4 ns earlier in the start's cycle. At the five offsets
+    // before control_offset (20 ns, more than two core cycles) the TABLE_CONTROL write reaches the
+    // core in the start's cycle (refused with the write) or in a cycle before it (refused while the
+    // access is busy): the start is refused and the access is made at once. At control_offset the
+    // start is taken, the access stays busy until the run has ended and is then made, after the
+    // march, so the entry reads back as written. A TABLE_DATA_LOW write during the wait is ignored.
+    task mbist_table_write_meets_start(realtime control_offset);
+      localparam int ENTRY = 200;
+      bit [3:0] captured;
+      bit [31:0] value;
+      bit [63:0] entry;
+      bit [15:0] status;
+      realtime t_update;
+      realtime t_write;
+      for (int step = -5; step <= 0; step++) begin
+        realtime offset = control_offset + 4.0 * step;
+        bit [63:0] data = {32'h0001_0000 | (16'h0A00 + step + 5), 32'hC0DE_0000 | (step + 5)};
+        reg_write(REG_TABLE_DATA_LOW, data[31:0]);
+        reg_write(REG_TABLE_DATA_HIGH, data[63:32]);
+        data_low_known = 0;
+        data_high_known = 0;
+        jtag.shift_ir(IR_MBIST_START, captured);
+        start_against_write(REG_TABLE_CONTROL, 32'h1000 | (TABLE_HISTORY << 8) | ENTRY, offset, value, t_update);
+        t_write = spi.t_last_edge;
+        $display("MBIST start against a history write %0.0f ns from it: STATUS %h", offset, value);
+        if (step < 0) begin
+          if (value[3] || value[2])
+            bench_miss($sformatf("MBIST start with a history write %0.0f ns from it: STATUS %h, expected the start refused and the write made",
+                                 offset, value));
+          jtag.shift_ir(IR_MBIST_STATUS, captured);
+          jtag.shift_dr(16, 64'h0, entry);
+          if (entry[15] != 1 || entry[2] != 0)
+            bench_miss($sformatf("TAP: MBIST_STATUS %h after a start against a history write %0.0f ns from it, expected refused",
+                                 entry[15:0], offset));
+          model.post_software(EV_TABLE_WRITE, 0, TABLE_HISTORY, ENTRY, data, t_write, spi.t_command + REGISTER_WINDOW, ENTRY);
+          table_read(TABLE_HISTORY, ENTRY, entry);
+          if (entry != data)
+            bench_miss($sformatf("history entry %0d reads %h after a refused start, expected %h", ENTRY, entry, data));
+        end else begin
+          model.post_software(EV_MEMORY_TEST, 0, 0, 0, 0, t_update, t_update + 200000.0, TOUCH_ALL);
+          if (value[3:2] != 2'b11)
+            bench_miss($sformatf("MBIST start with a history write %0.0f ns after it: STATUS %h, expected running with the access busy",
+                                 offset, value));
+          #(3000.0);
+          reg_write(REG_TABLE_DATA_LOW, 32'h5A5A_5A5A);
+          reg_expect(REG_TABLE_DATA_LOW, 32'hFFFFFFFF, data[31:0], "TABLE_DATA_LOW written while the access waits for MBIST");
+          jtag.shift_ir(IR_MBIST_STATUS, captured);
+          do begin
+            #(5000.0);
+            reg_read(REG_STATUS, value);
+            if (value[3] && !value[2])
+              bench_miss($sformatf("STATUS %h: the history write left busy while MBIST runs", value));
+          end while (value[3]);
+          mbist_wait_done(status);
+          if (status[2:0] != 3'b011)
+            bench_miss($sformatf("TAP: MBIST_STATUS %h after the run with a waiting write, expected done and pass", status));
+          reg_expect(REG_TABLE_CONTROL, 32'h8000_0000, 32'h0, "TABLE_CONTROL busy after MBIST ended");
+          model.post_software(EV_TABLE_WRITE, 0, TABLE_HISTORY, ENTRY, data, t_write, spi.t_command + REGISTER_WINDOW, ENTRY);
+          table_read(TABLE_HISTORY, ENTRY, entry);
+          if (entry != data)
+            bench_miss($sformatf("history entry %0d reads %h after a write that waited for MBIST, expected %h", ENTRY, entry, data));
+        end
+      end
+    endtask
+
+    // A history read during an MBIST run stays busy until the run has ended and then reads the entry
+    // as the march left it. March C- ends with a read of 0 after writing 0, so it reads 0, not the
+    // value written before the run.
+    task mbist_table_read_meets_run();
+      localparam int ENTRY = 200;
+      bit [31:0] value;
+      bit [15:0] status;
+      bit [63:0] entry;
+      realtime t_update;
+      realtime t_read;
+      mbist_start(t_update);
+      #(3000.0);
+      reg_write(REG_TABLE_CONTROL, (TABLE_HISTORY << 8) | ENTRY);
+      t_read = spi.t_last_edge;
+      reg_expect(REG_STATUS, 32'h0C, 32'h0C, "STATUS with a history read during MBIST");
+      do begin
+        #(5000.0);
+        reg_read(REG_STATUS, value);
+        if (value[3] && !value[2])
+          bench_miss($sformatf("STATUS %h: the history read left busy while MBIST runs", value));
+      end while (value[3]);
+      mbist_wait_done(status);
+      if (status[2:0] != 3'b011)
+        bench_miss($sformatf("TAP: MBIST_STATUS %h after the run with a waiting read, expected done and pass", status));
+      reg_expect(REG_TABLE_CONTROL, 32'h8000_0000, 32'h0, "TABLE_CONTROL busy after MBIST ended");
+      reg_read(REG_TABLE_DATA_LOW, entry[31:0]);
+      reg_read(REG_TABLE_DATA_HIGH, entry[63:32]);
+      data_low_known = 0;
+      data_high_known = 0;
+      if (entry != 64'h0)
+        bench_miss($sformatf("history entry %0d read during MBIST returned %h, expected 0 as the march leaves it", ENTRY, entry));
+      model.post_software(EV_TABLE_READ, 0, TABLE_HISTORY, ENTRY, entry, t_read, spi.t_command + REGISTER_WINDOW, ENTRY);
     endtask
 
     // a reference clock that stops mid-frame, on each network in turn

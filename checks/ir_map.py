@@ -40,9 +40,11 @@ def write_png(path, width, height, rows):
 
 
 def main():
-    if len(sys.argv) != 5 or sys.argv[2] not in ("VDD", "VSS"):
-        fail("usage: ir_map.py VOLTAGE_CSV VDD|VSS DIE_UM PNG")
-    path, rail, die, png = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
+    arguments = [argument for argument in sys.argv[1:] if argument != "--with-pad-ring"]
+    with_pad_ring = len(arguments) < len(sys.argv) - 1
+    if len(arguments) != 4 or arguments[1] not in ("VDD", "VSS"):
+        fail("usage: ir_map.py [--with-pad-ring] VOLTAGE_CSV VDD|VSS DIE_UM PNG")
+    path, rail, die, png = arguments[0], arguments[1], float(arguments[2]), arguments[3]
     size = int(die / BIN_UM)
     worst = {}
     try:
@@ -53,7 +55,7 @@ def main():
                 fail("%s header not understood: %s" % (path, header))
             for row in reader:
                 # the pad ring draws no current in the analysis, so its nodes stay off the map
-                if row[0].startswith(PAD_RING):
+                if row[0].startswith(PAD_RING) and not with_pad_ring:
                     continue
                 x, y, voltage = (float(value) for value in row[-3:])
                 drop = SUPPLY - voltage if rail == "VDD" else voltage
@@ -75,7 +77,8 @@ def main():
             line.extend(rgb * scale)
         rows.extend([line] * scale)
     write_png(png, size * scale, size * scale, rows)
-    print("ir map %s: worst %.1f mV at cells and macros, shown in red, %s" % (rail, 1000 * top, png))
+    print("ir map %s: worst %.1f mV at %s, shown in red, %s" % (rail, 1000 * top,
+          "every node" if with_pad_ring else "cells and macros", png))
 
 
 if __name__ == "__main__":

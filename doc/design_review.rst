@@ -82,3 +82,33 @@ The plan was reviewed before design work by readers who had only the requirement
      - high
      - A drawn strap and via array from each supply pad's rail to its ring.
      - own IR check on the routed layout, sign-off ``grid``
+   * - C1
+     - The GDS had no bond pads, so the die could not be bonded, and the I/O supply rails IOVDD and IOVSS had no terminal to be fed from.
+     - high
+     - The kit's 70 um bond pad abuts every pad's outer tab inside the 140 um kept to the die edge. Every terminal of the chip, signal and supply, is on its bond pad, and IOVDD and IOVSS are fed at their five bond pads each.
+     - sign-off ``grid``, ``routing``, ``drc`` and ``lvs`` in the release run (runs/release.rst)
+   * - C2
+     - The own IR check read 2.14% on VDD at 1.25 times all-macro MBIST. Its worst nodes were the pad ring's own rail on the north side, which draws no current in the analysis, and a run with every instance at zero power still read 2.0 mV there.
+     - medium
+     - The check reads the drop at the pins of cells and macros, draws a drop map of each workload and rail, and compares the current density of the ring, the pad straps, the mesh and the top vias with the technology LEF's limits.
+     - own IR check in the release run (runs/release.rst, runs/closure.rst)
+   * - C3
+     - A production MBIST was never seen to fail, because the kit's SRAM models take no fault from the pins, so a collar whose compare is stuck off went unnoticed (mutant survivor 12).
+     - high
+     - The bench's model of the two-port macro holds a stuck cell that the ``mbist`` run switches on. The gate-level run on the final netlist forces one read-data bit of staging buffer B. Both must end with pass clear and the failing macro and address read through the TAP.
+     - bench run ``mbist``, own check ``check-mbist-fault`` (status 0x6949), sign-off ``mutants``
+   * - C4
+     - The interface did not say what happens to a table access that meets an MBIST run on the same macro (mutant survivor 31).
+     - medium
+     - The interface states it: a start while a table access is busy is refused, and an access requested during a run waits until the run has ended and is then made.
+     - bench run ``mbist``
+   * - C5
+     - The bench's RMII driver held its values for the whole cycle, so a receiver clocked on the wrong edge still took every dibit (mutant survivor 26).
+     - medium
+     - The driver holds each value only inside the PHY's output window and drives the inverted value outside it.
+     - bench run ``spi_traffic``, sign-off ``mutants``
+   * - C6
+     - With the bond pads in place the GDS missed the global GatPoly density (14.4% against 15%), because no fill goes under a bond pad.
+     - medium
+     - Larger Activ and GatPoly fill blocks at the filler rules' spacing.
+     - sign-off ``drc`` in the release run

@@ -91,10 +91,12 @@ def density(number):
 
 
 # Activ and GatPoly fill only outside every cell, so no device layer lies over one. A tile holds
-# an Activ square and a GatPoly square 1.1 um apart, the spacing of each to drawn devices, and
-# the parts left over take Activ alone.
+# an Activ block and a GatPoly block, and the parts left over take Activ alone. The bond pads keep
+# fill out of much of the band outside the pad ring, so the GatPoly block is as wide as its filler
+# rule allows (5 um) and the blocks stand 0.8 um apart from row to row, the filler spacing, which
+# keeps GatPoly above its 15% global density. No rule spaces the two fillers from each other.
 fill(inside, [(cells, 1.5), (trans, 1.1)],
-     [("feol", (9.0, 4.4), [(1, 22, (0.5, 0.5, 3.9, 3.9)), (5, 22, (5.0, 0.5, 8.4, 3.9))]),
+     [("feol", (9.4, 5.0), [(1, 22, (0.4, 0.4, 4.1, 4.6)), (5, 22, (4.4, 0.4, 9.4, 4.6))]),
       ("activ", (3.0, 3.0), [(1, 22, (0.5, 0.5, 2.5, 2.5))])])
 
 # Metal fill keeps 0.45 um from drawn metal and 1 um from devices. Below Metal5 it stays out of

@@ -53,7 +53,7 @@ EQ_CLOCKS = core_clk, rmii_a_ref_clk, rmii_b_ref_clk, tck
 EQ_HELD = scan_en test_mode
 EQ_IGNORED = sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4, sg13g2_fill_8, sg13g2_decap_4, sg13g2_decap_8, \
 	sg13g2_antennanp, sg13g2_Corner, sg13g2_Filler200, sg13g2_Filler400, sg13g2_Filler1000, sg13g2_Filler2000, \
-	sg13g2_Filler4000, sg13g2_Filler10000
+	sg13g2_Filler4000, sg13g2_Filler10000, bondpad_70x70
 EQ_X_FINDINGS = '^(x|undriven|full_case|parallel_case) '
 empty =
 space = $(empty) $(empty)

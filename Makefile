@@ -1,7 +1,7 @@
 BUILD := build
 RTL_FILES := $(shell cat rtl/files.f)
 
-.PHONY: all ci model unit bench synth floorplan place equivalence picture check-floorplan early signoff signoff-ci handoff clean
+.PHONY: all ci model unit bench synth floorplan place equivalence picture check-floorplan early signoff signoff-ci handoff picture-record clean
 
 all: place
 
@@ -50,6 +50,10 @@ signoff: layout
 	signoff run signoff/caisson.toml -D build=$(BUILD) --out $(BUILD)/signoff/caisson; status=$$?; \
 	test $$own -eq 0 || echo "own checks failed"; \
 	test $$own -eq 0 && test $$status -eq 0
+
+# the layout picture of the run record, shrunk from the final stage's picture
+picture-record: picture-final
+	convert $(BUILD)/final/layout.png -resize 900x900 -colors 256 runs/layout.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -69,3 +69,21 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0
      - 1,579,464
+   * - bond pads on all pads, I/O supplies fed at their bond pads, old fill tile (build b2, runs/closure.rst)
+     - 31e9408 flow, 32d2184 RTL
+     - layout and sign-off groups slack, grid, ir, routing, antenna, placement, macros, drc, lvs: all pass but drc (GatPoly global density 14.4%)
+     - +0.365
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1,579,949
+   * - first ``make signoff`` from a clean checkout (runs/release.rst)
+     - b4d6583
+     - whole sign-off, 13 of 13 own checks pass, 29 sign-off checks pass, record fails (excepted endpoints 927 against 885 recorded)
+     - +0.365
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1,579,949

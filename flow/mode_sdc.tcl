@@ -9,7 +9,8 @@ read_spef -corner slow $out_dir/${design_top}_max.spef
 read_spef -corner fast $out_dir/${design_top}_min.spef
 
 # A budget that counts from the mean clock arrival comes out as a -reference_pin on the register
-# nearest that mean, so the written file needs neither the helper nor numbers of this layout.
+# nearest that mean, so the written file needs neither the sign-off command's SDC procedures nor
+# numbers of this layout.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]

@@ -276,7 +276,7 @@ HANDOFF_BAD = $(CHECKS_DIR)/handoff_bad
 
 check-handoff-bad:
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	for view in $(HANDOFF_VIEWS); do ln -s $$view $(HANDOFF_BAD)/; done
+	for view in $(abspath $(HANDOFF_VIEWS)); do ln -s $$view $(HANDOFF_BAD)/; done
 	rm $(HANDOFF_BAD)/func.sdc $(HANDOFF_BAD)/caisson_chip.lef
 	grep -v '^create_clock -name tck ' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_BAD)/func.sdc
 	awk '/^  PIN tdo$$/ {pin = 1} /^  END tdo$$/ {pin = 0} \

@@ -1,7 +1,7 @@
 Caisson-ESR integration notes
 =============================
 
-Caisson-ESR is handed to chip integration as a finished, padded die of 2,400 um by 2,400 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. The design is not signed off yet, and every item that is still open stands in the last section.
+Caisson-ESR is handed to chip integration as a finished, padded die of 2,400 um by 2,400 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.0, and what the release leaves open stands in the last section.
 
 Hand-off views
 --------------
@@ -40,7 +40,7 @@ The timing models are written from the functional constraints without the drivin
 
 ``make check-handoff`` reads every view again in a fresh session. Each hand-off SDC is timed in OpenSTA on the final netlist with the max and min SPEF, one corner a session, beside the committed constraints of its mode in the same kind of session. The worst setup and hold slack must agree within 3 ps, with the same clocks and the same ``check_setup`` result. The LEF's die size must equal the GDS boundary, and every LEF pin shape must equal a pin shape of the GDS that carries a label of the pin's name. The Liberty views must read without error, carry the LEF's signal pins, and order every output arc slow, typical, fast. ``make check-handoff-bad`` runs the same check with the ``tck`` clock taken out of the functional SDC and the ``tdo`` pin moved by 10 um in the LEF, and passes only when the check fails on both.
 
-.. list-table:: Hand-off SDC against the committed constraints (commit d4abb44, layout of the recorded sign-off run)
+.. list-table:: Hand-off SDC against the committed constraints (release 1.0, views of commit cdb911c)
    :header-rows: 1
 
    * - Mode
@@ -49,27 +49,27 @@ The timing models are written from the functional constraints without the drivin
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - ``func``, ``tap``
-     - +0.3233
-     - +0.1833
-     - +1.1749
-     - +0.0454
+     - +0.2907
+     - +0.2068
+     - +1.3017
+     - +0.0571
    * - ``mbist``
-     - +0.3233
-     - +0.2512
-     - +1.1749
-     - +0.0528
+     - +0.2907
+     - +0.2621
+     - +1.3017
+     - +0.0590
    * - ``shift``
-     - +2.0179
-     - +0.1833
-     - +6.4585
-     - +0.0455
+     - +2.2167
+     - +0.2068
+     - +6.4977
+     - +0.0570
    * - ``capture``
-     - +2.0179
-     - +0.1833
-     - +6.4585
-     - +0.0454
+     - +2.2167
+     - +0.2068
+     - +6.4977
+     - +0.0571
 
-Every figure is the same for the hand-off SDC and the committed constraints. On the layout with bond pads (commit efb6027) every mode agreed as well, with setup +0.2907 ns at slow and hold +0.0570 ns at fast at worst. The LEF check passed there with 47 pins on the 65 bond pads, where the layout of the recorded sign-off run fails it, because that layout has no supply terminals. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.397 ns of setup and +0.061 ns of hold for the same layout.
+Every figure is the same for the hand-off SDC and the committed constraints. The LEF check passed with 47 pins on the 65 bond pads. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.365 ns of setup and +0.071 ns of hold for the same layout.
 
 Bond pads
 ---------
@@ -723,20 +723,18 @@ After ``rst_n``, software writes the tag, the completion ring base and size, the
 Open items
 ----------
 
+Release 1.0 leaves no check of the sign-off open, and its pending list is empty. The items below are outside the sign-off's checks or were not run.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - sign-off verdict
-     - not SIGNOFF PASS; the open checks are listed in the sign-off's pending list
-   * - mutants
-     - 25 of 30 caught (83.3%) against 85%
-   * - I/O supply feed
-     - ``IOVDD`` and ``IOVSS`` are the pad cells' abutting rails, with no wire from their bond pads for the sign-off to trace
-   * - static IR drop
-     - VDD 2.14% and VSS 1.60% of 1.08 V at 1.25 times all-macro MBIST, against 2% a rail
-   * - antennas of the output pads' inputs
-     - not checked, for want of antenna areas in the pad LEF
-   * - layout with bond pads
-     - no recorded sign-off run yet; its hand-off views pass every hand-off check
+   * - antennas of the output pads' and bond pads' inputs
+     - not checked, for want of antenna areas in their LEF
+   * - the kit's extra DRC rules
+     - not run, as for every release of a die this size
+   * - scan shift and capture with layout delays, ATPG
+     - not simulated with SDF, and no ATPG patterns exist
+   * - Liberty revision
+     - the flow closes timing with the kit's standard-cell Liberty (revision 0.1.4) and the sign-off reads the flow platform's copy (revision 0.1.3); the hand-off views are written with the kit's

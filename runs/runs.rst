@@ -87,3 +87,12 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0
      - 1,579,949
+   * - release 1.0: ``make signoff`` and ``signoff run --release`` from a clean checkout (runs/release.rst)
+     - ec2852d
+     - SIGNOFF PASS in both, 30 checks, 13 of 13 own checks pass; hand-off views written and checked
+     - +0.365
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1,579,949

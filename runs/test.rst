@@ -206,6 +206,20 @@ The slow-corner runs on ``b2`` first failed on one setup check 1,003 ns into the
      - fail
      - pass
 
+Release build
+-------------
+
+The same checks ran inside ``make signoff`` on the release build of commit ec2852d, from a clean checkout (runs/release.rst), with the same results as on ``b2``:
+
+.. code-block:: text
+
+   scan_shift_tb: PASS, 8 chains, 2032 shift edges, every pattern out exactly its chain length behind
+   ERROR: checks/scan_shift_tb.sv:106: scan_shift_tb: FAIL, 512 mismatches        (check-scan-shift-bad, as it must)
+   mbist_tap_tb: PASS, status 0003, IDCODE 1ca15001, done seen 10422 core cycles after the start
+   mbist_tap_tb: MBIST_STATUS 8000 after 182 core cycles: done 0 pass 0 running 0 macro 0 address 0 refused 1
+   mbist_tap_tb: PASS, status 6949, IDCODE 1ca15001, done seen 10422 core cycles after the start
+   mbist_tap_tb: PASS, status 0003 ... and status 6949 ... with slow SDF at maximum and fast SDF at minimum delays
+
 Not checked
 -----------
 

@@ -1,33 +1,41 @@
 # Caisson-ESR
 
-Caisson-ESR is the receive end system of a dual-redundant time-triggered Ethernet link. It takes frames from the A and B network PHYs on two 100 Mb/s RMII ports, checks each frame's CRC, schedule window and length, and delivers the first good copy of every stream's sequence number to the payload computer over a 16-bit host write port, dropping the duplicate. Software configures it over SPI, and a JTAG TAP runs the memory self-test. It is built in IHP SG13G2 as one flat core of about 31,000 standard cells and eight SRAMs inside a 65-pad ring, with full scan in eight chains, at 117.5 MHz.
+Caisson-ESR is the receive end system of a dual-redundant time-triggered Ethernet link. It takes frames from the A and B network PHYs on two 100 Mb/s RMII ports, checks each frame's CRC, schedule window and length, and delivers the first good copy of every stream's sequence number to the payload computer over a 16-bit host write port, dropping the duplicate. Software configures it over SPI, and a JTAG TAP runs the memory self-test. It is built in IHP SG13G2 as one flat core of about 31,000 standard cells and eight SRAMs inside a 65-pad ring with bond pads, with full scan in eight chains, at 117.5 MHz.
 
-<img src="runs/layout.png" width="360" alt="routed layout">
+<img src="runs/layout.png" width="360" alt="routed layout of release 1.0">
 
-The picture is the routed chip of the sign-off run in runs/signoff.rst: the pad ring, the four SRAM rows and the logic channels between them.
+The picture is the routed chip of release 1.0: the bond pads and the pad ring, the four SRAM rows and the logic channels between them.
 
 ## Status
 
-The design is **not signed off**: the sign-off command's verdict on the routed, filled GDS is not SIGNOFF PASS. Of its checks, 27 pass, DRC and LVS among them, and two are open: mutants (25 of 30 caught) and the feed of the I/O supply rails. Every open item stands in signoff/pending with its figure and cause, and runs/signoff.rst records the run. RTL freeze is declared at commit `32d2184`, the last change to rtl/. A later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
+This is **release 1.0**, and the design is **signed off**. From a clean checkout of commit `ec2852d` into an empty build folder, `make signoff` (layout, the 13 own checks, then the sign-off command) and `signoff run signoff/caisson.toml --release` both ended with SIGNOFF PASS: 30 checks passed, none failed, and the pending list is empty. Every mode is closed at the slow, typical and fast corners. The hand-off views were written from that build with `make handoff` at commit `cdb911c`, whose changes since `ec2852d` touch only the hand-off check's failing case, a comment and the documents, and each view passed its own check (runs/handoff.rst). runs/release.rst records the release. RTL freeze is declared at commit `32d2184`, the last change to rtl/.
+
+What the release leaves open lies outside the sign-off's checks. The kit's extra DRC rules were not run. Antennas of the output pads' and bond pads' inputs are not checked, for want of antenna areas in their LEF. Scan shift and capture were not simulated with layout delays, and no ATPG patterns exist. Mutant survivors 15, 19 and 31 remain above the bars, with their reasons in doc/verification.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Frame spacing at line rate, both ports | at most 790 core cycles | 790 | bench `workload` |
 | Decision after the sequence-number word | at most 11 core cycles | 8 | bench `workload` (LATENCY registers) |
-| Cells (planned about 31,000) | CQ_DEPTH 16 to 40 | 31,424 at 16 entries | runs/synthesis.rst |
-| Setup and hold, five modes, slow and fast corners, 5% OCV | no negative slack | setup +0.397 ns, hold +0.061 ns, all 105 items pass | runs/signoff.rst |
-| Core clock insertion and skew | 3.5 ns, 0.6 ns | 2.00 to 2.31 ns, 0.303 ns | own clock-tree check, runs/signoff.rst |
-| Host output group skew | 0.3 ns | 0.015 ns | own clock-tree check |
-| Hold buffers | under 8% of cell area | 3.19% | own hold-area check |
+| Cells (planned about 31,000) | CQ_DEPTH 16 to 40; sign-off ceiling 62,000 planned | 31,424 at 16 entries; 30,919 by the sign-off's count | runs/synthesis.rst, sign-off `size` |
+| Die outline | at most 5,760,000 um2 | 2,400 um square, 5,760,000 um2 | sign-off `goals` |
+| Setup and hold, five modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +0.365 ns, hold +0.071 ns, all 105 items pass | sign-off `slack` |
+| Core clock insertion and skew | 3.5 ns, 0.6 ns | 1.96 to 2.33 ns, 0.369 ns | own clock-tree check |
+| Host output group skew | 0.3 ns | 0.010 ns | own clock-tree check |
+| Hold buffers | under 8% of cell area | 3.16% | own hold-area check |
 | Scan chains | 8, longest within 2% of shortest | 1,011 to 1,012 flops, 0.10%, all shift | own scan shift simulation |
-| MBIST through the TAP on the final netlist | done and pass | status 0x0003 after 10,422 cycles | own gate-level MBIST run |
-| Static IR drop at 1.25 times the worst workload | 2% a rail | VDD 2.14%, VSS 1.60% (MBIST) | own IR check, open |
-| DRC with density, and LVS, of the filled GDS with seal ring | no marker, every pin on its net | pass, pass | runs/signoff.rst |
-| Utilization at the floorplan | 53% | 52.94% | runs/placement.rst |
-| RTL lines and branches covered | 90% | pass | sign-off `coverage` |
-| Mutants caught, all modules and control | 85% and 70% | 83.3% (25 of 30) and 75% | sign-off `mutants`, open |
+| MBIST through the TAP on the final netlist | done and pass; a faulty memory fails | status 0x0003 after 10,422 cycles; stuck bit in staging buffer B gives 0x6949 (macro 1, address 421); both also with slow and fast SDF | own gate-level MBIST runs |
+| Static IR drop at 1.25 times the worst workload | 2% a rail | VDD 0.60%, VSS 0.58% (all-macro MBIST) | own IR check |
+| Static IR drop on the line-rate workload | 2% a rail | VDD 0.20%, VSS 0.21% | sign-off `ir` |
+| Supply current density, ring, pad straps, mesh, top vias | technology LEF's DC limits | all under, the TopVia2 cuts nearest at 6.8 of 10 mA | own IR check |
+| Supply feed | every supply net fed | VDD and VSS at their pad straps, IOVDD and IOVSS at their bond pads | sign-off `grid` |
+| DRC with density, and LVS, of the filled GDS with bond pads and seal ring | no marker, every pin on its net | pass, pass | sign-off `drc`, `lvs` |
+| Power on the line-rate workload | | 48.9 mW | sign-off `power` |
+| RTL lines and branches covered | 90% | 99.3%, 98.5% | sign-off `coverage` |
+| Mutants caught, all modules and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | sign-off `mutants` |
 
-Figures come from the runs named, with the flow of commit `7458cd0` and the RTL of `32d2184`; the table of runs is runs/runs.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
+Figures come from the release build of commit `ec2852d` (runs/release.rst), except the cell count of runs/synthesis.rst. The table of runs is runs/runs.rst, the closure of the bond pads, supply feed, IR drop and mutants is runs/closure.rst, the gate-level test runs are in runs/test.rst and the hand-off views in runs/handoff.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
+
+The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster: the hand-off check gives setup +0.291 ns at the slow corner with the kit's files on the same layout. The router's own extraction counts each bond pad's stacked metal as about 1.6 pF on its port net, so the flow's final report reads port paths up to 1.9 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
 
 ## Using the repository
 
@@ -38,9 +46,11 @@ Figures come from the runs named, with the flow of commit `7458cd0` and the RTL 
 | `make unit` | the unit testbenches |
 | `make model` | the Murphi models of the redundancy protocol (needs the Debian package `rumur`), outside CI |
 | `make synth`, `make place` | synthesis and the layout flow through placement |
-| `make layout` | clock tree, routing, fill, seal ring and GDS |
-| `make own-checks` | the project's own checks on the final layout: scan shift, gate-level MBIST, clock tree, hold area, IR drop |
-| `make signoff` | the whole sign-off on the built layout |
+| `make layout` | clock tree, routing, bond pads' GDS merge, fill, seal ring and GDS |
+| `make own-checks` | the project's own checks on the final layout and each one's failing case: scan shift, gate-level MBIST (passing, refused, faulty memory, and with SDF), floorplan, clock tree, hold area, IR drop and current density |
+| `make signoff` | the layout, the own checks and the whole sign-off; it fails when an own check fails, after the sign-off command has run |
+| `make handoff` | the hand-off views from the final layout, with a manifest |
+| `make check-handoff`, `make check-handoff-bad` | each hand-off view read again in a fresh session, and the failing case |
 
 `signoff` is the project's sign-off command and is needed for `make ci` and `make signoff`; only its verdict SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in tools/README.rst. `build/` is a link to a folder outside the checkout, made by hand, so that CI and release runs start empty.
 
@@ -53,5 +63,5 @@ Figures come from the runs named, with the flow of commit `7458cd0` and the RTL 
 - doc/verification.rst: the testbench and its results
 - doc/test.rst: scan chains, MBIST and the project's own checks
 - doc/design_review.rst: the review findings and what covers them
-- doc/integration.rst: hand-off views, supplies, board timing and software notes
+- doc/integration.rst: hand-off views, bond pads, supplies, board timing, test and software notes
 - runs/: the table of runs and a record of each run that decided something

@@ -15,7 +15,27 @@ module scan_shift_tb;
   wire         spi_miso;
   wire         tdo;
 
-  always #(SHIFT_PERIOD / 2) core_clk = ~core_clk;
+  // The shift period is the definition's, unless +shift_period_ns gives another (the failing case).
+  realtime shift_period = SHIFT_PERIOD;
+  always #(shift_period / 2) core_clk = ~core_clk;
+
+  // +sdf=FILE annotates the layout's delays, at +sdf_corner (MAXIMUM, TYPICAL or MINIMUM).
+  string sdf_file;
+  string sdf_corner;
+  real   period_ns;
+  initial begin
+    if ($value$plusargs("shift_period_ns=%f", period_ns)) begin
+      shift_period = period_ns;
+    end
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      if (!$value$plusargs("sdf_corner=%s", sdf_corner)) begin
+        sdf_corner = "MAXIMUM";
+      end
+      $sdf_annotate(sdf_file, dut, , , sdf_corner);
+      $display("scan_shift_tb: SDF %s, %s delays", sdf_file, sdf_corner);
+    end
+    $display("scan_shift_tb: shift period %0.3f ns", shift_period);
+  end
 
   caisson_chip dut (
     .core_clk       (core_clk),

@@ -29,7 +29,7 @@ GATE_MODELS = $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v $(filter-out %/sg13g2_stdcel
 GATE_MODEL_FILES = $(CHECKS_DIR)/sg13g2_stdcell_qdelay.v $(BOND_PAD_MODEL)
 
 .PHONY: scan-definition check-scan-shift check-scan-shift-bad check-mbist check-mbist-bad check-mbist-fault \
-	sdf check-mbist-sdf activity-workload
+	sdf check-mbist-sdf check-scan-shift-sdf check-scan-shift-sdf-bad activity-workload
 
 # Flop and latch outputs get 100 ps in a copy of the cell models. The clock tree's buffers have no
 # delay in the simulator, so without it a register behind more buffers takes its neighbour's new value.
@@ -158,6 +158,44 @@ check-mbist-sdf: sdf $(BOND_PAD_MODEL)
 	( $(call mbist_sdf_run,mbist_fault_sdf_fast,fast,MINIMUM,+fault) ) || failed=1; \
 	grep -q '^mbist_tap_tb: MBIST_STATUS 6949 ' $(CHECKS_DIR)/mbist_fault_sdf_fast/sim.log || failed=1; \
 	test $$failed -eq 0
+
+# scan_shift_sdf_run RUN,CORNER,DELAYS,PLUSARGS: the scan shift through every chain with one corner's
+# SDF and the kit's cell models as they are, with their timing checks. In shift, the checks of the
+# scan data and scan enable pins count; those of the functional data pins, which the models make
+# whatever scan_en is, are counted apart. The simulator reports 43 SDF entries not applied, in this
+# run as in the MBIST runs with SDF: they are the wires from the signal pads to their bond pads,
+# whose model is empty, and no path runs through them.
+define scan_shift_sdf_run
+	$(call require,scan shift: no chain definition,$(SCAN_DEFINITION)); \
+	$(call require,scan shift: no netlist,$(NETLIST)); \
+	$(call require,scan shift: no SDF,$(FINAL_DIR)/caisson_chip_$(2).sdf); \
+	rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1); \
+	printf '%s\n' $(CHECK_MODELS) $(BOND_PAD_MODEL) $(NETLIST) checks/scan_shift_tb.sv > $(CHECKS_DIR)/$(1)/files.f; \
+	python3 checks/scan_chains.py $(SCAN_DEFINITION) $(CHECKS_DIR)/$(1)/scan_chains.svh; balance=$$?; \
+	test -f $(CHECKS_DIR)/$(1)/scan_chains.svh || exit 1; \
+	$(GATE_SIM) -f $(CHECKS_DIR)/$(1)/files.f -I $(CHECKS_DIR)/$(1) --top scan_shift_tb \
+		+sdf=$(FINAL_DIR)/caisson_chip_$(2).sdf +sdf_corner=$(3) $(4) > $(CHECKS_DIR)/$(1)/sim.log 2>&1; shifted=$$?; \
+	grep 'scan_shift_tb:' $(CHECKS_DIR)/$(1)/sim.log || tail -n 5 $(CHECKS_DIR)/$(1)/sim.log; \
+	data_lines=$$(grep -n 'setuphold.*, [pn][oe][sg]edge D,' $(STDCELL_MODEL) | cut -d: -f1 | tr '\n' ' '); \
+	counts=$$(awk -v data_lines="$$data_lines" 'BEGIN {split(data_lines, lines, " "); for (i in lines) data[lines[i]] = 1} \
+		/warning: timing check/ {split($$1, place, ":"); if (place[2] in data) functional++; else scan++} \
+		END {print scan + 0, functional + 0}' $(CHECKS_DIR)/$(1)/sim.log); \
+	set -- $$counts; \
+	echo "$(1): $$1 timing check warnings on scan, clock and reset pins, $$2 on functional data pins"; \
+	[ $$balance -eq 0 ] && [ $$shifted -eq 0 ] && [ "$$1" = 0 ] && grep -q '^scan_shift_tb: PASS' $(CHECKS_DIR)/$(1)/sim.log
+endef
+
+# The shift through every chain with slow SDF at maximum and fast SDF at minimum delays.
+check-scan-shift-sdf: sdf scan-definition $(BOND_PAD_MODEL)
+	@failed=0; \
+	( $(call scan_shift_sdf_run,scan_shift_sdf_slow,slow,MAXIMUM,) ) || failed=1; \
+	( $(call scan_shift_sdf_run,scan_shift_sdf_fast,fast,MINIMUM,) ) || failed=1; \
+	test $$failed -eq 0
+
+# The failing case: the slow-corner shift at 4 ns a cycle, far faster than the layout allows.
+check-scan-shift-sdf-bad: sdf scan-definition $(BOND_PAD_MODEL)
+	@! ( $(call scan_shift_sdf_run,scan_shift_sdf_bad,slow,MAXIMUM,+shift_period_ns=4) )
+	grep -Eq 'scan_shift_tb: FAIL, [1-9][0-9]* mismatches' $(CHECKS_DIR)/scan_shift_sdf_bad/sim.log
 
 # line-rate run of the testbench on the netlist, with the activity of four frame slots dumped
 activity-workload: $(GATE_MODEL_FILES)

@@ -63,7 +63,7 @@ check-ir-drop-bad:
 	! python3 checks/ir_drop_summary.py $(CHECKS_DIR)/ir/heavy.ir
 	python3 checks/ir_drop_summary.py $(CHECKS_DIR)/ir/heavy.ir | grep -E '^FAIL ir drop at .* VDD ([2-9]|[1-9][0-9]+)\.' > /dev/null
 
-OWN_CHECKS = check-scan-shift check-scan-shift-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
+OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad
 
 # every check runs, one at a time, and the last line counts them

@@ -44,6 +44,8 @@ The chains are checked in three ways.
 
 The netlist is simulated in four states from unknown registers with the kit's cell models, whose flip-flop and latch outputs are given 100 ps in a run-time copy. The simulator gives the clock buffers no delay, so without that delay a register behind a longer branch of the tree would take its neighbour's new value.
 
+Target ``check-scan-shift-sdf`` runs the same shift with the layout's delays (section Layout delays below): the slow corner's SDF at its maximum and the fast corner's at its minimum delays, with the kit's cell models as they are and their timing checks on. A failed timing check on a scan data, scan enable, clock or reset pin fails the run, as does a single mismatch. The checks of the functional data pins (``D``) are counted apart and do not fail it, because the kit's models make them whatever ``scan_en`` is, and in shift the flip-flops take ``SCD``. The failing case, ``check-scan-shift-sdf-bad``, shifts the slow corner at 4 ns a cycle, where the scan outputs change later than the half cycle after the clock edge at which they are read, and must fail on mismatches. The capture cycle is not simulated with layout delays: the sign-off times it in the ``capture`` mode, and no ATPG patterns exist to simulate.
+
 Memory test through the TAP
 ---------------------------
 
@@ -98,6 +100,8 @@ Layout delays
 ``flow/sdf.tcl`` writes SDF of the slow and the fast corner from the final database and its extracted parasitics (target ``sdf``, ``build/final/caisson_chip_slow.sdf`` and ``caisson_chip_fast.sdf``). The kit's SRAM Liberty times the read data from ``A_CLK`` and ``B_CLK`` alone. The BIST clock pins share the core clock net with them, so the timer times BIST reads with those arcs, and the script repeats the arcs for ``A_BIST_CLK`` and ``B_BIST_CLK``. Without them the SRAM model gives BIST read data after its own 1 ns.
 
 Target ``check-mbist-sdf`` runs the passing and the fault run with each file, the slow corner at its maximum delays and the fast corner at its minimum. These runs take the kit's cell models as they are, without the 100 ps output delay, and keep the timing checks. Registers start unknown, so checks fail at the first clock edges while ``rst_n`` is low. Those are not counted. Nor are the checks of the scan data pins (``SCD``), which the kit's models make whatever ``scan_en`` is. With ``scan_en`` low those pins are out of use, and one behind a lockup latch of another clock domain changes at any time against its own clock. A single other failed check after ``rst_n`` rises fails the run. The testbench prints the clock insertion at the staging buffer B macro and the macro's read access time, which show whether the delays took effect (both are 0 and 1 ns without SDF).
+
+The SDF is written from the router's parasitics, in which each bond pad's metal counts on its port net (the wire from each input port to its pad takes 1.0 ns at the slow corner and 0.4 ns at the fast one, the same on every input). The simulator reports 43 entries of each file as not applied: they are the wires from the 43 signal pads to their bond pads, whose simulation model is empty, and no path runs through them.
 
 Clock tree
 ----------

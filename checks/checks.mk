@@ -9,7 +9,7 @@ DIE_UM = 2400
 require = test -n "$(2)" && test -f "$(2)" || { echo "FAIL $(1) $(2)"; exit 1; }
 
 .PHONY: own-checks check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad \
-	check-ir-drop check-ir-drop-bad
+	check-ir-drop check-ir-drop-bad check-kit-antenna check-kit-antenna-bad
 
 check-clock-tree:
 	@$(call require,clock tree: no clock tree without a layout,$(DEF))
@@ -63,8 +63,38 @@ check-ir-drop-bad:
 	! python3 checks/ir_drop_summary.py $(CHECKS_DIR)/ir/heavy.ir
 	python3 checks/ir_drop_summary.py $(CHECKS_DIR)/ir/heavy.ir | grep -E '^FAIL ir drop at .* VDD ([2-9]|[1-9][0-9]+)\.' > /dev/null
 
+# The kit's antenna deck on the final GDS, which reaches the gates inside the pad cells and the
+# macros' pins as drawn, where the router's check has no antenna areas for them. It counts a
+# diffusion that joins a net only on a higher metal as protection on the lower ones too.
+GDS ?= $(BUILD)/final/caisson_chip.gds
+KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KIT_ANTENNA_RULES = 31
+KIT_ANTENNA_THREADS = 4
+
+# kit_antenna RUN,GDS,TOPCELL: the deck into its own folder
+kit_antenna = rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1) && \
+	timeout 3600 klayout -b -r $(KIT_DRC_DECKS)/antenna.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
+		-rd report=$(abspath $(CHECKS_DIR)/$(1)/antenna.lyrdb) -rd log=$(abspath $(CHECKS_DIR)/$(1)/antenna.log) \
+		-rd threads=$(KIT_ANTENNA_THREADS) > $(CHECKS_DIR)/$(1)/antenna.out 2>&1 \
+		|| { tail -n 5 $(CHECKS_DIR)/$(1)/antenna.out; echo "FAIL kit antenna: the deck did not finish"; exit 1; }
+
+check-kit-antenna:
+	@$(call require,kit antenna: no GDS,$(GDS))
+	@$(call kit_antenna,kit_antenna,$(GDS),caisson_chip)
+	python3 checks/drc_report.py "kit antenna" $(CHECKS_DIR)/kit_antenna/antenna.lyrdb $(KIT_ANTENNA_RULES)
+
+# one kit inverter with a 500 um Metal1 wire on its input must break the rule
+check-kit-antenna-bad:
+	mkdir -p $(CHECKS_DIR)/antenna_case
+	$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS_DIR)/antenna_case/antenna_long_wire.gds
+	@$(call kit_antenna,kit_antenna_bad,$(CHECKS_DIR)/antenna_case/antenna_long_wire.gds,antenna_long_wire)
+	! python3 checks/drc_report.py "kit antenna" $(CHECKS_DIR)/kit_antenna_bad/antenna.lyrdb $(KIT_ANTENNA_RULES)
+	python3 checks/drc_report.py "kit antenna" $(CHECKS_DIR)/kit_antenna_bad/antenna.lyrdb $(KIT_ANTENNA_RULES) \
+		| grep -q '^FAIL kit antenna: .*Ant\.b_Metal1 '
+
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
-	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad
+	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \
+	check-kit-antenna check-kit-antenna-bad
 
 # every check runs, one at a time, and the last line counts them
 own-checks:

@@ -150,6 +150,11 @@ The drop is computed on each rail at the slow corner for three workloads, from t
 
 Each of the six VDD and six VSS core pads feeds its rail at the point of the core ring that faces the pad centre, over the width of the pad. A pad whose supply pin touches no shape of its net fails the check, and the drop is still reported as if the pad were joined.
 
+Antennas of the GDS
+-------------------
+
+The router checks and repairs antennas from the antenna areas of the cells' LEF. The pad cells' LEF has none, so the router cannot see the gates of the output pads that the core drives. Target ``check-kit-antenna`` runs the kit's antenna deck on the final GDS, pads, bond pads and SRAMs included as drawn, on four threads, and ``checks/drc_report.py`` counts the markers of its report. A single marker, a report that cannot be read or one with fewer than the deck's 31 rules fails the check. The deck counts a diffusion that joins a net only on a higher metal as protection on the lower metals too, so it can pass a gate that the router's check, with the areas it has, would flag. The failing case, ``check-kit-antenna-bad``, runs the deck on one of the kit's inverters with a 500 um Metal1 wire on its input (``tests/cases/antenna_long_wire.py``) and must fail on rule ``Ant.b_Metal1``.
+
 Targets
 -------
 
@@ -164,6 +169,9 @@ Targets
    * - ``check-scan-shift``
      - ``NETLIST``, ``SCAN_DEFINITION``, written first from ``build/final/caisson_chip.odb``
      - a copy of the chain definition with the tenth flip-flop of chain 0 left out
+   * - ``check-scan-shift-sdf``
+     - ``NETLIST``, ``SCAN_DEFINITION`` and the SDF files
+     - the slow corner shifted at 4 ns a cycle
    * - ``check-mbist``
      - ``NETLIST``
      - port A taken out of soft reset before the start
@@ -185,3 +193,6 @@ Targets
    * - ``check-ir-drop``
      - ``DEF``, ``NETLIST`` for the traffic activity
      - the capture workload with every net toggling 20 times a clock cycle
+   * - ``check-kit-antenna``
+     - ``GDS`` (``build/final/caisson_chip.gds``)
+     - one kit inverter with a 500 um Metal1 wire on its input

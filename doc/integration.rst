@@ -730,11 +730,11 @@ Release 1.0 leaves no check of the sign-off open, and its pending list is empty.
 
    * - Item
      - State
-   * - antennas of the output pads' and bond pads' inputs
-     - not checked, for want of antenna areas in their LEF
+   * - antennas of the output pads' inputs
+     - the router cannot check them, for want of antenna areas in the pads' LEF; the kit's antenna deck on the final GDS gives no marker (after the release, on its rebuild), but it counts a diffusion joined only on a higher metal as protection from the first metal
    * - the kit's extra DRC rules
-     - not run, as for every release of a die this size
-   * - scan shift and capture with layout delays, ATPG
-     - not simulated with SDF, and no ATPG patterns exist
+     - not run in any release run, as the sign-off leaves them out for a die this size
+   * - capture with layout delays, ATPG
+     - the scan shift passes with slow and fast SDF (after the release, on its rebuild); the capture cycle is not simulated with SDF, and no ATPG patterns exist
    * - Liberty revision
      - the flow closes timing with the kit's standard-cell Liberty (revision 0.1.4) and the sign-off reads the flow platform's copy (revision 0.1.3); the hand-off views are written with the kit's

@@ -117,6 +117,26 @@ Hand-off
 
 Each hand-off SDC was compared with the committed constraints of its mode, timed in the same kind of session on the hand-off parasitics, and every mode agreed to the picosecond. That session reads the kit's standard-cell Liberty, as the flow does, and gives +0.291 ns of setup where the sign-off, which reads the flow platform's earlier copy of the same library, gives +0.365 ns. The flow's own final report is not the reference, because the router's extraction counts each bond pad's stacked metal on its port net (tools/README.rst).
 
+Rebuild
+-------
+
+The machine that built the release was replaced, and its build folders went with it. ``make signoff`` was run again from a clean checkout of commit 598cc61, whose changes since ec2852d touch no input of the layout, into an empty build folder on the new machine (build ``release3``). It ended with SIGNOFF PASS and exit 0 after 64 min 40 s on 15 cores, with 13 of 13 own checks passing. Every figure of the sign-off's summary line and of the own checks equals those above, so the layout rebuilds from the committed files:
+
+.. code-block:: text
+
+   SIGNOFF PASS caisson: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.36486 hold_slack_ns=0.0707 ... cell_area_um2=8.5064e+05 wire_length_um=2.9745e+06 power_mw=48.942
+
+The own checks added since ran on that build at commit 1818d2e, in ``make own-checks`` (34 min 52 s), and all 17 passed. The scan shift with slow and fast SDF is recorded in runs/test.rst. The kit's antenna deck ran on the final GDS, pad cells and SRAMs included as drawn, in 20 minutes on four threads, and gave no marker; on the failing case, one inverter with a 500 um Metal1 wire on its input, it gave 14:
+
+.. code-block:: text
+
+   PASS kit antenna: no marker over 31 rules
+   FAIL kit antenna: 14 markers over 31 rules (Ant.b_Metal1 2, Ant.b_Metal2 2, Ant.b_Metal3 2, Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2)
+   17 passed, 0 failed
+
+The deck counts a diffusion that joins a net only on a higher metal as protection on the lower metals too, so its pass is weaker than a check that follows the order of the metals.
+
 Not run or not met
 ------------------
 

@@ -96,3 +96,21 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0
      - 1,579,949
+   * - release 1.0 rebuilt on a new machine: ``make signoff`` from a clean checkout into an empty build folder (runs/release.rst, section Rebuild)
+     - 598cc61
+     - SIGNOFF PASS, 30 checks, 13 of 13 own checks pass, in 64 min 40 s; every figure equal to the release run's
+     - +0.365
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1,579,949
+   * - own checks with scan shift under slow and fast SDF and the kit's antenna deck on the GDS, on the rebuilt release layout (runs/test.rst)
+     - 1818d2e checks, 598cc61 layout
+     - 17 of 17 own checks pass, in 34 min 52 s; the kit's antenna deck gives no marker over its 31 rules
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

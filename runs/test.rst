@@ -220,11 +220,29 @@ The same checks ran inside ``make signoff`` on the release build of commit ec285
    mbist_tap_tb: PASS, status 6949, IDCODE 1ca15001, done seen 10422 core cycles after the start
    mbist_tap_tb: PASS, status 0003 ... and status 6949 ... with slow SDF at maximum and fast SDF at minimum delays
 
+Scan shift with layout delays
+-----------------------------
+
+``check-scan-shift-sdf`` and its failing case were added after the release, and ran at commit 1818d2e inside ``make own-checks`` on the clean build of commit 598cc61 (runs/release.rst, section Rebuild), whose layout equals the release layout figure for figure. The shift of every chain passed with slow SDF at maximum and fast SDF at minimum delays, with the kit's cell models and their timing checks, and no timing check failed. At 4 ns a cycle the slow corner failed as it must: every output came two edges late, and the functional data pins, whose checks do not count in shift, failed 232 checks.
+
+.. code-block:: text
+
+   scan_shift_tb: SDF build/final/caisson_chip_slow.sdf, MAXIMUM delays
+   scan_shift_tb: PASS, 8 chains, 2032 shift edges, every pattern out exactly its chain length behind
+   scan_shift_sdf_slow: 0 timing check warnings on scan, clock and reset pins, 0 on functional data pins
+   scan_shift_tb: SDF build/final/caisson_chip_fast.sdf, MINIMUM delays
+   scan_shift_tb: PASS, 8 chains, 2032 shift edges, every pattern out exactly its chain length behind
+   scan_shift_sdf_fast: 0 timing check warnings on scan, clock and reset pins, 0 on functional data pins
+   scan_shift_tb: shift period 4.000 ns                                         (check-scan-shift-sdf-bad)
+   scan_shift_tb: chain 0, 1012 flops, first known output after edge 1014, 758 mismatches
+   ERROR: checks/scan_shift_tb.sv:126: scan_shift_tb: FAIL, 6153 mismatches
+   scan_shift_sdf_bad: 0 timing check warnings on scan, clock and reset pins, 232 on functional data pins
+
+Every run with SDF, the MBIST runs among them, reports 43 entries of the file as not applied. They were traced by running the slow shift again with a copy of the SDF that lacks the 43 wires from the signal pads to their bond pads: the warning was gone and the result the same. The bond pad's simulation model is empty, so no path runs through those wires. An output's wire from its pad to the chip's port (1 ps) is not applied either, without a warning; the simulator applies such a wire only with its option for port wires.
+
 Not checked
 -----------
 
-* The scan shift and a capture cycle with layout delays. The scan shift runs without delays, with 100 ps on every flip-flop and latch output.
-* The completeness of the SDF annotation. The simulator reports no instance that it did not find. The clock insertion and the read access time above show that the clock tree, the wires and the SRAM arcs took effect.
-* The SDF comes from the parasitics that the layout tool extracted in the final stage, not from the sign-off's own extraction.
+* A capture cycle with layout delays, and any pattern beyond the shift pattern. No ATPG patterns were run; the sign-off times the capture mode.
+* The SDF comes from the parasitics that the layout tool extracted in the final stage, not from the sign-off's own extraction. It counts each bond pad's metal on its port net, so the wire from an input port to its pad takes 1.0 ns at the slow corner and 0.4 ns at the fast one.
 * The ``tck`` and ``core_clk`` periods of the testbench are rounded to the 1 ps step, so the core clock runs at 8.512 ns, and the cycle counts divide by 8.511 ns.
-* The capture mode and any pattern beyond the shift pattern. No ATPG patterns were run.

@@ -8,9 +8,11 @@ The picture is the routed chip of release 1.0: the bond pads and the pad ring, t
 
 ## Status
 
-This is **release 1.0**, and the design is **signed off**. From a clean checkout of commit `ec2852d` into an empty build folder, `make signoff` (layout, the 13 own checks, then the sign-off command) and `signoff run signoff/caisson.toml --release` both ended with SIGNOFF PASS: 30 checks passed, none failed, and the pending list is empty. Every mode is closed at the slow, typical and fast corners. The hand-off views were written from that build with `make handoff` at commit `cdb911c`, whose changes since `ec2852d` touch only the hand-off check's failing case, a comment and the documents, and each view passed its own check (runs/handoff.rst). runs/release.rst records the release. RTL freeze is declared at commit `32d2184`, the last change to rtl/.
+This is **release 1.0**, and the design is **signed off**. From a clean checkout of commit `ec2852d` into an empty build folder, `make signoff` (layout, the 13 own checks of that commit, then the sign-off command) and `signoff run signoff/caisson.toml --release` both ended with SIGNOFF PASS: 30 checks passed, none failed, and the pending list is empty. Every mode is closed at the slow, typical and fast corners. The hand-off views were written from that build with `make handoff` at commit `cdb911c`, whose changes since `ec2852d` touch only the hand-off check's failing case, a comment and the documents, and each view passed its own check (runs/handoff.rst). runs/release.rst records the release. RTL freeze is declared at commit `32d2184`, the last change to rtl/.
 
-What the release leaves open lies outside the sign-off's checks. The kit's extra DRC rules were not run. Antennas of the output pads' and bond pads' inputs are not checked, for want of antenna areas in their LEF. Scan shift and capture were not simulated with layout delays, and no ATPG patterns exist. Mutant survivors 15, 19 and 31 remain above the bars, with their reasons in doc/verification.rst.
+The release build was repeated from a clean checkout of commit `598cc61` on a new machine: `make signoff` again gave SIGNOFF PASS with every figure equal (runs/release.rst, section Rebuild). Two own checks were added after the release and ran at commit `1818d2e` on that build, where all 17 own checks passed: the scan shift through every chain with slow and fast SDF, and the kit's antenna deck on the final GDS, which reaches the gates of the output pads that the router's check cannot see, with no marker.
+
+What is open lies outside the sign-off's checks. The kit's extra DRC rules were not run in any release run. The kit's antenna deck counts a diffusion joined only on a higher metal as protection from the first metal, so its pass on the pads' inputs is weaker than the router's check on the core. The capture cycle was not simulated with layout delays, and no ATPG patterns exist. Mutant survivors 15, 19 and 31 remain above the bars, with their reasons in doc/verification.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,18 +24,19 @@ What the release leaves open lies outside the sign-off's checks. The kit's extra
 | Core clock insertion and skew | 3.5 ns, 0.6 ns | 1.96 to 2.33 ns, 0.369 ns | own clock-tree check |
 | Host output group skew | 0.3 ns | 0.010 ns | own clock-tree check |
 | Hold buffers | under 8% of cell area | 3.16% | own hold-area check |
-| Scan chains | 8, longest within 2% of shortest | 1,011 to 1,012 flops, 0.10%, all shift | own scan shift simulation |
+| Scan chains | 8, longest within 2% of shortest | 1,011 to 1,012 flops, 0.10%, all shift, also with slow and fast SDF (at `1818d2e`) | own scan shift simulations |
 | MBIST through the TAP on the final netlist | done and pass; a faulty memory fails | status 0x0003 after 10,422 cycles; stuck bit in staging buffer B gives 0x6949 (macro 1, address 421); both also with slow and fast SDF | own gate-level MBIST runs |
 | Static IR drop at 1.25 times the worst workload | 2% a rail | VDD 0.60%, VSS 0.58% (all-macro MBIST) | own IR check |
 | Static IR drop on the line-rate workload | 2% a rail | VDD 0.20%, VSS 0.21% | sign-off `ir` |
 | Supply current density, ring, pad straps, mesh, top vias | technology LEF's DC limits | all under, the TopVia2 cuts nearest at 6.8 of 10 mA | own IR check |
 | Supply feed | every supply net fed | VDD and VSS at their pad straps, IOVDD and IOVSS at their bond pads | sign-off `grid` |
 | DRC with density, and LVS, of the filled GDS with bond pads and seal ring | no marker, every pin on its net | pass, pass | sign-off `drc`, `lvs` |
+| Antennas of the final GDS, pads and SRAMs as drawn | no marker of the kit's antenna deck | none over 31 rules (at `1818d2e`) | own kit antenna check |
 | Power on the line-rate workload | | 48.9 mW | sign-off `power` |
 | RTL lines and branches covered | 90% | 99.3%, 98.5% | sign-off `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | sign-off `mutants` |
 
-Figures come from the release build of commit `ec2852d` (runs/release.rst), except the cell count of runs/synthesis.rst. The table of runs is runs/runs.rst, the closure of the bond pads, supply feed, IR drop and mutants is runs/closure.rst, the gate-level test runs are in runs/test.rst and the hand-off views in runs/handoff.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
+Figures come from the release build of commit `ec2852d` (runs/release.rst), except the cell count of runs/synthesis.rst and the figures marked `1818d2e`, which come from the own checks of that commit on the rebuild of the release layout. The table of runs is runs/runs.rst, the closure of the bond pads, supply feed, IR drop and mutants is runs/closure.rst, the gate-level test runs are in runs/test.rst and the hand-off views in runs/handoff.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
 
 The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster: the hand-off check gives setup +0.291 ns at the slow corner with the kit's files on the same layout. The router's own extraction counts each bond pad's stacked metal as about 1.6 pF on its port net, so the flow's final report reads port paths up to 1.9 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
 
@@ -47,7 +50,7 @@ The flow closes timing with the kit's own Liberty files (revision 0.1.4), while 
 | `make model` | the Murphi models of the redundancy protocol (needs the Debian package `rumur`), outside CI |
 | `make synth`, `make place` | synthesis and the layout flow through placement |
 | `make layout` | clock tree, routing, bond pads' GDS merge, fill, seal ring and GDS |
-| `make own-checks` | the project's own checks on the final layout and each one's failing case: scan shift, gate-level MBIST (passing, refused, faulty memory, and with SDF), floorplan, clock tree, hold area, IR drop and current density |
+| `make own-checks` | the project's own checks on the final layout and each one's failing case: scan shift (also with SDF), gate-level MBIST (passing, refused, faulty memory, and with SDF), floorplan, clock tree, hold area, IR drop and current density, and the kit's antenna deck on the GDS |
 | `make signoff` | the layout, the own checks and the whole sign-off; it fails when an own check fails, after the sign-off command has run |
 | `make handoff` | the hand-off views from the final layout, with a manifest |
 | `make check-handoff`, `make check-handoff-bad` | each hand-off view read again in a fresh session, and the failing case |

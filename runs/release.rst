@@ -137,6 +137,16 @@ The own checks added since ran on that build at commit 1818d2e, in ``make own-ch
 
 The deck counts a diffusion that joins a net only on a higher metal as protection on the lower metals too, so its pass is weaker than a check that follows the order of the metals.
 
+Last, ``make signoff`` ran once more as a single target from a clean checkout of commit 3e1562b into an empty build folder, with the 17 own checks. It ended with SIGNOFF PASS and exit 0 after 73 min 17 s, with ``17 passed, 0 failed`` for the own checks and the same sign-off summary line, figure for figure:
+
+.. code-block:: text
+
+   scan_shift_sdf_slow: 0 timing check warnings on scan, clock and reset pins, 0 on functional data pins
+   scan_shift_sdf_fast: 0 timing check warnings on scan, clock and reset pins, 0 on functional data pins
+   PASS kit antenna: no marker over 31 rules
+   17 passed, 0 failed
+   SIGNOFF PASS caisson: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run or not met
 ------------------
 

@@ -114,3 +114,12 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 
      - 
      - 
+   * - ``make signoff`` from a clean checkout with the 17 own checks (runs/release.rst, section Rebuild)
+     - 3e1562b
+     - SIGNOFF PASS, 30 checks, 17 of 17 own checks pass, in 73 min 17 s; every figure equal to the release run's
+     - +0.365
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1,579,949

@@ -10,7 +10,7 @@ The picture is the routed chip of release 1.0: the bond pads and the pad ring, t
 
 This is **release 1.0**, and the design is **signed off**. From a clean checkout of commit `ec2852d` into an empty build folder, `make signoff` (layout, the 13 own checks of that commit, then the sign-off command) and `signoff run signoff/caisson.toml --release` both ended with SIGNOFF PASS: 30 checks passed, none failed, and the pending list is empty. Every mode is closed at the slow, typical and fast corners. The hand-off views were written from that build with `make handoff` at commit `cdb911c`, whose changes since `ec2852d` touch only the hand-off check's failing case, a comment and the documents, and each view passed its own check (runs/handoff.rst). runs/release.rst records the release. RTL freeze is declared at commit `32d2184`, the last change to rtl/.
 
-The release build was repeated from a clean checkout of commit `598cc61` on a new machine: `make signoff` again gave SIGNOFF PASS with every figure equal (runs/release.rst, section Rebuild). Two own checks were added after the release and ran at commit `1818d2e` on that build, where all 17 own checks passed: the scan shift through every chain with slow and fast SDF, and the kit's antenna deck on the final GDS, which reaches the gates of the output pads that the router's check cannot see, with no marker.
+The release build was repeated from a clean checkout of commit `598cc61` on a new machine: `make signoff` again gave SIGNOFF PASS with every figure equal (runs/release.rst, section Rebuild). Two own checks were added after the release: the scan shift through every chain with slow and fast SDF, and the kit's antenna deck on the final GDS, which reaches the gates of the output pads that the router's check cannot see. Both passed, the antenna deck with no marker. A last `make signoff` from a clean checkout of commit `3e1562b` ran all 17 own checks, which passed, and gave SIGNOFF PASS with the same figures.
 
 What is open lies outside the sign-off's checks. The kit's extra DRC rules were not run in any release run. The kit's antenna deck counts a diffusion joined only on a higher metal as protection from the first metal, so its pass on the pads' inputs is weaker than the router's check on the core. The capture cycle was not simulated with layout delays, and no ATPG patterns exist. Mutant survivors 15, 19 and 31 remain above the bars, with their reasons in doc/verification.rst.
 
@@ -36,7 +36,7 @@ What is open lies outside the sign-off's checks. The kit's extra DRC rules were 
 | RTL lines and branches covered | 90% | 99.3%, 98.5% | sign-off `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | sign-off `mutants` |
 
-Figures come from the release build of commit `ec2852d` (runs/release.rst), except the cell count of runs/synthesis.rst and the figures marked `1818d2e`, which come from the own checks of that commit on the rebuild of the release layout. The table of runs is runs/runs.rst, the closure of the bond pads, supply feed, IR drop and mutants is runs/closure.rst, the gate-level test runs are in runs/test.rst and the hand-off views in runs/handoff.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
+Figures come from the release build of commit `ec2852d` (runs/release.rst), except the cell count of runs/synthesis.rst and the figures marked `1818d2e`, which come from the own checks of that commit on the rebuild of the release layout; the same figures came from the `make signoff` of `3e1562b`. The table of runs is runs/runs.rst, the closure of the bond pads, supply feed, IR drop and mutants is runs/closure.rst, the gate-level test runs are in runs/test.rst and the hand-off views in runs/handoff.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
 
 The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster: the hand-off check gives setup +0.291 ns at the slow corner with the kit's files on the same layout. The router's own extraction counts each bond pad's stacked metal as about 1.6 pF on its port net, so the flow's final report reads port paths up to 1.9 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
 

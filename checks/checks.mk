@@ -9,7 +9,7 @@ DIE_UM = 2400
 require = test -n "$(2)" && test -f "$(2)" || { echo "FAIL $(1) $(2)"; exit 1; }
 
 .PHONY: own-checks check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad \
-	check-ir-drop check-ir-drop-bad check-kit-antenna check-kit-antenna-bad
+	check-ir-drop check-ir-drop-bad check-kit-antenna check-kit-antenna-bad check-kit-extra-rules
 
 check-clock-tree:
 	@$(call require,clock tree: no clock tree without a layout,$(DEF))
@@ -91,6 +91,20 @@ check-kit-antenna-bad:
 	! python3 checks/drc_report.py "kit antenna" $(CHECKS_DIR)/kit_antenna_bad/antenna.lyrdb $(KIT_ANTENNA_RULES)
 	python3 checks/drc_report.py "kit antenna" $(CHECKS_DIR)/kit_antenna_bad/antenna.lyrdb $(KIT_ANTENNA_RULES) \
 		| grep -q '^FAIL kit antenna: .*Ant\.b_Metal1 '
+
+# The kit's extra rules (its maximal deck) on the final GDS, which the sign-off leaves out at this
+# size. It takes about two and a half hours on three threads, so it is no part of own-checks and
+# is run by name; a marker fails it, as on the layout of release 1.0 (runs/release.rst).
+KIT_EXTRA_RULES = 272
+
+check-kit-extra-rules:
+	@$(call require,kit extra rules: no GDS,$(GDS))
+	rm -rf $(CHECKS_DIR)/kit_extra_rules && mkdir -p $(CHECKS_DIR)/kit_extra_rules
+	timeout 18000 klayout -b -r $(KIT_DRC_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(GDS)) -rd topcell=caisson_chip \
+		-rd report=$(abspath $(CHECKS_DIR)/kit_extra_rules/maximal.lyrdb) -rd log=$(abspath $(CHECKS_DIR)/kit_extra_rules/maximal.log) \
+		-rd threads=3 -rd run_mode=deep > $(CHECKS_DIR)/kit_extra_rules/maximal.out 2>&1 \
+		|| { tail -n 5 $(CHECKS_DIR)/kit_extra_rules/maximal.out; echo "FAIL kit extra rules: the deck did not finish"; exit 1; }
+	python3 checks/drc_report.py "kit extra rules" $(CHECKS_DIR)/kit_extra_rules/maximal.lyrdb $(KIT_EXTRA_RULES)
 
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \

@@ -733,7 +733,7 @@ Release 1.0 leaves no check of the sign-off open, and its pending list is empty.
    * - antennas of the output pads' inputs
      - the router cannot check them, for want of antenna areas in the pads' LEF; the kit's antenna deck on the final GDS gives no marker (after the release, on its rebuild), but it counts a diffusion joined only on a higher metal as protection from the first metal
    * - the kit's extra DRC rules
-     - not run in any release run, as the sign-off leaves them out for a die this size
+     - left out by the sign-off for a die this size; run once by hand after the release on its rebuild (``check-kit-extra-rules``): 658 markers of the recommended rules ``Pad.kR`` (576, TopVia2 under the opening inside the kit's bond pad cell) and ``Pad.d1R`` (82, the bond pad opening 8.14 um from the I/O cells' Activ against a recommended 11.2 um on every pad); nothing in the core
    * - capture with layout delays, ATPG
      - the scan shift passes with slow and fast SDF (after the release, on its rebuild); the capture cycle is not simulated with SDF, and no ATPG patterns exist
    * - Liberty revision

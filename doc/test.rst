@@ -155,6 +155,8 @@ Antennas of the GDS
 
 The router checks and repairs antennas from the antenna areas of the cells' LEF. The pad cells' LEF has none, so the router cannot see the gates of the output pads that the core drives. Target ``check-kit-antenna`` runs the kit's antenna deck on the final GDS, pads, bond pads and SRAMs included as drawn, on four threads, and ``checks/drc_report.py`` counts the markers of its report. A single marker, a report that cannot be read or one with fewer than the deck's 31 rules fails the check. The deck counts a diffusion that joins a net only on a higher metal as protection on the lower metals too, so it can pass a gate that the router's check, with the areas it has, would flag. The failing case, ``check-kit-antenna-bad``, runs the deck on one of the kit's inverters with a 500 um Metal1 wire on its input (``tests/cases/antenna_long_wire.py``) and must fail on rule ``Ant.b_Metal1``.
 
+Target ``check-kit-extra-rules`` runs the kit's maximal deck, the extra rules that the sign-off leaves out at this size, on the final GDS and counts its markers in the same way (272 rules). It takes about two and a half hours on three threads and is run by name, outside ``make own-checks``. On the layout of release 1.0 it fails with 658 markers of two recommended pad rules, listed in the open items of the integration notes.
+
 Targets
 -------
 

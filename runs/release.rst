@@ -137,6 +137,18 @@ The own checks added since ran on that build at commit 1818d2e, in ``make own-ch
 
 The deck counts a diffusion that joins a net only on a higher metal as protection on the lower metals too, so its pass is weaker than a check that follows the order of the metals.
 
+The kit's extra rules, which no release run had taken, ran once by hand on the final GDS of that rebuild with the commands that target ``check-kit-extra-rules`` now holds (the kit's maximal deck, deep mode, three threads). The deck ended after 146 minutes with 658 markers, all of two recommended rules and all where the kit's bond pad meets the kit's I/O cell; nothing was marked in the core:
+
+.. code-block:: text
+
+   Rule Pad.d1R: 82 error(s)
+   Rule Pad.kR: 576 error(s)
+   Number of DRC errors for maximum rule set: 658
+   FAIL kit extra rules: 658 markers over 272 rules (Pad.d1R 82, Pad.kR 576)
+
+* ``Pad.kR`` (TopVia2 under a passivation opening, not recommended): all 576 lie inside the kit's own bond pad cell, whose metal stack holds TopVia2 under its opening. They are reported once for the cell.
+* ``Pad.d1R`` (at least 11.2 um recommended from a pad opening to Activ): the opening of every bond pad ends 2.14 um inside its edge, and the bond pad abuts its I/O cell, whose Activ begins 6 um inside the cell's outer edge, so the space is 8.14 um. The deck reports the bond pads of the south and east sides once in the bond pad's cell (2 markers) and those of the north and west sides in the top (80). Meeting it needs every bond pad at least 3.1 um further out, with a metal bridge to its pad's tab: a change of the pad ring that would need a new layout and sign-off, which was not made.
+
 Last, ``make signoff`` ran once more as a single target from a clean checkout of commit 3e1562b into an empty build folder, with the 17 own checks. It ended with SIGNOFF PASS and exit 0 after 73 min 17 s, with ``17 passed, 0 failed`` for the own checks and the same sign-off summary line, figure for figure:
 
 .. code-block:: text
@@ -150,4 +162,4 @@ Last, ``make signoff`` ran once more as a single target from a clean checkout of
 Not run or not met
 ------------------
 
-The kit's extra DRC rules were not run. Antennas of the output pads' and bond pads' inputs are not checked, for want of their antenna areas in the LEF. The scan shift and capture modes were not simulated with layout delays, and no ATPG patterns were run. Mutant survivors 15, 19 and 31 stay, with their reasons in the verification document (Caisson-ESR verification, section Coverage and mutants).
+The kit's extra DRC rules were not run (after the release they ran once by hand on the rebuilt layout: section Rebuild). Antennas of the output pads' and bond pads' inputs are not checked, for want of their antenna areas in the LEF (after the release, the kit's antenna deck checks them on the GDS). The scan shift and capture modes were not simulated with layout delays, and no ATPG patterns were run. Mutant survivors 15, 19 and 31 stay, with their reasons in the verification document (Caisson-ESR verification, section Coverage and mutants).

@@ -12,7 +12,7 @@ This is **release 1.0**, and the design is **signed off**. From a clean checkout
 
 The release build was repeated from a clean checkout of commit `598cc61` on a new machine: `make signoff` again gave SIGNOFF PASS with every figure equal (runs/release.rst, section Rebuild). Two own checks were added after the release: the scan shift through every chain with slow and fast SDF, and the kit's antenna deck on the final GDS, which reaches the gates of the output pads that the router's check cannot see. Both passed, the antenna deck with no marker. A last `make signoff` from a clean checkout of commit `3e1562b` ran all 17 own checks, which passed, and gave SIGNOFF PASS with the same figures.
 
-What is open lies outside the sign-off's checks. The kit's extra DRC rules were not run in any release run. The kit's antenna deck counts a diffusion joined only on a higher metal as protection from the first metal, so its pass on the pads' inputs is weaker than the router's check on the core. The capture cycle was not simulated with layout delays, and no ATPG patterns exist. Mutant survivors 15, 19 and 31 remain above the bars, with their reasons in doc/verification.rst.
+What is open lies outside the sign-off's checks. The kit's extra DRC rules, which the sign-off leaves out at this size, ran once by hand on the rebuilt release layout and fail with 658 markers of two recommended pad rules, all where the kit's bond pad meets the kit's I/O cell (runs/release.rst, section Rebuild): 576 TopVia2 under the opening inside the kit's bond pad cell (`Pad.kR`), and the opening 8.14 um from the I/O cells' Activ against a recommended 11.2 um on every pad (`Pad.d1R`), which only a new pad ring with the bond pads moved out would meet. The kit's antenna deck counts a diffusion joined only on a higher metal as protection from the first metal, so its pass on the pads' inputs is weaker than the router's check on the core. The capture cycle was not simulated with layout delays, and no ATPG patterns exist. Mutant survivors 15, 19 and 31 remain above the bars, with their reasons in doc/verification.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

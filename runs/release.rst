@@ -149,7 +149,7 @@ The kit's extra rules, which no release run had taken, ran once by hand on the f
 * ``Pad.kR`` (TopVia2 under a passivation opening, not recommended): all 576 lie inside the kit's own bond pad cell, whose metal stack holds TopVia2 under its opening. They are reported once for the cell.
 * ``Pad.d1R`` (at least 11.2 um recommended from a pad opening to Activ): the opening of every bond pad ends 2.14 um inside its edge, and the bond pad abuts its I/O cell, whose Activ begins 6 um inside the cell's outer edge, so the space is 8.14 um. The deck reports the bond pads of the south and east sides once in the bond pad's cell (2 markers) and those of the north and west sides in the top (80). Meeting it needs every bond pad at least 3.1 um further out, with a metal bridge to its pad's tab: a change of the pad ring that would need a new layout and sign-off, which was not made.
 
-Last, ``make signoff`` ran once more as a single target from a clean checkout of commit 3e1562b into an empty build folder, with the 17 own checks. It ended with SIGNOFF PASS and exit 0 after 73 min 17 s, with ``17 passed, 0 failed`` for the own checks and the same sign-off summary line, figure for figure:
+Last, ``make signoff`` ran once more as a single target from a clean checkout of commit 3e1562b into an empty build folder, with the 17 own checks. It ended with SIGNOFF PASS and exit 0 after 73 min 17 s, with ``17 passed, 0 failed`` for the own checks and the same sign-off summary line, figure for figure. ``signoff run signoff/caisson.toml --release`` on the same build, into a folder of its own, then also ended with SIGNOFF PASS, 30 checks passed, in 22 min 39 s:
 
 .. code-block:: text
 

@@ -116,10 +116,19 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 
    * - ``make signoff`` from a clean checkout with the 17 own checks (runs/release.rst, section Rebuild)
      - 3e1562b
-     - SIGNOFF PASS, 30 checks, 17 of 17 own checks pass, in 73 min 17 s; every figure equal to the release run's
+     - SIGNOFF PASS, 30 checks, 17 of 17 own checks pass, in 73 min 17 s; every figure equal to the release run's; ``signoff run --release`` on that build: SIGNOFF PASS
      - +0.365
      - 0
      - +0.071
      - 0
      - 0
      - 1,579,949
+   * - the kit's extra rules (maximal deck) by hand on the rebuilt release GDS (runs/release.rst, section Rebuild)
+     - 598cc61 layout
+     - 146 min; 658 markers of two recommended pad rules (Pad.kR 576 inside the kit's bond pad cell, Pad.d1R 82 between bond pad openings and I/O cell Activ), none in the core
+     - 
+     - 
+     - 
+     - 
+     - 658 (recommended rules)
+     - 

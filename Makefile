@@ -8,6 +8,7 @@ all: place
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/eco.mk
 include checks/checks.mk
 include tools/sim.mk
 include tb.mk

@@ -9,7 +9,8 @@ DIE_UM = 2400
 require = test -n "$(2)" && test -f "$(2)" || { echo "FAIL $(1) $(2)"; exit 1; }
 
 .PHONY: own-checks check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad \
-	check-ir-drop check-ir-drop-bad check-kit-antenna check-kit-antenna-bad check-kit-extra-rules
+	check-ir-drop check-ir-drop-bad check-kit-antenna check-kit-antenna-bad check-kit-extra-rules \
+	check-gds-xor check-gds-xor-bad
 
 check-clock-tree:
 	@$(call require,clock tree: no clock tree without a layout,$(DEF))
@@ -94,17 +95,21 @@ check-kit-antenna-bad:
 
 # The kit's extra rules (its maximal deck) on the final GDS, which the sign-off leaves out at this
 # size. It takes about two and a half hours on three threads, so it is no part of own-checks and
-# is run by name; a marker fails it, as on the layout of release 1.0 (runs/release.rst).
+# is run by name. A marker fails it, but for the markers of Pad.kR inside the kit's bond pad cell:
+# those are TopVia2 cuts that the cell itself draws under its own opening, and no change to the
+# design can remove them, so they are counted apart and printed.
 KIT_EXTRA_RULES = 272
 
 check-kit-extra-rules:
 	@$(call require,kit extra rules: no GDS,$(GDS))
+	@$(call require,kit extra rules: no DEF,$(DEF))
 	rm -rf $(CHECKS_DIR)/kit_extra_rules && mkdir -p $(CHECKS_DIR)/kit_extra_rules
 	timeout 18000 klayout -b -r $(KIT_DRC_DECKS)/sg13g2_maximal.drc -rd input=$(abspath $(GDS)) -rd topcell=caisson_chip \
 		-rd report=$(abspath $(CHECKS_DIR)/kit_extra_rules/maximal.lyrdb) -rd log=$(abspath $(CHECKS_DIR)/kit_extra_rules/maximal.log) \
 		-rd threads=3 -rd run_mode=deep > $(CHECKS_DIR)/kit_extra_rules/maximal.out 2>&1 \
 		|| { tail -n 5 $(CHECKS_DIR)/kit_extra_rules/maximal.out; echo "FAIL kit extra rules: the deck did not finish"; exit 1; }
-	python3 checks/drc_report.py "kit extra rules" $(CHECKS_DIR)/kit_extra_rules/maximal.lyrdb $(KIT_EXTRA_RULES)
+	python3 checks/drc_report.py "kit extra rules" $(CHECKS_DIR)/kit_extra_rules/maximal.lyrdb $(KIT_EXTRA_RULES) \
+		--kit-cell Pad.kR --def $(DEF)
 
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \
@@ -121,3 +126,25 @@ own-checks:
 	test -z "$$failures" || echo "failed checks:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Layer-by-layer XOR of the ECO's GDS against release 1.0's: no base layer may change, and metal,
+# vias and pad openings only in the band outside the pad row.
+XOR_THREADS = 8
+
+check-gds-xor:
+	@$(call require,gds xor: no GDS of release 1.0,$(FINAL_DIR)/caisson_chip.gds)
+	@$(call require,gds xor: no GDS of the ECO,$(ECO_FINAL)/caisson_chip.gds)
+	mkdir -p $(ECO_DIR)/checks
+	$(PYTHON_EXE) checks/gds_xor.py $(FINAL_DIR)/caisson_chip.gds $(ECO_FINAL)/caisson_chip.gds \
+		--threads $(XOR_THREADS) > $(ECO_DIR)/checks/gds_xor.log 2>&1; \
+		status=$$?; cat $(ECO_DIR)/checks/gds_xor.log; test $$status -eq 0
+
+# one Activ square added in the core of a copy of the ECO's GDS must fail on Activ
+check-gds-xor-bad:
+	@$(call require,gds xor: no GDS of the ECO,$(ECO_FINAL)/caisson_chip.gds)
+	mkdir -p $(ECO_DIR)/checks
+	$(PYTHON_EXE) tests/cases/activ_added.py $(ECO_FINAL)/caisson_chip.gds $(ECO_DIR)/checks/activ_added.gds
+	! $(PYTHON_EXE) checks/gds_xor.py $(FINAL_DIR)/caisson_chip.gds $(ECO_DIR)/checks/activ_added.gds \
+		--threads $(XOR_THREADS) > $(ECO_DIR)/checks/gds_xor_bad.log 2>&1
+	grep -E '^FAIL' $(ECO_DIR)/checks/gds_xor_bad.log
+	grep -q '^FAIL gds xor: base layer Activ 1/0 changed by 4.000 um2' $(ECO_DIR)/checks/gds_xor_bad.log

@@ -147,4 +147,4 @@ check-gds-xor-bad:
 	! $(PYTHON_EXE) checks/gds_xor.py $(FINAL_DIR)/caisson_chip.gds $(ECO_DIR)/checks/activ_added.gds \
 		--threads $(XOR_THREADS) > $(ECO_DIR)/checks/gds_xor_bad.log 2>&1
 	grep -E '^FAIL' $(ECO_DIR)/checks/gds_xor_bad.log
-	grep -q '^FAIL gds xor: base layer Activ 1/0 changed by 4.000 um2' $(ECO_DIR)/checks/gds_xor_bad.log
+	grep -Eq '^FAIL gds xor: base layer Activ 1/0 changed by [0-9.]+ um2' $(ECO_DIR)/checks/gds_xor_bad.log

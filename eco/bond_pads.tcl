@@ -14,7 +14,8 @@ file mkdir $out_dir
 set bond_pad_move 5.0
 set move [expr {round($bond_pad_move * $dbu)}]
 set bond_pad_width [expr {$bond_pad_size * $dbu}]
-set bridge_layers {Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set signal_bridge_layers {Metal3 Metal4 Metal5}
+set supply_bridge_layers {Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 proc touching {a b} {
   expr {[$a xMin] <= [$b xMax] && [$a xMax] >= [$b xMin] && [$a yMin] <= [$b yMax] && [$a yMax] >= [$b yMin]}
@@ -93,7 +94,9 @@ foreach pad $pads {
 
   # The bridge fills the gap between the bond pad and the tab at the tab's full width, so the
   # path from the bond pad to the cell never narrows. Metal2 is left out, because the technology
-  # LEF limits it to 30 um of width and a bridge joined to the bond pad would break that.
+  # LEF limits it to 30 um of width and a bridge joined to the bond pad would break that. Signal
+  # bridges stop at Metal5, the top layer for signal wires, and the bond pad's and the cell's own
+  # vias join the layers above.
   if {$dx == 0} {
     set bridge [list [$tab xMin] [expr {$dy < 0 ? [$new yMax] : [$cell yMax]}] \
       [$tab xMax] [expr {$dy < 0 ? [$cell yMin] : [$new yMin]}]]
@@ -105,6 +108,7 @@ foreach pad $pads {
   if {$net eq "NULL"} {
     error "bond pad [$bond getName] has no net"
   }
+  set bridge_layers [expr {[$net getSigType] eq "SIGNAL" ? $signal_bridge_layers : $supply_bridge_layers}]
   set swire [odb::dbSWire_create $net ROUTED]
   foreach name $bridge_layers {
     odb::dbSBox_create $swire [$tech findLayer $name] {*}$bridge IOWIRE
@@ -137,7 +141,7 @@ foreach pad $pads {
   }
   incr moved
 }
-puts "bond pads: $moved moved by $bond_pad_move um, each bridged to its tab on [llength $bridge_layers] layers"
+puts "bond pads: $moved moved by $bond_pad_move um, each bridged to its tab, signals on $signal_bridge_layers, supplies on $supply_bridge_layers"
 
 # every terminal still on a bond pad of its net
 foreach bterm [$block getBTerms] {
@@ -163,7 +167,11 @@ foreach bterm [$block getBTerms] {
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
 write_verilog -remove_cells $filler_cells $out_dir/$design_top.v
-file copy -force $build_dir/final/scan_chains.txt $out_dir/scan_chains.txt
+set source [open $build_dir/final/scan_chains.txt]
+set target [open $out_dir/scan_chains.txt w]
+fcopy $source $target
+close $source
+close $target
 
 # routed design checks
 drt::check_drc -output_file $out_dir/drc.rpt

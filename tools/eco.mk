@@ -12,7 +12,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) FLOORPLAN_DIR=$(FLOORPL
 	PNR_NETLIST=$(PNR_NETLIST)
 
 .PHONY: eco-bond-pads own-checks-bond-pads signoff-bond-pads handoff-bond-pads check-handoff-bond-pads \
-	picture-record-bond-pads
+	picture-record-bond-pads pad-table-bond-pads handoff-record-bond-pads
 
 eco-bond-pads: $(ECO_FINAL)/caisson_chip.gds
 
@@ -57,6 +57,13 @@ handoff-bond-pads:
 
 check-handoff-bond-pads:
 	$(ECO_MAKE) check-handoff check-handoff-bad
+
+# the bond-pad table of the integration notes, from the ECO's final layout
+pad-table-bond-pads:
+	$(ECO_MAKE) pad-table
+
+handoff-record-bond-pads:
+	$(ECO_MAKE) handoff-record
 
 # the layout picture of release 1.1 for the README and the run record
 $(ECO_FINAL)/layout.png: $(ECO_FINAL)/caisson_chip.def flow/picture_routed.tcl

@@ -108,7 +108,7 @@ foreach pad $pads {
   if {$net eq "NULL"} {
     error "bond pad [$bond getName] has no net"
   }
-  set bridge_layers [expr {[$net getSigType] eq "SIGNAL" ? $signal_bridge_layers : $supply_bridge_layers}]
+  set bridge_layers [expr {[$net getSigType] in {POWER GROUND} ? $supply_bridge_layers : $signal_bridge_layers}]
   set swire [odb::dbSWire_create $net ROUTED]
   foreach name $bridge_layers {
     odb::dbSBox_create $swire [$tech findLayer $name] {*}$bridge IOWIRE

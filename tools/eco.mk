@@ -73,5 +73,10 @@ $(ECO_FINAL)/layout.png: $(ECO_FINAL)/caisson_chip.def flow/picture_routed.tcl
 		|| { tail -n 30 $(ECO_FINAL)/picture.log; exit 1; }
 	test -s $@
 
+# with close-ups of the core_clk bond pad on the west side before and after the ECO
 picture-record-bond-pads: $(ECO_FINAL)/layout.png
 	convert $< -resize 900x900 -colors 256 runs/layout.png
+	$(PYTHON_EXE) eco/pad_picture.py $(FINAL_DIR)/caisson_chip.gds 100 399 $(ECO_DIR)/pad_1.0.png
+	$(PYTHON_EXE) eco/pad_picture.py $(ECO_FINAL)/caisson_chip.gds 100 399 $(ECO_DIR)/pad_1.1.png
+	convert $(ECO_DIR)/pad_1.0.png -colors 64 runs/bond_pad_1.0.png
+	convert $(ECO_DIR)/pad_1.1.png -colors 64 runs/bond_pad_1.1.png

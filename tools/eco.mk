@@ -47,7 +47,9 @@ own-checks-bond-pads: eco-bond-pads
 # the ECO, its own checks and the XOR against release 1.0, then the sign-off of its configuration;
 # the command runs even when an own check fails, and the target then fails after it
 signoff-bond-pads: eco-bond-pads
-	@own=0; $(MAKE) --no-print-directory own-checks-bond-pads check-gds-xor check-gds-xor-bad || own=1; \
+	@own=0; for check in own-checks-bond-pads check-gds-xor check-gds-xor-bad; do \
+		$(MAKE) --no-print-directory $$check || own=1; \
+	done; \
 	signoff run signoff/caisson_bond_pads.toml -D build=$(BUILD) --out $(ECO_DIR)/signoff/caisson_bond_pads; status=$$?; \
 	test $$own -eq 0 || echo "own checks failed"; \
 	test $$own -eq 0 && test $$status -eq 0

@@ -132,3 +132,39 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 
      - 658 (recommended rules)
      - 
+   * - timing exceptions traced on four layouts, ``--only exceptions`` (runs/exceptions.rst)
+     - 1440c2c, e58c897
+     - sign-off exceptions check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ECO try 1: bridges on Metal2 to TopMetal2 (runs/eco_bond_pads.rst)
+     - 961e1b7 before commit
+     - ECO database
+     - 
+     - 
+     - 
+     - 
+     - 65 (router, Max Width on Metal2)
+     - 1,579,949
+   * - ECO try 2: bridges on Metal3 to TopMetal2, whole sign-off (runs/eco_bond_pads.rst)
+     - 961e1b7
+     - sign-off of the ECO: FAIL on routing (43 signal nets above Metal5); stopped before drc and lvs, every check before them passed
+     - +0.365
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1,579,949
+   * - ECO try 3: supply-type test by signal type, whole sign-off (runs/eco_bond_pads.rst)
+     - 7542312
+     - sign-off of the ECO: FAIL on routing (4 clock nets above Metal5) and record (no row yet)
+     - +0.365
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1,579,949

@@ -5,8 +5,9 @@ Usage: drc_report.py NAME REPORT [MIN_RULES] [--kit-cell RULE --def DEF]
 
 Prints one line starting PASS or FAIL. It fails on any marker, on a report that cannot be read,
 and on one that lists fewer than MIN_RULES rules (default 1), which means the deck stopped early.
-With --kit-cell, the markers of RULE that lie wholly inside a bond pad of the DEF belong to the
-kit's bond pad cell itself: they are listed apart and not counted. Any other marker of RULE counts.
+With --kit-cell, the markers of RULE that the deck reports inside the kit's bond pad cell, or in
+the top cell wholly inside a bond pad of the DEF, belong to the kit's bond pad cell itself: they
+are listed apart and not counted. Any other marker of RULE counts.
 """
 import argparse
 import re
@@ -17,15 +18,17 @@ NUMBER = r"-?[0-9]+(?:\.[0-9]+)?(?:e[-+]?[0-9]+)?"
 
 
 def bond_pads(path):
-    """Boxes in um of the DEF's bond pads. They are square, so orientation does not matter."""
+    """The design's name, and the boxes in um of its bond pads, which are square, so orientation
+    does not matter."""
     text = open(path).read()
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     boxes = []
     for side, x, y in re.findall(r"^\s+- IO_BOND_\S+ bondpad_(\d+)x\d+ \+ (?:FIXED|PLACED|FIRM) \( (\S+) (\S+) \)",
                                  text, re.M):
         left, bottom = int(x) / units, int(y) / units
         boxes.append((left, bottom, left + int(side), bottom + int(side)))
-    return boxes
+    return design, boxes
 
 
 def marker_box(item):
@@ -57,10 +60,10 @@ def main():
         print("FAIL drc report: usage: drc_report.py NAME REPORT [MIN_RULES] [--kit-cell RULE --def DEF]")
         return 1
     name, path = arguments.name, arguments.report
-    pads = []
+    design, pads = "", []
     if arguments.kit_cell:
         try:
-            pads = bond_pads(arguments.def_file)
+            design, pads = bond_pads(arguments.def_file)
         except (OSError, TypeError, AttributeError) as error:
             print(f"FAIL {name}: cannot read the bond pads of {arguments.def_file} ({error})")
             return 1
@@ -86,11 +89,15 @@ def main():
             print(f"FAIL {name}: marker of an unknown rule '{rule}' in {path}")
             return 1
         if rule == arguments.kit_cell:
+            cell = item.findtext("cell", "").strip("'").split(":")[0]
+            if cell.startswith("bondpad"):
+                kit_cell += 1
+                continue
             box = marker_box(item)
             if box is None:
                 print(f"FAIL {name}: a marker of {rule} has no coordinates")
                 return 1
-            if inside(box, pads):
+            if cell == design and inside(box, pads):
                 kit_cell += 1
                 continue
         counts[rule] = counts.get(rule, 0) + 1

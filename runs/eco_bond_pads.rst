@@ -99,13 +99,24 @@ Sign-off of the ECO
 
 ``signoff run signoff/caisson_bond_pads.toml`` judges the ECO's DEF and GDS with the locked limits, a ``[frozen]`` table against release 1.0's final DEF, and goals on the frozen figures. The frozen table keeps the ports, netlist, clock tree, placement, base layers, pin order and outline, and every wire, via and fill of Metal1, Metal2 and all via layers, except the 65 bond pads.
 
+The fourth try, run with ``--record`` to write the ECO's first rows of runs/signoff.csv, gave SIGNOFF PASS with every figure of release 1.0's sign-off unchanged:
+
 .. code-block:: text
 
-   PASS  frozen       16 of 16 items passed
+   PASS  routing      6 of 6 items passed, 490 s
+   PASS  frozen       16 of 16 items passed, 323 s
            note: placement: frozen.except allows 65 changes
            note: base_layers: frozen.except allows 130 changes
-   PASS  goals        7 of 7 items passed
-   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed, 1298 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  lvs          26 of 26 items passed, 1437 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=48.942 period_ns=8.511 setup_slack_ns=0.36486 hold_slack_ns=0.0707
+     timed_endpoints=1.033e+05 exceptions=25 excepted_endpoints=927 max_delays_ns=8.511 multicycles=3
+   SIGNOFF PASS caisson_bond_pads: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup and hold are timed with the bridges extracted from the ECO's DEF, in all five modes at the three corners.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +133,36 @@ Sign-off of the ECO
    * - ``nets_rerouted``
      - at most 47 (43 port nets and 4 supplies)
      - 47
+
+Extra rules
+-----------
+
+``make check-kit-extra-rules BUILD=build/bond_pads`` ran the kit's maximal deck on the ECO's GDS (commit 20f0cb1 for the deck's command, 1d32a69 for the count) in 9,044 s on three threads. ``Pad.d1R``, ``Pad.dR``, ``Pad.d`` and every slit rule give no marker. The only markers are the 576 of ``Pad.kR``, which the deck reports inside the kit's bond pad cell itself (``bondpad_CDNS_701964819630``, 144 TopVia2 cuts under its own opening, in each of its four orientations). The check counts them apart, since no change to the design can remove them, and fails on any other marker:
+
+.. code-block:: text
+
+   Rule Pad.d: 0 error(s)
+   Rule Pad.dR: 0 error(s)
+   Rule Pad.d1R: 0 error(s)
+   Rule Pad.kR: 576 error(s)
+   kit extra rules: 576 markers of Pad.kR lie inside the 65 bond pads, in the kit's bond pad cell as drawn, and are not counted
+   PASS kit extra rules: no marker over 272 rules but the 576 of the kit's bond pad cell
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - 1.0 (runs/release.rst)
+     - 1.1
+   * - ``Pad.d1R``, opening to Activ 11.2 um
+     - 82
+     - 0
+   * - ``Pad.kR``, TopVia2 under an opening, in the kit's bond pad cell
+     - 576
+     - 576, counted apart
+   * - every other rule of the 272
+     - 0
+     - 0
 
 Supply bridges
 --------------

@@ -13,7 +13,7 @@ The RTL is that of the freeze at 32d2184. Every check ran at all five modes (``f
 
 ``make signoff`` ended with SIGNOFF PASS and exit 0 after 1 h 27 min of wall-clock time on 15 cores (at most 7.3 GB in one process), with all 13 own checks passing. The release run, started when ``make signoff`` reached the sign-off command and run beside it on the same build, also ended with SIGNOFF PASS. Both report 30 checks passed and none open. The design is signed off.
 
-An earlier clean run of commit b4d6583 had failed only on ``record``: the layout with bond pads has 927 endpoints under the timing exceptions, against 885 recorded from the layout without them, beyond the record's 2% band. The cause of the 42 new endpoints was not traced. The figures of the ``exceptions`` and ``constrained`` checks were recorded again from that build (5d049f5), and this run was made from scratch after it.
+An earlier clean run of commit b4d6583 had failed only on ``record``: the layout with bond pads has 927 endpoints under the timing exceptions, against 885 recorded from the layout without them, beyond the record's 2% band. The cause of the 42 new endpoints was not traced then; runs/exceptions.rst traces it since. The figures of the ``exceptions`` and ``constrained`` checks were recorded again from that build (5d049f5), and this run was made from scratch after it.
 
 Own checks
 ----------

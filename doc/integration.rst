@@ -40,7 +40,7 @@ The timing models are written from the functional constraints without the drivin
 
 ``make check-handoff`` reads every view again in a fresh session. Each hand-off SDC is timed in OpenSTA on the final netlist with the max and min SPEF, one corner a session, beside the committed constraints of its mode in the same kind of session. The worst setup and hold slack must agree within 3 ps, with the same clocks and the same ``check_setup`` result. The LEF's die size must equal the GDS boundary, and every LEF pin shape must equal a pin shape of the GDS that carries a label of the pin's name. The Liberty views must read without error, carry the LEF's signal pins, and order every output arc slow, typical, fast. ``make check-handoff-bad`` runs the same check with the ``tck`` clock taken out of the functional SDC and the ``tdo`` pin moved by 10 um in the LEF, and passes only when the check fails on both.
 
-.. list-table:: Hand-off SDC against the committed constraints (release 1.0, views of commit cdb911c)
+.. list-table:: Hand-off SDC against the committed constraints (release 1.1, views of commit 607b398, the same figures as release 1.0's)
    :header-rows: 1
 
    * - Mode

@@ -168,3 +168,30 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0
      - 1,579,949
+   * - ECO try 4: supply bridges only on TopMetal1 and TopMetal2, whole sign-off with ``--record`` (runs/eco_bond_pads.rst)
+     - e480c27
+     - sign-off of the ECO: SIGNOFF PASS, 30 checks; own checks 17 of 17; XOR passes
+     - +0.365
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1,579,949
+   * - the kit's extra rules on the ECO's GDS (runs/eco_bond_pads.rst)
+     - 20f0cb1 layout, 1d32a69 count
+     - 151 min; no ``Pad.d1R`` marker, nothing but the 576 ``Pad.kR`` cuts inside the kit's bond pad cell, which the check counts apart
+     - 
+     - 
+     - 
+     - 
+     - 0 counted
+     - 
+   * - release 1.1 from a clean checkout: ``make signoff``, ``make signoff-bond-pads``, ``--release``, hand-off (runs/release_1_1.rst)
+     - 607b398
+     - SIGNOFF PASS at ``caisson`` (30 checks) and at ``caisson_bond_pads`` (31 checks, also with ``--release``); 17 of 17 own checks on each layout; XOR passes; every hand-off view passes its check
+     - +0.365
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 1,579,949

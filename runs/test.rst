@@ -246,3 +246,8 @@ Not checked
 * A capture cycle with layout delays, and any pattern beyond the shift pattern. No ATPG patterns were run; the sign-off times the capture mode.
 * The SDF comes from the parasitics that the layout tool extracted in the final stage, not from the sign-off's own extraction. It counts each bond pad's metal on its port net, so the wire from an input port to its pad takes 1.0 ns at the slow corner and 0.4 ns at the fast one.
 * The ``tck`` and ``core_clk`` periods of the testbench are rounded to the 1 ps step, so the core clock runs at 8.512 ns, and the cycle counts divide by 8.511 ns.
+
+Release 1.1
+-----------
+
+The same runs on the layout of release 1.1, whose netlist is release 1.0's, gave the same results in ``make signoff-bond-pads`` at commit 607b398 (runs/release_1_1.rst). The MBIST run with slow SDF counts 139 timing-check warnings against 137, all before ``rst_n`` rises or on scan data pins, since the router's extraction now counts the bridges on the port nets.

@@ -38,7 +38,7 @@ Figures come from the release 1.1 build of commit `607b398` (runs/release_1_1.rs
 
 ## Status
 
-This is **release 1.1**, and the design is **signed off**. Release 1.1 is release 1.0 with its 65 bond pads moved 5 um out from the pad cells by a metal-only ECO and bridged to the pads' tabs, so that every passivation opening clears the pad cells' Activ by 13.1 um, above the kit's recommended 11.2 um (runs/eco_bond_pads.rst). The ECO is a script on release 1.0's final database with its own sign-off configuration, and no base layer changes. The bridges span the tab's full 70 um but leave out Metal2, which the technology LEF limits to 30 um of width, and the signal bridges stop at Metal5, the specification's top layer for signal wires; the bond pad's and the pad cell's own vias join the other layers. From a clean checkout of commit `607b398` into an empty build folder, `make signoff` built and signed off release 1.0 with its recorded figures, `make signoff-bond-pads` built the ECO, ran every own check and the GDS XOR on it and signed it off, `signoff run signoff/caisson_bond_pads.toml --release` passed, and the hand-off views written from the ECO's database passed their checks (runs/release_1_1.rst). Each sign-off ended with SIGNOFF PASS, release 1.0's with 30 checks passed and release 1.1's with 31 (its frozen table included), and both pending lists are empty. RTL freeze is declared at commit `32d2184`, the last change to rtl/.
+This is **release 1.1**, and the design is **signed off**. Release 1.1 is release 1.0 with its 65 bond pads moved 5 um out from the pad cells by a metal-only ECO and bridged to the pads' tabs, so that every passivation opening clears the pad cells' Activ by 13.1 um, above the kit's recommended 11.2 um (runs/eco_bond_pads.rst). The ECO is a script on release 1.0's final database with its own sign-off configuration, and no base layer changes. The bridges span the tab's full 70 um but leave out Metal2, which the technology LEF limits to 30 um of width, and the signal bridges stop at Metal5, the specification's top layer for signal wires; the bond pad's and the pad cell's own vias join the other layers. From a clean checkout of commit `607b398` into an empty build folder, `make signoff` built and signed off release 1.0 with its recorded figures, `make signoff-bond-pads` built the ECO, ran every own check and the GDS XOR on it and signed it off, `signoff run signoff/caisson_bond_pads.toml --release` passed, and the hand-off views written from the ECO's database passed their checks (runs/release_1_1.rst). Each sign-off ended with SIGNOFF PASS, release 1.0's with 30 checks passed and release 1.1's with 31 (its frozen table included), and both pending lists are empty. The commits after `607b398` change only the documents, the run records and the extra-rules count (`checks/drc_report.py`), none of which the release run reads. RTL freeze is declared at commit `32d2184`, the last change to rtl/.
 
 Release 1.0 (commit `ec2852d`, runs/release.rst) still builds and signs off unchanged with `make signoff`, and its layout is the start of the ECO.
 

@@ -134,6 +134,7 @@ module caisson_core #(
   timebase u_timebase (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .pps      (pps),
     .time_now (time_now),
     .seconds  (seconds)
@@ -194,6 +195,7 @@ module caisson_core #(
   spi_slave u_spi_slave (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .spi_sclk      (spi_sclk),
     .spi_cs_n      (spi_cs_n),
     .spi_mosi      (spi_mosi),
@@ -208,6 +210,7 @@ module caisson_core #(
   config_regs u_config_regs (
     .clk                     (core_clk),
     .rst_n                   (core_rst_n),
+    .scan_en                 (scan_en),
     .reg_write               (reg_write),
     .reg_read                (reg_read),
     .reg_address             (reg_address),
@@ -299,6 +302,7 @@ module caisson_core #(
   mbist_ctrl u_mbist_ctrl (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .start_request        (mbist_start_request),
     .start_allowed       (mbist_start_allowed),
     .mbist_hold          (mbist_hold),
@@ -336,6 +340,7 @@ module caisson_core #(
   rmii_rx u_rmii_rx_a (
     .clk        (rmii_a_clk),
     .rst_n      (rmii_a_rst_n),
+    .scan_en    (scan_en),
     .crs_dv     (rmii_a_crs_dv),
     .rxd        (rmii_a_rxd),
     .rx_er      (rmii_a_rx_er),
@@ -346,6 +351,7 @@ module caisson_core #(
   rx_cdc_fifo u_rx_fifo_a (
     .write_clk   (rmii_a_clk),
     .write_rst_n (rmii_a_rst_n),
+    .scan_en     (scan_en),
     .write_valid (rmii_a_word_valid),
     .write_data  (rmii_a_word),
     .read_clk    (core_clk),
@@ -365,6 +371,7 @@ module caisson_core #(
   rmii_rx u_rmii_rx_b (
     .clk        (rmii_b_clk),
     .rst_n      (rmii_b_rst_n),
+    .scan_en    (scan_en),
     .crs_dv     (rmii_b_crs_dv),
     .rxd        (rmii_b_rxd),
     .rx_er      (rmii_b_rx_er),
@@ -375,6 +382,7 @@ module caisson_core #(
   rx_cdc_fifo u_rx_fifo_b (
     .write_clk   (rmii_b_clk),
     .write_rst_n (rmii_b_rst_n),
+    .scan_en     (scan_en),
     .write_valid (rmii_b_word_valid),
     .write_data  (rmii_b_word),
     .read_clk    (core_clk),
@@ -467,6 +475,7 @@ module caisson_core #(
   rx_frame u_rx_frame_a (
     .clk                 (core_clk),
     .rst_n               (port_a_rst_n),
+    .scan_en             (scan_en),
     .fifo_valid          (fifo_a_valid),
     .fifo_data           (fifo_a_data),
     .fifo_ready          (fifo_a_ready),
@@ -516,6 +525,7 @@ module caisson_core #(
   rx_frame u_rx_frame_b (
     .clk                 (core_clk),
     .rst_n               (port_b_rst_n),
+    .scan_en             (scan_en),
     .fifo_valid          (fifo_b_valid),
     .fifo_data           (fifo_b_data),
     .fifo_ready          (fifo_b_ready),
@@ -577,6 +587,7 @@ module caisson_core #(
   classifier u_classifier_a (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .classify_valid     (classify_valid_a),
     .classify_stream    (classify_stream_a),
     .classify_time      (classify_time_a),
@@ -600,6 +611,7 @@ module caisson_core #(
   classifier u_classifier_b (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .classify_valid     (classify_valid_b),
     .classify_stream    (classify_stream_b),
     .classify_time      (classify_time_b),
@@ -635,6 +647,7 @@ module caisson_core #(
   stream_counters u_counters_a (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .count_valid      (count_valid_a),
     .count_stream     (count_stream_a),
     .count_field      (count_field_a),
@@ -654,6 +667,7 @@ module caisson_core #(
   stream_counters u_counters_b (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .count_valid      (count_valid_b),
     .count_stream     (count_stream_b),
     .count_field      (count_field_b),
@@ -680,6 +694,7 @@ module caisson_core #(
   redundancy u_redundancy (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .port_reset_a       (port_reset_a),
     .port_reset_b       (port_reset_b),
     .lookup_valid_a     (lookup_valid_a),
@@ -736,6 +751,7 @@ module caisson_core #(
   ) u_dma (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .port_reset_a          (port_reset_a),
     .port_reset_b          (port_reset_b),
     .frame_open_a          (frame_open_a),
@@ -828,6 +844,7 @@ module caisson_core #(
   sram_2p_512x32 u_stage_a (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .write              (stage_a_write),
     .write_address      (stage_a_write_address),
     .write_data         (stage_a_write_data),
@@ -849,6 +866,7 @@ module caisson_core #(
   sram_2p_512x32 u_stage_b (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .write              (stage_b_write),
     .write_address      (stage_b_write_address),
     .write_data         (stage_b_write_data),
@@ -870,6 +888,7 @@ module caisson_core #(
   sram_1p_256x64 u_sched_a (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .enable             (sched_a_enable),
     .write              (sched_a_write),
     .address            (sched_a_address),
@@ -890,6 +909,7 @@ module caisson_core #(
   sram_1p_256x64 u_sched_b (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .enable             (sched_b_enable),
     .write              (sched_b_write),
     .address            (sched_b_address),
@@ -910,6 +930,7 @@ module caisson_core #(
   sram_1p_256x64 u_history (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .enable             (history_enable),
     .write              (history_write),
     .address            (history_address),
@@ -930,6 +951,7 @@ module caisson_core #(
   sram_1p_256x32 u_bufptr (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .enable             (bufptr_enable),
     .write              (bufptr_write),
     .address            (bufptr_address),
@@ -950,6 +972,7 @@ module caisson_core #(
   sram_1p_256x32 u_count_a (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .enable             (count_a_enable),
     .write              (count_a_write),
     .address            (count_a_address),
@@ -970,6 +993,7 @@ module caisson_core #(
   sram_1p_256x32 u_count_b (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .enable             (count_b_enable),
     .write              (count_b_write),
     .address            (count_b_address),

@@ -1,6 +1,7 @@
 module classifier (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        classify_valid,
   input  logic [7:0]  classify_stream,
   input  logic [22:0] classify_time,

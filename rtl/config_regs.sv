@@ -1,6 +1,7 @@
 module config_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_write,
   input  logic        reg_read,
   input  logic [6:0]  reg_address,

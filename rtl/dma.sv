@@ -3,6 +3,7 @@ module dma #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       port_reset_a,
   input  logic                       port_reset_b,
   input  logic                       frame_open_a,

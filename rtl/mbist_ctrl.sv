@@ -1,6 +1,7 @@
 module mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start_request,
   input  logic        start_allowed,
   output logic        mbist_hold,

@@ -1,6 +1,7 @@
 module redundancy (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        port_reset_a,
   input  logic        port_reset_b,
   input  logic        lookup_valid_a,

@@ -1,6 +1,7 @@
 module rmii_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        crs_dv,
   input  logic [1:0]  rxd,
   input  logic        rx_er,

@@ -1,6 +1,7 @@
 module rx_cdc_fifo (
   input  logic        write_clk,
   input  logic        write_rst_n,
+  input  logic        scan_en,
   input  logic        write_valid,
   input  logic [36:0] write_data,
   input  logic        read_clk,

@@ -1,6 +1,7 @@
 module rx_frame (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fifo_valid,
   input  logic [36:0] fifo_data,
   output logic        fifo_ready,

@@ -1,6 +1,7 @@
 module spi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,

@@ -1,6 +1,7 @@
 module sram_2p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,

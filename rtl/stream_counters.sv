@@ -1,6 +1,7 @@
 module stream_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        count_valid,
   input  logic [7:0]  count_stream,
   input  logic [1:0]  count_field,

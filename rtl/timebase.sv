@@ -1,6 +1,7 @@
 module timebase (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pps,
   output logic [22:0] time_now,
   output logic [31:0] seconds

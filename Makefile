@@ -9,6 +9,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/gating.mk
 include checks/checks.mk
 include tools/sim.mk
 include tb.mk

@@ -4,7 +4,7 @@
 GATING_BASE = 607b398
 GATING_DIR = $(BUILD)/gating
 GATING_UNITS = dma redundancy config_regs spi_slave rx_frame stream_counters classifier timebase \
-	rx_cdc_fifo rmii_rx mbist_ctrl host_port
+	rx_cdc_fifo rmii_rx mbist_ctrl sram_1p_256x32 sram_1p_256x64 sram_2p_512x32
 GATING_CELLS = $(IHP_CELLS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(SRAM_MACROS),$(IHP_CELLS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 GATING_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(GATING_CELLS)))
@@ -21,7 +21,9 @@ GATING_CLOCKS_timebase = clk
 GATING_CLOCKS_rx_cdc_fifo = write_clk, read_clk
 GATING_CLOCKS_rmii_rx = clk
 GATING_CLOCKS_mbist_ctrl = clk
-GATING_CLOCKS_host_port = clk
+GATING_CLOCKS_sram_1p_256x32 = clk
+GATING_CLOCKS_sram_1p_256x64 = clk
+GATING_CLOCKS_sram_2p_512x32 = clk
 
 .PHONY: gating-equivalence gating-base
 

@@ -107,27 +107,55 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
-# bond pads, abutting each pad's outer tab inside the 140 um kept to the die edge
-place_bondpad -bond $bond_pad_master u_pad_* -offset [list [expr {($pad_width - $bond_pad_size) / 2.0}] -$bond_pad_size]
+# Bond pads stand 5 um out from each pad's outer tab, inside the 140 um kept to the die edge, so
+# that each opening clears the pad cell's Activ by 13.1 um against the kit's recommended 11.2 um.
+place_bondpad -bond $bond_pad_master u_pad_* \
+  -offset [list [expr {($pad_width - $bond_pad_size) / 2.0}] [expr {-$bond_pad_size - $bond_pad_gap}]]
 remove_io_rows
 
 proc bond_pad_of {block pad} {
+  set gap [expr {$::bond_pad_gap * [$block getDbUnitsPerMicron]}]
   set box [$pad getBBox]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::bond_pad_master} {
       continue
     }
     set bond [$inst getBBox]
-    if {[$bond xMin] <= [$box xMax] && [$bond xMax] >= [$box xMin] && [$bond yMin] <= [$box yMax] && [$bond yMax] >= [$box yMin]} {
+    if {[$bond xMin] <= [$box xMax] + $gap && [$bond xMax] >= [$box xMin] - $gap
+        && [$bond yMin] <= [$box yMax] + $gap && [$bond yMax] >= [$box yMin] - $gap} {
       return $inst
     }
   }
   error "pad [$pad getName] has no bond pad"
 }
 
-# each bond pad on the net of the pad tab it abuts, and the chip's terminals on the bond pads
+# tab of a pad cell: its TopMetal2 pin shape along the cell's outer edge, in die coordinates
+proc pad_tab {pad} {
+  set width [expr {$::bond_pad_size * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set transform [$pad getTransform]
+  foreach mterm [[$pad getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set rect [$box getBox]
+        if {[[$box getTechLayer] getName] eq "TopMetal2" && [$box yMin] == 0 && [$rect dx] == $width} {
+          $transform apply $rect
+          return $rect
+        }
+      }
+    }
+  }
+  error "pad [$pad getName] has no tab on its outer edge"
+}
+
+# Each bond pad is on the net of its pad cell's tab, and each port's terminal sits on its bond pad.
+# The port nets are special, so that neither repair nor the router touches them: the bridges
+# below are their only wires.
+# Signals stay on Metal1 to Metal5, so a port's pin is a small Metal5 square at the bond pad's
+# centre. A pin over the whole pad is extracted against the pad's own obstructions above and
+# below it, 1.6 pF that the pad's joined metal stack does not have.
 set supply_of_pad {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
-set bond_pins {}
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set half_pin [expr {$port_pin_size * $dbu / 2}]
 foreach pad [$block getInsts] {
   if {![string match u_pad_* [$pad getName]] || ![[$pad getMaster] isPad]} {
     continue
@@ -137,53 +165,79 @@ foreach pad [$block getInsts] {
   set master [[$pad getMaster] getName]
   if {[dict exists $supply_of_pad $master]} {
     $bond_pin connect [$block findNet [dict get $supply_of_pad $master]]
-  } else {
-    set net [[$pad findITerm pad] getNet]
-    if {$net eq "NULL"} {
-      error "pad [$pad getName] has no net on its pad pin"
-    }
-    $bond_pin connect $net
-    lappend bond_pins [$bond getName]/pad
-  }
-}
-place_io_terminals [get_pins $bond_pins]
-
-# Signals stay on Metal1 to Metal5, so each port pin moves from the bond pad's TopMetal2 shape
-# to its Metal5 shape. The pin is a small square at the bond pad's centre, because a pin over the
-# whole pad is extracted against the pad's own obstructions above and below it, 1.6 pF that the
-# pad's joined metal stack does not have.
-set metal5 [[[ord::get_db] getTech] findLayer Metal5]
-set half_pin [expr {$port_pin_size * $dbu / 2}]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL"} {
     continue
   }
+  set net [[$pad findITerm pad] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+    error "pad [$pad getName] has no port net on its pad pin"
+  }
+  $bond_pin connect $net
+  set bterm [lindex [$net getBTerms] 0]
+  $net setSpecial
+  $bterm setSpecial
   foreach bpin [$bterm getBPins] {
-    set box [$bpin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set status [$bpin getPlacementStatus]
     odb::dbBPin_destroy $bpin
+  }
+  set box [$bond getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $metal5 [expr {$x - $half_pin}] [expr {$y - $half_pin}] [expr {$x + $half_pin}] [expr {$y + $half_pin}]
+  $bpin setPlacementStatus FIRM
+}
+
+# each supply net's terminal, with one pin on each of its bond pads on TopMetal2
+set top_metal [[[ord::get_db] getTech] findLayer TopMetal2]
+dict for {master net_name} $supply_of_pad {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getName] ne $master} {
+      continue
+    }
+    set bond [[bond_pad_of $block $pad] getBBox]
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $metal5 [expr {$x - $half_pin}] [expr {$y - $half_pin}] [expr {$x + $half_pin}] [expr {$y + $half_pin}]
-    $bpin setPlacementStatus $status
+    odb::dbBox_create $bpin $top_metal [$bond xMin] [$bond yMin] [$bond xMax] [$bond yMax]
+    $bpin setPlacementStatus FIRM
   }
 }
 
-# The terminal placement gives each supply net a terminal too, with one pin on each of its
-# bond pads on TopMetal2.
-dict for {master net_name} $supply_of_pad {
-  set bterm [$block findBTerm $net_name]
-  set pads 0
-  foreach pad [$block getInsts] {
-    if {[[$pad getMaster] getName] eq $master} {
-      incr pads
-    }
+# Each bridge fills the gap between a bond pad and its tab at the tab's full width. Metal2 is left
+# out, because the technology LEF limits it to 30 um of width and a bridge joined to the bond
+# pad's Metal2 would break that. Signal bridges stop at Metal5, the top layer for signal wires,
+# and the bond pad's and the pad cell's own vias join the layers above.
+set tech [[ord::get_db] getTech]
+foreach pad [$block getInsts] {
+  if {![string match u_pad_* [$pad getName]] || ![[$pad getMaster] isPad]} {
+    continue
   }
-  if {$bterm eq "NULL" || [llength [$bterm getBPins]] != $pads} {
-    error "supply $net_name has no terminal on each of its $pads bond pads"
+  set bond [[bond_pad_of $block $pad] getBBox]
+  set cell [$pad getBBox]
+  set tab [pad_tab $pad]
+  if {[$bond yMax] < [$cell yMin]} {
+    set bridge [list [$tab xMin] [$bond yMax] [$tab xMax] [$cell yMin]]
+  } elseif {[$bond yMin] > [$cell yMax]} {
+    set bridge [list [$tab xMin] [$cell yMax] [$tab xMax] [$bond yMin]]
+  } elseif {[$bond xMax] < [$cell xMin]} {
+    set bridge [list [$bond xMax] [$tab yMin] [$cell xMin] [$tab yMax]]
+  } else {
+    set bridge [list [$cell xMax] [$tab yMin] [$bond xMin] [$tab yMax]]
   }
-  $bterm setIoType INOUT
+  set net [[[bond_pad_of $block $pad] findITerm pad] getNet]
+  set layers [expr {[$net getSigType] in {POWER GROUND} ? $supply_bridge_layers : $signal_bridge_layers}]
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach name $layers {
+    odb::dbSBox_create $wire [$tech findLayer $name] {*}$bridge IOWIRE
+  }
 }
 
 # pads the plan does not list

@@ -15,6 +15,9 @@ set core_ring_space 40
 set supply_pad_gap 2
 set bond_pad_master bondpad_70x70
 set bond_pad_size 70
+set bond_pad_gap 5
+set signal_bridge_layers {Metal3 Metal4 Metal5}
+set supply_bridge_layers {Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set port_pin_size 10
 
 # pads by instance suffix, north and south from west to east, east and west from south to north

@@ -208,6 +208,65 @@ proc pad_domain {block name} {
   return $best
 }
 
+# A gated register is clocked from the top-level branch of its gate, and the stitch takes each
+# register's branch from its own quadrant. A core-clock gate whose registers lie in several
+# quadrants therefore gets a copy for each further quadrant, and each gate then stands at the
+# centre of its registers.
+proc split_gates {block mid_x mid_y} {
+  set db [ord::get_db]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact [dict values $::scan_gate_map] [[$inst getMaster] getName]] >= 0} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set groups [dict create]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
+        lassign [centre $inst] x y
+        set quadrant [expr {$y < $mid_y ? "s" : "n"}][expr {$x < $mid_x ? "w" : "e"}]
+        if {[clock_domain $inst] ne $::scan_core_clock} {
+          set quadrant local
+        }
+        dict lappend groups $quadrant $iterm
+      }
+    }
+    set first 1
+    dict for {quadrant iterms} $groups {
+      if {$first} {
+        set copy $gate
+        set first 0
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$quadrant"]
+        foreach pin {GATE SCE CLK} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gate getName]_${quadrant}_clock"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  puts "clock gates: [llength $gates], $copies copies for registers in further quadrants"
+}
+
 # Each chain starts on registers of its scan input's own clock domain, takes an equal slice of the
 # other scan cells from west to east, and ends on a host_data output register, so the register's
 # own Q is the scan output and no mux enters the output path.
@@ -258,6 +317,7 @@ proc scan_stitch {block chain_file} {
   }
   set mid_x [expr {$sum_x / $sinks}]
   set mid_y [expr {$sum_y / $sinks}]
+  split_gates $block $mid_x $mid_y
   foreach inst $cells {
     if {$domain($inst) ne $::scan_core_clock} {
       set branch($inst) $domain($inst)

@@ -111,7 +111,20 @@ check-kit-extra-rules:
 	python3 checks/drc_report.py "kit extra rules" $(CHECKS_DIR)/kit_extra_rules/maximal.lyrdb $(KIT_EXTRA_RULES) \
 		--kit-cell Pad.kR --def $(DEF)
 
-OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
+.PHONY: check-scan-lockup-bad
+
+# The lockup case takes a lockup latch between two core_clk registers out of a copy of the
+# definition, so that two registers on different top-level branches follow each other unlatched.
+check-scan-lockup-bad: scan-definition
+	@$(call require,scan lockups: no chain definition,$(SCAN_DEFINITION))
+	mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/unlatched_chain.py $(SCAN_DEFINITION) $(CHECKS_DIR)/scan_definition_unlatched.txt
+	! python3 checks/scan_chains.py $(CHECKS_DIR)/scan_definition_unlatched.txt /dev/null > $(CHECKS_DIR)/scan_lockup_bad.log
+	cat $(CHECKS_DIR)/scan_lockup_bad.log
+	grep -Eq '^FAIL scan chains: chain [0-9]+: no lockup latch between .* \(core_clk, branch ([a-z]+)\) and .* \(core_clk, branch [a-z]+\)' \
+		$(CHECKS_DIR)/scan_lockup_bad.log
+
+OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-lockup-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \
 	check-kit-antenna check-kit-antenna-bad
 

@@ -36,12 +36,12 @@ def read_definition(path):
             index, scan_in, scan_out, cells, lockups = words[1:]
             current = {"index": int(index), "in": scan_in, "out": scan_out,
                        "cells": int(cells), "lockups": int(lockups), "elements": []}
-        elif kind == "flop" and len(words) == 4 and current is not None \
+        elif kind == "flop" and len(words) == 5 and current is not None \
                 and words[2] in DOMAINS and words[3] in ("rise", "fall"):
-            current["elements"].append(("flop", words[1], words[2], words[3]))
-        elif kind == "lockup" and len(words) == 4 and current is not None \
+            current["elements"].append(("flop", words[1], words[2], words[3], words[4]))
+        elif kind == "lockup" and len(words) == 5 and current is not None \
                 and words[2] in DOMAINS and words[3] in ("low", "high"):
-            current["elements"].append(("lockup", words[1], words[2], words[3]))
+            current["elements"].append(("lockup", words[1], words[2], words[3], words[4]))
         elif kind == "end" and len(words) == 1 and current is not None:
             definition["chains"].append(current)
             current = None
@@ -54,11 +54,13 @@ def read_definition(path):
 
 # Shift cycles of a chain, one a rising-edge flop. A falling-edge flop passes its data on within
 # the cycle, but only straight behind a rising-edge flop, since a latch ahead of it opens just
-# as it samples.
+# as it samples. Two rising-edge flops in a row need a lockup latch between them wherever their
+# clocks leave the trunk on different top-level branches, whose arrivals may differ by more than
+# a shift path's hold margin.
 def shift_cycles(chain):
     cycles = 0
     previous = None
-    for kind, name, domain, edge in chain["elements"]:
+    for kind, name, domain, edge, branch in chain["elements"]:
         if kind == "flop" and edge == "rise":
             cycles += 1
         elif kind == "flop" and (previous is None or previous[0] != "flop" or previous[3] != "rise"):
@@ -66,10 +68,10 @@ def shift_cycles(chain):
         elif kind == "lockup" and edge != "low":
             fail("chain %d: lockup latch %s is open while its clock is high" % (chain["index"], name))
         if kind == "flop" and previous is not None and previous[0] == "flop" \
-                and previous[2] != domain and previous[3] == edge == "rise":
-            fail("chain %d: no lockup latch between %s (%s) and %s (%s)"
-                 % (chain["index"], previous[1], previous[2], name, domain))
-        previous = (kind, name, domain, edge)
+                and (previous[2], previous[4]) != (domain, branch) and previous[3] == edge == "rise":
+            fail("chain %d: no lockup latch between %s (%s, branch %s) and %s (%s, branch %s)"
+                 % (chain["index"], previous[1], previous[2], previous[4], name, domain, branch))
+        previous = (kind, name, domain, edge, branch)
     if previous is None or previous[0] != "flop":
         fail("chain %d does not end on a flop" % chain["index"])
     return cycles
@@ -124,10 +126,16 @@ def main():
                      % (len(chains), ", ".join(str(SCAN_INPUTS.index(chain["in"])) for chain in chains)))
         header.write("localparam int CHAIN_OUTPUT [%d] = '{%s};\n"
                      % (len(chains), ", ".join(str(SCAN_OUTPUTS.index(chain["out"])) for chain in chains)))
+    changes = 0
+    for chain in chains:
+        flops = [element for element in chain["elements"] if element[0] == "flop"]
+        changes += sum(1 for before, after in zip(flops, flops[1:])
+                       if (before[2], before[4]) != (after[2], after[4]))
     verdict = "PASS" if spread <= BALANCE else "FAIL"
     print("%s scan chain balance: %d chains of %d to %d flops, %.2f %% apart (limit %.0f %%), %d lockup latches"
+          " at %d changes of clock branch"
           % (verdict, len(chains), shortest, longest, 100 * spread, 100 * BALANCE,
-             sum(chain["lockups"] for chain in chains)))
+             sum(chain["lockups"] for chain in chains), changes))
     sys.exit(0 if verdict == "PASS" else 1)
 
 

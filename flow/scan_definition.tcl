@@ -47,17 +47,22 @@ proc source_port {net} {
   }
 }
 
-# Clock port and inversion count of a clock pin, through the tree's buffers and inverters, the
-# clock gates and, at each clock mux, the input that test_mode selects when test is 1.
+# Clock port, inversion count and top-level branch of a clock pin, through the tree's buffers and
+# inverters, the clock gates and, at each clock mux, the input that test_mode selects when test
+# is 1. The branch is the first of the trunk's branch buffers on the way.
 proc clock_source {inst pin test} {
   set net [pin_net $inst $pin]
   set inversions 0
+  set branch ""
   while 1 {
     set driver [[driver_of $net] getInst]
     set master [master_of $driver]
+    if {$branch eq "" && [regexp {^clock_branch_buffer_(.+)$} [$driver getName] -> name]} {
+      set branch $name
+    }
     switch -glob $master {
       sg13g2_IOPad* {
-        return [list [port_of_pad $driver] $inversions]
+        return [list [port_of_pad $driver] $inversions $branch]
       }
       sg13g2_buf_* {
         set net [pin_net $driver A]
@@ -83,14 +88,18 @@ proc clock_source {inst pin test} {
   }
 }
 
-# functional domain, and the edge of core_clk or the level at which a latch is open in test mode
+# functional domain, the edge of core_clk or the level at which a latch is open in test mode, and
+# the top-level branch of core_clk in test mode
 proc clock_of {inst pin} {
   lassign [clock_source $inst $pin 0] domain
-  lassign [clock_source $inst $pin 1] test_clock inversions
+  lassign [clock_source $inst $pin 1] test_clock inversions branch
   if {$test_clock ne $::scan_core_clock} {
     error "[$inst getName] takes $test_clock in test mode, not $::scan_core_clock"
   }
-  return [list $domain [expr {$inversions % 2}]]
+  if {$branch eq ""} {
+    error "clock of [$inst getName] passes no branch buffer of the trunk"
+  }
+  return [list $domain [expr {$inversions % 2}] $branch]
 }
 
 # Scan cells that a net feeds, through buffers and inverters. Each entry is the cell and the
@@ -177,12 +186,12 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     }
     dict set on_chain $inst $index
     if {[master_of $inst] eq $lockup_latch} {
-      lassign [clock_of $inst GATE_N] domain inverted
-      lappend lines "lockup [plain_name [$inst getName]] $domain [expr {$inverted ? "high" : "low"}]"
+      lassign [clock_of $inst GATE_N] domain inverted branch
+      lappend lines "lockup [plain_name [$inst getName]] $domain [expr {$inverted ? "high" : "low"}] $branch"
       incr lockups
     } else {
-      lassign [clock_of $inst CLK] domain inverted
-      lappend lines "flop [plain_name [$inst getName]] $domain [expr {$inverted ? "fall" : "rise"}]"
+      lassign [clock_of $inst CLK] domain inverted branch
+      lappend lines "flop [plain_name [$inst getName]] $domain [expr {$inverted ? "fall" : "rise"}] $branch"
       incr flops
     }
     set last $inst

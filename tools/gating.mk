@@ -39,24 +39,23 @@ $(GATING_DIR)/base/files.f:
 	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_DIR)/base
 	sed 's|^|$(GATING_DIR)/base/|' $(GATING_DIR)/base/rtl/files.f > $@
 
-# A unit whose clock gates are new has the test enable as a port that release 1.1 lacks: the proof
-# holds it low, and the release 1.1 form gets it as an unread input.
+# Both forms are synthesized alike, every register kept, and compared register by register. A
+# unit whose clock gates are new has the test enable as a port that release 1.1 lacks: the proof
+# holds it low, and the release 1.1 netlist gets it as an unread input. Where the RTL leaves a
+# value open (an x), each side is compared as synthesis settled it.
 $(GATING_DIR)/%/verdict.txt: $(GATING_DIR)/base/files.f $(RTL_FILES) tools/gating.mk tools/gating_synth.tcl tools/eqcheck_gating.yaml
 	rm -rf $(GATING_DIR)/$*/in $(GATING_DIR)/$*/eqcheck.log
 	mkdir -p $(GATING_DIR)/$*/in
-	gatesyn ref --top $* $(addprefix --lib ,$(GATING_CELLS)) --threads 4 --all-boxes \
-		-o $(GATING_DIR)/$*/in/base.v --findings $(GATING_DIR)/$*/in/base_findings.txt \
-		$$(cat $(GATING_DIR)/base/files.f) > $(GATING_DIR)/$*/base.log 2>&1 \
-		|| { tail -n 20 $(GATING_DIR)/$*/base.log; exit 1; }
-	TMPDIR=/tmp gatesyn tools/gating_synth.tcl $* $(GATING_DIR)/$*/in $(RTL_FILES) > $(GATING_DIR)/$*/gated.log 2>&1 \
-		|| { tail -n 20 $(GATING_DIR)/$*/gated.log; exit 1; }
+	TMPDIR=/tmp gatesyn tools/gating_synth.tcl $* $(GATING_DIR)/$*/in/base.v $$(cat $(GATING_DIR)/base/files.f) \
+		> $(GATING_DIR)/$*/base.log 2>&1 || { tail -n 20 $(GATING_DIR)/$*/base.log; exit 1; }
+	TMPDIR=/tmp gatesyn tools/gating_synth.tcl $* $(GATING_DIR)/$*/in/gated.v $(RTL_FILES) \
+		> $(GATING_DIR)/$*/gated.log 2>&1 || { tail -n 20 $(GATING_DIR)/$*/gated.log; exit 1; }
 	held=""; if grep -qw 'scan_en' $(GATING_DIR)/$*/in/gated.v; then held="scan_en: 0"; fi; \
 	if [ -n "$$held" ] && ! grep -qw 'scan_en' $(GATING_DIR)/$*/in/base.v; then \
 		sed -i -E '0,/^module $*\(/s//module $*(scan_en, /' $(GATING_DIR)/$*/in/base.v; \
 		sed -i -E '0,/^(\s*)(input|output)/s//\1input scan_en;\n\1\2/' $(GATING_DIR)/$*/in/base.v; \
 	fi; \
-	x_rule=free; if grep -qE $(EQ_X_FINDINGS) $(GATING_DIR)/$*/in/base_findings.txt; then x_rule=dont_care; fi; \
-	sed -e 's|@LIBERTY@|$(GATING_LIBERTY)|' -e 's|@CLOCKS@|$(GATING_CLOCKS_$*)|' -e "s|@GOLDEN_X@|$$x_rule|" \
+	sed -e 's|@LIBERTY@|$(GATING_LIBERTY)|' -e 's|@CLOCKS@|$(GATING_CLOCKS_$*)|' \
 		-e 's|@TOP@|$*|' -e "s|@HELD@|$$held|" tools/eqcheck_gating.yaml > $(GATING_DIR)/$*/job.yaml
 	(cd $$(realpath $(GATING_DIR)/$*) && eqcheck --config job.yaml > eqcheck.log 2>&1); status=$$?; \
 	verdict=$$(grep -m1 -E 'Verdict' $(GATING_DIR)/$*/eqcheck.log); \

@@ -1,5 +1,5 @@
 set top [lindex $argv 0]
-set out [lindex $argv 1]
+set netlist [lindex $argv 1]
 set sources [lrange $argv 2 end]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -17,5 +17,5 @@ set_design_rules -same_polarity
 
 read_rtl -top $top {*}$sources
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-synthesize -effort low -stages $out/stages
-write_netlist -flat -paths $out/gated.v
+synthesize -effort low
+write_netlist -flat -paths $netlist

@@ -92,6 +92,7 @@ module dma #(
   ) u_channel_a (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .port_reset          (port_reset_a),
     .frame_open          (frame_open_a),
     .frame_open_hold     (frame_open_hold_a),
@@ -132,6 +133,7 @@ module dma #(
   ) u_channel_b (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .port_reset          (port_reset_b),
     .frame_open          (frame_open_b),
     .frame_open_hold     (frame_open_hold_b),

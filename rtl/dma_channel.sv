@@ -4,6 +4,7 @@ module dma_channel #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       port_reset,
   input  logic                       frame_open,
   input  logic                       frame_open_hold,
@@ -219,17 +220,42 @@ module dma_channel #(
     end
   end
 
-  // descriptor fields
-  always_ff @(posedge clk) begin
-    if (frame_open) begin
-      entry_stream[tail] <= frame_open_stream;
-      entry_sequence[tail] <= frame_open_sequence;
-      entry_first[tail] <= frame_open_address;
-      entry_time[tail] <= frame_open_time;
+  // descriptor fields, written on open and on close through separate gates
+  logic [15:0] open_clk;
+  logic [15:0] close_clk;
+
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic open_enable;
+    logic close_enable;
+
+    // close_index decoded from tail so that the enable stays two gates deep
+    assign open_enable = frame_open & (tail == 4'(i));
+    assign close_enable = frame_close & (frame_open ? (tail == 4'(i)) : (tail == 4'(i + 1)));
+
+    clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (open_enable),
+      .test_enable (scan_en),
+      .gated_clk   (open_clk[i])
+    );
+
+    clock_gate u_close_gate (
+      .clk         (clk),
+      .enable      (close_enable),
+      .test_enable (scan_en),
+      .gated_clk   (close_clk[i])
+    );
+
+    always_ff @(posedge open_clk[i]) begin
+      entry_stream[i] <= frame_open_stream;
+      entry_sequence[i] <= frame_open_sequence;
+      entry_first[i] <= frame_open_address;
+      entry_time[i] <= frame_open_time;
     end
-    if (frame_close) begin
-      entry_status[close_index] <= frame_close_status;
-      entry_bytes[close_index] <= frame_close_bytes;
+
+    always_ff @(posedge close_clk[i]) begin
+      entry_status[i] <= frame_close_status;
+      entry_bytes[i] <= frame_close_bytes;
     end
   end
 

@@ -96,6 +96,7 @@ module host_tb #(
   ) u_dma (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (1'b0),
     .port_reset_a          (port_reset[0]),
     .port_reset_b          (port_reset[1]),
     .frame_open_a          (frame_open[0]),

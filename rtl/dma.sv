@@ -196,6 +196,7 @@ module dma #(
   ) u_completion (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .push_request_a       (push_request_a),
     .push_entry_a         (push_entry_a),
     .push_grant_a         (push_grant_a),

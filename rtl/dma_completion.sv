@@ -3,6 +3,7 @@ module dma_completion #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       push_request_a,
   input  logic [COMPLETION_BITS-1:0] push_entry_a,
   output logic                       push_grant_a,
@@ -48,10 +49,23 @@ module dma_completion #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // entry register, clocked only on a grant
+  logic push_enable;
+  logic push_clk;
+
+  assign push_enable = push_open & (push_request_a | push_request_b);
+
+  clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push_enable),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
     if (push_grant_a) begin
       cq_push_entry <= push_entry_a;
-    end else if (push_grant_b) begin
+    end else begin
       cq_push_entry <= push_entry_b;
     end
   end

@@ -441,9 +441,22 @@ module dma_channel #(
   // read data arrives two cycles after the request
   assign fifo_push = read_pipe[1];
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_word[fifo_write_pointer] <= stage_read_data;
+  logic [1:0] fifo_clk;
+
+  for (genvar i = 0; i < 2; i++) begin : g_fifo
+    logic write_enable;
+
+    assign write_enable = fifo_push & (fifo_write_pointer == 1'(i));
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk[i])
+    );
+
+    always_ff @(posedge fifo_clk[i]) begin
+      fifo_word[i] <= stage_read_data;
     end
   end
 

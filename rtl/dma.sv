@@ -171,6 +171,7 @@ module dma #(
   dma_bufptr u_bufptr (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .reserve_request_a (reserve_request_a),
     .reserve_stream_a  (reserve_stream_a),
     .reserve_done_a    (reserve_done_a),

@@ -1,6 +1,7 @@
 module dma_bufptr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reserve_request_a,
   input  logic [7:0]  reserve_stream_a,
   output logic        reserve_done_a,
@@ -64,15 +65,11 @@ module dma_bufptr (
       for_table <= 1'b0;
       for_b <= 1'b0;
       prefer_b <= 1'b0;
-      entry <= 32'd0;
       reserve_done_a <= 1'b0;
       reserve_done_b <= 1'b0;
-      reserve_block <= 21'd0;
       table_done <= 1'b0;
       bufptr_enable <= 1'b0;
       bufptr_write <= 1'b0;
-      bufptr_address <= 8'd0;
-      bufptr_write_data <= 32'd0;
     end else begin
       reserve_done_a <= 1'b0;
       reserve_done_b <= 1'b0;
@@ -85,14 +82,12 @@ module dma_bufptr (
           wait_count <= 2'd0;
           if (take_a && (!take_b || !prefer_b)) begin
             bufptr_enable <= 1'b1;
-            bufptr_address <= reserve_stream_a;
             for_table <= 1'b0;
             for_b <= 1'b0;
             prefer_b <= 1'b1;
             state <= READ_WAIT;
           end else if (take_b) begin
             bufptr_enable <= 1'b1;
-            bufptr_address <= reserve_stream_b;
             for_table <= 1'b0;
             for_b <= 1'b1;
             prefer_b <= 1'b0;
@@ -100,12 +95,9 @@ module dma_bufptr (
           end else if (take_table && table_write) begin
             bufptr_enable <= 1'b1;
             bufptr_write <= 1'b1;
-            bufptr_address <= table_index;
-            bufptr_write_data <= table_write_data;
             table_done <= 1'b1;
           end else if (take_table) begin
             bufptr_enable <= 1'b1;
-            bufptr_address <= table_index;
             for_table <= 1'b1;
             state <= READ_WAIT;
           end
@@ -119,7 +111,6 @@ module dma_bufptr (
               table_done <= 1'b1;
               state <= IDLE;
             end else begin
-              entry <= bufptr_read_data;
               state <= MODIFY;
             end
           end
@@ -128,8 +119,6 @@ module dma_bufptr (
         MODIFY: begin
           bufptr_enable <= 1'b1;
           bufptr_write <= 1'b1;
-          bufptr_write_data <= {slot_next, entry[23:0]};
-          reserve_block <= {1'b0, entry[19:0]} + {13'd0, slot};
           reserve_done_a <= !for_b;
           reserve_done_b <= for_b;
           state <= IDLE;
@@ -139,6 +128,89 @@ module dma_bufptr (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // SRAM address and write data, entry and block, each on its own gated clock
+  logic address_enable;
+  logic write_data_enable;
+  logic entry_enable;
+  logic block_enable;
+  logic address_clk;
+  logic write_data_clk;
+  logic entry_clk;
+  logic block_clk;
+
+  assign address_enable = (state == IDLE) & (take_a | take_b | take_table);
+  assign entry_enable = (state == READ_WAIT) & (wait_count == 2'd2) & ~for_table;
+  assign block_enable = (state == MODIFY);
+
+  // opened for any table write request, the load itself still waits for the reservations
+  assign write_data_enable = ((state == IDLE) & table_request & table_write) | (state == MODIFY);
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_enable),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bufptr_address <= 8'd0;
+    end else if (take_a && (!take_b || !prefer_b)) begin
+      bufptr_address <= reserve_stream_a;
+    end else if (take_b) begin
+      bufptr_address <= reserve_stream_b;
+    end else begin
+      bufptr_address <= table_index;
+    end
+  end
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bufptr_write_data <= 32'd0;
+    end else if (state == MODIFY) begin
+      bufptr_write_data <= {slot_next, entry[23:0]};
+    end else if (!take_a && !take_b && take_table) begin
+      bufptr_write_data <= table_write_data;
+    end
+  end
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= 32'd0;
+    end else begin
+      entry <= bufptr_read_data;
+    end
+  end
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve_block <= 21'd0;
+    end else begin
+      reserve_block <= {1'b0, entry[19:0]} + {13'd0, slot};
     end
   end
 

@@ -182,15 +182,31 @@ module dma_channel #(
   end
 
   // the length of a frame cut short by a port reset is what had been written
+  logic abort_enable;
+  logic abort_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_reset_seen <= 1'b0;
-      abort_bytes <= 11'd0;
     end else begin
       port_reset_seen <= port_reset;
-      if (port_reset && !port_reset_seen) begin
-        abort_bytes <= {write_pointer - first_address, 2'b00};
-      end
+    end
+  end
+
+  assign abort_enable = port_reset & ~port_reset_seen;
+
+  clock_gate u_abort_gate (
+    .clk         (clk),
+    .enable      (abort_enable),
+    .test_enable (scan_en),
+    .gated_clk   (abort_clk)
+  );
+
+  always_ff @(posedge abort_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_bytes <= 11'd0;
+    end else begin
+      abort_bytes <= {write_pointer - first_address, 2'b00};
     end
   end
 
@@ -323,17 +339,9 @@ module dma_channel #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      words_sent <= 9'd0;
       started <= 1'b0;
       aborted <= 1'b0;
-      block <= 21'd0;
       reserve_request <= 1'b0;
-      reserve_stream <= 8'd0;
-      chunk_count <= 4'd0;
-      last_index <= 5'd0;
-      chunk_offset <= 9'd0;
-      chunk_final <= 1'b0;
-      tail_bytes <= 2'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -342,7 +350,6 @@ module dma_channel #(
               state <= COMPLETE;
             end else if (chunk_words != 4'd0) begin
               reserve_request <= 1'b1;
-              reserve_stream <= head_stream;
               state <= RESERVE;
             end
           end
@@ -354,7 +361,6 @@ module dma_channel #(
           end
           if (reserve_done) begin
             reserve_request <= 1'b0;
-            block <= reserve_block;
             started <= 1'b1;
             state <= (aborted || port_reset) ? COMPLETE : CHUNK;
           end
@@ -367,12 +373,6 @@ module dma_channel #(
           end else if (head_failed || frame_done) begin
             state <= COMPLETE;
           end else if (chunk_start) begin
-            chunk_count <= chunk_words;
-            last_index <= {chunk_words, 1'b0} + 5'd2;
-            chunk_offset <= words_sent;
-            chunk_final <= closed_good && ({6'd0, chunk_words} == frame_left);
-            tail_bytes <= head_bytes[1:0];
-            words_sent <= words_sent + {5'd0, chunk_words};
             state <= RECORD;
           end
         end
@@ -399,7 +399,6 @@ module dma_channel #(
           if (push_grant) begin
             started <= 1'b0;
             aborted <= 1'b0;
-            words_sent <= 9'd0;
             state <= IDLE;
           end
         end
@@ -408,6 +407,91 @@ module dma_channel #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // a chunk can start only in CHUNK with a closed frame or at least nine words written
+  logic chunk_window;
+  logic reserve_enable;
+  logic block_enable;
+  logic words_enable;
+  logic reserve_clk;
+  logic block_clk;
+  logic chunk_clk;
+  logic words_clk;
+
+  assign chunk_window = (state == CHUNK) & (closed_good | (written >= 9'd9));
+  assign reserve_enable = (state == IDLE) & settled;
+  assign block_enable = (state == RESERVE) & reserve_done;
+  assign words_enable = chunk_window | (state == COMPLETE);
+
+  clock_gate u_reserve_gate (
+    .clk         (clk),
+    .enable      (reserve_enable),
+    .test_enable (scan_en),
+    .gated_clk   (reserve_clk)
+  );
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_enable),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_window),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clk)
+  );
+
+  clock_gate u_words_gate (
+    .clk         (clk),
+    .enable      (words_enable),
+    .test_enable (scan_en),
+    .gated_clk   (words_clk)
+  );
+
+  always_ff @(posedge reserve_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve_stream <= 8'd0;
+    end else if (!port_reset && !head_cancel && !head_hold && !head_failed && (chunk_words != 4'd0)) begin
+      reserve_stream <= head_stream;
+    end
+  end
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block <= 21'd0;
+    end else begin
+      block <= reserve_block;
+    end
+  end
+
+  always_ff @(posedge chunk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_count <= 4'd0;
+      last_index <= 5'd0;
+      chunk_offset <= 9'd0;
+      chunk_final <= 1'b0;
+      tail_bytes <= 2'd0;
+    end else if (chunk_start) begin
+      chunk_count <= chunk_words;
+      last_index <= {chunk_words, 1'b0} + 5'd2;
+      chunk_offset <= words_sent;
+      chunk_final <= closed_good && ({6'd0, chunk_words} == frame_left);
+      tail_bytes <= head_bytes[1:0];
+    end
+  end
+
+  always_ff @(posedge words_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_sent <= 9'd0;
+    end else if ((state == COMPLETE) && push_grant) begin
+      words_sent <= 9'd0;
+    end else if (chunk_start) begin
+      words_sent <= words_sent + {5'd0, chunk_words};
     end
   end
 
@@ -420,21 +504,55 @@ module dma_channel #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_read <= 1'b0;
-      stage_read_address <= 9'd0;
-      read_address <= 9'd0;
-      reads_left <= 4'd0;
       read_pipe <= 2'd0;
     end else begin
       stage_read <= read_issue;
       read_pipe <= {read_pipe[0], stage_read};
-      if (chunk_start) begin
-        read_address <= next_address;
-        reads_left <= chunk_words;
-      end else if (read_issue) begin
-        stage_read_address <= read_address;
-        read_address <= read_address + 9'd1;
-        reads_left <= reads_left - 4'd1;
-      end
+    end
+  end
+
+  logic reads_pending;
+  logic read_enable;
+  logic address_enable;
+  logic read_clk;
+  logic address_clk;
+
+  assign reads_pending = (state == RECORD) & (reads_left != 4'd0);
+  assign read_enable = chunk_window | reads_pending;
+  assign address_enable = reads_pending & ~zero_mode;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= 9'd0;
+      reads_left <= 4'd0;
+    end else if (chunk_start) begin
+      read_address <= next_address;
+      reads_left <= chunk_words;
+    end else if (read_issue) begin
+      read_address <= read_address + 9'd1;
+      reads_left <= reads_left - 4'd1;
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_read_address <= 9'd0;
+    end else if (read_issue) begin
+      stage_read_address <= read_address;
     end
   end
 
@@ -528,17 +646,11 @@ module dma_channel #(
     if (!rst_n) begin
       record_valid <= 1'b0;
       record_start <= 1'b0;
-      record_last <= 1'b0;
-      record_data <= 16'h0000;
-      load_index <= 5'd0;
       zero_mode <= 1'b0;
     end else begin
       if (chunk_start) begin
         record_valid <= 1'b1;
         record_start <= 1'b1;
-        record_last <= 1'b0;
-        record_data <= {4'h1, 7'h00, chunk_words, 1'b0};
-        load_index <= 5'd1;
         zero_mode <= 1'b0;
       end else if (withdraw) begin
         record_valid <= 1'b0;
@@ -551,9 +663,6 @@ module dma_channel #(
         if (beat_load) begin
           record_valid <= 1'b1;
           record_start <= 1'b0;
-          record_last <= (load_index == last_index);
-          record_data <= beat;
-          load_index <= load_index + 5'd1;
         end else if (record_pop) begin
           record_valid <= 1'b0;
           record_start <= 1'b0;
@@ -562,22 +671,66 @@ module dma_channel #(
     end
   end
 
+  logic beat_enable;
+  logic beat_clk;
+
+  assign beat_enable = chunk_window | (state == RECORD);
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_last <= 1'b0;
+      record_data <= 16'h0000;
+      load_index <= 5'd0;
+    end else if (chunk_start) begin
+      record_last <= 1'b0;
+      record_data <= {4'h1, 7'h00, chunk_words, 1'b0};
+      load_index <= 5'd1;
+    end else if (beat_load) begin
+      record_last <= (load_index == last_index);
+      record_data <= beat;
+      load_index <= load_index + 5'd1;
+    end
+  end
+
   // end of the newest closed frame, taken two cycles after its close so that its last word is counted
   logic [1:0] close_delay;
   logic [8:0] close_pointer;
+  logic       pointer_enable;
+  logic       pointer_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_delay <= 2'd0;
-      close_pointer <= 9'd0;
     end else if (port_reset) begin
       close_delay <= 2'd0;
-      close_pointer <= 9'd0;
     end else begin
       close_delay <= {close_delay[0], frame_close};
-      if (close_delay[1]) begin
-        close_pointer <= stage_write_pointer;
-      end
+    end
+  end
+
+  assign pointer_enable = port_reset | close_delay[1];
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_pointer <= 9'd0;
+    end else if (port_reset) begin
+      close_pointer <= 9'd0;
+    end else begin
+      close_pointer <= stage_write_pointer;
     end
   end
 

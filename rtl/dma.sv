@@ -224,6 +224,7 @@ module dma #(
   dma_arbiter u_arbiter (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .source_valid (source_valid),
     .source_start (source_start),
     .source_last  (source_last),

@@ -1,6 +1,7 @@
 module dma_arbiter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [2:0]       source_valid,
   input  logic [2:0]       source_start,
   input  logic [2:0]       source_last,
@@ -81,7 +82,6 @@ module dma_arbiter (
       owner <= 2'd0;
       last_owner <= 2'd2;
       beat_valid <= 1'b0;
-      beat_data <= 16'h0000;
     end else begin
       if (choose) begin
         owner_valid <= 1'b1;
@@ -93,10 +93,27 @@ module dma_arbiter (
 
       if (transfer) begin
         beat_valid <= 1'b1;
-        beat_data <= source_data[owner];
       end else if (beat_ready) begin
         beat_valid <= 1'b0;
       end
+    end
+  end
+
+  // transfer waits on beat_ready, which is not a register, so the gate opens for the whole record
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (owner_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_data <= 16'h0000;
+    end else if (transfer) begin
+      beat_data <= source_data[owner];
     end
   end
 

@@ -164,24 +164,55 @@ module dma_completion #(
     if (!rst_n) begin
       record_valid <= 1'b0;
       record_start <= 1'b0;
+    end else if (beat_load) begin
+      record_valid <= 1'b1;
+      record_start <= (load_index == 4'd0);
+    end else if (record_pop) begin
+      record_valid <= 1'b0;
+      record_start <= 1'b0;
+    end
+  end
+
+  // beats and the index, gated on a record under way or an entry waiting
+  logic beat_enable;
+  logic index_enable;
+  logic beat_clk;
+  logic index_clk;
+
+  assign beat_enable = (load_index != 4'd0) | cq_valid;
+  assign index_enable = (load_index == 4'd10);
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_enable),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       record_last <= 1'b0;
       record_data <= 16'h0000;
       load_index <= 4'd0;
+    end else if (beat_load) begin
+      record_last <= (load_index == 4'd10);
+      record_data <= beat;
+      load_index <= (load_index == 4'd10) ? 4'd0 : load_index + 4'd1;
+    end
+  end
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
       index <= 15'd0;
-    end else begin
-      if (beat_load) begin
-        record_valid <= 1'b1;
-        record_start <= (load_index == 4'd0);
-        record_last <= (load_index == 4'd10);
-        record_data <= beat;
-        load_index <= (load_index == 4'd10) ? 4'd0 : load_index + 4'd1;
-      end else if (record_pop) begin
-        record_valid <= 1'b0;
-        record_start <= 1'b0;
-      end
-      if (cq_pop) begin
-        index <= index + 15'd1;
-      end
+    end else if (cq_pop) begin
+      index <= index + 15'd1;
     end
   end
 

@@ -511,6 +511,7 @@ module dma_channel #(
     end
   end
 
+  // read addresses
   logic reads_pending;
   logic read_enable;
   logic address_enable;
@@ -671,6 +672,7 @@ module dma_channel #(
     end
   end
 
+  // beat registers
   logic beat_enable;
   logic beat_clk;
 

@@ -92,6 +92,7 @@ module dma #(
   ) u_channel_a (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .port_reset          (port_reset_a),
     .frame_open          (frame_open_a),
     .frame_open_hold     (frame_open_hold_a),
@@ -132,6 +133,7 @@ module dma #(
   ) u_channel_b (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .port_reset          (port_reset_b),
     .frame_open          (frame_open_b),
     .frame_open_hold     (frame_open_hold_b),
@@ -169,6 +171,7 @@ module dma #(
   dma_bufptr u_bufptr (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .reserve_request_a (reserve_request_a),
     .reserve_stream_a  (reserve_stream_a),
     .reserve_done_a    (reserve_done_a),
@@ -194,6 +197,7 @@ module dma #(
   ) u_completion (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .push_request_a       (push_request_a),
     .push_entry_a         (push_entry_a),
     .push_grant_a         (push_grant_a),
@@ -220,6 +224,7 @@ module dma #(
   dma_arbiter u_arbiter (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .source_valid (source_valid),
     .source_start (source_start),
     .source_last  (source_last),

@@ -3,6 +3,7 @@ module dma_completion #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       push_request_a,
   input  logic [COMPLETION_BITS-1:0] push_entry_a,
   output logic                       push_grant_a,
@@ -48,10 +49,23 @@ module dma_completion #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // entry register, clocked only on a grant
+  logic push_enable;
+  logic push_clk;
+
+  assign push_enable = push_open & (push_request_a | push_request_b);
+
+  clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push_enable),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
     if (push_grant_a) begin
       cq_push_entry <= push_entry_a;
-    end else if (push_grant_b) begin
+    end else begin
       cq_push_entry <= push_entry_b;
     end
   end
@@ -150,24 +164,55 @@ module dma_completion #(
     if (!rst_n) begin
       record_valid <= 1'b0;
       record_start <= 1'b0;
+    end else if (beat_load) begin
+      record_valid <= 1'b1;
+      record_start <= (load_index == 4'd0);
+    end else if (record_pop) begin
+      record_valid <= 1'b0;
+      record_start <= 1'b0;
+    end
+  end
+
+  // beats and the index, gated on a record under way or an entry waiting
+  logic beat_enable;
+  logic index_enable;
+  logic beat_clk;
+  logic index_clk;
+
+  assign beat_enable = (load_index != 4'd0) | cq_valid;
+  assign index_enable = (load_index == 4'd10);
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_enable),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       record_last <= 1'b0;
       record_data <= 16'h0000;
       load_index <= 4'd0;
+    end else if (beat_load) begin
+      record_last <= (load_index == 4'd10);
+      record_data <= beat;
+      load_index <= (load_index == 4'd10) ? 4'd0 : load_index + 4'd1;
+    end
+  end
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
       index <= 15'd0;
-    end else begin
-      if (beat_load) begin
-        record_valid <= 1'b1;
-        record_start <= (load_index == 4'd0);
-        record_last <= (load_index == 4'd10);
-        record_data <= beat;
-        load_index <= (load_index == 4'd10) ? 4'd0 : load_index + 4'd1;
-      end else if (record_pop) begin
-        record_valid <= 1'b0;
-        record_start <= 1'b0;
-      end
-      if (cq_pop) begin
-        index <= index + 15'd1;
-      end
+    end else if (cq_pop) begin
+      index <= index + 15'd1;
     end
   end
 

@@ -157,6 +157,7 @@ module control_tb;
   timebase u_timebase (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
+    .scan_en  (1'b0),
     .pps      (pps),
     .time_now (time_now),
     .seconds  (seconds)
@@ -165,6 +166,7 @@ module control_tb;
   spi_slave u_spi_slave (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (1'b0),
     .spi_sclk       (spi_sclk),
     .spi_cs_n       (spi_cs_n),
     .spi_mosi       (spi_mosi),
@@ -179,6 +181,7 @@ module control_tb;
   config_regs u_config_regs (
     .clk                     (core_clk),
     .rst_n                   (core_rst_n),
+    .scan_en                 (1'b0),
     .reg_write               (reg_write),
     .reg_read                (reg_read),
     .reg_address             (reg_address),
@@ -250,6 +253,7 @@ module control_tb;
   mbist_ctrl u_mbist_ctrl (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (1'b0),
     .start_request      (mbist_start_request),
     .start_allowed     (mbist_start_allowed),
     .mbist_hold        (mbist_hold),
@@ -275,7 +279,7 @@ module control_tb;
 
   // memories, functional ports idle except staging buffer A and the buffer pointers
   sram_2p_512x32 u_stage_a (
-    .clk (core_clk), .rst_n (core_rst_n),
+    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
     .write (stage_write), .write_address (stage_write_address), .write_data (stage_write_data),
     .read (stage_read), .read_address (stage_read_address), .read_data (stage_a_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
@@ -285,7 +289,7 @@ module control_tb;
   );
 
   sram_2p_512x32 u_stage_b (
-    .clk (core_clk), .rst_n (core_rst_n),
+    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
     .write (1'b0), .write_address (9'd0), .write_data (32'd0),
     .read (1'b0), .read_address (9'd0), .read_data (stage_b_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
@@ -295,7 +299,7 @@ module control_tb;
   );
 
   sram_1p_256x64 u_sched_a (
-    .clk (core_clk), .rst_n (core_rst_n),
+    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
     .enable (1'b0), .write (1'b0), .address (8'd0), .write_data (64'd0), .read_data (sched_a_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
     .mbist_write (mbist_write), .mbist_data (mbist_data), .mbist_address (mbist_address),
@@ -304,7 +308,7 @@ module control_tb;
   );
 
   sram_1p_256x64 u_sched_b (
-    .clk (core_clk), .rst_n (core_rst_n),
+    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
     .enable (1'b0), .write (1'b0), .address (8'd0), .write_data (64'd0), .read_data (sched_b_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
     .mbist_write (mbist_write), .mbist_data (mbist_data), .mbist_address (mbist_address),
@@ -313,7 +317,7 @@ module control_tb;
   );
 
   sram_1p_256x64 u_history (
-    .clk (core_clk), .rst_n (core_rst_n),
+    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
     .enable (1'b0), .write (1'b0), .address (8'd0), .write_data (64'd0), .read_data (history_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
     .mbist_write (mbist_write), .mbist_data (mbist_data), .mbist_address (mbist_address),
@@ -322,7 +326,7 @@ module control_tb;
   );
 
   sram_1p_256x32 u_bufptr (
-    .clk (core_clk), .rst_n (core_rst_n),
+    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
     .enable (bufptr_enable), .write (bufptr_write), .address (bufptr_address),
     .write_data (bufptr_write_data), .read_data (bufptr_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
@@ -332,7 +336,7 @@ module control_tb;
   );
 
   sram_1p_256x32 u_count_a (
-    .clk (core_clk), .rst_n (core_rst_n),
+    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
     .enable (1'b0), .write (1'b0), .address (8'd0), .write_data (32'd0), .read_data (count_a_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
     .mbist_write (mbist_write), .mbist_data (mbist_data), .mbist_address (mbist_address),
@@ -341,7 +345,7 @@ module control_tb;
   );
 
   sram_1p_256x32 u_count_b (
-    .clk (core_clk), .rst_n (core_rst_n),
+    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
     .enable (1'b0), .write (1'b0), .address (8'd0), .write_data (32'd0), .read_data (count_b_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
     .mbist_write (mbist_write), .mbist_data (mbist_data), .mbist_address (mbist_address),

@@ -38,6 +38,7 @@ module redundancy_tb;
   redundancy dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .port_reset_a(port_reset[0]),
     .port_reset_b(port_reset[1]),
     .lookup_valid_a(lookup_valid[0]),

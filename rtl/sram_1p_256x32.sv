@@ -28,6 +28,7 @@ module sram_1p_256x32 (
   logic [7:0]  bist_address;
   logic        bist_data;
   logic        bist_read_capture;
+  logic        read_clk;
 
   assign memory_enable = enable && !mbist_hold;
 
@@ -79,16 +80,27 @@ module sram_1p_256x32 (
     .mbist_fail_address   (mbist_fail_address)
   );
 
-  // read data register, straight from the macro output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      read_data    <= '0;
     end else begin
       read_pending <= memory_enable && !write;
-      if (read_pending || bist_read_capture) begin
-        read_data <= macro_read_data;
-      end
+    end
+  end
+
+  // read data register, straight from the macro output, clocked only when a read returns
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending || bist_read_capture),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_read_data;
     end
   end
 

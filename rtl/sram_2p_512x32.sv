@@ -33,6 +33,7 @@ module sram_2p_512x32 (
   logic [8:0]  bist_address;
   logic        bist_data;
   logic        bist_read_capture;
+  logic        read_clk;
   logic        bist_read_port_a;
   logic        any_enable;
 
@@ -108,16 +109,27 @@ module sram_2p_512x32 (
   // data-to-output delay of this mux adds to the 6.6 ns access time
   assign macro_read_data = bist_read_port_a ? macro_read_data_a : macro_read_data_b;
 
-  // read data register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      read_data    <= '0;
     end else begin
       read_pending <= read_enable;
-      if (read_pending || bist_read_capture) begin
-        read_data <= macro_read_data;
-      end
+    end
+  end
+
+  // read data register, clocked only when a read returns
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending || bist_read_capture),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_read_data;
     end
   end
 

@@ -203,6 +203,16 @@ module redundancy (
   logic             granted;
   logic             winner;
 
+  // gate enables and gated clocks
+  logic             table_read_enable;
+  logic             history_data_enable;
+  logic             history_address_enable;
+  logic             check_enable;
+  logic             table_read_clk;
+  logic             history_data_clk;
+  logic             history_address_clk;
+  logic             check_clk;
+
   // same-stream bypass: the write presented now, then the one presented last cycle
   always_comb begin
     if (history_enable && history_write && history_address == check_stream) begin
@@ -434,14 +444,8 @@ module redundancy (
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
         request_state[p] <= REQUEST_IDLE;
-        request_stream[p] <= 8'd0;
-        request_number[p] <= 16'd0;
         tentative_state[p] <= TENTATIVE_FREE;
-        tentative_stream[p] <= 8'd0;
-        tentative_number[p] <= 16'd0;
         held_state[p] <= HELD_FREE;
-        held_stream[p] <= 8'd0;
-        held_number[p] <= 16'd0;
         owner[p] <= OWNER_NONE;
         decision[p] <= DROP_DUPLICATE;
       end
@@ -453,12 +457,9 @@ module redundancy (
       last_lookup <= 1'b1;
       slot_port <= 3'b000;
       slot_from_held <= 3'b000;
-      check_stream <= 8'd0;
-      check_number <= 16'd0;
       history_enable <= 1'b0;
       history_write <= 1'b0;
-      history_address <= 8'd0;
-      history_write_data <= 64'd0;
+      history_write_data[63:49] <= 15'd0;
       previous_write_valid <= 1'b0;
       previous_write_address <= 8'd0;
       previous_write_data <= '0;
@@ -467,24 +468,15 @@ module redundancy (
       held_cancel <= 2'b00;
       table_busy <= 1'b0;
       table_done <= 1'b0;
-      table_read_data <= 64'd0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         request_state[p] <= next_request_state[p];
-        request_stream[p] <= next_request_stream[p];
-        request_number[p] <= next_request_number[p];
         tentative_state[p] <= next_tentative_state[p];
-        tentative_stream[p] <= next_tentative_stream[p];
-        tentative_number[p] <= next_tentative_number[p];
         held_state[p] <= next_held_state[p];
         owner[p] <= next_owner[p];
         if (next_decision_valid[p]) begin
           decision[p] <= verdict;
         end
-      end
-      if (check_valid && verdict == HOLD) begin
-        held_stream[check_port] <= check_stream;
-        held_number[check_port] <= check_number;
       end
 
       slot_kind[0] <= next_slot_kind;
@@ -492,8 +484,6 @@ module redundancy (
       slot_kind[2] <= slot_kind[1];
       slot_port <= {slot_port[1:0], next_slot_port};
       slot_from_held <= {slot_from_held[1:0], next_slot_from_held};
-      check_stream <= next_check_stream;
-      check_number <= next_check_number;
       last_lookup <= next_last_lookup;
 
       end_pending <= end_valid & ~port_reset;
@@ -501,8 +491,7 @@ module redundancy (
 
       history_enable <= next_history_enable;
       history_write <= next_history_write;
-      history_address <= next_history_address;
-      history_write_data <= {15'd0, next_history_data};
+      history_write_data[63:49] <= 15'd0;
       previous_write_valid <= history_enable && history_write;
       previous_write_address <= history_address;
       previous_write_data <= history_write_data[48:0];
@@ -512,8 +501,161 @@ module redundancy (
       held_cancel <= cancel_now;
       table_busy <= next_table_busy;
       table_done <= next_table_done;
-      if (slot_kind[2] == SLOT_TABLE_READ) begin
-        table_read_data <= history_read_data;
+    end
+  end
+
+  // table read data
+  assign table_read_enable = slot_kind[2] == SLOT_TABLE_READ;
+
+  clock_gate u_table_read_gate (
+    .clk         (clk),
+    .enable      (table_read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_read_clk)
+  );
+
+  always_ff @(posedge table_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_read_data <= 64'd0;
+    end else begin
+      table_read_data <= history_read_data;
+    end
+  end
+
+  // history write data, changed by a commit or a table write. The grant of a table write is too
+  // deep for a gate enable, so the gate opens on any table write request and the hold stays in
+  // next_history_data. The upper 15 bits are always zero and stay on the free clock.
+  assign history_data_enable = slot_kind[2] == SLOT_COMMIT
+    || (table_request && table_write && !table_busy && !table_done);
+
+  clock_gate u_history_data_gate (
+    .clk         (clk),
+    .enable      (history_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (history_data_clk)
+  );
+
+  always_ff @(posedge history_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_write_data[48:0] <= '0;
+    end else begin
+      history_write_data[48:0] <= next_history_data;
+    end
+  end
+
+  // history address, opened by every request that can win the slot
+  assign history_address_enable = slot_kind[2] == SLOT_COMMIT
+    || request_state[0] == REQUEST_PENDING
+    || request_state[1] == REQUEST_PENDING
+    || tentative_state[0] == TENTATIVE_QUEUED
+    || tentative_state[1] == TENTATIVE_QUEUED
+    || held_state[0] == HELD_QUEUED
+    || held_state[1] == HELD_QUEUED
+    || (table_request && !table_busy && !table_done);
+
+  clock_gate u_history_address_gate (
+    .clk         (clk),
+    .enable      (history_address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (history_address_clk)
+  );
+
+  always_ff @(posedge history_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_address <= 8'd0;
+    end else begin
+      history_address <= next_history_address;
+    end
+  end
+
+  // stream and number under check
+  assign check_enable = slot_kind[1] == SLOT_LOOKUP || slot_kind[1] == SLOT_COMMIT;
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_enable),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_stream <= 8'd0;
+      check_number <= 16'd0;
+    end else begin
+      check_stream <= next_check_stream;
+      check_number <= next_check_number;
+    end
+  end
+
+  // per-port records. A verdict is too deep for a gate enable, so the tentative and held records
+  // open on every lookup that returns for their port and the load condition stays inside.
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    logic lookup_return;
+    logic request_enable;
+    logic tentative_enable;
+    logic request_clk;
+    logic tentative_clk;
+    logic held_clk;
+
+    assign lookup_return = slot_kind[2] == SLOT_LOOKUP && slot_port[2] == 1'(p);
+
+    // request
+    assign request_enable = lookup_valid[p];
+
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (request_enable),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_stream[p] <= 8'd0;
+        request_number[p] <= 16'd0;
+      end else begin
+        request_stream[p] <= next_request_stream[p];
+        request_number[p] <= next_request_number[p];
+      end
+    end
+
+    // tentative copy, also taken over from a held copy when the other port fails
+    assign tentative_enable = lookup_return
+      || (held_state[p] == HELD_WAIT && (end_pending[1 - p] || port_reset[1 - p]));
+
+    clock_gate u_tentative_gate (
+      .clk         (clk),
+      .enable      (tentative_enable),
+      .test_enable (scan_en),
+      .gated_clk   (tentative_clk)
+    );
+
+    always_ff @(posedge tentative_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tentative_stream[p] <= 8'd0;
+        tentative_number[p] <= 16'd0;
+      end else begin
+        tentative_stream[p] <= next_tentative_stream[p];
+        tentative_number[p] <= next_tentative_number[p];
+      end
+    end
+
+    // held copy
+    clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (lookup_return),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_stream[p] <= 8'd0;
+        held_number[p] <= 16'd0;
+      end else if (check_valid && verdict == HOLD && check_port == 1'(p)) begin
+        held_stream[p] <= check_stream;
+        held_number[p] <= check_number;
       end
     end
   end

@@ -2,10 +2,16 @@
 # compile-and-run command, taking -f FILE_LIST and --top NAME.
 
 REDUNDANCY_BUILD := build/redundancy/unit
+REDUNDANCY_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 REDUNDANCY_SOURCES := \
+	rtl/clock_gate.sv \
 	rtl/redundancy.sv \
 	tests/unit/redundancy_tb.sv
+
+REDUNDANCY_MODELS := \
+	$(REDUNDANCY_CELLS)/sg13g2_stdcell.v \
+	$(REDUNDANCY_CELLS)/sg13g2_udp.v
 
 REDUNDANCY_PASS := ^redundancy: [0-9]+ passed, 0 failed$$
 
@@ -15,7 +21,7 @@ unit-redundancy: unit-redundancy-verilator unit-redundancy-sim unit-redundancy-p
 
 $(REDUNDANCY_BUILD)/redundancy.f: $(REDUNDANCY_SOURCES) tests/unit/redundancy.mk
 	mkdir -p $(REDUNDANCY_BUILD)
-	printf '%s\n' $(REDUNDANCY_SOURCES) > $@
+	printf '%s\n' +define+FUNCTIONAL $(REDUNDANCY_MODELS) $(REDUNDANCY_SOURCES) > $@
 
 $(REDUNDANCY_BUILD)/obj/Vredundancy_tb: $(REDUNDANCY_BUILD)/redundancy.f
 	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \

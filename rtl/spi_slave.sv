@@ -25,6 +25,12 @@ module spi_slave (
   logic        command_write;
   logic [31:0] shift_in;
   logic [31:0] shift_out;
+  logic        shift_in_enable;
+  logic        command_enable;
+  logic        shift_out_enable;
+  logic        shift_in_clk;
+  logic        command_clk;
+  logic        shift_out_clk;
 
   // pin synchronizers
   sync_2ff u_sclk_sync (
@@ -77,12 +83,9 @@ module spi_slave (
   // command byte, then 32 data bits, most significant first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bit_count     <= 6'd0;
-      shift_in      <= 32'd0;
-      command_write <= 1'b0;
-      reg_address   <= 7'd0;
-      reg_write     <= 1'b0;
-      reg_read      <= 1'b0;
+      bit_count <= 6'd0;
+      reg_write <= 1'b0;
+      reg_read  <= 1'b0;
     end else begin
       reg_write <= 1'b0;
       reg_read  <= 1'b0;
@@ -90,11 +93,8 @@ module spi_slave (
         bit_count <= 6'd0;
       end else if (sclk_rise && bit_count != 6'd40) begin
         bit_count <= bit_count + 6'd1;
-        shift_in  <= {shift_in[30:0], mosi_synced};
         if (bit_count == 6'd7) begin
-          command_write <= shift_in[6];
-          reg_address   <= {shift_in[5:0], mosi_synced};
-          reg_read      <= !shift_in[6];
+          reg_read <= !shift_in[6];
         end
         if (bit_count == 6'd39) begin
           reg_write <= command_write;
@@ -103,20 +103,77 @@ module spi_slave (
     end
   end
 
+  // input shift register
+  assign shift_in_enable = selected && sclk_rise && bit_count != 6'd40;
+
+  clock_gate u_shift_in_gate (
+    .clk         (clk),
+    .enable      (shift_in_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shift_in_clk)
+  );
+
+  always_ff @(posedge shift_in_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_in <= 32'd0;
+    end else begin
+      shift_in <= {shift_in[30:0], mosi_synced};
+    end
+  end
+
+  // command and address
+  assign command_enable = selected && sclk_rise && bit_count == 6'd7;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_write <= 1'b0;
+      reg_address   <= 7'd0;
+    end else begin
+      command_write <= shift_in[6];
+      reg_address   <= {shift_in[5:0], mosi_synced};
+    end
+  end
+
   // read data leaves on the falling edges after the command byte
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      spi_miso <= 1'b0;
+    end else if (!selected) begin
+      spi_miso <= 1'b0;
+    end else if (sclk_fall && bit_count == 6'd8 && !command_write) begin
+      spi_miso <= reg_read_data[31];
+    end else if (sclk_fall && bit_count > 6'd8) begin
+      spi_miso <= shift_out[31];
+    end
+  end
+
+  // The clear on deselect only matters while the register holds data, so the gate opens for it
+  // only then. Opening on every deselected cycle would clock it whenever the bus is idle.
+  assign shift_out_enable = sclk_fall || (!selected && shift_out != 32'd0);
+
+  clock_gate u_shift_out_gate (
+    .clk         (clk),
+    .enable      (shift_out_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shift_out_clk)
+  );
+
+  always_ff @(posedge shift_out_clk or negedge rst_n) begin
+    if (!rst_n) begin
       shift_out <= 32'd0;
-      spi_miso  <= 1'b0;
     end else if (!selected) begin
       shift_out <= 32'd0;
-      spi_miso  <= 1'b0;
     end else if (sclk_fall && bit_count == 6'd8 && !command_write) begin
       shift_out <= {reg_read_data[30:0], 1'b0};
-      spi_miso  <= reg_read_data[31];
     end else if (sclk_fall && bit_count > 6'd8) begin
       shift_out <= {shift_out[30:0], 1'b0};
-      spi_miso  <= shift_out[31];
     end
   end
 

@@ -96,6 +96,24 @@ module config_regs (
   logic [3:0]  latency_max_b;
   logic [7:0]  queue_high;
   logic [31:0] read_value;
+  logic        completion_base_enable;
+  logic        untagged_a_enable;
+  logic        untagged_b_enable;
+  logic        overflow_a_enable;
+  logic        overflow_b_enable;
+  logic        completion_base_clk;
+  logic        table_control_clk;
+  logic        table_data_low_enable;
+  logic        table_data_high_enable;
+  logic        table_data_low_clk;
+  logic        table_data_high_clk;
+  logic        untagged_a_clk;
+  logic        untagged_b_clk;
+  logic        overflow_a_clk;
+  logic        overflow_b_clk;
+  logic        queue_high_enable;
+  logic        queue_high_clk;
+  logic        read_clk;
 
   function automatic logic write_to(input logic [6:0] address);
     return reg_write && reg_address == address;
@@ -119,31 +137,58 @@ module config_regs (
     return base;
   endfunction
 
+  // Gate enables. They are built in always_comb, because a continuous assignment would not see
+  // the strobe and address that write_to reads.
+  always_comb begin
+    completion_base_enable = write_to(COMPLETION_BASE);
+    table_data_low_enable  = (table_busy && !table_write) || write_to(TABLE_DATA_LOW);
+    table_data_high_enable = (table_busy && !table_write) || write_to(TABLE_DATA_HIGH);
+    untagged_a_enable      = untagged_a || write_to(UNTAGGED_A);
+    untagged_b_enable      = untagged_b || write_to(UNTAGGED_B);
+    overflow_a_enable      = overflow_a || write_to(OVERFLOW_A);
+    overflow_b_enable      = overflow_b || write_to(OVERFLOW_B);
+    queue_high_enable      = write_to(QUEUE) || queue_level != 8'd0;
+  end
+
   // configuration registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      soft_reset_a         <= 1'b1;
-      soft_reset_b         <= 1'b1;
-      tag_ethertype        <= 16'hF1C1;
-      stream_high          <= 8'h00;
-      completion_base_high <= 28'd0;
-      completion_size      <= 4'd4;
+      soft_reset_a    <= 1'b1;
+      soft_reset_b    <= 1'b1;
+      tag_ethertype   <= 16'hF1C1;
+      stream_high     <= 8'h00;
+      completion_size <= 4'd4;
     end else begin
       // ports stay in reset while the memories are under test
       if (write_to(CONTROL) && !mbist_running) begin
         soft_reset_a <= reg_write_data[0];
         soft_reset_b <= reg_write_data[1];
       end
+      // The tag stays on the free clock. Its reset value is not zero, and a two-state simulator
+      // whose reset is low from time zero would never load it through a closed gate.
       if (write_to(TAG)) begin
         tag_ethertype <= reg_write_data[15:0];
         stream_high   <= reg_write_data[23:16];
       end
-      if (write_to(COMPLETION_BASE)) begin
-        completion_base_high <= reg_write_data[31:4];
-      end
       if (write_to(COMPLETION_SIZE)) begin
         completion_size <= reg_write_data[3:0];
       end
+    end
+  end
+
+  // completion base
+  clock_gate u_completion_base_gate (
+    .clk         (clk),
+    .enable      (completion_base_enable),
+    .test_enable (scan_en),
+    .gated_clk   (completion_base_clk)
+  );
+
+  always_ff @(posedge completion_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completion_base_high <= 28'd0;
+    end else begin
+      completion_base_high <= reg_write_data[31:4];
     end
   end
 
@@ -173,37 +218,80 @@ module config_regs (
     endcase
   end
 
-  // data registers are the write bus, so they ignore writes while busy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_select    <= 3'd0;
-      table_index     <= 8'd0;
-      table_write     <= 1'b0;
-      table_busy      <= 1'b0;
-      table_data_low  <= 32'd0;
-      table_data_high <= 32'd0;
-      table_request   <= '0;
+      table_busy    <= 1'b0;
+      table_request <= '0;
     end else begin
       if (table_start) begin
-        table_index  <= reg_write_data[7:0];
-        table_select <= reg_write_data[10:8];
-        table_write  <= reg_write_data[12];
-        table_busy   <= (reg_write_data[10:8] < 3'(TABLES));
+        table_busy <= (reg_write_data[10:8] < 3'(TABLES));
       end else if (table_done) begin
         table_busy <= 1'b0;
-        if (!table_write) begin
-          table_data_low  <= table_read_data[31:0];
-          table_data_high <= table_read_data[63:32];
-        end
+      end
+      for (int index = 0; index < TABLES; index++) begin
+        table_request[index] <= table_busy && !table_done && !mbist_running && table_select == 3'(index);
+      end
+    end
+  end
+
+  clock_gate u_table_control_gate (
+    .clk         (clk),
+    .enable      (table_start),
+    .test_enable (scan_en),
+    .gated_clk   (table_control_clk)
+  );
+
+  always_ff @(posedge table_control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_select <= 3'd0;
+      table_index  <= 8'd0;
+      table_write  <= 1'b0;
+    end else begin
+      table_index  <= reg_write_data[7:0];
+      table_select <= reg_write_data[10:8];
+      table_write  <= reg_write_data[12];
+    end
+  end
+
+  // The data registers are the write bus, so they ignore writes while busy. The done select is
+  // too deep for a gate enable, so the gates stay open for the whole of a table read.
+
+  clock_gate u_table_data_low_gate (
+    .clk         (clk),
+    .enable      (table_data_low_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_data_low_clk)
+  );
+
+  always_ff @(posedge table_data_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_data_low <= 32'd0;
+    end else begin
+      if (table_done && !table_write) begin
+        table_data_low <= table_read_data[31:0];
       end
       if (write_to(TABLE_DATA_LOW) && !table_busy) begin
         table_data_low <= reg_write_data;
       end
+    end
+  end
+
+  clock_gate u_table_data_high_gate (
+    .clk         (clk),
+    .enable      (table_data_high_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_data_high_clk)
+  );
+
+  always_ff @(posedge table_data_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_data_high <= 32'd0;
+    end else begin
+      if (table_done && !table_write) begin
+        table_data_high <= table_read_data[63:32];
+      end
       if (write_to(TABLE_DATA_HIGH) && !table_busy) begin
         table_data_high <= reg_write_data;
-      end
-      for (int index = 0; index < TABLES; index++) begin
-        table_request[index] <= table_busy && !table_done && !mbist_running && table_select == 3'(index);
       end
     end
   end
@@ -225,25 +313,90 @@ module config_regs (
                             && !write_to(TABLE_CONTROL);
 
   // event counters, an event in the cycle of a clearing write is kept
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_untagged_a_gate (
+    .clk         (clk),
+    .enable      (untagged_a_enable),
+    .test_enable (scan_en),
+    .gated_clk   (untagged_a_clk)
+  );
+
+  always_ff @(posedge untagged_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       untagged_count_a <= 32'd0;
-      untagged_count_b <= 32'd0;
-      overflow_count_a <= 32'd0;
-      overflow_count_b <= 32'd0;
-      latency_max_a    <= 4'd0;
-      latency_max_b    <= 4'd0;
-      queue_high       <= 8'd0;
     end else begin
       untagged_count_a <= saturating_count(untagged_count_a, write_to(UNTAGGED_A), untagged_a);
+    end
+  end
+
+  clock_gate u_untagged_b_gate (
+    .clk         (clk),
+    .enable      (untagged_b_enable),
+    .test_enable (scan_en),
+    .gated_clk   (untagged_b_clk)
+  );
+
+  always_ff @(posedge untagged_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      untagged_count_b <= 32'd0;
+    end else begin
       untagged_count_b <= saturating_count(untagged_count_b, write_to(UNTAGGED_B), untagged_b);
+    end
+  end
+
+  clock_gate u_overflow_a_gate (
+    .clk         (clk),
+    .enable      (overflow_a_enable),
+    .test_enable (scan_en),
+    .gated_clk   (overflow_a_clk)
+  );
+
+  always_ff @(posedge overflow_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_count_a <= 32'd0;
+    end else begin
       overflow_count_a <= saturating_count(overflow_count_a, write_to(OVERFLOW_A), overflow_a);
+    end
+  end
+
+  clock_gate u_overflow_b_gate (
+    .clk         (clk),
+    .enable      (overflow_b_enable),
+    .test_enable (scan_en),
+    .gated_clk   (overflow_b_clk)
+  );
+
+  always_ff @(posedge overflow_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_count_b <= 32'd0;
+    end else begin
       overflow_count_b <= saturating_count(overflow_count_b, write_to(OVERFLOW_B), overflow_b);
-      latency_max_a    <= latency_maximum(latency_max_a, write_to(LATENCY_A), latency_valid_a, latency_a);
-      latency_max_b    <= latency_maximum(latency_max_b, write_to(LATENCY_B), latency_valid_b, latency_b);
-      if (write_to(QUEUE) || queue_level > queue_high) begin
-        queue_high <= queue_level;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency_max_a <= 4'd0;
+      latency_max_b <= 4'd0;
+    end else begin
+      latency_max_a <= latency_maximum(latency_max_a, write_to(LATENCY_A), latency_valid_a, latency_a);
+      latency_max_b <= latency_maximum(latency_max_b, write_to(LATENCY_B), latency_valid_b, latency_b);
+    end
+  end
+
+  // The compare with the queue level is too deep for a gate enable. The gate opens whenever the
+  // queue holds an entry, and the compare stays inside.
+  clock_gate u_queue_high_gate (
+    .clk         (clk),
+    .enable      (queue_high_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_high_clk)
+  );
+
+  always_ff @(posedge queue_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_high <= 8'd0;
+    end else if (write_to(QUEUE) || queue_level > queue_high) begin
+      queue_high <= queue_level;
     end
   end
 
@@ -273,10 +426,17 @@ module config_regs (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reg_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_read_data <= 32'd0;
-    end else if (reg_read) begin
+    end else begin
       reg_read_data <= read_value;
     end
   end

@@ -12,6 +12,9 @@ module timebase (
   logic [1:0] settle;
   logic       pps_edge;
   logic [3:0] prescale;
+  logic       time_enable;
+  logic       time_clk;
+  logic       seconds_clk;
 
   sync_2ff u_pps_sync (
     .clk   (clk),
@@ -35,21 +38,50 @@ module timebase (
 
   assign pps_edge = (settle == 2'd3) && pps_synced && !pps_previous;
 
-  // ticks of 16 cycles, held at the top if pps stops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= 4'd0;
-      time_now <= 23'd0;
-      seconds  <= 32'd0;
     end else if (pps_edge) begin
       prescale <= 4'd0;
-      time_now <= 23'd0;
-      seconds  <= seconds + 32'd1;
     end else begin
       prescale <= prescale + 4'd1;
-      if (prescale == 4'd15 && time_now != 23'h7FFFFF) begin
-        time_now <= time_now + 23'd1;
-      end
+    end
+  end
+
+  // ticks of 16 cycles, held at the top if pps stops. The gate opens on every tick and the
+  // saturation compare stays inside, because it is too wide for a gate enable.
+  assign time_enable = pps_edge || prescale == 4'd15;
+
+  clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (time_enable),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_now <= 23'd0;
+    end else if (pps_edge) begin
+      time_now <= 23'd0;
+    end else if (time_now != 23'h7FFFFF) begin
+      time_now <= time_now + 23'd1;
+    end
+  end
+
+  // seconds
+  clock_gate u_seconds_gate (
+    .clk         (clk),
+    .enable      (pps_edge),
+    .test_enable (scan_en),
+    .gated_clk   (seconds_clk)
+  );
+
+  always_ff @(posedge seconds_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seconds <= 32'd0;
+    end else begin
+      seconds <= seconds + 32'd1;
     end
   end
 

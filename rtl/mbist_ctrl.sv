@@ -53,6 +53,12 @@ module mbist_ctrl (
   logic [1:0]  drain_count;
   logic [2:0]  lowest_fail;
   logic [8:0]  lowest_fail_address;
+  logic        march;
+  logic        address_enable;
+  logic        status_enable;
+  logic        operation_clk;
+  logic        address_clk;
+  logic        status_clk;
 
   // start line from the tck domain
   sync_2ff u_start_sync (
@@ -95,15 +101,10 @@ module mbist_ctrl (
       mbist_hold        <= 1'b0;
       mbist_bist_enable <= 1'b0;
       mbist_valid       <= 1'b0;
-      mbist_write       <= 1'b0;
-      mbist_data        <= 1'b0;
-      mbist_address     <= 9'd0;
-      mbist_port_b      <= 1'b0;
       mbist_clear       <= 1'b0;
       element           <= 3'd0;
       second_operation  <= 1'b0;
       second_pass       <= 1'b0;
-      address           <= 9'd0;
       drain_count       <= 2'd0;
     end else begin
       mbist_clear <= 1'b0;
@@ -117,7 +118,6 @@ module mbist_ctrl (
             second_pass      <= 1'b0;
             element          <= 3'd0;
             second_operation <= 1'b0;
-            address          <= 9'd0;
           end
         end
 
@@ -129,11 +129,7 @@ module mbist_ctrl (
         end
 
         MARCH: begin
-          mbist_valid   <= 1'b1;
-          mbist_write   <= operation_write;
-          mbist_data    <= operation_data;
-          mbist_address <= address;
-          mbist_port_b  <= second_pass;
+          mbist_valid <= 1'b1;
           if (element == 3'd0 || element == LAST_ELEMENT) begin
             second_operation <= 1'b0;
           end else begin
@@ -142,14 +138,10 @@ module mbist_ctrl (
           if (element_done) begin
             if (element == LAST_ELEMENT) begin
               element     <= 3'd0;
-              address     <= 9'd0;
               second_pass <= 1'b1;
             end else begin
               element <= element + 3'd1;
-              address <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
             end
-          end else if (second_operation || element == 3'd0 || element == LAST_ELEMENT) begin
-            address <= descending ? address - 9'd1 : address + 9'd1;
           end
           if (march_done) begin
             state       <= DRAIN;
@@ -182,6 +174,59 @@ module mbist_ctrl (
     end
   end
 
+  assign march = state == MARCH;
+
+  // operation to the collars
+  clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (march),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_write   <= 1'b0;
+      mbist_data    <= 1'b0;
+      mbist_address <= 9'd0;
+      mbist_port_b  <= 1'b0;
+    end else begin
+      mbist_write   <= operation_write;
+      mbist_data    <= operation_data;
+      mbist_address <= address;
+      mbist_port_b  <= second_pass;
+    end
+  end
+
+  // The start permission arrives from the register block through several levels, so the address
+  // gate opens on any start edge in IDLE and the accept stays inside.
+  assign address_enable = march || (start && state == IDLE);
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 9'd0;
+    end else if (accept) begin
+      address <= 9'd0;
+    end else if (march) begin
+      if (element_done) begin
+        if (element == LAST_ELEMENT) begin
+          address <= 9'd0;
+        end else begin
+          address <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
+        end
+      end else if (second_operation || element == 3'd0 || element == LAST_ELEMENT) begin
+        address <= descending ? address - 9'd1 : address + 9'd1;
+      end
+    end
+  end
+
   // lowest-numbered failing macro
   always_comb begin
     lowest_fail         = 3'd0;
@@ -194,32 +239,44 @@ module mbist_ctrl (
     end
   end
 
-  // status, stable from done until the next accepted start
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else if (start) begin
+      refused <= !accept;
+    end
+  end
+
+  // Status, stable from done until the next accepted start. The gate opens on any start edge for
+  // the same reason as the address gate.
+  assign status_enable = start || state == RESULT;
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       running          <= 1'b0;
       done             <= 1'b0;
       pass             <= 1'b0;
-      refused          <= 1'b0;
       fail_macro       <= 3'd0;
       fail_address_out <= 9'd0;
-    end else begin
-      if (start) begin
-        refused <= !accept;
-      end
-      if (accept) begin
-        running          <= 1'b1;
-        done             <= 1'b0;
-        pass             <= 1'b0;
-        fail_macro       <= 3'd0;
-        fail_address_out <= 9'd0;
-      end else if (state == RESULT) begin
-        running          <= 1'b0;
-        done             <= 1'b1;
-        pass             <= (fail == 8'd0);
-        fail_macro       <= lowest_fail;
-        fail_address_out <= lowest_fail_address;
-      end
+    end else if (accept) begin
+      running          <= 1'b1;
+      done             <= 1'b0;
+      pass             <= 1'b0;
+      fail_macro       <= 3'd0;
+      fail_address_out <= 9'd0;
+    end else if (state == RESULT) begin
+      running          <= 1'b0;
+      done             <= 1'b1;
+      pass             <= (fail == 8'd0);
+      fail_macro       <= lowest_fail;
+      fail_address_out <= lowest_fail_address;
     end
   end
 

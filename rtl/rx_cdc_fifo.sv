@@ -26,6 +26,9 @@ module rx_cdc_fifo (
   logic                    aligned;
   logic [1:0]              settle;
   logic                    empty;
+  logic                    read_load;
+  logic                    read_data_clk;
+  logic [DEPTH-1:0]        entry_clk;
 
   // write side
   assign write_pointer_next = write_pointer + 1'b1;
@@ -40,9 +43,21 @@ module rx_cdc_fifo (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_valid) begin
-      entries[write_pointer[POINTER_BITS-2:0]] <= write_data;
+  // entry storage, each entry on its own gated clock
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic write_enable;
+
+    assign write_enable = write_valid & (write_pointer[POINTER_BITS-2:0] == (POINTER_BITS-1)'(i));
+
+    clock_gate u_clock_gate (
+      .clk         (write_clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entries[i] <= write_data;
     end
   end
 
@@ -85,7 +100,6 @@ module rx_cdc_fifo (
       aligned      <= 1'b0;
       settle       <= 2'd0;
       read_valid   <= 1'b0;
-      read_data    <= '0;
     end else if (!write_alive) begin
       aligned    <= 1'b0;
       settle     <= 2'd0;
@@ -99,9 +113,26 @@ module rx_cdc_fifo (
     end else if (!read_valid || read_ready) begin
       read_valid <= !empty;
       if (!empty) begin
-        read_data    <= entries[read_pointer[POINTER_BITS-2:0]];
         read_pointer <= read_pointer + 1'b1;
       end
+    end
+  end
+
+  // read data, loaded when a word leaves the fifo
+  assign read_load = write_alive & aligned & (~read_valid | read_ready) & ~empty;
+
+  clock_gate u_read_data_gate (
+    .clk         (read_clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= entries[read_pointer[POINTER_BITS-2:0]];
     end
   end
 

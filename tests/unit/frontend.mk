@@ -2,10 +2,12 @@
 # compile-and-run command, taking -f FILE_LIST and --top NAME.
 
 FRONTEND_BUILD := build/frontend
+FRONTEND_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 FRONTEND_SOURCES := \
 	rtl/sync_2ff.sv \
 	rtl/reset_sync.sv \
+	rtl/clock_gate.sv \
 	rtl/crc32_word.sv \
 	rtl/rmii_rx.sv \
 	rtl/rx_cdc_fifo.sv \
@@ -14,13 +16,17 @@ FRONTEND_SOURCES := \
 	rtl/stream_counters.sv \
 	tests/unit/frontend_tb.sv
 
+FRONTEND_MODELS := \
+	$(FRONTEND_CELLS)/sg13g2_stdcell.v \
+	$(FRONTEND_CELLS)/sg13g2_udp.v
+
 .PHONY: unit-frontend unit-frontend-verilator unit-frontend-sim unit-frontend-planted
 
 unit-frontend: unit-frontend-verilator unit-frontend-sim unit-frontend-planted
 
 $(FRONTEND_BUILD)/frontend.f: $(FRONTEND_SOURCES) tests/unit/frontend.mk
 	mkdir -p $(FRONTEND_BUILD)
-	printf '%s\n' $(FRONTEND_SOURCES) > $@
+	printf '%s\n' +define+FUNCTIONAL $(FRONTEND_MODELS) $(FRONTEND_SOURCES) > $@
 
 $(FRONTEND_BUILD)/obj/Vfrontend_tb: $(FRONTEND_BUILD)/frontend.f
 	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \

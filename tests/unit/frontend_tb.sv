@@ -40,6 +40,7 @@ module frontend_tb;
   logic rmii_rst_n;
   logic port_rst_n;
   logic core_rst_n;
+  logic scan_en = 1'b0;
 
   always #(CORE_HALF) core_clk = ~core_clk;
 
@@ -163,6 +164,7 @@ module frontend_tb;
   rmii_rx u_rmii_rx (
     .clk        (ref_clk),
     .rst_n      (rmii_rst_n),
+    .scan_en    (scan_en),
     .crs_dv     (crs_dv),
     .rxd        (rxd),
     .rx_er      (rx_er),
@@ -173,6 +175,7 @@ module frontend_tb;
   rx_cdc_fifo u_fifo (
     .write_clk   (ref_clk),
     .write_rst_n (rmii_rst_n),
+    .scan_en     (scan_en),
     .write_valid (rmii_word_valid),
     .write_data  (rmii_word),
     .read_clk    (core_clk),
@@ -185,6 +188,7 @@ module frontend_tb;
   rx_frame u_rx_frame (
     .clk                 (core_clk),
     .rst_n               (port_rst_n),
+    .scan_en             (scan_en),
     .fifo_valid          (fifo_valid),
     .fifo_data           (fifo_data),
     .fifo_ready          (fifo_ready),
@@ -234,6 +238,7 @@ module frontend_tb;
   classifier u_classifier (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .classify_valid     (classify_valid),
     .classify_stream    (classify_stream),
     .classify_time      (classify_time),
@@ -257,6 +262,7 @@ module frontend_tb;
   stream_counters u_counters (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .count_valid      (count_valid),
     .count_stream     (count_stream),
     .count_field      (count_field),
@@ -277,6 +283,7 @@ module frontend_tb;
   stream_counters u_burst_counters (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .count_valid      (burst_valid),
     .count_stream     (burst_stream),
     .count_field      (burst_field),

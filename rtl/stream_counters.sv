@@ -42,6 +42,12 @@ module stream_counters (
   logic [31:0] counters;
   logic [31:0] updated;
 
+  logic [EVENT_DEPTH-1:0] event_clk;
+  logic        address_load;
+  logic        address_clk;
+  logic        write_data_load;
+  logic        write_data_clk;
+
   // event queue
   assign head_stream = events[event_head][9:2];
   assign head_field  = events[event_head][1:0];
@@ -62,9 +68,20 @@ module stream_counters (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (count_valid) begin
-      events[event_tail] <= {count_stream, count_field};
+  for (genvar i = 0; i < EVENT_DEPTH; i++) begin : g_event
+    logic write_enable;
+
+    assign write_enable = count_valid & (event_tail == 2'(i));
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (event_clk[i])
+    );
+
+    always_ff @(posedge event_clk[i]) begin
+      events[i] <= {count_stream, count_field};
     end
   end
 
@@ -108,8 +125,6 @@ module stream_counters (
       field           <= 2'd0;
       sram_enable     <= 1'b0;
       sram_write      <= 1'b0;
-      sram_address    <= 8'd0;
-      sram_write_data <= 32'd0;
       table_done      <= 1'b0;
     end else begin
       sram_enable <= 1'b0;
@@ -122,13 +137,10 @@ module stream_counters (
             state        <= UPDATE_READ;
             field        <= head_field;
             sram_enable  <= 1'b1;
-            sram_address <= head_stream;
           end else if (table_request) begin
-            state           <= TABLE_READ;
-            sram_enable     <= 1'b1;
-            sram_write      <= table_write;
-            sram_address    <= table_index;
-            sram_write_data <= table_write_data;
+            state       <= TABLE_READ;
+            sram_enable <= 1'b1;
+            sram_write  <= table_write;
           end
         end
 
@@ -141,10 +153,9 @@ module stream_counters (
         end
 
         UPDATE_DATA: begin
-          state           <= IDLE;
-          sram_enable     <= 1'b1;
-          sram_write      <= 1'b1;
-          sram_write_data <= updated;
+          state       <= IDLE;
+          sram_enable <= 1'b1;
+          sram_write  <= 1'b1;
         end
 
         TABLE_READ: begin
@@ -168,6 +179,47 @@ module stream_counters (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // memory address, loaded when an access starts
+  assign address_load = (state == IDLE) & ((event_level != 3'd0) | table_request);
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_address <= 8'd0;
+    end else if (event_pop) begin
+      sram_address <= head_stream;
+    end else begin
+      sram_address <= table_index;
+    end
+  end
+
+  // memory write data, for a table access or the write back of an update
+  assign write_data_load = (state == UPDATE_DATA)
+                         | ((state == IDLE) & (event_level == 3'd0) & table_request);
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_write_data <= 32'd0;
+    end else if (state == UPDATE_DATA) begin
+      sram_write_data <= updated;
+    end else begin
+      sram_write_data <= table_write_data;
     end
   end
 

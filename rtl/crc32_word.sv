@@ -1,6 +1,7 @@
 module crc32_word (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [31:0] word_data,
   input  logic [1:0]  word_bytes,
@@ -22,6 +23,9 @@ module crc32_word (
   logic [1:0]  upper_bytes;
   logic        upper_last;
   logic        check;
+  logic        crc_load;
+  logic        crc_clk;
+  logic        upper_clk;
 
   function automatic logic [31:0] crc_byte(input logic [31:0] value, input logic [7:0] data);
     logic [31:0] result;
@@ -41,10 +45,6 @@ module crc32_word (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crc          <= 32'hFFFFFFFF;
-      upper        <= 16'd0;
-      upper_bytes  <= 2'd0;
-      upper_last   <= 1'b0;
       check        <= 1'b0;
       result_valid <= 1'b0;
       result_good  <= 1'b0;
@@ -56,16 +56,51 @@ module crc32_word (
       end
 
       if (word_valid) begin
-        crc         <= crc_low;
-        upper       <= word_data[31:16];
-        upper_bytes <= (word_bytes == 2'd0) ? 2'd0 : word_bytes - 2'd1;
-        upper_last  <= word_last;
-        check       <= word_last && word_bytes <= 2'd1;
+        check <= word_last && word_bytes <= 2'd1;
       end else if (upper_bytes != 2'd0) begin
-        crc         <= crc_high;
-        upper_bytes <= 2'd0;
-        check       <= upper_last;
+        check <= upper_last;
       end
+    end
+  end
+
+  // crc register, loaded for each half word
+  assign crc_load = word_valid | (upper_bytes != 2'd0);
+
+  clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (crc_load),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc         <= 32'hFFFFFFFF;
+      upper_bytes <= 2'd0;
+    end else if (word_valid) begin
+      crc         <= crc_low;
+      upper_bytes <= (word_bytes == 2'd0) ? 2'd0 : word_bytes - 2'd1;
+    end else begin
+      crc         <= crc_high;
+      upper_bytes <= 2'd0;
+    end
+  end
+
+  // upper half word, kept for the next cycle
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper      <= 16'd0;
+      upper_last <= 1'b0;
+    end else begin
+      upper      <= word_data[31:16];
+      upper_last <= word_last;
     end
   end
 

@@ -112,16 +112,11 @@ module rx_frame (
   logic        receiving_next;
   logic [2:0]  index_next;
   logic [10:0] bytes_next;
-  logic [8:0]  frame_start_next;
-  logic [22:0] arrival_next;
-  logic [7:0]  stream_next;
-  logic [15:0] sequence_next;
   logic        tag_ok_next;
   logic        tag_valid_next;
   logic        class_pending_next;
   logic        class_done_next;
   logic        class_ok_next;
-  logic [10:0] expected_next;
   logic        lookup_pending_next;
   logic [3:0]  latency_count_next;
   logic [1:0]  outcome_next;
@@ -137,7 +132,6 @@ module rx_frame (
   logic [8:0]  idle_count_next;
   logic [8:0]  write_address_next;
   logic        held_waiting_next;
-  logic [7:0]  held_stream_next;
   logic        held_event_next;
   logic [1:0]  held_event_field_next;
 
@@ -186,6 +180,18 @@ module rx_frame (
   logic [1:0]  event_field;
   logic        held_start;
 
+  // clock gates
+  logic        open_clk;
+  logic        stream_clk;
+  logic        sequence_load;
+  logic        sequence_clk;
+  logic        expected_clk;
+  logic        bytes_load;
+  logic        bytes_clk;
+  logic        held_stream_clk;
+  logic        stage_address_load;
+  logic        stage_address_clk;
+
   assign word_data  = fifo_data[31:0];
   assign word_bytes = fifo_data[33:32];
   assign word_first = fifo_data[34];
@@ -222,6 +228,7 @@ module rx_frame (
   crc32_word u_crc (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .word_valid   (fifo_valid),
     .word_data    (word_data),
     .word_bytes   (word_bytes),
@@ -236,16 +243,11 @@ module rx_frame (
     receiving_next        = receiving;
     index_next            = index;
     bytes_next            = bytes;
-    frame_start_next      = frame_start;
-    arrival_next          = arrival;
-    stream_next           = stream;
-    sequence_next         = sequence_number;
     tag_ok_next           = tag_ok;
     tag_valid_next        = tag_valid;
     class_pending_next    = class_pending;
     class_done_next       = class_done;
     class_ok_next         = class_ok;
-    expected_next         = expected;
     lookup_pending_next   = lookup_pending;
     latency_count_next    = latency_count;
     outcome_next          = outcome;
@@ -261,7 +263,6 @@ module rx_frame (
     idle_count_next       = idle_count;
     write_address_next    = write_address;
     held_waiting_next     = held_waiting;
-    held_stream_next      = held_stream;
     held_event_next       = held_event;
     held_event_field_next = held_event_field;
 
@@ -296,8 +297,6 @@ module rx_frame (
       receiving_next      = ~word_last;
       index_next          = 3'd1;
       bytes_next          = 11'd0;
-      frame_start_next    = write_address;
-      arrival_next        = time_now;
       tag_ok_next         = 1'b0;
       tag_valid_next      = 1'b0;
       class_pending_next  = 1'b0;
@@ -328,14 +327,12 @@ module rx_frame (
     // parse
     if (word3 && tag_match) begin
       tag_ok_next         = 1'b1;
-      stream_next         = word_data[31:24];
       classify_valid_next = 1'b1;
       class_pending_next  = 1'b1;
     end
 
     if (word4 && tag_valid_now) begin
       tag_valid_next = 1'b1;
-      sequence_next  = {word_data[7:0], word_data[15:8]};
       if (class_known && class_pass) begin
         lookup_valid_next   = 1'b1;
         lookup_pending_next = 1'b1;
@@ -369,7 +366,6 @@ module rx_frame (
       class_pending_next = 1'b0;
       class_done_next    = 1'b1;
       class_ok_next      = classify_scheduled & classify_in_window;
-      expected_next      = classify_length;
       if (!class_pass) begin
         drop = 1'b1;
       end
@@ -468,7 +464,6 @@ module rx_frame (
 
     if (held_start) begin
       held_waiting_next = 1'b1;
-      held_stream_next  = stream;
     end
 
     // one counter event a cycle, the held copy's waits
@@ -511,17 +506,11 @@ module rx_frame (
       active           <= 1'b0;
       receiving        <= 1'b0;
       index            <= 3'd0;
-      bytes            <= 11'd0;
-      frame_start      <= 9'd0;
-      arrival          <= 23'd0;
-      stream           <= 8'd0;
-      sequence_number  <= 16'd0;
       tag_ok           <= 1'b0;
       tag_valid        <= 1'b0;
       class_pending    <= 1'b0;
       class_done       <= 1'b0;
       class_ok         <= 1'b0;
-      expected         <= 11'd0;
       lookup_pending   <= 1'b0;
       latency_count    <= 4'd0;
       outcome          <= ACCEPT;
@@ -537,24 +526,17 @@ module rx_frame (
       idle_count       <= 9'd0;
       write_address    <= 9'd0;
       held_waiting     <= 1'b0;
-      held_stream      <= 8'd0;
       held_event       <= 1'b0;
       held_event_field <= FIELD_GOOD;
     end else begin
       active           <= active_next;
       receiving        <= receiving_next;
       index            <= index_next;
-      bytes            <= bytes_next;
-      frame_start      <= frame_start_next;
-      arrival          <= arrival_next;
-      stream           <= stream_next;
-      sequence_number  <= sequence_next;
       tag_ok           <= tag_ok_next;
       tag_valid        <= tag_valid_next;
       class_pending    <= class_pending_next;
       class_done       <= class_done_next;
       class_ok         <= class_ok_next;
-      expected         <= expected_next;
       lookup_pending   <= lookup_pending_next;
       latency_count    <= latency_count_next;
       outcome          <= outcome_next;
@@ -570,7 +552,6 @@ module rx_frame (
       idle_count       <= idle_count_next;
       write_address    <= write_address_next;
       held_waiting     <= held_waiting_next;
-      held_stream      <= held_stream_next;
       held_event       <= held_event_next;
       held_event_field <= held_event_field_next;
     end
@@ -595,7 +576,6 @@ module rx_frame (
       latency_valid       <= 1'b0;
       latency             <= 4'd0;
       stage_write         <= 1'b0;
-      stage_write_address <= 9'd0;
       stage_write_data    <= 32'd0;
     end else begin
       classify_valid      <= classify_valid_next;
@@ -614,13 +594,133 @@ module rx_frame (
       latency_valid       <= latency_valid_next;
       latency             <= latency_next;
       stage_write         <= stage_write_next;
-      stage_write_address <= write_address;
       stage_write_data    <= word_data;
     end
   end
 
-  // the write address trails write_address by a cycle, so it also tells the
-  // dma how far it may read, one cycle after each write
+  // frame start, header fields and lengths
+  clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge open_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start <= 9'd0;
+      arrival     <= 23'd0;
+    end else begin
+      frame_start <= write_address;
+      arrival     <= time_now;
+    end
+  end
+
+  // The tag compare is too deep for a gate enable, so the gate opens on every
+  // word 3 and the compare stays on the load.
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (word3),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream <= 8'd0;
+    end else if (tag_match) begin
+      stream <= word_data[31:24];
+    end
+  end
+
+  assign sequence_load = word4 & tag_valid_now;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_load),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_number <= 16'd0;
+    end else begin
+      sequence_number <= {word_data[7:0], word_data[15:8]};
+    end
+  end
+
+  clock_gate u_expected_gate (
+    .clk         (clk),
+    .enable      (class_event),
+    .test_enable (scan_en),
+    .gated_clk   (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected <= 11'd0;
+    end else begin
+      expected <= classify_length;
+    end
+  end
+
+  // Whether a word is written depends on the drop and the free space, which
+  // are too deep for a gate enable. The gate opens on every word taken while
+  // writing and bytes_next still holds the count when the word is not written.
+  assign bytes_load = start | (take & writing);
+
+  clock_gate u_bytes_gate (
+    .clk         (clk),
+    .enable      (bytes_load),
+    .test_enable (scan_en),
+    .gated_clk   (bytes_clk)
+  );
+
+  always_ff @(posedge bytes_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bytes <= 11'd0;
+    end else begin
+      bytes <= bytes_next;
+    end
+  end
+
+  // held copy stream, gated on the close since held_start needs the status
+  clock_gate u_held_stream_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (held_stream_clk)
+  );
+
+  always_ff @(posedge held_stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_stream <= 8'd0;
+    end else if (held_start) begin
+      held_stream <= stream;
+    end
+  end
+
+  // The write address trails write_address by a cycle, so it also tells the
+  // dma how far it may read, one cycle after each write. Its gate opens only
+  // when the two differ, which covers writes and rewinds alike.
+  assign stage_address_load = write_address != stage_write_address;
+
+  clock_gate u_stage_address_gate (
+    .clk         (clk),
+    .enable      (stage_address_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_address_clk)
+  );
+
+  always_ff @(posedge stage_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_write_address <= 9'd0;
+    end else begin
+      stage_write_address <= write_address;
+    end
+  end
+
   assign stage_write_pointer = stage_write_address;
 
   assign classify_stream     = stream;

@@ -34,6 +34,7 @@ module classifier (
   logic        after_open;
   logic        before_close;
   logic        in_window;
+  logic        result_clk;
 
   // schedule entry fields
   assign entry_length = sram_read_data[10:0];
@@ -58,19 +59,31 @@ module classifier (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_stage       <= 2'd0;
-      classify_done      <= 1'b0;
+      lookup_stage  <= 2'd0;
+      classify_done <= 1'b0;
+    end else begin
+      lookup_stage  <= {lookup_stage[0], classify_valid};
+      classify_done <= lookup_stage[1];
+    end
+  end
+
+  // lookup result, loaded when the entry is read
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (lookup_stage[1]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       classify_scheduled <= 1'b0;
       classify_in_window <= 1'b0;
       classify_length    <= 11'd0;
     end else begin
-      lookup_stage  <= {lookup_stage[0], classify_valid};
-      classify_done <= lookup_stage[1];
-      if (lookup_stage[1]) begin
-        classify_scheduled <= entry_valid;
-        classify_in_window <= ~entry_check | in_window;
-        classify_length    <= entry_length;
-      end
+      classify_scheduled <= entry_valid;
+      classify_in_window <= ~entry_check | in_window;
+      classify_length    <= entry_length;
     end
   end
 

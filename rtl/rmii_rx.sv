@@ -38,6 +38,11 @@ module rmii_rx (
   logic        byte_done;
   logic        too_long;
   logic [1:0]  partial_bytes;
+  logic        frame_begin;
+  logic        count_load;
+  logic        count_clk;
+  logic        word_load;
+  logic        word_clk;
 
   // The input stages have no reset and keep sampling the pins during reset,
   // so a receiver leaving reset knows whether it is inside a carrier.
@@ -67,7 +72,8 @@ module rmii_rx (
   assign byte_done = (state == DATA) & dibit_valid & (position[1:0] == 2'd3);
   assign too_long  = byte_done & (byte_count == MAX_BYTES);
 
-  assign partial_bytes  = position[3:2];
+  assign partial_bytes = position[3:2];
+  assign frame_begin   = (state == HUNT) & dibit_valid & (dibit == 2'b11) & preamble_seen;
 
   // bytes beyond the frame end read as zero
   always_comb begin
@@ -82,13 +88,11 @@ module rmii_rx (
       preamble_seen <= 1'b0;
       position      <= 4'd0;
       data          <= 32'd0;
-      byte_count    <= 11'd0;
       first_pending <= 1'b0;
       held          <= 1'b0;
       error         <= 1'b0;
       closing       <= 1'b0;
       word_valid    <= 1'b0;
-      word          <= 37'd0;
     end else begin
       word_valid <= 1'b0;
       closing    <= 1'b0;
@@ -111,7 +115,6 @@ module rmii_rx (
               preamble_seen <= 1'b0;
               position      <= 4'd0;
               data          <= 32'd0;
-              byte_count    <= 11'd0;
               first_pending <= 1'b1;
               held          <= 1'b0;
               error         <= 1'b0;
@@ -131,17 +134,11 @@ module rmii_rx (
             if (dibit_er) begin
               error <= 1'b1;
             end
-            if (byte_done) begin
-              byte_count <= byte_count + 11'd1;
-            end
-
             if (too_long) begin
               word_valid <= 1'b1;
-              word       <= {1'b1, 1'b1, first_pending, position[3:2], data_next};
               state      <= SKIP;
             end else if (byte_done && position == 4'd15) begin
               data          <= 32'd0;
-              word          <= {1'b0, 1'b0, first_pending, 2'd3, data_next};
               held          <= 1'b1;
               first_pending <= 1'b0;
             end else if (byte_done && position == 4'd3 && held) begin
@@ -161,13 +158,62 @@ module rmii_rx (
       if (closing) begin
         if (partial_bytes != 2'd0) begin
           word_valid <= 1'b1;
-          word       <= {error, 1'b1, first_pending, partial_bytes - 2'd1, data & byte_mask};
         end else if (held) begin
           word_valid <= 1'b1;
-          word[35]   <= 1'b1;
-          word[36]   <= error;
           held       <= 1'b0;
         end
+      end
+    end
+  end
+
+  // byte count, cleared at the start of frame data
+  assign count_load = byte_done | frame_begin;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_count <= 11'd0;
+    end else if (byte_done) begin
+      byte_count <= byte_count + 11'd1;
+    end else begin
+      byte_count <= 11'd0;
+    end
+  end
+
+  // Output word, loaded when a word is complete and when the frame closes. A
+  // close after a held full word only sets the last and error flags, so the
+  // data bits hold on that load.
+  assign word_load = (byte_done & (too_long | (position == 4'd15)))
+                   | (closing & ((partial_bytes != 2'd0) | held));
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= 37'd0;
+    end else begin
+      if (too_long) begin
+        word <= {1'b1, 1'b1, first_pending, position[3:2], data_next};
+      end else if (byte_done && position == 4'd15) begin
+        word <= {1'b0, 1'b0, first_pending, 2'd3, data_next};
+      end
+
+      if (closing && partial_bytes != 2'd0) begin
+        word <= {error, 1'b1, first_pending, partial_bytes - 2'd1, data & byte_mask};
+      end else if (closing && held) begin
+        word[35] <= 1'b1;
+        word[36] <= error;
       end
     end
   end

@@ -29,7 +29,7 @@ $(FRONTEND_BUILD)/frontend.f: $(FRONTEND_SOURCES) tests/unit/frontend.mk
 	printf '%s\n' +define+FUNCTIONAL $(FRONTEND_MODELS) $(FRONTEND_SOURCES) > $@
 
 $(FRONTEND_BUILD)/obj/Vfrontend_tb: $(FRONTEND_BUILD)/frontend.f
-	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 		--top-module frontend_tb -Mdir $(FRONTEND_BUILD)/obj -f $<
 
 unit-frontend-verilator: $(FRONTEND_BUILD)/obj/Vfrontend_tb

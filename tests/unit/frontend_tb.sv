@@ -1081,6 +1081,18 @@ module frontend_tb;
     table_access(2, 1'b0, 8'd4, 64'd0, data);
     check(data[31:0] == 32'h01000100, $sformatf("table write behind updates %h", data[31:0]));
 
+    // the test enable clocks a gated group whose enable is low
+    time_now = NOW + 23'd77;
+    repeat (2) @(negedge core_clk);
+    check(frame_open_time == NOW, $sformatf("frame time %0d taken with its gate shut", frame_open_time));
+    scan_en = 1'b1;
+    repeat (2) @(negedge core_clk);
+    scan_en = 1'b0;
+    check(frame_open_time == NOW + 23'd77, $sformatf("frame time %0d not taken under the test enable", frame_open_time));
+    time_now = NOW;
+    repeat (2) @(negedge core_clk);
+    check(frame_open_time == NOW + 23'd77, $sformatf("frame time %0d taken after the test enable", frame_open_time));
+
     $display("frontend_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $display("frontend_tb: FAIL");

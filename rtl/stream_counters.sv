@@ -121,11 +121,11 @@ module stream_counters (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= IDLE;
-      field           <= 2'd0;
-      sram_enable     <= 1'b0;
-      sram_write      <= 1'b0;
-      table_done      <= 1'b0;
+      state       <= IDLE;
+      field       <= 2'd0;
+      sram_enable <= 1'b0;
+      sram_write  <= 1'b0;
+      table_done  <= 1'b0;
     end else begin
       sram_enable <= 1'b0;
       sram_write  <= 1'b0;

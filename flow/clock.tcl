@@ -124,15 +124,20 @@ proc arrival_spread {nets corner} {
 }
 
 # Delay cells ahead of the earlier branch roots until every branch mean lies within the
-# tolerance of the latest one.
-proc balance_branches {block nets tolerance} {
+# tolerance of the latest of the reference branches.
+proc balance_branches {block nets references tolerance} {
   set added 0
   for {set round 0} {$round < 12} {incr round} {
     set means {}
+    set reference_means {}
     foreach net $nets {
-      lappend means [lindex [arrival_spread [list $net] slow] 2]
+      set mean [lindex [arrival_spread [list $net] slow] 2]
+      lappend means $mean
+      if {[lsearch -exact $references $net] >= 0} {
+        lappend reference_means $mean
+      }
     }
-    set latest [tcl::mathfunc::max {*}$means]
+    set latest [tcl::mathfunc::max {*}$reference_means]
     set changed 0
     foreach net $nets mean $means {
       if {$latest - $mean <= $tolerance} {

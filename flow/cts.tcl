@@ -194,7 +194,12 @@ clock_tree_synthesis -clk_nets [lmap net $branch_nets {$net getName}] -buf_list 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_branches $block $branch_nets $out_dir/branches_unbalanced.rpt
-balance_branches $block $branch_nets $clock_branch_tolerance
+# The test branch feeds the clock muxes, behind which lie the RMII and TCK registers and the
+# RMII clock gates. Core_clk reaches those registers in the test modes only, across lockup
+# latches and FIFO crossings, so the test branch is delayed to the core branches where it is
+# early but never sets their target.
+set core_branch_nets [lsearch -all -inline -not -exact $branch_nets [$block findNet clock_branch_test]]
+balance_branches $block $branch_nets $core_branch_nets $clock_branch_tolerance
 report_branches $block $branch_nets $out_dir/branches_balanced.rpt
 report_cts -out_file $out_dir/cts.rpt
 set_dont_touch [lmap cell $trunk_cells {$cell getName}]

@@ -111,6 +111,22 @@ check-kit-extra-rules:
 	python3 checks/drc_report.py "kit extra rules" $(CHECKS_DIR)/kit_extra_rules/maximal.lyrdb $(KIT_EXTRA_RULES) \
 		--kit-cell Pad.kR --def $(DEF)
 
+.PHONY: check-fill-under-pads check-fill-under-pads-bad
+
+# no fill shape of any layer under a passivation opening
+check-fill-under-pads:
+	@$(call require,fill under bond pads: no GDS,$(GDS))
+	$(PYTHON_EXE) checks/fill_under_pads.py $(GDS)
+
+# one Activ fill square under an opening must fail it
+check-fill-under-pads-bad:
+	@$(call require,fill under bond pads: no GDS,$(GDS))
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) tests/cases/fill_under_pad.py $(GDS) $(CHECKS_DIR)/fill_under_pad.gds
+	! $(PYTHON_EXE) checks/fill_under_pads.py $(CHECKS_DIR)/fill_under_pad.gds > $(CHECKS_DIR)/fill_under_pads_bad.log
+	cat $(CHECKS_DIR)/fill_under_pads_bad.log
+	grep -q '^FAIL fill under bond pads: 1 fill shapes under the 65 openings (Activ 1,' $(CHECKS_DIR)/fill_under_pads_bad.log
+
 .PHONY: check-scan-lockup-bad
 
 # The lockup case takes a lockup latch between two core_clk registers out of a copy of the
@@ -126,7 +142,7 @@ check-scan-lockup-bad: scan-definition
 
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-lockup-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \
-	check-kit-antenna check-kit-antenna-bad
+	check-kit-antenna check-kit-antenna-bad check-fill-under-pads check-fill-under-pads-bad
 
 # every check runs, one at a time, and the last line counts them
 own-checks:

@@ -38,6 +38,7 @@ inside = (db.Region(die) - shapes(39, (0,))).interacting(centre).sized(round(-2 
 cells = db.Region()
 macros = db.Region()
 pads = db.Region()
+bond_pads = db.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     cells.insert(instance.bbox())
@@ -45,9 +46,12 @@ for instance in top.each_inst():
         macros.insert(instance.bbox())
     elif "IOPad" in name or name.startswith(("sg13g2_Corner", "sg13g2_Filler")):
         pads.insert(instance.bbox())
+    elif name.startswith("bondpad"):
+        bond_pads.insert(instance.bbox())
 cells.merge()
 macros.merge()
 pads.merge()
+bond_pads = bond_pads.merged().sized(round(1.5 * um))
 trans = shapes(26, (0,))
 no_metal = shapes(160, (0,))
 
@@ -101,8 +105,10 @@ fill(inside, [(cells, 1.5), (trans, 1.1)],
 
 # Metal fill keeps 0.45 um from drawn metal and 1 um from devices. Below Metal5 it stays out of
 # the SRAMs, whose own metal leaves no room for it, and on every layer but Metal2 out of the pad
-# cells. Metal2 misses its global density without them. The small squares go between the routes.
+# cells. Metal2 misses its global density without them. No fill comes within 1.5 um of a bond
+# pad, on any layer. The small squares go between the routes.
 keep_out = {8: pads + macros, 10: macros, 30: pads + macros, 50: pads + macros, 67: pads}
+keep_out = {number: region + bond_pads for number, region in keep_out.items()}
 for number in (8, 10, 30, 50, 67):
     fill(inside - no_metal - shapes(number, (23,)) - keep_out[number], [(shapes(number), 0.45), (trans, 1.0)],
          [(f"m{number}_large", (4.8, 4.8), [(number, 22, (0.4, 0.4, 4.4, 4.4))]),
@@ -110,7 +116,7 @@ for number in (8, 10, 30, 50, 67):
 
 # top metal fill, 3 um clear of drawn top metal
 for number in (126, 134):
-    fill(inside - no_metal - shapes(number, (23,)) - pads, [(shapes(number), 3.0), (trans, 4.9)],
+    fill(inside - no_metal - shapes(number, (23,)) - pads - bond_pads, [(shapes(number), 3.0), (trans, 4.9)],
          [(f"tm{number}", (9.0, 9.0), [(number, 22, (1.5, 1.5, 7.5, 7.5))])])
 
 print(f"filled in {time.process_time():.0f} s")

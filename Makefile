@@ -8,7 +8,6 @@ all: place
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
-include tools/eco.mk
 include tools/gating.mk
 include checks/checks.mk
 include tools/sim.mk

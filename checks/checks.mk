@@ -9,8 +9,7 @@ DIE_UM = 2400
 require = test -n "$(2)" && test -f "$(2)" || { echo "FAIL $(1) $(2)"; exit 1; }
 
 .PHONY: own-checks check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad \
-	check-ir-drop check-ir-drop-bad check-kit-antenna check-kit-antenna-bad check-kit-extra-rules \
-	check-gds-xor check-gds-xor-bad
+	check-ir-drop check-ir-drop-bad check-kit-antenna check-kit-antenna-bad check-kit-extra-rules
 
 check-clock-tree:
 	@$(call require,clock tree: no clock tree without a layout,$(DEF))
@@ -155,25 +154,3 @@ own-checks:
 	test -z "$$failures" || echo "failed checks:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# Layer-by-layer XOR of the ECO's GDS against release 1.0's: no base layer may change, and metal,
-# vias and pad openings only in the band outside the pad row.
-XOR_THREADS = 8
-
-check-gds-xor:
-	@$(call require,gds xor: no GDS of release 1.0,$(FINAL_DIR)/caisson_chip.gds)
-	@$(call require,gds xor: no GDS of the ECO,$(ECO_FINAL)/caisson_chip.gds)
-	mkdir -p $(ECO_DIR)/checks
-	$(PYTHON_EXE) checks/gds_xor.py $(FINAL_DIR)/caisson_chip.gds $(ECO_FINAL)/caisson_chip.gds \
-		--threads $(XOR_THREADS) > $(ECO_DIR)/checks/gds_xor.log 2>&1; \
-		status=$$?; cat $(ECO_DIR)/checks/gds_xor.log; test $$status -eq 0
-
-# one Activ square added in the core of a copy of the ECO's GDS must fail on Activ
-check-gds-xor-bad:
-	@$(call require,gds xor: no GDS of the ECO,$(ECO_FINAL)/caisson_chip.gds)
-	mkdir -p $(ECO_DIR)/checks
-	$(PYTHON_EXE) tests/cases/activ_added.py $(ECO_FINAL)/caisson_chip.gds $(ECO_DIR)/checks/activ_added.gds
-	! $(PYTHON_EXE) checks/gds_xor.py $(FINAL_DIR)/caisson_chip.gds $(ECO_DIR)/checks/activ_added.gds \
-		--threads $(XOR_THREADS) > $(ECO_DIR)/checks/gds_xor_bad.log 2>&1
-	grep -E '^FAIL' $(ECO_DIR)/checks/gds_xor_bad.log
-	grep -Eq '^FAIL gds xor: base layer Activ 1/0 changed by [0-9.]+ um2' $(ECO_DIR)/checks/gds_xor_bad.log

@@ -241,8 +241,14 @@ module dma_channel #(
   logic [15:0] close_clk;
 
   for (genvar i = 0; i < 16; i++) begin : g_entry
-    logic open_enable;
-    logic close_enable;
+    logic        open_enable;
+    logic        close_enable;
+    logic [7:0]  stream;
+    logic [15:0] sequence_number;
+    logic [8:0]  first;
+    logic [22:0] arrival;
+    logic [1:0]  status;
+    logic [10:0] bytes;
 
     // close_index decoded from tail so that the enable stays two gates deep
     assign open_enable = frame_open & (tail == 4'(i));
@@ -263,16 +269,23 @@ module dma_channel #(
     );
 
     always_ff @(posedge open_clk[i]) begin
-      entry_stream[i] <= frame_open_stream;
-      entry_sequence[i] <= frame_open_sequence;
-      entry_first[i] <= frame_open_address;
-      entry_time[i] <= frame_open_time;
+      stream <= frame_open_stream;
+      sequence_number <= frame_open_sequence;
+      first <= frame_open_address;
+      arrival <= frame_open_time;
     end
 
     always_ff @(posedge close_clk[i]) begin
-      entry_status[i] <= frame_close_status;
-      entry_bytes[i] <= frame_close_bytes;
+      status <= frame_close_status;
+      bytes <= frame_close_bytes;
     end
+
+    assign entry_stream[i] = stream;
+    assign entry_sequence[i] = sequence_number;
+    assign entry_first[i] = first;
+    assign entry_time[i] = arrival;
+    assign entry_status[i] = status;
+    assign entry_bytes[i] = bytes;
   end
 
   // readable words are computed over three register stages from the head entry,
@@ -563,7 +576,8 @@ module dma_channel #(
   logic [1:0] fifo_clk;
 
   for (genvar i = 0; i < 2; i++) begin : g_fifo
-    logic write_enable;
+    logic        write_enable;
+    logic [31:0] stored;
 
     assign write_enable = fifo_push & (fifo_write_pointer == 1'(i));
 
@@ -575,8 +589,10 @@ module dma_channel #(
     );
 
     always_ff @(posedge fifo_clk[i]) begin
-      fifo_word[i] <= stage_read_data;
+      stored <= stage_read_data;
     end
+
+    assign fifo_word[i] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

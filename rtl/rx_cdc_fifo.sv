@@ -45,7 +45,8 @@ module rx_cdc_fifo (
 
   // entry storage, each entry on its own gated clock
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic write_enable;
+    logic        write_enable;
+    logic [36:0] stored;
 
     assign write_enable = write_valid & (write_pointer[POINTER_BITS-2:0] == (POINTER_BITS-1)'(i));
 
@@ -57,8 +58,10 @@ module rx_cdc_fifo (
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      entries[i] <= write_data;
+      stored <= write_data;
     end
+
+    assign entries[i] = stored;
   end
 
   // pointer crossing

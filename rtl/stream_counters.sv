@@ -69,7 +69,8 @@ module stream_counters (
   end
 
   for (genvar i = 0; i < EVENT_DEPTH; i++) begin : g_event
-    logic write_enable;
+    logic       write_enable;
+    logic [9:0] stored;
 
     assign write_enable = count_valid & (event_tail == 2'(i));
 
@@ -81,8 +82,10 @@ module stream_counters (
     );
 
     always_ff @(posedge event_clk[i]) begin
-      events[i] <= {count_stream, count_field};
+      stored <= {count_stream, count_field};
     end
+
+    assign events[i] = stored;
   end
 
   // saturating increment of one field

@@ -91,7 +91,7 @@ reason = "single-bit levels between the TAP and the core, and the Gray-coded wri
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_rx_fifo_a.entries", "u_core.u_rx_fifo_b.entries"]
+from = ["u_core.u_rx_fifo_a.g_entry*.stored", "u_core.u_rx_fifo_b.g_entry*.stored"]
 reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows as written"
 
 [[crossing]]

@@ -2,6 +2,9 @@ BUILD ?= build
 SIM_BUILD = $(BUILD)/tb/poppy
 SIM_SEED ?= 1
 
+# the unit testbenches' second simulator
+SIM_RUN ?= poppy sim --timescale 1ns/1ps -notimingchecks --threads 4
+
 .PHONY: bench-four-state
 
 $(SIM_BUILD)/files.f: tb.mk tools/sim.mk rtl/files.f

@@ -14,7 +14,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# core from utilization
+# cells and macros against the core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,9 +26,8 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_area [scan_growth $block]
-set core_side [expr {sqrt(($cell_area + $scan_area + $macro_area) / $core_utilization) * $dbu}]
-set core_width [expr {round($core_side / $site_width) * $site_width}]
-set core_height [expr {round($core_side / $row_height) * $row_height}]
+set core_width [expr {round([lindex $core_size 0] * $dbu / $site_width) * $site_width}]
+set core_height [expr {round([lindex $core_size 1] * $dbu / $row_height) * $row_height}]
 
 # die from the longest pad row or from the core and its ring
 proc supply_pad {name} {
@@ -211,35 +210,6 @@ dict for {master net_name} $supply_of_pad {
   }
 }
 
-# Each bridge fills the gap between a bond pad and its tab at the tab's full width. Metal2 is left
-# out, because the technology LEF limits it to 30 um of width and a bridge joined to the bond
-# pad's Metal2 would break that. Signal bridges stop at Metal5, the top layer for signal wires,
-# and the bond pad's and the pad cell's own vias join the layers above.
-set tech [[ord::get_db] getTech]
-foreach pad [$block getInsts] {
-  if {![string match u_pad_* [$pad getName]] || ![[$pad getMaster] isPad]} {
-    continue
-  }
-  set bond [[bond_pad_of $block $pad] getBBox]
-  set cell [$pad getBBox]
-  set tab [pad_tab $pad]
-  if {[$bond yMax] < [$cell yMin]} {
-    set bridge [list [$tab xMin] [$bond yMax] [$tab xMax] [$cell yMin]]
-  } elseif {[$bond yMin] > [$cell yMax]} {
-    set bridge [list [$tab xMin] [$cell yMax] [$tab xMax] [$bond yMin]]
-  } elseif {[$bond xMax] < [$cell xMin]} {
-    set bridge [list [$bond xMax] [$tab yMin] [$cell xMin] [$tab yMax]]
-  } else {
-    set bridge [list [$cell xMax] [$tab yMin] [$bond xMin] [$tab yMax]]
-  }
-  set net [[[bond_pad_of $block $pad] findITerm pad] getNet]
-  set layers [expr {[$net getSigType] in {POWER GROUND} ? $supply_bridge_layers : $signal_bridge_layers}]
-  set wire [odb::dbSWire_create $net ROUTED]
-  foreach name $layers {
-    odb::dbSBox_create $wire [$tech findLayer $name] {*}$bridge IOWIRE
-  }
-}
-
 # pads the plan does not list
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isPad] && ![$inst isPlaced]} {
@@ -288,13 +258,13 @@ dict for {channel units} $channel_units {
     dict incr channel_area $channel [dict get $unit_area $unit]
   }
 }
-set total_area [tcl::mathop::+ {*}[dict values $channel_area]]
+set total_share [tcl::mathop::+ {*}[dict values $channel_share]]
 
 set north_y [expr {$core_uy - $north_row_inset * $dbu - [dict get $row_heights north]}]
 set free [expr {$north_y - $core_ly - [dict get $row_heights south] \
   - [dict get $row_heights row2] - [dict get $row_heights row3] - 6 * $halo}]
 foreach channel {north middle south} {
-  set channel_height($channel) [expr {2 * $halo + $free * [dict get $channel_area $channel] / $total_area}]
+  set channel_height($channel) [expr {2 * $halo + $free * [dict get $channel_share $channel] / $total_share}]
 }
 set row2_y [expr {$north_y - $channel_height(north) - [dict get $row_heights row2]}]
 set row3_y [expr {$row2_y - $channel_height(middle) - [dict get $row_heights row3]}]
@@ -373,6 +343,36 @@ set report [open $out_dir/floorplan.rpt w]
 puts $report $summary
 close $report
 puts $summary
+
+# Each bridge fills the gap between a bond pad and its tab at the tab's full width. Metal2 is left
+# out, because the technology LEF limits it to 30 um of width and a bridge joined to the bond
+# pad's Metal2 would break that. Signal bridges stop at Metal5, the top layer for signal wires,
+# and the bond pad's and the pad cell's own vias join the layers above. The bridges come after
+# the power grid, since the pad straps take a tall supply shape beside a pad for the core ring.
+set tech [[ord::get_db] getTech]
+foreach pad [$block getInsts] {
+  if {![string match u_pad_* [$pad getName]] || ![[$pad getMaster] isPad]} {
+    continue
+  }
+  set bond [[bond_pad_of $block $pad] getBBox]
+  set cell [$pad getBBox]
+  set tab [pad_tab $pad]
+  if {[$bond yMax] < [$cell yMin]} {
+    set bridge [list [$tab xMin] [$bond yMax] [$tab xMax] [$cell yMin]]
+  } elseif {[$bond yMin] > [$cell yMax]} {
+    set bridge [list [$tab xMin] [$cell yMax] [$tab xMax] [$bond yMin]]
+  } elseif {[$bond xMax] < [$cell xMin]} {
+    set bridge [list [$bond xMax] [$tab yMin] [$cell xMin] [$tab yMax]]
+  } else {
+    set bridge [list [$cell xMax] [$tab yMin] [$bond xMin] [$tab yMax]]
+  }
+  set net [[[bond_pad_of $block $pad] findITerm pad] getNet]
+  set layers [expr {[$net getSigType] in {POWER GROUND} ? $supply_bridge_layers : $signal_bridge_layers}]
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach name $layers {
+    odb::dbSBox_create $wire [$tech findLayer $name] {*}$bridge IOWIRE
+  }
+}
 
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def

@@ -112,3 +112,28 @@ The plan was reviewed before design work by readers who had only the requirement
      - medium
      - Larger Activ and GatPoly fill blocks at the filler rules' spacing.
      - sign-off ``drc`` in the release run
+   * - P1
+     - The power that release 1.1 records (48.94 mW) is the average of the whole workload run, of which about 43% is SPI configuration and readback with no frames, so it is not the line-rate figure and a goal set on it would be met by gating idle phases alone.
+     - high
+     - Both releases are measured on one 1 ms window inside the workload's traffic (``from_ns`` 360,000 to ``to_ns`` 1,360,000, inside the first completion at 353 us and the last at 1,374 us). The goal is 75% of release 1.1's 50.00 mW on that window.
+     - release 1.1's breakdown on the window and release 1.2's sign-off ``power`` goal (runs/power.rst)
+   * - P2
+     - The scan stitch gave each register the quadrant of its own place, while the clock tree put each gate in the branch of most of its registers, so a gated register could be stitched as one branch and clocked from another with no lockup latch between, and the scan check looked only at clock domains.
+     - high
+     - A gate whose registers lie in several quadrants gets a copy for each further quadrant, so every gated register's branch is its own quadrant. The scan check traces each register's clock back to its top-level branch in the final database and requires a lockup latch at every change of branch.
+     - own checks ``check-scan-shift`` and ``check-scan-lockup-bad`` (one latch taken out), the scan shift with slow and fast SDF; on release 1.1's stitch the branch check failed on a completion-queue register (runs/power.rst)
+   * - P3
+     - Removing the enable multiplexers shrinks the design far below the planned size, and the sizing rule would raise ``CQ_DEPTH``, but the locked testbench holds the queue's highest level to 16.
+     - medium
+     - ``CQ_DEPTH`` stays 16. The planned size of release 1.2 is corrected to the measured count, and no logic is added to reach a size.
+     - synthesis counts of release 1.2 against release 1.1 (runs/synthesis.rst)
+   * - P4
+     - The MBIST collars load every cycle through their read pipeline, so a gate on a broad "MBIST active" enable without the pipeline drain leaves the read capture stuck. The CDC FIFO entries run at 50 MHz and are worth little.
+     - medium
+     - The collars stay ungated. The memory wrappers' read data registers, which load only when a read returns, are gated. The CDC FIFO entries are gated one gate an entry inside the RMII clocks' own trees.
+     - bench run ``mbist``, gate-level MBIST through the TAP (passing, refused and faulty memory, with SDF)
+   * - P5
+     - ``host_data[15:0]`` loads as one group, so the gating rule would put a gate on a clock path that the ``host_clk`` divider does not share, inside the host output group's 0.3 ns skew, for about 0.05 mW.
+     - medium
+     - The host output registers and the ``host_clk`` divider stay ungated.
+     - clock-tree check of the host output group's skew, sign-off ``slack`` of ``host_*`` in ``func``

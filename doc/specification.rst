@@ -1,7 +1,7 @@
 Caisson-ESR specification
 =========================
 
-Caisson-ESR is the receive end system of a dual-redundant time-triggered Ethernet link on a satellite payload network. It sits between the A and B network PHYs and the payload computer, whose own MAC transmits. Frames arrive on two 100 Mb/s RMII ports, network A on the west edge and network B on the east edge. For each stream the chip delivers the first good copy of every sequence number to the payload computer over a 16-bit write port on the north edge and drops the duplicate. It is built in IHP SG13G2 as one flat core of about 31,000 standard cells and eight SRAMs inside a 65-pad ring, and is signed off as a single level named ``caisson`` with top module ``caisson_chip`` and core module ``caisson_core``.
+Caisson-ESR is the receive end system of a dual-redundant time-triggered Ethernet link on a satellite payload network. It sits between the A and B network PHYs and the payload computer, whose own MAC transmits. Frames arrive on two 100 Mb/s RMII ports, network A on the west edge and network B on the east edge. For each stream the chip delivers the first good copy of every sequence number to the payload computer over a 16-bit write port on the north edge and drops the duplicate. It is built in IHP SG13G2 as one flat core of about 22,600 standard cells (31,400 before release 1.2's clock gates) and eight SRAMs inside a 65-pad ring, and is signed off as a single level named ``caisson`` with top module ``caisson_chip`` and core module ``caisson_core``.
 
 What is seen at the pins and registers is specified in the interface document (Caisson-ESR interface). The unit rules are in the microarchitecture document (Caisson-ESR microarchitecture). This document gives the plan: units, sizes, clocks, modes, floorplan, clock tree, power and test, with the main sizes and margins derived.
 
@@ -68,7 +68,9 @@ Units
      - March C- sequencer and per-macro collars
      - 3,000
 
-The completion-queue depth ``CQ_DEPTH`` is the sizing parameter. It may lie between 16 and 40 and was planned at 32. It is set after the first synthesis to the value that brings the cell count nearest 31,000 (runs/ holds the count per unit). The 31,000 cells are an estimate. The sign-off limit of 62,000 cells is a ceiling set at twice the estimate on purpose, because synthesis settings alone can move the count by half. SRAMs, clock gates, clock muxes, synchronizers and lockup latches are used only through wrappers (``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``lockup_latch``).
+The completion-queue depth ``CQ_DEPTH`` is the sizing parameter. It may lie between 16 and 40 and was planned at 32. It is set after the first synthesis to the value that brings the cell count nearest 31,000 (runs/ holds the count per unit). The 31,000 cells are an estimate. The sign-off limit of 62,000 cells is a ceiling set at twice the estimate on purpose, because synthesis settings alone can move the count by half. Release 1.2 gates the register groups that load together, which removes one enable multiplexer for each gated register. Synthesis then counts 22,617 cells without buffers and ties, against release 1.1's 31,424 (runs/synthesis.rst), and that count is the planned size of release 1.2. ``CQ_DEPTH`` stays at 16, because the testbench holds the queue's highest level to its 16 entries, and no logic is added to make up the size.
+
+SRAMs, clock gates, clock muxes, synchronizers and lockup latches are used only through wrappers (``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``lockup_latch``).
 
 Throughput
 ----------
@@ -220,7 +222,7 @@ I/O fillers separate supply pads from their neighbours. Scan inputs share ``rmii
 Floorplan
 ---------
 
-The die is square. Each pad row starts 140 um inside the die edge (bond pad and seal-ring offset) and loses 180 um to each corner cell, so the north row's 21 pads of 80 um need a die of at least 2 * (140 + 180) + 21 * 80 = 2,320 um, 2,330 um with a filler at each end. The core is sized for 53% utilization, counted as standard cells and macros over the core area. The planned 650,000 um2 of cells after scan insertion and 729,400 um2 of macros give a core of sqrt(1,379,400 / 0.53) = 1,613 um on a side. The die is the larger of 2,330 um and the core plus its ring, and the gap between core and pad ring takes up the difference. The figures of the implemented floorplan, recomputed from the first synthesis, are in runs/. The 70 um bond pads lie in that 140 um band, 5 um out from the pad row and bridged to the pads' tabs, so that each opening keeps the kit's recommended 11.2 um from the pad cells' Activ and 25 um from the seal ring (release 1.1).
+The die is square. Each pad row starts 140 um inside the die edge (bond pad and seal-ring offset) and loses 180 um to each corner cell, so the north row's 21 pads of 80 um need a die of at least 2 * (140 + 180) + 21 * 80 = 2,320 um, 2,330 um with a filler at each end. The core is sized for 53% utilization, counted as standard cells and macros over the core area. The planned 650,000 um2 of cells after scan insertion and 729,400 um2 of macros give a core of sqrt(1,379,400 / 0.53) = 1,613 um on a side. The die is the larger of 2,330 um and the core plus its ring, and the gap between core and pad ring takes up the difference. The figures of the implemented floorplan, recomputed from the first synthesis, are in runs/. Release 1.2 keeps release 1.1's core of 1,673.28 by 1,674.54 um with its die, macro rows and power grid, so its smaller netlist fills it to 50% at the floorplan. The 70 um bond pads lie in that 140 um band, 5 um out from the pad row and bridged to the pads' tabs, so that each opening keeps the kit's recommended 11.2 um from the pad cells' Activ and 25 um from the seal ring (release 1.1).
 
 Three 784 um macros cannot share a row of a 1,613 um core with their halos, so the macros sit in four rows. Every macro is placed R0 or MX, with its pin edge facing a logic channel and a 40 um halo.
 
@@ -248,16 +250,18 @@ The host output registers sit in the strip between the north row and the core ed
 Clock tree
 ----------
 
-The core clock enters at the southwest corner while most sinks lie north and east. A trunk of large buffers runs on Metal4 and Metal5 with a double-width rule to a tap near the centre of the sinks, and the tree is balanced below it. The insertion budget from the pad is 0.3 ns for the pad, 1.0 ns for the trunk and 2.0 ns for the tree, 3.3 ns within the 3.5 ns limit. Skew across core-clock sinks must be within 0.6 ns. The host output group (divider and 18 output registers) hangs on one branch with at most 0.3 ns of skew. The RMII and TCK domains have local trees at their pads. Shift-mode hold across branches is held by lockup latches where chains cross branches, and by hold repair at the fast corner, with hold buffers under 8% of cell area across all modes.
+The core clock enters at the southwest corner while most sinks lie north and east. A trunk of large buffers runs on Metal4 and Metal5 with a double-width rule to a tap near the centre of the sinks, and the tree is balanced below it. The insertion budget from the pad is 0.3 ns for the pad, 1.0 ns for the trunk and 2.0 ns for the tree, 3.3 ns within the 3.5 ns limit. Skew across core-clock sinks must be within 0.6 ns. The host output group (divider and 18 output registers) hangs on one branch with at most 0.3 ns of skew. The RMII and TCK domains have local trees at their pads. Clock gates of the core clock sit among their registers inside the balanced tree below the trunk, and a gate whose registers lie in two quadrants is copied, so that each copy's registers share one top-level branch. Gates of the RMII domains sit in those domains' local trees. The insertion and skew limits hold over every core-clock sink, gated or not. Shift-mode hold across branches is held by lockup latches where chains cross branches, and by hold repair at the fast corner, with hold buffers under 8% of cell area across all modes.
 
 Power
 -----
 
 A core ring on TopMetal1 and TopMetal2 is fed by the twelve core supply pads. The mesh uses TopMetal2 horizontally, TopMetal1 vertically and Metal5 straps over the macros, whose supply pins on Metal4 are reached by a macro grid. Signals route on Metal1 to Metal5 only. Static drop must stay within 2% of the supply per rail at 1.25 times the worst of line-rate traffic, scan capture and all-macro MBIST.
 
+Line-rate power is the sign-off's power figure at the typical corner over one millisecond of the workload's traffic (360 us to 1,360 us of the run, inside its first and last completions). Release 1.1 draws 50.00 mW there. The goal of release 1.2 is at most 75% of that, 37.5 mW. Every register group of eight or more bits that loads together sits behind a ``clock_gate`` whose enable is the group's load condition, from a register or shallow logic after one, with ``scan_en`` as its test enable. Counters, pipelines and shift registers that load every cycle stay ungated, as do the host output registers and the ``host_clk`` divider, whose clock path must stay shared, and the MBIST collars, which load every cycle through their read pipeline. The SRAM enables are high only in cycles with an access.
+
 Test
 ----
 
-Full scan uses eight chains stitched in placement order, one from each scan input to a north scan output, with the longest within 2% of the shortest. Each chain ends on one of the ``host_data[7:0]`` output registers, so no scan mux sits in the functional output path. A lockup latch sits wherever a chain crosses from one clock domain or top-level tree branch to another, and no chain ends on a synchronizer's first stage. ``scan_en`` is buffered as a tree.
+Full scan uses eight chains stitched in placement order, one from each scan input to a north scan output, with the longest within 2% of the shortest. Each chain ends on one of the ``host_data[7:0]`` output registers, so no scan mux sits in the functional output path. A lockup latch sits wherever a chain crosses from one clock domain or top-level tree branch to another, and no chain ends on a synchronizer's first stage. A gated register takes the branch of its gate. In ``shift`` mode ``scan_en`` opens every clock gate, and in ``capture`` mode the gates follow their functional enables. ``scan_en`` is buffered as a tree.
 
 The MBIST sequencer runs March C- on all eight macros at once through their BIST ports at the core clock, and marches each two-port macro through both ports. A start is accepted only while both ports are in soft reset and no table access is pending. The sequencer drives ``BIST_EN`` itself, with every functional and BIST memory enable low for one cycle on each side of a change, as the SRAM datasheet requires. Data and mask bits to the BIST ports fan out from shared drivers, because each SRAM input needs about 1 ns of hold at the slow corner and a hold chain on every bit would cost area. The TAP starts MBIST and reads done, pass, the failing macro and the failing address through synchronizers. Boundary scan is not part of this chip.

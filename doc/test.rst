@@ -1,7 +1,7 @@
 Caisson-ESR test
 ================
 
-Caisson-ESR is tested in production through eight full-scan chains and a March C- memory test of its eight SRAMs. The chains run from the RMII input pads to the ``host_data[7:0]`` output registers, and the memory test is started and read back through the TAP. Both are checked by simulation of the netlist of the layout. Beside them stand the checks of the layout targets that the sign-off command does not measure, which are clock insertion and skew, the share of hold buffers and the static IR drop at the project's own workloads.
+Caisson-ESR is tested in production through eight full-scan chains and a March C- memory test of its eight SRAMs. The chains run from the RMII input pads to the ``host_data[7:0]`` output registers, and the memory test is started and read back through the TAP. Both are checked by simulation of the netlist of the layout. Beside them stand the checks of the layout targets that the sign-off command does not measure, which are clock insertion and skew, the share of hold buffers, the static IR drop at the project's own workloads, the timing of the clock gates' enables in every mode and corner, and the fill under the bond pads.
 
 Every check reads the netlist, DEF and chain definition that the make variables ``NETLIST``, ``DEF`` and ``SCAN_DEFINITION`` name. They default to ``build/final/caisson_chip.v``, ``build/final/caisson_chip.def`` and ``build/final/scan_definition.txt``. A missing input, a line that a check cannot read, a crash or a time-out fails the check. Each check prints one line that starts with ``PASS`` or ``FAIL`` and gives its figure, and writes its logs under ``build/checks``.
 
@@ -10,7 +10,7 @@ Scan chains
 
 Placement stitches the chains and records them in ``build/place/scan_chains.txt``, which the clock tree stage and the floorplan check read. The chain definition for the tester is traced afresh through the routed database by ``flow/scan_definition.tcl`` (target ``scan-definition``), which writes ``build/final/scan_definition.txt``, and that file is handed off with the netlist.
 
-The script follows each chain from the output pin of its scan input pad to the scan output pad. It passes through buffers, delay cells and inverter pairs that repair inserted, and takes the next scan flip-flop at its ``SCD`` pin or the next lockup latch at its ``D`` pin. The clock of every cell is followed back through the tree, the clock gates and the clock muxes to its port, once along the functional input of each mux (the clock domain) and once along the test input, which must end on ``core_clk``. An odd number of inverters on the test path gives a falling-edge flip-flop, or a latch that is open while the clock is high. The script stops with an error where a chain forks, inverts its data, reaches a cell twice, ends elsewhere than on an output pad, or where a scan flip-flop of the netlist lies on no chain.
+The script follows each chain from the output pin of its scan input pad to the scan output pad. It passes through buffers, delay cells and inverter pairs that repair inserted, and takes the next scan flip-flop at its ``SCD`` pin or the next lockup latch at its ``D`` pin. The clock of every cell is followed back through the tree, the clock gates and the clock muxes to its port, once along the functional input of each mux (the clock domain) and once along the test input, which must end on ``core_clk``. On the test path the first of the trunk's branch buffers (``clock_branch_buffer_*``) gives the top-level branch: ``nw``, ``ne``, ``sw``, ``se``, ``host``, or ``test`` for everything behind the clock muxes. A gated register reaches its branch through its gate, so its branch is the gate's. An odd number of inverters on the test path gives a falling-edge flip-flop, or a latch that is open while the clock is high. The script stops with an error where a chain forks, inverts its data, reaches a cell twice, ends elsewhere than on an output pad, or where a scan flip-flop of the netlist lies on no chain.
 
 The definition is a text file of one record a line. Lines that start with ``#`` are comments, and each chain is a block of lines in shift order, from the scan input to the scan output.
 
@@ -27,10 +27,10 @@ The definition is a text file of one record a line. Lines that start with ``#`` 
      - the pins held during shift (``test_mode=1 scan_en=1 rst_n=1``) and during capture (``test_mode=1 scan_en=0 rst_n=1``)
    * - ``chain INDEX SCAN_IN SCAN_OUT CELLS LOCKUPS``
      - opens chain ``INDEX`` (0 to 7) from port ``SCAN_IN`` to port ``SCAN_OUT``, with ``CELLS`` flip-flops and ``LOCKUPS`` lockup latches
-   * - ``flop INSTANCE DOMAIN EDGE``
-     - a scan flip-flop, its functional clock domain (``core_clk``, ``rmii_a_ref_clk``, ``rmii_b_ref_clk`` or ``tck``) and the edge of ``core_clk`` that it takes in test mode (``rise`` or ``fall``)
-   * - ``lockup INSTANCE DOMAIN LEVEL``
-     - a lockup latch, the clock domain of its gate and the level of ``core_clk`` at which it is open (``low``)
+   * - ``flop INSTANCE DOMAIN EDGE BRANCH``
+     - a scan flip-flop, its functional clock domain (``core_clk``, ``rmii_a_ref_clk``, ``rmii_b_ref_clk`` or ``tck``) the edge of ``core_clk`` that it takes in test mode (``rise`` or ``fall``) and the top-level branch of that clock
+   * - ``lockup INSTANCE DOMAIN LEVEL BRANCH``
+     - a lockup latch, the clock domain of its gate, the level of ``core_clk`` at which it is open (``low``) and the top-level branch of its gate
    * - ``end``
      - closes the chain. Its last flip-flop drives the scan output.
 
@@ -38,7 +38,7 @@ With ``test_mode`` high every domain takes ``core_clk``, and ``rst_n`` must stay
 
 The chains are checked in three ways.
 
-* ``checks/scan_chains.py`` reads the definition and compares the test setup with the one above, each chain's lines with its header and the ports with the pinout. It requires a lockup latch between rising-edge flip-flops of different domains, and the longest chain to be within 2% of the shortest, counted in flip-flops.
+* ``checks/scan_chains.py`` reads the definition and compares the test setup with the one above, each chain's lines with its header and the ports with the pinout. It requires a lockup latch between rising-edge flip-flops of different domains or of different top-level branches, and the longest chain to be within 2% of the shortest, counted in flip-flops. Its failing case, ``check-scan-lockup-bad``, takes out of a copy of the definition the first lockup latch that stands between two ``core_clk`` flip-flops (``tests/cases/unlatched_chain.py``), and must fail on that pair of branches. On a layout of release 1.1's RTL stitched as release 1.1 was, which took each register's branch from its own place while the tree put each completion-queue gate in the branch of most of its registers, the branch rule failed on a queue register stitched as south-west and clocked from north-east.
 * ``checks/floorplan_check.tcl`` follows every chain of the placement record through the placed DEF from its scan input pad to its scan output pad (target ``check-floorplan``).
 * ``checks/scan_shift_tb.sv`` shifts the netlist with the pins of the shift mode and the clock period of the definition. The same pattern enters all eight scan inputs: the marker 1, 1, 1, 0, 1, then 0011 repeated until the longest chain has been filled. Each output must stay unknown until exactly as many clock edges have passed as the chain has shift cycles, and then repeat the input bit for bit, that many cycles late. The marker cannot be mistaken for a shifted part of the repeated pattern, so a chain one cycle too long or too short fails on hundreds of bits.
 
@@ -155,12 +155,17 @@ Antennas of the GDS
 
 The router checks and repairs antennas from the antenna areas of the cells' LEF. The pad cells' LEF has none, so the router cannot see the gates of the output pads that the core drives. Target ``check-kit-antenna`` runs the kit's antenna deck on the final GDS, pads, bond pads and SRAMs included as drawn, on four threads, and ``checks/drc_report.py`` counts the markers of its report. A single marker, a report that cannot be read or one with fewer than the deck's 31 rules fails the check. The deck counts a diffusion that joins a net only on a higher metal as protection on the lower metals too, so it can pass a gate that the router's check, with the areas it has, would flag. The failing case, ``check-kit-antenna-bad``, runs the deck on one of the kit's inverters with a 500 um Metal1 wire on its input (``tests/cases/antenna_long_wire.py``) and must fail on rule ``Ant.b_Metal1``.
 
-Target ``check-kit-extra-rules`` runs the kit's maximal deck, the extra rules that the sign-off leaves out at this size, on the final GDS and counts its markers in the same way (272 rules). It takes about two and a half hours on three threads and is run by name, outside ``make own-checks``. The markers of ``Pad.kR`` (TopVia2 under a pad opening) that lie wholly inside a bond pad of the DEF are counted apart and printed, not failed: they are the TopVia2 cuts that the kit's own bond pad cell draws under its own opening, which no change to the design can remove. Every other marker, a ``Pad.kR`` marker outside a bond pad included, fails the check. On the layout of release 1.0 it failed with 658 markers, run before this counting was written: 576 of ``Pad.kR`` inside the kit's bond pad cell, and 82 of ``Pad.d1R``, which release 1.1 removes (runs/eco_bond_pads.rst).
+Target ``check-kit-extra-rules`` runs the kit's maximal deck, the extra rules that the sign-off leaves out at this size, on the final GDS and counts its markers in the same way (272 rules). It takes about two and a half hours on three threads and is run by name, outside ``make own-checks``. The markers of ``Pad.kR`` (TopVia2 under a pad opening) that lie wholly inside a bond pad of the DEF are counted apart and printed, not failed: they are the TopVia2 cuts that the kit's own bond pad cell draws under its own opening, which no change to the design can remove. Every other marker, a ``Pad.kR`` marker outside a bond pad included, fails the check. On the layout of release 1.0 it failed with 658 markers, run before this counting was written: 576 of ``Pad.kR`` inside the kit's bond pad cell, and 82 of ``Pad.d1R``, which the bond pads' place since release 1.1 removes (runs/eco_bond_pads.rst).
 
-Release 1.1
------------
+Clock gate enables
+------------------
 
-Release 1.1 is an ECO on the final database of release 1.0, built into ``build/bond_pads`` by ``make eco-bond-pads``. ``make own-checks-bond-pads`` runs every own check above on it, with ``BUILD`` set to that folder and the floorplan, placement and synthesis of release 1.0. Target ``check-gds-xor`` compares the two final GDS files layer by layer (``checks/gds_xor.py``, flat in 300 um tiles on eight threads). It fails when any layer other than metal, via, passivation and pad-marker layers changes anywhere, or when one of those changes inside the outer edge of the pad row, and it prints every changed layer with the area of change. Its failing case, ``check-gds-xor-bad``, adds one 2 um Activ square at the die centre to a copy of the 1.1 GDS (``tests/cases/activ_added.py``), and must fail on Activ.
+A clock gate's latch takes its enable against the gate's own clock, which arrives earlier than the clock of the registers behind it. Target ``check-gate-enables`` reads the final netlist in OpenSTA with each mode's constraints and the hand-off's parasitics (``max`` at the slow corner, ``nom`` at the typical, ``min`` at the fast), and takes the worst setup and hold slack over the enable pins of all clock gates (``checks/gate_enables.tcl``). Every one of the fifteen mode and corner pairs must time them, with no negative slack. Its failing case puts a false path on every enable (``tests/cases/gate_enables_untimed.tcl``), and each of the fifteen must then fail as untimed.
+
+Fill under the bond pads
+------------------------
+
+The fill keeps 1.5 um clear of every bond pad on every layer. Target ``check-fill-under-pads`` counts the fill shapes of each fill layer (datatype 22 of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2) that touch one of the 65 passivation openings inside the bond pads (``checks/fill_under_pads.py``), and a single one fails it. On release 1.1's GDS it counts 314 Activ, 134 GatPoly and 13,742 Metal1 fill shapes under the openings. Its failing case puts one Activ fill square at the centre of an opening (``tests/cases/fill_under_pad.py``).
 
 Targets
 -------
@@ -188,8 +193,11 @@ Targets
    * - ``check-mbist-sdf``
      - ``NETLIST``, the SDF files, written first from ``build/final/caisson_chip.odb`` and ``caisson_chip.spef``
      - 
+   * - ``check-scan-lockup-bad``
+     - ``SCAN_DEFINITION``, read by the chain check of ``check-scan-shift``
+     - (itself the failing case) one lockup latch between two ``core_clk`` branches left out of a copy of the definition
    * - ``check-floorplan``
-     - the floorplan and the placed design, for utilization at the floorplan (53% +- 1%)
+     - the floorplan and the placed design, for release 1.1's core and 50% +- 1% utilization at the floorplan
      - one pad on the wrong side
    * - ``check-clock-tree``
      - ``DEF``
@@ -203,3 +211,9 @@ Targets
    * - ``check-kit-antenna``
      - ``GDS`` (``build/final/caisson_chip.gds``)
      - one kit inverter with a 500 um Metal1 wire on its input
+   * - ``check-fill-under-pads``
+     - ``GDS``
+     - one Activ fill square under an opening
+   * - ``check-gate-enables``
+     - ``NETLIST``, the hand-off parasitics, written first from ``build/final/caisson_chip.def``
+     - a false path on every enable

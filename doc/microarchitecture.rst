@@ -103,3 +103,44 @@ Memory test
 -----------
 
 ``mbist_ctrl`` takes the start request from the TAP through ``sync_2ff``, acts on its rising edge, and accepts the start only while ``start_allowed`` is high. It raises ``mbist_hold`` one cycle before it raises ``mbist_bist_enable``, and drops ``mbist_hold`` one cycle after it drops ``mbist_bist_enable``, with every BIST enable low in those cycles, as the SRAM datasheet requires. It then broadcasts March C- operations (``mbist_valid``, ``mbist_write``, ``mbist_data`` as the background bit for every data bit, ``mbist_address``) to all eight collars. Single-port macros of 256 words ignore addresses of 256 and above. The march runs twice: with ``mbist_port_b`` low the two-port macros are marched through port A, and with it high through port B. Each collar compares its read data with the expected background two cycles after each read and keeps a sticky fail flag and the first failing address. The controller reports done, pass, the lowest-numbered failing macro and its failing address, and holds them until the next accepted start. The TAP reads them through ``sync_2ff`` on ``done`` and takes the other bits once done is seen, because they are stable from then on.
+
+Clock gates
+-----------
+
+Every register group of eight or more bits that loads together is clocked through a ``clock_gate`` whose enable is the group's load condition and whose test enable is ``scan_en``. The register then loads on every edge of its gated clock, and the enable multiplexer that the kit's flip-flops would otherwise need is gone. A gate's enable comes from a register or from shallow logic after one (a compare with a constant, an AND or OR of a few register outputs), because the gate's latch takes it against an earlier clock than its registers'. Where the exact load condition is deep, the gate opens on a wider, shallow condition that covers every load, and the exact condition stays in front of the register, which then holds its value in the cycles in which the gate is open without a load. Each unit holds every register value of release 1.1 in every cycle, which the unit equivalence proves with each gate read as a load enable.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Groups and enables
+   * - ``dma_channel`` (2)
+     - 43 each
+     - each descriptor entry's open fields (stream, sequence, first address, time) on the open into that entry, and its close fields (status, bytes) on the close into it, with the close index decoded from ``tail``; the two read-ahead words; the reserved block, record beat, chunk fields, words sent, read and staging addresses, reserved stream and abort length, most on a wider window of their state
+   * - ``dma_bufptr``, ``dma_completion``, ``dma_arbiter``
+     - 4, 3, 1
+     - table write data, read entry, reserved block and address; the completion entry on a push grant, the completion record beat and index; the arbiter's beat data while it owns a record
+   * - ``completion_queue``
+     - 16
+     - one entry each, on a push into it
+   * - ``redundancy``
+     - 10
+     - table read data, history write data (its upper 15 bits, which always load zero, stay ungated) and address, the check pair, and each port's request, tentative and held registers
+   * - ``config_regs``, ``spi_slave``, ``timebase``
+     - 10, 3, 2
+     - the software-written registers on their write strobe, the event counters on their event or clear, the table index and data; the SPI shift registers on a sampled SPI clock edge; seconds and local time
+   * - ``rx_frame``, ``crc32_word`` (2)
+     - 9 each
+     - the CRC state on a word, the arrival time and frame start on a frame's first word, the sequence number, expected length, byte count, stream and held stream, and the staging write address when it differs from the write address
+   * - ``rx_cdc_fifo`` (2)
+     - 9 each
+     - each of the 8 entries on a write into it, in the RMII clock's tree, and the read data register
+   * - ``rmii_rx``, ``stream_counters``, ``classifier`` (2)
+     - 2, 6, 1 each
+     - the assembled word and the byte count; each event entry, the SRAM write data and address; the classification result
+   * - memory wrappers (8), ``mbist_ctrl``
+     - 1 each, 3
+     - the read data register when a read returns; the collar operation, march address and run status of the controller
+
+The host output registers and the ``host_clk`` divider stay ungated, because a gate would put an unshared cell on the clock path inside the host group's 0.3 ns skew. The MBIST collars stay ungated, because they load every cycle through their read pipeline. Counters, pipelines and shift registers that load every cycle, the ``rx_frame`` staging write data and write address, and groups of fewer than eight bits stay ungated too.

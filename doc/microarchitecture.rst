@@ -143,4 +143,4 @@ Every register group of eight or more bits that loads together is clocked throug
      - 1 each, 3
      - the read data register when a read returns; the collar operation, march address and run status of the controller
 
-The host output registers and the ``host_clk`` divider stay ungated, because a gate would put an unshared cell on the clock path inside the host group's 0.3 ns skew. The MBIST collars stay ungated, because they load every cycle through their read pipeline. Counters, pipelines and shift registers that load every cycle, the ``rx_frame`` staging write data and write address, and groups of fewer than eight bits stay ungated too.
+The host output registers and the ``host_clk`` divider stay ungated, because a gate would put an unshared cell on the clock path inside the host group's 0.3 ns skew. The MBIST collars stay ungated, because they load every cycle through their read pipeline. Counters, pipelines and shift registers that load every cycle, the ``rx_frame`` staging write data and write address, and groups of fewer than eight bits stay ungated too. So does the tag register of ``config_regs`` (24 bits), whose reset value is not zero: behind a gate it loads that value only at a falling edge of ``rst_n``, and the testbench's simulator starts with ``rst_n`` already low, so the register was never loaded there and every run failed.

@@ -31,7 +31,7 @@ early: $(BUILD)/place/caisson_chip.def
 	signoff run signoff/caisson.toml --early $(BUILD)/place/caisson_chip.def --out $(BUILD)/signoff/early
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS = signoff-ci place check-floorplan check-floorplan-bad equivalence early check-reset-x check-reset-x-bad
+CI_STEPS = signoff-ci gating-equivalence place check-floorplan check-floorplan-bad equivalence early check-reset-x check-reset-x-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -397,3 +397,51 @@ The mutants that survive, with the reason no test at the pins catches them:
    * - 104 (control)
      - ``dma_channel`` B, ``chunk_count``: the condition ``port_reset || aborted`` inverted (103 in the earlier run, described there as never loaded)
      - only the zeroing of bytes past a frame's end depends on it, and the receiver already writes those bytes as 0
+
+Release 1.2
+-----------
+
+The testbench and the reference model are those that signed off release 1.1, unchanged. A weakness of the testbench found in this release is listed here and not fixed. The sign-off of release 1.2 on its development build (commit 967929b) gave every run a pass, ``frame_cycles`` 790 and ``accept_latency_cycles`` 8, and the measures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Release 1.1
+     - Release 1.2
+     - Limit
+   * - RTL lines
+     - 99.32 % (1760 of 1772)
+     - 99.28 % (1936 of 1950)
+     - 90 %
+   * - RTL branches
+     - 98.48 % (715 of 726)
+     - 98.46 % (829 of 842)
+     - 90 %
+   * - mutants, all modules
+     - 27 of 30 (90 %, 2 proved equivalent)
+     - 27 of 30 (90 %, 1 proved equivalent)
+     - 85 %
+   * - mutants, control logic
+     - 16 of 20 (80 %)
+     - 16 of 20 (80 %, 1 proved equivalent)
+     - 70 %
+
+The mutants are drawn afresh from each release's RTL, so their numbers differ. Survivors 22, 90, 95 and 102 of release 1.2 are release 1.1's 19, 90, 94 and 100, with the reasons above. Mutant 93, a gate enable of an overflow counter stuck at 1, was proved equivalent, because the counter's exact load condition stays behind the gate. Three survivors are new, and the locked testbench misses each of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 54
+
+   * - Number
+     - Change
+     - Reason
+   * - 8
+     - ``mbist_ctrl``, the start value of bit 2 of the March element inverted when a start is accepted
+     - The march then begins at a later element, and a stuck cell is still found by the elements that run. The ``mbist`` run checks done, pass and the failing macro and address, but not the length of the run or its order of elements. The gate-level MBIST check counts 10,422 cycles to done, but it is not part of the mutant runs.
+   * - 13
+     - ``scan_en`` stuck at 0 at its pad
+     - Every testbench run holds ``scan_en`` low, since the testbench tests function only. Scan is tested on the netlist by the own scan shift check, whose chains would not shift.
+   * - 107
+     - ``config_regs``, the clock gate enable of port B's overflow counter inverted
+     - The gate then opens only in cycles without an overflow of port B, so the counter never counts. No run makes port B overflow its staging buffer and reads the counter after it; ``backpressure`` fills port A's.

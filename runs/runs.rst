@@ -195,3 +195,21 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0
      - 1,579,949
+   * - release 1.1's power on a 1 ms window of the traffic, ``--only power`` (runs/power.rst)
+     - 607b398
+     - power: 50.00 mW on the window, 48.94 mW over the whole run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,579,949
+   * - release 1.2, the gated RTL on release 1.1's floorplan, first whole sign-off (runs/power.rst)
+     - 967929b
+     - SIGNOFF PASS, 29 checks, power 21.04 mW on the window (goal 37.5); own checks pass; RTL freeze at 5f710b9
+     - +0.464
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 1,554,415

@@ -748,7 +748,7 @@ After ``rst_n``, software writes the tag, the completion ring base and size, the
 Open items
 ----------
 
-Release 1.1 leaves no check of the sign-off open, and its pending list is empty. The items below are outside the sign-off's checks or were not run.
+Release 1.2 leaves no check of the sign-off open, and its pending list is empty. The items below are outside the sign-off's checks or were not run.
 
 .. list-table::
    :header-rows: 1
@@ -756,12 +756,12 @@ Release 1.1 leaves no check of the sign-off open, and its pending list is empty.
    * - Item
      - State
    * - the kit's extra DRC rules
-     - left out by the sign-off for a die this size, and run by name (``check-kit-extra-rules``); on release 1.1 no rule gives a marker but ``Pad.kR``, whose 576 markers are the TopVia2 cuts under the opening inside the kit's own bond pad cell, which the check counts apart; on release 1.0 it gave 658 markers, 576 of ``Pad.kR`` inside the kit's bond pad cell and 82 of ``Pad.d1R``, which release 1.1 clears
-   * - fill under the bond pads
-     - release 1.0's Activ and GatPoly fill stood 1.5 um clear of the bond pads; with the bond pads 5 um further out, 932 Activ and 312 GatPoly fill shapes lie under their metal, 314 and 134 of them under the openings. No rule of the kit marks fill, and the fill stays so that release 1.1 keeps release 1.0's base masks
+     - left out by the sign-off for a die this size, and run by name (``check-kit-extra-rules``); @EXTRA_STATE@
    * - antennas of the output pads' inputs
      - the router cannot check them, for want of antenna areas in the pads' LEF; the kit's antenna deck on the final GDS gives no marker, but it counts a diffusion joined only on a higher metal as protection from the first metal
    * - capture with layout delays, ATPG
-     - the scan shift passes with slow and fast SDF; the capture cycle is not simulated with SDF, and no ATPG patterns exist
+     - the scan shift passes with slow and fast SDF; the capture cycle, in which the clock gates follow their functional enables, is not simulated with SDF, and no ATPG patterns exist
+   * - testbench
+     - release 1.1's testbench judges release 1.2 unchanged; it misses three mutants that are new in release 1.2 (Caisson-ESR verification, section Release 1.2), and its simulator starts with ``rst_n`` low, so the configuration unit's tag register, whose reset value is not zero, stays ungated
    * - Liberty revision
      - the flow closes timing with the kit's standard-cell Liberty (revision 0.1.4) and the sign-off reads the flow platform's copy (revision 0.1.3); the hand-off views are written with the kit's

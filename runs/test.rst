@@ -251,3 +251,24 @@ Release 1.1
 -----------
 
 The same runs on the layout of release 1.1, whose netlist is release 1.0's, gave the same results in ``make signoff-bond-pads`` at commit 607b398 (runs/release_1_1.rst). The MBIST run with slow SDF counts 139 timing-check warnings against 137, all before ``rst_n`` rises or on scan data pins, since the router's extraction now counts the bridges on the port nets.
+
+Release 1.2
+-----------
+
+The same runs, and the new branch check of the chains, ran inside ``make signoff`` on the development build of commit 967929b and again on the release build of the same commit from a clean checkout (runs/release_1_2.rst), whose DEF and netlist are byte for byte the development build's. Both gave the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - chain definition
+     - 8 chains of 1,011 to 1,012 flip-flops, 0.10% apart, every one of the 8,092 scan flip-flops on a chain, 28 lockup latches at the 28 changes of clock branch along the chains
+   * - lockup latch taken out (``check-scan-lockup-bad``)
+     - fails as it must: no lockup latch between ``u_core.u_sched_a.read_data[1]`` (branch sw) and ``u_core.u_rx_frame_a.held_event_field[0]`` (branch nw)
+   * - scan shift, without delays and with slow and fast SDF
+     - every chain shifts exactly its length, 0 mismatches; the short definition and the slow SDF at 4 ns a cycle fail as they must
+   * - MBIST through the TAP, without delays and with slow and fast SDF
+     - status 0x0003 after 10,422 core cycles; with port A out of soft reset 0x8000 (refused); with the stuck bit in staging buffer B 0x6949 (macro 1, address 421)
+
+In ``shift`` mode ``scan_en`` opens every clock gate, so each gated register shifts on every edge, and the chain lengths equal release 1.1's. The gated registers are stitched by the branch of their gate, and the placement copied 67 gates whose registers lay in more than one quadrant, so every change of branch along a chain has its latch, as the trace through the final database shows.

@@ -196,7 +196,7 @@ Nearly all of the saving is the flip-flops that no longer see a clock edge while
      - 0.206%
      - 0.158%
 
-The insertion and skew are the own clock-tree check's, over all 7,261 core-clock registers, gated or not. The gates of the core clock stand at the centres of their registers inside the tree of their quadrant. The trees below the gates are built first, so that the branch trees see the delay behind each gate. The RMII gates sit behind the clock muxes in the RMII domains' local trees, which put the muxed test branch about 0.3 ns behind the core branches. The branch balance therefore takes its target from the core branches alone. Where it balanced every branch to the test branch, the flow read a core clock insertion of 3.52 to 3.85 ns against 2.90 to 3.21 ns.
+The insertion and skew are the own clock-tree check's, over all 7,261 core-clock registers, gated or not. The gates of the core clock stand at the centres of their registers inside the tree of their quadrant (runs/clock_tree_1_2.png shows the clock nets of the final layout). The trees below the gates are built first, so that the branch trees see the delay behind each gate. The RMII gates sit behind the clock muxes in the RMII domains' local trees, which put the muxed test branch about 0.3 ns behind the core branches. The branch balance therefore takes its target from the core branches alone. Where it balanced every branch to the test branch, the flow read a core clock insertion of 3.52 to 3.85 ns against 2.90 to 3.21 ns.
 
 Hold buffers rose from 3.16% to 4.13% of the cell area, within the 8% limit. Where the added buffers went was not analysed.
 

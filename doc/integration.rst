@@ -40,7 +40,7 @@ The timing models are written from the functional constraints without the drivin
 
 ``make check-handoff`` reads every view again in a fresh session. Each hand-off SDC is timed in OpenSTA on the final netlist with the max and min SPEF, one corner a session, beside the committed constraints of its mode in the same kind of session. The worst setup and hold slack must agree within 3 ps, with the same clocks and the same ``check_setup`` result. The LEF's die size must equal the GDS boundary, and every LEF pin shape must equal a pin shape of the GDS that carries a label of the pin's name. The Liberty views must read without error, carry the LEF's signal pins, and order every output arc slow, typical, fast. ``make check-handoff-bad`` runs the same check with the ``tck`` clock taken out of the functional SDC and the ``tdo`` pin moved by 10 um in the LEF, and passes only when the check fails on both.
 
-.. list-table:: Hand-off SDC against the committed constraints (release 1.1, views of commit 607b398, the same figures as release 1.0's)
+.. list-table:: Hand-off SDC against the committed constraints (release 1.2, views of commit 967929b)
    :header-rows: 1
 
    * - Mode
@@ -49,27 +49,27 @@ The timing models are written from the functional constraints without the drivin
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - ``func``, ``tap``
-     - +0.2907
-     - +0.2068
-     - +1.3017
-     - +0.0571
+     - +0.3830
+     - +0.1760
+     - +1.3108
+     - +0.0430
    * - ``mbist``
-     - +0.2907
-     - +0.2621
-     - +1.3017
-     - +0.0590
+     - +0.3830
+     - +0.2393
+     - +1.3108
+     - +0.0430
    * - ``shift``
-     - +2.2167
-     - +0.2068
-     - +6.4977
-     - +0.0570
+     - +1.9186
+     - +0.1759
+     - +6.3803
+     - +0.0430
    * - ``capture``
-     - +2.2167
-     - +0.2068
-     - +6.4977
-     - +0.0571
+     - +1.9186
+     - +0.1760
+     - +6.3803
+     - +0.0430
 
-Every figure is the same for the hand-off SDC and the committed constraints. The LEF check passed with 47 pins on the 65 bond pads. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.365 ns of setup and +0.071 ns of hold for the same layout.
+Every figure is the same for the hand-off SDC and the committed constraints. The LEF check passed with 47 pins on the 65 bond pads. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.464 ns of setup and +0.054 ns of hold for the same layout.
 
 Bond pads
 ---------

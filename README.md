@@ -34,13 +34,13 @@ The picture is the routed chip of release 1.2: the bond pads and the pad ring, t
 | RTL lines and branches covered | 90% | 99.3%, 98.5% | sign-off `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | sign-off `mutants` |
 
-Figures come from the release 1.2 build of commit `@REL@` from a clean checkout (runs/release_1_2.rst), except the cell counts of runs/synthesis.rst, the whole-run power and release 1.1's power on the window (runs/power.rst), and the extra-rules result, which ran on the development build of commit `967929b`. The table of runs is runs/runs.rst, the power of both releases is runs/power.rst, the gate-level test runs are in runs/test.rst and the hand-off views in runs/handoff.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
+Figures come from the release 1.2 build of commit `967929b` from a clean checkout (runs/release_1_2.rst), except the cell counts of runs/synthesis.rst, the whole-run power and release 1.1's power on the window (runs/power.rst), and the extra-rules result, which ran on the development build of commit `967929b`. The table of runs is runs/runs.rst, the power of both releases is runs/power.rst, the gate-level test runs are in runs/test.rst and the hand-off views in runs/handoff.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
 
 ## Status
 
-This is **release 1.2**, and the design is **@STATE@**. Release 1.2 is release 1.1 at lower power, with the same function at the pins, clocks, modes, memories, die, pinout and bond pad places. Register groups that load together are clocked through clock gates whose enable is the group's load condition, and the enable multiplexers are gone; the host output registers, the `host_clk` divider and the MBIST collars stay ungated (doc/microarchitecture.rst, section Clock gates). Each changed unit is proved equal to its release 1.1 form register by register, with each gate read as a load enable (`make gating-equivalence`). The testbench and reference model are release 1.1's, unchanged, and all twelve runs pass. The floorplan keeps release 1.1's core, macro places and power grid, and places the bond pads where release 1.1's ECO moved them, bridged to their tabs, so there is no ECO step. Gated registers take their gate's top-level clock branch in the scan stitch, and a gate whose registers lie in two quadrants is copied.
+This is **release 1.2**, and the design is **signed off**. Release 1.2 is release 1.1 at lower power, with the same function at the pins, clocks, modes, memories, die, pinout and bond pad places. Register groups that load together are clocked through clock gates whose enable is the group's load condition, and the enable multiplexers are gone; the host output registers, the `host_clk` divider and the MBIST collars stay ungated (doc/microarchitecture.rst, section Clock gates). Each changed unit is proved equal to its release 1.1 form register by register, with each gate read as a load enable (`make gating-equivalence`). The testbench and reference model are release 1.1's, unchanged, and all twelve runs pass. The floorplan keeps release 1.1's core, macro places and power grid, and places the bond pads where release 1.1's ECO moved them, bridged to their tabs, so there is no ECO step. Gated registers take their gate's top-level clock branch in the scan stitch, and a gate whose registers lie in two quadrants is copied.
 
-@RELEASE_RUN@
+From a clean checkout of commit `967929b` into an empty build folder, `make signoff` built the layout, ran all 22 own checks and gave SIGNOFF PASS with 30 checks, the power goal and the recorded figures among them, in 64 minutes; `signoff run signoff/caisson.toml --release` gave SIGNOFF PASS with nothing open; and `make handoff check-handoff` wrote every hand-off view and passed its checks (runs/release_1_2.rst). The pending list is empty. The release build's DEF and netlist are byte for byte those of the development build of the same commit, on which the kit's extra rules ran. The commits after `967929b` change only the documents, the run records and the set-up of CI (`.ci/run`), none of which the release run reads.
 
 RTL freeze of release 1.2 is declared at commit `5f710b9`, the last change to rtl/.
 

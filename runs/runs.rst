@@ -213,3 +213,12 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0
      - 1,554,415
+   * - release 1.2 from a clean checkout: ``make signoff``, ``--release``, hand-off (runs/release_1_2.rst)
+     - 967929b
+     - SIGNOFF PASS (30 checks, also with ``--release``); 22 of 22 own checks; every hand-off view passes its check
+     - +0.464
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 1,554,415

@@ -89,6 +89,11 @@ Own checks
    * - every ``-bad`` case
      - fails as it must
 
+Floorplan against release 1.1
+-----------------------------
+
+The floorplan DEF of release 1.2 was compared with that of the release 1.1 build, which is release 1.0's floorplan under the ECO, by a script run once and not kept. The VDD and VSS special wires (21,410 and 21,111 shapes), the 255 pad, corner and I/O filler cells and the eight macros are the same, shape for shape and place for place. Each of the 65 bond pads stands 5 um further out, where release 1.1's ECO moved it, and the bridges are the only new wires. ``check-floorplan`` holds the core size to release 1.1's.
+
 Extra rules
 -----------
 

@@ -15,7 +15,7 @@ The picture is the routed chip of release 1.2: the bond pads and the pad ring, t
 | Line-rate power, 1 ms of traffic, typical corner | at most 75% of release 1.1's 50.00 mW (37.5 mW) | 21.04 mW (42%) | sign-off `power` and `goals` |
 | Power over the whole workload run, configuration and readback included | | 19.99 mW, against release 1.1's 48.94 mW | sign-off `power` without the window (runs/power.rst) |
 | Cells (planned size of release 1.2: the measured count) | sign-off ceiling 62,000 planned | 22,617 (release 1.1: 30,919), CQ_DEPTH 16 | runs/synthesis.rst, sign-off `size` |
-| Die outline, pinout and bond pad places | those of release 1.1 | 2,400 um square; pad cells, bond pads, macro places and power grid equal release 1.1's | sign-off `goals`, own floorplan check |
+| Die outline, pinout and bond pad places | those of release 1.1 | 2,400 um square; pad cells, bond pads, macro places and power grid equal release 1.1's | sign-off `goals`, own floorplan check, runs/release_1_2.rst |
 | Setup and hold, five modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +0.464 ns, hold +0.054 ns, all 105 items pass | sign-off `slack` |
 | Clock gate enables, five modes, three corners | timed, no negative slack | 267 gates; worst setup +3.368 ns, worst hold +0.185 ns | own gate-enable check |
 | Core clock insertion and skew, gated sinks included | 3.5 ns, 0.6 ns | 1.77 to 2.18 ns, 0.410 ns over 7,261 registers | own clock-tree check |

@@ -97,7 +97,14 @@ The floorplan DEF of release 1.2 was compared with that of the release 1.1 build
 Extra rules
 -----------
 
-@EXTRA@
+``make check-kit-extra-rules`` ran the kit's maximal deck on the GDS of the development build of commit 967929b, on three threads beside the release run, in 117 minutes:
+
+.. code-block:: text
+
+   kit extra rules: 576 markers of Pad.kR lie inside the 65 bond pads, in the kit's bond pad cell as drawn, and are not counted
+   PASS kit extra rules: no marker over 272 rules but the 576 of the kit's bond pad cell
+
+No ``Pad.d1R`` marker and no marker of any other rule. KLayout's ``strmcmp`` finds no difference between that GDS and the release build's, so the result stands for the release GDS. The deck was not run again on the release GDS.
 
 Hand-off
 --------

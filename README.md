@@ -27,7 +27,7 @@ The picture is the routed chip of release 1.2: the bond pads and the pad ring, t
 | Static IR drop on the line-rate workload | 2% a rail | 0.16% | sign-off `ir` |
 | Supply current density, ring, pad straps, mesh and top vias | technology LEF's DC limits | all under | own IR check |
 | DRC with density, and LVS, of the filled GDS with bond pads and seal ring | no marker, every pin on its net | pass, pass | sign-off `drc`, `lvs` |
-| Kit's extra DRC rules | no marker but the `Pad.kR` cuts of the kit's own bond pad cell | @EXTRA@ | own extra-rules check |
+| Kit's extra DRC rules | no marker but the `Pad.kR` cuts of the kit's own bond pad cell | none but the 576 `Pad.kR` cuts inside the kit's bond pad cell, over 272 rules | own extra-rules check |
 | Fill under the bond pad openings | none | 0 fill shapes on every layer (release 1.1: 314 Activ, 134 GatPoly, 13,742 Metal1) | own fill check |
 | Antennas of the final GDS, pads and SRAMs as drawn | no marker of the kit's antenna deck | none over 31 rules | own kit antenna check |
 | Equivalence | each changed unit with its release 1.1 form; the netlist with the RTL | 14 units equal register by register, clock gates read as load enables; netlist equal | own unit equivalence, sign-off `equiv`, `rtl` |

@@ -222,3 +222,12 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0
      - 1,554,415
+   * - the kit's extra rules on release 1.2's GDS (runs/release_1_2.rst)
+     - 967929b
+     - 117 min; no marker over 272 rules but the 576 ``Pad.kR`` cuts inside the kit's bond pad cell, which the check counts apart
+     - 
+     - 
+     - 
+     - 
+     - 0 counted
+     - 

@@ -36,22 +36,27 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "caisson" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "caisson" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "caisson" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { GRADE = "caisson" }
 
 [[mode]]
 name = "tap"
 sdc = ["constraints/tap.sdc"]
+vars = { GRADE = "caisson" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

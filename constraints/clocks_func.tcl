@@ -1,7 +1,9 @@
-create_clock -name core_clk -period 8.511 [get_ports core_clk]
-create_clock -name rmii_a_ref_clk -period 20.0 [get_ports rmii_a_ref_clk]
-create_clock -name rmii_b_ref_clk -period 20.0 [get_ports rmii_b_ref_clk]
-create_clock -name tck -period 50.0 [get_ports tck]
+source [file join [file dirname [file normalize [info script]]] grade.tcl]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name rmii_a_ref_clk -period $rmii_period [get_ports rmii_a_ref_clk]
+create_clock -name rmii_b_ref_clk -period $rmii_period [get_ports rmii_b_ref_clk]
+create_clock -name tck -period $tck_period [get_ports tck]
 
 # forwarded host clock, from the toggle register in host_port
 create_generated_clock -name host_clk -source [get_ports core_clk] -divide_by 2 [get_ports host_clk]

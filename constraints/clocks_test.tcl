@@ -1,2 +1,4 @@
 # every domain takes core_clk through its clock_mux
-create_clock -name core_clk -period 40.0 [get_ports core_clk]
+source [file join [file dirname [file normalize [info script]]] grade.tcl]
+
+create_clock -name core_clk -period $test_period [get_ports core_clk]

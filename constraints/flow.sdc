@@ -39,16 +39,17 @@ source $constraint_dir/io_async.tcl
 source $constraint_dir/crossings.tcl
 
 # The placement check counts the host_clk port as an endpoint without a constraint, although
-# host_clk is timed as the clock of the beat at that pin. One core period bounds it here.
-set_max_delay 8.511 -to [get_ports host_clk]
+# host_clk is timed as the clock of the beat at that pin. One core period of the grade bounds it
+# here, as the divider toggles it every core cycle.
+set_max_delay $core_period -to [get_ports host_clk]
 
 # With test_mode free, rst_n also reaches every domain through the reset bypass that only the
-# test modes use, where the clock is 40 ns. That path gets the test period, so hold buffers that
-# the test modes need on it cannot fail it at the functional period.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -through [get_pins {u_core.u_*_reset_sync.u_mux/A1}]
+# test modes use, where the clock is 40 ns in both grades. That path gets the test period, so hold
+# buffers that the test modes need on it cannot fail it at the functional period.
+set_max_delay $test_period -ignore_clock_latency -from [get_ports rst_n] -through [get_pins {u_core.u_*_reset_sync.u_mux/A1}]
 
 set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports {scan_en test_mode}]
 # The tester changes scan_en and test_mode only between patterns, with a slow test cycle of 40 ns.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_max_delay $test_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 # no hold check on a static input
 set_false_path -hold -from [get_ports {scan_en test_mode}]

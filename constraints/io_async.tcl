@@ -1,16 +1,24 @@
 set reference [at_mean_arrival core_clk]
-set sampled [get_ports {rst_n spi_sclk spi_cs_n spi_mosi pps}]
+set sampled [get_ports {spi_sclk spi_cs_n spi_mosi pps}]
 set_input_delay {*}$reference 0.0 $sampled
+set_input_delay {*}$reference 0.0 [get_ports rst_n]
 set_output_delay {*}$reference 0.0 [get_ports spi_miso]
 
-# rst_n is released through a reset synchronizer in each domain, and the SPI and pps inputs are
-# sampled by two-flop synchronizers on core_clk, so one core period bounds them.
-set_max_delay 8.511 -ignore_clock_latency -from $sampled
-# no hold or removal check on an asynchronous input
+# The SPI and pps inputs are sampled by two-flop synchronizers on core_clk, so one core period of
+# the grade bounds them: the bound scales with the grade.
+set_max_delay $core_period -ignore_clock_latency -from $sampled
+# no hold check on an asynchronous input
 set_false_path -hold -from $sampled
 
+# rst_n asserts asynchronously and is released through a reset_sync in each domain, whose outputs
+# release the domain's registers under recovery and removal checks at the clock's period. Its own
+# release into the synchronizers is held to the grade's core period too.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# no removal check at the synchronizers, whose two stages take the release asynchronously
+set_false_path -hold -from [get_ports rst_n]
+
 # spi_miso leaves a core_clk register and the SPI master samples it on its own clock, so one
-# core period bounds it.
-set_max_delay 8.511 -ignore_clock_latency -to [get_ports spi_miso]
+# core period of the grade bounds it.
+set_max_delay $core_period -ignore_clock_latency -to [get_ports spi_miso]
 # no hold check towards an asynchronous reader
 set_false_path -hold -to [get_ports spi_miso]

@@ -87,6 +87,9 @@ module control_tb;
   logic        tdi      = 1'b0;
   logic        tdo;
 
+  localparam logic [11:0] OVERFLOW_A_PULSES = 12'b0000_1110_0101;
+  localparam logic [11:0] OVERFLOW_B_PULSES = 12'b0111_1001_0011;
+
   logic        untagged_a      = 1'b0;
   logic        untagged_b      = 1'b0;
   logic        overflow_a      = 1'b0;
@@ -654,6 +657,80 @@ module control_tb;
     end
   end
 
+  // broadcast operations against March C-, element by element, port A's pass then port B's
+  localparam int PASS_OPERATIONS  = 512 + 4 * 1024 + 512;
+  localparam int MARCH_OPERATIONS = 2 * PASS_OPERATIONS;
+
+  localparam string ELEMENT_NAMES [6] = '{"w0 up", "r0 w1 up", "r1 w0 up", "r0 w1 down", "r1 w0 down", "r0 up"};
+
+  function automatic int march_element(input int number);
+    int step;
+    step = number % PASS_OPERATIONS;
+    if (step < 512) begin
+      return 0;
+    end else if (step < 512 + 4 * 1024) begin
+      return 1 + (step - 512) / 1024;
+    end
+    return 5;
+  endfunction
+
+  // {port_b, write, data, address}
+  function automatic logic [11:0] march_operation(input int number);
+    int   step;
+    int   element;
+    int   address;
+    logic second;
+    logic write;
+    logic data;
+    step    = number % PASS_OPERATIONS;
+    element = march_element(number);
+    second  = 1'b0;
+    if (element == 0) begin
+      address = step;
+    end else if (element == 5) begin
+      address = step - 512 - 4 * 1024;
+    end else begin
+      address = ((step - 512) % 1024) / 2;
+      second  = (step % 2) == 1;
+    end
+    if (element == 3 || element == 4) begin
+      address = 511 - address;
+    end
+    case (element)
+      0:       {write, data} = 2'b10;
+      1, 3:    {write, data} = second ? 2'b11 : 2'b00;
+      2, 4:    {write, data} = second ? 2'b10 : 2'b01;
+      default: {write, data} = 2'b00;
+    endcase
+    return {number >= PASS_OPERATIONS, write, data, 9'(address)};
+  endfunction
+
+  function automatic string operation_name(input logic [11:0] operation);
+    return $sformatf("%s%0d at %0d on port %s", operation[10] ? "w" : "r", operation[9],
+                     operation[8:0], operation[11] ? "B" : "A");
+  endfunction
+
+  // sampled on the falling edge, half a cycle after the controller's registers
+  int   march_count    = 0;
+  logic march_mismatch = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (mbist_clear) begin
+      march_count    = 0;
+      march_mismatch = 1'b0;
+    end else if (mbist_valid) begin
+      if (!march_mismatch && march_count < MARCH_OPERATIONS
+          && {mbist_port_b, mbist_write, mbist_data, mbist_address} !== march_operation(march_count)) begin
+        march_mismatch = 1'b1;
+        check(1'b0, $sformatf("march order: operation %0d is %s, expected %s (element %s)", march_count,
+                              operation_name({mbist_port_b, mbist_write, mbist_data, mbist_address}),
+                              operation_name(march_operation(march_count)),
+                              ELEMENT_NAMES[march_element(march_count)]));
+      end
+      march_count++;
+    end
+  end
+
   logic [31:0] value;
   logic [3:0]  captured;
   logic [15:0] status;
@@ -774,6 +851,20 @@ module control_tb;
     spi_expect(LATENCY_A, 32'd0, "LATENCY_A cleared");
     spi_expect(LATENCY_B, 32'd7, "LATENCY_B kept");
     spi_expect(QUEUE, 32'h0000_0303, "QUEUE cleared");
+
+    // overflow counters, single pulses and bursts on both ports
+    spi_write(OVERFLOW_A, 32'd0);
+    spi_write(OVERFLOW_B, 32'd0);
+    for (int index = 0; index < 12; index++) begin
+      next_cycle();
+      overflow_a = OVERFLOW_A_PULSES[index];
+      overflow_b = OVERFLOW_B_PULSES[index];
+    end
+    next_cycle();
+    overflow_a = 1'b0;
+    overflow_b = 1'b0;
+    spi_expect(OVERFLOW_A, 32'($countones(OVERFLOW_A_PULSES)), "overflow counter A");
+    spi_expect(OVERFLOW_B, 32'($countones(OVERFLOW_B_PULSES)), "overflow counter B");
 
     // time and seconds
     pps = 1'b1;
@@ -909,6 +1000,8 @@ module control_tb;
     check_value(32'(status), 32'h0003, "MBIST_STATUS after a passing run");
     spi_expect(STATUS, 32'h0000_0033, "STATUS after a passing run");
     spi_expect(MBIST_RESULT, 32'd0, "MBIST_RESULT after a passing run");
+    check(march_count == MARCH_OPERATIONS,
+          $sformatf("march order: %0d operations in the run, %0d expected", march_count, MARCH_OPERATIONS));
     $display("memory test ran %0d cycles", bist_cycles - cycles_before);
     check(bist_cycles - cycles_before == 10246, "memory test length");
     check(stage_port_a == 5120 && stage_port_b == 5120,
@@ -922,6 +1015,8 @@ module control_tb;
     check_value(32'(status), {16'd0, 1'b0, 9'd300, 3'd1, 1'b0, 1'b0, 1'b1}, "MBIST_STATUS with faults");
     spi_expect(MBIST_RESULT, {19'd0, 1'b1, 9'd300, 3'd1}, "MBIST_RESULT with faults");
     check(u_count_a.mbist_fail && u_count_a.mbist_fail_address == 9'd37, "counter A collar fail address");
+    check(march_count == MARCH_OPERATIONS,
+          $sformatf("march order: %0d operations in the run with faults, %0d expected", march_count, MARCH_OPERATIONS));
     faults_on = 1'b0;
 
     // memories are functional again once the test is over

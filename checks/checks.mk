@@ -110,33 +110,7 @@ check-kit-extra-rules:
 	python3 checks/drc_report.py "kit extra rules" $(CHECKS_DIR)/kit_extra_rules/maximal.lyrdb $(KIT_EXTRA_RULES) \
 		--kit-cell Pad.kR --def $(DEF)
 
-.PHONY: check-gate-enables check-gate-enables-bad
-
-# Setup and hold at the enable of every clock gate, in each mode at each corner, on the hand-off's
-# parasitics (max at slow, nominal at typical, min at fast). A gate whose enable is not timed fails.
-GATE_ENABLE_CORNERS = slow_1p08V_125C:max typ_1p20V_25C:nom fast_1p32V_m40C:min
-
-# gate_enables LOG,CASE: every mode at every corner into one log
-define gate_enables
-	mkdir -p $(CHECKS_DIR); rm -f $(1); failed=0; \
-	for mode in $(HANDOFF_MODES); do for entry in $(GATE_ENABLE_CORNERS); do \
-		CORNER=$${entry%%:*} MODE=$$mode CASE=$(2) NETLIST=$(NETLIST) SDC_DIR=constraints \
-			SPEF=$(HANDOFF_DIR)/caisson_chip_$${entry##*:}.spef \
-			$(CHECK_TIMEOUT) sta -no_splash -exit checks/gate_enables.tcl > $(1).run 2>&1 || failed=1; \
-		grep -E '^(PASS|FAIL) gate enables' $(1).run >> $(1) || { echo "FAIL gate enables: $$mode $${entry%%:*} did not run" >> $(1); failed=1; }; \
-	done; done; cat $(1); test $$failed -eq 0
-endef
-
-check-gate-enables: $(HANDOFF_SPEF)
-	@$(call gate_enables,$(CHECKS_DIR)/gate_enables.log,)
-
-# with every enable out of timing, each mode and corner must fail
-check-gate-enables-bad: $(HANDOFF_SPEF)
-	@! ( $(call gate_enables,$(CHECKS_DIR)/gate_enables_bad.log,tests/cases/gate_enables_untimed.tcl) )
-	test $$(grep -c '^FAIL gate enables: .* worst setup untimed' $(CHECKS_DIR)/gate_enables_bad.log) -eq 15
-
-.PHONY: check-fill-under-pads check-fill-under-pads-bad \
-	check-gate-enables check-gate-enables-bad
+.PHONY: check-fill-under-pads check-fill-under-pads-bad
 
 # no fill shape of any layer under a passivation opening
 check-fill-under-pads:
@@ -167,8 +141,7 @@ check-scan-lockup-bad: scan-definition
 
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-lockup-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \
-	check-kit-antenna check-kit-antenna-bad check-fill-under-pads check-fill-under-pads-bad \
-	check-gate-enables check-gate-enables-bad
+	check-kit-antenna check-kit-antenna-bad check-fill-under-pads check-fill-under-pads-bad
 
 # every check runs, one at a time, and the last line counts them
 own-checks:

@@ -160,7 +160,7 @@ Target ``check-kit-extra-rules`` runs the kit's maximal deck, the extra rules th
 Clock gate enables
 ------------------
 
-A clock gate's latch takes its enable against the gate's own clock, which arrives earlier than the clock of the registers behind it. Target ``check-gate-enables`` reads the final netlist in OpenSTA with each mode's constraints and the hand-off's parasitics (``max`` at the slow corner, ``nom`` at the typical, ``min`` at the fast), and takes the worst setup and hold slack over the enable pins of all clock gates (``checks/gate_enables.tcl``). Every one of the fifteen mode and corner pairs must time them, with no negative slack. Its failing case puts a false path on every enable (``tests/cases/gate_enables_untimed.tcl``), and each of the fifteen must then fail as untimed.
+A clock gate's latch takes its enable against the gate's own clock, which arrives earlier than the clock of the registers behind it. The sign-off's ``slack`` check times these clock-gating setup and hold checks at every gate in each mode at each corner, within its ``setup`` and ``hold`` items, so the project keeps no check of its own for them. Release 1.2 had one, which gave a worst setup slack of +3.368 ns and a worst hold slack of +0.185 ns on its layout.
 
 Fill under the bond pads
 ------------------------
@@ -214,6 +214,3 @@ Targets
    * - ``check-fill-under-pads``
      - ``GDS``
      - one Activ fill square under an opening
-   * - ``check-gate-enables``
-     - ``NETLIST``, the hand-off parasitics, written first from ``build/final/caisson_chip.def``
-     - a false path on every enable

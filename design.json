@@ -4,6 +4,7 @@
   "rtl/sync_2ff.sv",
   "rtl/reset_sync.sv",
   "rtl/clock_mux.sv",
+  "rtl/test_input_leg.sv",
   "rtl/clock_gate.sv",
   "rtl/lockup_latch.sv",
   "rtl/mbist_collar.sv",

@@ -828,6 +828,14 @@ module caisson_core #(
     .level      (queue_level)
   );
 
+  logic host_ready_sampled;
+
+  test_input_leg u_host_ready_leg (
+    .pad_input  (host_ready),
+    .test_mode  (test_mode),
+    .core_input (host_ready_sampled)
+  );
+
   host_port u_host_port (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
@@ -837,7 +845,7 @@ module caisson_core #(
     .host_clk   (host_clk),
     .host_valid (host_valid),
     .host_data  (host_data),
-    .host_ready (host_ready)
+    .host_ready (host_ready_sampled)
   );
 
   // memories, each with its test collar

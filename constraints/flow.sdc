@@ -48,6 +48,11 @@ set_max_delay $core_period -to [get_ports host_clk]
 # buffers that the test modes need on it cannot fail it at the functional period.
 set_max_delay $test_period -ignore_clock_latency -from [get_ports rst_n] -through [get_pins {u_core.u_*_reset_sync.u_mux/A1}]
 
+# The tester's leg of host_ready is timed in the test scenes, where test_mode selects it. Here,
+# with test_mode free, the hold delay that it takes there would count against the functional leg's
+# setup budget, which the sampling edge at 125 MHz cannot afford.
+set_disable_timing -from A1 -to X [get_cells u_core.u_host_ready_leg.u_mux]
+
 set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports {scan_en test_mode}]
 # The tester changes scan_en and test_mode only between patterns, with a slow test cycle of 40 ns.
 set_max_delay $test_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]

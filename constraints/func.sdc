@@ -19,3 +19,7 @@ source $constraint_dir/io_host.tcl
 source $constraint_dir/io_jtag.tcl
 source $constraint_dir/io_async.tcl
 source $constraint_dir/crossings.tcl
+
+# The reset synchronizers' test bypass is live only with test_mode high, where shift and capture
+# time it against their 40 ns clock in both grades, so here it takes no bound.
+set_false_path -from [get_ports rst_n] -to [get_pins {u_core.u_*_reset_sync.u_mux/A1}]

@@ -124,7 +124,10 @@ reason = "in the test modes every reset_sync passes the rst_n pad straight throu
 # pad cells hide the path from their bond pad to that rail, so the feed stays where the pad hands
 # the rail over, and the pads themselves are not part of the drop. IOVDD and IOVSS are fed at
 # their terminals on the bond pads of their five pads each.
+# The bench takes design.json's first clock as its period unless the run names another first, so
+# the workload of this grade names 8.0 ns itself.
 [power]
+workload = "+test=workload +seed=1 +period_ns=8.0"
 from_ns = 360000.0
 to_ns = 1360000.0
 sources.VDD = [["TopMetal2", 2080.07, 579.1], ["TopMetal2", 2080.07, 1636.0], ["TopMetal2", 362.0, 317.8], ["TopMetal2", 1993.0, 317.8], ["TopMetal2", 319.93, 739.1], ["TopMetal2", 319.93, 1636.0]]

@@ -19,9 +19,10 @@ foreach master $sram_masters {
 }
 read_db $build_dir/final/$design_top.odb
 
-# The model takes the functional constraints without the board's driving cell, which would
-# otherwise be counted into every arc from an input.
-set source [open $out_dir/func.sdc]
+# The model takes the functional constraints of the layout's grade without the board's driving
+# cell, which would otherwise be counted into every arc from an input. Its arcs do not depend on
+# the clock periods, so one model serves both grades.
+set source [open $out_dir/func_$::env(GRADE).sdc]
 set text [read $source]
 close $source
 set target [open $out_dir/logs/func_model.sdc w]

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load_design.tcl]
 
 set insertion_limit 3.5
 set skew_limit 0.6
-set host_skew_limit 0.3
+set host_skew_limit 0.1
 set host_registers 18
 set host_pattern {^u_core\.u_host_port\.(host_clk|host_valid|host_data\[[0-9]+\])\$}
 

@@ -8,6 +8,7 @@ import sys
 
 TOP = "caisson_chip"
 MODES = ["func", "shift", "capture", "mbist", "tap"]
+GRADES = ["caisson", "caisson_125"]
 CORNERS = {"slow": "max", "fast": "min"}
 LIBERTY_CORNERS = ["slow", "typ", "fast"]
 RC_SCALE = {"max": "1.12", "nom": "1", "min": "0.88"}
@@ -40,7 +41,7 @@ def views(handoff):
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.pg.v", "scan_definition.txt"]
     names += [f"{TOP}_{corner}.lib" for corner in LIBERTY_CORNERS]
     names += [f"{TOP}_{rc}.spef" for rc in RC_SCALE]
-    names += [f"{mode}.sdc" for mode in MODES]
+    names += [f"{mode}_{grade}.sdc" for grade in GRADES for mode in MODES]
     return [os.path.join(handoff, name) for name in names]
 
 
@@ -93,9 +94,9 @@ OUTSIDE = re.compile(r"(^|[\[;{]\s*)(source|read_sdc|include|set_propagated_cloc
                      r"mean_clock_arrival|clock_tree_built")
 
 
-def check_sdc_text(mode, path):
+def check_sdc_text(mode, grade, path):
     if not os.path.isfile(path):
-        report(False, f"sdc {mode} text", f"{path} is missing")
+        report(False, f"sdc {mode} {grade} text", f"{path} is missing")
         return
     found = []
     clocks = 0
@@ -106,13 +107,13 @@ def check_sdc_text(mode, path):
             if OUTSIDE.search(line):
                 found.append(f"line {number}: {line.strip()[:80]}")
             clocks += line.startswith(("create_clock", "create_generated_clock"))
-    report(not found and clocks > 0, f"sdc {mode} text",
+    report(not found and clocks > 0, f"sdc {mode} {grade} text",
            f"{clocks} clocks, stands alone" if not found and clocks else
            f"{clocks} clocks; " + "; ".join(found[:3]))
 
 
-def sta(args, corner, sdc, reference, log):
-    env = dict(os.environ, CORNER=corner, SDC=sdc, REFERENCE="1" if reference else "0",
+def sta(args, corner, grade, sdc, reference, log):
+    env = dict(os.environ, CORNER=corner, GRADE=grade, SDC=sdc, REFERENCE="1" if reference else "0",
                NETLIST=os.path.join(args.handoff, f"{TOP}.v"),
                SPEF=os.path.join(args.handoff, f"{TOP}_{CORNERS[corner]}.spef"))
     with open(log, "w") as output:
@@ -158,45 +159,52 @@ def final_mode_figures(args, mode):
 def check_timing(args, modes):
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for grade in GRADES:
+            for mode in modes:
+                for corner in CORNERS:
+                    for kind, sdc in [("handoff", os.path.join(args.handoff, f"{mode}_{grade}.sdc")),
+                                      ("constraints", os.path.join(args.root, "constraints", f"{mode}.sdc"))]:
+                        log = os.path.join(args.logs, f"timing_{mode}_{grade}_{corner}_{kind}.log")
+                        jobs[mode, grade, corner, kind] = pool.submit(sta, args, corner, grade, sdc,
+                                                                      kind == "constraints", log)
+    for grade in GRADES:
         for mode in modes:
             for corner in CORNERS:
-                for kind, sdc in [("handoff", os.path.join(args.handoff, f"{mode}.sdc")),
-                                  ("constraints", os.path.join(args.root, "constraints", f"{mode}.sdc"))]:
-                    log = os.path.join(args.logs, f"timing_{mode}_{corner}_{kind}.log")
-                    jobs[mode, corner, kind] = pool.submit(sta, args, corner, sdc, kind == "constraints", log)
-    for mode in modes:
-        for corner in CORNERS:
-            name = f"sdc {mode} {corner}"
-            (status, handoff), (reference_status, reference) = \
-                jobs[mode, corner, "handoff"].result(), jobs[mode, corner, "constraints"].result()
-            problems = []
-            for kind, run_status, result in [("hand-off", status, handoff), ("constraints", reference_status, reference)]:
-                if run_status != 0:
-                    problems.append(f"{kind} session ended with {run_status}")
-                problems += [f"{kind}: {line}" for line in result["errors"] + result["warnings"]][:3]
-                if "max" not in result or "min" not in result:
-                    problems.append(f"{kind}: no worst slack in the log")
-            if handoff.get("clocks") != reference.get("clocks"):
-                problems.append(f"clocks {handoff.get('clocks')} against {reference.get('clocks')}")
-            if handoff["check_setup"] is None or handoff["check_setup"] != reference["check_setup"]:
-                summary = lambda lines: [line for line in lines or [] if line.startswith("Warning")] or lines
-                problems.append(f"check_setup gives {summary(handoff['check_setup'])} against "
-                                f"{summary(reference['check_setup'])}")
-            if handoff.get("propagated") != reference.get("propagated"):
-                problems.append(f"propagated clocks {handoff.get('propagated')} against {reference.get('propagated')}")
-            figures = []
-            for side, label in [("max", "setup"), ("min", "hold")]:
-                if side in handoff and side in reference:
-                    gap = handoff[side] - reference[side]
-                    figures.append(f"{label} {handoff[side]:+.4f} (constraints {reference[side]:+.4f}, {gap * 1000:+.1f} ps)")
-                    if abs(gap) > TOLERANCE_NS:
-                        problems.append(f"{label} differs by {gap * 1000:+.1f} ps")
-            text = ", ".join(figures)
-            if handoff["check_setup"]:
-                text += f"; check_setup as for the constraints: {' '.join(handoff['check_setup'])}"
-            if corner == "slow":
-                text += f"; {final_mode_figures(args, mode)}"
-            report(not problems, name, "; ".join(problems) if problems else text)
+                check_mode_timing(args, jobs, mode, grade, corner)
+
+
+def check_mode_timing(args, jobs, mode, grade, corner):
+    name = f"sdc {mode} {grade} {corner}"
+    (status, handoff), (reference_status, reference) = \
+        jobs[mode, grade, corner, "handoff"].result(), jobs[mode, grade, corner, "constraints"].result()
+    problems = []
+    for kind, run_status, result in [("hand-off", status, handoff), ("constraints", reference_status, reference)]:
+        if run_status != 0:
+            problems.append(f"{kind} session ended with {run_status}")
+        problems += [f"{kind}: {line}" for line in result["errors"] + result["warnings"]][:3]
+        if "max" not in result or "min" not in result:
+            problems.append(f"{kind}: no worst slack in the log")
+    if handoff.get("clocks") != reference.get("clocks"):
+        problems.append(f"clocks {handoff.get('clocks')} against {reference.get('clocks')}")
+    if handoff["check_setup"] is None or handoff["check_setup"] != reference["check_setup"]:
+        summary = lambda lines: [line for line in lines or [] if line.startswith("Warning")] or lines
+        problems.append(f"check_setup gives {summary(handoff['check_setup'])} against "
+                        f"{summary(reference['check_setup'])}")
+    if handoff.get("propagated") != reference.get("propagated"):
+        problems.append(f"propagated clocks {handoff.get('propagated')} against {reference.get('propagated')}")
+    figures = []
+    for side, label in [("max", "setup"), ("min", "hold")]:
+        if side in handoff and side in reference:
+            gap = handoff[side] - reference[side]
+            figures.append(f"{label} {handoff[side]:+.4f} (constraints {reference[side]:+.4f}, {gap * 1000:+.1f} ps)")
+            if abs(gap) > TOLERANCE_NS:
+                problems.append(f"{label} differs by {gap * 1000:+.1f} ps")
+    text = ", ".join(figures)
+    if handoff["check_setup"]:
+        text += f"; check_setup as for the constraints: {' '.join(handoff['check_setup'])}"
+    if corner == "slow" and grade == args.layout_grade:
+        text += f"; {final_mode_figures(args, mode)}"
+    report(not problems, name, "; ".join(problems) if problems else text)
 
 
 def read_lef(path):
@@ -380,6 +388,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--layout-grade", required=True)
     parser.add_argument("--only", action="append", default=[],
                         help="files, copies, spef, sdc, sdc:MODE, lef, liberty, netlist")
     args = parser.parse_args()
@@ -396,8 +405,9 @@ def main():
         check_copies(args)
     if wanted("spef"):
         check_spef(args)
-    for mode in modes:
-        check_sdc_text(mode, os.path.join(args.handoff, f"{mode}.sdc"))
+    for grade in GRADES:
+        for mode in modes:
+            check_sdc_text(mode, grade, os.path.join(args.handoff, f"{mode}_{grade}.sdc"))
     if modes:
         check_timing(args, modes)
     if wanted("lef"):

@@ -2,7 +2,6 @@
 
 module mbist_tap_tb;
 
-  localparam real CORE_PERIOD = 8.511;
   localparam logic [3:0]  MBIST_START = 4'h8;
   localparam logic [3:0]  MBIST_STATUS = 4'h9;
   localparam logic [31:0] IDCODE_VALUE = 32'h1CA15001;
@@ -31,7 +30,18 @@ module mbist_tap_tb;
   wire         spi_miso;
   wire         tdo;
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  // core clock of the layout's speed grade
+  real CORE_PERIOD;
+
+  initial begin
+    if (!$value$plusargs("core_period_ns=%f", CORE_PERIOD)) begin
+      $display("mbist_tap_tb: FAIL, no +core_period_ns");
+      $fatal(1);
+    end
+    $display("mbist_tap_tb: core_clk period %.3f ns", CORE_PERIOD);
+    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  end
+
   always #10 rmii_a_ref_clk = ~rmii_a_ref_clk;
   always #10.1 rmii_b_ref_clk = ~rmii_b_ref_clk;
   always #25 tck = ~tck;

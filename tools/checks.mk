@@ -88,7 +88,7 @@ define mbist_run
 	$(call require,mbist: no netlist,$(2)); \
 	rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1); \
 	printf '%s\n' $(GATE_MODELS) $(2) checks/mbist_tap_tb.sv > $(CHECKS_DIR)/$(1)/files.f; \
-	$(GATE_SIM) -f $(CHECKS_DIR)/$(1)/files.f --top mbist_tap_tb -notimingchecks $(3) \
+	$(GATE_SIM) -f $(CHECKS_DIR)/$(1)/files.f --top mbist_tap_tb -notimingchecks +core_period_ns=$(LAYOUT_CORE_PERIOD) $(3) \
 		> $(CHECKS_DIR)/$(1)/sim.log 2>&1; status=$$?; \
 	grep 'mbist_tap_tb:' $(CHECKS_DIR)/$(1)/sim.log || tail -n 5 $(CHECKS_DIR)/$(1)/sim.log; \
 	[ $$status -eq 0 ] && grep -q '^mbist_tap_tb: PASS' $(CHECKS_DIR)/$(1)/sim.log
@@ -135,7 +135,7 @@ define mbist_sdf_run
 	rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1); \
 	printf '%s\n' $(CHECK_MODELS) $(BOND_PAD_MODEL) $(NETLIST) checks/mbist_tap_tb.sv > $(CHECKS_DIR)/$(1)/files.f; \
 	$(GATE_SIM) -f $(CHECKS_DIR)/$(1)/files.f --top mbist_tap_tb \
-		+sdf=$(FINAL_DIR)/caisson_chip_$(2).sdf +sdf_corner=$(3) $(4) > $(CHECKS_DIR)/$(1)/sim.log 2>&1; status=$$?; \
+		+sdf=$(FINAL_DIR)/caisson_chip_$(2).sdf +sdf_corner=$(3) +core_period_ns=$(LAYOUT_CORE_PERIOD) $(4) > $(CHECKS_DIR)/$(1)/sim.log 2>&1; status=$$?; \
 	grep 'mbist_tap_tb:' $(CHECKS_DIR)/$(1)/sim.log || tail -n 5 $(CHECKS_DIR)/$(1)/sim.log; \
 	scan_lines=$$(grep -n 'setuphold.*SCD' $(STDCELL_MODEL) | cut -d: -f1 | tr '\n' ' '); \
 	late=$$(awk -v scan_lines="$$scan_lines" 'BEGIN {split(scan_lines, lines, " "); for (i in lines) scan[lines[i]] = 1} \
@@ -203,6 +203,6 @@ activity-workload: $(GATE_MODEL_FILES)
 	rm -rf $(CHECKS_DIR)/workload && mkdir -p $(CHECKS_DIR)/workload
 	printf '%s\n' $(GATE_MODELS) $(NETLIST) $(BENCH_FILES) checks/activity_window.sv > $(CHECKS_DIR)/workload/files.f
 	$(GATE_SIM) -f $(CHECKS_DIR)/workload/files.f -I tb --top caisson_tb --top activity_window --timescale 1ns/1ps \
-		-nospecify -notimingchecks +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) +activity_vcd=$(CHECKS_DIR)/workload/activity.vcd \
+		-nospecify -notimingchecks +test=workload +seed=1 +period_ns=$(LAYOUT_CORE_PERIOD) +activity_vcd=$(CHECKS_DIR)/workload/activity.vcd \
 		> $(CHECKS_DIR)/workload/sim.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/workload/sim.log; exit 1; }
 	grep '^activity_window:' $(CHECKS_DIR)/workload/sim.log

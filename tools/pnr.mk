@@ -197,7 +197,9 @@ HANDOFF_SCRIPTS = flow/settings.tcl flow/setup.tcl flow/parasitics.tcl flow/mode
 	$(wildcard constraints/*.sdc) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl
 HANDOFF_MODES = func shift capture mbist tap
 HANDOFF_SPEF = $(foreach set,max nom min,$(HANDOFF_DIR)/caisson_chip_$(set).spef)
-HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
+HANDOFF_GRADES = caisson caisson_125
+HANDOFF_SDC = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode)_$(grade).sdc))
+HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/func_$(LAYOUT_GRADE).sdc
 HANDOFF_LIBERTY = $(foreach corner,slow typ fast,$(HANDOFF_DIR)/caisson_chip_$(corner).lib)
 HANDOFF_COPIES = $(HANDOFF_DIR)/caisson_chip.gds $(HANDOFF_DIR)/caisson_chip.v $(HANDOFF_DIR)/scan_definition.txt
 HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_DIR)/caisson_chip.lef $(HANDOFF_DIR)/caisson_chip.pg.v \
@@ -232,18 +234,21 @@ $(HANDOFF_SPEF) &: $(HANDOFF_DIR)/inputs.sha256
 		|| { rm -f $(HANDOFF_SPEF); tail -n 30 $(HANDOFF_DIR)/logs/parasitics.log; exit 1; }
 	if grep -E '^(\[ERROR|Error)' $(HANDOFF_DIR)/logs/parasitics.log; then rm -f $(HANDOFF_SPEF); exit 1; fi
 
+# one file for each mode of each grade, MODE_GRADE.sdc
+handoff_mode = $(firstword $(subst _, ,$(1)))
+
 $(HANDOFF_DIR)/%.sdc: $(HANDOFF_SPEF)
 	rm -f $@
-	$(call handoff_session,flow/mode_sdc.tcl,sdc_$*.log,MODE=$*)
+	$(call handoff_session,flow/mode_sdc.tcl,sdc_$*.log,MODE=$(call handoff_mode,$*) GRADE=$(patsubst $(call handoff_mode,$*)_%,%,$*))
 
 $(HANDOFF_DIR)/caisson_chip_slow.lib $(HANDOFF_DIR)/caisson_chip.lef $(HANDOFF_DIR)/caisson_chip.pg.v &: \
-		$(HANDOFF_DIR)/func.sdc $(HANDOFF_SPEF)
+		$(HANDOFF_MODEL_SDC) $(HANDOFF_SPEF)
 	$(call handoff_session,flow/views.tcl,views_slow.log,CORNER=slow)
 
-$(HANDOFF_DIR)/caisson_chip_typ.lib: $(HANDOFF_DIR)/func.sdc $(HANDOFF_SPEF)
+$(HANDOFF_DIR)/caisson_chip_typ.lib: $(HANDOFF_MODEL_SDC) $(HANDOFF_SPEF)
 	$(call handoff_session,flow/views.tcl,views_typ.log,CORNER=typ)
 
-$(HANDOFF_DIR)/caisson_chip_fast.lib: $(HANDOFF_DIR)/func.sdc $(HANDOFF_SPEF)
+$(HANDOFF_DIR)/caisson_chip_fast.lib: $(HANDOFF_MODEL_SDC) $(HANDOFF_SPEF)
 	$(call handoff_session,flow/views.tcl,views_fast.log,CORNER=fast)
 
 # The GDS is the very file that DRC and LVS judged, and the netlist the one that the final stage wrote.
@@ -265,25 +270,26 @@ pad-table:
 	python3 flow/pad_table.py $(FINAL_DIR)/caisson_chip.def doc/integration.rst
 
 # each view once in a fresh session
-HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --final $(FINAL_DIR) --chains $(HANDOFF_CHAINS) --jobs 4
+HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --final $(FINAL_DIR) --chains $(HANDOFF_CHAINS) --jobs 4 --layout-grade $(LAYOUT_GRADE)
 
 check-handoff:
 	$(HANDOFF_CHECK) --handoff $(HANDOFF_DIR) --logs $(CHECKS_DIR)/handoff
 
-# A copy of the views with the tck clock taken out of the functional constraints and the tdo pin
+# A copy of the views with the tck clock taken out of the 125 MHz functional constraints and the tdo pin
 # moved by 10 um in the LEF must fail on exactly those two.
 HANDOFF_BAD = $(CHECKS_DIR)/handoff_bad
 
 check-handoff-bad:
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	for view in $(abspath $(HANDOFF_VIEWS)); do ln -s $$view $(HANDOFF_BAD)/; done
-	rm $(HANDOFF_BAD)/func.sdc $(HANDOFF_BAD)/caisson_chip.lef
-	grep -v '^create_clock -name tck ' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_BAD)/func.sdc
+	rm $(HANDOFF_BAD)/func_caisson_125.sdc $(HANDOFF_BAD)/caisson_chip.lef
+	grep -v '^create_clock -name tck ' $(HANDOFF_DIR)/func_caisson_125.sdc > $(HANDOFF_BAD)/func_caisson_125.sdc
 	awk '/^  PIN tdo$$/ {pin = 1} /^  END tdo$$/ {pin = 0} \
 		pin && $$1 == "RECT" {$$2 += 10; $$4 += 10; $$0 = "        " $$0} {print}' \
 		$(HANDOFF_DIR)/caisson_chip.lef > $(HANDOFF_BAD)/caisson_chip.lef
 	! $(HANDOFF_CHECK) --handoff $(HANDOFF_BAD) --logs $(HANDOFF_BAD)/logs --only sdc:func --only lef \
 		> $(HANDOFF_BAD)/check.log 2>&1
 	grep -E '^FAIL' $(HANDOFF_BAD)/check.log
-	grep -q '^FAIL sdc func slow: .*clocks ' $(HANDOFF_BAD)/check.log
+	grep -q '^FAIL sdc func caisson_125 slow: .*clocks ' $(HANDOFF_BAD)/check.log
+	grep -q '^PASS sdc func caisson slow: ' $(HANDOFF_BAD)/check.log
 	grep -qE '^FAIL lef pins: [0-9]+ faults, on [^;]*\btdo\b' $(HANDOFF_BAD)/check.log

@@ -3,7 +3,8 @@
 module activity_window;
 
   localparam int START_BEAT = 1000;
-  localparam int WINDOW_CYCLES = 4 * 790;
+  // a minimum frame with its preamble and gap takes 84 bytes at 80 ns on the wire, whatever the grade
+  localparam real FRAME_SLOT_NS = 6720.0;
   // a minimum frame takes 46 host beats, and one copy of each reaches the host
   localparam int LINE_RATE_BEATS = 4 * 46;
 
@@ -27,14 +28,14 @@ module activity_window;
     $dumpvars(0, caisson_tb.dut);
     window_beats = 0;
     fork
-      repeat (WINDOW_CYCLES) @(posedge caisson_tb.dut.core_clk);
+      #(4 * FRAME_SLOT_NS);
       forever begin
         @(posedge caisson_tb.dut.host_clk);
         window_beats += caisson_tb.dut.host_valid && caisson_tb.dut.host_ready;
       end
     join_any
     disable fork;
-    $display("activity_window: %0d core cycles to %0t, %0d host beats", WINDOW_CYCLES, $time, window_beats);
+    $display("activity_window: %0.0f ns to %0t, %0d host beats", 4 * FRAME_SLOT_NS, $time, window_beats);
     if (window_beats < LINE_RATE_BEATS * 9 / 10) begin
       $error("activity_window: %0d host beats, line rate gives %0d", window_beats, LINE_RATE_BEATS);
     end

@@ -180,10 +180,23 @@ foreach net $trunk_nets {
 }
 
 # trees behind the clock gates and the clock muxes
-# These go first, so that the branch trees see the insertion delay behind each gate and mux.
-set local_nets [lmap net [clock_nets_below $branch_nets] {$net getName}]
+# These go first, so that the branch trees see the insertion delay behind each gate and mux. The
+# RMII clock gates hang off the muxes' trees, so their own trees are built in a call ahead of the
+# muxes'. Built in one call, the muxes' trees went first and left the gated RMII registers up to
+# 0.6 ns late in the test modes, against the ungated registers of the same branch.
+set local_nets [lsort -unique [lmap net [clock_nets_below $branch_nets] {$net getName}]]
+set mux_nets [lmap inst $muxes {[[$inst findITerm X] getNet] getName}]
+set gate_nets {}
+foreach name $local_nets {
+  if {[lsearch -exact $mux_nets $name] < 0} {
+    lappend gate_nets $name
+  }
+}
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [lsort -unique $local_nets] -buf_list $clock_tree_cells \
+clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_tree_cells \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $mux_nets -buf_list $clock_tree_cells \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # trees below the branch roots

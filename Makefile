@@ -59,12 +59,16 @@ ci:
 	test $$failed -eq 0
 
 # The whole level from the sources to GDS, the project's own checks, then the sign-off command in
-# both grades on the one layout. Each runs even when something before it fails, and the target
-# then fails after them.
+# both grades on the one layout, side by side. Each runs even when something before it fails, and
+# the target then fails after them.
 signoff: layout
-	@own=0; $(MAKE) --no-print-directory own-checks || own=1; \
-	$(SIGNOFF) signoff/caisson.toml -D build=$(BUILD) --out $(BUILD)/signoff/caisson; grade_117=$$?; \
-	$(SIGNOFF) signoff/caisson_125.toml -D build=$(BUILD) --out $(BUILD)/signoff/caisson_125; grade_125=$$?; \
+	@own=0; mkdir -p $(BUILD)/signoff; $(MAKE) --no-print-directory own-checks || own=1; \
+	$(SIGNOFF) signoff/caisson.toml -D build=$(BUILD) -j 7 --out $(BUILD)/signoff/caisson \
+		> $(BUILD)/signoff/caisson.log 2>&1 & first=$$!; \
+	$(SIGNOFF) signoff/caisson_125.toml -D build=$(BUILD) -j 7 --out $(BUILD)/signoff/caisson_125 \
+		> $(BUILD)/signoff/caisson_125.log 2>&1 & second=$$!; \
+	wait $$first; grade_117=$$?; wait $$second; grade_125=$$?; \
+	cat $(BUILD)/signoff/caisson.log $(BUILD)/signoff/caisson_125.log; \
 	test $$own -eq 0 || echo "own checks failed"; \
 	test $$grade_117 -eq 0 || echo "sign-off of caisson failed"; \
 	test $$grade_125 -eq 0 || echo "sign-off of caisson_125 failed"; \

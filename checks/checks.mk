@@ -141,7 +141,8 @@ check-scan-lockup-bad: scan-definition
 
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-lockup-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \
-	check-kit-antenna check-kit-antenna-bad check-fill-under-pads check-fill-under-pads-bad
+	check-kit-antenna check-kit-antenna-bad check-fill-under-pads check-fill-under-pads-bad \
+	check-bench-125 check-bench-125-bad check-power check-power-bad
 
 # every check runs, one at a time, and the last line counts them
 own-checks:
@@ -154,3 +155,68 @@ own-checks:
 	test -z "$$failures" || echo "failed checks:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+.PHONY: check-bench-125 check-bench-125-bad
+
+# The locked testbench at the layout grade's core period, each run with the sign-off's seed. The
+# workload's completions come at line rate, one minimum frame every 840 cycles at 125 MHz, and the
+# bench judges them against 790 cycles, the line rate at 117.5 MHz. That run may miss that bound
+# alone, and only while its spacing stays within the same 6,724 ns a frame.
+BENCH_GRADE_DIR = $(BENCH_BUILD)/grade
+
+# bench_grade_runs DIR: every run into DIR
+bench_grade_runs = seed=0; for run in $(BENCH_RUNS); do seed=$$((seed + 1)); \
+	timeout 300 $(BENCH_BINARY) +test=$$run +seed=$$seed +period_ns=$(LAYOUT_CORE_PERIOD) > $(1)/$$run.log 2>&1; done
+
+check-bench-125: $(BENCH_BINARY)
+	rm -rf $(BENCH_GRADE_DIR) && mkdir -p $(BENCH_GRADE_DIR)
+	$(call bench_grade_runs,$(BENCH_GRADE_DIR))
+	python3 checks/bench_grade.py $(LAYOUT_CORE_PERIOD) $(foreach run,$(BENCH_RUNS),$(BENCH_GRADE_DIR)/$(run).log)
+
+# the workload's spacing raised to 845 cycles a frame, 6,760 ns, must fail
+check-bench-125-bad: $(BENCH_BINARY)
+	rm -rf $(BENCH_GRADE_DIR)_bad && mkdir -p $(BENCH_GRADE_DIR)_bad
+	timeout 300 $(BENCH_BINARY) +test=workload +seed=1 +period_ns=$(LAYOUT_CORE_PERIOD) > $(BENCH_GRADE_DIR)_bad/run.log 2>&1; \
+		sed -E 's/frame_cycles [0-9.]+ above/frame_cycles 845.0 above/' $(BENCH_GRADE_DIR)_bad/run.log > $(BENCH_GRADE_DIR)_bad/workload.log
+	! python3 checks/bench_grade.py $(LAYOUT_CORE_PERIOD) $(BENCH_GRADE_DIR)_bad/workload.log > $(BENCH_GRADE_DIR)_bad/check.log
+	cat $(BENCH_GRADE_DIR)_bad/check.log
+	grep -q '^FAIL workload: frame_cycles 845.0, 6760.0 ns a frame' $(BENCH_GRADE_DIR)_bad/check.log
+
+.PHONY: check-power check-power-bad
+
+# Power of each grade from the workload on the final netlist at its core period: on the sign-off's
+# line-rate window (the run ends at its end) and over the whole run. The 125 MHz run ends on the
+# bench's frame bound in cycles, which checks/bench_grade.py judges in time instead.
+POWER_FROM_NS = 360000
+POWER_TO_NS = 1360000
+POWER_GRADES = caisson:8.511 caisson_125:8.000
+
+# power_grade GRADE,LABEL,DIR: the power of one run's activity
+power_grade = GRADE=$(1) LABEL="$(2)" DEF=$(DEF) SAIF=$(3)/activity.saif $(CHECK_TIMEOUT) \
+	openroad -no_splash -exit checks/power_grade.tcl > $(3)/power.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) power' $(3)/power.log || tail -n 5 $(3)/power.log; test $$status -eq 0
+
+check-power: $(GATE_MODEL_FILES)
+	@$(call require,power: no final DEF,$(DEF))
+	@$(call require,power: no netlist,$(NETLIST))
+	@failed=0; \
+	for entry in $(POWER_GRADES); do \
+		grade=$${entry%%:*}; period=$${entry##*:}; \
+		$(call power_activity,$(CHECKS_DIR)/power/$$grade/window,$$period,--activity-from $(POWER_FROM_NS)000 +stop_ns=$(POWER_TO_NS)); \
+		grep -q '^activity_stop: run ended' $(CHECKS_DIR)/power/$$grade/window/workload.log \
+			|| { echo "FAIL power $$grade window: the run did not reach $(POWER_TO_NS) ns"; failed=1; }; \
+		$(call power_grade,$$grade,$$grade window,$(CHECKS_DIR)/power/$$grade/window) || failed=1; \
+		$(call power_activity,$(CHECKS_DIR)/power/$$grade/whole,$$period,); \
+		python3 checks/bench_grade.py $$period $(CHECKS_DIR)/power/$$grade/whole/workload.log || failed=1; \
+		$(call power_grade,$$grade,$$grade whole run,$(CHECKS_DIR)/power/$$grade/whole) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# one net in five dropped from the run's activity must fail it
+check-power-bad: $(GATE_MODEL_FILES)
+	@$(call require,power: no final DEF,$(DEF))
+	$(call power_activity,$(CHECKS_DIR)/power/bad,8.000,--activity-from $(POWER_FROM_NS)000 +stop_ns=$(POWER_TO_NS))
+	awk '/^\(.* \(T0 / && ++nets % 5 == 0 {next} {print}' $(CHECKS_DIR)/power/bad/activity.saif > $(CHECKS_DIR)/power/bad/thinned.saif
+	mv $(CHECKS_DIR)/power/bad/thinned.saif $(CHECKS_DIR)/power/bad/activity.saif
+	! ( $(call power_grade,caisson_125,unannotated,$(CHECKS_DIR)/power/bad) )
+	grep -q '^FAIL power unannotated: the run gives the activity of' $(CHECKS_DIR)/power/bad/power.log

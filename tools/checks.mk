@@ -206,3 +206,13 @@ activity-workload: $(GATE_MODEL_FILES)
 		-nospecify -notimingchecks +test=workload +seed=1 +period_ns=$(LAYOUT_CORE_PERIOD) +activity_vcd=$(CHECKS_DIR)/workload/activity.vcd \
 		> $(CHECKS_DIR)/workload/sim.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/workload/sim.log; exit 1; }
 	grep '^activity_window:' $(CHECKS_DIR)/workload/sim.log
+
+# power_activity DIR,PERIOD,OPTIONS: the workload on the final netlist at PERIOD, with its activity
+# in DIR/activity.saif; OPTIONS may start the count later and end the run early (+stop_ns)
+define power_activity
+	rm -rf $(1) && mkdir -p $(1); \
+	printf '%s\n' $(GATE_MODELS) $(NETLIST) $(BENCH_FILES) checks/activity_stop.sv > $(1)/files.f; \
+	$(GATE_SIM) -f $(1)/files.f -I tb --top caisson_tb --top activity_stop --timescale 1ns/1ps -nospecify -notimingchecks \
+		+test=workload +seed=1 +period_ns=$(2) --activity $(1)/activity.saif --activity-scope caisson_tb.dut $(3) \
+		> $(1)/workload.log 2>&1
+endef

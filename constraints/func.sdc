@@ -22,4 +22,4 @@ source $constraint_dir/crossings.tcl
 
 # The reset synchronizers' test bypass is live only with test_mode high, where shift and capture
 # time it against their 40 ns clock in both grades, so here it takes no bound.
-set_false_path -from [get_ports rst_n] -to [get_pins {u_core.u_*_reset_sync.u_mux/A1}]
+set_false_path -from [get_ports rst_n] -through [get_pins {u_core.u_*_reset_sync.u_mux/A1}]

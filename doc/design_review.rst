@@ -156,7 +156,7 @@ The plan for the 125 MHz grade was reviewed by one reader who had only the requi
      - The host output group's 0.3 ns skew allowance no longer fits the host port's setup budget at 8.000 ns, which leaves about 0.19 ns for skew after the pads' OCV.
      - high
      - The host group's skew target is 0.1 ns for the one layout. The expected host slack is release 1.2's sign-off slack less 0.511 ns, checked by the first run at 8.000 ns: the outputs gave +1.024 ns against release 1.2's +1.535 ns. ``host_ready`` is sampled two core periods after ``host_clk`` rises and so loses 1.022 ns (+0.464 to -0.558 ns), which the test leg of ``host_ready`` recovers.
-     - sign-off ``slack`` of ``host_*`` in ``caisson_125``, own check ``check-clock-tree`` at 0.1 ns (runs/speed_grade.rst)
+     - sign-off ``slack`` of ``host_*`` in ``caisson_125``, own check ``check-clock-tree`` at 0.1 ns (the speed-grade record, First run at 8.000 ns)
    * - S2
      - Two rules for the asynchronous bounds, and the reset synchronizers' test bypass held to the functional period.
      - medium
@@ -165,5 +165,5 @@ The plan for the 125 MHz grade was reviewed by one reader who had only the requi
    * - S3
      - The 37.5 mW goal did not name the figure it is 75% of.
      - low
-     - The goal is 75% of the 50.00 mW that the sign-off's power measured on the line-rate window for release 1.1's release build (runs/power.rst).
+     - The goal is 75% of the 50.00 mW that the sign-off's power measured on the line-rate window for release 1.1's release build (the run record Line-rate power).
      - sign-off ``goals`` on ``power_mw`` in ``caisson``

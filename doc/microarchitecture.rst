@@ -99,6 +99,11 @@ The host arbiter takes whole records from channel A, channel B and the completio
 
 ``host_port`` keeps one output beat. It loads ``host_valid`` and ``host_data`` on the core edge at which ``host_clk`` falls, and samples ``host_ready`` on the core edge at which ``host_clk`` rises. A beat is taken by the host when ``host_valid`` and the sampled ``host_ready`` are both high. ``beat_ready`` is high in the cycle in which a new beat can be loaded, and a beat is handed over when ``beat_valid`` and ``beat_ready`` are both high. ``host_clk`` comes from a toggle register that shares one clock branch with the 18 output registers.
 
+Test leg of host_ready
+~~~~~~~~~~~~~~~~~~~~~~
+
+``host_ready`` reaches ``host_port`` through ``test_input_leg``, a kit multiplexer whose two inputs are both the ``host_ready`` pad and whose select is ``test_mode``. In the test modes the tester drives every pin against ``core_clk`` at its pad with no minimum delay, so a path from a pin to a register needs a hold delay of about the clock tree's insertion (1.1 ns at the fast corner). The layout puts that delay on the test input of the multiplexer alone, and the functional input keeps the setup budget of the 125 MHz grade, where ``host_ready`` has about 2 ns from its pad to the sampling register. The flow's constraints leave the test input to the test modes' scenes. Release 1.2 had no leg, and its ``host_ready`` path carried a hold chain of 2.5 ns at the slow corner.
+
 Memory test
 -----------
 

@@ -445,3 +445,56 @@ The mutants are drawn afresh from each release's RTL, so their numbers differ. S
    * - 107
      - ``config_regs``, the clock gate enable of port B's overflow counter inverted
      - The gate then opens only in cycles without an overflow of port B, so the counter never counts. No run makes port B overflow its staging buffer and reads the counter after it; ``backpressure`` fills port A's.
+
+Release 1.3
+-----------
+
+The testbench and the reference model are still those that signed off release 1.1. The sign-off runs the bench at the first clock's period in ``design.json``, 8.511 ns, in both configurations, and the function is the same in both grades. Release 1.3 adds one RTL change, the test leg of ``host_ready`` (Caisson-ESR microarchitecture, section Test leg of host_ready), which carries the same pin on both of its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Release 1.2
+     - Release 1.3
+     - Limit
+   * - RTL lines
+     - 99.28 % (1936 of 1950)
+     - 99.28 % (1936 of 1950)
+     - 90 %
+   * - RTL branches
+     - 98.46 % (829 of 842)
+     - 98.46 % (829 of 842)
+     - 90 %
+   * - mutants, all modules
+     - 27 of 30 (90 %, 1 proved equivalent)
+     - 26 of 30 (86.7 %, 1 proved equivalent)
+     - 85 %
+   * - mutants, control logic
+     - 16 of 20 (80 %, 1 proved equivalent)
+     - 16 of 20 (80 %, 1 proved equivalent)
+     - 70 %
+
+The new survivor is 26, the select input of the test leg's multiplexer stuck at 0. Both inputs of that multiplexer carry the ``host_ready`` pin, so the change reaches no output in any mode, and no test can catch it. The sign-off's proof of equivalence cuts instances of kit cells out, so it does not see that the two inputs are one signal and leaves the mutant a survivor. Survivors 8, 13, 22, 90, 95, 102 and 107 are those of release 1.2, with the reasons above.
+
+Two of release 1.2's new survivors now have tests in the control unit's testbench (``tests/unit/control_tb.sv``), where the locked bench cannot take them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Survivor
+     - Test
+     - Seen to fail
+   * - 8
+     - ``march order``: every operation at the BIST ports is compared with March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up, port A's pass and then port B's), and a run must make 10,240 of them.
+     - With the mutant in a copy of ``mbist_ctrl``, the first operation is r1 at address 0 where w0 is due, and the run makes 5,634 operations. A memory that was never written with ones then also reads as failing at macro 0, address 0.
+   * - 107
+     - ``overflow counter A`` and ``overflow counter B``: both counters are cleared over SPI, 5 overflows of port A and 7 of port B are pulsed in a fixed pattern, some in the same cycle, and both counters are read back.
+     - With the mutant in a copy of ``config_regs``, port B's counter reads 0 where 7 is due.
+
+``make unit-control`` runs both tests in both simulators, and ``unit-control-mutants`` applies each mutant to a copy of its file, builds the unit bench with it and requires the bench to fail with the new check's message. The unit bench had already failed with both mutants before these tests were written, on its MBIST run length and on a check of ``OVERFLOW_B``, and the new tests name the behaviour that each mutant breaks. Survivor 13 (``scan_en`` stuck at 0 at its pad) stays a survivor: every run of the locked bench holds ``scan_en`` low, and the own scan shift checks are where scan is tested.
+
+The locked bench was also run at the 125 MHz grade's period (``make check-bench-125``, 8.000 ns, each run with the sign-off's seed). Eleven runs pass. The workload run ends in ``BENCH FAIL`` on one miss, ``frame_cycles 840.2 above the goal of 790``: its completions come at line rate, which at 8.000 ns is one minimum frame every 840 core cycles, while the bench holds them to 790, the line rate at 8.511 ns. The check takes that miss alone, and only while the spacing stays within the bench's bound in time, 790 cycles at 8.511 ns or 6,723.7 ns a frame (measured 6,721.6 ns, accept latency 8 cycles). Its failing case raises the spacing to 845 cycles and fails.
+
+The test leg changes ``caisson_core`` alone. ``make speed-equivalence`` proves ``caisson_core`` equal to its release 1.2 form register by register, with every input free, ``test_mode`` included, and the clock gates read as load enables: EQUIVALENT, none undecided, in 12 seconds. With the test input of the leg inverted in a copy of the RTL, the same proof ends NOT-EQUIVALENT.

@@ -57,14 +57,17 @@ proc class_of {mode start end start_clock end_clock} {
   if {[regexp {u_gate/GATE$} $end]} {
     return "clock-gate enables"
   }
-  if {[regexp {u_macro$} $start] && [regexp {^u_stage_} $start_unit]} {
+  if {[regexp {u_macro/} $start] && [regexp {^u_stage_} $start_unit]} {
     return "staging buffer reads"
   }
-  if {[regexp {u_macro$} $start] || [regexp {u_macro/} $end]} {
-    return "other SRAM reads and writes"
+  if {[regexp {u_macro/} $start]} {
+    return "other SRAM reads"
   }
   if {$start_unit eq "u_mbist_ctrl" || $end_unit eq "u_mbist_ctrl" || [regexp {collar} $start] || [regexp {collar} $end]} {
     return "MBIST collars and sequencer"
+  }
+  if {[regexp {u_macro/} $end]} {
+    return "SRAM inputs"
   }
   return "logic $end_unit"
 }

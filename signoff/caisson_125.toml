@@ -118,18 +118,18 @@ modes = ["capture", "shift"]
 from = ["rst_n", "trst_n"]
 reason = "in the test modes every reset_sync passes the rst_n pad straight through and the soft resets are gated off, so rst_n is a static test input"
 
-# Line-rate power is measured over 1 ms of the workload's traffic, inside its first completion at
-# 353 us and its last at 1,374 us.
 # The core supplies are fed where each supply pad's strap leaves the pad. The kit's VDD and VSS
 # pad cells hide the path from their bond pad to that rail, so the feed stays where the pad hands
 # the rail over, and the pads themselves are not part of the drop. IOVDD and IOVSS are fed at
 # their terminals on the bond pads of their five pads each.
-# The bench takes design.json's first clock as its period unless the run names another first, so
-# the workload of this grade names 8.0 ns itself.
+# The workload run cannot pass at 8.000 ns: it holds the spacing of its completions to 790 core
+# cycles, the line rate at 117.5 MHz, and at 125 MHz line-rate traffic arrives one minimum frame
+# every 840 cycles. Power and the drop of this grade are therefore taken over the whole of the
+# max_frames run, maximum frames at line rate on both networks, the run with the most host beats
+# that passes at 8.000 ns. The line-rate window of the workload at 8.000 ns is an own check's.
+# The bench takes design.json's first clock as its period unless the run names another first.
 [power]
-workload = "+test=workload +seed=1 +period_ns=8.0"
-from_ns = 360000.0
-to_ns = 1360000.0
+workload = "+test=max_frames +seed=8 +period_ns=8.0"
 sources.VDD = [["TopMetal2", 2080.07, 579.1], ["TopMetal2", 2080.07, 1636.0], ["TopMetal2", 362.0, 317.8], ["TopMetal2", 1993.0, 317.8], ["TopMetal2", 319.93, 739.1], ["TopMetal2", 319.93, 1636.0]]
 sources.VSS = [["TopMetal2", 2070.82, 716.0], ["TopMetal2", 2070.82, 1819.1], ["TopMetal1", 463.36, 327.05], ["TopMetal1", 1903.36, 327.05], ["TopMetal2", 329.18, 859.1], ["TopMetal2", 329.18, 1756.0]]
 

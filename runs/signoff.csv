@@ -1,17 +1,33 @@
 name,figure,value
 caisson,bench_accept_latency_cycles,8
 caisson,bench_frame_cycles,790
-caisson,cell_area_um2,825107
+caisson,cell_area_um2,819976
 caisson,core_area_um2,2.80197e+06
 caisson,die_area_um2,5.76e+06
-caisson,excepted_endpoints,921
-caisson,exceptions,25
-caisson,hold_slack_ns,0.0544
-caisson,max_delays_ns,8.511
+caisson,excepted_endpoints,939
+caisson,exceptions,29
+caisson,hold_slack_ns,0.057154
+caisson,max_delays_ns,58.511
 caisson,multicycles,3
 caisson,period_ns,8.511
-caisson,power_mw,21.0368
-caisson,setup_slack_ns,0.463812
-caisson,synth_cells,24852
-caisson,timed_endpoints,104475
-caisson,wire_length_um,2.64169e+06
+caisson,power_mw,20.5412
+caisson,setup_slack_ns,0.845342
+caisson,synth_cells,24871
+caisson,timed_endpoints,104457
+caisson,wire_length_um,2.65869e+06
+caisson_125,bench_accept_latency_cycles,8
+caisson_125,bench_frame_cycles,790
+caisson_125,cell_area_um2,819976
+caisson_125,core_area_um2,2.80197e+06
+caisson_125,die_area_um2,5.76e+06
+caisson_125,excepted_endpoints,939
+caisson_125,exceptions,29
+caisson_125,hold_slack_ns,0.057154
+caisson_125,max_delays_ns,58
+caisson_125,multicycles,3
+caisson_125,period_ns,8
+caisson_125,power_mw,21.7753
+caisson_125,setup_slack_ns,0.286798
+caisson_125,synth_cells,24871
+caisson_125,timed_endpoints,104457
+caisson_125,wire_length_um,2.65869e+06

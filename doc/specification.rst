@@ -75,7 +75,7 @@ SRAMs, clock gates, clock muxes, synchronizers and lockup latches are used only 
 Throughput
 ----------
 
-A minimum frame is 64 bytes with FCS. With 8 bytes of preamble and SFD and the 12-byte gap it occupies 84 byte times, 6.72 us at 100 Mb/s, which is 790 cycles of the 117.5 MHz core clock. A word arrives every 4 byte times (320 ns, 37.6 core cycles). The host port moves one 16-bit beat every two core cycles. One minimum frame needs 3 + 32 beats of data and 3 + 8 beats of completion, 46 beats or 92 core cycles, so both ports at line rate load the host port to 2 * 92 / 790 = 23%.
+A minimum frame is 64 bytes with FCS. With 8 bytes of preamble and SFD and the 12-byte gap it occupies 84 byte times, 6.72 us at 100 Mb/s, which is 790 cycles of the 117.5 MHz core clock and 840 cycles at 125 MHz. A word arrives every 4 byte times (320 ns, 37.6 core cycles). The host port moves one 16-bit beat every two core cycles. One minimum frame needs 3 + 32 beats of data and 3 + 8 beats of completion, 46 beats or 92 core cycles, so both ports at line rate load the host port to 2 * 92 / 790 = 23%.
 
 Acceptance
 ----------
@@ -129,31 +129,60 @@ Clocks
 
    * - Clock
      - Source
-     - Period (ns)
+     - Period (ns), 117.5 MHz grade
+     - Period (ns), 125 MHz grade
      - Domain
    * - ``core_clk``
      - port ``core_clk``
      - 8.511
+     - 8.000
      - all core logic, SRAMs, MBIST
    * - ``host_clk``
      - generated on output ``host_clk``
      - 17.022
+     - 16.000
      - forwarded host clock, core clock divided by 2
    * - ``rmii_a_ref_clk``, ``rmii_b_ref_clk``
      - same names
+     - 20, asynchronous
      - 20, asynchronous
      - ``rmii_rx`` and the write side of the CDC FIFO of each port
    * - ``tck``
      - port ``tck``
      - 50, asynchronous
+     - 50, asynchronous
      - ``jtag_tap``
 
-Uncertainty is 0.25 ns for setup and 0.05 ns for hold in every mode, with 5% on-chip variation, at the slow corner (1.08 V, 125 C) and for hold also at the fast corner (1.32 V, -40 C). SPI and PPS are sampled through two-flop synchronizers. The RMII and TAP domains cross into the core only through the CDC FIFOs and the MBIST start and status synchronizers.
+The chip has two speed grades on one layout, which is closed at 8.000 ns and signed off twice, as ``caisson`` at 117.5 MHz and as ``caisson_125`` at 125 MHz. Every mode's constraints take the periods of their grade from one table (``constraints/grade.tcl``), and the variable ``GRADE`` names the grade. Shift and capture run every domain from the ``core_clk`` pad at 40 ns in both grades. Uncertainty is 0.25 ns for setup and 0.05 ns for hold in every mode, with 5% on-chip variation, at the slow corner (1.08 V, 125 C) and for hold also at the fast corner (1.32 V, -40 C). SPI and PPS are sampled through two-flop synchronizers. The RMII and TAP domains cross into the core only through the CDC FIFOs and the MBIST start and status synchronizers.
+
+Each bound that the constraints set on an asynchronous path follows one rule, written beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Bound
+     - Reason
+   * - CDC FIFO pointers and data, TAP-to-core levels, soft resets into the RMII domains
+     - one core period of the grade
+     - each must reach its reader within one core cycle
+   * - SPI and ``pps`` inputs, ``spi_miso``, ``host_clk`` at its pin in the flow
+     - one core period of the grade
+     - sampled, launched or toggled by the core clock
+   * - ``rst_n`` into the reset synchronizers
+     - one core period of the grade
+     - released through ``reset_sync``, whose outputs release each domain under recovery and removal checks at the domain's period
+   * - the reset synchronizers' test bypass
+     - none in ``func``, ``mbist`` and ``tap``; shift and capture time it at 40 ns
+     - live only with ``test_mode`` high
+   * - ``trst_n``
+     - one ``tck`` period (50 ns)
+     - the interface counts the TAP's release in ``tck`` edges
 
 Host port timing
 ~~~~~~~~~~~~~~~~
 
-Host data and ``host_valid`` change only on the core edge at which ``host_clk`` falls, and the host captures them on the next rising edge, one core period later. The output must be valid 7 ns before that edge and held 1.5 ns after it, which leaves 8.511 - 7 - 0.25 = 1.26 ns of the period for the output path against the forwarded clock. The output pads' delays under 5% OCV (0.26 to 0.37 ns) and the unshared clock paths (about 0.23 ns) take 0.5 to 0.6 ns of that, so about 0.7 ns remains for skew between data and forwarded clock. The divider and the 18 output registers therefore share one clock branch with at most 0.3 ns of skew among them, sit beside their pads, and drive the same pad cell type. Because the data launch is paired with the ``host_clk`` rise of the same core edge, timing analysis needs the output hold check moved back one core cycle. ``host_ready`` arrives 7 ns after a rising edge of ``host_clk`` plus the pad, about 13.3 ns after its launching core edge, so it is sampled only on the core edge at which ``host_clk`` rises, two core cycles later, which is a setup multicycle of 2. Both exceptions have their reasons beside them in the constraints and assertions in the testbench and the RTL.
+Host data and ``host_valid`` change only on the core edge at which ``host_clk`` falls, and the host captures them on the next rising edge, one core period later. The output must be valid 7 ns before that edge and held 1.5 ns after it, which leaves 8.000 - 7 - 0.25 = 0.75 ns of the period for the output path against the forwarded clock in the 125 MHz grade (1.26 ns at 8.511 ns). The output pads' delays under 5% OCV and the unshared clock paths take about 0.56 ns of that, so about 0.19 ns remains for skew between data and forwarded clock. The divider and the 18 output registers therefore share one clock branch with at most 0.1 ns of skew among them, sit beside their pads, and drive the same pad cell type. At 7.5 ns the same sum would be negative before any skew, so 125 MHz is the port's ceiling. Because the data launch is paired with the ``host_clk`` rise of the same core edge, timing analysis needs the output hold check moved back one core cycle. ``host_ready`` arrives 7 ns after a rising edge of ``host_clk`` plus the pad, about 13.3 ns after its launching core edge, so it is sampled only on the core edge at which ``host_clk`` rises, two core cycles later, which is a setup multicycle of 2. ``host_ready`` reaches the sampling register through a test leg, which takes the hold delay that the test modes need at the pad on a path of its own. Both exceptions have their reasons beside them in the constraints and assertions in the testbench and the RTL.
 
 Modes
 ~~~~~
@@ -250,7 +279,7 @@ The host output registers sit in the strip between the north row and the core ed
 Clock tree
 ----------
 
-The core clock enters at the southwest corner while most sinks lie north and east. A trunk of large buffers runs on Metal4 and Metal5 with a double-width rule to a tap near the centre of the sinks, and the tree is balanced below it. The insertion budget from the pad is 0.3 ns for the pad, 1.0 ns for the trunk and 2.0 ns for the tree, 3.3 ns within the 3.5 ns limit. Skew across core-clock sinks must be within 0.6 ns. The host output group (divider and 18 output registers) hangs on one branch with at most 0.3 ns of skew. The RMII and TCK domains have local trees at their pads. Clock gates of the core clock sit among their registers inside the balanced tree below the trunk, and a gate whose registers lie in two quadrants is copied, so that each copy's registers share one top-level branch. Gates of the RMII domains sit in those domains' local trees. The insertion and skew limits hold over every core-clock sink, gated or not. Shift-mode hold across branches is held by lockup latches where chains cross branches, and by hold repair at the fast corner, with hold buffers under 8% of cell area across all modes.
+The core clock enters at the southwest corner while most sinks lie north and east. A trunk of large buffers runs on Metal4 and Metal5 with a double-width rule to a tap near the centre of the sinks, and the tree is balanced below it. The insertion budget from the pad is 0.3 ns for the pad, 1.0 ns for the trunk and 2.0 ns for the tree, 3.3 ns within the 3.5 ns limit. Skew across core-clock sinks must be within 0.6 ns. The host output group (divider and 18 output registers) hangs on one branch with at most 0.1 ns of skew. The RMII and TCK domains have local trees at their pads. Clock gates of the core clock sit among their registers inside the balanced tree below the trunk, and a gate whose registers lie in two quadrants is copied, so that each copy's registers share one top-level branch. Gates of the RMII domains sit in those domains' local trees. The insertion and skew limits hold over every core-clock sink, gated or not. Shift-mode hold across branches is held by lockup latches where chains cross branches, and by hold repair at the fast corner, with hold buffers under 8% of cell area across all modes.
 
 Power
 -----

@@ -45,7 +45,7 @@ early: $(BUILD)/place/caisson_chip.def
 	$(SIGNOFF) signoff/caisson_125.toml --early $(BUILD)/place/caisson_chip.def --out $(BUILD)/signoff/early_125
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS = signoff-ci gating-equivalence place check-floorplan check-floorplan-bad equivalence early check-reset-x check-reset-x-bad
+CI_STEPS = signoff-ci gating-equivalence speed-equivalence place check-floorplan check-floorplan-bad equivalence early check-reset-x check-reset-x-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -1,7 +1,7 @@
 Caisson-ESR integration notes
 =============================
 
-Caisson-ESR is handed to chip integration as a finished, padded die of 2,400 um by 2,400 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.2, which has release 1.1's outline, pinout, bond pads and function at lower power, and what the release leaves open stands in the last section.
+Caisson-ESR is handed to chip integration as a finished, padded die of 2,400 um by 2,400 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.3, which has release 1.2's outline, pinout, bond pads and function, closed at 8.000 ns so that one die serves two speed grades, 117.5 MHz and 125 MHz. What the release leaves open stands in the last section.
 
 Hand-off views
 --------------
@@ -25,8 +25,10 @@ Hand-off views
      - netlist with the supply connections, for LVS, without fill and other cells that have no signal pin
    * - ``caisson_chip_max.spef``, ``caisson_chip_nom.spef``, ``caisson_chip_min.spef``
      - parasitics for the slow, typical and fast corners
-   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``, ``tap.sdc``
-     - constraints of each mode
+   * - ``func_caisson.sdc``, ``shift_caisson.sdc``, ``capture_caisson.sdc``, ``mbist_caisson.sdc``, ``tap_caisson.sdc``
+     - constraints of each mode, 117.5 MHz grade
+   * - ``func_caisson_125.sdc`` and the other four modes alike
+     - constraints of each mode, 125 MHz grade
    * - ``scan_definition.txt``
      - scan chain definition, traced through the final database
    * - ``manifest.rst``
@@ -36,40 +38,45 @@ The parasitics are extracted once with the flow platform's rules for IHP SG13G2 
 
 Each mode's SDC is written out with the clock tree built and every clock propagated, so it is read with the netlist and the parasitics and no other file. Where a port's budget counts from the mean clock arrival at the registers (``rst_n``, the SPI pins, ``pps`` and ``spi_miso`` in the functional modes), the delay names a ``-reference_pin`` on the register whose arrival lies nearest that mean at both corners, and the timer finds the latency at each corner itself. The board's driving cell is named without its library, so each corner takes its own ``sg13g2_buf_8``.
 
-The timing models are written from the functional constraints without the driving cell, which would otherwise be counted into every arc from an input. Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models are tighter than the chip. Budgets at the pins are given below.
+The timing models are written from the 125 MHz grade's functional constraints without the driving cell. Their arcs do not depend on the clock periods, so they serve both grades. The driving cell would otherwise be counted into every arc from an input. Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models are tighter than the chip. Budgets at the pins are given below.
 
-``make check-handoff`` reads every view again in a fresh session. Each hand-off SDC is timed in OpenSTA on the final netlist with the max and min SPEF, one corner a session, beside the committed constraints of its mode in the same kind of session. The worst setup and hold slack must agree within 3 ps, with the same clocks and the same ``check_setup`` result. The LEF's die size must equal the GDS boundary, and every LEF pin shape must equal a pin shape of the GDS that carries a label of the pin's name. The Liberty views must read without error, carry the LEF's signal pins, and order every output arc slow, typical, fast. ``make check-handoff-bad`` runs the same check with the ``tck`` clock taken out of the functional SDC and the ``tdo`` pin moved by 10 um in the LEF, and passes only when the check fails on both.
+``make check-handoff`` reads every view again in a fresh session. Each hand-off SDC of each grade is timed in OpenSTA on the final netlist with the max and min SPEF, one corner a session, beside the committed constraints of its mode and grade in the same kind of session. The worst setup and hold slack must agree within 3 ps, with the same clocks and the same ``check_setup`` result. The LEF's die size must equal the GDS boundary, and every LEF pin shape must equal a pin shape of the GDS that carries a label of the pin's name. The Liberty views must read without error, carry the LEF's signal pins, and order every output arc slow, typical, fast. ``make check-handoff-bad`` runs the same check with the ``tck`` clock taken out of the 125 MHz grade's functional SDC and the ``tdo`` pin moved by 10 um in the LEF, and passes only when the check fails on both.
 
-.. list-table:: Hand-off SDC against the committed constraints (release 1.2, views of commit 967929b)
+.. list-table:: Hand-off SDC against the committed constraints (release 1.3, development build of the release layout)
    :header-rows: 1
 
-   * - Mode
+   * - Grade, mode
      - Setup, slow (ns)
      - Hold, slow (ns)
      - Setup, fast (ns)
      - Hold, fast (ns)
-   * - ``func``, ``tap``
-     - +0.3830
-     - +0.1760
-     - +1.3108
-     - +0.0430
-   * - ``mbist``
-     - +0.3830
-     - +0.2393
-     - +1.3108
-     - +0.0430
-   * - ``shift``
-     - +1.9186
-     - +0.1759
-     - +6.3803
-     - +0.0430
-   * - ``capture``
-     - +1.9186
-     - +0.1760
-     - +6.3803
-     - +0.0430
+   * - 117.5 MHz, ``func``, ``tap``
+     - +0.7941
+     - +0.1599
+     - +1.1500
+     - +0.0363
+   * - 117.5 MHz, ``mbist``
+     - +0.7941
+     - +0.2197
+     - +1.1500
+     - +0.0363
+   * - 125 MHz, ``func``, ``tap``
+     - +0.2223
+     - +0.1599
+     - +0.6390
+     - +0.0363
+   * - 125 MHz, ``mbist``
+     - +0.2223
+     - +0.2197
+     - +0.6390
+     - +0.0363
+   * - either grade, ``shift``, ``capture``
+     - +2.2622
+     - +0.1599
+     - +6.5313
+     - +0.0363
 
-Every figure is the same for the hand-off SDC and the committed constraints. The LEF check passed with 47 pins on the 65 bond pads. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.464 ns of setup and +0.054 ns of hold for the same layout.
+Every figure is the same for the hand-off SDC and the committed constraints, but the 117.5 MHz grade's slow setup in ``func``, ``mbist`` and ``tap``, where the hand-off SDC reads 0.9 ps more (the check allows 3 ps). The LEF check passed with 47 pins on the 65 bond pads. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.845 ns (117.5 MHz) and +0.287 ns (125 MHz) of setup and +0.057 ns of hold for the same layout.
 
 Bond pads
 ---------
@@ -602,7 +609,7 @@ Clocks and resets
      - Frequency
      - Requirement
    * - ``core_clk``
-     - 117.5 MHz (8.511 ns); 25 MHz in scan test
+     - 117.5 MHz (8.511 ns) or 125 MHz (8.000 ns) by grade; 25 MHz in scan test
      - timed with 0.25 ns of setup and 0.05 ns of hold uncertainty
    * - ``rmii_a_ref_clk``, ``rmii_b_ref_clk``
      - 50 MHz, asynchronous to ``core_clk``
@@ -611,10 +618,54 @@ Clocks and resets
      - 20 MHz, asynchronous
      - 
    * - ``host_clk`` (output)
-     - 58.75 MHz, ``core_clk`` divided by 2
+     - 58.75 MHz or 62.5 MHz, ``core_clk`` divided by 2
      - 
 
 ``rst_n`` is asserted asynchronously and released through a reset synchronizer in each clock domain, so ``core_clk`` must run for the release to take effect. The chip responds from the fourth ``core_clk`` cycle after the rising edge of ``rst_n``, with both network ports held in their soft reset. ``trst_n`` resets the TAP alone, and the TAP stays in Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n`` rises.
+
+Speed grades
+------------
+
+The same die runs at either grade. Everything that the interface counts in core cycles stays in cycles, so its time shrinks by 6% at 125 MHz. The SPI limits are in ns and hold in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 117.5 MHz
+     - 125 MHz
+   * - ``core_clk`` period
+     - 8.511 ns
+     - 8.000 ns
+   * - ``host_clk``, one beat a period
+     - 58.75 MHz, 17.022 ns
+     - 62.5 MHz, 16.000 ns
+   * - host port setup at the pins, worst output (sign-off, slow corner)
+     - +1.070 ns
+     - +0.559 ns
+   * - ``host_ready`` setup at its sampling register (sign-off, slow corner)
+     - +0.845 ns or more
+     - +0.287 ns
+   * - ``TIME`` tick, 16 cycles; 2^23 ticks
+     - 136.2 ns; 1.142 s
+     - 128.0 ns; 1.074 s
+   * - decision after the sequence-number word: at most 11 cycles, 8 measured
+     - 93.6 ns, 68.1 ns
+     - 88.0 ns, 64.0 ns
+   * - frame timeout, 512 cycles
+     - 4.358 us
+     - 4.096 us
+   * - line rate, one minimum frame
+     - 790 cycles
+     - 840 cycles
+   * - power, line-rate window (typical corner)
+     - 20.54 mW (sign-off), 19.20 mW (own check)
+     - 20.30 mW (own check)
+   * - power, whole workload run (own check)
+     - 18.20 mW
+     - 19.30 mW
+
+The own check's power runs the workload on the final netlist at each grade's period and reads about 7% under the sign-off's at 117.5 MHz, so the two grades compare within that column (+5.7% at 125 MHz). The sign-off measures the 125 MHz grade over the testbench's ``max_frames`` run, maximum frames at line rate on both networks: 21.78 mW.
 
 Board timing
 ------------
@@ -651,7 +702,7 @@ The timing was closed with 5 pF on every output and an ``sg13g2_buf_8`` driving 
    * - Others
      - ``rst_n``, ``trst_n``, ``pps`` in
      - asynchronous, synchronized inside
-     - no board budget; the chip bounds each path inside to one ``core_clk`` period
+     - no board budget; the chip bounds ``rst_n``, ``pps`` and the SPI inputs inside to one ``core_clk`` period of the grade, and ``trst_n`` to one ``tck`` period
 
 Production test
 ---------------
@@ -748,7 +799,7 @@ After ``rst_n``, software writes the tag, the completion ring base and size, the
 Open items
 ----------
 
-Release 1.2 leaves no check of the sign-off open, and its pending list is empty. The items below are outside the sign-off's checks or were not run.
+Release 1.3 leaves no check of the sign-off open in either grade, and its pending list is empty. The items below are outside the sign-off's checks or were not run.
 
 .. list-table::
    :header-rows: 1
@@ -762,6 +813,6 @@ Release 1.2 leaves no check of the sign-off open, and its pending list is empty.
    * - capture with layout delays, ATPG
      - the scan shift passes with slow and fast SDF; the capture cycle, in which the clock gates follow their functional enables, is not simulated with SDF, and no ATPG patterns exist
    * - testbench
-     - release 1.1's testbench judges release 1.2 unchanged; it misses three mutants that are new in release 1.2 (Caisson-ESR verification, section Release 1.2), and its simulator starts with ``rst_n`` low, so the configuration unit's tag register, whose reset value is not zero, stays ungated
+     - release 1.1's testbench judges release 1.3 unchanged, at 8.511 ns in both grades; its workload run cannot pass at 8.000 ns, because it holds its completions to 790 core cycles apart, which is line rate only at 117.5 MHz, so the 125 MHz grade's line-rate power comes from the project's own check; it misses survivors 8 and 107, which the control unit's testbench catches, and 13 and 26 (Caisson-ESR verification, section Release 1.3); its simulator starts with ``rst_n`` low, so the configuration unit's tag register, whose reset value is not zero, stays ungated
    * - Liberty revision
      - the flow closes timing with the kit's standard-cell Liberty (revision 0.1.4) and the sign-off reads the flow platform's copy (revision 0.1.3); the hand-off views are written with the kit's

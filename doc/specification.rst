@@ -279,7 +279,7 @@ The host output registers sit in the strip between the north row and the core ed
 Clock tree
 ----------
 
-The core clock enters at the southwest corner while most sinks lie north and east. A trunk of large buffers runs on Metal4 and Metal5 with a double-width rule to a tap near the centre of the sinks, and the tree is balanced below it. The insertion budget from the pad is 0.3 ns for the pad, 1.0 ns for the trunk and 2.0 ns for the tree, 3.3 ns within the 3.5 ns limit. Skew across core-clock sinks must be within 0.6 ns. The host output group (divider and 18 output registers) hangs on one branch with at most 0.1 ns of skew. The RMII and TCK domains have local trees at their pads. Clock gates of the core clock sit among their registers inside the balanced tree below the trunk, and a gate whose registers lie in two quadrants is copied, so that each copy's registers share one top-level branch. Gates of the RMII domains sit in those domains' local trees. The insertion and skew limits hold over every core-clock sink, gated or not. Shift-mode hold across branches is held by lockup latches where chains cross branches, and by hold repair at the fast corner, with hold buffers under 8% of cell area across all modes.
+The core clock enters at the southwest corner while most sinks lie north and east. A trunk of large buffers runs on Metal4 and Metal5 with a double-width rule to a tap near the centre of the sinks, and the tree is balanced below it. The insertion budget from the pad is 0.3 ns for the pad, 1.0 ns for the trunk and 2.0 ns for the tree, 3.3 ns within the 3.5 ns limit. Skew across core-clock sinks must be within 0.6 ns. The host output group (divider and 18 output registers) hangs on one branch with at most 0.1 ns of skew. The RMII and TCK domains have local trees at their pads. Clock gates of the core clock sit among their registers inside the balanced tree below the trunk, and a gate whose registers lie in two quadrants is copied, so that each copy's registers share one top-level branch. Gates of the RMII domains sit in those domains' local trees, whose gated subtrees are built before the trees behind the clock muxes, so that the mux trees balance the delay behind each gate. The insertion and skew limits hold over every core-clock sink, gated or not. Shift-mode hold across branches is held by lockup latches where chains cross branches, and by hold repair at the fast corner, with hold buffers under 8% of cell area across all modes.
 
 Power
 -----

@@ -1,7 +1,7 @@
 Caisson-ESR test
 ================
 
-Caisson-ESR is tested in production through eight full-scan chains and a March C- memory test of its eight SRAMs. The chains run from the RMII input pads to the ``host_data[7:0]`` output registers, and the memory test is started and read back through the TAP. Both are checked by simulation of the netlist of the layout. Beside them stand the checks of the layout targets that the sign-off command does not measure, which are clock insertion and skew, the share of hold buffers, the static IR drop at the project's own workloads, the timing of the clock gates' enables in every mode and corner, and the fill under the bond pads.
+Caisson-ESR is tested in production through eight full-scan chains and a March C- memory test of its eight SRAMs. The chains run from the RMII input pads to the ``host_data[7:0]`` output registers, and the memory test is started and read back through the TAP. Both are checked by simulation of the netlist of the layout. Beside them stand the checks of the layout targets that the sign-off command does not measure, which are clock insertion and skew, the share of hold buffers, the static IR drop at the project's own workloads, the fill under the bond pads, the testbench at the 125 MHz grade's period and the power of both grades. The layout is closed at 8.000 ns, and every check whose figure depends on the clock runs at that period (make's ``LAYOUT_GRADE`` and its core period from the constraints' table of grades).
 
 Every check reads the netlist, DEF and chain definition that the make variables ``NETLIST``, ``DEF`` and ``SCAN_DEFINITION`` name. They default to ``build/final/caisson_chip.v``, ``build/final/caisson_chip.def`` and ``build/final/scan_definition.txt``. A missing input, a line that a check cannot read, a crash or a time-out fails the check. Each check prints one line that starts with ``PASS`` or ``FAIL`` and gives its figure, and writes its logs under ``build/checks``.
 
@@ -49,7 +49,7 @@ Target ``check-scan-shift-sdf`` runs the same shift with the layout's delays (se
 Memory test through the TAP
 ---------------------------
 
-``checks/mbist_tap_tb.sv`` runs the memory test on the netlist with the kit's SRAM models, at 117.5 MHz with TCK at 20 MHz. It holds ``rst_n`` and ``trst_n`` low, releases them and leaves both network ports in the soft reset that ``rst_n`` sets. Over the TAP it then takes these steps.
+``checks/mbist_tap_tb.sv`` runs the memory test on the netlist with the kit's SRAM models, with the core clock at the layout grade's period (``+core_period_ns``, 8.000 ns) and TCK at 20 MHz. It holds ``rst_n`` and ``trst_n`` low, releases them and leaves both network ports in the soft reset that ``rst_n`` sets. Over the TAP it then takes these steps.
 
 .. list-table:: TAP sequence
    :header-rows: 1
@@ -90,7 +90,7 @@ The run with ``+fault`` gives staging buffer B (macro 1) a stuck-at-1 cell, bit 
    * - status after the run
      - 0x0003 (done, pass, failing macro 0, failing address 0)
    * - done first seen
-     - 10,422 core cycles after Update-DR of the start
+     - 10,431 core cycles after Update-DR of the start (10,422 on release 1.2 at 8.511 ns)
    * - refused start (port A out of soft reset)
      - 0x8000
 
@@ -118,7 +118,7 @@ Clock tree
    * - latest less earliest arrival over all core-clock flip-flops
      - 0.6 ns
    * - the same over the host output group (``u_core.u_host_port`` registers ``host_clk``, ``host_valid`` and ``host_data[15:0]``, 18 in all)
-     - 0.3 ns
+     - 0.1 ns
 
 A layout whose ``core_clk`` pad still drives more than eight pins has no clock tree, and the check fails saying so.
 
@@ -140,12 +140,12 @@ The drop is computed on each rail at the slow corner for three workloads, from t
      - Activity
    * - line-rate traffic
      - functional
-     - dumped from the testbench's ``workload`` run on the netlist, over four frame slots (3,160 core cycles) after the 1000th host beat, with at least 90% of the host beats of line rate in that window
+     - dumped from the testbench's ``workload`` run on the netlist at 8.000 ns, over four minimum frame slots on the wire (26.88 us) after the 1000th host beat, with at least 90% of the host beats of line rate in that window
    * - scan capture
      - capture, every clock from ``core_clk`` at 40 ns
      - every net toggles 0.5 times per clock cycle
    * - MBIST of all eight macros
-     - MBIST
+     - MBIST, ``core_clk`` at 8.000 ns
      - every macro's BIST port enabled in every core cycle with its other BIST inputs toggling 0.5 times a cycle, the other nets as the timer propagates them from inputs that toggle 0.1 times a cycle
 
 Each of the six VDD and six VSS core pads feeds its rail at the point of the core ring that faces the pad centre, over the width of the pad. A pad whose supply pin touches no shape of its net fails the check, and the drop is still reported as if the pad were joined.
@@ -166,6 +166,31 @@ Fill under the bond pads
 ------------------------
 
 The fill keeps 1.5 um clear of every bond pad on every layer. Target ``check-fill-under-pads`` counts the fill shapes of each fill layer (datatype 22 of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2) that touch one of the 65 passivation openings inside the bond pads (``checks/fill_under_pads.py``), and a single one fails it. On release 1.1's GDS it counts 314 Activ, 134 GatPoly and 13,742 Metal1 fill shapes under the openings. Its failing case puts one Activ fill square at the centre of an opening (``tests/cases/fill_under_pad.py``).
+
+Testbench at 125 MHz
+--------------------
+
+The sign-off runs the locked testbench at 8.511 ns. Target ``check-bench-125`` builds it in Verilator and runs its twelve runs on the RTL at the layout grade's period, 8.000 ns, each with the sign-off's seed, and ``checks/bench_grade.py`` judges the logs. Every run must end in ``BENCH PASS`` but the workload. Its completions come at line rate, one minimum frame every 840 cycles at 125 MHz, and the bench holds them to 790 cycles, the line rate at 117.5 MHz, so it ends in ``BENCH FAIL``. That run passes the check when its only miss is that bound, no other error is printed, its accept latency is at most 11 cycles, and its spacing is within the same bound in time, 790 cycles at 8.511 ns or 6,723.7 ns a frame. The failing case, ``check-bench-125-bad``, raises the spacing of a workload log to 845 cycles (6,760 ns) and must fail.
+
+Power of both grades
+--------------------
+
+Target ``check-power`` runs the workload on the final netlist in the gate-level simulator at each grade's core period, once ending at the end of the sign-off's line-rate window (360 to 1,360 us) and counting from its start, and once over the whole run. The simulator writes each net's toggle count and high time, and ``checks/power_grade.tcl`` puts them on each net's driver in OpenSTA at the typical corner, with the functional constraints of the grade and the parasitics extracted from the DEF, and reports the power by group. The window run must reach the window's end, the whole run must pass as ``check-bench-125`` judges it, and the activity must reach at least 95% of the driven nets. The failing case, ``check-power-bad``, drops one net in five from the activity and must fail on that.
+
+.. list-table:: Power of release 1.3 (mW, typical corner, own check)
+   :header-rows: 1
+
+   * - Run
+     - 117.5 MHz
+     - 125 MHz
+   * - line-rate window
+     - 19.20
+     - 20.30
+   * - whole workload run
+     - 18.20
+     - 19.30
+
+On the same layout the sign-off's power reads 20.54 mW on the window at 117.5 MHz, so this check reads about 7% lower. It serves to compare the grades and to give the 125 MHz grade's line-rate figure, which the sign-off cannot take from a workload that fails at that period.
 
 Targets
 -------
@@ -214,3 +239,9 @@ Targets
    * - ``check-fill-under-pads``
      - ``GDS``
      - one Activ fill square under an opening
+   * - ``check-bench-125``
+     - the RTL and the locked testbench
+     - a workload log with its spacing raised to 845 cycles
+   * - ``check-power``
+     - ``NETLIST``, ``DEF``
+     - one net in five left out of the activity

@@ -576,7 +576,7 @@ Supplies
 
 One IOVDD and one IOVSS pad flank ``host_clk`` on the north side and serve the 18 host outputs that switch on one edge. Every supply pad should have its own bond wire, because the static drop was computed with all six core pads of each rail feeding the ring.
 
-The power below is the sign-off's figure at the typical corner (1.2 V, 25 C) with 5 pF on every output, on the testbench's workload run of the final netlist. The line-rate figure is one millisecond of continuous traffic on both ports, and the whole run adds SPI configuration and readback with no frames. The pad group is the pad cells' own power, which is drawn mostly from IOVDD. Release 1.2 gates the clocks of registers that hold their value, so its power falls where the traffic is and where it is not.
+The power below is the sign-off's figure at the typical corner (1.2 V, 25 C) with 5 pF on every output, on the testbench's workload run of the final netlist at 117.5 MHz. The 125 MHz grade's figures are in section Speed grades. The line-rate figure is one millisecond of continuous traffic on both ports, and the whole run adds SPI configuration and readback with no frames. The pad group is the pad cells' own power, which is drawn mostly from IOVDD. Release 1.2 gates the clocks of registers that hold their value, so its power falls where the traffic is and where it is not.
 
 .. list-table:: Power (mW, typical corner)
    :header-rows: 1
@@ -586,18 +586,24 @@ The power below is the sign-off's figure at the typical corner (1.2 V, 25 C) wit
      - Release 1.1 pads
      - Release 1.2 total
      - Release 1.2 pads
+     - Release 1.3 total
+     - Release 1.3 pads
    * - line rate, 1 ms window
      - 50.00
      - 5.94
      - 21.04
+     - 5.93
+     - 20.54
      - 5.93
    * - whole workload run, 1.81 ms
      - 48.94
      - 5.22
      - 19.99
      - 5.21
+     - 19.50
+     - 5.21
 
-At line rate release 1.2 draws about 12.6 mA from VDD for the core against release 1.1's 36.7 mA, from the total less the pad group at 1.2 V. The static drop and the supply current density were checked at 1.25 times the worst of line-rate traffic, scan capture and all-macro MBIST (Caisson-ESR test, section Static IR drop). Scan capture and MBIST draw more than line-rate traffic and set the supply's peak.
+At line rate release 1.3 draws about 12.2 mA from VDD for the core at 117.5 MHz, release 1.2 12.6 mA and release 1.1 36.7 mA, from the total less the pad group at 1.2 V. The static drop and the supply current density were checked at 1.25 times the worst of line-rate traffic, scan capture and all-macro MBIST (Caisson-ESR test, section Static IR drop). Scan capture and MBIST draw more than line-rate traffic and set the supply's peak.
 
 Clocks and resets
 -----------------
@@ -661,9 +667,9 @@ The same die runs at either grade. Everything that the interface counts in core 
    * - power, line-rate window (typical corner)
      - 20.54 mW (sign-off), 19.20 mW (own check)
      - 20.30 mW (own check)
-   * - power, whole workload run (own check)
-     - 18.20 mW
-     - 19.30 mW
+   * - power, whole workload run
+     - 19.50 mW (sign-off), 18.20 mW (own check)
+     - 19.30 mW (own check)
 
 The own check's power runs the workload on the final netlist at each grade's period and reads about 7% under the sign-off's at 117.5 MHz, so the two grades compare within that column (+5.7% at 125 MHz). The sign-off measures the 125 MHz grade over the testbench's ``max_frames`` run, maximum frames at line rate on both networks: 21.78 mW.
 

@@ -231,3 +231,57 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 
      - 0 counted
      - 
+   * - release 1.2's layout timed as ``caisson_125`` at 8.000 ns, before any change (runs/speed_grade.rst)
+     - 967929b layout, constraints of 8ddf119
+     - slack: 102 of 105 items; ``host_ready`` fails in ``func``, ``mbist``, ``tap``
+     - -0.558
+     - -0.558
+     - +0.054
+     - 
+     - 
+     - 1,554,415
+   * - layout at 8.000 ns, flow unchanged (runs/speed_grade.rst)
+     - 8e69fe1, with the grade set in make as committed in c4288c5
+     - final; ``host_ready`` -0.455 ns in ``caisson_125``, ``caisson`` passes (+0.425 ns)
+     - -0.455
+     - -0.541
+     - +0.072
+     - 0
+     - 0
+     - 1,558,122
+   * - trial: ``host_ready``'s sampling register under its pad, not kept (runs/speed_grade.rst)
+     - 8e69fe1 and a floorplan change
+     - final; ``host_ready`` setup -0.328 ns and hold -0.048 ns in ``shift`` and ``capture``
+     - -0.695
+     - -1.023
+     - -0.048
+     - 0
+     - 0
+     - 1,557,592
+   * - test leg on ``host_ready``, and the reset bypass left to the test modes (runs/speed_grade.rst)
+     - ca23d90, bc4b5eb
+     - final; both configurations pass ``slack`` (``caisson_125`` +0.173 ns)
+     - +0.173
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 1,563,960
+   * - RMII gate trees built before the mux trees (runs/speed_grade.rst)
+     - 2e2399f
+     - final; hold buffers 3.78% (4.95% before); ``caisson_125`` +0.287 ns, ``caisson`` +0.845 ns
+     - +0.287
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,549,284
+   * - release 1.3, development build: whole sign-off of both configurations with ``--record`` (runs/speed_grade.rst)
+     - 16403ef; ``caisson_125`` power and IR again at e05c858
+     - ``caisson`` SIGNOFF PASS, 29 checks, power 20.54 mW on the window; ``caisson_125`` all other checks pass, power 21.78 mW and IR over ``max_frames``
+     - +0.287
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,549,284

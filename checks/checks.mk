@@ -168,13 +168,14 @@ BENCH_GRADE_DIR = $(BENCH_BUILD)/grade
 bench_grade_runs = seed=0; for run in $(BENCH_RUNS); do seed=$$((seed + 1)); \
 	timeout 300 $(BENCH_BINARY) +test=$$run +seed=$$seed +period_ns=$(LAYOUT_CORE_PERIOD) > $(1)/$$run.log 2>&1; done
 
-check-bench-125: $(BENCH_BINARY)
+# bench-build, not the binary's path, because this file is read before the testbench's make include
+check-bench-125: bench-build
 	rm -rf $(BENCH_GRADE_DIR) && mkdir -p $(BENCH_GRADE_DIR)
 	$(call bench_grade_runs,$(BENCH_GRADE_DIR))
 	python3 checks/bench_grade.py $(LAYOUT_CORE_PERIOD) $(foreach run,$(BENCH_RUNS),$(BENCH_GRADE_DIR)/$(run).log)
 
 # the workload's spacing raised to 845 cycles a frame, 6,760 ns, must fail
-check-bench-125-bad: $(BENCH_BINARY)
+check-bench-125-bad: bench-build
 	rm -rf $(BENCH_GRADE_DIR)_bad && mkdir -p $(BENCH_GRADE_DIR)_bad
 	timeout 300 $(BENCH_BINARY) +test=workload +seed=1 +period_ns=$(LAYOUT_CORE_PERIOD) > $(BENCH_GRADE_DIR)_bad/run.log 2>&1; \
 		sed -E 's/frame_cycles [0-9.]+ above/frame_cycles 845.0 above/' $(BENCH_GRADE_DIR)_bad/run.log > $(BENCH_GRADE_DIR)_bad/workload.log

@@ -272,3 +272,26 @@ The same runs, and the new branch check of the chains, ran inside ``make signoff
      - status 0x0003 after 10,422 core cycles; with port A out of soft reset 0x8000 (refused); with the stuck bit in staging buffer B 0x6949 (macro 1, address 421)
 
 In ``shift`` mode ``scan_en`` opens every clock gate, so each gated register shifts on every edge, and the chain lengths equal release 1.1's. The gated registers are stitched by the branch of their gate, and the placement copied 67 gates whose registers lay in more than one quadrant, so every change of branch along a chain has its latch, as the trace through the final database shows.
+
+Release 1.3
+-----------
+
+The same runs, with the core clock of the MBIST runs at the layout grade's 8.000 ns (``+core_period_ns``), ran in ``make own-checks`` on the development build of the release layout (commit 16403ef's layout, checks of commit 0d27230) and again inside ``make signoff`` on the release build from a clean checkout (runs/release_1_3.rst). Both gave the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - chain definition
+     - 8 chains of 1,011 to 1,012 flip-flops, 0.10% apart, 27 lockup latches at the 27 changes of clock branch along the chains
+   * - lockup latch taken out (``check-scan-lockup-bad``)
+     - fails as it must: no lockup latch between ``u_core.u_sched_a.read_data[4]`` (branch sw) and ``u_core.u_rx_frame_a.active`` (branch nw)
+   * - scan shift at 40 ns, without delays and with slow and fast SDF
+     - every chain shifts exactly its length, 0 mismatches, no failed timing check on a scan, clock or reset pin; the short definition and the slow SDF at 4 ns a cycle fail as they must
+   * - MBIST through the TAP at 8.000 ns, without delays
+     - status 0x0003 after 10,431 core cycles; with port A out of soft reset 0x8000 (refused, after 194 cycles); with the stuck bit in staging buffer B 0x6949 (macro 1, address 421)
+   * - MBIST at 8.000 ns with slow SDF (maximum delays) and fast SDF (minimum delays), passing and faulty
+     - the same statuses; core clock at staging buffer B 2.937 ns (slow) and 1.233 ns (fast) after the pin, its read data 6.462 ns and 2.358 ns after the macro clock; 11 and 1 failed timing checks, all before ``rst_n`` rises or on scan data pins
+
+One lockup latch fewer than release 1.2 stands in the chains, because the placement of release 1.3 put one fewer change of branch along them. Done is seen at 10,431 core cycles at 8.000 ns against 10,422 at 8.511 ns. Done is read by a status scan every 21 TCK cycles, 131 core cycles at 8.000 ns, so the count is known to within that step.

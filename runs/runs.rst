@@ -285,3 +285,21 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0
      - 1,549,284
+   * - release 1.3 from a clean checkout: ``make signoff``, ``--release`` in both configurations, hand-off (runs/release_1_3.rst)
+     - 7551390
+     - SIGNOFF PASS in both (30 checks each, lock included), also with ``--release``; 24 of 24 own checks; every hand-off view of both grades passes its check; 2 h 28 min, then 66 min for the two release runs side by side
+     - +0.287
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,549,284
+   * - the kit's extra rules on the GDS of an earlier build of 7551390 on another machine (runs/release_1_3.rst)
+     - 7551390
+     - 105 min; no marker over 272 rules but the 576 ``Pad.kR`` cuts inside the kit's bond pad cell
+     - 
+     - 
+     - 
+     - 
+     - 0 counted
+     - 

@@ -1,68 +1,68 @@
 # Caisson-ESR
 
-Caisson-ESR is the receive end system of a dual-redundant time-triggered Ethernet link. It takes frames from the A and B network PHYs on two 100 Mb/s RMII ports, checks each frame's CRC, schedule window and length, and delivers the first good copy of every stream's sequence number to the payload computer over a 16-bit host write port, dropping the duplicate. Software configures it over SPI, and a JTAG TAP runs the memory self-test. It is built in IHP SG13G2 as one flat core of about 22,600 standard cells and eight SRAMs inside a 65-pad ring with bond pads, with full scan in eight chains, at 117.5 MHz. Release 1.2 clocks 6,624 of its 8,117 registers through clock gates and draws 42% of release 1.1's power at line rate.
+Caisson-ESR is the receive end system of a dual-redundant time-triggered Ethernet link. It takes frames from the A and B network PHYs on two 100 Mb/s RMII ports, checks each frame's CRC, schedule window and length, and delivers the first good copy of every stream's sequence number to the payload computer over a 16-bit host write port, dropping the duplicate. Software configures it over SPI, and a JTAG TAP runs the memory self-test. It is built in IHP SG13G2 as one flat core of about 22,600 standard cells and eight SRAMs inside a 65-pad ring with bond pads, with full scan in eight chains. One layout serves two speed grades: 117.5 MHz, and 125 MHz for boards with a 125 MHz reference clock, the fastest that the host port's budget allows.
 
-<img src="runs/layout.png" width="360" alt="routed layout of release 1.2">
+<img src="runs/layout.png" width="360" alt="routed layout of release 1.3">
 
-The picture is the routed chip of release 1.2: the bond pads and the pad ring, the four SRAM rows and the logic channels between them.
+The picture is the routed chip of release 1.3: the bond pads and the pad ring, the four SRAM rows and the logic channels between them.
 
 ## Targets
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Frame spacing at line rate, both ports | at most 790 core cycles | 790 | bench `workload` |
-| Decision after the sequence-number word | at most 11 core cycles | 8 | bench `workload` (LATENCY registers) |
-| Line-rate power, 1 ms of traffic, typical corner | at most 75% of release 1.1's 50.00 mW (37.5 mW) | 21.04 mW (42%) | sign-off `power` and `goals` |
-| Power over the whole workload run, configuration and readback included | | 19.99 mW, against release 1.1's 48.94 mW | sign-off `power` without the window (runs/power.rst) |
-| Cells (planned size of release 1.2: the measured count) | sign-off ceiling 62,000 planned | 22,617 (release 1.1: 30,919), CQ_DEPTH 16 | runs/synthesis.rst, sign-off `size` |
-| Die outline, pinout and bond pad places | those of release 1.1 | 2,400 um square; pad cells, bond pads, macro places and power grid equal release 1.1's | sign-off `goals`, own floorplan check, runs/release_1_2.rst |
-| Setup and hold, five modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +0.464 ns, hold +0.054 ns, all 105 items pass | sign-off `slack` |
-| Clock gate enables, five modes, three corners | timed, no negative slack | 267 gates; worst setup +3.368 ns, worst hold +0.185 ns | own gate-enable check |
-| Core clock insertion and skew, gated sinks included | 3.5 ns, 0.6 ns | 1.77 to 2.18 ns, 0.410 ns over 7,261 registers | own clock-tree check |
-| Host output group skew | 0.3 ns | 0.010 ns | own clock-tree check |
-| Hold buffers | under 8% of cell area | 4.13% | own hold-area check |
-| Scan chains | 8, longest within 2% of shortest, a lockup latch at every change of clock branch | 1,011 to 1,012 flops, 0.10%, 28 latches at 28 changes; all shift, also with slow and fast SDF | own scan checks and shift simulations |
-| MBIST through the TAP on the final netlist | done and pass; a faulty memory fails | status 0x0003 after 10,422 cycles; stuck bit in staging buffer B gives 0x6949 (macro 1, address 421); both also with slow and fast SDF | own gate-level MBIST runs |
-| Static IR drop at 1.25 times the worst workload | 2% a rail | VDD 0.31%, VSS 0.33% (all-macro MBIST) | own IR check |
-| Static IR drop on the line-rate workload | 2% a rail | 0.16% | sign-off `ir` |
-| Supply current density, ring, pad straps, mesh and top vias | technology LEF's DC limits | all under | own IR check |
-| DRC with density, and LVS, of the filled GDS with bond pads and seal ring | no marker, every pin on its net | pass, pass | sign-off `drc`, `lvs` |
-| Kit's extra DRC rules | no marker but the `Pad.kR` cuts of the kit's own bond pad cell | none but the 576 `Pad.kR` cuts inside the kit's bond pad cell, over 272 rules | own extra-rules check |
-| Fill under the bond pad openings | none | 0 fill shapes on every layer (release 1.1: 314 Activ, 134 GatPoly, 13,742 Metal1) | own fill check |
-| Antennas of the final GDS, pads and SRAMs as drawn | no marker of the kit's antenna deck | none over 31 rules | own kit antenna check |
-| Equivalence | each changed unit with its release 1.1 form; the netlist with the RTL | 14 units equal register by register, clock gates read as load enables; netlist equal | own unit equivalence, sign-off `equiv`, `rtl` |
-| RTL lines and branches covered | 90% | 99.3%, 98.5% | sign-off `coverage` |
-| Mutants caught, all modules and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | sign-off `mutants` |
+| Target | Limit | 117.5 MHz (`caisson`) | 125 MHz (`caisson_125`) | Run |
+|---|---|---|---|---|
+| Setup and hold, five modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +0.845 ns, hold +0.057 ns | setup +0.287 ns, hold +0.057 ns | sign-off `slack` |
+| Host port outputs, setup and hold at the pins | 7 ns and 1.5 ns against `host_clk` | +1.070 ns, +6.221 ns | +0.559 ns, +5.710 ns | sign-off `slack` |
+| `host_ready`, sampled two core cycles after it is driven | valid 7 ns after `host_clk` | in the worst setup above | +0.287 ns (the worst path) | sign-off `slack` |
+| Frame spacing at line rate, both ports | at most 790 core cycles at 117.5 MHz | 790 | 840.2 cycles, 6,721.6 ns a frame against 6,723.7 ns | bench `workload`; `check-bench-125` |
+| Decision after the sequence-number word | at most 11 core cycles | 8 (68 ns) | 8 (64 ns) | bench `workload` (LATENCY registers) |
+| Line-rate power, 1 ms of traffic, typical corner | at most 37.5 mW (75% of release 1.1's 50.00 mW) at 117.5 MHz | 20.54 mW | own check: 20.30 mW (19.20 mW at 117.5 MHz by the same method) | sign-off `power` and `goals`; own power check |
+| Power over the whole workload run | | 19.50 mW (own check 18.20 mW) | own check: 19.30 mW | sign-off `power` without the window; own power check |
+| Power over the whole `max_frames` run | | | 21.78 mW | sign-off `power` of `caisson_125` |
+| Cells | sign-off ceiling 62,000 planned | 22,646 logic cells, 24,871 with pads and macros | the same layout | sign-off `size` |
+| Die outline, pinout, bond pads, macro places, power grid | those of release 1.2 | 2,400 um square, equal to release 1.2's | the same layout | sign-off `goals`, own floorplan check |
+| Core clock insertion and skew, gated sinks included | 3.5 ns, 0.6 ns | 1.73 to 2.06 ns, 0.329 ns over 7,261 registers | the same tree | own clock-tree check |
+| Host output group skew | 0.1 ns | 0.010 ns | 0.010 ns | own clock-tree check |
+| Hold buffers | under 8% of cell area | 3.78% (release 1.2: 4.13%) | the same layout | own hold-area check |
+| Scan chains | 8, longest within 2% of shortest, a lockup latch at every change of clock branch | 1,011 to 1,012 flops, 0.10%, 27 latches at 27 changes; all shift, also with slow and fast SDF | test clock 40 ns in both | own scan checks |
+| MBIST through the TAP on the final netlist, core clock 8.000 ns | done and pass; a faulty memory fails | | status 0x0003; stuck bit in staging buffer B gives 0x6949 (macro 1, address 421); also with slow and fast SDF | own gate-level MBIST runs |
+| Static IR drop at 1.25 times the worst of traffic, capture and MBIST | 2% a rail | | VDD 0.36%, VSS 0.41% (all-macro MBIST at 125 MHz) | own IR check |
+| Static IR drop on the sign-off's workload | 2% a rail | 0.25% | 0.27% | sign-off `ir` |
+| DRC with density, and LVS, of the filled GDS with bond pads and seal ring | no marker, every pin on its net | pass, pass | the same GDS | sign-off `drc`, `lvs` |
+| Kit's extra DRC rules | no marker but the `Pad.kR` cuts of the kit's own bond pad cell | none but the 576 `Pad.kR` cuts inside the kit's bond pad cell, over 272 rules | the same GDS | own extra-rules check |
+| Equivalence | the changed unit with its release 1.2 form; the netlist with the RTL | `caisson_core` equal, every input free; netlist equal | | own unit equivalence, sign-off `equiv`, `rtl` |
+| RTL lines and branches covered | 90% | 99.3%, 98.5% | | sign-off `coverage` |
+| Mutants caught, all modules and control | 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | | sign-off `mutants` |
 
-Figures come from the release 1.2 build of commit `967929b` from a clean checkout (runs/release_1_2.rst), except the cell counts of runs/synthesis.rst, the whole-run power and release 1.1's power on the window (runs/power.rst), and the extra-rules result, which ran on the development build of commit `967929b`. The table of runs is runs/runs.rst, the power of both releases is runs/power.rst, the gate-level test runs are in runs/test.rst and the hand-off views in runs/handoff.rst. Flat timing across a hierarchy does not apply, because the chip is signed off as one flat level.
+Figures come from the release 1.3 build of commit `7551390` from a clean checkout (runs/release_1_3.rst), except the class tables and the classes of the hold buffers, which ran on the development build of the same layout, the whole-run power at 117.5 MHz, which the sign-off measured there without the window (runs/speed_grade.rst), and the kit's extra rules, which ran on the GDS of an earlier build of the same commit on another machine; their run on the release build's GDS had not finished when this was written. The table of runs is runs/runs.rst, the speed grade's record runs/speed_grade.rst, the gate-level test runs runs/test.rst and the hand-off views runs/handoff.rst.
 
 ## Status
 
-This is **release 1.2**, and the design is **signed off**. Release 1.2 is release 1.1 at lower power, with the same function at the pins, clocks, modes, memories, die, pinout and bond pad places. Register groups that load together are clocked through clock gates whose enable is the group's load condition, and the enable multiplexers are gone; the host output registers, the `host_clk` divider and the MBIST collars stay ungated (doc/microarchitecture.rst, section Clock gates). Each changed unit is proved equal to its release 1.1 form register by register, with each gate read as a load enable (`make gating-equivalence`). The testbench and reference model are release 1.1's, unchanged, and all twelve runs pass. The floorplan keeps release 1.1's core, macro places and power grid, and places the bond pads where release 1.1's ECO moved them, bridged to their tabs, so there is no ECO step. Gated registers take their gate's top-level clock branch in the scan stitch, and a gate whose registers lie in two quadrants is copied.
+This is **release 1.3**. `caisson` (117.5 MHz) is **signed off**, and `caisson_125` (125 MHz) is **signed off** on the same layout. Release 1.3 is release 1.2 closed at 8.000 ns: the same function at the pins, pinout, die, bond pads, macro places, power grid, modes and memories. The one RTL change is a test leg on `host_ready`, which takes the hold delay that the test modes need at the pad on a path of its own (Caisson-ESR microarchitecture, section Test leg of host_ready); `caisson_core` is proved equal to its release 1.2 form. The clock tree now builds the trees behind the RMII clock gates before the clock muxes' trees, which brought the hold buffers from 4.13% to 3.78% of cell area. Every mode's constraints take their periods from one table of grades, and each asynchronous bound follows one rule. The host output group's skew target is 0.1 ns.
 
-From a clean checkout of commit `967929b` into an empty build folder, `make signoff` built the layout, ran all 22 own checks and gave SIGNOFF PASS with 30 checks, the power goal and the recorded figures among them, in 64 minutes; `signoff run signoff/caisson.toml --release` gave SIGNOFF PASS with nothing open; and `make handoff check-handoff` wrote every hand-off view and passed its checks (runs/release_1_2.rst). The pending list is empty. The release build's DEF and netlist are byte for byte those of the development build of the same commit, on which the kit's extra rules ran. The commits after `967929b` change only the documents, the run records and the set-up of CI (`.ci/run`), none of which the release run reads.
+From a clean checkout of commit `7551390` into an empty build folder, `make signoff` built the layout, ran all 24 own checks and gave SIGNOFF PASS in both configurations, 30 checks each with the specification's lock and the recorded figures among them, in 2 h 28 min; `signoff run --release` gave SIGNOFF PASS in both with nothing open; and `make handoff check-handoff` wrote every view of both grades and passed its checks (runs/release_1_3.rst). The pending list is empty. The commits after `7551390` change only the documents and run records, and the README's own table.
 
-RTL freeze of release 1.2 is declared at commit `5f710b9`, the last change to rtl/.
+RTL freeze of release 1.3 is declared at commit `ca23d90`, the last change to rtl/.
 
-Release 1.1 (commit `607b398`, runs/release_1_1.rst) and release 1.0 (commit `ec2852d`, runs/release.rst) are rebuilt from their release commits: check out the commit into a clean tree, link `build/` to an empty folder, and run `make signoff` there, which builds release 1.0; at `607b398`, `make signoff-bond-pads` then builds and signs off release 1.1's ECO on that layout. The main branch builds release 1.2 only.
+Release 1.2 (commit `967929b`, runs/release_1_2.rst), release 1.1 (commit `607b398`, runs/release_1_1.rst) and release 1.0 (commit `ec2852d`, runs/release.rst) are rebuilt from their release commits: check out the commit into a clean tree, link `build/` to an empty folder, and run `make signoff` there, which builds release 1.2 at `967929b` and release 1.0 at `ec2852d`; at `607b398`, `make signoff-bond-pads` then builds and signs off release 1.1's ECO on that layout. The main branch builds release 1.3 only.
 
-What is open lies outside the sign-off's checks. The locked testbench misses three mutants that are new in release 1.2 (a March start element, `scan_en` stuck low, and port B's overflow counter gate), listed with their reasons in doc/verification.rst, as are the survivors carried over from release 1.1. The tag register of the configuration unit stays ungated, because the testbench's simulator starts with `rst_n` already low, so a gated register with a non-zero reset value is never loaded there. The kit's antenna deck counts a diffusion joined only on a higher metal as protection from the first metal, so its pass on the pads' inputs is weaker than the router's check on the core. The capture cycle was not simulated with layout delays, and no ATPG patterns exist. The unit equivalence compares two synthesized netlists, so where the RTL leaves a value open it holds as synthesis settled it on each side.
+What is open lies outside the sign-off's checks. The kit's extra rules on the release build's GDS had not finished when this was written (runs/release_1_3.rst). The locked testbench's workload run cannot pass at 8.000 ns, because it holds the spacing of its completions to 790 core cycles, the line rate at 117.5 MHz; the 125 MHz grade's line-rate power is therefore the own check's, and its sign-off power and drop are taken over the `max_frames` run. The locked testbench misses survivors 8 (a March start element) and 107 (port B's overflow counter gate), which the control unit's testbench now catches, and 13 (`scan_en` stuck low) and 26 (the select of the test leg, whose two inputs are one pin), listed with their reasons in doc/verification.rst with the survivors of earlier releases. The tag register of the configuration unit stays ungated. The cross-gate scan hops and the SRAM inputs keep their hold buffers, and the flow's hold margin of 0.1 ns was not changed. The kit's antenna deck counts a diffusion joined only on a higher metal as protection from the first metal, so its pass on the pads' inputs is weaker than the router's check on the core. The capture cycle was not simulated with layout delays, and no ATPG patterns exist. The unit equivalences compare two synthesized netlists, so where the RTL leaves a value open it holds as synthesis settled it on each side.
 
-The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster. The router's own extraction counts each bond pad's stacked metal as about 1.6 pF on its port net, and each bridge adds 0.09 pF, so the flow's reports read port paths up to 2.1 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
+The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster. The router's own extraction counts each bond pad's stacked metal as about 1.6 pF on its port net, so the flow's reports read port paths up to 2.1 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test: sign-off of the sources (lock, design, bench, coverage, mutants), the equivalence of each changed unit with its release 1.1 form, synthesis and the flow through placement, the floorplan check and its failing case, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the four-state reset check and its failing case. `.ci/run` calls it. |
+| `make ci` | the continuous-integration test: sign-off of the sources (lock, design, bench, coverage, mutants, and the bench of the 125 MHz configuration), the equivalence of each unit that release 1.2 changed with its release 1.1 form and of `caisson_core` with its release 1.2 form, synthesis and the flow through placement, the floorplan check and its failing case, equivalence of the placed netlist with the RTL, the early sign-off of both configurations on the placed DEF, and the four-state reset check and its failing case. `.ci/run` calls it. |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make unit` | the unit testbenches |
 | `make gating-equivalence` | each unit that release 1.2 changes, proved equal to its release 1.1 form |
+| `make speed-equivalence` | the unit that release 1.3 changes, proved equal to its release 1.2 form |
 | `make model` | the Murphi models of the redundancy protocol (needs the Debian package `rumur`), outside CI |
 | `make synth`, `make place` | synthesis and the layout flow through placement |
 | `make layout` | clock tree, routing, the GDS merge, fill, seal ring and GDS |
-| `make own-checks` | the project's own checks on the final layout and each one's failing case: scan shift and branch lockups (also with SDF), gate-level MBIST (passing, refused, faulty memory, and with SDF), floorplan, clock tree, hold area, IR drop and current density, the kit's antenna deck, fill under the bond pads, and the clock gates' enables |
-| `make signoff` | the layout, the own checks and the whole sign-off; it fails when an own check fails, after the sign-off command has run |
+| `make own-checks` | the project's own checks on the final layout and each one's failing case: scan shift and branch lockups (also with SDF), gate-level MBIST (passing, refused, faulty memory, and with SDF), floorplan, clock tree, hold area, IR drop and current density, the kit's antenna deck, fill under the bond pads, the bench at 8.000 ns, and the power of both grades |
+| `make signoff` | the layout, the own checks and the whole sign-off in both configurations, side by side; it fails when an own check fails, after the sign-off command has run |
 | `make handoff` | the hand-off views from the final layout, with a manifest |
 | `make check-handoff`, `make check-handoff-bad` | each hand-off view read again in a fresh session, and the failing case |
 | `make check-kit-extra-rules` | the kit's extra DRC rules on the final GDS, about two and a half hours, run by name |

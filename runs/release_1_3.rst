@@ -85,7 +85,7 @@ Against an earlier build of the same commit on another machine, only the GDS and
 Extra rules
 -----------
 
-``make check-kit-extra-rules`` was started on this build's GDS on three threads beside the two ``--release`` runs, at 00:56 UTC, and had not finished at 03:25 UTC, when this record was written; its result on this build is not in this record. The same check ran on the GDS of an earlier build of commit 7551390 on another machine, on three threads in 104 min 38 s::
+``make check-kit-extra-rules`` was started on this build's GDS on three threads beside the two ``--release`` runs, at 00:56 UTC, and had not finished at 03:50 UTC, after 2 h 54 min, when the session ended its work; its result on this build is not in this record. The same check ran on the GDS of an earlier build of commit 7551390 on another machine, on three threads in 104 min 38 s::
 
   PASS kit extra rules: no marker over 272 rules but the 576 of the kit's bond pad cell
 

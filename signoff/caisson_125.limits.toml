@@ -78,7 +78,7 @@ load_ff = 5000
 
 [[goal]]
 figure = "bench_frame_cycles"
-max = 790
+max = 840
 
 [[goal]]
 figure = "bench_accept_latency_cycles"

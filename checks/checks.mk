@@ -221,3 +221,28 @@ check-power-bad: $(GATE_MODEL_FILES)
 	mv $(CHECKS_DIR)/power/bad/thinned.saif $(CHECKS_DIR)/power/bad/activity.saif
 	! ( $(call power_grade,caisson_125,unannotated,$(CHECKS_DIR)/power/bad) )
 	grep -q '^FAIL power unannotated: the run gives the activity of' $(CHECKS_DIR)/power/bad/power.log
+
+.PHONY: check-spares check-spares-bad
+
+# The spares are judged against the layout that they were added to, their record and the ECO's
+# layout.
+SPARES_START ?= $(BUILD)/eco/before_spares.def
+SPARES_DEF ?= $(BUILD)/eco/caisson_chip.def
+SPARES_RECORD ?= $(BUILD)/eco/spares.txt
+
+check-spares:
+	@$(call require,spares: no layout with spares,$(SPARES_DEF))
+	@$(call require,spares: no start layout,$(SPARES_START))
+	python3 checks/spares_check.py $(SPARES_START) $(SPARES_DEF) $(SPARES_RECORD)
+
+# one spare put onto a placed cell, and that cell moved by one site, must fail on both
+check-spares-bad:
+	@$(call require,spares: no layout with spares,$(SPARES_DEF))
+	@$(call require,spares: no start layout,$(SPARES_START))
+	mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/spares_on_cell.py $(SPARES_DEF) $(CHECKS_DIR)/spares_on_cell.def
+	! python3 checks/spares_check.py $(SPARES_START) $(CHECKS_DIR)/spares_on_cell.def $(SPARES_RECORD) \
+		> $(CHECKS_DIR)/spares_bad.log
+	cat $(CHECKS_DIR)/spares_bad.log
+	grep -q '^FAIL spares: 1 start cells moved, changed or lost' $(CHECKS_DIR)/spares_bad.log
+	grep -Eq '^FAIL spares: spare_\S+ overlaps u_core' $(CHECKS_DIR)/spares_bad.log

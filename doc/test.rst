@@ -10,6 +10,8 @@ Scan chains
 
 Placement stitches the chains and records them in ``build/place/scan_chains.txt``, which the clock tree stage and the floorplan check read. The chain definition for the tester is traced afresh through the routed database by ``flow/scan_definition.tcl`` (target ``scan-definition``), which writes ``build/final/scan_definition.txt``, and that file is handed off with the netlist.
 
+A functional ECO on the routed database keeps the chains of the release that it starts from and changes only scan connections (``flow/eco_scan.tcl``, sourced in the ECO stage after the new flip-flops are placed). Flip-flops that are gone leave a gap that their neighbours close. New scan flip-flops of one branch that lie within 40 um of each other form a run, ordered as the stitch orders a branch, and each run joins the chain whose hop it adds the least scan wire to. The chains are then brought to within one flip-flop of each other by moving the boundaries between neighbouring chains. Each boundary passes its count in the fewest runs of consecutive flip-flops from the half of the giving chain next to it, and each run enters the receiving chain at its cheapest hop. A chain's first flip-flops, of its scan input's own domain, and its scan output register keep their places, and no existing cell moves. Lockup latches follow the stitch's rule at every hop, new hops included, and are placed in free row space beside the flip-flop that they feed, on fill cells where needed. A latch of the earlier release is removed only where its hop is gone. The script writes the new record in the stitch's format to ``build/eco/scan_chains.txt`` and the new hops, whose shift hold the stage repairs, to ``build/eco/scan_hops.txt``.
+
 The script follows each chain from the output pin of its scan input pad to the scan output pad. It passes through buffers, delay cells and inverter pairs that repair inserted, and takes the next scan flip-flop at its ``SCD`` pin or the next lockup latch at its ``D`` pin. The clock of every cell is followed back through the tree, the clock gates and the clock muxes to its port, once along the functional input of each mux (the clock domain) and once along the test input, which must end on ``core_clk``. On the test path the first of the trunk's branch buffers (``clock_branch_buffer_*``) gives the top-level branch: ``nw``, ``ne``, ``sw``, ``se``, ``host``, or ``test`` for everything behind the clock muxes. A gated register reaches its branch through its gate, so its branch is the gate's. An odd number of inverters on the test path gives a falling-edge flip-flop, or a latch that is open while the clock is high. The script stops with an error where a chain forks, inverts its data, reaches a cell twice, ends elsewhere than on an output pad, or where a scan flip-flop of the netlist lies on no chain.
 
 The definition is a text file of one record a line. Lines that start with ``#`` are comments, and each chain is a block of lines in shift order, from the scan input to the scan output.

@@ -115,11 +115,12 @@ def main():
     lengths = [chain["cells"] for chain in chains]
     shortest, longest = min(lengths), max(lengths)
     spread = (longest - shortest) / shortest
-    shift = definition["modes"]["shift"]
     with open(sys.argv[2], "w") as header:
         header.write("localparam real SHIFT_PERIOD = %.3f;\n" % definition["clock"][1])
-        for pin in MODE_PINS:
-            header.write("localparam logic SHIFT_%s = 1'b%s;\n" % (pin.upper(), shift[pin]))
+        for mode in ("shift", "capture"):
+            for pin in MODE_PINS:
+                header.write("localparam logic %s_%s = 1'b%s;\n"
+                             % (mode.upper(), pin.upper(), definition["modes"][mode][pin]))
         header.write("localparam int CHAIN_LENGTH [%d] = '{%s};\n"
                      % (len(chains), ", ".join(str(chain["shift"]) for chain in chains)))
         header.write("localparam int CHAIN_INPUT [%d] = '{%s};\n"

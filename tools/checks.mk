@@ -197,6 +197,89 @@ check-scan-shift-sdf-bad: sdf scan-definition $(BOND_PAD_MODEL)
 	@! ( $(call scan_shift_sdf_run,scan_shift_sdf_bad,slow,MAXIMUM,+shift_period_ns=4) )
 	grep -Eq 'scan_shift_tb: FAIL, [1-9][0-9]* mismatches' $(CHECKS_DIR)/scan_shift_sdf_bad/sim.log
 
+# Capture cycle: a seeded random pattern loaded into every chain, one capture edge in the capture
+# mode of the definition, and the chains unloaded. The run without layout delays, with the 100 ps
+# output delay of the scan shift, is the reference for the runs with each corner's SDF.
+CAPTURE_SEED = 1
+CAPTURE_REFERENCE = $(CHECKS_DIR)/capture/result.txt
+CAPTURE_BAD_PERIOD = 4
+
+.PHONY: check-capture-sdf check-capture-sdf-bad
+
+# capture_run RUN,FILES,OPTIONS: the pattern on the netlist, its bits into RUN/result.txt
+define capture_run
+	$(call require,capture: no chain definition,$(SCAN_DEFINITION)); \
+	$(call require,capture: no netlist,$(NETLIST)); \
+	rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1); \
+	printf '%s\n' $(2) $(NETLIST) checks/capture_tb.sv > $(CHECKS_DIR)/$(1)/files.f; \
+	python3 checks/scan_chains.py $(SCAN_DEFINITION) $(CHECKS_DIR)/$(1)/scan_chains.svh > $(CHECKS_DIR)/$(1)/scan_chains.log; \
+	test -f $(CHECKS_DIR)/$(1)/scan_chains.svh || { cat $(CHECKS_DIR)/$(1)/scan_chains.log; exit 1; }; \
+	$(GATE_SIM) -f $(CHECKS_DIR)/$(1)/files.f -I $(CHECKS_DIR)/$(1) --top capture_tb +pattern_seed=$(CAPTURE_SEED) \
+		+result=$(CHECKS_DIR)/$(1)/result.txt $(3) > $(CHECKS_DIR)/$(1)/sim.log 2>&1 \
+		|| { tail -n 5 $(CHECKS_DIR)/$(1)/sim.log; echo "FAIL $(1): the run did not finish"; exit 1; }; \
+	grep '^capture_tb:' $(CHECKS_DIR)/$(1)/sim.log
+endef
+
+capture_reference = $(call capture_run,capture,$(GATE_MODELS),-nospecify)
+
+# capture_sdf_run RUN,CORNER,DELAYS,PLUSARGS: the pattern with one corner's SDF and the kit's cell
+# models as they are, compared with the reference run. The log stops printing failed timing checks
+# after the first 200 without saying so, so the checks are counted from the simulator's report of
+# every one, with the notifiers still acting (-tchk_xgen) as in a run without the report. Each
+# check counts by the time it fired: in the load, at the capture edge (from the falling edge ahead
+# of it to the one after it, the whole time scan_en is low) or in the unload. None is left out,
+# not even a check on a pin that the flop does not use in that phase (D in shift, SCD in capture).
+# The report does not name the pin, and the model's one notifier makes the flop unknown whichever
+# pin failed. As in the other SDF runs, the 43 entries of the bond pad wires are not applied.
+define capture_sdf_run
+	$(call require,capture: no SDF,$(FINAL_DIR)/caisson_chip_$(2).sdf); \
+	$(call require,capture: no reference run,$(CAPTURE_REFERENCE)); \
+	$(call capture_run,$(1),$(CHECK_MODELS) $(BOND_PAD_MODEL),+sdf=$(FINAL_DIR)/caisson_chip_$(2).sdf +sdf_corner=$(3) \
+		-tchk_report $(CHECKS_DIR)/$(1)/violations.tsv -tchk_xgen $(4)); \
+	$(call require,capture: no timing check report,$(CHECKS_DIR)/$(1)/violations.tsv); \
+	counts=$$(awk -F '\t' 'FNR == NR {if ($$0 ~ /^capture_tb: capture window from tick [0-9]+ to tick [0-9]+$$/) \
+			{split($$0, words, " "); start = words[6]; end = words[9]} next} \
+		FNR == 1 {header = $$0 == "t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by"; next} \
+		NF != 8 || $$5 !~ /^[0-9]+$$/ || $$6 !~ /^[0-9]+$$/ {unread++; next} \
+		{fired = $$5 > $$6 ? $$5 : $$6; if (fired < start) load++; else if (fired < end) edge++; else unload++} \
+		fired >= start && fired < end && edge <= 5 {printf "$(1): %s failed in %s at tick %d, short by %d ps\n", $$4, $$2, fired, $$8 > "/dev/stderr"} \
+		END {if (start == "" || !header || unread) print "unread"; else print load + 0, edge + 0, unload + 0}' \
+		$(CHECKS_DIR)/$(1)/sim.log $(CHECKS_DIR)/$(1)/violations.tsv); \
+	set -- $$counts; \
+	if [ $$# -ne 3 ]; then echo "FAIL $(1): timing check report not read"; exit 1; fi; \
+	echo "$(1): failed timing checks, $$1 in the load, $$2 at the capture edge, $$3 in the unload" | tee $(CHECKS_DIR)/$(1)/timing.log; \
+	python3 checks/capture_compare.py $(1) $(SCAN_DEFINITION) $(CAPTURE_REFERENCE) $(CHECKS_DIR)/$(1)/result.txt \
+		> $(CHECKS_DIR)/$(1)/compare.log; compared=$$?; \
+	cat $(CHECKS_DIR)/$(1)/compare.log; \
+	[ $$compared -eq 0 ] && [ $$1 -eq 0 ] && [ $$2 -eq 0 ] && [ $$3 -eq 0 ]
+endef
+
+# The slow corner at its maximum and the fast corner at its minimum delays, against the reference.
+check-capture-sdf: sdf scan-definition $(GATE_MODEL_FILES)
+	@$(capture_reference)
+	@failed=0; \
+	( $(call capture_sdf_run,capture_sdf_slow,slow,MAXIMUM,) ) || failed=1; \
+	( $(call capture_sdf_run,capture_sdf_fast,fast,MINIMUM,) ) || failed=1; \
+	test $$failed -eq 0
+
+# The failing cases: the slow corner with a capture cycle of 4 ns, half the functional period at
+# which the layout is closed, must fail on mismatches and on timing checks at the capture edge. A
+# copy of the reference with its first known bit of chain 0 flipped, compared with the reference
+# itself, must fail on exactly that bit.
+check-capture-sdf-bad: sdf scan-definition $(GATE_MODEL_FILES)
+	@$(capture_reference)
+	@! ( $(call capture_sdf_run,capture_sdf_bad,slow,MAXIMUM,+capture_period_ns=$(CAPTURE_BAD_PERIOD)) )
+	grep -Eq '^FAIL capture_sdf_bad: [1-9][0-9]* mismatches against the reference run' $(CHECKS_DIR)/capture_sdf_bad/compare.log
+	grep -Eq ', [1-9][0-9]* at the capture edge,' $(CHECKS_DIR)/capture_sdf_bad/timing.log
+	mkdir -p $(CHECKS_DIR)/capture_flipped
+	awk '!flipped && $$1 == "unload" && $$2 == "0" {match($$3, /[01]/); \
+		$$3 = substr($$3, 1, RSTART - 1) (1 - substr($$3, RSTART, 1)) substr($$3, RSTART + 1); flipped = 1} {print}' \
+		$(CAPTURE_REFERENCE) > $(CHECKS_DIR)/capture_flipped/result.txt
+	! python3 checks/capture_compare.py capture_flipped $(SCAN_DEFINITION) $(CHECKS_DIR)/capture_flipped/result.txt \
+		$(CAPTURE_REFERENCE) > $(CHECKS_DIR)/capture_flipped/compare.log
+	cat $(CHECKS_DIR)/capture_flipped/compare.log
+	grep -q '^FAIL capture_flipped: 1 mismatches against the reference run' $(CHECKS_DIR)/capture_flipped/compare.log
+
 # line-rate run of the testbench on the netlist, with the activity of four frame slots dumped
 activity-workload: $(GATE_MODEL_FILES)
 	@$(call require,activity: no netlist,$(NETLIST))

@@ -139,7 +139,7 @@ check-scan-lockup-bad: scan-definition
 	grep -Eq '^FAIL scan chains: chain [0-9]+: no lockup latch between .* \(core_clk, branch ([a-z]+)\) and .* \(core_clk, branch [a-z]+\)' \
 		$(CHECKS_DIR)/scan_lockup_bad.log
 
-OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-lockup-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
+OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-lockup-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-capture-sdf check-capture-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \
 	check-kit-antenna check-kit-antenna-bad check-fill-under-pads check-fill-under-pads-bad \
 	check-bench-125 check-bench-125-bad check-power check-power-bad

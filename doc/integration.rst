@@ -817,7 +817,7 @@ Release 1.3 leaves no check of the sign-off open in either grade, and its pendin
    * - antennas of the output pads' inputs
      - the router cannot check them, for want of antenna areas in the pads' LEF; the kit's antenna deck on the final GDS gives no marker, but it counts a diffusion joined only on a higher metal as protection from the first metal
    * - capture with layout delays, ATPG
-     - the scan shift passes with slow and fast SDF; the capture cycle, in which the clock gates follow their functional enables, is not simulated with SDF, and no ATPG patterns exist
+     - the scan shift and one capture cycle of a random pattern pass with slow and fast SDF (Caisson-ESR test, section Capture cycle), but one pattern exercises few of the capture paths, and no ATPG patterns exist
    * - testbench
      - release 1.1's testbench judges release 1.3 unchanged, at 8.511 ns in both grades; its workload run cannot pass at 8.000 ns, because it holds its completions to 790 core cycles apart, which is line rate only at 117.5 MHz, so the 125 MHz grade's line-rate power comes from the project's own check; it misses survivors 8 and 107, which the control unit's testbench catches, and 13 and 26 (Caisson-ESR verification, section Release 1.3); its simulator starts with ``rst_n`` low, so the configuration unit's tag register, whose reset value is not zero, stays ungated
    * - Liberty revision

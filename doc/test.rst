@@ -44,7 +44,50 @@ The chains are checked in three ways.
 
 The netlist is simulated in four states from unknown registers with the kit's cell models, whose flip-flop and latch outputs are given 100 ps in a run-time copy. The simulator gives the clock buffers no delay, so without that delay a register behind a longer branch of the tree would take its neighbour's new value.
 
-Target ``check-scan-shift-sdf`` runs the same shift with the layout's delays (section Layout delays below): the slow corner's SDF at its maximum and the fast corner's at its minimum delays, with the kit's cell models as they are and their timing checks on. A failed timing check on a scan data, scan enable, clock or reset pin fails the run, as does a single mismatch. The checks of the functional data pins (``D``) are counted apart and do not fail it, because the kit's models make them whatever ``scan_en`` is, and in shift the flip-flops take ``SCD``. The failing case, ``check-scan-shift-sdf-bad``, shifts the slow corner at 4 ns a cycle, where the scan outputs change later than the half cycle after the clock edge at which they are read, and must fail on mismatches. The capture cycle is not simulated with layout delays: the sign-off times it in the ``capture`` mode, and no ATPG patterns exist to simulate.
+Target ``check-scan-shift-sdf`` runs the same shift with the layout's delays (section Layout delays below): the slow corner's SDF at its maximum and the fast corner's at its minimum delays, with the kit's cell models as they are and their timing checks on. A failed timing check on a scan data, scan enable, clock or reset pin fails the run, as does a single mismatch. The checks of the functional data pins (``D``) are counted apart and do not fail it, because the kit's models make them whatever ``scan_en`` is, and in shift the flip-flops take ``SCD``. The failing case, ``check-scan-shift-sdf-bad``, shifts the slow corner at 4 ns a cycle, where the scan outputs change later than the half cycle after the clock edge at which they are read, and must fail on mismatches.
+
+Capture cycle
+~~~~~~~~~~~~~
+
+``checks/capture_tb.sv`` simulates one capture cycle of the netlist. It loads every chain with bits drawn from a seeded random generator (make's ``CAPTURE_SEED``, 1), sets the pins of the definition's capture mode and random values on the 15 data inputs, gives one capture edge, returns to the shift mode and unloads the chains. The clock pins of the RMII ports and the TAP stay low, because every clock mux takes ``core_clk`` in test mode. ``rst_n`` stays high as the definition holds it, and so does ``trst_n``, which would reset the TAP's synchronizer. Inputs change a quarter of the clock period after each rising edge and outputs are read a quarter period before the next, which at 40 ns is the tester timing of the integration notes (Caisson-ESR integration, section Production test). The capture cycle runs from the last shift edge to the capture edge and lasts 40 ns, the definition's period, unless ``+capture_period_ns`` sets another. The testbench writes the pattern, the 20 outputs read before and after the capture edge and every unloaded bit to a result file.
+
+The run without layout delays is the reference, with the 100 ps output delay above and without timing checks. Target ``check-capture-sdf`` runs the same pattern with the slow corner's SDF at its maximum and the fast corner's at its minimum delays, with the kit's cell models and their timing checks. ``checks/capture_compare.py`` then compares each run's result with the reference, flip-flop by flip-flop in the order of the chain definition. A captured bit that is unknown in the reference is left out, and the bits left out are counted and listed by register. Such bits come from SRAM words that nothing has written, and the read data registers of the eight SRAMs hold 352 of the captured bits (4.3%). More than 5% left out fails the run, because a load that went wrong would also read as unknowns. Every other captured bit and output must match, and an unknown in the run with delays is a mismatch.
+
+Every failed timing check counts, by the time at which it fired: in the load, at the capture edge (while ``scan_en`` is low, from a quarter period after the last shift edge to a quarter period after the capture edge) or in the unload. No check is left out, not even one on a pin that the flip-flop does not use in that phase (``D`` in shift, ``SCD`` in capture), because each cell model has one notifier for all its checks and makes the flip-flop unknown whichever pin failed. A single failed check or mismatch fails the run. The simulator's log lists only the first 200 failed checks, so they are counted from its report of every failure.
+
+.. list-table:: Capture cycle on release 1.3, seed 1
+   :header-rows: 1
+
+   * - Run
+     - Captured bits compared
+     - Left out as unknown
+     - Outputs compared
+     - Failed timing checks
+     - Mismatches
+   * - slow SDF, maximum delays
+     - 8,060 of 8,092
+     - 32
+     - 40
+     - 0
+     - 0
+   * - fast SDF, minimum delays
+     - 8,060 of 8,092
+     - 32
+     - 40
+     - 0
+     - 0
+   * - slow SDF, 4 ns capture cycle (``check-capture-sdf-bad``)
+     - 8,060 of 8,092
+     - 32
+     - 40
+     - 4 at the capture edge
+     - 4,059
+
+The 32 bits left out are the read data register of staging buffer A (``u_core.u_stage_a.read_data``), which takes a word of a macro that nothing has written. The first output changes 6.935 ns after the capture edge at the slow corner and 2.661 ns at the fast one, against 0.100 ns without delays, which shows that the delays took effect. Of the compared flip-flops, 892 capture a value other than the one loaded, and the others keep theirs. One pattern therefore exercises a small share of the capture paths, and the sign-off's timing of the ``capture`` mode remains the measure of them.
+
+Both test modes hold ``scan_en`` constant, so no timing analysis covers its change between shift and capture. In these runs it changes 10 ns after the last shift edge and 10 ns after the capture edge, well after the clock tree's insertion delay.
+
+The failing case, ``check-capture-sdf-bad``, runs the slow corner with a capture cycle of 4 ns, half the period at which the layout is closed, and must fail on mismatches and on timing checks at the capture edge. The pins of the capture mode then change 1 ns after the last shift edge, which reaches the clock gates about 2 ns after the pin, so the last shift edge already finds ``scan_en`` low. The setup checks of three clock gates' ``SCE`` pins fail at that edge, most unloaded bits are those that the last shift should have moved on, and one setup check of a data pin fails at the capture edge itself. The run fails on 4,059 bits. The target then flips the first known bit of chain 0 in a copy of the reference, compares the reference with that copy and must fail on exactly that bit.
 
 Memory test through the TAP
 ---------------------------
@@ -209,6 +252,9 @@ Targets
    * - ``check-scan-shift-sdf``
      - ``NETLIST``, ``SCAN_DEFINITION`` and the SDF files
      - the slow corner shifted at 4 ns a cycle
+   * - ``check-capture-sdf``
+     - ``NETLIST``, ``SCAN_DEFINITION`` and the SDF files
+     - the slow corner with a 4 ns capture cycle, and a copy of the reference with one bit flipped
    * - ``check-mbist``
      - ``NETLIST``
      - port A taken out of soft reset before the start

@@ -243,7 +243,7 @@ Every run with SDF, the MBIST runs among them, reports 43 entries of the file as
 Not checked
 -----------
 
-* A capture cycle with layout delays, and any pattern beyond the shift pattern. No ATPG patterns were run; the sign-off times the capture mode.
+* A capture cycle with layout delays, and any pattern beyond the shift pattern. No ATPG patterns were run; the sign-off times the capture mode. One random capture cycle was simulated later (section Capture cycle below).
 * The SDF comes from the parasitics that the layout tool extracted in the final stage, not from the sign-off's own extraction. It counts each bond pad's metal on its port net, so the wire from an input port to its pad takes 1.0 ns at the slow corner and 0.4 ns at the fast one.
 * The ``tck`` and ``core_clk`` periods of the testbench are rounded to the 1 ps step, so the core clock runs at 8.512 ns, and the cycle counts divide by 8.511 ns.
 
@@ -295,3 +295,83 @@ The same runs, with the core clock of the MBIST runs at the layout grade's 8.000
      - the same statuses; core clock at staging buffer B 2.937 ns (slow) and 1.233 ns (fast) after the pin, its read data 6.462 ns and 2.358 ns after the macro clock; 11 and 1 failed timing checks, all before ``rst_n`` rises or on scan data pins
 
 One lockup latch fewer than release 1.2 stands in the chains, because the placement of release 1.3 put one fewer change of branch along them. Done is seen at 10,431 core cycles at 8.000 ns against 10,422 at 8.511 ns. Done is read by a status scan every 21 TCK cycles, 131 core cycles at 8.000 ns, so the count is known to within that step.
+
+Capture cycle
+-------------
+
+``check-capture-sdf`` and its failing case (commit 81dd0ed) ran on the release 1.3 layout, from a copy of the final folder of a development build whose netlist and database are byte for byte those of the release build. The chain definition and the SDF files were written afresh in the copy by their targets.
+
+Commands, with ``BUILD`` set to the copy::
+
+   make check-capture-sdf check-capture-sdf-bad
+
+Both corners gave every compared bit and output of the run without delays, and no timing check failed in the load, at the capture edge or in the unload. The run without delays takes about 40 s, and each run with SDF about a minute.
+
+.. code-block:: text
+
+   capture_tb: first output change 6.935 ns after the capture edge
+   capture_sdf_slow: failed timing checks, 0 in the load, 0 at the capture edge, 0 in the unload
+   capture_sdf_slow: 8092 captured bits, 8060 compared (892 of them changed at the capture edge), 32 left out as unknown in the reference run (u_core.u_stage_a.read_data 32)
+   PASS capture_sdf_slow: 8060 bits and 40 output strobes as in the reference run, seed 1, capture period 40.000 ns
+   capture_tb: first output change 2.661 ns after the capture edge
+   capture_sdf_fast: failed timing checks, 0 in the load, 0 at the capture edge, 0 in the unload
+   PASS capture_sdf_fast: 8060 bits and 40 output strobes as in the reference run, seed 1, capture period 40.000 ns
+   capture_sdf_bad: failed timing checks, 0 in the load, 4 at the capture edge, 0 in the unload      (check-capture-sdf-bad)
+   FAIL capture_sdf_bad: 4059 mismatches against the reference run
+   capture_flipped: chain 0 u_core.u_host_port.host_data[7]$_DFFE_PN0P_ captured 0, expected 1
+   FAIL capture_flipped: 1 mismatches against the reference run
+
+Two more seeds were run by hand (``CAPTURE_SEED=2`` and ``3``, each with a ``CHECKS_DIR`` of its own). Every bit left out belongs to an SRAM's read data register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Compared
+     - Left out
+     - Changed at the capture edge
+     - Slow and fast
+   * - 1
+     - 8,060
+     - 32 (staging buffer A)
+     - 892
+     - pass, no failed check
+   * - 2
+     - 7,996
+     - 96 (staging buffer A, schedule B)
+     - 857
+     - pass, no failed check
+   * - 3
+     - 7,932
+     - 160 (buffer pointer, schedule B, staging buffers A and B)
+     - 821
+     - pass, no failed check
+
+The first form of the comparison failed any run with more than 1% of the captured bits unknown in the reference, and seed 2 failed on its 96. The read data registers of the eight SRAMs hold 352 bits (4.3%), so the limit is now 5%, which a failed load still exceeds by far.
+
+The first form also counted the failed timing checks from the simulator's log, as the other runs with SDF do. The log stops after 200 of them without a line that says so: the slow-corner shift at 4 ns a cycle printed 200, the last 1.84 us into an 8.15 us run, and the report of the same run lists 6,387, all setup checks of data pins. ``check-scan-shift-sdf-bad`` therefore prints 200 for that case, and the counts of the scan shift and MBIST runs with SDF are exact only below 200. The checks are now counted from the simulator's report of every failure, which does not name the pin, with the notifiers acting as without the report. In the first form, a 5 ns capture cycle gave 145 mismatches with the report and resting notifiers, against 147 with the notifiers acting.
+
+The first form changed the inputs at the falling edge, 20 ns after the rising edge, outside the tester's window of 0 to 10 ns. They now change a quarter period after the edge and the outputs are read a quarter period before the next. The failing case at 4 ns changed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case, slow corner, 4 ns capture cycle
+     - Inputs at the falling edge (2 ns)
+     - Inputs a quarter period after the edge (1 ns)
+   * - failed timing checks at the capture edge
+     - 29
+     - 4
+   * - mismatches
+     - 227
+     - 4,059
+
+With the pins changing 1 ns after the last shift edge, that edge reaches the clock gates after ``scan_en`` has fallen, and most unloaded bits are those that the last shift should have moved on.
+
+Not checked
+~~~~~~~~~~~
+
+* A single pattern per seed: 821 to 892 flip-flops change at the capture edge, so most capture paths see no transition, and only the sign-off's timing covers them.
+* Inputs changing 0 ns after the edge, the early end of the tester's window, which the hold checks of the ``capture`` mode time; the runs change them at 10 ns.
+* The change of ``scan_en`` between shift and capture, which both test modes hold constant, so no timing analysis covers it.
+* Negative timing-check limits: the SDF holds negative hold limits, and the simulator's option that lets them act is not used, as in the other runs with SDF.

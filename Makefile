@@ -17,6 +17,7 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/gating.mk
 include tools/speed.mk
+include tools/eco.mk
 include checks/checks.mk
 include tools/sim.mk
 include tb.mk

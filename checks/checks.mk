@@ -226,8 +226,8 @@ check-power-bad: $(GATE_MODEL_FILES)
 
 # The spares are judged against the layout that they were added to, their record and the ECO's
 # layout.
-SPARES_START ?= $(BUILD)/eco/before_spares.def
-SPARES_DEF ?= $(BUILD)/eco/caisson_chip.def
+SPARES_START ?= $(BUILD)/eco/final/before_spares.def
+SPARES_DEF ?= $(BUILD)/eco/final/caisson_chip.def
 SPARES_RECORD ?= $(BUILD)/eco/spares.txt
 
 check-spares:

@@ -240,7 +240,7 @@ set ties [tie_count $masters]
 
 # places before the spares
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  set placed_before([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
 # free sites
@@ -300,8 +300,8 @@ foreach row $rows {
   set origin [lindex [$row getOrigin] 0]
   set pitch [$row getSpacing]
   set start [$box xMin]
-  set taken [expr {[dict exists $spans $y] ? [lsort -integer -index 0 [dict get $spans $y]] : {}}]
-  foreach span [concat $taken [list [list [$box xMax] [$box xMax]]]] {
+  set used_spans [expr {[dict exists $spans $y] ? [lsort -integer -index 0 [dict get $spans $y]] : {}}]
+  foreach span [concat $used_spans [list [list [$box xMax] [$box xMax]]]] {
     lassign $span x0 x1
     set left [expr {$origin + ($start - $origin + $pitch - 1) / $pitch * $pitch}]
     set right [expr {$origin + (min($x0, [$box xMax]) - $origin) / $pitch * $pitch}]
@@ -448,14 +448,14 @@ set_dont_touch $held
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)]
-      && $before($name) ne [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]} {
-    puts "spares: $name moved from $before($name)"
+  if {[info exists placed_before($name)]
+      && $placed_before($name) ne [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]} {
+    puts "spares: $name moved from $placed_before($name)"
     incr moved
   }
 }
-if {$moved > 0 || [array size before] + [llength $spares] != [llength [$block getInsts]]} {
-  error "spares: $moved instances moved, [array size before] before and [llength [$block getInsts]] after"
+if {$moved > 0 || [array size placed_before] + [llength $spares] != [llength [$block getInsts]]} {
+  error "spares: $moved instances moved, [array size placed_before] before and [llength [$block getInsts]] after"
 }
 check_placement -verbose
 

@@ -1,0 +1,323 @@
+set start_db $::env(ECO_START)/final/caisson_chip.odb
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/clock.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set out_dir $build_dir/eco/final
+file mkdir $out_dir
+set dbu [$block getDbUnitsPerMicron]
+
+# start cells and places, so that only the patch's cells can move, and the pins of every net
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [net_pins $net]
+}
+remove_fillers
+source $flow_dir/scenes.tcl
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# edits of the patch, with every net whose pins change kept for the router
+set touched [dict create]
+set created [dict create]
+set new_cells {}
+set new_registers {}
+set clock_siblings [dict create]
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc named_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    dict set ::created $name 1
+  }
+  return $net
+}
+
+proc eco_remove {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to remove"
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+}
+
+proc eco_cell {name master} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco: cannot create $name"
+  }
+  lappend ::new_cells $inst
+}
+
+# new registers are scan flops from the start, with the scan enable of their neighbours
+proc eco_register {name master} {
+  set scan [dict get $::scan_flop_map $master]
+  eco_cell $name $scan
+  lappend ::new_registers [$::block findInst $name]
+}
+
+proc eco_connect {name pin net_name} {
+  set iterm [[$::block findInst $name] findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [named_net $net_name]
+  $iterm connect $net
+  touch $net
+}
+
+proc eco_like {name pin sibling} {
+  set other [$::block findInst $sibling]
+  if {$pin eq "CLK"} {
+    dict set ::clock_siblings $name $sibling
+    return
+  }
+  set net [[$other findITerm $pin] getNet]
+  [[$::block findInst $name] findITerm $pin] connect $net
+  touch $net
+  if {$pin eq "RESET_B"} {
+    [[$::block findInst $name] findITerm SCE] connect [[$other findITerm SCE] getNet]
+  }
+}
+
+source $build_dir/eco/patch.tcl
+
+# nets that lost every pin
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+
+# First places: each new cell at the mean of the placed cells on its nets, repeated so that
+# cells reached only through other new cells settle between them. Clock, reset and scan enable
+# nets are too wide to say where a cell belongs and are left out.
+proc neighbours_mean {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![$cell isPlaced] && ![dict exists $::first_place [$cell getName]]} {
+        continue
+      }
+      if {[dict exists $::first_place [$cell getName]]} {
+        lassign [dict get $::first_place [$cell getName]] x y
+      } else {
+        lassign [centre $cell] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set first_place [dict create]
+for {set pass 0} {$pass < 30} {incr pass} {
+  foreach inst $new_cells {
+    set place [neighbours_mean $inst]
+    if {$place ne {}} {
+      dict set first_place [$inst getName] $place
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $first_place [$inst getName]]} {
+    error "eco: no neighbour places [$inst getName]"
+  }
+  lassign [dict get $first_place [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $new_cells] new cells, [llength $new_registers] new registers"
+
+source $flow_dir/eco_clock.tcl
+set spare_record $out_dir/spares.txt
+set eco_chain_start $::env(ECO_START)/final/scan_chains.txt
+set eco_chain_file $out_dir/scan_chains.txt
+set eco_hop_file $out_dir/scan_hops.txt
+source $flow_dir/eco_scan.tcl
+# its tables would shadow the names that later scripts use
+foreach name {flops fixed branch rising is_new taken lockup_on lockup_cost occupied fill row_segments
+  row_base row_height before} {
+  unset -nocomplain $name
+}
+
+# Legalize with every cell but the given ones locked: first only the patch's cells move into
+# the gaps, later only the repairs' buffers.
+proc lock_cells_but {movable} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![$inst isFixed] && ![dict exists $movable $name]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc unlock_cells {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_places $name]} {
+      $inst setPlacementStatus [lindex [dict get $::start_places $name] 1]
+    } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+set patch_cells [dict create]
+foreach inst $new_cells {
+  dict set patch_cells [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]]} {
+    dict set patch_cells [$inst getName] 1
+  }
+}
+lock_cells_but $patch_cells
+detailed_placement
+unlock_cells
+write_def $out_dir/before_spares.def
+source $flow_dir/eco_spares.tcl
+set settled [dict create]
+foreach inst [$block getInsts] {
+  dict set settled [$inst getName] 1
+}
+
+# every net whose pins changed, for the router, and the fanout limit of the constraints
+set max_fanout 8
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+
+# no pin may have lost its driver
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driven 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getIoType] eq "INOUT"} {
+      set driven 1
+    } else {
+      incr loads
+    }
+  }
+  if {!$driven && $loads > 0} {
+    error "eco: net $name has $loads loads and no driver"
+  }
+}
+
+# Repairs may size, buffer and delay only the patch's own cells, the nets that it created and the
+# nets whose new loads take them over the fanout limit, so that no path of release 1.3 changes
+# but where it enters or leaves the patch.
+proc hold_start_design {} {
+  set held_cells {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_places [$inst getName]]} {
+      lappend held_cells [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $held_cells]
+  set held_nets {}
+  set crowded 0
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[dict exists $::created $name] || [$net isSpecial]} {
+      continue
+    }
+    if {[dict exists $::touched $name] && [$net getSigType] eq "SIGNAL"
+        && [llength [$net getITerms]] - 1 > $::max_fanout} {
+      incr crowded
+      continue
+    }
+    lappend held_nets $name
+  }
+  puts "eco: $crowded nets of release 1.3 over the fanout limit with the patch's loads, left to repair"
+  set_dont_touch [get_nets $held_nets]
+}
+
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $out_dir/before_repair.rpt
+report_worst_slack -min -digits 3 >> $out_dir/before_repair.rpt
+
+global_route -start_incremental
+hold_start_design
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+set repair_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $settled [$inst getName]]} {
+    dict set repair_cells [$inst getName] 1
+  }
+}
+lock_cells_but $repair_cells
+detailed_placement
+unlock_cells
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+global_connect
+check_placement -verbose
+
+# routing of the changed nets, with fill cells back in the rows first
+filler_placement $filler_cells
+global_connect
+set_thread_count $detail_route_threads
+detailed_route -output_drc $out_dir/drc_route.rpt -verbose 1
+check_antennas -report_file $out_dir/antenna.rpt
+
+write_db $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
+write_verilog -remove_cells $filler_cells $out_dir/$design_top.v
+drt::check_drc -output_file $out_dir/drc.rpt
+extract_wires $out_dir/$design_top.spef
+source $flow_dir/summary.tcl

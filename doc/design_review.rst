@@ -167,3 +167,40 @@ The plan for the 125 MHz grade was reviewed by one reader who had only the requi
      - low
      - The goal is 75% of the 50.00 mW that the sign-off's power measured on the line-rate window for release 1.1's release build (the run record Line-rate power).
      - sign-off ``goals`` on ``power_mw`` in ``caisson``
+
+Release 1.4: one time base for both grades
+------------------------------------------
+
+The plan for release 1.4, a functional ECO on release 1.3's layout, was reviewed by one reader who had only the requirements and the plan. The identifiers below belong to that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The bench's line-rate bound of 6,720 ns is below the spacing that the bench measures (840.2 cycles, 6,721.6 ns, a fitted slope of completion times), so the 125 MHz grade's bench could not pass.
+     - high
+     - The bound is the mission's 790 cycles at 8.511 ns in time, 6,723.7 ns a frame (840.46 cycles at 8.000 ns), and the figure is printed rounded to whole cycles against the grade's goal of 840.
+     - sign-off ``bench`` and ``goals`` in ``caisson_eco`` and ``caisson_125_eco``; a bound of 6,720 ns was seen to fail the workload at both periods
+   * - T2
+     - The 60 new scan flops stitched into the nearest chain make it 1,072 flops against 1,011, 6.0% over the shortest (limit 2%).
+     - medium
+     - The chains are rebalanced by moving the boundaries between neighbouring chains, rewiring scan connections only, with no cell moved, a lockup latch at every change of branch and shift hold repaired on the new hops.
+     - own checks ``check-scan-shift``, ``check-scan-shift-sdf`` and ``check-scan-lockup-bad`` on the ECO's netlist (the ECO run record, Scan chains)
+   * - T3
+     - The clock leaves near the time base are full at the tree's fanout of 8, and a gate or buffer hung below a leaf puts its registers 0.5 to 1 ns late, for up to 1.0 ns of skew against 0.6 ns.
+     - medium
+     - The new registers take their clock from new leaf buffers driven by the net that feeds the nearest existing leaf with a free pin, so they sit at that leaf's level. ``TICK_INCREMENT`` stays ungated with its load enable, like ``TAG``.
+     - own check ``check-clock-tree`` and the sign-off's ``clocks`` and ``electrical`` on the ECO's database
+   * - T4
+     - The plan edited the frozen design's RTL, testbench and model on the main branch, so a clean checkout could not have built the ``[frozen]`` start.
+     - medium
+     - Release 1.3 stays on the main branch as the frozen design. The ECO's changes are a patch under ``eco/`` that ``make`` applies to a copy in the build folder, and each grade has an ECO configuration with the same locked limits, a ``[frozen]`` table whose start is the database that ``make`` builds, a design file naming the patched copy and the ECO's own targets.
+     - ``make signoff`` from a clean checkout, and ``frozen`` in ``caisson_eco`` and ``caisson_125_eco``
+
+The smaller points of that review are in the plan: the accumulator and adder cost about 0.2 to 0.3 mW, the carry on the time gate's enable is the one exception to the rule for gate enables (the microarchitecture document, Clock gates), the gate-level MBIST and TAP bench reads IDCODE too, the power window moves with the traffic, and the spare flops are non-scan so that no scan flop stands on no chain.

@@ -48,17 +48,33 @@ foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || ![regexp {_clock_branch_(nw|ne|sw|se)$} [$inst getName]]} {
     continue
   }
+  # leaves that drive flops alone, at the tree's last level; clock gates lie a level higher
   set output [[$inst findITerm X] getNet]
   set registers 0
+  set others 0
   foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
       incr registers
+    } else {
+      incr others
     }
   }
-  if {$registers > 0} {
+  if {$registers > 0 && $others == 0} {
     lappend core_leaves $inst
   }
 }
+
+# the registers' mean arrival, on release 1.3's extracted wires
+set branch_nets {}
+foreach quadrant {nw ne sw se} {
+  lappend branch_nets [$block findNet clock_branch_$quadrant]
+}
+set clock_mean [lindex [arrival_spread $branch_nets slow] 2]
+set clock_tap_reach 300
+puts [format "eco: core_clk registers' mean arrival %.3f ns" $clock_mean]
 
 set taps {}
 set group_index 0
@@ -76,24 +92,37 @@ foreach group [bisect $new_registers $clock_cluster_size] {
   set group_x [expr {$sum_x / [llength $group]}]
   set group_y [expr {$sum_y / [llength $group]}]
 
-  # nearest leaf whose feeding net has room for one more buffer
+  # Of the near leaves whose feeding net has room for one more buffer, the one whose registers'
+  # arrival lies closest to the mean of the core clock's registers. A leaf that also feeds other
+  # buffers sits higher in the tree, and a new leaf beside it would come early.
   set ranked {}
   foreach leaf $core_leaves {
     lassign [centre $leaf] x y
-    lappend ranked [list [expr {abs($x - $group_x) + abs($y - $group_y)}] $leaf]
+    set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+    if {$distance <= $clock_tap_reach * $dbu} {
+      lappend ranked [list $distance $leaf]
+    }
   }
   set chosen NULL
+  set best_gap ""
   foreach entry [lsort -integer -index 0 $ranked] {
     set leaf [lindex $entry 1]
     set feed [[$leaf findITerm A] getNet]
-    if {[sink_count $feed] < $clock_cluster_size} {
+    if {[sink_count $feed] >= $clock_cluster_size} {
+      continue
+    }
+    set arrival [lindex [arrival_spread [list [[$leaf findITerm X] getNet]] slow] 2]
+    set arrival_gap [expr {abs($arrival - $clock_mean)}]
+    if {$best_gap eq "" || $arrival_gap < $best_gap} {
       set chosen $leaf
-      break
+      set best_gap $arrival_gap
+      set chosen_arrival $arrival
     }
   }
   if {$chosen eq "NULL"} {
     error "eco: no clock leaf with a free pin for group $group_index"
   }
+  set feed [[$chosen findITerm A] getNet]
 
   set name eco_clock_leaf_$group_index
   set buffer [odb::dbInst_create $block [$chosen getMaster] $name]
@@ -110,14 +139,16 @@ foreach group [bisect $new_registers $clock_cluster_size] {
   touch $feed
   touch $net
   lappend taps [list $name [$chosen getName] [$feed getName] [llength $group] \
-    [expr {double($group_x) / $dbu}] [expr {double($group_y) / $dbu}]]
+    [expr {double($group_x) / $dbu}] [expr {double($group_y) / $dbu}] $chosen_arrival]
   incr group_index
 }
 
 set report [open $out_dir/clock_taps.rpt w]
-puts $report "# new leaf buffer, existing leaf beside it, feeding net, registers, x and y in um"
+puts $report "# new leaf buffer, existing leaf beside it, feeding net, registers, x and y in um,"
+puts $report "# arrival at that leaf's registers in ns (slow corner, release 1.3's wires)"
+puts $report [format "# mean arrival of the core clock's registers %.3f ns" $clock_mean]
 foreach tap $taps {
-  puts $report [format "%s %s %s %d %.1f %.1f" {*}$tap]
+  puts $report [format "%s %s %s %d %.1f %.1f %.3f" {*}$tap]
 }
 close $report
 puts "eco: [llength $taps] clock leaves for [llength $new_registers] new registers"

@@ -28,6 +28,7 @@ foreach net [$block getNets] {
 }
 remove_fillers
 source $flow_dir/scenes.tcl
+read_spef $::env(ECO_START)/final/caisson_chip.spef
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -122,7 +122,7 @@ $(ECO_FINAL)/caisson_chip.gds: $(ECO_DIR)/gds/inputs.sha256
 # the copy's build folder: its final/ is the ECO's layout and its synth/ the patched netlist.
 ECO_OWN_CHECKS = $(filter-out check-floorplan check-bench-125 check-bench-125-bad,$(OWN_CHECKS)) \
 	check-spares check-spares-bad
-ECO_CHECK_VARS = BUILD=$(abspath $(ECO_DIR)) GDS=$(abspath $(ECO_FINAL))/caisson_chip.gds \
+ECO_CHECK_VARS = BUILD=$(abspath $(ECO_DIR)) GDS=$(abspath $(ECO_FINAL))/caisson_chip.gds POWER_FROM_NS=364200 POWER_TO_NS=1364200 \
 	SPARES_START=$(abspath $(ECO_FINAL))/before_spares.def SPARES_DEF=$(abspath $(ECO_FINAL))/caisson_chip.def \
 	SPARES_RECORD=$(abspath $(ECO_FINAL))/spares.txt
 

@@ -8,7 +8,7 @@ export GRADE := $(LAYOUT_GRADE)
 LAYOUT_CORE_PERIOD := $(shell sed -n 's/^array set grade_core_period {.*\b$(LAYOUT_GRADE) \([0-9.]*\).*/\1/p' constraints/grade.tcl)
 RTL_FILES := $(shell cat rtl/files.f)
 
-.PHONY: all ci model unit bench synth floorplan place equivalence picture check-floorplan early signoff signoff-ci handoff picture-record clean
+.PHONY: all ci model unit bench synth floorplan place equivalence picture check-floorplan early signoff signoff-ci signoff-ci-eco handoff picture-record clean
 
 all: place
 
@@ -41,12 +41,17 @@ signoff-ci:
 	$(SIGNOFF) signoff/caisson.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 	$(SIGNOFF) signoff/caisson_125.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_125
 
+# the ECO's configurations on the patched copy: lock, design and the bench at each grade's period
+signoff-ci-eco: eco-sources
+	$(SIGNOFF) signoff/caisson_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco
+	$(SIGNOFF) signoff/caisson_125_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_125_eco
+
 early: $(BUILD)/place/caisson_chip.def
 	$(SIGNOFF) signoff/caisson.toml --early $(BUILD)/place/caisson_chip.def --out $(BUILD)/signoff/early
 	$(SIGNOFF) signoff/caisson_125.toml --early $(BUILD)/place/caisson_chip.def --out $(BUILD)/signoff/early_125
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS = signoff-ci gating-equivalence speed-equivalence place check-floorplan check-floorplan-bad equivalence early check-reset-x check-reset-x-bad
+CI_STEPS = signoff-ci signoff-ci-eco gating-equivalence speed-equivalence place check-floorplan check-floorplan-bad equivalence early check-reset-x check-reset-x-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -59,21 +64,33 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole level from the sources to GDS, the project's own checks, then the sign-off command in
-# both grades on the one layout, side by side. Each runs even when something before it fails, and
-# the target then fails after them.
+# Release 1.3 from the sources to GDS, then its ECO, release 1.4, on its final database. The own
+# checks of release 1.3 run beside the ECO's build and its own checks, and the sign-off command
+# then judges the four configurations two at a time: release 1.3 in both grades, then the ECO in
+# both. Each step runs even when one before it fails, and the target then fails after them.
+SIGNOFF_PAIRS = caisson,caisson_125 caisson_eco,caisson_125_eco
+
 signoff: layout
-	@own=0; mkdir -p $(BUILD)/signoff; $(MAKE) --no-print-directory own-checks || own=1; \
-	$(SIGNOFF) signoff/caisson.toml -D build=$(BUILD) -j 7 --out $(BUILD)/signoff/caisson \
-		> $(BUILD)/signoff/caisson.log 2>&1 & first=$$!; \
-	$(SIGNOFF) signoff/caisson_125.toml -D build=$(BUILD) -j 7 --out $(BUILD)/signoff/caisson_125 \
-		> $(BUILD)/signoff/caisson_125.log 2>&1 & second=$$!; \
-	wait $$first; grade_117=$$?; wait $$second; grade_125=$$?; \
-	cat $(BUILD)/signoff/caisson.log $(BUILD)/signoff/caisson_125.log; \
-	test $$own -eq 0 || echo "own checks failed"; \
-	test $$grade_117 -eq 0 || echo "sign-off of caisson failed"; \
-	test $$grade_125 -eq 0 || echo "sign-off of caisson_125 failed"; \
-	test $$own -eq 0 && test $$grade_117 -eq 0 && test $$grade_125 -eq 0
+	@mkdir -p $(BUILD)/signoff; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/signoff/own_checks.log 2>&1 & base=$$!; \
+	{ $(MAKE) --no-print-directory eco-gds eco-equivalence && $(MAKE) --no-print-directory eco-own-checks; } \
+		> $(BUILD)/signoff/eco_checks.log 2>&1; eco=$$?; \
+	wait $$base; own=$$?; \
+	cat $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco_checks.log; \
+	failed=""; \
+	test $$own -eq 0 || failed="$$failed own-checks"; \
+	test $$eco -eq 0 || failed="$$failed eco-own-checks"; \
+	for pair in $(SIGNOFF_PAIRS); do \
+		first=$${pair%,*}; second=$${pair#*,}; \
+		$(SIGNOFF) signoff/$$first.toml -D build=$(BUILD) -j 7 --out $(BUILD)/signoff/$$first \
+			> $(BUILD)/signoff/$$first.log 2>&1 & one=$$!; \
+		$(SIGNOFF) signoff/$$second.toml -D build=$(BUILD) -j 7 --out $(BUILD)/signoff/$$second \
+			> $(BUILD)/signoff/$$second.log 2>&1 & two=$$!; \
+		wait $$one || failed="$$failed $$first"; wait $$two || failed="$$failed $$second"; \
+		cat $(BUILD)/signoff/$$first.log $(BUILD)/signoff/$$second.log; \
+	done; \
+	test -z "$$failed" || echo "failed:$$failed"; \
+	test -z "$$failed"
 
 # the layout picture of the run record, shrunk from the final stage's picture
 picture-record: picture-final

@@ -174,6 +174,52 @@ set eco_chain_start $::env(ECO_START)/final/scan_chains.txt
 set eco_chain_file $out_dir/scan_chains.txt
 set eco_hop_file $out_dir/scan_hops.txt
 source $flow_dir/eco_scan.tcl
+# A new lockup latch takes the clock of the flop that launches into it. Where that leaf is full,
+# it takes a sibling leaf of the same feed, whose arrival is the same to within its load.
+proc sink_pins {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] || [[$inst getMaster] getName] ne $lockup_latch} {
+    continue
+  }
+  set clock [[$inst findITerm GATE_N] getNet]
+  if {[sink_pins $clock] <= $clock_cluster_size} {
+    continue
+  }
+  set leaf NULL
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  set feed [[$leaf findITerm A] getNet]
+  set sibling NULL
+  foreach iterm [$feed getITerms] {
+    set other [$iterm getInst]
+    if {![$iterm isInputSignal] || $other eq $leaf || ![string match clkbuf_* [$other getName]]} {
+      continue
+    }
+    if {[sink_pins [[$other findITerm X] getNet]] < $clock_cluster_size} {
+      set sibling $other
+      break
+    }
+  }
+  if {$sibling eq "NULL"} {
+    error "eco: lockup latch [$inst getName] is on full leaf [$leaf getName], and no sibling leaf has room"
+  }
+  [$inst findITerm GATE_N] disconnect
+  [$inst findITerm GATE_N] connect [[$sibling findITerm X] getNet]
+  puts "eco: lockup latch [$inst getName] moved from full leaf [$leaf getName] to [$sibling getName]"
+}
+
 # its tables would shadow the names that later scripts use
 foreach name {flops fixed branch rising is_new taken lockup_on lockup_cost occupied fill row_segments
   row_base row_height before} {
@@ -301,9 +347,9 @@ foreach inst [$block getInsts] {
     dict set repair_cells [$inst getName] 1
   }
 }
+# Start cells stay locked to the end, as the antenna repair legalizes its diodes too.
 lock_cells_but $repair_cells
 detailed_placement
-unlock_cells
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 global_connect
@@ -315,6 +361,7 @@ global_connect
 set_thread_count $detail_route_threads
 detailed_route -output_drc $out_dir/drc_route.rpt -verbose 1
 check_antennas -report_file $out_dir/antenna.rpt
+unlock_cells
 
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def

@@ -132,3 +132,13 @@ eco-own-checks: $(ECO_SRC)/stamp.sha256
 	@$(call require,eco own checks: no ECO layout,$(ECO_FINAL)/caisson_chip.def)
 	@$(call require,eco own checks: no ECO GDS,$(ECO_FINAL)/caisson_chip.gds)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_CHECK_VARS)
+
+# Hand-off views of both grades from the ECO's final database: the ECO's folder stands as the
+# build folder, so that its final/ is the layout the views come from.
+.PHONY: eco-handoff eco-check-handoff
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_DIR)
+
+eco-check-handoff:
+	$(MAKE) --no-print-directory check-handoff BUILD=$(ECO_DIR)

@@ -48,7 +48,14 @@ proc touch {net} {
   }
 }
 
+# Names from the netlist keep their brackets escaped in the database, as the reader of the
+# netlist stores them, so that the writers of DEF and SPEF treat new and old names alike.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc named_net {name} {
+  set name [escaped $name]
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $name]
@@ -58,7 +65,7 @@ proc named_net {name} {
 }
 
 proc eco_remove {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [escaped $name]]
   if {$inst eq "NULL"} {
     error "eco: no cell $name to remove"
   }
@@ -69,6 +76,7 @@ proc eco_remove {name} {
 }
 
 proc eco_cell {name master} {
+  set name [escaped $name]
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   if {$inst eq "NULL"} {
     error "eco: cannot create $name"
@@ -80,11 +88,11 @@ proc eco_cell {name master} {
 proc eco_register {name master} {
   set scan [dict get $::scan_flop_map $master]
   eco_cell $name $scan
-  lappend ::new_registers [$::block findInst $name]
+  lappend ::new_registers [$::block findInst [escaped $name]]
 }
 
 proc eco_connect {name pin net_name} {
-  set iterm [[$::block findInst $name] findITerm $pin]
+  set iterm [[$::block findInst [escaped $name]] findITerm $pin]
   touch [$iterm getNet]
   $iterm disconnect
   set net [named_net $net_name]
@@ -93,7 +101,8 @@ proc eco_connect {name pin net_name} {
 }
 
 proc eco_like {name pin sibling} {
-  set other [$::block findInst $sibling]
+  set name [escaped $name]
+  set other [$::block findInst [escaped $sibling]]
   if {$pin eq "CLK"} {
     dict set ::clock_siblings $name $sibling
     return
@@ -261,6 +270,10 @@ lock_cells_but $patch_cells
 detailed_placement
 unlock_cells
 write_def $out_dir/before_spares.def
+
+# From here every placed cell stays locked until the router is done, since the repairs and the
+# antenna repair legalize their own cells and would push neighbours aside.
+lock_cells_but {}
 source $flow_dir/eco_spares.tcl
 set settled [dict create]
 foreach inst [$block getInsts] {
@@ -347,7 +360,6 @@ foreach inst [$block getInsts] {
     dict set repair_cells [$inst getName] 1
   }
 }
-# Start cells stay locked to the end, as the antenna repair legalizes its diodes too.
 lock_cells_but $repair_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt

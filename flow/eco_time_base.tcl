@@ -271,9 +271,16 @@ detailed_placement
 unlock_cells
 write_def $out_dir/before_spares.def
 
-# From here every placed cell stays locked until the router is done, since the repairs and the
-# antenna repair legalize their own cells and would push neighbours aside.
-lock_cells_but {}
+# From here every start cell stays locked until the router is done, since the repairs and the
+# antenna repair legalize their own cells and would push neighbours aside. The patch's cells stay
+# free, as the repairs size and buffer only cells that are not locked.
+set new_names [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]]} {
+    dict set new_names [$inst getName] 1
+  }
+}
+lock_cells_but $new_names
 source $flow_dir/eco_spares.tcl
 set settled [dict create]
 foreach inst [$block getInsts] {

@@ -69,6 +69,8 @@ ci:
 # then judges the four configurations two at a time: release 1.3 in both grades, then the ECO in
 # both. Each step runs even when one before it fails, and the target then fails after them.
 SIGNOFF_PAIRS = caisson,caisson_125 caisson_eco,caisson_125_eco
+# extra options of those four runs, such as --release --record for a release record
+SIGNOFF_FLAGS =
 
 signoff: layout
 	@mkdir -p $(BUILD)/signoff; \
@@ -82,9 +84,9 @@ signoff: layout
 	test $$eco -eq 0 || failed="$$failed eco-own-checks"; \
 	for pair in $(SIGNOFF_PAIRS); do \
 		first=$${pair%,*}; second=$${pair#*,}; \
-		$(SIGNOFF) signoff/$$first.toml -D build=$(BUILD) -j 7 --out $(BUILD)/signoff/$$first \
+		$(SIGNOFF) signoff/$$first.toml -D build=$(BUILD) -j 7 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$first \
 			> $(BUILD)/signoff/$$first.log 2>&1 & one=$$!; \
-		$(SIGNOFF) signoff/$$second.toml -D build=$(BUILD) -j 7 --out $(BUILD)/signoff/$$second \
+		$(SIGNOFF) signoff/$$second.toml -D build=$(BUILD) -j 7 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$second \
 			> $(BUILD)/signoff/$$second.log 2>&1 & two=$$!; \
 		wait $$one || failed="$$failed $$first"; wait $$two || failed="$$failed $$second"; \
 		cat $(BUILD)/signoff/$$first.log $(BUILD)/signoff/$$second.log; \

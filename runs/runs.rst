@@ -303,3 +303,21 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 
      - 0 counted
      - 
+   * - release 1.4's ECO on release 1.3's final database, ``caisson_eco`` sign-off at 117.5 MHz; SIGNOFF FAIL on ``goals`` alone (runs/eco_time_base.rst)
+     - 907ff43
+     - sign-off, development build
+     - +0.571
+     - 0
+     - +0.060
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,564,526
+   * - the same ECO database, ``caisson_125_eco`` sign-off at 125 MHz; SIGNOFF FAIL on ``goals`` alone: cells added 1,638 (1,620), nets rerouted 3,341 (3,000)
+     - 907ff43
+     - sign-off, development build
+     - +0.060
+     - 0
+     - +0.060
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,564,526

@@ -37,7 +37,11 @@ Figures come from the release 1.3 build of commit `7551390` from a clean checkou
 
 ## Status
 
-This is **release 1.3**. `caisson` (117.5 MHz) is **signed off**, and `caisson_125` (125 MHz) is **signed off** on the same layout. Release 1.3 is release 1.2 closed at 8.000 ns: the same function at the pins, pinout, die, bond pads, macro places, power grid, modes and memories. The one RTL change is a test leg on `host_ready`, which takes the hold delay that the test modes need at the pad on a path of its own (Caisson-ESR microarchitecture, section Test leg of host_ready); `caisson_core` is proved equal to its release 1.2 form. The clock tree now builds the trees behind the RMII clock gates before the clock muxes' trees, which brought the hold buffers from 4.13% to 3.78% of cell area. Every mode's constraints take their periods from one table of grades, and each asynchronous bound follows one rule. The host output group's skew target is 0.1 ns.
+**Release 1.4 is in progress** on the main branch, which builds release 1.3 as the frozen design and release 1.4 as a functional ECO on release 1.3's final database (runs/eco_time_base.rst). Release 1.4 makes the tick of `TIME` 128 ns in both grades: a 32-bit phase accumulator adds `TICK_INCREMENT` (register 0x13, reset 0x10000000) every core cycle and each carry is one tick, so software writes 0x11057262 at 117.5 MHz and keeps the reset value at 125 MHz. `ID` reads 0xCA150002 and IDCODE is 0x2CA15001; nothing else changes at the pins. The RTL, testbench, model and documents of release 1.4 are the patch eco/time_base.patch, which `make` applies to a copy of the sources in the build folder. The ECO copies the changed registers' cones into release 1.3's layout, moves no start cell, rebalances the eight scan chains to 1,019 flops each, taps eight new clock leaves inside release 1.3's insertion range, and adds 36 groups of spare cells. Its state, from the development build of commit 907ff43 (runs/eco_time_base.rst): `caisson_eco` and `caisson_125_eco` each give **SIGNOFF FAIL on `goals` alone**, 29 checks passed, `frozen` among them with no start cell moved. The ECO's own targets on cells added (1,638 against 1,620) and nets rerouted (3,341 against 3,000) are missed, since the repairs now size and buffer the patch's cells to meet the 32-bit add's setup. Setup is +0.571 ns at 117.5 MHz and +0.060 ns at 125 MHz, hold +0.060 ns; power 21.64 mW and 22.29 mW; the bench reads 790 and 840 cycles. Of the ECO's own checks 21 passed and 4 failed: the spare-cell check and its failing case (its start DEF predates the repairs, which now change the patch's cells) and the fill-under-pads check and its failing case (the ECO's GDS has more than one top cell). Not yet run on this build: the base configurations, the kit's extra rules on the ECO's GDS, the ECO's hand-off views, and the release record from a clean checkout. Release 1.3 stays the current release until then.
+
+### Release 1.3
+
+Release 1.3 is the current signed-off release. `caisson` (117.5 MHz) is **signed off**, and `caisson_125` (125 MHz) is **signed off** on the same layout. Release 1.3 is release 1.2 closed at 8.000 ns: the same function at the pins, pinout, die, bond pads, macro places, power grid, modes and memories. The one RTL change is a test leg on `host_ready`, which takes the hold delay that the test modes need at the pad on a path of its own (Caisson-ESR microarchitecture, section Test leg of host_ready); `caisson_core` is proved equal to its release 1.2 form. The clock tree now builds the trees behind the RMII clock gates before the clock muxes' trees, which brought the hold buffers from 4.13% to 3.78% of cell area. Every mode's constraints take their periods from one table of grades, and each asynchronous bound follows one rule. The host output group's skew target is 0.1 ns.
 
 From a clean checkout of commit `7551390` into an empty build folder, `make signoff` built the layout, ran all 24 own checks and gave SIGNOFF PASS in both configurations, 30 checks each with the specification's lock and the recorded figures among them, in 2 h 28 min; `signoff run --release` gave SIGNOFF PASS in both with nothing open; and `make handoff check-handoff` wrote every view of both grades and passed its checks (runs/release_1_3.rst). The pending list is empty. The commits after `7551390` change only the documents and run records, and the README's own table.
 
@@ -45,7 +49,7 @@ RTL freeze of release 1.3 is declared at commit `ca23d90`, the last change to rt
 
 Release 1.2 (commit `967929b`, runs/release_1_2.rst), release 1.1 (commit `607b398`, runs/release_1_1.rst) and release 1.0 (commit `ec2852d`, runs/release.rst) are rebuilt from their release commits: check out the commit into a clean tree, link `build/` to an empty folder, and run `make signoff` there, which builds release 1.2 at `967929b` and release 1.0 at `ec2852d`; at `607b398`, `make signoff-bond-pads` then builds and signs off release 1.1's ECO on that layout. The main branch builds release 1.3 only.
 
-What is open lies outside the sign-off's checks. The kit's extra rules on the release build's GDS had not finished when this was written (runs/release_1_3.rst). The locked testbench's workload run cannot pass at 8.000 ns, because it holds the spacing of its completions to 790 core cycles, the line rate at 117.5 MHz; the 125 MHz grade's line-rate power is therefore the own check's, and its sign-off power and drop are taken over the `max_frames` run. The locked testbench misses survivors 8 (a March start element) and 107 (port B's overflow counter gate), which the control unit's testbench now catches, and 13 (`scan_en` stuck low) and 26 (the select of the test leg, whose two inputs are one pin), listed with their reasons in doc/verification.rst with the survivors of earlier releases. The tag register of the configuration unit stays ungated. The cross-gate scan hops and the SRAM inputs keep their hold buffers, and the flow's hold margin of 0.1 ns was not changed. The kit's antenna deck counts a diffusion joined only on a higher metal as protection from the first metal, so its pass on the pads' inputs is weaker than the router's check on the core. The capture cycle was not simulated with layout delays, and no ATPG patterns exist. The unit equivalences compare two synthesized netlists, so where the RTL leaves a value open it holds as synthesis settled it on each side.
+What is open lies outside the sign-off's checks. The kit's extra rules on the release build's GDS had not finished when this was written (runs/release_1_3.rst). The locked testbench's workload run cannot pass at 8.000 ns, because it holds the spacing of its completions to 790 core cycles, the line rate at 117.5 MHz; the 125 MHz grade's line-rate power is therefore the own check's, and its sign-off power and drop are taken over the `max_frames` run. The locked testbench misses survivors 8 (a March start element) and 107 (port B's overflow counter gate), which the control unit's testbench now catches, and 13 (`scan_en` stuck low) and 26 (the select of the test leg, whose two inputs are one pin), listed with their reasons in doc/verification.rst with the survivors of earlier releases. The tag register of the configuration unit stays ungated. The cross-gate scan hops and the SRAM inputs keep their hold buffers, and the flow's hold margin of 0.1 ns was not changed. The kit's antenna deck counts a diffusion joined only on a higher metal as protection from the first metal, so its pass on the pads' inputs is weaker than the router's check on the core. One capture cycle is now simulated with slow and fast layout delays against the same pattern without delays (`check-capture-sdf`, added after release 1.3's record, runs/test.rst); no ATPG patterns exist. The unit equivalences compare two synthesized netlists, so where the RTL leaves a value open it holds as synthesis settled it on each side.
 
 The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster. The router's own extraction counts each bond pad's stacked metal as about 1.6 pF on its port net, so the flow's reports read port paths up to 2.1 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
 
@@ -53,7 +57,7 @@ The flow closes timing with the kit's own Liberty files (revision 0.1.4), while 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the continuous-integration test: sign-off of the sources (lock, design, bench, coverage, mutants, and the bench of the 125 MHz configuration), the equivalence of each unit that release 1.2 changed with its release 1.1 form and of `caisson_core` with its release 1.2 form, synthesis and the flow through placement, the floorplan check and its failing case, equivalence of the placed netlist with the RTL, the early sign-off of both configurations on the placed DEF, and the four-state reset check and its failing case. `.ci/run` calls it. |
+| `make ci` | the continuous-integration test: sign-off of the sources (lock, design, bench, coverage, mutants, and the bench of the 125 MHz configuration), the equivalence of each unit that release 1.2 changed with its release 1.1 form and of `caisson_core` with its release 1.2 form, synthesis and the flow through placement, the floorplan check and its failing case, equivalence of the placed netlist with the RTL, the early sign-off of both configurations on the placed DEF, and the four-state reset check and its failing case, and the lock, design and bench of both ECO configurations on the patched copy. `.ci/run` calls it. |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make unit` | the unit testbenches |
 | `make gating-equivalence` | each unit that release 1.2 changes, proved equal to its release 1.1 form |
@@ -62,7 +66,11 @@ The flow closes timing with the kit's own Liberty files (revision 0.1.4), while 
 | `make synth`, `make place` | synthesis and the layout flow through placement |
 | `make layout` | clock tree, routing, the GDS merge, fill, seal ring and GDS |
 | `make own-checks` | the project's own checks on the final layout and each one's failing case: scan shift and branch lockups (also with SDF), gate-level MBIST (passing, refused, faulty memory, and with SDF), floorplan, clock tree, hold area, IR drop and current density, the kit's antenna deck, fill under the bond pads, the bench at 8.000 ns, and the power of both grades |
-| `make signoff` | the layout, the own checks and the whole sign-off in both configurations, side by side; it fails when an own check fails, after the sign-off command has run |
+| `make signoff` | release 1.3's layout and own checks, release 1.4's ECO with its unit equivalence and own checks, and the whole sign-off of the four configurations `caisson`, `caisson_125`, `caisson_eco` and `caisson_125_eco`, two at a time; `SIGNOFF_FLAGS="--release --record"` for a release record. It fails when an own check fails, after the sign-off command has run |
+| `make eco`, `make eco-gds` | release 1.4's ECO stage on release 1.3's final database (patched copy of the sources, its synthesis, the cone patch, the layout stage), and its GDS with the fill redrawn around what changed |
+| `make eco-equivalence` | each unit that release 1.4 leaves unchanged, proved equal to its release 1.3 form |
+| `make eco-own-checks` | every own check run in the patched copy on the ECO's layout, with the spare-cell check |
+| `make eco-handoff`, `make eco-check-handoff` | the hand-off views of both grades from the ECO's database, and their check |
 | `make handoff` | the hand-off views from the final layout, with a manifest |
 | `make check-handoff`, `make check-handoff-bad` | each hand-off view read again in a fresh session, and the failing case |
 | `make check-kit-extra-rules` | the kit's extra DRC rules on the final GDS, about two and a half hours, run by name |

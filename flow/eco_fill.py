@@ -149,7 +149,8 @@ for number in (126, 134):
     keep_fill((number,), area)
 
 print(f"filled in {time.process_time():.0f} s")
-tiles = [index for index in top.each_child_cell() if layout.cell(index).name.startswith("eco_fill_")]
+# every tile cell, also one that no window took and so never became a child of the top
+tiles = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("eco_fill_")]
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.datatype != 22:
@@ -164,4 +165,7 @@ for number, name in ((1, "Activ"), (5, "GatPoly"), (8, "Metal1"), (10, "Metal2")
                      (50, "Metal4"), (67, "Metal5"), (126, "TopMetal1"), (134, "TopMetal2")):
     density = drawn(layout, number, (0, 2, 22)).area() / top.bbox().area()
     print(f"{name} density {100 * density:.1f} %")
+tops = [cell.name for cell in layout.top_cells()]
+if len(tops) != 1:
+    sys.exit(f"the layout has {len(tops)} top cells: {', '.join(tops)}")
 layout.write(gds_file)

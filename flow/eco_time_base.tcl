@@ -282,6 +282,10 @@ foreach inst [$block getInsts] {
 }
 lock_cells_but $new_names
 source $flow_dir/eco_spares.tcl
+# the layout with its spare cells, in the same placement states as the one before them
+unlock_cells
+write_def $out_dir/after_spares.def
+lock_cells_but $new_names
 set settled [dict create]
 foreach inst [$block getInsts] {
   dict set settled [$inst getName] 1
@@ -343,6 +347,7 @@ proc hold_start_design {} {
   }
   puts "eco: $crowded nets of release 1.3 over the fanout limit with the patch's loads, left to repair"
   set_dont_touch [get_nets $held_nets]
+  set ::repair_held_nets $held_nets
 }
 
 foreach net_name [dict keys $touched] {
@@ -360,7 +365,14 @@ global_route -start_incremental
 hold_start_design
 repair_design
 repair_timing -setup
+# The TAP's data register takes tdi through the new read path, and in the test modes, where tdi
+# is timed against the core clock, its three inputs need about 1.9 ns of hold at the fast corner.
+# Buffers alone took 45 for each of them; the kit's delay cells, which release 1.3's flow leaves
+# out, are freed for this repair only.
+set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 set repair_cells [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $settled [$inst getName]]} {
@@ -374,11 +386,105 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 global_connect
 check_placement -verbose
 
-# routing of the changed nets, with fill cells back in the rows first
+# routing of the changed nets, with fill cells back in the rows first. The nets that the repairs
+# had to leave alone are free again, since the router leaves antenna violations on a dont_touch
+# net: 13 such nets kept theirs in a run without this.
+unset_dont_touch [get_nets $repair_held_nets]
 filler_placement $filler_cells
 global_connect
+# The router moves sound wires aside to make way for new ones, and in the first run of this stage
+# it rerouted 884 nets of release 1.3 whose pins had not changed. Those nets are held: each net
+# with release 1.3's pins, its wire and no non-default rule has its wire taken as special wire,
+# which the router routes around but never moves, and its own wire is set aside. After each
+# route, the held nets named in a violation are given back their wires and freed, and the router
+# goes on, until no violation names a held net. Then every held net gets its own wire back, and
+# a last route, with all nets free, mends what is left.
+write_db $out_dir/before_route.odb
+set held_wires [dict create]
+set unchanged_file [open $out_dir/unchanged_nets.txt w]
+set shape_itr [odb::new_dbWireShapeItr]
+set shape [odb::new_dbShape]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched $name]
+      || ![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+    continue
+  }
+  puts $unchanged_file $name
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbWireShapeItr_begin $shape_itr $wire
+  while {[odb::dbWireShapeItr_next $shape_itr $shape]} {
+    if {[odb::dbShape_isVia $shape]} {
+      lassign [odb::dbShape_getViaXY $shape] x y
+      set via [odb::dbShape_getTechVia $shape]
+      if {$via eq "NULL"} {
+        set via [odb::dbShape_getVia $shape]
+      }
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [odb::dbShape_getTechLayer $shape] [odb::dbShape_xMin $shape] \
+        [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  dict set held_wires $name [list $net $wire $swire]
+}
+close $unchanged_file
+puts "eco: [dict size $held_wires] unchanged nets held in their wires"
+
+proc release_wire {name} {
+  lassign [dict get $::held_wires $name] net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+  dict unset ::held_wires $name
+}
+
+# violations of the routed layout, and the held nets that they name
+proc route_violations {report} {
+  drt::check_drc -output_file $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set named [dict create]
+  foreach {- sources} [regexp -all -inline -line {srcs: (.*)$} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $::held_wires $name]} {
+        dict set named $name 1
+      }
+    }
+  }
+  return [list [regexp -all {violation type} $text] [dict keys $named]]
+}
+
 set_thread_count $detail_route_threads
-detailed_route -output_drc $out_dir/drc_route.rpt -verbose 1
+set freed 0
+for {set round 1} {$round <= 6} {incr round} {
+  detailed_route -output_drc $out_dir/drc_route_$round.rpt -verbose 1
+  lassign [route_violations $out_dir/drc_held_$round.rpt] violations named
+  puts "eco: route $round with [dict size $held_wires] nets held: $violations violations,\
+    [llength $named] held nets among them"
+  if {$violations == 0 || [llength $named] == 0} {
+    break
+  }
+  foreach name $named {
+    release_wire $name
+    incr freed
+  }
+}
+foreach name [dict keys $held_wires] {
+  release_wire $name
+}
+lassign [route_violations $out_dir/drc_released.rpt] violations named
+puts "eco: $freed held nets freed for violations; $violations violations with every wire back"
+if {$violations > 0} {
+  detailed_route -output_drc $out_dir/drc_route.rpt -verbose 1
+}
 check_antennas -report_file $out_dir/antenna.rpt
 unlock_cells
 

@@ -224,21 +224,25 @@ check-power-bad: $(GATE_MODEL_FILES)
 
 .PHONY: check-spares check-spares-bad
 
-# The spares are judged against the layout that they were added to, their record and the ECO's
-# layout.
+# The spare cells' step is judged from the DEF before it to the DEF after it, and the spare cells
+# again in the final layout, after the repairs that may size and buffer the patch's own cells.
 SPARES_START ?= $(BUILD)/eco/final/before_spares.def
-SPARES_DEF ?= $(BUILD)/eco/final/caisson_chip.def
+SPARES_DEF ?= $(BUILD)/eco/final/after_spares.def
+SPARES_FINAL ?= $(BUILD)/eco/final/caisson_chip.def
 SPARES_RECORD ?= $(BUILD)/eco/spares.txt
 
 check-spares:
 	@$(call require,spares: no layout with spares,$(SPARES_DEF))
 	@$(call require,spares: no start layout,$(SPARES_START))
-	python3 checks/spares_check.py $(SPARES_START) $(SPARES_DEF) $(SPARES_RECORD)
+	@$(call require,spares: no final layout,$(SPARES_FINAL))
+	python3 checks/spares_check.py $(SPARES_START) $(SPARES_DEF) $(SPARES_RECORD) $(SPARES_FINAL)
 
-# one spare put onto a placed cell, and that cell moved by one site, must fail on both
+# one spare put onto a placed cell, and that cell moved by one site, must fail on both, in the
+# spare cells' DEF and again in the final layout
 check-spares-bad:
 	@$(call require,spares: no layout with spares,$(SPARES_DEF))
 	@$(call require,spares: no start layout,$(SPARES_START))
+	@$(call require,spares: no final layout,$(SPARES_FINAL))
 	mkdir -p $(CHECKS_DIR)
 	python3 tests/cases/spares_on_cell.py $(SPARES_DEF) $(CHECKS_DIR)/spares_on_cell.def
 	! python3 checks/spares_check.py $(SPARES_START) $(CHECKS_DIR)/spares_on_cell.def $(SPARES_RECORD) \
@@ -246,3 +250,9 @@ check-spares-bad:
 	cat $(CHECKS_DIR)/spares_bad.log
 	grep -q '^FAIL spares: 1 start cells moved, changed or lost' $(CHECKS_DIR)/spares_bad.log
 	grep -Eq '^FAIL spares: spare_\S+ overlaps u_core' $(CHECKS_DIR)/spares_bad.log
+	python3 tests/cases/spares_on_cell.py $(SPARES_FINAL) $(CHECKS_DIR)/spares_on_cell_final.def
+	! python3 checks/spares_check.py $(SPARES_START) $(SPARES_DEF) $(SPARES_RECORD) \
+		$(CHECKS_DIR)/spares_on_cell_final.def > $(CHECKS_DIR)/spares_bad_final.log
+	cat $(CHECKS_DIR)/spares_bad_final.log
+	grep -Eq '^FAIL spares: final layout: spare_\S+ lies at' $(CHECKS_DIR)/spares_bad_final.log
+	grep -Eq '^FAIL spares: final layout: spare_\S+ overlaps ' $(CHECKS_DIR)/spares_bad_final.log

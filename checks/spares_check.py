@@ -9,6 +9,7 @@ TIE_FANOUT = 8
 TIE_MASTER = "sg13g2_tielo"
 FILL = re.compile(r"sg13g2_(fill_|decap_|antennanp)")
 SPARE = re.compile(r"(spare_c[0-9]+r[0-9]+)_")
+LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef")
 
 failures = []
 
@@ -94,35 +95,13 @@ def read_record(path):
     return groups
 
 
-def main():
-    if len(sys.argv) != 4:
-        stop("usage: spares_check.py START_DEF SPARES_DEF RECORD")
-    start_path, spares_path, record_path = sys.argv[1:]
-    lef_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef")
-    cells = {}
-    read_lef(os.path.join(lef_dir, "sg13g2_stdcell.lef"), cells)
-    _, start, _, _ = read_def(start_path)
-    units, parts, rows, nets = read_def(spares_path)
-    groups = read_record(record_path)
-    recorded = {name: cell for group in groups.values() for name, cell in group["cells"].items()}
-    if not groups:
-        stop("%s names no group" % record_path)
-
-    # start cells in the same place, fill and antenna cells aside, which the router may redo
-    moved = [name for name, part in start.items()
-             if not FILL.match(part["master"]) and (name not in parts or parts[name] != part)]
-    if moved:
-        fail("%d start cells moved, changed or lost, first %s" % (len(moved), moved[0]))
-    added = sorted(name for name, part in parts.items() if name not in start and not FILL.match(part["master"]))
-    unlisted = [name for name in added if name not in recorded]
-    if unlisted or len(added) != len(recorded):
-        fail("%d cells added, %d in the record, first not listed %s"
-             % (len(added), len(recorded), unlisted[0] if unlisted else "none"))
-
+def check_layout(prefix, units, parts, rows, nets, cells, recorded):
+    """Each recorded spare in one layout: on a row's site at its recorded place, clear of every
+    other cell and halo, its inputs on its own group's tie nets and its outputs open."""
     # each spare on a row's site, in its orientation, clear of every other cell and halo
     kit_lef_dir = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
     for master in sorted({part["master"] for part in parts.values() if part["halo"] != (0, 0, 0, 0)}):
-        lef = os.path.join(lef_dir, master + ".lef")
+        lef = os.path.join(LEF_DIR, master + ".lef")
         read_lef(lef if os.path.exists(lef) else os.path.join(kit_lef_dir, master + ".lef"), cells)
     boxes = []
     keepouts = []
@@ -143,24 +122,24 @@ def main():
     for name, (master, x_um, y_um, orient) in recorded.items():
         part = parts.get(name)
         if not part or part["master"] != master or not part["place"]:
-            fail("%s is not placed as %s" % (name, master))
+            fail(prefix + "%s is not placed as %s" % (name, master))
             continue
         status, x, y, def_orient = part["place"]
         x, y = int(x), int(y)
         if (round(x_um * units), round(y_um * units)) != (x, y):
-            fail("%s lies at (%d %d), the record says (%.2f %.2f)" % (name, x, y, x_um, y_um))
+            fail(prefix + "%s lies at (%d %d), the record says (%.2f %.2f)" % (name, x, y, x_um, y_um))
         width, height = cells[master][:2]
         right = x + round(width * units)
         row = [r for r in rows if r[1] == y and r[0] <= x and right <= r[0] + r[3] * r[4] and (x - r[0]) % r[4] == 0]
         if not row:
-            fail("%s at (%d %d) is on no row's site" % (name, x, y))
+            fail(prefix + "%s at (%d %d) is on no row's site" % (name, x, y))
         elif row[0][2] != def_orient:
-            fail("%s is %s on a row of %s" % (name, def_orient, row[0][2]))
+            fail(prefix + "%s is %s on a row of %s" % (name, def_orient, row[0][2]))
         placed.append((name, x, y, right, y + round(height * units)))
     for name, x0, y0, x1, y1 in placed:
         for other, ox0, oy0, ox1, oy1 in boxes + [box for box in placed if box[0] != name]:
             if x0 < ox1 and ox0 < x1 and y0 < oy1 and oy0 < y1:
-                fail("%s overlaps %s" % (name, other))
+                fail(prefix + "%s overlaps %s" % (name, other))
                 break
 
     # inputs on the own group's tie nets, outputs open
@@ -181,15 +160,49 @@ def main():
             net = pin_net.get((name, pin))
             tie = driver.get(net)
             if not tie or not group or SPARE.match(tie).group(1) != group.group(1):
-                fail("%s %s is not on a tie net of its group (net %s)" % (name, pin, net))
+                fail(prefix + "%s %s is not on a tie net of its group (net %s)" % (name, pin, net))
             elif len(nets[net]) - 1 > TIE_FANOUT:
-                fail("tie net %s drives %d pins, more than %d" % (net, len(nets[net]) - 1, TIE_FANOUT))
+                fail(prefix + "tie net %s drives %d pins, more than %d" % (net, len(nets[net]) - 1, TIE_FANOUT))
         if master == TIE_MASTER:
             continue
         for pin in cells[master][3]:
             net = pin_net.get((name, pin))
             if net and len(nets[net]) > 1:
-                fail("%s %s drives net %s" % (name, pin, net))
+                fail(prefix + "%s %s drives net %s" % (name, pin, net))
+    return keepouts
+
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        stop("usage: spares_check.py START_DEF SPARES_DEF RECORD [FINAL_DEF]")
+    start_path, spares_path, record_path = sys.argv[1:4]
+    final_path = sys.argv[4] if len(sys.argv) == 5 else None
+    cells = {}
+    read_lef(os.path.join(LEF_DIR, "sg13g2_stdcell.lef"), cells)
+    _, start, _, _ = read_def(start_path)
+    units, parts, rows, nets = read_def(spares_path)
+    groups = read_record(record_path)
+    recorded = {name: cell for group in groups.values() for name, cell in group["cells"].items()}
+    if not groups:
+        stop("%s names no group" % record_path)
+
+    # start cells in the same place, fill and antenna cells aside, which the router may redo
+    moved = [name for name, part in start.items()
+             if not FILL.match(part["master"]) and (name not in parts or parts[name] != part)]
+    if moved:
+        fail("%d start cells moved, changed or lost, first %s" % (len(moved), moved[0]))
+    added = sorted(name for name, part in parts.items() if name not in start and not FILL.match(part["master"]))
+    unlisted = [name for name in added if name not in recorded]
+    if unlisted or len(added) != len(recorded):
+        fail("%d cells added, %d in the record, first not listed %s"
+             % (len(added), len(recorded), unlisted[0] if unlisted else "none"))
+
+    keepouts = check_layout("", units, parts, rows, nets, cells, recorded)
+    # The repairs after the spares may size and buffer the patch's cells, but no spare may move,
+    # change, lose its ties or drive a net in the final layout.
+    if final_path:
+        final_units, final_parts, final_rows, final_nets = read_def(final_path)
+        check_layout("final layout: ", final_units, final_parts, final_rows, final_nets, cells, recorded)
 
     # reach, on points 5 um apart along the middle of every row outside the macros' halos
     centres = [group["centre"] for group in groups.values()]

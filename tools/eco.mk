@@ -123,7 +123,8 @@ $(ECO_FINAL)/caisson_chip.gds: $(ECO_DIR)/gds/inputs.sha256
 ECO_OWN_CHECKS = $(filter-out check-floorplan check-bench-125 check-bench-125-bad,$(OWN_CHECKS)) \
 	check-spares check-spares-bad
 ECO_CHECK_VARS = BUILD=$(abspath $(ECO_DIR)) GDS=$(abspath $(ECO_FINAL))/caisson_chip.gds POWER_FROM_NS=364200 POWER_TO_NS=1364200 \
-	SPARES_START=$(abspath $(ECO_FINAL))/before_spares.def SPARES_DEF=$(abspath $(ECO_FINAL))/caisson_chip.def \
+	SPARES_START=$(abspath $(ECO_FINAL))/before_spares.def SPARES_DEF=$(abspath $(ECO_FINAL))/after_spares.def \
+	SPARES_FINAL=$(abspath $(ECO_FINAL))/caisson_chip.def \
 	SPARES_RECORD=$(abspath $(ECO_FINAL))/spares.txt
 
 .PHONY: eco-own-checks

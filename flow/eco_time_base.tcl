@@ -8,6 +8,10 @@ set db [ord::get_db]
 set out_dir $build_dir/eco/final
 file mkdir $out_dir
 set dbu [$block getDbUnitsPerMicron]
+# target density of the global placer for the patch's cells, and the setup slack that the
+# repairs of the patch aim for
+set eco_patch_density 0.7
+set eco_setup_margin 0.3
 
 # start cells and places, so that only the patch's cells can move, and the pins of every net
 proc net_pins {net} {
@@ -267,6 +271,12 @@ foreach inst [$block getInsts] {
   }
 }
 lock_cells_but $patch_cells
+# The patch's cells are spread by the global placer among the locked start cells before they are
+# legalized. Legalized from their neighbours' mean alone, 226 of them were pushed up to 141 um
+# away through the full rows round the time base, and the 32-bit add went into the repairs
+# 3.7 ns short; spread first, it went in 1.1 ns short and took 79 repair buffers instead of 138
+# and 167 rebuilt cells.
+global_placement -incremental -density $eco_patch_density -keep_resize_below_overflow 0
 detailed_placement
 unlock_cells
 write_def $out_dir/before_spares.def
@@ -364,7 +374,10 @@ report_worst_slack -min -digits 3 >> $out_dir/before_repair.rpt
 global_route -start_incremental
 hold_start_design
 repair_design
-repair_timing -setup
+# The held wires of the route and the extraction read the patch's paths later than the repairs'
+# estimate on global routes: a repair that ended at +0.064 ns left the add's worst path at
+# -0.100 ns in the flow's view after the route, and -0.31 ns in the sign-off's at 8.000 ns.
+repair_timing -setup -setup_margin $eco_setup_margin
 # The TAP's data register takes tdi through the new read path, and in the test modes, where tdi
 # is timed against the core clock, its three inputs need about 1.9 ns of hold at the fast corner.
 # Buffers alone took 45 for each of them; the kit's delay cells, which release 1.3's flow leaves

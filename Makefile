@@ -69,7 +69,8 @@ ci:
 # then judges the four configurations two at a time: release 1.3 in both grades, then the ECO in
 # both. Each step runs even when one before it fails, and the target then fails after them.
 SIGNOFF_PAIRS = caisson,caisson_125 caisson_eco,caisson_125_eco
-# extra options of those four runs, such as --release --record for a release record
+# extra options of those four runs, such as --release for a release (the sign-off command refuses
+# --record beside --release: the record is written in a run of its own first)
 SIGNOFF_FLAGS =
 
 signoff: layout

@@ -66,7 +66,7 @@ The flow closes timing with the kit's own Liberty files (revision 0.1.4), while 
 | `make synth`, `make place` | synthesis and the layout flow through placement |
 | `make layout` | clock tree, routing, the GDS merge, fill, seal ring and GDS |
 | `make own-checks` | the project's own checks on the final layout and each one's failing case: scan shift and branch lockups (also with SDF), gate-level MBIST (passing, refused, faulty memory, and with SDF), floorplan, clock tree, hold area, IR drop and current density, the kit's antenna deck, fill under the bond pads, the bench at 8.000 ns, and the power of both grades |
-| `make signoff` | release 1.3's layout and own checks, release 1.4's ECO with its unit equivalence and own checks, and the whole sign-off of the four configurations `caisson`, `caisson_125`, `caisson_eco` and `caisson_125_eco`, two at a time; `SIGNOFF_FLAGS="--release --record"` for a release record. It fails when an own check fails, after the sign-off command has run |
+| `make signoff` | release 1.3's layout and own checks, release 1.4's ECO with its unit equivalence and own checks, and the whole sign-off of the four configurations `caisson`, `caisson_125`, `caisson_eco` and `caisson_125_eco`, two at a time; `SIGNOFF_FLAGS=--release` for a release, once runs/signoff.csv holds the build's figures (a `--record` run of its own). It fails when an own check fails, after the sign-off command has run |
 | `make eco`, `make eco-gds` | release 1.4's ECO stage on release 1.3's final database (patched copy of the sources, its synthesis, the cone patch, the layout stage), and its GDS with the fill redrawn around what changed |
 | `make eco-equivalence` | each unit that release 1.4 leaves unchanged, proved equal to its release 1.3 form |
 | `make eco-own-checks` | every own check run in the patched copy on the ECO's layout, with the spare-cell check |

@@ -321,3 +321,30 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0 (sign-off ``drc``)
      - 1,564,526
+   * - release 1.4's ECO with the kit's delay cells for hold and the unchanged nets held in their wires during the route; ``signoff --only frozen,goals`` and ``--only slack`` (runs/eco_time_base.rst)
+     - 8064a28
+     - ECO stage, development build: cells added 1,532, nets rerouted 2,771; setup +0.199 ns at 117.5 MHz on the 32-bit add, too little for 125 MHz
+     - +0.199
+     - 0
+     - 
+     - 0
+     - 0 (router)
+     - 
+   * - the same with the patch's cells spread by the global placer and a setup margin of 0.3 ns in the repairs (runs/eco_time_base.rst)
+     - b1a96f2
+     - ECO stage, development build: cells added 1,404, nets rerouted 2,522; ``--only slack`` of ``caisson_125_eco`` passed
+     - +0.261
+     - 0
+     - +0.060
+     - 0
+     - 0 (router)
+     - 1,562,678
+   * - release 1.4 from a clean checkout: own checks, ``--release`` in all four configurations, hand-off from the ECO's database (runs/release_1_4.rst)
+     - b1a96f2
+     - SIGNOFF PASS in ``caisson_eco`` and ``caisson_125_eco`` (30 checks each, nothing open); SIGNOFF PASS in ``caisson`` and ``caisson_125`` (29 checks each); own checks 26 of 26 and 25 of 25; every hand-off view of both grades passes its check; the kit's extra rules pass on the development build's equal GDS
+     - +0.261
+     - 0
+     - +0.060
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,562,678

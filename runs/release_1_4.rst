@@ -51,8 +51,8 @@ Release 1.4 makes the tick of ``TIME`` 128 ns in both grades with the new regist
      - fails, as it must: on the SDC of ``func`` at 125 MHz at both corners, whose ``tck`` clock it deletes, and on the LEF pin ``tdo``, whose GDS pin shape and label it deletes
      - 1 min 16 s
    * - the kit's extra rules
-     - on the development build's GDS of the same commit: no marker over 272 rules but the 576 ``Pad.kR`` cuts of the kit's bond pad cell; on the release GDS not finished when this was written
-     - 102 min (development build)
+     - on the release GDS: no marker over 272 rules but the 576 ``Pad.kR`` cuts of the kit's bond pad cell; the same on the development build's equal GDS
+     - 103 min 18 s
 
 Sign-off
 --------
@@ -119,7 +119,7 @@ Extra rules
    kit extra rules: 576 markers of Pad.kR lie inside the 65 bond pads, in the kit's bond pad cell as drawn, and are not counted
    PASS kit extra rules: no marker over 272 rules but the 576 of the kit's bond pad cell
 
-The release build's ECO DEF is byte for byte the development build's, and its GDS is the same size; the two GDS files differ in 2,248 bytes, and a script run once and not kept walked the GDS records of one and found every differing byte inside the date fields of the library and structure header records. The same deck was started on the release build's GDS itself at 20:19 UTC, after the ECO configurations' release runs, and had not finished when this record was written.
+The release build's ECO DEF is byte for byte the development build's, and its GDS is the same size; the two GDS files differ in 2,248 bytes, and a script run once and not kept walked the GDS records of one and found every differing byte inside the date fields of the library and structure header records. The same deck then ran on the release build's GDS itself, ``make check-kit-extra-rules GDS=build/eco/final/caisson_chip.gds DEF=build/eco/final/caisson_chip.def CHECKS_DIR=build/eco/checks_extra``, beside the base configurations' release runs, and ended in 6,198 s with the same result: no marker over 272 rules but the 576 ``Pad.kR`` cuts of the kit's bond pad cell.
 
 Integration
 -----------

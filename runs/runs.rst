@@ -341,7 +341,7 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 1,562,678
    * - release 1.4 from a clean checkout: own checks, ``--release`` in all four configurations, hand-off from the ECO's database (runs/release_1_4.rst)
      - b1a96f2
-     - SIGNOFF PASS in ``caisson_eco`` and ``caisson_125_eco`` (30 checks each, nothing open); SIGNOFF PASS in ``caisson`` and ``caisson_125`` (29 checks each); own checks 26 of 26 and 25 of 25; every hand-off view of both grades passes its check; the kit's extra rules pass on the development build's equal GDS
+     - SIGNOFF PASS in ``caisson_eco`` and ``caisson_125_eco`` (30 checks each, nothing open); SIGNOFF PASS in ``caisson`` and ``caisson_125`` (29 checks each); own checks 26 of 26 and 25 of 25; every hand-off view of both grades passes its check; the kit's extra rules pass on the release GDS
      - +0.261
      - 0
      - +0.060

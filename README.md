@@ -30,7 +30,7 @@ Release 1.4, from its release build (commit `b1a96f2` from a clean checkout, run
 | Static IR drop at 1.25 times the worst of traffic, capture and MBIST | 2% a rail | | VDD 0.36%, VSS 0.42% (all-macro MBIST at 125 MHz) | own IR check |
 | Static IR drop on the sign-off's workload | 2% a rail | 0.25% | 0.27% | sign-off `ir` |
 | DRC with density, and LVS, of the filled GDS with bond pads and seal ring | no marker, every pin on its net | pass, pass | pass, pass | sign-off `drc`, `lvs` |
-| Kit's extra DRC rules | no marker but the `Pad.kR` cuts of the kit's own bond pad cell | none but the 576 `Pad.kR` cuts inside the kit's bond pad cell, over 272 rules, on the development build's GDS, which equals the release GDS but for the dates in its headers | the same GDS | own extra-rules check |
+| Kit's extra DRC rules | no marker but the `Pad.kR` cuts of the kit's own bond pad cell | none but the 576 `Pad.kR` cuts inside the kit's bond pad cell, over 272 rules, on the release GDS | the same GDS | own extra-rules check |
 | Equivalence | the netlist with the new RTL; each unchanged unit with its release 1.3 form | netlist equal (8,176 registers, 20 outputs); 26 of 26 units equal | | sign-off `rtl`, `equiv`; `make eco-equivalence` |
 | RTL lines and branches covered | 90% | 99.1%, 98.3% | 99.1%, 98.3% | sign-off `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | the same | sign-off `mutants` |
@@ -43,7 +43,7 @@ The own checks' figures come from `make signoff`'s own checks in the same build.
 
 How the release ran (runs/release_1_4.rst): `make signoff SIGNOFF_FLAGS="--release --record"` built both databases and passed every own check (26 of release 1.3, 25 of the ECO) and the ECO's unit equivalence, but its sign-off runs were refused, since the sign-off command takes `--record` only in a run of its own. The figures were recorded in a run of their own (commit `6240042`, runs/signoff.csv only), and the four `--release` runs were then started by hand with the target's command line; `make signoff` was not run again to its end. `make eco-handoff eco-check-handoff` wrote and passed every view of both grades from the ECO's database, and the hand-off check's failing case failed on them as it must.
 
-What is open lies outside the sign-off's checks. The kit's extra rules passed on the development build's GDS of the same commit (102 min), which a byte comparison found equal to the release build's GDS but for the dates in its record headers; their run on the release GDS itself had not finished when this was written. The integration notes of release 1.4 (in the patch) still carry release 1.3's measured figures. The open items of release 1.3 that the ECO leaves alone stand: the locked testbench's survivors 8, 13, 22, 26, 90, 95, 102 and 107 (8 and 107 are caught by the control unit's testbench), no ATPG patterns, the tag register left ungated, the kit antenna deck's leniency on the pads' inputs, and the unit equivalences' reading of open values as synthesis settled them (runs/release_1_3.rst). The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster; the router's own extraction reads port paths up to 2.1 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
+What is open lies outside the sign-off's checks. The integration notes of release 1.4 (in the patch) still carry release 1.3's measured figures. The open items of release 1.3 that the ECO leaves alone stand: the locked testbench's survivors 8, 13, 22, 26, 90, 95, 102 and 107 (8 and 107 are caught by the control unit's testbench), no ATPG patterns, the tag register left ungated, the kit antenna deck's leniency on the pads' inputs, and the unit equivalences' reading of open values as synthesis settled them (runs/release_1_3.rst). The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster; the router's own extraction reads port paths up to 2.1 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
 
 ### Earlier releases
 

@@ -4,7 +4,7 @@ module mbist_tap_tb;
 
   localparam logic [3:0]  MBIST_START = 4'h8;
   localparam logic [3:0]  MBIST_STATUS = 4'h9;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1CA15001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2CA15001;
   localparam logic [3:0]  IR_CAPTURE = 4'b0101;
   localparam int          TIMEOUT_CYCLES = 40000;
 

@@ -1,7 +1,7 @@
 Caisson-ESR integration notes
 =============================
 
-Caisson-ESR is handed to chip integration as a finished, padded die of 2,400 um by 2,400 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.3, which has release 1.2's outline, pinout, bond pads and function, closed at 8.000 ns so that one die serves two speed grades, 117.5 MHz and 125 MHz. What the release leaves open stands in the last section.
+Caisson-ESR is handed to chip integration as a finished, padded die of 2,400 um by 2,400 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.3, which has release 1.2's outline, pinout, bond pads and function, closed at 8.000 ns so that one die serves two speed grades, 117.5 MHz and 125 MHz. Release 1.4 is a functional ECO on that layout, which makes the ``TIME`` tick 128 ns in both grades through the new register ``TICK_INCREMENT`` and changes ``ID`` and IDCODE (section Software). Its pins, outline and bond pads are release 1.3's, and the measured figures in this document are release 1.3's until the ECO's own are recorded. What the release leaves open stands in the last section.
 
 Hand-off views
 --------------
@@ -632,7 +632,7 @@ Clocks and resets
 Speed grades
 ------------
 
-The same die runs at either grade. Everything that the interface counts in core cycles stays in cycles, so its time shrinks by 6% at 125 MHz. The SPI limits are in ns and hold in both grades.
+The same die runs at either grade. Everything that the interface counts in core cycles stays in cycles, so its time shrinks by 6% at 125 MHz. ``TIME`` is the exception from release 1.4, because software sets its tick with ``TICK_INCREMENT``. The SPI limits are in ns and hold in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -652,9 +652,15 @@ The same die runs at either grade. Everything that the interface counts in core 
    * - ``host_ready`` setup at its sampling register (sign-off, slow corner)
      - +0.845 ns or more
      - +0.287 ns
-   * - ``TIME`` tick, 16 cycles; 2^23 ticks
-     - 136.2 ns; 1.142 s
+   * - ``TICK_INCREMENT``
+     - 0x11057262, written by software
+     - 0x10000000, the reset value
+   * - ``TIME`` tick; 2^23 ticks
      - 128.0 ns; 1.074 s
+     - 128.0 ns; 1.074 s
+   * - ``TIME`` tick at the reset value, 16 cycles (release 1.3)
+     - 136.2 ns
+     - 128.0 ns
    * - decision after the sequence-number word: at most 11 cycles, 8 measured
      - 93.6 ns, 68.1 ns
      - 88.0 ns, 64.0 ns
@@ -671,7 +677,7 @@ The same die runs at either grade. Everything that the interface counts in core 
      - 19.50 mW (sign-off), 18.20 mW (own check)
      - 19.30 mW (own check)
 
-The own check's power runs the workload on the final netlist at each grade's period and reads about 7% under the sign-off's at 117.5 MHz, so the two grades compare within that column (+5.7% at 125 MHz). The sign-off measures the 125 MHz grade over the testbench's ``max_frames`` run, maximum frames at line rate on both networks: 21.78 mW.
+The own check's power runs the workload on the final netlist at each grade's period and reads about 7% under the sign-off's at 117.5 MHz, so the two grades compare within that column (+5.7% at 125 MHz). Release 1.3's sign-off measures the 125 MHz grade over the testbench's ``max_frames`` run, maximum frames at line rate on both networks (21.78 mW), because its workload run fails at 8.000 ns. Release 1.4's testbench passes the workload at 8.000 ns, and the sign-off of the 125 MHz grade then takes its power over the workload's line-rate window, as at 117.5 MHz.
 
 Board timing
 ------------
@@ -757,7 +763,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture val
      - Data register
    * - 0x1
      - ``IDCODE``, selected by ``trst_n`` or Test-Logic-Reset
-     - 32 bits, 0x1CA15001
+     - 32 bits, 0x2CA15001
    * - 0x8
      - ``MBIST_START``
      - 1 bit; Update-DR with 1 starts a run
@@ -781,7 +787,7 @@ The memory test runs March C- on all eight SRAMs at the ``core_clk`` rate, with 
      - 
    * - identify
      - 32-bit data scan
-     - 0x1CA15001
+     - 0x2CA15001
    * - select start
      - instruction scan of 0x8
      - instruction capture 0b0101
@@ -802,6 +808,14 @@ Software
 
 After ``rst_n``, software writes the tag, the completion ring base and size, the schedule entry and buffer ring of every stream it uses, and clears the history record of each (valid bit 0). It then clears the soft reset bits. A buffer ring must have at least two slots. After a sender restart, software clears the stream's history record once old copies have drained from both networks.
 
+From release 1.4 receive windows and arrival times are in ticks of 128 ns in both grades, and one schedule table serves both. Software must change as follows:
+
+* At 117.5 MHz it writes 0x11057262 to ``TICK_INCREMENT`` (0x13) after ``rst_n`` and before it clears the soft reset bits. At 125 MHz the reset value 0x10000000 already gives 128 ns.
+* Schedule tables written for release 1.3 at 117.5 MHz, in ticks of 136.2 ns, must be rewritten in ticks of 128 ns, or software keeps the reset value, which repeats release 1.3's tick.
+* Software that checks ``ID`` must accept 0xCA150002, and a tester that checks IDCODE must expect 0x2CA15001. Release 1.3 and earlier read 0xCA150001 and 0x1CA15001.
+
+A write to ``TICK_INCREMENT`` takes effect from the next core cycle without a jump of ``TIME``, so the register can also be trimmed while traffic runs. At 117.5 MHz ticks fall 15 or 16 cycles apart and average 128 ns to within 0.15 ns a second of ``core_clk``.
+
 Open items
 ----------
 
@@ -819,6 +833,6 @@ Release 1.3 leaves no check of the sign-off open in either grade, and its pendin
    * - capture with layout delays, ATPG
      - the scan shift and one capture cycle of a random pattern pass with slow and fast SDF (Caisson-ESR test, section Capture cycle), but one pattern exercises few of the capture paths, and no ATPG patterns exist
    * - testbench
-     - release 1.1's testbench judges release 1.3 unchanged, at 8.511 ns in both grades; its workload run cannot pass at 8.000 ns, because it holds its completions to 790 core cycles apart, which is line rate only at 117.5 MHz, so the 125 MHz grade's line-rate power comes from the project's own check; it misses survivors 8 and 107, which the control unit's testbench catches, and 13 and 26 (Caisson-ESR verification, section Release 1.3); its simulator starts with ``rst_n`` low, so the configuration unit's tag register, whose reset value is not zero, stays ungated
+     - release 1.1's testbench judges release 1.3 unchanged, at 8.511 ns in both grades; its workload run cannot pass at 8.000 ns, because it holds its completions to 790 core cycles apart, which is line rate only at 117.5 MHz, so the 125 MHz grade's line-rate power comes from the project's own check; it misses survivors 8 and 107, which the control unit's testbench catches, and 13 and 26 (Caisson-ESR verification, section Release 1.3); its simulator starts with ``rst_n`` low, so the configuration unit's tag register, whose reset value is not zero, stays ungated. Release 1.4's testbench judges the line rate in time and passes at 8.000 ns, where the 125 MHz grade's ECO configuration runs it, and it misses the same survivors (Caisson-ESR verification, section Release 1.4)
    * - Liberty revision
      - the flow closes timing with the kit's standard-cell Liberty (revision 0.1.4) and the sign-off reads the flow platform's copy (revision 0.1.3); the hand-off views are written with the kit's

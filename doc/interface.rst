@@ -133,6 +133,28 @@ A frame is received in these steps.
 
 The arrival time of a frame is the local time (``TIME``) at the cycle in which its first word enters the core clock domain.
 
+Local time
+----------
+
+``TIME`` counts ticks since the last ``pps`` edge. A 32-bit tick accumulator adds ``TICK_INCREMENT`` in every ``core_clk`` cycle and wraps modulo 2^32. Every cycle in which the sum carries out of bit 31 is a tick, and ``TIME`` is one higher from the next cycle. The mean tick is 2^32 / ``TICK_INCREMENT`` core cycles. Ticks fall on whole cycles, so with an increment that does not divide 2^32 they are alternately one cycle shorter and longer than the mean.
+
+.. list-table:: Increments for a 128 ns tick
+   :header-rows: 1
+
+   * - ``core_clk``
+     - ``TICK_INCREMENT``
+     - Mean tick
+   * - 125 MHz
+     - 0x10000000 (reset value), one tick every 16 cycles
+     - 128 ns
+   * - 117.5 MHz
+     - 0x11057262 (285,569,634), ticks 15 or 16 cycles apart
+     - 128.000000019 ns
+
+The ``pps`` pin passes a two-flop synchronizer, and its rising edge is seen in one core cycle, the edge cycle. In the edge cycle ``TIME`` and the accumulator are cleared, and a carry of that cycle is lost. The release of ``rst_n`` starts the count in the same way. Counting the first cycle after the edge cycle, or after the core's reset release, as cycle 1, ``TIME`` after cycle n is floor(S / 2^32), where S is the sum of the increments added in cycles 1 to n, and it stops at 0x7FFFFF until the next ``pps`` edge. With the reset value the first tick is in cycle 16 and ``TIME`` reads 1 from cycle 17, as in release 1.3. 2^23 ticks of 128 ns last 1.074 s, so ``TIME`` stops only when ``pps`` does.
+
+A write to ``TICK_INCREMENT`` is added from the cycle after the one in which the register is written. The accumulator keeps its value across the write, so ``TIME`` goes on from where it stood and never jumps. An increment of 0 holds ``TIME`` until the next ``pps`` edge, from which it stays 0. A ``pps`` edge and a soft reset leave ``TICK_INCREMENT`` as it is, and ``rst_n`` resets it.
+
 Redundancy
 ----------
 
@@ -257,7 +279,7 @@ Registers
    * - 0x00
      - ``ID``
      - read
-     - 0xCA150001
+     - 0xCA150002
      - chip identifier
    * - 0x01
      - ``CONTROL``
@@ -323,7 +345,7 @@ Registers
      - ``TIME``
      - read
      - 0
-     - [22:0] local time in ticks of 16 ``core_clk`` cycles since the last ``pps``
+     - [22:0] local time in ticks since the last ``pps`` edge (section Local time)
    * - 0x11
      - ``SECONDS``
      - read
@@ -334,6 +356,11 @@ Registers
      - read, write clears [15:8]
      - 0
      - [7:0] completion queue level, [15:8] highest level seen
+   * - 0x13
+     - ``TICK_INCREMENT``
+     - read, write
+     - 0x10000000
+     - added to the tick accumulator in every ``core_clk`` cycle (section Local time)
 
 Other addresses read as 0 and ignore writes.
 
@@ -388,7 +415,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Boundary scan is 
      - Data register
    * - 0x1
      - ``IDCODE``
-     - 32 bits, 0x1CA15001
+     - 32 bits, 0x2CA15001
    * - 0x8
      - ``MBIST_START``
      - 1 bit. Update-DR with 1 starts a run.

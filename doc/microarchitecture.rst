@@ -104,6 +104,13 @@ Test leg of host_ready
 
 ``host_ready`` reaches ``host_port`` through ``test_input_leg``, a kit multiplexer whose two inputs are both the ``host_ready`` pad and whose select is ``test_mode``. In the test modes the tester drives every pin against ``core_clk`` at its pad with no minimum delay, so a path from a pin to a register needs a hold delay of about the clock tree's insertion (1.1 ns at the fast corner). The layout puts that delay on the test input of the multiplexer alone, and the functional input keeps the setup budget of the 125 MHz grade, where ``host_ready`` has about 2 ns from its pad to the sampling register. The flow's constraints leave the test input to the test modes' scenes. Release 1.2 had no leg, and its ``host_ready`` path carried a hold chain of 2.5 ns at the slow corner.
 
+Time base
+---------
+
+``timebase`` takes ``pps`` through ``sync_2ff`` and makes ``pps_edge`` high for one cycle on a rising edge of the synchronized input. ``phase`` is the 32-bit tick accumulator. It is on the free clock, loads ``phase + tick_increment`` in every cycle and is cleared by ``pps_edge``. The carry out of that sum, ORed with ``pps_edge``, is the enable of ``u_time_gate``, and ``time_now`` behind it clears on ``pps_edge``, counts otherwise and holds at 0x7FFFFF. ``tick_increment`` comes from ``config_regs`` as a register output, so a write is added from the cycle after the register is written, and ``phase`` is never touched by the write. ``seconds`` counts ``pps_edge`` behind ``u_seconds_gate``.
+
+With ``tick_increment`` at its reset value 0x10000000, ``phase`` steps through the 16 multiples of 2^28 and carries in the cycle in which release 1.3's 4-bit ``prescale`` reached 15, so ``time_now`` changes in exactly the cycles of release 1.3.
+
 Memory test
 -----------
 
@@ -113,6 +120,8 @@ Clock gates
 -----------
 
 Every register group of eight or more bits that loads together is clocked through a ``clock_gate`` whose enable is the group's load condition and whose test enable is ``scan_en``. The register then loads on every edge of its gated clock, and the enable multiplexer that the kit's flip-flops would otherwise need is gone. A gate's enable comes from a register or from shallow logic after one (a compare with a constant, an AND or OR of a few register outputs), because the gate's latch takes it against an earlier clock than its registers'. Where the exact load condition is deep, the gate opens on a wider, shallow condition that covers every load, and the exact condition stays in front of the register, which then holds its value in the cycles in which the gate is open without a load. Each unit holds every register value of release 1.1 in every cycle, which the unit equivalence proves with each gate read as a load enable. The deepest enables are four or five gate levels after their registers: the DMA channel's chunk window, the completion push grant, which crosses from the completion queue's full flag, and the read enable of each CDC FIFO. The enable check of the final layout gives every enable at least 3.37 ns of setup at the slow corner and 0.185 ns of hold at the fast one.
+
+The time gate's enable is the one exception to the rule. It is the carry of the 32-bit add of ``phase`` and ``tick_increment``, ORed with ``pps_edge``, which is far deeper than a compare with a constant. The add takes about 2 ns at the slow corner against the 8.000 ns period, which leaves the gate's latch ample setup. Registering the carry instead would move every tick one cycle later than release 1.3's, and the reset value would no longer repeat release 1.3's time base.
 
 .. list-table:: Gated groups
    :header-rows: 1
@@ -148,4 +157,4 @@ Every register group of eight or more bits that loads together is clocked throug
      - 1 each, 3
      - the read data register when a read returns; the collar operation, march address and run status of the controller
 
-The host output registers and the ``host_clk`` divider stay ungated, because a gate would put an unshared cell on the clock path inside the host group's 0.3 ns skew. The MBIST collars stay ungated, because they load every cycle through their read pipeline. Counters, pipelines and shift registers that load every cycle, the ``rx_frame`` staging write data and write address, and groups of fewer than eight bits stay ungated too. So does the tag register of ``config_regs`` (24 bits), whose reset value is not zero: behind a gate it loads that value only at a falling edge of ``rst_n``, and the testbench's simulator starts with ``rst_n`` already low, so the register was never loaded there and every run failed.
+The host output registers and the ``host_clk`` divider stay ungated, because a gate would put an unshared cell on the clock path inside the host group's 0.3 ns skew. The MBIST collars stay ungated, because they load every cycle through their read pipeline. Counters, pipelines and shift registers that load every cycle, the ``rx_frame`` staging write data and write address, and groups of fewer than eight bits stay ungated too. So does the tag register of ``config_regs`` (24 bits), whose reset value is not zero: behind a gate it loads that value only at a falling edge of ``rst_n``, and the testbench's simulator starts with ``rst_n`` already low, so the register was never loaded there and every run failed. ``tick_increment`` (32 bits, reset 0x10000000) stays ungated with a load enable for the same reason, and ``phase`` because it loads in every cycle.

@@ -57,7 +57,7 @@ Units
      - 3,500
    * - ``timebase``
      - core
-     - PPS synchronizer and local time within the second
+     - PPS synchronizer, tick accumulator and local time within the second
      - 500
    * - ``jtag_tap``
      - TCK
@@ -217,6 +217,32 @@ Modes
 
 Each mode has its own constraints file under ``constraints/``. In the test modes a ``clock_mux`` at each domain root selects the core clock, every ``reset_sync`` output follows the ``rst_n`` pad, and the soft reset bits are gated off, so that no scan pattern can reset a domain.
 
+Local time
+~~~~~~~~~~
+
+``TIME`` ticks at 128 ns in both grades, so that one schedule table serves both. Release 1.3 ticked every 16 core cycles, 136.17 ns at 117.5 MHz and 128.00 ns at 125 MHz, and a table written for one grade was 6.4% off on the other, 64 ms by the end of a second. Release 1.4 derives the tick from a 32-bit phase accumulator, which adds ``TICK_INCREMENT`` in every core cycle and ticks on each carry. The increment for a tick T at a core period P is 2^32 * P / T, rounded down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - 2^32 * P / 128 ns
+     - ``TICK_INCREMENT``
+     - Mean tick
+     - Error over one second
+   * - 125 MHz
+     - 268,435,456
+     - 0x10000000, the reset value
+     - 128 ns, exactly 16 cycles
+     - none
+   * - 117.5 MHz
+     - 285,569,634.04
+     - 0x11057262
+     - 128.000000019 ns, 15.04 cycles
+     - 0.15 ns late
+
+The 32-bit accumulator keeps the error of the rounding far below a cycle over a second, and a narrower one would not (24 bits would leave 0.34 us a second at 117.5 MHz). The reset value repeats release 1.3's tick, so software that never writes the register sees release 1.3's time base in either grade. ``TIME`` keeps 23 bits, which last 2^23 * 128 ns = 1.074 s, so it still saturates only when ``pps`` stops. Window and arrival fields, the frame timeout of 512 cycles and ``LATENCY`` in core cycles are unchanged, and so are the pins.
+
 Resets
 ~~~~~~
 
@@ -286,7 +312,7 @@ Power
 
 A core ring on TopMetal1 and TopMetal2 is fed by the twelve core supply pads. The mesh uses TopMetal2 horizontally, TopMetal1 vertically and Metal5 straps over the macros, whose supply pins on Metal4 are reached by a macro grid. Signals route on Metal1 to Metal5 only. Static drop must stay within 2% of the supply per rail at 1.25 times the worst of line-rate traffic, scan capture and all-macro MBIST.
 
-Line-rate power is the sign-off's power figure at the typical corner over one millisecond of the workload's traffic (360 us to 1,360 us of the run, inside its first and last completions). Release 1.1 draws 50.00 mW there. The goal of release 1.2 is at most 75% of that, 37.5 mW. Every register group of eight or more bits that loads together sits behind a ``clock_gate`` whose enable is the group's load condition, from a register or shallow logic after one, with ``scan_en`` as its test enable. Counters, pipelines and shift registers that load every cycle stay ungated, as do the host output registers and the ``host_clk`` divider, whose clock path must stay shared, and the MBIST collars, which load every cycle through their read pipeline. The SRAM enables are high only in cycles with an access.
+Line-rate power is the sign-off's power figure at the typical corner over one millisecond of the workload's traffic (360 us to 1,360 us of the run, inside its first and last completions). Release 1.1 draws 50.00 mW there. The goal of release 1.2 is at most 75% of that, 37.5 mW. Release 1.4's write of ``TICK_INCREMENT`` at the start of the run moves the traffic 4.2 us later, and the window with it (364.2 us to 1,364.2 us). Every register group of eight or more bits that loads together sits behind a ``clock_gate`` whose enable is the group's load condition, from a register or shallow logic after one, with ``scan_en`` as its test enable. Counters, pipelines and shift registers that load every cycle stay ungated (the tick accumulator among them, which adds 32 flip-flops at the full clock rate and a 32-bit adder, about 0.2 to 0.3 mW), as do the host output registers and the ``host_clk`` divider, whose clock path must stay shared, and the MBIST collars, which load every cycle through their read pipeline. The SRAM enables are high only in cycles with an access.
 
 Test
 ----

@@ -107,7 +107,7 @@ Memory test through the TAP
      - 
    * - read the identification
      - 32-bit data scan under the reset instruction
-     - 0x1CA15001
+     - 0x2CA15001
    * - select ``MBIST_START`` (0x8)
      - instruction scan
      - instruction capture 0b0101
@@ -125,19 +125,21 @@ One status scan takes 21 TCK cycles (about 123 core cycles), so the length of th
 
 The run with ``+fault`` gives staging buffer B (macro 1) a stuck-at-1 cell, bit 17 of word 421, as seen through port A. The netlist is left as it is. The testbench watches the macro's BIST pins, and after each BIST read of that word it forces bit 17 of the macro's ``A_DOUT`` pin to 1 for the cycle in which the read data register takes it. The first such read is the read of 0 in the second March element, so the collar records word 421, and the run must end with status 0x6949 (done, not passing, failing macro 1, failing address 421, neither running nor refused).
 
-.. list-table:: Result on the final netlist
+.. list-table:: Result on release 1.3's final netlist
    :header-rows: 1
 
    * - Item
      - Value
    * - identification
-     - 0x1CA15001
+     - 0x1CA15001, release 1.3's IDCODE
    * - status after the run
      - 0x0003 (done, pass, failing macro 0, failing address 0)
    * - done first seen
      - 10,431 core cycles after Update-DR of the start (10,422 on release 1.2 at 8.511 ns)
    * - refused start (port A out of soft reset)
      - 0x8000
+
+Release 1.4 changes the IDCODE to 0x2CA15001, which the testbench now expects. No netlist of release 1.4 has been run through it yet. It was run on release 1.4's RTL through a copy of the testbench with hierarchical names in place of the netlist's flat ones, where it passes, and on a copy of the RTL with the old IDCODE, where it fails.
 
 Layout delays
 ~~~~~~~~~~~~~
@@ -215,12 +217,14 @@ The fill keeps 1.5 um clear of every bond pad on every layer. Target ``check-fil
 Testbench at 125 MHz
 --------------------
 
-The sign-off runs the locked testbench at 8.511 ns. Target ``check-bench-125`` builds it in Verilator and runs its twelve runs on the RTL at the layout grade's period, 8.000 ns, each with the sign-off's seed, and ``checks/bench_grade.py`` judges the logs. Every run must end in ``BENCH PASS`` but the workload. Its completions come at line rate, one minimum frame every 840 cycles at 125 MHz, and the bench holds them to 790 cycles, the line rate at 117.5 MHz, so it ends in ``BENCH FAIL``. That run passes the check when its only miss is that bound, no other error is printed, its accept latency is at most 11 cycles, and its spacing is within the same bound in time, 790 cycles at 8.511 ns or 6,723.7 ns a frame. The failing case, ``check-bench-125-bad``, raises the spacing of a workload log to 845 cycles (6,760 ns) and must fail.
+Release 1.3's sign-off runs its testbench at 8.511 ns in both grades. Target ``check-bench-125`` builds it in Verilator and runs its twelve runs on the RTL at the layout grade's period, 8.000 ns, each with the sign-off's seed, and ``checks/bench_grade.py`` judges the logs. Every run must end in ``BENCH PASS`` but the workload. Its completions come at line rate, one minimum frame every 840 cycles at 125 MHz, and the bench holds them to 790 cycles, the line rate at 117.5 MHz, so it ends in ``BENCH FAIL``. That run passes the check when its only miss is that bound, no other error is printed, its accept latency is at most 11 cycles, and its spacing is within the same bound in time, 790 cycles at 8.511 ns or 6,723.7 ns a frame. The failing case, ``check-bench-125-bad``, raises the spacing of a workload log to 845 cycles (6,760 ns) and must fail.
+
+The check is not run on release 1.4, and ``make eco-own-checks`` leaves it and its failing case out. Release 1.4's testbench judges the line rate in time, and the 125 MHz grade's ECO configuration runs it at 8.000 ns in its own sign-off, where every run passes (Caisson-ESR verification, section Release 1.4).
 
 Power of both grades
 --------------------
 
-Target ``check-power`` runs the workload on the final netlist in the gate-level simulator at each grade's core period, once ending at the end of the sign-off's line-rate window (360 to 1,360 us) and counting from its start, and once over the whole run. The simulator writes each net's toggle count and high time, and ``checks/power_grade.tcl`` puts them on each net's driver in OpenSTA at the typical corner, with the functional constraints of the grade and the parasitics extracted from the DEF, and reports the power by group. The window run must reach the window's end, the whole run must pass as ``check-bench-125`` judges it, and the activity must reach at least 95% of the driven nets. The failing case, ``check-power-bad``, drops one net in five from the activity and must fail on that.
+Target ``check-power`` runs the workload on the final netlist in the gate-level simulator at each grade's core period, once ending at the end of release 1.3's line-rate window of the sign-off (360 to 1,360 us) and counting from its start, and once over the whole run. The simulator writes each net's toggle count and high time, and ``checks/power_grade.tcl`` puts them on each net's driver in OpenSTA at the typical corner, with the functional constraints of the grade and the parasitics extracted from the DEF, and reports the power by group. The window run must reach the window's end, the whole run must pass as ``checks/bench_grade.py`` judges it (section Testbench at 125 MHz), and the activity must reach at least 95% of the driven nets. The failing case, ``check-power-bad``, drops one net in five from the activity and must fail on that. Release 1.4's write of ``TICK_INCREMENT`` moves the workload's traffic 4.2 us later, and its sign-off moves the window with it (364.2 to 1,364.2 us), while this check keeps release 1.3's window.
 
 .. list-table:: Power of release 1.3 (mW, typical corner, own check)
    :header-rows: 1
@@ -235,7 +239,7 @@ Target ``check-power`` runs the workload on the final netlist in the gate-level 
      - 18.20
      - 19.30
 
-On the same layout the sign-off's power reads 20.54 mW on the window at 117.5 MHz, so this check reads about 7% lower. It serves to compare the grades and to give the 125 MHz grade's line-rate figure, which the sign-off cannot take from a workload that fails at that period.
+On the same layout the sign-off's power reads 20.54 mW on the window at 117.5 MHz, so this check reads about 7% lower. It serves to compare the grades, and on release 1.3 it gives the 125 MHz grade's line-rate figure, which that release's sign-off cannot take from a workload that fails at that period. From release 1.4 the workload passes at 8.000 ns, and the sign-off of the 125 MHz grade takes its power over the workload's line-rate window.
 
 Targets
 -------

@@ -89,7 +89,7 @@ A write to ``TABLE_CONTROL`` while not busy loads index, table and direction. Fo
 Timebase
 --------
 
-``pps`` passes through ``sync_2ff`` and a rising edge is taken three core cycles after it reaches the pin. The edge clears ``time_now`` and the 16-cycle prescaler and adds one to ``seconds``. ``time_now`` counts ticks of 16 core cycles. One second is 7,343,750 ticks. Without ``pps`` it saturates at 0x7FFFFF (after 1.142 s), so a lost pulse cannot wrap the time back into an earlier receive window. ``seconds`` wraps at 2^32. A ``pps`` already high when reset ends is not counted.
+``pps`` passes through ``sync_2ff`` and a rising edge is taken three core cycles after it reaches the pin. In that cycle, the edge cycle, ``time_now`` and the 32-bit tick accumulator ``phase`` are cleared and ``seconds`` adds one. In every other cycle ``phase`` adds ``tick_increment``, which is the ``TICK_INCREMENT`` register of ``config_regs``, and each carry out of bit 31 adds one to ``time_now``. A carry in the edge cycle is lost, because the edge wins. The mean tick is 2^32 / ``tick_increment`` core cycles, which gives 128 ns at both grades with the increments of the interface document (Caisson-ESR interface, section Local time). Without ``pps``, ``time_now`` saturates at 0x7FFFFF after 2^23 ticks (1.074 s at 128 ns), so a lost pulse cannot wrap the time back into an earlier receive window. ``seconds`` wraps at 2^32. A ``pps`` already high when reset ends is not counted.
 
 Test access port
 ----------------
@@ -132,7 +132,9 @@ Each collar has three stages. The operation stage registers the broadcast operat
 Verification
 ------------
 
-``make unit-control`` runs the unit testbench (``tests/unit/control_tb.sv``) in Verilator and in the simulator named by ``SIM_RUN``, with the kit's SRAM models, and then once more with two stuck-at-1 cells planted during the run that must pass, where it has to report FAIL. It checks every register's reset value, write, read-only and clear behaviour, a cut-short write, a transaction started during reset, table writes and reads of all six tables against an owner model (the buffer-pointer table through the real wrapper), busy and a second start while busy, TIME and SECONDS with ``pps``, a staging-buffer read at t + 2, IDCODE, instruction capture, BYPASS for 0xF and an unknown code, a refused start with the ports out of reset, the clock gate and clock mux on their kit cells, a passing run with a ``trst_n`` in its middle, its length and its BIST accesses on each port, a run with faults in macros 1 and 6 that reports macro 1 at address 300, and a start refused by a pending table access.
+``make unit-control`` runs the unit testbench (``tests/unit/control_tb.sv``) in Verilator and in the simulator named by ``SIM_RUN``, with the kit's SRAM models, and then once more with two stuck-at-1 cells planted during the run that must pass, where it has to report FAIL. The file holds two tops, ``control_tb`` and ``timebase_saturation_tb``, and both run in both simulators. ``control_tb`` checks every register's reset value, write, read-only and clear behaviour (``TICK_INCREMENT`` and its output to ``timebase`` among them), a cut-short write, a transaction started during reset, table writes and reads of all six tables against an owner model (the buffer-pointer table through the real wrapper), busy and a second start while busy, TIME and SECONDS with ``pps``, ``time_now`` against a cycle-by-cycle reference of the time base in every cycle of the run, a ``pps`` edge in a cycle that carries, a staging-buffer read at t + 2, ID, IDCODE, instruction capture, BYPASS for 0xF and an unknown code, a refused start with the ports out of reset, the clock gate and clock mux on their kit cells, a passing run with a ``trst_n`` in its middle, its length and its BIST accesses on each port, a run with faults in macros 1 and 6 that reports macro 1 at address 300, and a start refused by a pending table access.
+
+``timebase_saturation_tb`` drives a ``timebase`` of its own with an increment of 0xFFFFFFFF, which ticks in every cycle but the first after reset. It checks ``time_now`` against the same reference in every cycle, that it reaches 0x7FFFFF after exactly 8,388,608 cycles and stays there for 1,000 more, and that a ``pps`` edge then restarts it. The check is a top of its own because a cycle of ``control_tb`` costs about a hundred times more. It takes 10 s in Verilator and 41 s in the simulator.
 
 .. list-table:: Trial synthesis of each unit alone, slow corner, 8.511 ns (``tck`` 50 ns)
    :header-rows: 1
@@ -174,4 +176,4 @@ Verification
      - 74
      - 2.92
 
-These slacks are estimates from synthesis alone. The unit testbench does not check the saturation of the 32-bit counters and of ``time_now``, nor ``lockup_latch``, whose kit model Verilator cannot run because the delayed reset of its timing check is never driven there.
+These slacks are estimates from synthesis alone, taken on release 1.3's RTL. They were not taken again for release 1.4, whose ``timebase`` has 28 registers more (the 32-bit accumulator in place of the 4-bit prescaler) and whose ``config_regs`` has 32 more (``TICK_INCREMENT``). The unit testbench does not check the saturation of the 32-bit counters, nor ``lockup_latch``, whose kit model Verilator cannot run because the delayed reset of its timing check is never driven there.

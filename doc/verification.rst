@@ -14,7 +14,7 @@ Testbench
    * - ``tb/caisson_pins.sv``
      - pin interfaces, the RMII reference clocks (20 ns, each with its own phase, able to stop) and TCK (50 ns)
    * - ``model/reference_model.sv``
-     - reference model: frames, events, history records, counters, expected completions
+     - reference model: frames, events, history records, counters, expected completions, local time
    * - ``tb/caisson_tb_pkg.sv``
      - frame builder with CRC-32, random source, host scoreboard (record parser, buffer rings, completion ring)
    * - ``tb/caisson_bfm_pkg.sv``
@@ -24,7 +24,7 @@ Testbench
    * - ``tb/caisson_test_pkg.sv``
      - register and table access, run start and end, the twelve runs
    * - ``tb/caisson_tb.sv``
-     - top: ``dut``, core clock from ``+period_ns``, model clock, watchdog
+     - top: ``dut``, core clock from ``+period_ns`` with a count of its rising edges, model clock, watchdog
    * - ``tb/sram_2p_512x32_model.sv``
      - model of the two-port macro ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (both staging buffers): the kit's core model, connected as the kit's file connects it, with a stuck cell that the bench can switch on. With the cell off its outputs are the core model's.
    * - ``tb/caisson_fault_pkg.svh``
@@ -32,7 +32,7 @@ Testbench
 
 The core clock period comes from ``+period_ns`` (8.511 ns by default). ``rst_n`` is low from time 0 and no output is judged until two core cycles after it has been asserted or six after it is released. The testbench uses no DPI, writes no file and reaches into no instance of the chip. It puts a fault into a memory only through its own model of the two-port macro, which reads the fault from ``caisson_fault_pkg``. That model stands in for the kit's file of the macro in ``tb.mk`` and in the four-state runs, and is the first of the bench's files in ``design.json``, so that the sign-off's bench takes it in place of the kit's. The gate-level activity run of ``tools/checks.mk`` keeps the kit's file, so the model is kept out of ``BENCH_FILES``.
 
-Every run starts the same way: ``rst_n``, ``trst_n``, ID, CONTROL and STATUS read back, a ``pps`` pulse, the completion ring at 0x40000000, and for each stream used its schedule entries, a cleared history record, zeroed counters and a buffer ring of four slots at block 0x10000 + 8 * stream. Every run ends the same way: traffic drained, ``LATENCY_A`` and ``LATENCY_B`` at 11 or less, ``QUEUE`` at level 0 with its highest level at 16 or less, the counters of every stream used, ``UNTAGGED_A/B`` and ``OVERFLOW_A/B`` read and compared with the model, and the buffer-pointer entry of every stream used read and compared with the ring that the host scoreboard followed.
+Every run starts the same way: ``rst_n``, ``trst_n``, ID, CONTROL and STATUS read back, the grade's ``TICK_INCREMENT`` written (0x11057262 at 8.511 ns, 0x10000000 at 8.000 ns, from the period rounded to 0.1 MHz), a ``pps`` pulse, the completion ring at 0x40000000, and for each stream used its schedule entries, a cleared history record, zeroed counters and a buffer ring of four slots at block 0x10000 + 8 * stream. Every run ends the same way: traffic drained, ``LATENCY_A`` and ``LATENCY_B`` at 11 or less, ``QUEUE`` at level 0 with its highest level at 16 or less, the counters of every stream used, ``UNTAGGED_A/B`` and ``OVERFLOW_A/B`` read and compared with the model, and the buffer-pointer entry of every stream used read and compared with the ring that the host scoreboard followed.
 
 Reference model
 ---------------
@@ -63,7 +63,7 @@ Events are placed in time from the pins, and the chip acts on them some cycles l
    * - ``rst_n`` low
      - 0 to 2 core cycles
 
-The arrival time is checked against the ``TIME`` ticks that the first word's window spans, counted from the last ``pps`` edge (0 to 4 core cycles after it) or from the release of ``rst_n``.
+The model counts ``TIME`` as the interface defines it (Caisson-ESR interface, section Local time), in the cycles that the top counts. The origin is the ``pps`` edge cycle, two cycles after the one in which the pin rises, or the first or second cycle after the one in which ``rst_n`` is released. A ``TICK_INCREMENT`` write is added from the fourth cycle after the cycle of its 40th ``spi_sclk`` edge. The bench starts each such write, and each read of ``TIME`` that it checks, so that the edge which counts comes half a core cycle after a core edge, and its cycle is known without a race. Where a cycle is known only within a range, the model gives the lowest and highest count over every choice. The arrival time is checked against that range over the cycles in which the chip can stamp the frame, from the cycle in which the first word's last dibit is taken to three cycles past the word's window.
 
 Where the interface leaves the order free, every order is accepted: records of the two ports interleave freely, copies of one number whose lookups fall within each other's window may be delivered by either port, the two frames of a stream accepted at the same time may take its ring slots in either order, and a table access is atomic before or after any event of its entry within its window. A counter read during traffic must lie between the counts before and after its window. Reads are not accepted on their own; they kill every branch that does not predict them.
 
@@ -86,8 +86,8 @@ Runs
      - Checks beyond the model
      - Covers
    * - ``workload``
-     - Both ports at line rate with 64-byte frames, one every 336 reference cycles (789.6 core cycles), copies of every frame on both networks over eight streams. B starts three frames behind A, then five frames of an A-only stream put A two frames behind B. About 3% of the copies carry a bit error on one network. One stream wraps.
-     - ``FIGURE frame_cycles`` at 790 or less, ``FIGURE accept_latency_cycles`` at 11 or less
+     - Both ports at line rate with 64-byte frames, one every 336 reference cycles (789.6 core cycles at 8.511 ns), copies of every frame on both networks over eight streams. B starts three frames behind A, then five frames of an A-only stream put A two frames behind B. About 3% of the copies carry a bit error on one network. One stream wraps.
+     - frame spacing within the line-rate bound in time (section Figures), ``FIGURE accept_latency_cycles`` at 11 or less
      - throughput, decision latency, power activity
    * - ``first_wrap_restart``
      - A cleared record meeting 40000, a wrap from 65533 to 2 with B two frames behind, a sender restart dropped as late until the record is cleared over SPI, and on one network a repeat, a late number and an out-of-order number inside the window. Two records cleared with a stale top and bitmap (505 with 0xAAAA5555, 1000 with all ones) then meet 500 and 501, 1003 and 1001.
@@ -99,7 +99,7 @@ Runs
      - R4
    * - ``reset_port_a``, ``reset_port_b``
      - Redundant traffic with the reset port leading. Soft reset while its copy is tentative and the other port holds, frames during the reset, a frame whose preamble starts 1 ns after the latest release (seven core cycles after the 40th ``spi_sclk`` edge), a soft reset while the port holds a copy, and a release in the middle of one of its frames.
-     - STATUS bits of the reset port, the first frame after the release received
+     - STATUS bits of the reset port, ``TICK_INCREMENT`` kept while one port is in reset, the first frame after the release received
      - R5, resets alone, access after each reset
    * - ``clock_stop``
      - On each network in turn the reference clock stops for 6 us at byte 40 of a tentative copy, the other network's copy held
@@ -107,7 +107,7 @@ Runs
      - R5
    * - ``reset_chip``
      - ``trst_n`` pulsed in mid-traffic, then IDCODE read with its first TCK edge at the third rising edge after ``trst_n`` rises. ``tms`` is 0 and then 1 at the two edges before it, which the TAP must ignore. ``rst_n`` in mid-frame with an SPI write that starts while it is low. A second ``rst_n`` followed by an SPI read that starts in the fourth core cycle after its release.
-     - CONTROL, TAG and COMPLETION_SIZE at reset values, the ignored write, counters kept, completion index restarting at 0
+     - CONTROL, TAG, ``TICK_INCREMENT`` and COMPLETION_SIZE at reset values, the ignored write, counters kept, completion index restarting at 0
      - resets alone, access after each reset
    * - ``max_frames``
      - 1518-byte frames on both networks with B 3 us behind (held copies of a full frame), a 1522-byte frame with its expected length, a 1530-byte frame, B 3 us ahead
@@ -118,8 +118,8 @@ Runs
      - refused frames without a completion, ``OVERFLOW_A``, status 3, padding of a record cut by a reset, every record delivered to a host that waits for ``host_valid``, ``QUEUE`` highest level
      - R1, S3, overflow
    * - ``spi_traffic``
-     - RMII pins on both networks that hold each value only from 10 ns after a rising edge of the reference clock (the PHY's latest clock-to-output) to 2 ns after the next (its least hold) and carry the inverted values in between, with a high time of 7 ns (35%). Counter reads, a counter clear, a schedule change, a new schedule entry and a buffer ring change during line-rate traffic. Then an expected length, ``rx_er``, three trailing dibits, frames of 22, 65, 66, 67 and 69 bytes into a ring of 256 slots wrapping from slot 254, runts of 0, 1 and 17 bytes, a carrier without a delimiter, saturated counters, a foreign EtherType, a foreign high byte, a 16-byte frame, an unscheduled stream, a receive window that wraps through the second, and a new TAG.
-     - register reset values, unused address, a write cut short, ``COMPLETION_BASE`` bits 3:0, ``TIME``, ``SECONDS``, ``LATENCY_A/B`` clear, ``QUEUE`` clear
+     - RMII pins on both networks that hold each value only from 10 ns after a rising edge of the reference clock (the PHY's latest clock-to-output) to 2 ns after the next (its least hold) and carry the inverted values in between, with a high time of 7 ns (35%). Counter reads, a counter clear, a schedule change, a new schedule entry and a buffer ring change during line-rate traffic. Then an expected length, ``rx_er``, three trailing dibits, frames of 22, 65, 66, 67 and 69 bytes into a ring of 256 slots wrapping from slot 254, runts of 0, 1 and 17 bytes, a carrier without a delimiter, saturated counters, a foreign EtherType, a foreign high byte, a 16-byte frame, an unscheduled stream, a receive window that wraps through the second, four frames against a window of ticks 400 to 600 (51.2 us to 76.8 us at 128 ns) whose first words enter the core 49, 53, 75 and 79 us after a ``pps``, on alternate networks, and a new TAG.
+     - register reset values, unused address, a write cut short, ``COMPLETION_BASE`` bits 3:0, ``TIME`` against the model's count (section Release 1.4), ``TICK_INCREMENT`` read back after each write and after a ``pps``, the two middle frames inside the 128 ns window and the outer two outside, ``SECONDS``, ``LATENCY_A/B`` clear, ``QUEUE`` clear
      - tables and registers, the sampling edge of the RMII receivers
    * - ``mbist``
      - IDCODE with its first TCK edge at the third after ``trst_n`` rises, scans through Pause-DR, Pause-IR and Exit2, scans with no bit shifted, BYPASS, an unused instruction, five TMS-high cycles, an MBIST start refused with port A running, an Update-DR with nothing shifted, starts on table 6 and 7, then MBIST starts swept in 4 ns steps against a CONTROL write of 0 until one is taken, a CONTROL write during the run, ``trst_n`` pulsed during the run with IDCODE after it. Then a run with a stuck cell in staging buffer B (bit 13 of word 0x16D reads 1 on either port), starts against a history write (``TABLE_CONTROL``) at the offset where the CONTROL sweep's start was first taken and at the five offsets before it, a history read during a run, then tables reloaded and traffic
@@ -198,7 +198,7 @@ These checks run throughout every run, except where a run is named, and fail the
 Figures
 -------
 
-``frame_cycles`` is taken in the ``workload`` run. For each port, the frames that the port received and delivered itself form runs of consecutive frames, and the figure is the least-squares slope of their completion times in core cycles against their frame numbers, with one intercept per run. The worse port is printed. A completion can wait for a record of the other channel, and the slope keeps that wait at the ends of a run out of the figure. ``accept_latency_cycles`` is the larger of ``LATENCY_A`` and ``LATENCY_B`` at the end of the run.
+``frame_cycles`` is taken in the ``workload`` run. For each port, the frames that the port received and delivered itself form runs of consecutive frames, and the spacing is the least-squares slope of their completion times in core cycles against their frame numbers, with one intercept per run. The worse port's spacing, times the core period, must be at most 6,723.7 ns, which is the line rate of 790 cycles at 8.511 ns and 840.46 cycles at 8.000 ns. The figure is that spacing rounded to whole cycles. A completion can wait for a record of the other channel, and the slope keeps that wait at the ends of a run out of the figure. ``accept_latency_cycles`` is the larger of ``LATENCY_A`` and ``LATENCY_B`` at the end of the run.
 
 What the pins do not show
 -------------------------
@@ -207,6 +207,7 @@ Some rules are checked only indirectly, or not at all, from the pins:
 
 * The decision latency is seen only as the largest value in the ``LATENCY`` registers, which the chip itself measures. The assertion in ``rx_frame`` checks every frame.
 * Which frame was tentative and which held, and in which cycle two lookups met, cannot be seen. The bench brings events within a few cycles of each other and sweeps their offset, and the model accepts every order inside the windows above. The protocol models and the unit testbench cover the exact cycles.
+* ``TIME`` saturates at 0x7FFFFF only after 2^23 ticks, 1.074 s at 128 ns, which no run reaches. The control unit's testbench checks the saturation and the restart on ``pps`` (Control and test units, section Verification).
 * The idle cycles around each ``BIST_EN`` change (R6) are checked by the assertion in each SRAM wrapper, not here.
 * A failing MBIST run cannot be made from the pins. The bench's model of the two-port macro holds a stuck cell that ``mbist`` switches on in staging buffer B. The other macros are the kit's models, so a failure is seen for macro 1 alone, and which of several failing macros the status names is not checked.
 * Staging-buffer words that a failed frame never sends, and the exact word at which a frame overflows, are not visible. The bench checks only the bytes sent.
@@ -498,3 +499,59 @@ Two of release 1.2's new survivors now have tests in the control unit's testbenc
 The locked bench was also run at the 125 MHz grade's period (``make check-bench-125``, 8.000 ns, each run with the sign-off's seed). Eleven runs pass. The workload run ends in ``BENCH FAIL`` on one miss, ``frame_cycles 840.2 above the goal of 790``: its completions come at line rate, which at 8.000 ns is one minimum frame every 840 core cycles, while the bench holds them to 790, the line rate at 8.511 ns. The check takes that miss alone, and only while the spacing stays within the bench's bound in time, 790 cycles at 8.511 ns or 6,723.7 ns a frame (measured 6,721.6 ns, accept latency 8 cycles). Its failing case raises the spacing to 845 cycles and fails.
 
 The test leg changes ``caisson_core`` alone. ``make speed-equivalence`` proves ``caisson_core`` equal to its release 1.2 form register by register, with every input free, ``test_mode`` included, and the clock gates read as load enables: EQUIVALENT, none undecided, in 12 seconds. With the test input of the leg inverted in a copy of the RTL, the same proof ends NOT-EQUIVALENT.
+
+Release 1.4
+-----------
+
+Release 1.4 replaces the 16-cycle prescaler of ``TIME`` with a tick accumulator fed by the new register ``TICK_INCREMENT`` (Caisson-ESR interface, section Local time), and changes ``ID`` to 0xCA150002 and IDCODE to 0x2CA15001. The bench and the reference model change with it, and the rest of the bench is release 1.3's. Every run writes its grade's increment before its first ``pps``, and the model counts ``TIME`` exactly (section Reference model). The sign-off runs the bench on the RTL of the patch at 8.511 ns in the 117.5 MHz grade's ECO configuration and at 8.000 ns in the 125 MHz grade's.
+
+.. list-table:: New checks of release 1.4
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Check
+   * - every run
+     - ``ID`` 0xCA150002 after ``rst_n``, and arrival times against the model's ``TIME`` in 128 ns ticks at both periods
+   * - ``workload``
+     - frame spacing judged in time (section Figures), where release 1.3's bench held it to 790 cycles at any period
+   * - ``spi_traffic``
+     - ``TIME`` read in chosen cycles against the model's exact count: at 0x10000000 in the last cycle before a tick and the first after one, and then after a ``pps`` edge in a cycle that carries at 0x10000000, 0xF0000001 and 0x11057262, after a write of 0xF0000001 added in the cycle in which the accumulator holds half a tick, at 0x11057262 20 us later, and at 0, where ``TIME`` holds and stays 0 after a ``pps``. The reads after each ``pps`` edge, after the write and 20 us later are made twice, once with the accumulator under a quarter of a tick and once over three quarters, so that a quarter of a tick lost or gained shows. Frames against a receive window of 128 ns ticks (section Runs).
+   * - ``reset_port_a``, ``reset_port_b``
+     - ``TICK_INCREMENT`` kept while one port is in soft reset
+   * - ``reset_chip``
+     - ``TICK_INCREMENT`` back at 0x10000000 after ``rst_n``, IDCODE 0x2CA15001 at the first access after ``trst_n``
+   * - ``mbist``
+     - IDCODE 0x2CA15001
+
+The saturation of ``TIME`` at 0x7FFFFF is checked in the control unit's testbench, in a top of its own (Control and test units, section Verification). Each new check was seen to fail on a copy of the RTL or the bench with a planted fault. The check of ``TICK_INCREMENT`` through a soft reset, for example, fails at 8.511 ns on a copy of ``config_regs`` that reloads the reset value while one port is in reset.
+
+All twelve runs pass at both periods. The workload prints ``frame_cycles`` 790 at 8.511 ns and 840 at 8.000 ns, where its spacing is 840.19 cycles, 6,721.5 ns a frame. Coverage and mutants were measured by the sign-off's checks at 8.511 ns on the RTL of the patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Release 1.3
+     - Release 1.4
+     - Limit
+   * - RTL lines
+     - 99.28 % (1936 of 1950)
+     - 99.13 % (1939 of 1956)
+     - 90 %
+   * - RTL branches
+     - 98.46 % (829 of 842)
+     - 98.35 % (832 of 846)
+     - 90 %
+   * - mutants, all modules
+     - 26 of 30 (86.7 %, 1 proved equivalent)
+     - 26 of 30 (86.7 %)
+     - 85 %
+   * - mutants, control logic
+     - 16 of 20 (80 %, 1 proved equivalent)
+     - 16 of 20 (80 %)
+     - 70 %
+
+The survivors are those of release 1.3, 8, 13, 22, 26, 90, 95, 102 and 107, with the reasons above. Survivors 8 and 107 are still caught by the control unit's testbench.
+
+The own check ``check-bench-125``, which ran release 1.3's bench at 8.000 ns and let the workload miss only its bound of 790 cycles, is not run on release 1.4. The 125 MHz grade's ECO configuration runs the bench at 8.000 ns in its own sign-off, and the bench passes there.

@@ -188,6 +188,123 @@ package caisson_model_pkg;
     return value == 8'hFF ? value : value + 8'h1;
   endfunction
 
+  // local time
+  localparam bit [31:0] TICK_INCREMENT_RESET = 32'h10000000;
+  localparam int TIME_LIMIT = 'h7FFFFF;
+
+  // TIME counts the carries out of a 32-bit accumulator that adds TICK_INCREMENT in every core
+  // cycle. Cycles are numbered by the bench's count of core_clk rising edges, cycle c running from
+  // edge c to edge c + 1. The origin is the pps edge cycle, in which TIME and the accumulator are
+  // cleared, and TIME in cycle c is floor(S / 2^32) for S the sum of the increments added in
+  // cycles origin + 1 to c - 1, stopped at TIME_LIMIT. Where the bench knows a cycle only within
+  // a few, it gives the earliest and the latest, and every choice is counted.
+  class local_time;
+    longint origin_early;
+    longint origin_late;
+    longint from_early[$];
+    longint from_late[$];
+    bit [31:0] increment[$];
+
+    function new();
+      reset(0, 0);
+    endfunction
+
+    function void reset(longint early, longint late);
+      origin_early = early;
+      origin_late = late;
+      from_early = '{-1};
+      from_late = '{-1};
+      increment = '{TICK_INCREMENT_RESET};
+    endfunction
+
+    // pps: increments written before the edge stay, the last of them from the start
+    function void restart(longint early, longint late);
+      while (increment.size() > 1 && from_late[1] <= early) begin
+        from_early.delete(0);
+        from_late.delete(0);
+        increment.delete(0);
+      end
+      from_early[0] = -1;
+      from_late[0] = -1;
+      origin_early = early;
+      origin_late = late;
+    endfunction
+
+    // a write added from a cycle in early..late
+    function void write(longint early, longint late, bit [31:0] value);
+      from_early.push_back(early);
+      from_late.push_back(late);
+      increment.push_back(value);
+    endfunction
+
+    function bit [31:0] current();
+      return increment[increment.size() - 1];
+    endfunction
+
+    function longint origin();
+      return origin_late;
+    endfunction
+
+    // the sum for one choice of origin and write cycles
+    function longint unsigned sum_with(longint cycle, longint origin_cycle, longint from[$]);
+      longint unsigned sum = 0;
+      longint start = origin_cycle + 1;
+      for (int i = 0; i < increment.size(); i++) begin
+        longint first = i == 0 ? start : (from[i] > start ? from[i] : start);
+        longint last = i + 1 < increment.size() ? from[i + 1] - 1 : cycle - 1;
+        if (last >= cycle) last = cycle - 1;
+        if (last >= first) sum += longint'(increment[i]) * (last - first + 1);
+        if (first > start) start = first;
+      end
+      return sum;
+    endfunction
+
+    function int count_with(longint cycle, longint origin_cycle, longint from[$]);
+      longint unsigned ticks = sum_with(cycle, origin_cycle, from) >> 32;
+      return ticks > TIME_LIMIT ? TIME_LIMIT : int'(ticks);
+    endfunction
+
+    // the accumulator in a cycle, with the earliest choices
+    function bit [31:0] phase(longint cycle);
+      return 32'(sum_with(cycle, origin_early, from_early));
+    endfunction
+
+    // the lowest and highest TIME in a cycle from cycle_early to cycle_late
+    function void range(longint cycle_early, longint cycle_late, output int low, output int high);
+      int uncertain[$];
+      low = TIME_LIMIT;
+      high = 0;
+      for (int i = 1; i < increment.size(); i++) if (from_early[i] != from_late[i]) uncertain.push_back(i);
+      for (int choice = 0; choice < (1 << (uncertain.size() + 2)); choice++) begin
+        longint from[$];
+        longint cycle;
+        longint origin_cycle;
+        int value;
+        from = from_early;
+        cycle = choice[0] ? cycle_late : cycle_early;
+        origin_cycle = choice[1] ? origin_late : origin_early;
+        foreach (uncertain[k]) if (choice[k + 2]) from[uncertain[k]] = from_late[uncertain[k]];
+        value = count_with(cycle, origin_cycle, from);
+        if (value < low) low = value;
+        if (value > high) high = value;
+      end
+    endfunction
+
+    function int exact(longint cycle);
+      int low;
+      int high;
+      range(cycle, cycle, low, high);
+      return low;
+    endfunction
+
+    // the first cycle from the given one whose add carries into TIME
+    function longint next_carry(longint cycle);
+      for (longint c = cycle; c < cycle + 100000; c++)
+        if (exact(c + 1) > exact(c)) return c;
+      return -1;
+    endfunction
+  endclass
+
   class tt_frame;
     int id;
     int port;
@@ -443,10 +560,12 @@ package caisson_model_pkg;
     int branch_peak;
     realtime processed_until;
     bit verbose;
+    local_time clock;
 
     function new();
       branch_state first = new();
       branches.push_back(first);
+      clock = new();
       serial = '{0, 0, 0, 0};
       errors = 0;
       epoch = 0;

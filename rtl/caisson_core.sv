@@ -130,12 +130,14 @@ module caisson_core #(
   // local time
   logic [22:0] time_now;
   logic [31:0] seconds;
+  logic [31:0] tick_increment;
 
   timebase u_timebase (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .scan_en  (scan_en),
     .pps      (pps),
+    .tick_increment (tick_increment),
     .time_now (time_now),
     .seconds  (seconds)
   );
@@ -255,6 +257,7 @@ module caisson_core #(
     .latency_b               (latency_b),
     .time_now                (time_now),
     .seconds                 (seconds),
+    .tick_increment          (tick_increment),
     .queue_level             (queue_level),
     .mbist_running           (mbist_running),
     .mbist_done              (mbist_done),

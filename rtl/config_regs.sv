@@ -46,6 +46,7 @@ module config_regs (
   input  logic [3:0]  latency_b,
   input  logic [22:0] time_now,
   input  logic [31:0] seconds,
+  output logic [31:0] tick_increment,
   input  logic [7:0]  queue_level,
   input  logic        mbist_running,
   input  logic        mbist_done,
@@ -74,8 +75,9 @@ module config_regs (
   localparam logic [6:0] TIME            = 7'h10;
   localparam logic [6:0] SECONDS         = 7'h11;
   localparam logic [6:0] QUEUE           = 7'h12;
+  localparam logic [6:0] TICK_INCREMENT  = 7'h13;
 
-  localparam logic [31:0] ID_VALUE = 32'hCA150001;
+  localparam logic [31:0] ID_VALUE = 32'hCA150002;
   localparam int          TABLES   = 6;
 
   logic [27:0] completion_base_high;
@@ -173,6 +175,15 @@ module config_regs (
       if (write_to(COMPLETION_SIZE)) begin
         completion_size <= reg_write_data[3:0];
       end
+    end
+  end
+
+  // Tick increment, on the free clock with a load enable like the tag and for the same reason.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_increment <= 32'h10000000;
+    end else if (write_to(TICK_INCREMENT)) begin
+      tick_increment <= reg_write_data;
     end
   end
 
@@ -422,6 +433,7 @@ module config_regs (
       TIME:            read_value = {9'd0, time_now};
       SECONDS:         read_value = seconds;
       QUEUE:           read_value = {16'd0, queue_high, queue_level};
+      TICK_INCREMENT:  read_value = tick_increment;
       default:         read_value = 32'd0;
     endcase
   end

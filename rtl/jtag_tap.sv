@@ -35,7 +35,7 @@ module jtag_tap (
   localparam logic [3:0]  IDCODE       = 4'h1;
   localparam logic [3:0]  MBIST_START  = 4'h8;
   localparam logic [3:0]  MBIST_STATUS = 4'h9;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1CA15001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2CA15001;
 
   state_t      state;
   state_t      next_state;

@@ -3,6 +3,7 @@ module timebase (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        pps,
+  input  logic [31:0] tick_increment,
   output logic [22:0] time_now,
   output logic [31:0] seconds
 );
@@ -11,7 +12,9 @@ module timebase (
   logic       pps_previous;
   logic [1:0] settle;
   logic       pps_edge;
-  logic [3:0] prescale;
+  logic [31:0] phase;
+  logic        carry;
+  logic [31:0] phase_next;
   logic       time_enable;
   logic       time_clk;
   logic       seconds_clk;
@@ -38,19 +41,25 @@ module timebase (
 
   assign pps_edge = (settle == 2'd3) && pps_synced && !pps_previous;
 
+  // tick accumulator
+  assign {carry, phase_next} = {1'b0, phase} + {1'b0, tick_increment};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prescale <= 4'd0;
+      phase <= 32'd0;
     end else if (pps_edge) begin
-      prescale <= 4'd0;
+      phase <= 32'd0;
     end else begin
-      prescale <= prescale + 4'd1;
+      phase <= phase_next;
     end
   end
 
-  // ticks of 16 cycles, held at the top if pps stops. The gate opens on every tick and the
-  // saturation compare stays inside, because it is too wide for a gate enable.
-  assign time_enable = pps_edge || prescale == 4'd15;
+  // A tick is each carry of the accumulator, held at the top if pps stops. The gate opens on
+  // every tick and the saturation compare stays inside, because it is too wide for a gate enable.
+  // The carry itself is deeper than a gate enable should be. It is taken unregistered all the
+  // same, because a register would move every tick one cycle from release 1.3's, and the add
+  // fits in a quarter of the period.
+  assign time_enable = pps_edge || carry;
 
   clock_gate u_time_gate (
     .clk         (clk),

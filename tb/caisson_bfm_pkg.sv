@@ -148,6 +148,8 @@ package caisson_bfm_pkg;
     realtime t_command;
     realtime t_last_edge;
     realtime t_done;
+    longint command_cycle;
+    longint last_edge_cycle;
     int unknown_bits = 0;
 
     function new(virtual spi_pins pins);
@@ -169,8 +171,12 @@ package caisson_bfm_pkg;
           read_data[i] = pins.miso === 1'b1;
           if (!write && pins.miso !== 1'b0 && pins.miso !== 1'b1) unknown_bits++;
         end
-        if (i == 32) t_command = $realtime;
+        if (i == 32) begin
+          t_command = $realtime;
+          command_cycle = core_edges;
+        end
         t_last_edge = $realtime;
+        last_edge_cycle = core_edges;
         #(half_period);
         pins.sclk = 0;
       end

@@ -76,6 +76,7 @@ module caisson_tb;
     core_period = period_ns;
     forever begin
       #(core_period / 2);
+      if (!host.core_clk) core_edges++;
       host.core_clk = ~host.core_clk;
     end
   end

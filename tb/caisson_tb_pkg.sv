@@ -19,9 +19,10 @@ package caisson_tb_pkg;
   localparam bit [6:0] REG_TIME = 7'h10;
   localparam bit [6:0] REG_SECONDS = 7'h11;
   localparam bit [6:0] REG_QUEUE = 7'h12;
+  localparam bit [6:0] REG_TICK_INCREMENT = 7'h13;
 
-  localparam bit [31:0] CHIP_ID = 32'hCA150001;
-  localparam bit [31:0] JTAG_IDCODE = 32'h1CA15001;
+  localparam bit [31:0] CHIP_ID = 32'hCA150002;
+  localparam bit [31:0] JTAG_IDCODE = 32'h2CA15001;
 
   // TAP instructions
   localparam bit [3:0] IR_IDCODE = 4'h1;
@@ -64,16 +65,28 @@ package caisson_tb_pkg;
     endfunction
   endclass
 
-  // local time origin, set by pps and rst_n
-  realtime origin_min = 0;
-  realtime origin_max = 0;
   realtime core_period = 8.511;
+  reference_model model;
 
+  // rising edges of core_clk so far, counted just before each edge: cycle c runs from edge c
+  longint core_edges = 0;
+
+  // TICK_INCREMENT for ticks of 128 ns at the core clock's nominal frequency, to 0.1 MHz
+  function automatic bit [31:0] grade_increment(realtime period);
+    real megahertz = $floor(10000.0 / period + 0.5) / 10.0;
+    return 32'($floor(4294967296.0 * 1000.0 / (128.0 * megahertz) + 0.5));
+  endfunction
+
+  // The first word's last dibit is taken at t_word0, in the current cycle. The chip stamps the
+  // frame 19 to 21 cycles later, up to three cycles beyond WORD_WINDOW, which release 1.3's bench
+  // allowed through the slack of a pps origin known only to a few cycles.
   function automatic void arrival_range(tt_frame frame, realtime t_word0);
-    realtime tick = 16.0 * core_period;
-    frame.arrival_low = int'($floor((t_word0 - origin_max - core_period) / tick));
-    frame.arrival_high = int'($floor((t_word0 + WORD_WINDOW - origin_min) / tick));
-    if (frame.arrival_low < 0) frame.arrival_low = 0;
+    int low;
+    int high;
+    longint latest = core_edges + longint'($ceil(WORD_WINDOW / core_period)) + 3;
+    model.clock.range(core_edges, latest, low, high);
+    frame.arrival_low = low;
+    frame.arrival_high = high;
   endfunction
 
   function automatic tt_frame make_frame(int stream, int seq, int length, random_source random,
@@ -368,7 +381,6 @@ package caisson_tb_pkg;
     endfunction
   endclass
 
-  reference_model model;
   host_scoreboard scoreboard;
 
 endpackage

@@ -19,6 +19,8 @@ package caisson_test_pkg;
     realtime watchdog_ns = 5.0e6;
     realtime t_reset_release = 0;
     bit [1:0] control_value = 2'b11;
+    realtime t_pps = 0;
+    int pps_count = 0;
     bit traffic_on = 0;
     bit data_low_known = 0;
     bit data_high_known = 0;
@@ -75,12 +77,17 @@ package caisson_test_pkg;
       network_b.start(period_b, phase_b);
     endtask
 
-    task pulse_pps();
-      @(posedge host.core_clk);
+    // The pin rises 2 ns after a core_clk edge, and its edge cycle is two cycles on. A given edge
+    // cycle is met where it is still ahead.
+    task pulse_pps(longint edge_cycle = 0);
+      do @(posedge host.core_clk); while (core_edges + 2 < edge_cycle);
       #(2.0);
       host.pps = 1;
-      origin_min = $realtime;
-      origin_max = $realtime + 4 * core_period;
+      if (edge_cycle > 0 && core_edges + 2 != edge_cycle)
+        bench_miss($sformatf("bench: pps edge in cycle %0d, planned for %0d", core_edges + 2, edge_cycle));
+      model.clock.restart(core_edges + 2, core_edges + 2);
+      t_pps = $realtime;
+      pps_count++;
       #(200.0);
       host.pps = 0;
     endtask
@@ -97,8 +104,7 @@ package caisson_test_pkg;
       #(core_period / 3);
       host.rst_n = 1;
       t_reset_release = $realtime;
-      origin_min = $realtime;
-      origin_max = $realtime + 5 * core_period;
+      model.clock.reset(core_edges + 1, core_edges + 2);
       control_value = 2'b11;
       data_low_known = 0;
       data_high_known = 0;
@@ -131,6 +137,56 @@ package caisson_test_pkg;
       reg_read(address, value);
       if ((value & mask) !== (expected & mask))
         bench_miss($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+    endtask
+
+    // Waits until the next transaction can start so that its rising spi_sclk edge edge_offset
+    // after spi_cs_n falls comes half a core cycle after a core_clk edge, in the given cycle or the
+    // first one that can still be met. The edge's cycle is then known without a race.
+    task spi_align(realtime edge_offset, longint cycle = 0);
+      longint target;
+      realtime delay;
+      if ($realtime < spi.last_deselect + spi.deselect_time) #(spi.last_deselect + spi.deselect_time - $realtime);
+      do @(posedge host.core_clk);
+      while (core_edges + longint'($ceil(edge_offset / core_period)) + 2 < cycle);
+      target = core_edges + longint'($ceil(edge_offset / core_period)) + 1;
+      if (cycle > target) target = cycle;
+      delay = (target - core_edges) * core_period + core_period / 2 - edge_offset;
+      #(delay);
+    endtask
+
+    function realtime command_edge();
+      return 15 * spi.half_period;
+    endfunction
+
+    function realtime last_edge();
+      return 79 * spi.half_period;
+    endfunction
+
+    // TIME read in the given cycle (the cycle after the command byte is taken) or the first
+    // after it, against the model's count
+    task time_expect(string what, longint cycle = 0, output int value);
+      bit [31:0] data;
+      int low;
+      int high;
+      spi_align(command_edge(), cycle - 3);
+      reg_read(REG_TIME, data);
+      value = data[22:0];
+      if (cycle > 0 && spi.command_cycle + 3 != cycle)
+        bench_miss($sformatf("bench: TIME read in cycle %0d, planned for %0d", spi.command_cycle + 3, cycle));
+      model.clock.range(spi.command_cycle + 3, spi.command_cycle + 3, low, high);
+      if (data[31:23] != 0 || value < low || value > high)
+        bench_miss($sformatf("%s: TIME reads %h in cycle %0d (%0d after the origin), count %0d..%0d at increment %h",
+                             what, data, spi.command_cycle + 3, spi.command_cycle + 3 - model.clock.origin(),
+                             low, high, model.clock.current()));
+    endtask
+
+    // a TICK_INCREMENT write added from the given cycle, or the first after it
+    task increment_write(bit [31:0] value, longint cycle = 0);
+      spi_align(last_edge(), cycle - 4);
+      reg_write(REG_TICK_INCREMENT, value);
+      if (cycle > 0 && spi.last_edge_cycle + 4 != cycle)
+        bench_miss($sformatf("bench: TICK_INCREMENT added from cycle %0d, planned for %0d", spi.last_edge_cycle + 4, cycle));
+      model.clock.write(spi.last_edge_cycle + 4, spi.last_edge_cycle + 4, value);
     endtask
 
     function realtime write_taken_latest();
@@ -268,8 +324,7 @@ package caisson_test_pkg;
       #(1.0);
       host.rst_n = 1;
       t_reset_release = $realtime;
-      origin_min = $realtime;
-      origin_max = $realtime + 5 * core_period;
+      model.clock.reset(core_edges + 1, core_edges + 2);
       model.post_software(EV_CHIP_RELEASE, 0, 0, 0, 0, $realtime, $realtime + 4 * core_period, TOUCH_ALL);
       core_cycles(6);
       host.checking = 1;
@@ -278,6 +333,7 @@ package caisson_test_pkg;
       reg_expect(REG_ID, 32'hFFFFFFFF, CHIP_ID, "ID after rst_n");
       reg_expect(REG_CONTROL, 32'hFFFFFFFF, 32'h3, "CONTROL after rst_n");
       reg_expect(REG_STATUS, 32'h3, 32'h3, "STATUS after rst_n");
+      increment_write(grade_increment(core_period));
       pulse_pps();
       reg_write(REG_COMPLETION_BASE, 32'h40000000);
       reg_write(REG_COMPLETION_SIZE, completion_size_log2);
@@ -409,7 +465,8 @@ package caisson_test_pkg;
       return 84 * 8 * 10.0;
     endfunction
 
-    // line-rate workload
+    // line-rate workload, judged in time: 790 cycles at 8.511 ns a minimum frame
+    localparam realtime LINE_RATE_NS = 6723.7;
 
     task run_workload();
       tt_frame source[$];
@@ -505,14 +562,16 @@ package caisson_test_pkg;
         end
         if (squares > 0) begin
           real mean = products / squares;
-          $display("port %s: %0.2f core cycles between its own completions", port == 0 ? "A" : "B", mean);
+          $display("port %s: %0.2f core cycles (%0.1f ns) between its own completions", port == 0 ? "A" : "B", mean, mean * core_period);
           if (mean > worst_mean) worst_mean = mean;
         end
       end
       read_latency();
       $display("FIGURE frame_cycles %0d", $rtoi(worst_mean + 0.5));
       $display("FIGURE accept_latency_cycles %0d", latency_worst);
-      if (worst_mean > 790.0) bench_miss($sformatf("frame_cycles %0.1f above the goal of 790", worst_mean));
+      if (worst_mean * core_period > LINE_RATE_NS)
+        bench_miss($sformatf("frame spacing %0.1f ns (%0.1f cycles) above the line rate's %0.1f ns", worst_mean * core_period,
+                             worst_mean, LINE_RATE_NS));
       if (latency_worst > 11) bench_miss($sformatf("accept_latency_cycles %0d above the goal of 11", latency_worst));
     endtask
 
@@ -685,6 +744,7 @@ package caisson_test_pkg;
         end
       join
       reg_expect(REG_STATUS, 32'h3, {30'h0, held_in_reset}, "STATUS with one port in reset");
+      reg_expect(REG_TICK_INCREMENT, 32'hFFFFFFFF, grade_increment(core_period), "TICK_INCREMENT with one port in reset");
       for (int i = 0; i < 2; i++) send_led(port, frame(41, seq++, 64, "during reset"), 1200);
 
       // a frame whose preamble starts in the first cycle after the reset ends
@@ -787,6 +847,7 @@ package caisson_test_pkg;
       join
       reg_expect(REG_CONTROL, 32'hFFFFFFFF, 32'h3, "CONTROL after a write that started during rst_n");
       reg_expect(REG_TAG, 32'hFFFFFFFF, 32'h0000F1C1, "TAG after rst_n");
+      reg_expect(REG_TICK_INCREMENT, 32'hFFFFFFFF, TICK_INCREMENT_RESET, "TICK_INCREMENT after rst_n");
       reg_expect(REG_COMPLETION_SIZE, 32'hF, 32'h4, "COMPLETION_SIZE after rst_n");
       table_read(TABLE_COUNTERS_A, 52, entry);
       table_read(TABLE_COUNTERS_B, 52, entry);
@@ -1021,6 +1082,7 @@ package caisson_test_pkg;
       spi.transfer(1, REG_TAG, 32'h00ABCDEF, value, 30);
       reg_expect(REG_TAG, 32'hFFFFFFFF, 32'h0000F1C1, "TAG after a write cut short");
       reg_expect(REG_SECONDS, 32'hFFFFFFFF, 32'h1, "SECONDS after one pps");
+      time_base_cases();
 
       for (int stream = 80; stream < 84; stream++) configure_stream(stream, schedule_entry(64));
       configure_stream(84, schedule_entry(64, 0));
@@ -1032,9 +1094,10 @@ package caisson_test_pkg;
       table_write(TABLE_COUNTERS_B, 88, 64'hFFFFFFFF);
       configure_stream(89, schedule_entry(0));
       table_write(TABLE_BUFFER_POINTER, 89, {32'h0, 8'd254, 4'd8, 20'h20000});
+      configure_stream(90, schedule_entry(64, 1, 1, WINDOW_OPEN, WINDOW_CLOSE));
       control_write(2'b00);
       traffic_on = 1;
-      for (int stream = 80; stream < 90; stream++) seq[stream] = 10 * stream;
+      for (int stream = 80; stream < 91; stream++) seq[stream] = 10 * stream;
 
       // traffic with table accesses against it
       for (int i = 0; i < 40; i++) begin
@@ -1097,17 +1160,17 @@ package caisson_test_pkg;
       // receive window through the end of the second
       pulse_pps();
       send_both(frame(85, seq[85]++, 64, "inside window"), 500);
-      reg_read(REG_TIME, value);
       begin
-        realtime tick = 16.0 * core_period;
-        int low = int'($floor((spi.t_select - origin_max) / tick)) - 1;
-        int high = int'($floor((spi.t_command + REGISTER_WINDOW - origin_min) / tick)) + 1;
-        if (value[22:0] < low || value[22:0] > high) bench_miss($sformatf("TIME reads %0d, expected %0d..%0d", value[22:0], low, high));
+        int time_now;
+        time_expect("TIME after a pps", 0, time_now);
       end
-      reg_expect(REG_SECONDS, 32'hFFFFFFFF, 32'h2, "SECONDS after two pps");
+      reg_expect(REG_SECONDS, 32'hFFFFFFFF, pps_count, $sformatf("SECONDS after %0d pps", pps_count));
       // a wait on $realtime alone never wakes in an event-driven simulator, so this is a delay
-      if ($realtime < origin_max + 100000.0) #(origin_max + 100000.0 - $realtime);
+      if ($realtime < t_pps + 100000.0) #(t_pps + 100000.0 - $realtime);
       send_both(frame(85, seq[85]++, 64, "outside window"), 500);
+
+      // a window of 128 ns ticks, the same in ns at both grades with the grade's increment
+      window_cases(seq[90]);
 
       // every tail length, the shortest tagged frame, and a ring of 256 slots wrapping
       begin
@@ -1164,6 +1227,108 @@ package caisson_test_pkg;
       reg_expect(REG_QUEUE, 32'hFFFF, 32'h0, "QUEUE after its highest level was cleared");
       history_read(80);
       history_read(84);
+    endtask
+
+    // Frames of stream 90 whose first word enters the core at given times after a pps, on
+    // alternate networks. Ticks 6% longer or shorter put a frame near an edge on its other side.
+    localparam int WINDOW_OPEN = 400;
+    localparam int WINDOW_CLOSE = 600;
+
+    task window_cases(inout int seq);
+      realtime arrival_ns[4] = '{49000.0, 53000.0, 75000.0, 79000.0};
+      bit planned_in[4] = '{0, 1, 1, 0};
+      realtime first_word = 48 * 20.0;
+      tt_frame frames[4];
+      pulse_pps();
+      foreach (frames[i]) frames[i] = copy_frame(frame(90, seq++, 64, planned_in[i] ? "inside 128 ns window" : "outside 128 ns window"), i % 2);
+      fork
+        begin
+          send_on(0, frames[0], t_pps + arrival_ns[0] - first_word);
+          send_on(0, frames[2], t_pps + arrival_ns[2] - first_word);
+        end
+        begin
+          send_on(1, frames[1], t_pps + arrival_ns[1] - first_word);
+          send_on(1, frames[3], t_pps + arrival_ns[3] - first_word);
+        end
+      join
+      foreach (frames[i]) begin
+        bit in_window = frames[i].arrival_low >= WINDOW_OPEN && frames[i].arrival_high <= WINDOW_CLOSE;
+        bit out_of_window = frames[i].arrival_high < WINDOW_OPEN || frames[i].arrival_low > WINDOW_CLOSE;
+        if (planned_in[i] ? !in_window : !out_of_window)
+          bench_miss($sformatf("bench: %s arrives at ticks %0d..%0d of 128 ns, against the window %0d..%0d",
+                               frames[i].name(), frames[i].arrival_low, frames[i].arrival_high, WINDOW_OPEN, WINDOW_CLOSE));
+      end
+    endtask
+
+    // first cycles that a read of TIME, or a write's first add, can still be planned for
+    function longint earliest_cycle(realtime edge_offset, int after_edge);
+      realtime wait_ns = spi.last_deselect + spi.deselect_time - $realtime;
+      if (wait_ns < 0) wait_ns = 0;
+      return core_edges + longint'($ceil((wait_ns + edge_offset) / core_period)) + after_edge + 3;
+    endfunction
+
+    // Reads where the accumulator holds under a quarter of a tick and over three quarters, so
+    // that a quarter of a tick lost or gained shows in TIME.
+    task time_expect_phases(string what);
+      int time_now;
+      string part[2] = '{"under a quarter of", "over three quarters of"};
+      for (int high = 0; high < 2; high++) begin
+        longint cycle = earliest_cycle(command_edge(), 3);
+        for (int step = 0; step < 64; step++) begin
+          bit [1:0] quarter = model.clock.phase(cycle) >> 30;
+          if (high ? quarter == 3 : quarter == 0) break;
+          cycle++;
+        end
+        time_expect($sformatf("%s, %s a tick", what, part[high]), cycle, time_now);
+      end
+    endtask
+
+    // TIME against the model's count: the reset increment, a pps edge in a cycle that carries,
+    // a write between ticks, a large increment, the 117.5 MHz increment and 0
+    task time_base_cases();
+      int time_now;
+      longint origin;
+      longint cycle;
+
+      increment_write(TICK_INCREMENT_RESET);
+      reg_expect(REG_TICK_INCREMENT, 32'hFFFFFFFF, TICK_INCREMENT_RESET, "TICK_INCREMENT written");
+      pulse_pps();
+      origin = model.clock.origin();
+      time_expect("TIME in the last cycle before a tick of 16 cycles", origin + 80 * 16 + 16, time_now);
+      time_expect("TIME in the first cycle after a tick of 16 cycles", origin + 160 * 16 + 17, time_now);
+
+      pulse_pps(model.clock.next_carry(core_edges + 40));
+      time_expect_phases("TIME at increment 10000000 after a pps in a cycle that carries");
+
+      // halfway through a tick, so the new increment carries at once if the sum is kept
+      cycle = earliest_cycle(last_edge(), 4);
+      while (model.clock.phase(cycle) != 32'h80000000) cycle++;
+      increment_write(32'hF0000001, cycle);
+      time_expect_phases("TIME after a write between ticks");
+      reg_expect(REG_TICK_INCREMENT, 32'hFFFFFFFF, 32'hF0000001, "TICK_INCREMENT written");
+      pulse_pps(model.clock.next_carry(core_edges + 40));
+      time_expect_phases("TIME at increment F0000001 after a pps in a cycle that carries");
+
+      increment_write(32'h11057262);
+      reg_expect(REG_TICK_INCREMENT, 32'hFFFFFFFF, 32'h11057262, "TICK_INCREMENT written");
+      pulse_pps(model.clock.next_carry(core_edges + 40));
+      time_expect_phases("TIME at increment 11057262 after a pps in a cycle that carries");
+      reg_expect(REG_TICK_INCREMENT, 32'hFFFFFFFF, 32'h11057262, "TICK_INCREMENT after a pps");
+      #(20000.0);
+      time_expect_phases("TIME at increment 11057262");
+
+      // 0 holds TIME, and after a pps holds it at 0
+      increment_write(32'h0);
+      time_expect("TIME at increment 0", 0, time_now);
+      #(20000.0);
+      time_expect("TIME at increment 0", 0, time_now);
+      pulse_pps();
+      time_expect("TIME at increment 0 after a pps", 0, time_now);
+      #(20000.0);
+      time_expect("TIME at increment 0 after a pps", 0, time_now);
+
+      increment_write(grade_increment(core_period));
+      reg_expect(REG_SECONDS, 32'hFFFFFFFF, pps_count, $sformatf("SECONDS after %0d pps", pps_count));
     endtask
 
     // TAP and memory test

@@ -38,20 +38,31 @@ $(CONTROL_BUILD)/control.f: $(CONTROL_SOURCES) tests/unit/control.mk
 	mkdir -p $(CONTROL_BUILD)
 	printf '%s\n' +define+FUNCTIONAL $(CONTROL_MODELS) $(CONTROL_SOURCES) > $@
 
-CONTROL_VERILATOR := verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
-	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module control_tb
+VERILATOR_UNIT := verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+CONTROL_VERILATOR := $(VERILATOR_UNIT) --top-module control_tb
 
 $(CONTROL_BUILD)/obj/Vcontrol_tb: $(CONTROL_BUILD)/control.f
 	$(CONTROL_VERILATOR) -Mdir $(CONTROL_BUILD)/obj -f $<
 
-unit-control-verilator: $(CONTROL_BUILD)/obj/Vcontrol_tb
+# the time base's saturation, a top of its own in the same file
+$(CONTROL_BUILD)/saturation/Vtimebase_saturation_tb: $(CONTROL_BUILD)/control.f
+	$(VERILATOR_UNIT) --top-module timebase_saturation_tb -Mdir $(@D) -f $<
+
+unit-control-verilator: $(CONTROL_BUILD)/obj/Vcontrol_tb $(CONTROL_BUILD)/saturation/Vtimebase_saturation_tb
 	$< > $(CONTROL_BUILD)/verilator.log 2>&1; status=$$?; cat $(CONTROL_BUILD)/verilator.log; test $$status -eq 0
 	grep -q 'control_tb: PASS' $(CONTROL_BUILD)/verilator.log
+	$(CONTROL_BUILD)/saturation/Vtimebase_saturation_tb > $(CONTROL_BUILD)/saturation.log 2>&1; status=$$?; \
+		cat $(CONTROL_BUILD)/saturation.log; test $$status -eq 0
+	grep -q 'timebase_saturation_tb: PASS' $(CONTROL_BUILD)/saturation.log
 
 unit-control-sim: $(CONTROL_BUILD)/control.f
 	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set"; exit 1; }
 	$(SIM_RUN) -f $(CONTROL_BUILD)/control.f --top control_tb > $(CONTROL_BUILD)/sim.log 2>&1; status=$$?; cat $(CONTROL_BUILD)/sim.log; test $$status -eq 0
 	grep -q 'control_tb: PASS' $(CONTROL_BUILD)/sim.log
+	$(SIM_RUN) -f $(CONTROL_BUILD)/control.f --top timebase_saturation_tb > $(CONTROL_BUILD)/saturation_sim.log 2>&1; status=$$?; \
+		cat $(CONTROL_BUILD)/saturation_sim.log; test $$status -eq 0
+	grep -q 'timebase_saturation_tb: PASS' $(CONTROL_BUILD)/saturation_sim.log
 
 # two planted memory faults during the run that must pass: the testbench has to fail
 unit-control-planted: $(CONTROL_BUILD)/obj/Vcontrol_tb

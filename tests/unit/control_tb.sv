@@ -25,6 +25,7 @@ module control_tb;
   localparam logic [6:0] TIME            = 7'h10;
   localparam logic [6:0] SECONDS         = 7'h11;
   localparam logic [6:0] QUEUE           = 7'h12;
+  localparam logic [6:0] TICK_INCREMENT  = 7'h13;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -112,6 +113,7 @@ module control_tb;
   logic [3:0]  completion_size;
   logic [22:0] time_now;
   logic [31:0] seconds;
+  logic [31:0] tick_increment;
   logic        table_write;
   logic [7:0]  table_index;
   logic [63:0] table_write_data;
@@ -162,6 +164,7 @@ module control_tb;
     .rst_n    (core_rst_n),
     .scan_en  (1'b0),
     .pps      (pps),
+    .tick_increment (tick_increment),
     .time_now (time_now),
     .seconds  (seconds)
   );
@@ -229,6 +232,7 @@ module control_tb;
     .latency_b               (latency_b),
     .time_now                (time_now),
     .seconds                 (seconds),
+    .tick_increment          (tick_increment),
     .queue_level             (queue_level),
     .mbist_running           (mbist_running),
     .mbist_done              (mbist_done),
@@ -372,6 +376,27 @@ module control_tb;
       $display("%0t error: %s read 0x%08h, expected 0x%08h", $time, message, seen, expected);
     end
   endtask
+
+  // time base against its reference in every cycle
+  logic [22:0] time_expected;
+  int          time_mismatches = 0;
+
+  timebase_reference u_time_reference (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .pps           (pps),
+    .increment     (tick_increment),
+    .time_expected (time_expected)
+  );
+
+  always @(negedge core_clk) begin
+    if (time_now !== time_expected) begin
+      time_mismatches++;
+      if (time_mismatches <= 5) begin
+        check(1'b0, $sformatf("time base 0x%06h, 0x%06h counted", time_now, time_expected));
+      end
+    end
+  end
 
   // planted memory faults: two cells stuck at 1, set again on every falling edge
   logic faults_on = 1'b0;
@@ -760,7 +785,7 @@ module control_tb;
     #(300.0);
 
     // reset values
-    spi_expect(ID, 32'hCA150001, "ID");
+    spi_expect(ID, 32'hCA150002, "ID");
     spi_expect(CONTROL, 32'h00000003, "CONTROL after reset");
     spi_expect(TAG, 32'h0000F1C1, "TAG");
     spi_expect(COMPLETION_BASE, 32'd0, "COMPLETION_BASE");
@@ -778,7 +803,8 @@ module control_tb;
     spi_expect(LATENCY_B, 32'd0, "LATENCY_B");
     spi_expect(SECONDS, 32'd0, "SECONDS");
     spi_expect(QUEUE, 32'd0, "QUEUE");
-    spi_expect(7'h13, 32'd0, "unmapped 0x13");
+    spi_expect(TICK_INCREMENT, 32'h10000000, "TICK_INCREMENT");
+    spi_expect(7'h14, 32'd0, "unmapped 0x14");
     spi_expect(7'h7F, 32'd0, "unmapped 0x7F");
 
     // writable registers
@@ -801,8 +827,12 @@ module control_tb;
     spi_write(TABLE_DATA_HIGH, 32'h9ABC_DEF0);
     spi_expect(TABLE_DATA_LOW, 32'h1234_5678, "TABLE_DATA_LOW");
     spi_expect(TABLE_DATA_HIGH, 32'h9ABC_DEF0, "TABLE_DATA_HIGH");
+    spi_write(TICK_INCREMENT, 32'h8765_4321);
+    spi_expect(TICK_INCREMENT, 32'h8765_4321, "TICK_INCREMENT");
+    check(tick_increment == 32'h8765_4321, "tick_increment output");
+    spi_write(TICK_INCREMENT, 32'h1000_0000);
     spi_write(ID, 32'h0);
-    spi_expect(ID, 32'hCA150001, "ID after a write");
+    spi_expect(ID, 32'hCA150002, "ID after a write");
 
     // a write cut short changes nothing
     spi_transfer({1'b1, TAG}, 32'h0000_BEEF, 39, value);
@@ -880,6 +910,16 @@ module control_tb;
     spi_read(TIME, value);
     check(value < 32'd100, $sformatf("TIME 0x%0h not restarted", value));
     spi_expect(SECONDS, 32'd2, "SECONDS after a second pulse");
+
+    // a pps edge in a cycle that carries, two adds after the pin is set
+    while (u_time_reference.phase != 32'hD000_0000) begin
+      next_cycle();
+    end
+    pps = 1'b1;
+    repeat (4) next_cycle();
+    check(time_now == 23'd0, $sformatf("TIME 0x%06h after a pps in a cycle that carries", time_now));
+    pps = 1'b0;
+    spi_expect(SECONDS, 32'd3, "SECONDS after a third pulse");
 
     // table accesses, every table, write then read back
     for (int table_number = 0; table_number < 6; table_number++) begin
@@ -963,7 +1003,7 @@ module control_tb;
     // tap: idcode after reset, instruction capture, bypass
     tap_reset();
     tap_data(32, 32'd0, value);
-    check_value(value, 32'h1CA15001, "IDCODE after reset");
+    check_value(value, 32'h2CA15001, "IDCODE after reset");
     tap_instruction(4'hF, captured);
     check_value(32'(captured), 32'h5, "instruction capture");
     tap_data(8, 32'h0000_00B5, value);
@@ -973,7 +1013,7 @@ module control_tb;
     check_value(value & 32'hFF, 32'h0000_0086, "unknown code as BYPASS");
     tap_instruction(4'h1, captured);
     tap_data(32, 32'd0, value);
-    check_value(value, 32'h1CA15001, "IDCODE");
+    check_value(value, 32'h2CA15001, "IDCODE");
     mbist_status(status);
     check_value(32'(status), 32'd0, "MBIST_STATUS before a run");
 
@@ -1052,6 +1092,131 @@ module control_tb;
     #(10_000_000.0);
     $display("control_tb: FAIL, timeout");
     $fatal(1, "control_tb timeout");
+  end
+
+endmodule
+
+// pps through two flops and its rising edge, which clears the accumulator and TIME and wins over
+// a carry in its cycle; TIME counts the carries and stops at 0x7FFFFF
+module timebase_reference (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pps,
+  input  logic [31:0] increment,
+  output logic [22:0] time_expected
+);
+
+  logic [2:0]  pps_stages;
+  logic [31:0] phase;
+  logic [32:0] sum;
+
+  assign sum = {1'b0, phase} + {1'b0, increment};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pps_stages    <= 3'b000;
+      phase         <= 32'd0;
+      time_expected <= 23'd0;
+    end else begin
+      pps_stages <= {pps_stages[1:0], pps};
+      if (pps_stages[1] && !pps_stages[2]) begin
+        phase         <= 32'd0;
+        time_expected <= 23'd0;
+      end else begin
+        phase <= sum[31:0];
+        if (sum[32] && time_expected != 23'h7FFFFF) begin
+          time_expected <= time_expected + 23'd1;
+        end
+      end
+    end
+  end
+
+endmodule
+
+// Saturation, on a time base of its own at the largest increment: TIME ticks in every cycle but
+// the first after reset or pps, so it stops at 0x7FFFFF after 8,388,608 cycles. It is a top of
+// its own because a cycle of the control testbench costs a hundred times more.
+module timebase_saturation_tb;
+
+  logic        clk   = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        pps   = 1'b0;
+  logic [22:0] time_now;
+  logic [31:0] seconds;
+  logic [22:0] time_expected;
+  int          errors = 0;
+  int          cycles = 0;
+
+  always #(4.0) clk = !clk;
+
+  timebase u_timebase (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .pps            (pps),
+    .tick_increment (32'hFFFF_FFFF),
+    .time_now       (time_now),
+    .seconds        (seconds)
+  );
+
+  timebase_reference u_reference (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pps           (pps),
+    .increment     (32'hFFFF_FFFF),
+    .time_expected (time_expected)
+  );
+
+  task automatic check(input logic condition, input string message);
+    if (!condition) begin
+      errors++;
+      $display("%0t error: %s", $time, message);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      cycles <= cycles + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (time_now !== time_expected && errors < 5) begin
+      check(1'b0, $sformatf("time base 0x%06h, 0x%06h counted", time_now, time_expected));
+    end
+  end
+
+  initial begin
+    #(10.0);
+    rst_n = 1'b1;
+    wait (time_now == 23'h7FFFFF);
+    #(1.0);
+    check(cycles == 8_388_608, $sformatf("time base saturated after %0d cycles", cycles));
+    repeat (1000) @(posedge clk);
+    check(time_now == 23'h7FFFFF, "time base left 0x7FFFFF without pps");
+    #(1.0);
+    pps = 1'b1;
+    repeat (4) @(posedge clk);
+    #(1.0);
+    check(time_now == 23'd0, $sformatf("time base 0x%06h after a pps at its top", time_now));
+    repeat (100) @(posedge clk);
+    #(1.0);
+    pps = 1'b0;
+    check(time_now == 23'd100, $sformatf("time base 0x%06h 101 cycles after a pps", time_now));
+    check(seconds == 32'd1, "seconds after one pps");
+    if (errors == 0) begin
+      $display("timebase_saturation_tb: PASS");
+      $finish;
+    end else begin
+      $display("timebase_saturation_tb: FAIL, %0d errors", errors);
+      $fatal(1, "timebase_saturation_tb failed");
+    end
+  end
+
+  initial begin
+    #(80_000_000.0);
+    $display("timebase_saturation_tb: FAIL, timeout");
+    $fatal(1, "timebase_saturation_tb timeout");
   end
 
 endmodule

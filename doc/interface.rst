@@ -124,8 +124,8 @@ A frame on either network is Ethernet with preamble, start-of-frame delimiter an
 
 A frame is received in these steps.
 
-1. The receiver takes the bytes from the start-of-frame delimiter until ``rmii_x_crs_dv`` is low in two consecutive reference clock cycles. A trailing part of a byte is discarded. ``rmii_x_rx_er`` high in any cycle of the frame marks it as errored.
-2. A frame shorter than 18 bytes, or without the tag, or with a foreign high byte, is dropped and counted in ``UNTAGGED_A`` or ``UNTAGGED_B``.
+1. The receiver takes the bytes from the start-of-frame delimiter until ``rmii_x_crs_dv`` is low in two consecutive reference clock cycles. A trailing part of a byte is discarded. ``rmii_x_rx_er`` high in any cycle after the start-of-frame delimiter marks it as errored.
+2. A frame shorter than 18 bytes, or without the tag, or with a foreign high byte, is dropped and counted in ``UNTAGGED_A`` or ``UNTAGGED_B``. A carrier that ends before the first whole byte after the delimiter is no frame and is not counted.
 3. The classifier reads the stream's schedule entry. A stream whose entry is not valid, and a frame whose arrival time lies outside the entry's receive window when the window check is on, is dropped and counted as an error in the stream's counter.
 4. The redundancy unit decides on the copy against the stream's history record and against the other port's tentative frame: accept, hold, drop as duplicate or drop as late (below). The decision is made no later than 11 ``core_clk`` cycles after the word holding the sequence number enters the core clock domain. The largest such latency seen is kept in ``LATENCY_A`` and ``LATENCY_B``.
 5. An accepted frame is sent to the host as it arrives. At its end it is good when its CRC is right, its length in bytes (with FCS) equals the schedule entry's expected length (when that is not 0), ``rx_er`` was never high, and it did not overflow the port's staging buffer. A frame that is longer than 1522 bytes, or during which no word arrives for 512 ``core_clk`` cycles (a stopped reference clock), ends as not good.
@@ -216,7 +216,7 @@ Every transfer is a record: one header beat, two address beats and 1 to 16 data 
 
 Frame data goes out in chunks of up to 8 words (16 beats) as it arrives. The first chunk of a frame starts at byte 0 of its buffer (the destination address). Each 32-bit word is sent low half first. The last word of a frame is sent whole, and bytes beyond the frame's length are 0. Before the first chunk of a frame, the DMA takes the stream's next buffer from the buffer-pointer table and advances the table's next-slot field, so two frames of one stream never share a buffer while the ring has two slots or more.
 
-After the last chunk of a frame, a completion record of 8 data beats is written to ``COMPLETION_BASE + 16 * index``. The index starts at 0 after ``rst_n`` and counts modulo 2^``COMPLETION_SIZE``. The host must consume completions fast enough, because the chip does not read back a host index.
+After the last chunk of a frame, a completion record of 8 data beats is written to ``COMPLETION_BASE + 16 * index``. The index counts every completion record from 0 after ``rst_n``, and the address and beat 7 use its low ``COMPLETION_SIZE`` bits. The host must consume completions fast enough, because the chip does not read back a host index.
 
 .. list-table:: Completion record data beats
    :header-rows: 1
@@ -228,7 +228,7 @@ After the last chunk of a frame, a completion record of 8 data beats is written 
    * - 1
      - sequence number
    * - 2
-     - frame length in bytes, with FCS (the bytes received until the end, for a failed frame)
+     - frame length in bytes, with FCS (the bytes received until the end, for a failed frame; for a timed-out frame, four times the words that reached the core)
    * - 3
      - buffer address [15:0]
    * - 4
@@ -238,7 +238,7 @@ After the last chunk of a frame, a completion record of 8 data beats is written 
    * - 6
      - [6:0] arrival time [22:16], [15:7] 0
    * - 7
-     - completion index [15:0]
+     - completion index, its low ``COMPLETION_SIZE`` bits
 
 .. list-table:: Completion status
    :header-rows: 1
@@ -254,7 +254,7 @@ After the last chunk of a frame, a completion record of 8 data beats is written 
    * - 3
      - staging buffer or frame queue overflow
 
-A completion is posted for every accepted frame, including a held copy once it is accepted. The DMA takes a frame's buffer when it prepares the frame's first chunk. A frame that fails before any of its data has left reports either buffer address 0 with its ring unchanged, or the ring's next buffer with the ring advanced, depending on whether the failure reached the DMA before or after it took the buffer. Each port's records are in strict frame order: a frame's first data record waits until the completion of the port's previous frame has left the completion queue. A dropped copy, and a held copy that is dropped, gives no record at all. Records of one port go out in the order the port received its frames, and each frame's completion follows its last data record. Records of the two ports interleave at record boundaries, and their order is free.
+A completion is posted for every accepted frame, including a held copy once it is accepted. The DMA takes a frame's buffer when it prepares the frame's first chunk. A frame that fails before any of its data has left reports either buffer address 0 with its ring unchanged, or the ring's next buffer with the ring advanced, depending on whether the failure reached the DMA before or after it took the buffer. Each port's records are in strict frame order: a frame's first data record waits until the completion of the port's previous frame has left the completion queue. A completion of a frame that sends no data does not wait, so such completions can fill the completion queue. A dropped copy, and a held copy that is dropped, gives no record at all. Records of one port go out in the order the port received its frames, and each frame's completion follows its last data record. Records of the two ports interleave at record boundaries, and their order is free.
 
 While ``host_ready`` is low, completions wait in the completion queue (16 entries) and frame data waits in the staging buffers (512 words per port). A frame that finds its port's staging buffer full, or its port's queue of 16 frames full, ends as not good with status 3, is counted in ``OVERFLOW_A`` or ``OVERFLOW_B``, and is never overwritten by later words. A frame that finds the staging buffer full before its decision, or the frame queue full at its decision, is dropped with no completion record but is counted the same way. The redundant copy on the other network, if held, is then accepted.
 
@@ -362,7 +362,7 @@ Registers
      - 0x10000000
      - added to the tick accumulator in every ``core_clk`` cycle (section Local time)
 
-Other addresses read as 0 and ignore writes.
+Other addresses read as 0 and ignore writes. Bits that a register's row does not name read as 0 and ignore writes.
 
 Where a write meets the chip's own activity, the outcome is fixed:
 
@@ -398,7 +398,7 @@ A table access is started by writing ``TABLE_CONTROL`` after ``TABLE_DATA_LOW`` 
    * - 4, 5
      - counters A, counters B
      - 32
-     - [15:0] good frames, [23:16] copies dropped as duplicate or late, [31:24] errors (CRC, length, window, unscheduled, timeout, overflow). Each field saturates.
+     - [15:0] good frames, [23:16] copies dropped as duplicate or late, [31:24] errors (CRC, length, window, unscheduled, timeout, overflow). Each field saturates. A frame cut by its port's soft reset before its end is not counted.
 
 Tables are SRAM and are not cleared by any reset. After power-up and after an MBIST run their contents are unknown, and software must write every entry it uses. Each stream needs a buffer ring of at least two slots, because copies of two different numbers of one stream, one on each network, can be accepted at the same time.
 

@@ -86,7 +86,7 @@ On accept or hold, ``rx_frame`` opens the frame to the DMA in the next cycle (``
 
 ``held_release`` and ``held_cancel`` for a port never come earlier than the second cycle after the ``decision_valid`` that made the hold, so the DMA always sees ``frame_open`` first.
 
-Each tagged frame gives exactly one ``count_valid`` event on its port once its outcome is known: field 0 when its copy is committed, field 1 when it is dropped as duplicate or late (including a held copy cancelled because the other copy committed), field 2 for every error (unscheduled, window, CRC, length, error flag, too long, timeout, overflow, a held copy that ended bad). ``untagged`` pulses for each frame dropped without the tag.
+Each tagged frame that its port's reset does not cut gives exactly one ``count_valid`` event on its port once its outcome is known: field 0 when its copy is committed, field 1 when it is dropped as duplicate or late (including a held copy cancelled because the other copy committed), field 2 for every error (unscheduled, window, CRC, length, error flag, too long, timeout, overflow, a held copy that ended bad). ``untagged`` pulses for each frame dropped without the tag.
 
 DMA and host port
 -----------------

@@ -75,7 +75,7 @@ SRAMs, clock gates, clock muxes, synchronizers and lockup latches are used only 
 Throughput
 ----------
 
-A minimum frame is 64 bytes with FCS. With 8 bytes of preamble and SFD and the 12-byte gap it occupies 84 byte times, 6.72 us at 100 Mb/s, which is 790 cycles of the 117.5 MHz core clock and 840 cycles at 125 MHz. A word arrives every 4 byte times (320 ns, 37.6 core cycles). The host port moves one 16-bit beat every two core cycles. One minimum frame needs 3 + 32 beats of data and 3 + 8 beats of completion, 46 beats or 92 core cycles, so both ports at line rate load the host port to 2 * 92 / 790 = 23%.
+A minimum frame is 64 bytes with FCS. With 8 bytes of preamble and SFD and the 12-byte gap it occupies 84 byte times, 6.72 us at 100 Mb/s, which is 790 cycles of the 117.5 MHz core clock and 840 cycles at 125 MHz. A word arrives every 4 byte times (320 ns, 37.6 core cycles). The host port moves one 16-bit beat every two core cycles. One minimum frame needs two data records of 3 + 16 beats and a completion of 3 + 8 beats, 49 beats or 98 core cycles, so both ports at line rate load the host port to 2 * 98 / 790 = 25%.
 
 Acceptance
 ----------

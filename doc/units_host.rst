@@ -52,7 +52,7 @@ The channel works on the oldest descriptor only. It takes the stream's buffer fr
 
 A word is readable when ``stage_write_pointer`` has passed it. The DMA registers the pointer on entry, so a word is read at least four cycles after the cycle in which it is written. Bytes beyond the frame length in the last word are sent as zeros. ``stage_read_pointer`` is the first address of the oldest descriptor and keeps its value while the queue is empty. Each channel reads at most two words ahead of the beats, which lets a record run at the full beat rate.
 
-A channel sends the first record of a frame only after the completion of its previous frame has left the completion queue. All records of one port therefore go out in frame order, with each completion after the last data record of its frame.
+A channel sends the first data record of a frame only after the completion of its previous frame has left the completion queue. All records of one port therefore go out in frame order, with each completion after the last data record of its frame.
 
 Buffer reservation and table access
 -----------------------------------

@@ -8,16 +8,13 @@ export GRADE := $(LAYOUT_GRADE)
 LAYOUT_CORE_PERIOD := $(shell sed -n 's/^array set grade_core_period {.*\b$(LAYOUT_GRADE) \([0-9.]*\).*/\1/p' constraints/grade.tcl)
 RTL_FILES := $(shell cat rtl/files.f)
 
-.PHONY: all ci model unit bench synth floorplan place equivalence picture check-floorplan early signoff signoff-ci signoff-ci-eco handoff picture-record clean
+.PHONY: all ci model unit bench synth floorplan place equivalence picture check-floorplan early signoff signoff-ci handoff picture-record clean
 
 all: place
 
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
-include tools/gating.mk
-include tools/speed.mk
-include tools/eco.mk
 include checks/checks.mk
 include tools/sim.mk
 include tb.mk
@@ -37,21 +34,21 @@ unit: unit-redundancy unit-frontend unit-host unit-control
 # The grade comes from each configuration's modes, never from this file's export.
 SIGNOFF = env -u GRADE signoff run
 
-signoff-ci:
+# the design file of the 125 MHz grade: design.json with the core clock at 8.000 ns
+$(BUILD)/design_125.json: design.json flow/grade_design.py
+	mkdir -p $(BUILD)
+	python3 flow/grade_design.py design.json 8.0 $@
+
+signoff-ci: $(BUILD)/design_125.json
 	$(SIGNOFF) signoff/caisson.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
-	$(SIGNOFF) signoff/caisson_125.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_125
+	$(SIGNOFF) signoff/caisson_125.toml -D build=$(BUILD) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_125
 
-# the ECO's configurations on the patched copy: lock, design and the bench at each grade's period
-signoff-ci-eco: eco-sources
-	$(SIGNOFF) signoff/caisson_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco
-	$(SIGNOFF) signoff/caisson_125_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_125_eco
-
-early: $(BUILD)/place/caisson_chip.def
+early: $(BUILD)/place/caisson_chip.def $(BUILD)/design_125.json
 	$(SIGNOFF) signoff/caisson.toml --early $(BUILD)/place/caisson_chip.def --out $(BUILD)/signoff/early
-	$(SIGNOFF) signoff/caisson_125.toml --early $(BUILD)/place/caisson_chip.def --out $(BUILD)/signoff/early_125
+	$(SIGNOFF) signoff/caisson_125.toml -D build=$(BUILD) --early $(BUILD)/place/caisson_chip.def --out $(BUILD)/signoff/early_125
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS = signoff-ci signoff-ci-eco gating-equivalence speed-equivalence place check-floorplan check-floorplan-bad equivalence early check-reset-x check-reset-x-bad
+CI_STEPS = signoff-ci place check-floorplan check-floorplan-bad equivalence early check-reset-x check-reset-x-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -64,33 +61,27 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.3 from the sources to GDS, then its ECO, release 1.4, on its final database. The own
-# checks of release 1.3 run beside the ECO's build and its own checks, and the sign-off command
-# then judges the four configurations two at a time: release 1.3 in both grades, then the ECO in
-# both. Each step runs even when one before it fails, and the target then fails after them.
-SIGNOFF_PAIRS = caisson,caisson_125 caisson_eco,caisson_125_eco
-# extra options of those four runs, such as --release for a release (the sign-off command refuses
-# --record beside --release: the record is written in a run of its own first)
+# The layout from the sources to GDS, then the own checks beside the whole sign-off of both grades.
+# Each step runs even when one before it fails, and the target then fails after them.
+SIGNOFF_CONFIGS = caisson caisson_125
+# extra options of the two sign-off runs, such as --release for a release (the sign-off command
+# refuses --record beside --release: the record is written in a run of its own first)
 SIGNOFF_FLAGS =
 
-signoff: layout
+signoff: layout $(BUILD)/design_125.json
 	@mkdir -p $(BUILD)/signoff; \
-	$(MAKE) --no-print-directory own-checks > $(BUILD)/signoff/own_checks.log 2>&1 & base=$$!; \
-	{ $(MAKE) --no-print-directory eco-gds eco-equivalence && $(MAKE) --no-print-directory eco-own-checks; } \
-		> $(BUILD)/signoff/eco_checks.log 2>&1; eco=$$?; \
-	wait $$base; own=$$?; \
-	cat $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco_checks.log; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/signoff/own_checks.log 2>&1 & own=$$!; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		$(SIGNOFF) signoff/$$config.toml -D build=$(BUILD) -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+			> $(BUILD)/signoff/$$config.log 2>&1 & \
+	done; \
 	failed=""; \
-	test $$own -eq 0 || failed="$$failed own-checks"; \
-	test $$eco -eq 0 || failed="$$failed eco-own-checks"; \
-	for pair in $(SIGNOFF_PAIRS); do \
-		first=$${pair%,*}; second=$${pair#*,}; \
-		$(SIGNOFF) signoff/$$first.toml -D build=$(BUILD) -j 7 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$first \
-			> $(BUILD)/signoff/$$first.log 2>&1 & one=$$!; \
-		$(SIGNOFF) signoff/$$second.toml -D build=$(BUILD) -j 7 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$second \
-			> $(BUILD)/signoff/$$second.log 2>&1 & two=$$!; \
-		wait $$one || failed="$$failed $$first"; wait $$two || failed="$$failed $$second"; \
-		cat $(BUILD)/signoff/$$first.log $(BUILD)/signoff/$$second.log; \
+	wait $$own || failed="$$failed own-checks"; \
+	wait; \
+	cat $(BUILD)/signoff/own_checks.log; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		cat $(BUILD)/signoff/$$config.log; \
+		tail -n 1 $(BUILD)/signoff/$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
 	test -z "$$failed" || echo "failed:$$failed"; \
 	test -z "$$failed"

@@ -3,7 +3,6 @@ NETLIST ?= $(BUILD)/final/caisson_chip.v
 DEF ?= $(BUILD)/final/caisson_chip.def
 CHECK_TIMEOUT = timeout 1800
 IR_WORKLOADS = traffic capture mbist
-DIE_UM = 2400
 
 # require MESSAGE,FILE: a missing input fails the check with its message
 require = test -n "$(2)" && test -f "$(2)" || { echo "FAIL $(1) $(2)"; exit 1; }
@@ -48,8 +47,9 @@ check-ir-drop:
 	for workload in $(IR_WORKLOADS); do \
 		$(call ir_run,$$workload,$(CHECKS_DIR)/ir/$$workload.ir,) || failed=1; \
 	done; \
+	die_um=$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {print $$7 / units; exit}' $(DEF)); \
 	for workload in $(IR_WORKLOADS); do for rail in VDD VSS; do \
-		python3 checks/ir_map.py $(CHECKS_DIR)/ir/$$workload.$$rail.voltage.csv $$rail $(DIE_UM) \
+		python3 checks/ir_map.py $(CHECKS_DIR)/ir/$$workload.$$rail.voltage.csv $$rail $$die_um \
 			$(CHECKS_DIR)/ir/$$workload.$$rail.png || failed=1; \
 	done; done; \
 	python3 checks/ir_drop_summary.py $(foreach workload,$(IR_WORKLOADS),$(CHECKS_DIR)/ir/$(workload).ir) \
@@ -188,8 +188,8 @@ check-bench-125-bad: bench-build
 # Power of each grade from the workload on the final netlist at its core period: on the sign-off's
 # line-rate window (the run ends at its end) and over the whole run. The 125 MHz run ends on the
 # bench's frame bound in cycles, which checks/bench_grade.py judges in time instead.
-POWER_FROM_NS = 360000
-POWER_TO_NS = 1360000
+POWER_FROM_NS = 364200
+POWER_TO_NS = 1364200
 POWER_GRADES = caisson:8.511 caisson_125:8.000
 
 # power_grade GRADE,LABEL,DIR: the power of one run's activity

@@ -277,7 +277,7 @@ I/O fillers separate supply pads from their neighbours. Scan inputs share ``rmii
 Floorplan
 ---------
 
-The die is square. Each pad row starts 140 um inside the die edge (bond pad and seal-ring offset) and loses 180 um to each corner cell, so the north row's 21 pads of 80 um need a die of at least 2 * (140 + 180) + 21 * 80 = 2,320 um, 2,330 um with a filler at each end. The core is sized for 53% utilization, counted as standard cells and macros over the core area. The planned 650,000 um2 of cells after scan insertion and 729,400 um2 of macros give a core of sqrt(1,379,400 / 0.53) = 1,613 um on a side. The die is the larger of 2,330 um and the core plus its ring, and the gap between core and pad ring takes up the difference. The figures of the implemented floorplan, recomputed from the first synthesis, are in runs/. Release 1.2 keeps release 1.1's core of 1,673.28 by 1,674.54 um with its die, macro rows and power grid, so its smaller netlist fills it to 50% at the floorplan. The 70 um bond pads lie in that 140 um band, 5 um out from the pad row and bridged to the pads' tabs, so that each opening keeps the kit's recommended 11.2 um from the pad cells' Activ and 25 um from the seal ring (release 1.1).
+The die is square. Each pad row starts 140 um inside the die edge (bond pad and seal-ring offset) and loses 180 um to each corner cell, so the north row's 21 pads of 80 um need a die of at least 2 * (140 + 180) + 21 * 80 = 2,320 um, 2,330 um with a filler at each end. The core is sized for 53% utilization, counted as standard cells and macros over the core area. The planned 650,000 um2 of cells after scan insertion and 729,400 um2 of macros give a core of sqrt(1,379,400 / 0.53) = 1,613 um on a side. The die is the larger of 2,330 um and the core plus its ring, and the gap between core and pad ring takes up the difference. The floorplan script sizes the core in the same way from the synthesized netlist, counting each flop and clock gate at the area of its scan twin, and the figures of the implemented floorplan are in runs/. The 70 um bond pads lie in that 140 um band, 5 um out from the pad row and bridged to the pads' tabs, so that each opening keeps the kit's recommended 11.2 um from the pad cells' Activ and 25 um from the seal ring (release 1.1).
 
 Three 784 um macros cannot share a row of a 1,613 um core with their halos, so the macros sit in four rows. Every macro is placed R0 or MX, with its pin edge facing a logic channel and a 40 um halo.
 

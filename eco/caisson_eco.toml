@@ -1,3 +1,6 @@
+# Kept as a record: the ECO build that this configuration judges is made at commit 6f71003, where the
+# file stands in signoff/ and make eco, eco-gds and signoff build and judge it. The main build no
+# longer makes it.
 # Release 1.4 at 117.5 MHz: the time-base ECO on release 1.3's layout, with the limits of caisson.
 include = "signoff/caisson.limits.toml"
 design = "$build/eco/design.json"

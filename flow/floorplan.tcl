@@ -14,7 +14,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# cells and macros against the core
+# core from utilization, counting cells with their scan twins and the macros
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_area [scan_growth $block]
-set core_width [expr {round([lindex $core_size 0] * $dbu / $site_width) * $site_width}]
-set core_height [expr {round([lindex $core_size 1] * $dbu / $row_height) * $row_height}]
+set core_side [expr {sqrt(($cell_area + $scan_area + $macro_area) / $core_utilization) * $dbu}]
+set core_width [expr {round($core_side / $site_width) * $site_width}]
+set core_height [expr {round($core_side / $row_height) * $row_height}]
 
 # die from the longest pad row or from the core and its ring
 proc supply_pad {name} {
@@ -258,13 +259,13 @@ dict for {channel units} $channel_units {
     dict incr channel_area $channel [dict get $unit_area $unit]
   }
 }
-set total_share [tcl::mathop::+ {*}[dict values $channel_share]]
+set total_area [tcl::mathop::+ {*}[dict values $channel_area]]
 
 set north_y [expr {$core_uy - $north_row_inset * $dbu - [dict get $row_heights north]}]
 set free [expr {$north_y - $core_ly - [dict get $row_heights south] \
   - [dict get $row_heights row2] - [dict get $row_heights row3] - 6 * $halo}]
 foreach channel {north middle south} {
-  set channel_height($channel) [expr {2 * $halo + $free * [dict get $channel_share $channel] / $total_share}]
+  set channel_height($channel) [expr {2 * $halo + $free * [dict get $channel_area $channel] / $total_area}]
 }
 set row2_y [expr {$north_y - $channel_height(north) - [dict get $row_heights row2]}]
 set row3_y [expr {$row2_y - $channel_height(middle) - [dict get $row_heights row3]}]

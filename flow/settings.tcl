@@ -8,10 +8,6 @@ set sram_masters {
 
 # floorplan
 set core_utilization 0.53
-# Release 1.1's core, sized at that utilization from its synthesized cells with scan (754,943 um2)
-# and the macros. Release 1.2 keeps it with the die, the macro places and the grid, though its
-# clock gates took 8,300 cells out.
-set core_size {1673.28 1674.54}
 set pad_inset 140
 set pad_height 180
 set pad_width 80
@@ -64,9 +60,6 @@ set channel_units {
     u_classifier_a u_classifier_b u_counters_a u_counters_b}
   south {u_redundancy u_config_regs u_spi_slave u_timebase u_jtag_tap u_mbist_ctrl}
 }
-# Free core height is shared among the channels as release 1.1's cells were (um2), so that the
-# macro rows stay where release 1.1 has them.
-set channel_share {north 351178 middle 140094 south 89763}
 
 # power grid
 set ring_width 10

@@ -117,16 +117,16 @@ from = ["rst_n", "trst_n"]
 reason = "in the test modes every reset_sync passes the rst_n pad straight through and the soft resets are gated off, so rst_n is a static test input"
 
 # Line-rate power is measured over 1 ms of the workload's traffic, inside its first completion at
-# 353 us and its last at 1,374 us.
+# 357.2 us and its last at 1,378.4 us.
 # The core supplies are fed where each supply pad's strap leaves the pad. The kit's VDD and VSS
 # pad cells hide the path from their bond pad to that rail, so the feed stays where the pad hands
 # the rail over, and the pads themselves are not part of the drop. IOVDD and IOVSS are fed at
 # their terminals on the bond pads of their five pads each.
 [power]
-from_ns = 360000.0
-to_ns = 1360000.0
-sources.VDD = [["TopMetal2", 2080.07, 579.1], ["TopMetal2", 2080.07, 1636.0], ["TopMetal2", 362.0, 317.8], ["TopMetal2", 1993.0, 317.8], ["TopMetal2", 319.93, 739.1], ["TopMetal2", 319.93, 1636.0]]
-sources.VSS = [["TopMetal2", 2070.82, 716.0], ["TopMetal2", 2070.82, 1819.1], ["TopMetal1", 463.36, 327.05], ["TopMetal1", 1903.36, 327.05], ["TopMetal2", 329.18, 859.1], ["TopMetal2", 329.18, 1756.0]]
+from_ns = 364200.0
+to_ns = 1364200.0
+sources.VDD = [["TopMetal2", 2040.07, 582.88], ["TopMetal2", 2040.07, 1622.88], ["TopMetal2", 359.0, 317.8], ["TopMetal2", 1956.0, 317.8], ["TopMetal2", 319.93, 742.88], ["TopMetal2", 319.93, 1622.88]]
+sources.VSS = [["TopMetal2", 2030.82, 719.0], ["TopMetal2", 2030.82, 1759.0], ["TopMetal1", 462.88, 327.05], ["TopMetal1", 1902.88, 327.05], ["TopMetal2", 329.18, 862.88], ["TopMetal2", 329.18, 1742.88]]
 
 # Release 1.2's goal: line-rate power on the window at most 75% of release 1.1's 50.00 mW there
 [[goal]]

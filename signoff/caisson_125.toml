@@ -1,7 +1,8 @@
 # The 125 MHz speed grade of the same layout: core_clk at 8.000 ns, host_clk at 16.000 ns.
 # The 117.5 MHz grade, with the power goal, is signoff/caisson.toml.
 include = "signoff/caisson_125.limits.toml"
-design = "design.json"
+# design.json with the core clock at 8.000 ns, written into the build folder by flow/grade_design.py
+design = "$build/design_125.json"
 
 # the build folder of the layout under judgement
 [vars]
@@ -122,16 +123,13 @@ reason = "in the test modes every reset_sync passes the rst_n pad straight throu
 # pad cells hide the path from their bond pad to that rail, so the feed stays where the pad hands
 # the rail over, and the pads themselves are not part of the drop. IOVDD and IOVSS are fed at
 # their terminals on the bond pads of their five pads each.
-# The workload run cannot pass at 8.000 ns: it holds the spacing of its completions to 790 core
-# cycles, the line rate at 117.5 MHz, and at 125 MHz line-rate traffic arrives one minimum frame
-# every 840 cycles. Power and the drop of this grade are therefore taken over the whole of the
-# max_frames run, maximum frames at line rate on both networks, the run with the most host beats
-# that passes at 8.000 ns. The line-rate window of the workload at 8.000 ns is an own check's.
-# The bench takes design.json's first clock as its period unless the run names another first.
+# Line-rate power is measured over 1 ms of the workload's traffic at 8.000 ns, inside its first
+# completion at 357.2 us and its last at 1,378.4 us.
 [power]
-workload = "+test=max_frames +seed=8 +period_ns=8.0"
-sources.VDD = [["TopMetal2", 2080.07, 579.1], ["TopMetal2", 2080.07, 1636.0], ["TopMetal2", 362.0, 317.8], ["TopMetal2", 1993.0, 317.8], ["TopMetal2", 319.93, 739.1], ["TopMetal2", 319.93, 1636.0]]
-sources.VSS = [["TopMetal2", 2070.82, 716.0], ["TopMetal2", 2070.82, 1819.1], ["TopMetal1", 463.36, 327.05], ["TopMetal1", 1903.36, 327.05], ["TopMetal2", 329.18, 859.1], ["TopMetal2", 329.18, 1756.0]]
+from_ns = 364200.0
+to_ns = 1364200.0
+sources.VDD = [["TopMetal2", 2040.07, 582.88], ["TopMetal2", 2040.07, 1622.88], ["TopMetal2", 359.0, 317.8], ["TopMetal2", 1956.0, 317.8], ["TopMetal2", 319.93, 742.88], ["TopMetal2", 319.93, 1622.88]]
+sources.VSS = [["TopMetal2", 2030.82, 719.0], ["TopMetal2", 2030.82, 1759.0], ["TopMetal1", 462.88, 327.05], ["TopMetal1", 1902.88, 327.05], ["TopMetal2", 329.18, 862.88], ["TopMetal2", 329.18, 1742.88]]
 
 [[timing.macro_pin]]
 name = ["u_pad_host_clk/pad", "u_pad_host_valid/pad", "u_pad_host_data_*/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]

@@ -79,13 +79,19 @@ check-floorplan: $(FLOORPLAN_DIR)/caisson_chip.def $(PLACE_DIR)/caisson_chip.def
 	$(CHECK_ENV) STAGE=place DEF=$(PLACE_DIR)/caisson_chip.def SETTINGS=flow/settings.tcl \
 		$(PNR_VIEWER) -no_splash -exit checks/floorplan_check.tcl
 
-# The bad case moves one pad to the wrong side, and the check must fail on that pad.
+# The bad cases move one pad to the wrong side, and cut the core's top rows away: the check must
+# fail on that pad, and on the utilization.
 check-floorplan-bad: $(FLOORPLAN_DIR)/caisson_chip.def
 	$(CHECK_ENV) STAGE=floorplan DEF=$(FLOORPLAN_DIR)/caisson_chip.def \
 		SETTINGS="flow/settings.tcl tests/cases/pad_wrong_side.tcl" \
 		$(PNR_VIEWER) -no_splash -exit checks/floorplan_check.tcl > $(FLOORPLAN_DIR)/check_bad.log 2>&1; \
 		status=$$?; grep -E '^FAIL|passed' $(FLOORPLAN_DIR)/check_bad.log; \
 		test $$status -ne 0 && grep -q '^FAIL pad side' $(FLOORPLAN_DIR)/check_bad.log
+	python3 tests/cases/core_rows_cut.py $(FLOORPLAN_DIR)/caisson_chip.def $(FLOORPLAN_DIR)/core_cut.def
+	$(CHECK_ENV) STAGE=floorplan DEF=$(FLOORPLAN_DIR)/core_cut.def SETTINGS=flow/settings.tcl \
+		$(PNR_VIEWER) -no_splash -exit checks/floorplan_check.tcl > $(FLOORPLAN_DIR)/check_bad_core.log 2>&1; \
+		status=$$?; grep -E '^FAIL utilization|passed' $(FLOORPLAN_DIR)/check_bad_core.log; \
+		test $$status -ne 0 && grep -q '^FAIL utilization 0.5[5-9]' $(FLOORPLAN_DIR)/check_bad_core.log
 
 # clock tree, routing and the final views, each stage from the database of the one before
 CTS_DIR = $(BUILD)/cts

@@ -142,7 +142,7 @@ check-scan-lockup-bad: scan-definition
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-lockup-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-capture-sdf check-capture-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \
 	check-kit-antenna check-kit-antenna-bad check-fill-under-pads check-fill-under-pads-bad \
-	check-bench-125 check-bench-125-bad check-power check-power-bad
+	check-bench-125 check-bench-125-bad check-power check-power-bad check-spares check-spares-bad
 
 # every check runs, one at a time, and the last line counts them
 own-checks:
@@ -224,12 +224,12 @@ check-power-bad: $(GATE_MODEL_FILES)
 
 .PHONY: check-spares check-spares-bad
 
-# The spare cells' step is judged from the DEF before it to the DEF after it, and the spare cells
-# again in the final layout, after the repairs that may size and buffer the patch's own cells.
-SPARES_START ?= $(BUILD)/eco/final/before_spares.def
-SPARES_DEF ?= $(BUILD)/eco/final/after_spares.def
-SPARES_FINAL ?= $(BUILD)/eco/final/caisson_chip.def
-SPARES_RECORD ?= $(BUILD)/eco/spares.txt
+# The spare cells' step is judged from the placed DEF before it to the DEF after it, and the spare
+# cells again in the final layout, after the clock tree, the repairs and the router.
+SPARES_START ?= $(BUILD)/place/before_spares.def
+SPARES_DEF ?= $(BUILD)/place/after_spares.def
+SPARES_FINAL ?= $(BUILD)/final/caisson_chip.def
+SPARES_RECORD ?= $(BUILD)/place/spares.txt
 
 check-spares:
 	@$(call require,spares: no layout with spares,$(SPARES_DEF))

@@ -291,7 +291,7 @@ foreach inst [$block getInsts] {
   }
 }
 lock_cells_but $new_names
-source $flow_dir/eco_spares.tcl
+source $flow_dir/spares.tcl
 # the layout with its spare cells, in the same placement states as the one before them
 unlock_cells
 write_def $out_dir/after_spares.def

@@ -24,6 +24,18 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 global_connect
+
+# Spare cells for later metal changes, in the gaps that placement left. They are FIRM, so that the
+# legalizations after the clock tree and the repairs place their buffers around them.
+write_def $out_dir/before_spares.def
+set spare_record $out_dir/spares.txt
+source $flow_dir/spares.tcl
+write_def $out_dir/after_spares.def
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement -verbose
 check_setup -verbose -unconstrained_endpoints
 check_power_grid -net VDD -dont_require_terminals

@@ -3,7 +3,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set halo [expr {$macro_halo * $dbu}]
 if {![info exists spare_record]} {
-  set spare_record $::env(BUILD)/eco/spares.txt
+  set spare_record $::env(BUILD)/place/spares.txt
 }
 
 # logic cells

@@ -61,7 +61,7 @@ $(ECO_DIR)/patch.tcl: $(ECO_NETLIST) $(FINAL_DIR)/caisson_chip.v $(SYNTH_NETLIST
 
 ECO_LAYOUT_INPUTS = $(ECO_DIR)/patch.tcl $(FINAL_DIR)/caisson_chip.odb $(FINAL_DIR)/caisson_chip.spef \
 	$(FINAL_DIR)/scan_chains.txt $(ROUTE_COMMON) flow/eco_time_base.tcl flow/eco_clock.tcl \
-	flow/eco_scan.tcl flow/eco_spares.tcl
+	flow/eco_scan.tcl flow/spares.tcl
 
 $(ECO_FINAL)/inputs.sha256: $(ECO_LAYOUT_INPUTS) pnr-force
 	$(content_stamp)

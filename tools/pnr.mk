@@ -12,7 +12,7 @@ PLACE_DIR = $(BUILD)/place
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/scan.tcl
 SDC_FILES = $(PNR_SDC) $(wildcard constraints/*.tcl)
 FLOORPLAN_INPUTS = $(PNR_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pad_straps.tcl
-PLACE_INPUTS = $(FLOORPLAN_DIR)/caisson_chip.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl
+PLACE_INPUTS = $(FLOORPLAN_DIR)/caisson_chip.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl
 REPORT_INPUTS = $(PLACE_DIR)/caisson_chip.odb $(SDC_FILES) $(FLOW_COMMON) flow/report.tcl
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-bad pnr-force

@@ -214,7 +214,7 @@ Every transfer is a record: one header beat, two address beats and 1 to 16 data 
    * - 3 and later
      - data, in increasing address order, 16 bits per beat, byte at the lower address in bits 7:0
 
-Frame data goes out in chunks of up to 8 words (16 beats) as it arrives. The first chunk of a frame starts at byte 0 of its buffer (the destination address). Each 32-bit word is sent low half first. The last word of a frame is sent whole, and bytes beyond the frame's length are 0. Before the first chunk of a frame, the DMA takes the stream's next buffer from the buffer-pointer table and advances the table's next-slot field, so two frames of one stream never share a buffer while the ring has two slots or more.
+Frame data goes out in chunks of up to 8 words (16 beats) as it arrives. The first chunk of a frame starts at byte 0 of its buffer (the destination address). Each 32-bit word is sent low half first. The last word of a frame is sent whole, and bytes beyond the frame's length are 0. Before the first chunk of a frame, the DMA takes the stream's next buffer from the buffer-pointer table and advances the table's next-slot field. Where the frame that the other port's DMA channel is still sending holds that buffer, the DMA takes the slot after it instead, and the next-slot field then points past the slot taken. No two frames in flight therefore share a buffer while the ring has two slots or more.
 
 After the last chunk of a frame, a completion record of 8 data beats is written to ``COMPLETION_BASE + 16 * index``. The index starts at 0 after ``rst_n`` and counts modulo 2^``COMPLETION_SIZE``. The host must consume completions fast enough, because the chip does not read back a host index.
 
@@ -254,7 +254,7 @@ After the last chunk of a frame, a completion record of 8 data beats is written 
    * - 3
      - staging buffer or frame queue overflow
 
-A completion is posted for every accepted frame, including a held copy once it is accepted. The DMA takes a frame's buffer when it prepares the frame's first chunk. A frame that fails before any of its data has left reports either buffer address 0 with its ring unchanged, or the ring's next buffer with the ring advanced, depending on whether the failure reached the DMA before or after it took the buffer. Each port's records are in strict frame order: a frame's first data record waits until the completion of the port's previous frame has left the completion queue. A dropped copy, and a held copy that is dropped, gives no record at all. Records of one port go out in the order the port received its frames, and each frame's completion follows its last data record. Records of the two ports interleave at record boundaries, and their order is free.
+A completion is posted for every accepted frame, including a held copy once it is accepted. The DMA takes a frame's buffer when it prepares the frame's first chunk and holds it until it queues the frame's completion. A frame that fails before any of its data has left reports either buffer address 0 with its ring unchanged, or the buffer it took with the ring advanced, depending on whether the failure reached the DMA before or after it took the buffer. Each port's records are in strict frame order: a frame's first data record waits until the completion of the port's previous frame has left the completion queue. A dropped copy, and a held copy that is dropped, gives no record at all. Records of one port go out in the order the port received its frames, and each frame's completion follows its last data record. Records of the two ports interleave at record boundaries, and their order is free.
 
 While ``host_ready`` is low, completions wait in the completion queue (16 entries) and frame data waits in the staging buffers (512 words per port). A frame that finds its port's staging buffer full, or its port's queue of 16 frames full, ends as not good with status 3, is counted in ``OVERFLOW_A`` or ``OVERFLOW_B``, and is never overwritten by later words. A frame that finds the staging buffer full before its decision, or the frame queue full at its decision, is dropped with no completion record but is counted the same way. The redundant copy on the other network, if held, is then accepted.
 

@@ -91,7 +91,7 @@ Each tagged frame gives exactly one ``count_valid`` event on its port once its o
 DMA and host port
 -----------------
 
-The DMA has one channel per port and a descriptor queue of 16 frames per channel. A channel takes its frames in order. It stalls on a held frame until ``held_release`` (send it) or ``held_cancel`` (drop its words, no completion). For an accepted frame it reserves the stream's next buffer from the buffer-pointer table at the first chunk (a read-modify-write of the entry, atomic because the DMA is the table's only traffic user), and sends chunks of up to 8 words as soon as they are readable. After the last chunk, or when the frame fails, it pushes a completion entry. ``stage_read_pointer`` is the first word of the oldest frame still needed.
+The DMA has one channel per port and a descriptor queue of 16 frames per channel. A channel takes its frames in order. It stalls on a held frame until ``held_release`` (send it) or ``held_cancel`` (drop its words, no completion). For an accepted frame it reserves the stream's next buffer from the buffer-pointer table at the first chunk (a read-modify-write of the entry, atomic because the DMA is the table's only traffic user). A slot whose buffer the other channel still holds, from its own first chunk to its completion push, is stepped over. The channel then sends chunks of up to 8 words as soon as they are readable. After the last chunk, or when the frame fails, it pushes a completion entry. ``stage_read_pointer`` is the first word of the oldest frame still needed.
 
 A port reset makes its channel pad any record it has started with zero beats up to the announced count, push a completion with status 2 for a frame whose data had started, and drop every other descriptor of that port. ``stage_read_pointer`` then returns to 0, which is where the port's ``rx_frame`` starts after the reset.
 
@@ -133,8 +133,8 @@ The time gate's enable is the one exception to the rule. It is the carry of the 
      - 43 each
      - each descriptor entry's open fields (stream, sequence, first address, time) on the open into that entry, and its close fields (status, bytes) on the close into it, with the close index decoded from ``tail``; the two read-ahead words; the reserved block, record beat, chunk fields, words sent, read and staging addresses, reserved stream and abort length, most on a wider window of their state
    * - ``dma_bufptr``, ``dma_completion``, ``dma_arbiter``
-     - 4, 3, 1
-     - table write data, read entry, reserved block and address; the completion entry on a push grant, the completion record beat and index; the arbiter's beat data while it owns a record
+     - 6, 3, 1
+     - table write data, read entry, reserved block and address, and each channel's held block on its reservation; the completion entry on a push grant, the completion record beat and index; the arbiter's beat data while it owns a record
    * - ``completion_queue``
      - 16
      - one entry each, on a push into it

@@ -59,6 +59,8 @@ Buffer reservation and table access
 
 A reservation is a read-modify-write of the stream's buffer-pointer entry. The buffer is the block (base + slot), where slot is the next-slot field as stored, and its host byte address is the block times 2048. The next-slot field is written back as (slot + 1) modulo 2 to the power of the ring field, or modulo 256 for ring fields of 8 and above. Chunk addresses are the buffer address plus four times the words already sent, so no adder is needed on the host address. The requests from the channels alternate when both wait.
 
+During one long frame on one port, the other port can go round the whole ring, and the stored slot can then be the one whose buffer the first channel is still filling. ``dma_bufptr`` keeps a copy of each channel's block, loaded on its ``reserve_done`` and released by its completion push grant. A reservation whose block the other channel holds still writes back the advanced slot but gives no ``reserve_done``. The request stays up and is served again from the slot after it, so the frame takes that slot and the field is left at (slot + 2) under the same modulo. The block and its compare are formed from the entry register, not from the SRAM read data.
+
 A table access from the configuration registers takes the SRAM only when no reservation waits, and never between the read and the write of a reservation. The table is the DMA's alone, so the access is atomic against traffic. The read data is the SRAM wrapper output itself.
 
 .. list-table:: Buffer-pointer SRAM use
@@ -70,6 +72,9 @@ A table access from the configuration registers takes the SRAM only when no rese
    * - reservation
      - read, then write four cycles later
      - ``reserve_done`` with the block, in the cycle of the write
+   * - reservation of a held block
+     - read, then write four cycles later, then the reservation again
+     - none until the second reservation
    * - table read
      - read
      - ``table_done`` three cycles after the read, data on ``table_read_data``
@@ -156,7 +161,7 @@ At line rate, with minimum frames on both ports and ``host_ready`` high, each fr
 Unit testbench
 --------------
 
-``tests/unit/host_tb.sv`` drives ``dma``, ``completion_queue`` and ``host_port`` with models of the two staging buffers and of the buffer-pointer SRAM, and plays the frame side of both ports cycle by cycle. Its checker parses the beats at the pins into records and compares each with the frames in the order each port opened them. It checks headers, addresses, data, masked tail bytes, completion fields and index, ring slots, padding and the order per port. The models report a read of a word in the cycle it is written and a read beyond the published words. ``make unit-host`` runs it in the simulator and in Verilator and requires a ``FAIL`` when one staging word is corrupted (``+plant``).
+``tests/unit/host_tb.sv`` drives ``dma``, ``completion_queue`` and ``host_port`` with models of the two staging buffers and of the buffer-pointer SRAM, and plays the frame side of both ports cycle by cycle. Its checker parses the beats at the pins into records and compares each with the frames in the order each port opened them. It checks headers, addresses, data, masked tail bytes, completion fields and index, ring slots, that no buffer is taken while another frame still holds it, padding and the order per port. The models report a read of a word in the cycle it is written and a read beyond the published words. ``make unit-host`` runs it in the simulator and in Verilator and requires a ``FAIL`` when one staging word is corrupted (``+plant``).
 
 .. list-table:: Testbench phases
    :header-rows: 1
@@ -182,3 +187,6 @@ Unit testbench
    * - line rate
      - 40 minimum frames per port, one per 790 cycles
      - no frame lost, completion within 790 cycles of the close
+   * - buffer held by the other channel
+     - a 1000-byte frame on port A in a ring of two, then of four slots at block 0x4000, and from 352 cycles later one 64-byte frame more than the ring has slots on port B, all of one stream
+     - the last frame of port B steps over slot 0, which port A still holds, to slot 1 (0x02000800), and the next-slot field is left at 2 modulo the ring size

@@ -179,6 +179,8 @@ module dma #(
     .reserve_stream_b  (reserve_stream_b),
     .reserve_done_b    (reserve_done_b),
     .reserve_block     (reserve_block),
+    .release_a         (push_grant_a),
+    .release_b         (push_grant_b),
     .table_request     (table_request),
     .table_write       (table_write),
     .table_index       (table_index),

@@ -9,6 +9,8 @@ module dma_bufptr (
   input  logic [7:0]  reserve_stream_b,
   output logic        reserve_done_b,
   output logic [20:0] reserve_block,
+  input  logic        release_a,
+  input  logic        release_b,
   input  logic        table_request,
   input  logic        table_write,
   input  logic [7:0]  table_index,
@@ -41,6 +43,12 @@ module dma_bufptr (
   logic [3:0]  ring_bits;
   logic [7:0]  slot_mask;
   logic [7:0]  slot_next;
+  logic [20:0] block;
+  logic [20:0] held_block_a;
+  logic [20:0] held_block_b;
+  logic        holding_a;
+  logic        holding_b;
+  logic        slot_held;
 
   // a requester whose done is showing has not yet dropped its request
   assign take_a = reserve_request_a && !reserve_done_a;
@@ -55,6 +63,11 @@ module dma_bufptr (
   assign ring_bits = entry[23:20];
   assign slot_mask = (ring_bits >= 4'd8) ? 8'hff : ((8'd1 << ring_bits) - 8'd1);
   assign slot_next = (slot + 8'd1) & slot_mask;
+  assign block = {1'b0, entry[19:0]} + {13'd0, slot};
+
+  // the other port can go round the whole ring during one long frame, so the stored slot's
+  // buffer may be the one that the other channel still holds
+  assign slot_held = for_b ? (holding_a && (held_block_a == block)) : (holding_b && (held_block_b == block));
 
   // a reservation is a read-modify-write with nothing between the read and the
   // write, and a table access takes the SRAM only when no reservation waits
@@ -116,11 +129,13 @@ module dma_bufptr (
           end
         end
 
+        // a held block gives no done, and the request, still up, reserves again from the
+        // slot after it, which the write stores
         MODIFY: begin
           bufptr_enable <= 1'b1;
           bufptr_write <= 1'b1;
-          reserve_done_a <= !for_b;
-          reserve_done_b <= for_b;
+          reserve_done_a <= !for_b && !slot_held;
+          reserve_done_b <= for_b && !slot_held;
           state <= IDLE;
         end
 
@@ -210,7 +225,59 @@ module dma_bufptr (
     if (!rst_n) begin
       reserve_block <= 21'd0;
     end else begin
-      reserve_block <= {1'b0, entry[19:0]} + {13'd0, slot};
+      reserve_block <= block;
+    end
+  end
+
+  // block of each channel from its reservation to its completion push
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding_a <= 1'b0;
+      holding_b <= 1'b0;
+    end else begin
+      if (reserve_done_a) begin
+        holding_a <= 1'b1;
+      end else if (release_a) begin
+        holding_a <= 1'b0;
+      end
+      if (reserve_done_b) begin
+        holding_b <= 1'b1;
+      end else if (release_b) begin
+        holding_b <= 1'b0;
+      end
+    end
+  end
+
+  logic held_a_clk;
+  logic held_b_clk;
+
+  clock_gate u_held_a_gate (
+    .clk         (clk),
+    .enable      (reserve_done_a),
+    .test_enable (scan_en),
+    .gated_clk   (held_a_clk)
+  );
+
+  clock_gate u_held_b_gate (
+    .clk         (clk),
+    .enable      (reserve_done_b),
+    .test_enable (scan_en),
+    .gated_clk   (held_b_clk)
+  );
+
+  always_ff @(posedge held_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_block_a <= 21'd0;
+    end else begin
+      held_block_a <= reserve_block;
+    end
+  end
+
+  always_ff @(posedge held_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_block_b <= 21'd0;
+    end else begin
+      held_block_b <= reserve_block;
     end
   end
 

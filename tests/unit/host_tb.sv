@@ -271,13 +271,21 @@ module host_tb #(
     int size = ring_size(stream);
     int next = ring_next[stream];
     int ahead = (next + 1) % size;
+    frame_record holder = buffer_holder(address);
     reservations++;
+    if (holder != null) begin
+      fail($sformatf("stream %0d buffer %h taken while port %0d frame %0d still holds it", stream, address,
+                     holder.port, holder.serial));
+    end
     if (address == slot_address(stream, next)) begin
       ring_next[stream] = ahead;
       if (ring_early[stream] == ahead) begin
         ring_next[stream] = (ahead + 1) % size;
         ring_early[stream] = -1;
       end
+    end else if ((address == slot_address(stream, ahead)) && (buffer_holder(slot_address(stream, next)) != null)) begin
+      // the next slot's buffer is still held, so the ring steps over it
+      ring_next[stream] = (ahead + 1) % size;
     end else if ((address == slot_address(stream, ahead)) && (ring_early[stream] < 0) && (size > 2)) begin
       ring_early[stream] = ahead;
     end else begin
@@ -1109,6 +1117,7 @@ module host_tb #(
     reset_phase();
     line_rate_phase();
     ring_check();
+    held_buffer_phase();
 
     $display("host_tb: %0d records, %0d data, %0d completions, %0d reservations, %0d padded beats",
              records_seen, data_records, completions_seen, reservations, padded_beats);
@@ -1134,5 +1143,64 @@ module host_tb #(
     $display("host_tb: FAIL, timeout");
     $fatal(1, "host_tb timeout");
   end
+
+  // the frame whose data went to a buffer and whose completion has not come yet
+  function automatic frame_record buffer_holder(input longint address);
+    for (int p = 0; p < 2; p++) begin
+      foreach (expected[p][i]) begin
+        if (!expected[p][i].cancelled && (expected[p][i].buffer == address)) begin
+          return expected[p][i];
+        end
+      end
+    end
+    return null;
+  endfunction
+
+  // a long frame on network A holds slot 0 of its ring while network B sends the
+  // next numbers of the same stream, one more than the ring has slots
+  task automatic held_buffer_ring(input int stream, input int bits);
+    int size = 1 << bits;
+    frame_record first;
+    frame_record later [$];
+    logic [31:0] value;
+    write_ring(stream, 20'h04000, bits, 0);
+    first = new_frame(0, stream, 1000);
+    for (int i = 0; i < size; i++) begin
+      later.push_back(new_frame(1, stream, 64));
+    end
+    fork
+      send_frame(first, 2);
+      begin
+        repeat (352) tick();
+        foreach (later[i]) begin
+          send_frame(later[i], 2);
+        end
+      end
+    join
+    drain($sformatf("buffer held by the other channel, %0d slots", size), 20000);
+
+    if (first.buffer != 32'h0200_0000) begin
+      fail($sformatf("%0d slots: port 0 frame in buffer %h, expected 02000000", size, first.buffer));
+    end
+    foreach (later[i]) begin
+      longint want = 32'h0200_0000 + 32'h800 * ((i == size - 1) ? 1 : i + 1);
+      if (later[i].buffer != want) begin
+        fail($sformatf("%0d slots: port 1 frame %0d in buffer %h, expected %h", size, i, later[i].buffer, want));
+      end
+    end
+    table_access(1'b0, stream, 32'h0, value);
+    if (int'(value[31:24]) != 2 % size) begin
+      fail($sformatf("%0d slots: next slot %0d after the held buffer, expected %0d", size, value[31:24], 2 % size));
+    end
+  endtask
+
+  task automatic held_buffer_phase();
+    $display("host_tb: buffer held by the other channel");
+    ready_mode = 0;
+    word_gap[0] = 37;
+    word_gap[1] = 37;
+    held_buffer_ring(40, 1);
+    held_buffer_ring(41, 2);
+  endtask
 
 endmodule

@@ -133,8 +133,8 @@ The time gate's enable is the one exception to the rule. It is the carry of the 
      - 43 each
      - each descriptor entry's open fields (stream, sequence, first address, time) on the open into that entry, and its close fields (status, bytes) on the close into it, with the close index decoded from ``tail``; the two read-ahead words; the reserved block, record beat, chunk fields, words sent, read and staging addresses, reserved stream and abort length, most on a wider window of their state
    * - ``dma_bufptr``, ``dma_completion``, ``dma_arbiter``
-     - 6, 3, 1
-     - table write data, read entry, reserved block and address, and each channel's held block on its reservation; the completion entry on a push grant, the completion record beat and index; the arbiter's beat data while it owns a record
+     - 6, 4, 1
+     - table write data, read entry, reserved block and address, and each channel's held block on its reservation; the completion entry on a push grant, the completion record beat and index, and the record's address and index between records; the arbiter's beat data while it owns a record
    * - ``completion_queue``
      - 16
      - one entry each, on a push into it

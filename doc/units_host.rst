@@ -85,7 +85,7 @@ A table access from the configuration registers takes the SRAM only when no rese
 Completions
 -----------
 
-The two channels push through one registered port. A grant is given only while ``cq_full`` and the push of the previous cycle are both low, so the queue is never overrun, and the channels alternate when both push. The completion source turns the oldest entry into an 11-beat record and pops the entry as it loads the last beat. The index counts every completion record from 0 after ``rst_n`` and is masked to ``COMPLETION_SIZE`` bits where it is used. ``COMPLETION_BASE`` and ``COMPLETION_SIZE`` are registered on entry, because they come from across the core.
+The two channels push through one registered port. A grant is given only while ``cq_full`` and the push of the previous cycle are both low, so the queue is never overrun, and the channels alternate when both push. The completion source turns the oldest entry into an 11-beat record and pops the entry as it loads the last beat. The index counts every completion record from 0 after ``rst_n`` and is masked to ``COMPLETION_SIZE`` bits where it is used. ``COMPLETION_BASE`` and ``COMPLETION_SIZE`` are registered on entry, because they come from across the core. The record's address and masked index are loaded together in every cycle between records and held from the header to the last beat, so both address beats and beat 7 come from one copy of the settings.
 
 The completion queue is a plain first-in first-out of ``DEPTH`` entries. Each entry has its own ``clock_gate``, whose enable is the push decoded with the write pointer and whose test enable is ``scan_en``. ``valid``, ``full`` and ``level`` are registered from the next level, so a pop or a push shows in the next cycle. Pointers wrap at ``DEPTH``, which need not be a power of two.
 
@@ -190,3 +190,6 @@ Unit testbench
    * - buffer held by the other channel
      - a 1000-byte frame on port A in a ring of two, then of four slots at block 0x4000, and from 352 cycles later one 64-byte frame more than the ring has slots on port B, all of one stream
      - the last frame of port B steps over slot 0, which port A still holds, to slot 1 (0x02000800), and the next-slot field is left at 2 modulo the ring size
+   * - completion settings
+     - one short failed frame per step, with ``COMPLETION_BASE`` switched between 0x8bf131f0 and 0x944a11e0 and then ``COMPLETION_SIZE`` between 3 and 5, 1 to 48 cycles after the close
+     - address and index of each record from one copy of the settings, and the next record on the new ones

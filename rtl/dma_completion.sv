@@ -100,6 +100,7 @@ module dma_completion #(
   logic [14:0] index_mask;
   logic [14:0] index_masked;
   logic [31:0] completion_address;
+  logic [14:0] record_index;
 
   assign size_mask = (16'd1 << completion_size) - 16'd1;
   assign index_masked = index & index_mask;
@@ -108,11 +109,9 @@ module dma_completion #(
     if (!rst_n) begin
       index_mask <= 15'd0;
       ring_base <= 28'd0;
-      completion_address <= 32'd0;
     end else begin
       index_mask <= size_mask[14:0];
       ring_base <= completion_base[31:4];
-      completion_address <= {ring_base + {13'd0, index_masked}, 4'h0};
     end
   end
 
@@ -150,7 +149,7 @@ module dma_completion #(
       4'd7:    beat = buffer_address[31:16];
       4'd8:    beat = arrival_time[15:0];
       4'd9:    beat = {9'd0, arrival_time[22:16]};
-      default: beat = {1'b0, index_masked};
+      default: beat = {1'b0, record_index};
     endcase
   end
 
@@ -176,11 +175,17 @@ module dma_completion #(
   // beats and the index, gated on a record under way or an entry waiting
   logic beat_enable;
   logic index_enable;
+  logic place_enable;
   logic beat_clk;
   logic index_clk;
+  logic place_clk;
 
   assign beat_enable = (load_index != 4'd0) | cq_valid;
   assign index_enable = (load_index == 4'd10);
+
+  // address and index follow the settings between records and hold from the header to the
+  // last beat, so that a write of the settings cannot split a record
+  assign place_enable = (load_index == 4'd0);
 
   clock_gate u_beat_gate (
     .clk         (clk),
@@ -194,6 +199,13 @@ module dma_completion #(
     .enable      (index_enable),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
+  );
+
+  clock_gate u_place_gate (
+    .clk         (clk),
+    .enable      (place_enable),
+    .test_enable (scan_en),
+    .gated_clk   (place_clk)
   );
 
   always_ff @(posedge beat_clk or negedge rst_n) begin
@@ -213,6 +225,16 @@ module dma_completion #(
       index <= 15'd0;
     end else if (cq_pop) begin
       index <= index + 15'd1;
+    end
+  end
+
+  always_ff @(posedge place_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completion_address <= 32'd0;
+      record_index <= 15'd0;
+    end else begin
+      completion_address <= {ring_base + {13'd0, index_masked}, 4'h0};
+      record_index <= index_masked;
     end
   end
 

@@ -91,6 +91,9 @@ module host_tb #(
   logic [15:0] host_data;
   logic        host_ready;
 
+  logic [31:0] completion_base = COMPLETION_BASE;
+  logic [3:0]  completion_size = 4'(COMPLETION_SIZE);
+
   dma #(
     .COMPLETION_BITS (COMPLETION_BITS)
   ) u_dma (
@@ -150,8 +153,8 @@ module host_tb #(
     .cq_valid              (cq_valid),
     .cq_entry              (cq_entry),
     .cq_pop                (cq_pop),
-    .completion_base       (COMPLETION_BASE),
-    .completion_size       (4'(COMPLETION_SIZE)),
+    .completion_base       (completion_base),
+    .completion_size       (completion_size),
     .beat_valid            (beat_valid),
     .beat_data             (beat_data),
     .beat_ready            (beat_ready)
@@ -691,7 +694,6 @@ module host_tb #(
     end else if (kind == 4'd2) begin
       int port = int'(record_beats[3][8]);
       int status = int'(record_beats[3][15:12]);
-      int index = completion_index % (1 << COMPLETION_SIZE);
       longint buffer = longint'({record_beats[7], record_beats[6]});
       int length = int'(record_beats[5]);
       int arrival = int'({record_beats[9][6:0], record_beats[8]});
@@ -700,12 +702,7 @@ module host_tb #(
       if (count != 8) begin
         fail($sformatf("completion record of %0d beats", count));
       end
-      if (address != longint'(COMPLETION_BASE) + 16 * index) begin
-        fail($sformatf("completion at %h, expected %h", address, longint'(COMPLETION_BASE) + 16 * index));
-      end
-      if (int'(record_beats[10]) != index) begin
-        fail($sformatf("completion index %0d, expected %0d", record_beats[10], index));
-      end
+      check_completion_place(address, int'(record_beats[10]));
       completion_index++;
       status_seen[status % 4]++;
       while (optional_frame(f) && (expected[port].size() > 1)) begin
@@ -1118,6 +1115,7 @@ module host_tb #(
     line_rate_phase();
     ring_check();
     held_buffer_phase();
+    completion_settings_phase();
 
     $display("host_tb: %0d records, %0d data, %0d completions, %0d reservations, %0d padded beats",
              records_seen, data_records, completions_seen, reservations, padded_beats);
@@ -1201,6 +1199,92 @@ module host_tb #(
     word_gap[1] = 37;
     held_buffer_ring(40, 1);
     held_buffer_ring(41, 2);
+  endtask
+
+  // completion ring settings written by software while completions go out
+  logic [31:0] completion_base_before;
+  logic [3:0]  completion_size_before;
+  bit          settings_pending = 1'b0;
+  int          records_before = 0;
+
+  function automatic bit completion_place_matches(input logic [31:0] base, input logic [3:0] size,
+                                                  input longint address, input int index_beat);
+    int index = completion_index % (1 << size);
+    logic [31:0] place = {base[31:4], 4'h0} + 32'(16 * index);
+    return (address == longint'(place)) && (index_beat == index);
+  endfunction
+
+  // a record may keep the settings from before a write until one record has taken the new ones
+  function automatic void check_completion_place(input longint address, input int index_beat);
+    if (completion_place_matches(completion_base, completion_size, address, index_beat)) begin
+      settings_pending = 1'b0;
+    end else if (settings_pending
+                 && completion_place_matches(completion_base_before, completion_size_before, address, index_beat)) begin
+      records_before++;
+    end else begin
+      fail($sformatf("completion %0d at %h with index %0d, settings %h and %0d", completion_index, address,
+                     index_beat, completion_base, completion_size));
+    end
+  endfunction
+
+  task automatic write_completion_settings(input logic [31:0] base, input logic [3:0] size);
+    if (settings_pending) begin
+      fail($sformatf("settings %h and %0d never taken by a record", completion_base, completion_size));
+    end
+    completion_base_before = completion_base;
+    completion_size_before = completion_size;
+    completion_base = base;
+    completion_size = size;
+    settings_pending = 1'b1;
+  endtask
+
+  // short failed frames, which give a completion and no data
+  task automatic send_failed_frame();
+    frame_record f = new_frame(0, 1, 24);
+    f.status = 1;
+    send_frame(f, 2);
+  endtask
+
+  task automatic wait_completions(input int count);
+    int waited = 0;
+    while ((completions_seen < count) && (waited < 2000)) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("%0d of %0d completions after a failed frame", completions_seen, count));
+    end
+  endtask
+
+  // each write lands a number of cycles after a close, from before the completion record to
+  // after it, and the completion after that must take the new settings
+  task automatic settings_step(input int delay, input logic [31:0] base, input logic [3:0] size);
+    int seen = completions_seen;
+    send_failed_frame();
+    repeat (delay) tick();
+    write_completion_settings(base, size);
+    wait_completions(seen + 1);
+    send_failed_frame();
+    wait_completions(seen + 2);
+  endtask
+
+  task automatic completion_settings_phase();
+    $display("host_tb: completion settings written as completions go out");
+    ready_mode = 0;
+    word_gap[0] = 4;
+    settings_step(0, 32'h8bf1_31f0, 4'd4);
+    for (int delay = 0; delay < 48; delay++) begin
+      settings_step(delay, (delay % 2 == 0) ? 32'h944a_11e0 : 32'h8bf1_31f0, 4'd4);
+    end
+    for (int delay = 0; delay < 48; delay++) begin
+      settings_step(delay, 32'h1111_0000, (delay % 2 == 0) ? 4'd5 : 4'd3);
+    end
+    settings_step(48, COMPLETION_BASE, 4'(COMPLETION_SIZE));
+    drain("completion settings", 20000);
+    if (settings_pending) begin
+      fail("the last completion settings were never taken");
+    end
+    $display("host_tb: completion settings: %0d records took the settings from before a write", records_before);
   endtask
 
 endmodule

@@ -119,7 +119,7 @@ Memory test
 Clock gates
 -----------
 
-Every register group of eight or more bits that loads together is clocked through a ``clock_gate`` whose enable is the group's load condition and whose test enable is ``scan_en``. The register then loads on every edge of its gated clock, and the enable multiplexer that the kit's flip-flops would otherwise need is gone. A gate's enable comes from a register or from shallow logic after one (a compare with a constant, an AND or OR of a few register outputs), because the gate's latch takes it against an earlier clock than its registers'. Where the exact load condition is deep, the gate opens on a wider, shallow condition that covers every load, and the exact condition stays in front of the register, which then holds its value in the cycles in which the gate is open without a load. Each unit holds every register value of release 1.1 in every cycle, which the unit equivalence proves with each gate read as a load enable. The deepest enables are four or five gate levels after their registers: the DMA channel's chunk window, the completion push grant, which crosses from the completion queue's full flag, and the read enable of each CDC FIFO. The enable check of the final layout gives every enable at least 3.37 ns of setup at the slow corner and 0.185 ns of hold at the fast one.
+Every register group of eight or more bits that loads together is clocked through a ``clock_gate`` whose enable is the group's load condition and whose test enable is ``scan_en``. The register then loads on every edge of its gated clock, and the enable multiplexer that the kit's flip-flops would otherwise need is gone. A gate's enable comes from a register or from shallow logic after one (a compare with a constant, an AND or OR of a few register outputs), because the gate's latch takes it against an earlier clock than its registers'. Where the exact load condition is deep, the gate opens on a wider, shallow condition that covers every load, and the exact condition stays in front of the register, which then holds its value in the cycles in which the gate is open without a load. A gate changes no register value, because the exact load condition stays in front of the register, and release 1.2 proved this unit by unit against release 1.1's RTL with each gate read as a load enable. The deepest enables are four or five gate levels after their registers: the DMA channel's chunk window, the completion push grant, which crosses from the completion queue's full flag, and the read enable of each CDC FIFO. The enable check of the final layout gives every enable at least 3.37 ns of setup at the slow corner and 0.185 ns of hold at the fast one.
 
 The time gate's enable is the one exception to the rule. It is the carry of the 32-bit add of ``phase`` and ``tick_increment``, ORed with ``pps_edge``, which is far deeper than a compare with a constant. The add takes about 2 ns at the slow corner against the 8.000 ns period, which leaves the gate's latch ample setup. Registering the carry instead would move every tick one cycle later than release 1.3's, and the reset value would no longer repeat release 1.3's time base.
 

@@ -84,7 +84,7 @@ On accept or hold, ``rx_frame`` opens the frame to the DMA in the next cycle (``
    * - 3
      - overflow of the staging buffer
 
-``held_release`` and ``held_cancel`` for a port never come earlier than the second cycle after the ``decision_valid`` that made the hold, so the DMA always sees ``frame_open`` first.
+``held_release`` and ``held_cancel`` for a port can come in the first cycle after the ``decision_valid`` that made the hold, when the other port's end or reset is taken in the cycle of ``decision_valid``. That is the cycle in which ``rx_frame`` opens the held frame, so the DMA channel applies a release or cancel also to the frame it opens in the same cycle. ``rx_frame`` registers the hold together with the decision and takes the pulse in that cycle too.
 
 Each tagged frame gives exactly one ``count_valid`` event on its port once its outcome is known: field 0 when its copy is committed, field 1 when it is dropped as duplicate or late (including a held copy cancelled because the other copy committed), field 2 for every error (unscheduled, window, CRC, length, error flag, too long, timeout, overflow, a held copy that ended bad). ``untagged`` pulses for each frame dropped without the tag.
 

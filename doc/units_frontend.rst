@@ -119,7 +119,7 @@ A frame is good when the residue of the CRC over all its bytes is right, the err
      - 1, 1
      - 0 at the release, 1 at the cancel
 
-``decision`` is 0 for accept, 1 for hold, 2 for a duplicate and 3 for a late copy. ``end_valid`` is sent once for every frame decided accept or hold, including a held copy already cancelled, which the redundancy unit ignores. ``held_release`` and ``held_cancel`` go to the held copy that has ended and still waits, if there is one, else to the frame being received. The counter event of a held copy that waits can meet an event of the next frame in the same cycle. The frame's event goes first and the held copy's event follows in the next free cycle.
+``decision`` is 0 for accept, 1 for hold, 2 for a duplicate and 3 for a late copy. ``end_valid`` is sent once for every frame decided accept or hold, including a held copy already cancelled, which the redundancy unit ignores. ``held_release`` and ``held_cancel`` go to the held copy that has ended and still waits, if there is one, else to the frame being received. A pulse for the frame being received can come in the cycle in which it is opened to the DMA. The counter event of a held copy that waits can meet an event of the next frame in the same cycle. The frame's event goes first and the held copy's event follows in the next free cycle.
 
 Special cases
 ~~~~~~~~~~~~~

@@ -106,7 +106,7 @@ The arbiter serves channel A, channel B and the completion queue in that order o
 Special cases
 -------------
 
-A held frame stalls its channel at the head of the queue until ``held_release``, which makes it an ordinary frame, or ``held_cancel``, which drops it without records once it has closed. The release or cancel applies to the one held descriptor of the port, wherever it is in the queue.
+A held frame stalls its channel at the head of the queue until ``held_release``, which makes it an ordinary frame, or ``held_cancel``, which drops it without records once it has closed. The release or cancel applies to the one held descriptor of the port, wherever it is in the queue, and also to a held frame opened in the same cycle.
 
 A frame that closes with status 1 or 3 gets a completion with that status and no further data. When it fails before its buffer was reserved, the completion carries buffer address 0 and the ring does not advance. Data already sent stays on the host for software to discard.
 
@@ -176,6 +176,9 @@ Unit testbench
    * - completion queue full
      - short failing frames with the host stalled
      - ``full`` reached at ``DEPTH``
+   * - held copies at their open
+     - on each port a held copy released, then one cancelled, in the cycle of its open, each followed by a frame
+     - the released copy and the later frames delivered
    * - port reset
      - reset with a record half sent, then with a frame half written
      - zero padding seen, read pointer 0 in reset

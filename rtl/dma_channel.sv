@@ -218,9 +218,10 @@ module dma_channel #(
       entry_closed <= 16'd0;
     end else begin
       for (int i = 0; i < 16; i++) begin
+        // a release or cancel can come in the cycle of the held frame's open
         if (frame_open && (tail == 4'(i))) begin
-          entry_hold[i] <= frame_open_hold;
-          entry_cancel[i] <= 1'b0;
+          entry_hold[i] <= frame_open_hold & ~held_release & ~held_cancel;
+          entry_cancel[i] <= frame_open_hold & held_cancel;
         end else if (port_reset || held_release) begin
           entry_hold[i] <= 1'b0;
         end else if (held_cancel && entry_hold[i]) begin

@@ -24,6 +24,7 @@ module host_tb #(
     int     resolve_delay;
     bit     hold;
     bit     cancel_planned;
+    bit     resolve_at_open;
     bit     released;
     bit     cancelled;
     bit     opened;
@@ -363,6 +364,7 @@ module host_tb #(
     int epoch = reset_epoch[p];
     bit publish = 1'b0;
     bit done = 1'b0;
+    bit pulse = 1'b0;
     logic [31:0] data;
 
     f.first = write_pointer[p];
@@ -371,6 +373,11 @@ module host_tb #(
       stage_write[p] = 1'b0;
       frame_open[p] = 1'b0;
       frame_close[p] = 1'b0;
+      if (pulse) begin
+        held_release[p] = 1'b0;
+        held_cancel[p] = 1'b0;
+        pulse = 1'b0;
+      end
       if (reset_epoch[p] != epoch) begin
         return;
       end
@@ -405,7 +412,19 @@ module host_tb #(
           f.opened = 1'b1;
           opened_count[p]++;
           expected[p].push_back(f);
-          if (f.hold) begin
+          if (f.hold && f.resolve_at_open) begin
+            // release or cancel in the cycle of the open
+            if (f.cancel_planned) begin
+              held_cancel[p] = 1'b1;
+              f.cancelled = 1'b1;
+              cancelled_count[p]++;
+            end else begin
+              held_release[p] = 1'b1;
+              f.released = 1'b1;
+            end
+            hold_pending[p] = 1'b0;
+            pulse = 1'b1;
+          end else if (f.hold) begin
             fork
               resolve_hold(f);
             join_none
@@ -481,6 +500,10 @@ module host_tb #(
     stage_write[p] = 1'b0;
     frame_open[p] = 1'b0;
     frame_close[p] = 1'b0;
+    if (pulse) begin
+      held_release[p] = 1'b0;
+      held_cancel[p] = 1'b0;
+    end
     if (publish && (reset_epoch[p] == epoch)) begin
       stage_write_pointer[p] = 9'(write_pointer[p]);
       published[p] = write_pointer[p];
@@ -1054,6 +1077,35 @@ module host_tb #(
     drain("port reset in a frame", 20000);
   endtask
 
+  // a held copy released or cancelled in the cycle its frame is opened
+  task automatic send_resolved_at_open(input int port, input bit cancel);
+    frame_record f = new_frame(port, port * 8 + 2, 100);
+    f.hold = 1'b1;
+    f.resolve_at_open = 1'b1;
+    f.cancel_planned = cancel;
+    hold_pending[port] = 1'b1;
+    send_frame(f, 2);
+  endtask
+
+  task automatic held_at_open_port(input int port);
+    send_resolved_at_open(port, 1'b0);
+    send_new_frame(port, port * 8 + 3, 80);
+    send_resolved_at_open(port, 1'b1);
+    send_new_frame(port, port * 8 + 3, 64);
+  endtask
+
+  task automatic held_at_open_phase();
+    $display("host_tb: held copies resolved at their open");
+    ready_mode = 0;
+    word_gap[0] = 5;
+    word_gap[1] = 6;
+    fork
+      held_at_open_port(0);
+      held_at_open_port(1);
+    join
+    drain("held at open", 20000);
+  endtask
+
   // both ports at line rate with minimum frames
   task automatic line_rate_phase();
     $display("host_tb: line rate");
@@ -1104,6 +1156,7 @@ module host_tb #(
     start_up();
     basic_phase();
     held_phase();
+    held_at_open_phase();
     backpressure_phase();
     queue_full_phase();
     reset_phase();

@@ -87,8 +87,8 @@ Clocks and resets
      - every register and state machine of the core and both RMII domains, the configuration registers (to their reset values), the completion queue. ``host_valid`` is low and ``spi_miso`` is low.
      - SRAM contents (tables and counters), the TAP and its instruction
    * - port A soft reset (``CONTROL[0]`` = 1)
-     - network A RMII receiver, its clock-crossing FIFO, the core-side frame logic and classifier lookups of port A. Port A's tentative frame in the redundancy unit fails (the network B held copy of it, if any, is accepted) and port A's held copy is cancelled. DMA channel A closes an open host record with padding beats (zeros) and, for a frame whose first chunk had started, posts a completion with status 2 whose length is four times the words written. It then discards every frame of port A not yet sent.
-     - tables and counters, every register, network B traffic, the host port and the completion queue
+     - network A RMII receiver, its clock-crossing FIFO, the core-side frame logic and classifier lookups of port A. Port A's tentative frame in the redundancy unit fails (the network B held copy of it, if any, is accepted) and port A's held copy is cancelled. DMA channel A cuts only the frame of port A that is still arriving: an open host record of it is closed with padding beats (zeros) and, if its first chunk had started, a completion with status 2 is posted whose length is four times the words written. A frame that ended not good before the reset and whose first chunk had started gets a completion with its own status. Every other frame of port A that is not kept, a held copy among them, is discarded with no record.
+     - tables and counters, every register, network B traffic, the host port and the completion queue. Every accepted frame of port A that ended good before the reset, so that its number is committed, keeps its place in port A's queue and is sent whole with status 0 and its own completion, in order.
    * - port B soft reset (``CONTROL[1]`` = 1)
      - as port A, for network B
      - as port A
@@ -426,7 +426,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Boundary scan is 
      - ``BYPASS``
      - 1 bit, captures 0
 
-MBIST runs March C- on all eight SRAM macros at once at the ``core_clk`` rate, and marches each two-port staging buffer through both of its ports. A start is accepted only while both network ports are in soft reset and no table access is pending. Otherwise it is refused and status bit 15 is set. A run takes about 10 * 512 * 2 ``core_clk`` cycles. Done and pass stay stable once done is set, until the next accepted start. A ``trst_n`` during a run does not stop it. The result is also readable in ``STATUS`` and ``MBIST_RESULT``.
+MBIST runs March C- on all eight SRAM macros at once at the ``core_clk`` rate, and marches each two-port staging buffer through both of its ports. A start is accepted only while both network ports are in soft reset and no table access is pending. Otherwise it is refused and status bit 15 is set. Frames that a soft reset keeps are read from the staging buffers until they have been sent, so a run started before then corrupts their data. A run takes about 10 * 512 * 2 ``core_clk`` cycles. Done and pass stay stable once done is set, until the next accepted start. A ``trst_n`` during a run does not stop it. The result is also readable in ``STATUS`` and ``MBIST_RESULT``.
 
 .. list-table:: Macro numbers
    :header-rows: 1

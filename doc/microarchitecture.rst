@@ -93,7 +93,7 @@ DMA and host port
 
 The DMA has one channel per port and a descriptor queue of 16 frames per channel. A channel takes its frames in order. It stalls on a held frame until ``held_release`` (send it) or ``held_cancel`` (drop its words, no completion). For an accepted frame it reserves the stream's next buffer from the buffer-pointer table at the first chunk (a read-modify-write of the entry, atomic because the DMA is the table's only traffic user), and sends chunks of up to 8 words as soon as they are readable. After the last chunk, or when the frame fails, it pushes a completion entry. ``stage_read_pointer`` is the first word of the oldest frame still needed.
 
-A port reset makes its channel pad any record it has started with zero beats up to the announced count, push a completion with status 2 for a frame whose data had started, and drop every other descriptor of that port. ``stage_read_pointer`` then returns to 0, which is where the port's ``rx_frame`` starts after the reset.
+A port reset cuts only the frame that is still arriving. If the channel is working on it, the channel pads any record it has started with zero beats up to the announced count and pushes a completion with status 2 for it if its data had started. Every descriptor that closed with status 0 before the reset and is not held stays in the queue and is sent as usual, because the redundancy unit has committed its number. The other descriptors are cancelled in place. During the reset ``stage_read_pointer`` shows the write pointer seen before it, and the port's ``rx_frame`` takes its first write address from there, behind the kept frames.
 
 The host arbiter takes whole records from channel A, channel B and the completion queue in turn. The completion entry is 93 bits: [0] port, [2:1] status, [10:3] stream, [26:11] sequence number, [37:27] length in bytes, [69:38] buffer address, [92:70] arrival time. The completion index is counted in the DMA.
 

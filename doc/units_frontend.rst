@@ -124,6 +124,8 @@ A frame is good when the residue of the CRC over all its bytes is right, the err
 Special cases
 ~~~~~~~~~~~~~
 
+Port reset. The DMA channel keeps the frames that ended good before a port reset in the staging buffer. In the first cycle after its reset ``rx_frame`` therefore loads its write address from ``stage_read_pointer``, which the channel points behind those frames during the reset.
+
 Overflow. A word is written only when the address after it differs from ``stage_read_pointer``, so one word of the ring is always free. A frame that has been opened and finds the buffer full is closed at once with status 3 and the bytes written so far, and the rest of it is discarded. A frame that finds the buffer full before its decision, or whose decision comes while ``descriptor_full`` is high, is never opened. It is rewound, and on accept or hold ``end_valid`` follows with ``end_good`` low. Both cases pulse ``overflow`` and count field 2. A frame that is dropped for another reason is not counted as an overflow.
 
 Timeout. While a frame is being received, 512 cycles without a word end it with the error flag, which covers a reference clock that stops in mid-frame. Words that follow without a first flag are ignored. A first word while a frame is still being received ends that frame the same way, and the new frame is ignored.

@@ -34,7 +34,7 @@ The host side of the core moves accepted frames from the two staging buffers to 
 Frame channels
 --------------
 
-A channel holds up to 16 frames. ``frame_open`` writes a descriptor with the hold flag, stream, sequence number, first staging address and arrival time. ``frame_close`` writes the status and length into the newest descriptor, which may be the one opened in the same cycle. ``descriptor_full`` is registered and is high while 16 descriptors are held. A frame leaves the queue when its completion is pushed, or at once when it is a cancelled held copy that has closed.
+A channel holds up to 16 frames. ``frame_open`` writes a descriptor with the hold flag, stream, sequence number, first staging address and arrival time. ``frame_close`` writes the status and length into the newest descriptor, which may be the one opened in the same cycle. ``descriptor_full`` is registered and is high while 16 descriptors are held. A frame leaves the queue when its completion is pushed, or at once when it is cancelled and closed (a cancelled held copy, or a frame dropped by a port reset).
 
 The channel works on the oldest descriptor only. It takes the stream's buffer from the buffer-pointer table when the first chunk of the frame is readable, then sends chunks until the frame is closed and every word has gone out, and then pushes the completion. A chunk is a data record of 2 to 16 beats, and each 32-bit word goes out low half first.
 
@@ -46,11 +46,11 @@ The channel works on the oldest descriptor only. It takes the stream's buffer fr
    * - open
      - 8 words once 9 words are readable. The newest word is held back, so the last word of a frame always goes out after the close.
    * - closed with status 0
-     - the smaller of 8, the words left in the frame and the readable words
+     - the smaller of 8 and the words left in the frame
    * - closed with another status
      - none, the completion follows
 
-A word is readable when ``stage_write_pointer`` has passed it. The DMA registers the pointer on entry, so a word is read at least four cycles after the cycle in which it is written. Bytes beyond the frame length in the last word are sent as zeros. ``stage_read_pointer`` is the first address of the oldest descriptor and keeps its value while the queue is empty. Each channel reads at most two words ahead of the beats, which lets a record run at the full beat rate.
+A word is readable when ``stage_write_pointer`` has passed it. The DMA registers the pointer on entry, so a word is read at least four cycles after the cycle in which it is written. Every word of a frame is published before its close, so a closed frame does not wait for the pointer, which reads 0 while the port is in reset. Bytes beyond the frame length in the last word are sent as zeros. ``stage_read_pointer`` is the first address of the oldest descriptor and keeps its value while the queue is empty. During a port reset it shows the write pointer seen before the reset, where ``rx_frame`` resumes. Each channel reads at most two words ahead of the beats, which lets a record run at the full beat rate.
 
 A channel sends the first record of a frame only after the completion of its previous frame has left the completion queue. All records of one port therefore go out in frame order, with each completion after the last data record of its frame.
 
@@ -110,7 +110,9 @@ A held frame stalls its channel at the head of the queue until ``held_release``,
 
 A frame that closes with status 1 or 3 gets a completion with that status and no further data. When it fails before its buffer was reserved, the completion carries buffer address 0 and the ring does not advance. Data already sent stays on the host for software to discard.
 
-.. list-table:: Port reset, by channel state
+A port reset cuts only the frame that is still arriving, which is the newest. When the channel is working on it, the result depends on the channel state.
+
+.. list-table:: Port reset of a frame still arriving, by channel state
    :header-rows: 1
 
    * - State of the oldest frame
@@ -126,7 +128,7 @@ A frame that closes with status 1 or 3 gets a completion with that status and no
    * - completion waiting for the queue
      - completion pushed with its own status
 
-Every other frame of the port is dropped and ``stage_read_pointer`` is 0 from the cycle after the reset is seen. A status 2 completion of a frame that had not closed gives four times the words written as its length. The kept frame stays at the head of the queue until its completion is pushed, so frames opened after the reset wait behind it.
+A status 2 completion of a frame that had not closed gives four times the words written as its length. A frame in progress that had closed goes on as without the reset. Of the frames not started, every one that closed with status 0 and is not held stays in the queue and is sent whole in order, because the redundancy unit has committed its number. A release that reaches the channel in the first cycle of the reset was decided before it and still counts. The other frames are cancelled in place and leave the queue without records. The channel goes on sending the kept frames during the reset, and frames opened after the reset wait behind them.
 
 Size and timing
 ---------------
@@ -181,7 +183,10 @@ Unit testbench
      - the released copy and the later frames delivered
    * - port reset
      - reset with a record half sent, then with a frame half written
-     - zero padding seen, read pointer 0 in reset
+     - zero padding seen, read pointer in reset at the word where the frame side stopped, which resumes there
+   * - port reset after good ends
+     - host stalled, two good frames, a held copy, a failed frame and a frame still arriving on A at its reset, then a reset of B between a 1000-byte frame's close and its completion
+     - the good frames whole with status 0 in order, no record of the others, no status 2 completion
    * - line rate
      - 40 minimum frames per port, one per 790 cycles
      - no frame lost, completion within 790 cycles of the close

@@ -69,7 +69,7 @@ Where the interface leaves the order free, every order is accepted: records of t
 
 A frame marked by the bench as meeting a full frame queue or staging buffer at its decision takes two branches where the pins leave the fill level open: refused with no completion, or accepted. A refused frame is counted in ``OVERFLOW_A`` or ``OVERFLOW_B`` and as an error of its stream. A completion of a frame that sent no data gives buffer address 0 with the ring unchanged, or the ring's next buffer with the ring advanced.
 
-The bench accepts two outcomes in two places that the interface does not settle:
+The bench accepts two outcomes in two places. In the first the interface settles the outcome (Caisson-ESR interface, section Clocks and resets), and the bench is looser than it:
 
 * A port's frames still waiting for its DMA channel at a soft reset are discarded or sent whole, and the frame in progress gets status 2 or no completion.
 * A carrier that holds no byte after the delimiter, or no delimiter (the dibit before the closing 11 is 00), may count once in ``UNTAGGED_A`` or ``UNTAGGED_B``. It never gives a completion.

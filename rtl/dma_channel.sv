@@ -80,8 +80,9 @@ module dma_channel #(
   logic        head_failed;
 
   logic        retire;
-  logic        keep_head;
   logic        port_reset_seen;
+  logic        cut;
+  logic [15:0] reset_drop;
   logic [10:0] abort_bytes;
 
   assign head_valid = (count != 5'd0);
@@ -111,7 +112,6 @@ module dma_channel #(
   logic        closed_good;
   logic [11:0] bytes_rounded;
   logic [10:0] frame_remaining;
-  logic [9:0]  readable;
   logic [3:0]  chunk_words;
   logic        frame_done;
   logic        chunk_start;
@@ -148,13 +148,9 @@ module dma_channel #(
   assign retire = ((state == COMPLETE) && push_grant)
                || ((state == IDLE) && settled && head_cancel && head_closed);
 
-  assign keep_head = (state != IDLE) && !((state == COMPLETE) && push_grant);
-
   always_comb begin
     count_next = count;
-    if (port_reset) begin
-      count_next = keep_head ? 5'd1 : 5'd0;
-    end else if (frame_open && !retire) begin
+    if (frame_open && !retire) begin
       count_next = count + 5'd1;
     end else if (retire && !frame_open) begin
       count_next = count - 5'd1;
@@ -171,9 +167,7 @@ module dma_channel #(
       if (retire) begin
         head <= head + 4'd1;
       end
-      if (port_reset) begin
-        tail <= keep_head ? head + 4'd1 : head + {3'd0, retire};
-      end else if (frame_open) begin
+      if (frame_open) begin
         tail <= tail + 4'd1;
       end
       count <= count_next;
@@ -210,6 +204,15 @@ module dma_channel #(
     end
   end
 
+  // A port reset cuts the frame in progress only while it is still arriving. Of the other frames,
+  // those that ended good and are not held stay queued, and the rest are cancelled in place.
+  assign cut = port_reset & ~head_closed;
+
+  for (genvar i = 0; i < 16; i++) begin : g_reset_drop
+    assign reset_drop[i] = port_reset && !((head == 4'(i)) && (state != IDLE))
+                        && (!entry_closed[i] || (entry_status[i] != 2'd0) || (entry_hold[i] && !held_release));
+  end
+
   // descriptor flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,7 +225,10 @@ module dma_channel #(
         if (frame_open && (tail == 4'(i))) begin
           entry_hold[i] <= frame_open_hold & ~held_release & ~held_cancel;
           entry_cancel[i] <= frame_open_hold & held_cancel;
-        end else if (port_reset || held_release) begin
+        end else if (reset_drop[i]) begin
+          entry_hold[i] <= 1'b0;
+          entry_cancel[i] <= 1'b1;
+        end else if (held_release) begin
           entry_hold[i] <= 1'b0;
         end else if (held_cancel && entry_hold[i]) begin
           entry_hold[i] <= 1'b0;
@@ -232,6 +238,8 @@ module dma_channel #(
           entry_closed[i] <= 1'b1;
         end else if (frame_open && (tail == 4'(i))) begin
           entry_closed[i] <= 1'b0;
+        end else if (reset_drop[i]) begin
+          entry_closed[i] <= 1'b1;
         end
       end
     end
@@ -317,12 +325,12 @@ module dma_channel #(
   end
 
   // an open frame holds back its newest word, so the last word of a frame is
-  // always sent after the close, when its length is known
-  assign readable = (frame_left < {1'b0, written}) ? frame_left : {1'b0, written};
-
+  // always sent after the close, when its length is known. A closed frame was
+  // published whole before its close and does not wait for the write pointer,
+  // which reads 0 during a port reset.
   always_comb begin
     if (closed_good) begin
-      chunk_words = (readable >= 10'd8) ? 4'd8 : readable[3:0];
+      chunk_words = (frame_left >= 10'd8) ? 4'd8 : frame_left[3:0];
     end else begin
       chunk_words = (written >= 9'd9) ? 4'd8 : 4'd0;
     end
@@ -331,13 +339,13 @@ module dma_channel #(
   assign frame_done = closed_good && (frame_left == 10'd0);
 
   // the first record of a frame waits until the previous completion of this port has gone out
-  assign chunk_start = (state == CHUNK) && !port_reset && !aborted && !head_failed && !frame_done
+  assign chunk_start = (state == CHUNK) && !cut && !aborted && !head_failed && !frame_done
                     && (chunk_words != 4'd0) && ((words_sent != 9'd0) || !completion_waiting);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_age <= 2'd0;
-    end else if ((state != IDLE) || !head_valid || retire || port_reset) begin
+    end else if ((state != IDLE) || !head_valid || retire) begin
       idle_age <= 2'd0;
     end else if (idle_age != 2'd3) begin
       idle_age <= idle_age + 2'd1;
@@ -347,7 +355,7 @@ module dma_channel #(
   assign settled = (idle_age == 2'd3) && head_valid;
 
   // a header still waiting for the host port is taken back on a port reset
-  assign withdraw = (state == RECORD) && port_reset && record_start && !record_grant;
+  assign withdraw = (state == RECORD) && cut && record_start && !record_grant;
 
   // frame sequencing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -359,7 +367,7 @@ module dma_channel #(
     end else begin
       case (state)
         IDLE: begin
-          if (settled && !port_reset && !head_cancel && !head_hold) begin
+          if (settled && !abort_enable && !head_cancel && !head_hold) begin
             if (head_failed) begin
               state <= COMPLETE;
             end else if (chunk_words != 4'd0) begin
@@ -370,18 +378,18 @@ module dma_channel #(
         end
 
         RESERVE: begin
-          if (port_reset) begin
+          if (cut) begin
             aborted <= 1'b1;
           end
           if (reserve_done) begin
             reserve_request <= 1'b0;
             started <= 1'b1;
-            state <= (aborted || port_reset) ? COMPLETE : CHUNK;
+            state <= (aborted || cut) ? COMPLETE : CHUNK;
           end
         end
 
         CHUNK: begin
-          if (port_reset || aborted) begin
+          if (cut || aborted) begin
             aborted <= 1'b1;
             state <= COMPLETE;
           end else if (head_failed || frame_done) begin
@@ -392,7 +400,7 @@ module dma_channel #(
         end
 
         RECORD: begin
-          if (port_reset) begin
+          if (cut) begin
             aborted <= 1'b1;
           end
           if (withdraw || (record_pop && record_last)) begin
@@ -401,11 +409,11 @@ module dma_channel #(
         end
 
         DRAIN: begin
-          if (port_reset) begin
+          if (cut) begin
             aborted <= 1'b1;
           end
           if (in_flight == 2'd0) begin
-            state <= (aborted || port_reset) ? COMPLETE : CHUNK;
+            state <= (aborted || cut) ? COMPLETE : CHUNK;
           end
         end
 
@@ -470,7 +478,7 @@ module dma_channel #(
   always_ff @(posedge reserve_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve_stream <= 8'd0;
-    end else if (!port_reset && !head_cancel && !head_hold && !head_failed && (chunk_words != 4'd0)) begin
+    end else if (!abort_enable && !head_cancel && !head_hold && !head_failed && (chunk_words != 4'd0)) begin
       reserve_stream <= head_stream;
     end
   end
@@ -512,7 +520,7 @@ module dma_channel #(
   // staging buffer reads, at most two words read ahead
   assign in_flight = {1'b0, stage_read} + {1'b0, read_pipe[0]} + {1'b0, read_pipe[1]};
 
-  assign read_issue = (state == RECORD) && !zero_mode && !port_reset && (reads_left != 4'd0)
+  assign read_issue = (state == RECORD) && !zero_mode && !cut && (reads_left != 4'd0)
                    && (({1'b0, fifo_count} + {1'b0, in_flight}) < 3'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -675,7 +683,7 @@ module dma_channel #(
         record_start <= 1'b0;
       end else begin
         // an announced record is padded to its beat count with zeros
-        if ((state == RECORD) && port_reset) begin
+        if ((state == RECORD) && cut) begin
           zero_mode <= 1'b1;
         end
         if (beat_load) begin
@@ -719,6 +727,7 @@ module dma_channel #(
   end
 
   // end of the newest closed frame, taken two cycles after its close so that its last word is counted
+  // a port reset takes the write pointer seen before it instead, where the frame logic resumes
   logic [1:0] close_delay;
   logic [8:0] close_pointer;
   logic       pointer_enable;
@@ -734,7 +743,7 @@ module dma_channel #(
     end
   end
 
-  assign pointer_enable = port_reset | close_delay[1];
+  assign pointer_enable = abort_enable | close_delay[1];
 
   clock_gate u_pointer_gate (
     .clk         (clk),
@@ -747,7 +756,7 @@ module dma_channel #(
     if (!rst_n) begin
       close_pointer <= 9'd0;
     end else if (port_reset) begin
-      close_pointer <= 9'd0;
+      close_pointer <= write_pointer;
     end else begin
       close_pointer <= stage_write_pointer;
     end
@@ -755,15 +764,14 @@ module dma_channel #(
 
   // oldest frame still needed in the staging buffer
   // with the queue empty the pointer moves to the end of the last frame, so a retired frame holds no space
+  // during a port reset it shows where the frame logic resumes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_read_pointer <= 9'd0;
-    end else if (port_reset) begin
-      stage_read_pointer <= 9'd0;
-    end else if (head_valid && !aborted) begin
-      stage_read_pointer <= head_first;
-    end else if (!head_valid) begin
+    end else if (port_reset || !head_valid) begin
       stage_read_pointer <= close_pointer;
+    end else begin
+      stage_read_pointer <= head_first;
     end
   end
 

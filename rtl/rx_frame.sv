@@ -100,6 +100,7 @@ module rx_frame (
   logic        counted;
   logic [8:0]  idle_count;
   logic [8:0]  write_address;
+  logic        resumed;
 
   // held copy that ended good and still waits for release or cancel
   logic        held_waiting;
@@ -498,6 +499,12 @@ module rx_frame (
       bytes_next         = bytes_next + {9'd0, word_bytes} + 11'd1;
     end
 
+    // The dma keeps the frames that ended good before a port reset, so writing resumes after
+    // them, where stage_read_pointer points in the first cycle out of reset.
+    if (!resumed) begin
+      write_address_next = stage_read_pointer;
+    end
+
     stage_write_next = write_word;
   end
 
@@ -525,6 +532,7 @@ module rx_frame (
       counted          <= 1'b0;
       idle_count       <= 9'd0;
       write_address    <= 9'd0;
+      resumed          <= 1'b0;
       held_waiting     <= 1'b0;
       held_event       <= 1'b0;
       held_event_field <= FIELD_GOOD;
@@ -551,6 +559,7 @@ module rx_frame (
       counted          <= counted_next;
       idle_count       <= idle_count_next;
       write_address    <= write_address_next;
+      resumed          <= 1'b1;
       held_waiting     <= held_waiting_next;
       held_event       <= held_event_next;
       held_event_field <= held_event_field_next;

@@ -212,6 +212,7 @@ module host_tb #(
   logic        stage_macro_valid [2];
   logic [31:0] stage_macro_data [2];
   int          published [2];
+  int          reset_settle [2];
 
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -221,7 +222,10 @@ module host_tb #(
       if (stage_read[p] && stage_write[p] && (stage_read_address[p] == stage_write_address[p])) begin
         fail($sformatf("port %0d reads word %0d in the cycle it is written", p, stage_read_address[p]));
       end
-      if (stage_read[p] && !port_reset[p]) begin
+      if (reset_settle[p] > 0) begin
+        reset_settle[p]--;
+      end
+      if (stage_read[p] && !port_reset[p] && (reset_settle[p] == 0)) begin
         if (((stage_read_address[p] - stage_read_pointer[p]) & 9'h1ff)
             >= ((9'(published[p]) - stage_read_pointer[p]) & 9'h1ff)) begin
           fail($sformatf("port %0d reads word %0d outside the published words", p, stage_read_address[p]));
@@ -863,33 +867,48 @@ module host_tb #(
   endtask
 
   task automatic reset_port(input int port, input int cycles);
+    int resume = published[port];
+    frame_record kept [$];
     reset_epoch[port]++;
     port_reset[port] = 1'b1;
+
+    // an open or close driven in this cycle never reaches the dma
+    if (frame_close[port] && (expected[port].size() != 0) && (expected[port][$].close_cycle == cycle)) begin
+      expected[port][$].closed = 1'b0;
+    end
     stage_write_pointer[port] = 9'd0;
-    published[port] = 0;
     write_pointer[port] = 0;
     frame_open[port] = 1'b0;
     frame_close[port] = 1'b0;
     stage_write[port] = 1'b0;
-    held_release[port] = 1'b0;
-    held_cancel[port] = 1'b0;
     hold_pending[port] = 1'b0;
-    begin
-      frame_record f = current_frame(port);
-      if (f != null) begin
+
+    // frames that ended good are kept, a held copy is dropped, any other frame may have been cut
+    foreach (expected[port][i]) begin
+      frame_record f = expected[port][i];
+      if (f.cancelled || (f.closed && (f.status == 0) && !(f.hold && !f.released))) begin
+        kept.push_back(f);
+      end else if (!(f.hold && !f.released)) begin
         f.reset_cut = 1'b1;
-        while (expected[port].size() > 1) begin
-          void'(expected[port].pop_back());
-        end
+        kept.push_back(f);
       end
     end
+    expected[port] = kept;
+
     tick();
     tick();
-    if (stage_read_pointer[port] != 9'd0) begin
-      fail($sformatf("port %0d read pointer %0d in reset", port, stage_read_pointer[port]));
+    if (stage_read_pointer[port] != 9'(resume)) begin
+      fail($sformatf("port %0d read pointer %0d in reset, the frame logic stopped at %0d", port,
+                     stage_read_pointer[port], resume));
     end
     repeat (cycles) tick();
+
+    // the frame logic resumes where the read pointer showed during the reset
+    write_pointer[port] = int'(stage_read_pointer[port]);
+    stage_write_pointer[port] = stage_read_pointer[port];
+    published[port] = write_pointer[port];
     port_reset[port] = 1'b0;
+    reset_settle[port] = 3;
   endtask
 
   task automatic send_new_frame(input int port, input int stream, input int bytes);
@@ -1049,7 +1068,7 @@ module host_tb #(
     ready_mode = 0;
     send_new_frame(0, 2, 200);
     send_new_frame(0, 3, 160);
-    wait (data_records != 0);
+    wait (outstanding() == 0);
     ready_mode = 2;
     ready_low = 400;
     ready_high = 6;
@@ -1106,6 +1125,49 @@ module host_tb #(
     drain("held at open", 20000);
   endtask
 
+  // A port reset keeps every frame that ended good and is not held. With the host stalled, two
+  // good frames, a held copy, a failed frame and a frame still arriving wait on port A, and only
+  // the two good frames and the frame after the reset may be delivered. On port B the reset comes
+  // between a long frame's close and its completion.
+  task automatic reset_keeps_phase();
+    frame_record held;
+    frame_record failed;
+    int cut_before;
+    $display("host_tb: port reset after good ends");
+    word_gap[0] = 3;
+    word_gap[1] = 2;
+    ready_mode = 2;
+    ready_low = 1 << 30;
+    ready_high = 1;
+    ready_phase = 0;
+    cut_before = status_seen[2];
+    send_new_frame(0, 2, 200);
+    send_new_frame(0, 3, 120);
+    held = new_frame(0, 4, 100);
+    held.hold = 1'b1;
+    held.resolve_delay = 2000;
+    hold_pending[0] = 1'b1;
+    send_frame(held, 2);
+    failed = new_frame(0, 5, 80);
+    failed.status = 1;
+    send_frame(failed, 2);
+    fork
+      send_new_frame(0, 6, 600);
+      reset_port_later(0, 150, 100);
+    join
+    send_new_frame(0, 2, 90);
+    ready_mode = 0;
+    drain("reset after good ends", 20000);
+
+    send_new_frame(1, 9, 1000);
+    reset_port(1, 20);
+    send_new_frame(1, 9, 70);
+    drain("reset before a completion", 20000);
+    if (status_seen[2] != cut_before) begin
+      fail($sformatf("%0d frames cut by a reset that came after their end", status_seen[2] - cut_before));
+    end
+  endtask
+
   // both ports at line rate with minimum frames
   task automatic line_rate_phase();
     $display("host_tb: line rate");
@@ -1160,6 +1222,7 @@ module host_tb #(
     backpressure_phase();
     queue_full_phase();
     reset_phase();
+    reset_keeps_phase();
     line_rate_phase();
     ring_check();
 

@@ -24,6 +24,7 @@ module host_tb #(
     int     resolve_delay;
     bit     hold;
     bit     cancel_planned;
+    bit     resolve_at_open;
     bit     released;
     bit     cancelled;
     bit     opened;
@@ -214,6 +215,7 @@ module host_tb #(
   logic        stage_macro_valid [2];
   logic [31:0] stage_macro_data [2];
   int          published [2];
+  int          reset_settle [2];
 
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -223,7 +225,10 @@ module host_tb #(
       if (stage_read[p] && stage_write[p] && (stage_read_address[p] == stage_write_address[p])) begin
         fail($sformatf("port %0d reads word %0d in the cycle it is written", p, stage_read_address[p]));
       end
-      if (stage_read[p] && !port_reset[p]) begin
+      if (reset_settle[p] > 0) begin
+        reset_settle[p]--;
+      end
+      if (stage_read[p] && !port_reset[p] && (reset_settle[p] == 0)) begin
         if (((stage_read_address[p] - stage_read_pointer[p]) & 9'h1ff)
             >= ((9'(published[p]) - stage_read_pointer[p]) & 9'h1ff)) begin
           fail($sformatf("port %0d reads word %0d outside the published words", p, stage_read_address[p]));
@@ -374,6 +379,7 @@ module host_tb #(
     int epoch = reset_epoch[p];
     bit publish = 1'b0;
     bit done = 1'b0;
+    bit pulse = 1'b0;
     logic [31:0] data;
 
     f.first = write_pointer[p];
@@ -382,6 +388,11 @@ module host_tb #(
       stage_write[p] = 1'b0;
       frame_open[p] = 1'b0;
       frame_close[p] = 1'b0;
+      if (pulse) begin
+        held_release[p] = 1'b0;
+        held_cancel[p] = 1'b0;
+        pulse = 1'b0;
+      end
       if (reset_epoch[p] != epoch) begin
         return;
       end
@@ -416,7 +427,19 @@ module host_tb #(
           f.opened = 1'b1;
           opened_count[p]++;
           expected[p].push_back(f);
-          if (f.hold) begin
+          if (f.hold && f.resolve_at_open) begin
+            // release or cancel in the cycle of the open
+            if (f.cancel_planned) begin
+              held_cancel[p] = 1'b1;
+              f.cancelled = 1'b1;
+              cancelled_count[p]++;
+            end else begin
+              held_release[p] = 1'b1;
+              f.released = 1'b1;
+            end
+            hold_pending[p] = 1'b0;
+            pulse = 1'b1;
+          end else if (f.hold) begin
             fork
               resolve_hold(f);
             join_none
@@ -492,6 +515,10 @@ module host_tb #(
     stage_write[p] = 1'b0;
     frame_open[p] = 1'b0;
     frame_close[p] = 1'b0;
+    if (pulse) begin
+      held_release[p] = 1'b0;
+      held_cancel[p] = 1'b0;
+    end
     if (publish && (reset_epoch[p] == epoch)) begin
       stage_write_pointer[p] = 9'(write_pointer[p]);
       published[p] = write_pointer[p];
@@ -845,33 +872,48 @@ module host_tb #(
   endtask
 
   task automatic reset_port(input int port, input int cycles);
+    int resume = published[port];
+    frame_record kept [$];
     reset_epoch[port]++;
     port_reset[port] = 1'b1;
+
+    // an open or close driven in this cycle never reaches the dma
+    if (frame_close[port] && (expected[port].size() != 0) && (expected[port][$].close_cycle == cycle)) begin
+      expected[port][$].closed = 1'b0;
+    end
     stage_write_pointer[port] = 9'd0;
-    published[port] = 0;
     write_pointer[port] = 0;
     frame_open[port] = 1'b0;
     frame_close[port] = 1'b0;
     stage_write[port] = 1'b0;
-    held_release[port] = 1'b0;
-    held_cancel[port] = 1'b0;
     hold_pending[port] = 1'b0;
-    begin
-      frame_record f = current_frame(port);
-      if (f != null) begin
+
+    // frames that ended good are kept, a held copy is dropped, any other frame may have been cut
+    foreach (expected[port][i]) begin
+      frame_record f = expected[port][i];
+      if (f.cancelled || (f.closed && (f.status == 0) && !(f.hold && !f.released))) begin
+        kept.push_back(f);
+      end else if (!(f.hold && !f.released)) begin
         f.reset_cut = 1'b1;
-        while (expected[port].size() > 1) begin
-          void'(expected[port].pop_back());
-        end
+        kept.push_back(f);
       end
     end
+    expected[port] = kept;
+
     tick();
     tick();
-    if (stage_read_pointer[port] != 9'd0) begin
-      fail($sformatf("port %0d read pointer %0d in reset", port, stage_read_pointer[port]));
+    if (stage_read_pointer[port] != 9'(resume)) begin
+      fail($sformatf("port %0d read pointer %0d in reset, the frame logic stopped at %0d", port,
+                     stage_read_pointer[port], resume));
     end
     repeat (cycles) tick();
+
+    // the frame logic resumes where the read pointer showed during the reset
+    write_pointer[port] = int'(stage_read_pointer[port]);
+    stage_write_pointer[port] = stage_read_pointer[port];
+    published[port] = write_pointer[port];
     port_reset[port] = 1'b0;
+    reset_settle[port] = 3;
   endtask
 
   task automatic send_new_frame(input int port, input int stream, input int bytes);
@@ -1031,7 +1073,7 @@ module host_tb #(
     ready_mode = 0;
     send_new_frame(0, 2, 200);
     send_new_frame(0, 3, 160);
-    wait (data_records != 0);
+    wait (outstanding() == 0);
     ready_mode = 2;
     ready_low = 400;
     ready_high = 6;
@@ -1057,6 +1099,78 @@ module host_tb #(
     join
     run_port(1, 4, 18, 100, 0, 0, 20);
     drain("port reset in a frame", 20000);
+  endtask
+
+  // a held copy released or cancelled in the cycle its frame is opened
+  task automatic send_resolved_at_open(input int port, input bit cancel);
+    frame_record f = new_frame(port, port * 8 + 2, 100);
+    f.hold = 1'b1;
+    f.resolve_at_open = 1'b1;
+    f.cancel_planned = cancel;
+    hold_pending[port] = 1'b1;
+    send_frame(f, 2);
+  endtask
+
+  task automatic held_at_open_port(input int port);
+    send_resolved_at_open(port, 1'b0);
+    send_new_frame(port, port * 8 + 3, 80);
+    send_resolved_at_open(port, 1'b1);
+    send_new_frame(port, port * 8 + 3, 64);
+  endtask
+
+  task automatic held_at_open_phase();
+    $display("host_tb: held copies resolved at their open");
+    ready_mode = 0;
+    word_gap[0] = 5;
+    word_gap[1] = 6;
+    fork
+      held_at_open_port(0);
+      held_at_open_port(1);
+    join
+    drain("held at open", 20000);
+  endtask
+
+  // A port reset keeps every frame that ended good and is not held. With the host stalled, two
+  // good frames, a held copy, a failed frame and a frame still arriving wait on port A, and only
+  // the two good frames and the frame after the reset may be delivered. On port B the reset comes
+  // between a long frame's close and its completion.
+  task automatic reset_keeps_phase();
+    frame_record held;
+    frame_record failed;
+    int cut_before;
+    $display("host_tb: port reset after good ends");
+    word_gap[0] = 3;
+    word_gap[1] = 2;
+    ready_mode = 2;
+    ready_low = 1 << 30;
+    ready_high = 1;
+    ready_phase = 0;
+    cut_before = status_seen[2];
+    send_new_frame(0, 2, 200);
+    send_new_frame(0, 3, 120);
+    held = new_frame(0, 4, 100);
+    held.hold = 1'b1;
+    held.resolve_delay = 2000;
+    hold_pending[0] = 1'b1;
+    send_frame(held, 2);
+    failed = new_frame(0, 5, 80);
+    failed.status = 1;
+    send_frame(failed, 2);
+    fork
+      send_new_frame(0, 6, 600);
+      reset_port_later(0, 150, 100);
+    join
+    send_new_frame(0, 2, 90);
+    ready_mode = 0;
+    drain("reset after good ends", 20000);
+
+    send_new_frame(1, 9, 1000);
+    reset_port(1, 20);
+    send_new_frame(1, 9, 70);
+    drain("reset before a completion", 20000);
+    if (status_seen[2] != cut_before) begin
+      fail($sformatf("%0d frames cut by a reset that came after their end", status_seen[2] - cut_before));
+    end
   endtask
 
   // both ports at line rate with minimum frames
@@ -1109,9 +1223,11 @@ module host_tb #(
     start_up();
     basic_phase();
     held_phase();
+    held_at_open_phase();
     backpressure_phase();
     queue_full_phase();
     reset_phase();
+    reset_keeps_phase();
     line_rate_phase();
     ring_check();
     held_buffer_phase();

@@ -3,6 +3,7 @@
  "files": [
   "rtl/sync_2ff.sv",
   "rtl/reset_sync.sv",
+  "rtl/clocked_reset_sync.sv",
   "rtl/clock_mux.sv",
   "rtl/test_input_leg.sv",
   "rtl/clock_gate.sv",

@@ -127,6 +127,40 @@ module caisson_core #(
   assign port_reset_a = ~port_a_rst_n;
   assign port_reset_b = ~port_b_rst_n;
 
+  // Registers that drive SRAM pins take resets that assert at a core_clk edge. An asynchronous
+  // assertion could change a macro input inside its setup or hold window and corrupt the entry
+  // being written.
+  logic core_memory_rst_n;
+  logic port_a_memory_rst_n;
+  logic port_b_memory_rst_n;
+
+  clocked_reset_sync u_core_memory_reset_sync (
+    .clk          (core_clk),
+    .reset_n      (rst_n),
+    .soft_reset   (1'b0),
+    .test_mode    (test_mode),
+    .test_reset_n (rst_n),
+    .reset_n_out  (core_memory_rst_n)
+  );
+
+  clocked_reset_sync u_port_a_memory_reset_sync (
+    .clk          (core_clk),
+    .reset_n      (rst_n),
+    .soft_reset   (soft_reset_a),
+    .test_mode    (test_mode),
+    .test_reset_n (rst_n),
+    .reset_n_out  (port_a_memory_rst_n)
+  );
+
+  clocked_reset_sync u_port_b_memory_reset_sync (
+    .clk          (core_clk),
+    .reset_n      (rst_n),
+    .soft_reset   (soft_reset_b),
+    .test_mode    (test_mode),
+    .test_reset_n (rst_n),
+    .reset_n_out  (port_b_memory_rst_n)
+  );
+
   // local time
   logic [22:0] time_now;
   logic [31:0] seconds;
@@ -212,6 +246,7 @@ module caisson_core #(
   config_regs u_config_regs (
     .clk                     (core_clk),
     .rst_n                   (core_rst_n),
+    .memory_rst_n            (core_memory_rst_n),
     .scan_en                 (scan_en),
     .reg_write               (reg_write),
     .reg_read                (reg_read),
@@ -305,6 +340,7 @@ module caisson_core #(
   mbist_ctrl u_mbist_ctrl (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .memory_rst_n        (core_memory_rst_n),
     .scan_en             (scan_en),
     .start_request        (mbist_start_request),
     .start_allowed       (mbist_start_allowed),
@@ -478,6 +514,7 @@ module caisson_core #(
   rx_frame u_rx_frame_a (
     .clk                 (core_clk),
     .rst_n               (port_a_rst_n),
+    .memory_rst_n        (port_a_memory_rst_n),
     .scan_en             (scan_en),
     .fifo_valid          (fifo_a_valid),
     .fifo_data           (fifo_a_data),
@@ -528,6 +565,7 @@ module caisson_core #(
   rx_frame u_rx_frame_b (
     .clk                 (core_clk),
     .rst_n               (port_b_rst_n),
+    .memory_rst_n        (port_b_memory_rst_n),
     .scan_en             (scan_en),
     .fifo_valid          (fifo_b_valid),
     .fifo_data           (fifo_b_data),
@@ -590,6 +628,7 @@ module caisson_core #(
   classifier u_classifier_a (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .memory_rst_n       (core_memory_rst_n),
     .scan_en            (scan_en),
     .classify_valid     (classify_valid_a),
     .classify_stream    (classify_stream_a),
@@ -614,6 +653,7 @@ module caisson_core #(
   classifier u_classifier_b (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .memory_rst_n       (core_memory_rst_n),
     .scan_en            (scan_en),
     .classify_valid     (classify_valid_b),
     .classify_stream    (classify_stream_b),
@@ -650,6 +690,7 @@ module caisson_core #(
   stream_counters u_counters_a (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .memory_rst_n     (core_memory_rst_n),
     .scan_en          (scan_en),
     .count_valid      (count_valid_a),
     .count_stream     (count_stream_a),
@@ -670,6 +711,7 @@ module caisson_core #(
   stream_counters u_counters_b (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .memory_rst_n     (core_memory_rst_n),
     .scan_en          (scan_en),
     .count_valid      (count_valid_b),
     .count_stream     (count_stream_b),
@@ -697,6 +739,7 @@ module caisson_core #(
   redundancy u_redundancy (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .memory_rst_n       (core_memory_rst_n),
     .scan_en            (scan_en),
     .port_reset_a       (port_reset_a),
     .port_reset_b       (port_reset_b),
@@ -754,6 +797,7 @@ module caisson_core #(
   ) u_dma (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
+    .memory_rst_n          (core_memory_rst_n),
     .scan_en               (scan_en),
     .port_reset_a          (port_reset_a),
     .port_reset_b          (port_reset_b),
@@ -854,7 +898,7 @@ module caisson_core #(
   // memories, each with its test collar
   sram_2p_512x32 u_stage_a (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_memory_rst_n),
     .scan_en            (scan_en),
     .write              (stage_a_write),
     .write_address      (stage_a_write_address),
@@ -876,7 +920,7 @@ module caisson_core #(
 
   sram_2p_512x32 u_stage_b (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_memory_rst_n),
     .scan_en            (scan_en),
     .write              (stage_b_write),
     .write_address      (stage_b_write_address),
@@ -898,7 +942,7 @@ module caisson_core #(
 
   sram_1p_256x64 u_sched_a (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_memory_rst_n),
     .scan_en            (scan_en),
     .enable             (sched_a_enable),
     .write              (sched_a_write),
@@ -919,7 +963,7 @@ module caisson_core #(
 
   sram_1p_256x64 u_sched_b (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_memory_rst_n),
     .scan_en            (scan_en),
     .enable             (sched_b_enable),
     .write              (sched_b_write),
@@ -940,7 +984,7 @@ module caisson_core #(
 
   sram_1p_256x64 u_history (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_memory_rst_n),
     .scan_en            (scan_en),
     .enable             (history_enable),
     .write              (history_write),
@@ -961,7 +1005,7 @@ module caisson_core #(
 
   sram_1p_256x32 u_bufptr (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_memory_rst_n),
     .scan_en            (scan_en),
     .enable             (bufptr_enable),
     .write              (bufptr_write),
@@ -982,7 +1026,7 @@ module caisson_core #(
 
   sram_1p_256x32 u_count_a (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_memory_rst_n),
     .scan_en            (scan_en),
     .enable             (count_a_enable),
     .write              (count_a_write),
@@ -1003,7 +1047,7 @@ module caisson_core #(
 
   sram_1p_256x32 u_count_b (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_memory_rst_n),
     .scan_en            (scan_en),
     .enable             (count_b_enable),
     .write              (count_b_write),

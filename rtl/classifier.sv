@@ -1,6 +1,7 @@
 module classifier (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
   input  logic        scan_en,
   input  logic        classify_valid,
   input  logic [7:0]  classify_stream,
@@ -89,9 +90,10 @@ module classifier (
 
   // One read or one write, done in the cycle its read data is out. The
   // request is taken again no earlier than two cycles after table_done, to
-  // give the requester time to drop it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // give the requester time to drop it. The stages gate the macro enable, so they take the
+  // memory reset.
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       table_stage <= 3'd0;
     end else begin
       table_stage <= {table_stage[1:0], table_start};

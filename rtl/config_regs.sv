@@ -1,6 +1,7 @@
 module config_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
   input  logic        scan_en,
   input  logic        reg_write,
   input  logic        reg_read,
@@ -232,13 +233,21 @@ module config_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_busy    <= 1'b0;
-      table_request <= '0;
     end else begin
       if (table_start) begin
         table_busy <= (reg_write_data[10:8] < 3'(TABLES));
       end else if (table_done) begin
         table_busy <= 1'b0;
       end
+    end
+  end
+
+  // The table bus reaches the schedule macros' pins through the classifiers' logic, so its
+  // requests, index, write flag and data take the memory reset.
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
+      table_request <= '0;
+    end else begin
       for (int index = 0; index < TABLES; index++) begin
         table_request[index] <= table_busy && !table_done && !mbist_running && table_select == 3'(index);
       end
@@ -255,11 +264,17 @@ module config_regs (
   always_ff @(posedge table_control_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_select <= 3'd0;
+    end else begin
+      table_select <= reg_write_data[10:8];
+    end
+  end
+
+  always_ff @(posedge table_control_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       table_index  <= 8'd0;
       table_write  <= 1'b0;
     end else begin
       table_index  <= reg_write_data[7:0];
-      table_select <= reg_write_data[10:8];
       table_write  <= reg_write_data[12];
     end
   end
@@ -274,8 +289,8 @@ module config_regs (
     .gated_clk   (table_data_low_clk)
   );
 
-  always_ff @(posedge table_data_low_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge table_data_low_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       table_data_low <= 32'd0;
     end else begin
       if (table_done && !table_write) begin
@@ -294,8 +309,8 @@ module config_regs (
     .gated_clk   (table_data_high_clk)
   );
 
-  always_ff @(posedge table_data_high_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge table_data_high_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       table_data_high <= 32'd0;
     end else begin
       if (table_done && !table_write) begin

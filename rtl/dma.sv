@@ -3,6 +3,7 @@ module dma #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       memory_rst_n,
   input  logic                       scan_en,
   input  logic                       port_reset_a,
   input  logic                       port_reset_b,
@@ -92,6 +93,7 @@ module dma #(
   ) u_channel_a (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .memory_rst_n        (memory_rst_n),
     .scan_en             (scan_en),
     .port_reset          (port_reset_a),
     .frame_open          (frame_open_a),
@@ -133,6 +135,7 @@ module dma #(
   ) u_channel_b (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .memory_rst_n        (memory_rst_n),
     .scan_en             (scan_en),
     .port_reset          (port_reset_b),
     .frame_open          (frame_open_b),
@@ -171,6 +174,7 @@ module dma #(
   dma_bufptr u_bufptr (
     .clk               (clk),
     .rst_n             (rst_n),
+    .memory_rst_n      (memory_rst_n),
     .scan_en           (scan_en),
     .reserve_request_a (reserve_request_a),
     .reserve_stream_a  (reserve_stream_a),

@@ -1,6 +1,7 @@
 module dma_bufptr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
   input  logic        scan_en,
   input  logic        reserve_request_a,
   input  logic [7:0]  reserve_stream_a,
@@ -68,36 +69,27 @@ module dma_bufptr (
       reserve_done_a <= 1'b0;
       reserve_done_b <= 1'b0;
       table_done <= 1'b0;
-      bufptr_enable <= 1'b0;
-      bufptr_write <= 1'b0;
     end else begin
       reserve_done_a <= 1'b0;
       reserve_done_b <= 1'b0;
       table_done <= 1'b0;
-      bufptr_enable <= 1'b0;
-      bufptr_write <= 1'b0;
 
       case (state)
         IDLE: begin
           wait_count <= 2'd0;
           if (take_a && (!take_b || !prefer_b)) begin
-            bufptr_enable <= 1'b1;
             for_table <= 1'b0;
             for_b <= 1'b0;
             prefer_b <= 1'b1;
             state <= READ_WAIT;
           end else if (take_b) begin
-            bufptr_enable <= 1'b1;
             for_table <= 1'b0;
             for_b <= 1'b1;
             prefer_b <= 1'b0;
             state <= READ_WAIT;
           end else if (take_table && table_write) begin
-            bufptr_enable <= 1'b1;
-            bufptr_write <= 1'b1;
             table_done <= 1'b1;
           end else if (take_table) begin
-            bufptr_enable <= 1'b1;
             for_table <= 1'b1;
             state <= READ_WAIT;
           end
@@ -117,8 +109,6 @@ module dma_bufptr (
         end
 
         MODIFY: begin
-          bufptr_enable <= 1'b1;
-          bufptr_write <= 1'b1;
           reserve_done_a <= !for_b;
           reserve_done_b <= for_b;
           state <= IDLE;
@@ -176,8 +166,19 @@ module dma_bufptr (
     .gated_clk   (block_clk)
   );
 
-  always_ff @(posedge address_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // memory enables, on the memory reset
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
+      bufptr_enable <= 1'b0;
+      bufptr_write <= 1'b0;
+    end else begin
+      bufptr_enable <= address_enable | (state == MODIFY);
+      bufptr_write <= (address_enable & !take_a & !take_b & table_write) | (state == MODIFY);
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       bufptr_address <= 8'd0;
     end else if (take_a && (!take_b || !prefer_b)) begin
       bufptr_address <= reserve_stream_a;
@@ -188,8 +189,8 @@ module dma_bufptr (
     end
   end
 
-  always_ff @(posedge write_data_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge write_data_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       bufptr_write_data <= 32'd0;
     end else if (state == MODIFY) begin
       bufptr_write_data <= {slot_next, entry[23:0]};

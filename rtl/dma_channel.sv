@@ -4,6 +4,7 @@ module dma_channel #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       memory_rst_n,
   input  logic                       scan_en,
   input  logic                       port_reset,
   input  logic                       frame_open,
@@ -514,12 +515,19 @@ module dma_channel #(
   assign read_issue = (state == RECORD) && !zero_mode && !port_reset && (reads_left != 4'd0)
                    && (({1'b0, fifo_count} + {1'b0, in_flight}) < 3'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // staging read request, on the memory reset
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       stage_read <= 1'b0;
-      read_pipe <= 2'd0;
     end else begin
       stage_read <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pipe <= 2'd0;
+    end else begin
       read_pipe <= {read_pipe[0], stage_read};
     end
   end
@@ -562,8 +570,8 @@ module dma_channel #(
     end
   end
 
-  always_ff @(posedge address_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge address_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       stage_read_address <= 9'd0;
     end else if (read_issue) begin
       stage_read_address <= read_address;

@@ -1,6 +1,7 @@
 module mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
   input  logic        scan_en,
   input  logic        start_request,
   input  logic        start_allowed,
@@ -98,8 +99,6 @@ module mbist_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state             <= IDLE;
-      mbist_hold        <= 1'b0;
-      mbist_bist_enable <= 1'b0;
       mbist_valid       <= 1'b0;
       mbist_clear       <= 1'b0;
       element           <= 3'd0;
@@ -113,7 +112,6 @@ module mbist_ctrl (
         IDLE: begin
           if (accept) begin
             state            <= ENTER;
-            mbist_hold       <= 1'b1;
             mbist_clear      <= 1'b1;
             second_pass      <= 1'b0;
             element          <= 3'd0;
@@ -125,7 +123,6 @@ module mbist_ctrl (
         // rises has no BIST access at the macro
         ENTER: begin
           state             <= MARCH;
-          mbist_bist_enable <= 1'b1;
         end
 
         MARCH: begin
@@ -154,13 +151,11 @@ module mbist_ctrl (
           drain_count <= drain_count + 2'd1;
           if (drain_count == 2'd2) begin
             state             <= DISABLE;
-            mbist_bist_enable <= 1'b0;
           end
         end
 
         DISABLE: begin
           state      <= RESULT;
-          mbist_hold <= 1'b0;
         end
 
         RESULT: begin
@@ -171,6 +166,25 @@ module mbist_ctrl (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // hold and BIST enable, on the memory reset
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
+      mbist_hold        <= 1'b0;
+      mbist_bist_enable <= 1'b0;
+    end else begin
+      if (accept) begin
+        mbist_hold <= 1'b1;
+      end else if (state == DISABLE) begin
+        mbist_hold <= 1'b0;
+      end
+      if (state == ENTER) begin
+        mbist_bist_enable <= 1'b1;
+      end else if (state == DRAIN && drain_count == 2'd2) begin
+        mbist_bist_enable <= 1'b0;
+      end
     end
   end
 

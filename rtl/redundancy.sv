@@ -1,6 +1,7 @@
 module redundancy (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
   input  logic        scan_en,
   input  logic        port_reset_a,
   input  logic        port_reset_b,
@@ -457,9 +458,6 @@ module redundancy (
       last_lookup <= 1'b1;
       slot_port <= 3'b000;
       slot_from_held <= 3'b000;
-      history_enable <= 1'b0;
-      history_write <= 1'b0;
-      history_write_data[63:49] <= 15'd0;
       previous_write_valid <= 1'b0;
       previous_write_address <= 8'd0;
       previous_write_data <= '0;
@@ -489,9 +487,6 @@ module redundancy (
       end_pending <= end_valid & ~port_reset;
       end_pending_good <= end_good;
 
-      history_enable <= next_history_enable;
-      history_write <= next_history_write;
-      history_write_data[63:49] <= 15'd0;
       previous_write_valid <= history_enable && history_write;
       previous_write_address <= history_address;
       previous_write_data <= history_write_data[48:0];
@@ -501,6 +496,19 @@ module redundancy (
       held_cancel <= cancel_now;
       table_busy <= next_table_busy;
       table_done <= next_table_done;
+    end
+  end
+
+  // history enables, on the memory reset
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
+      history_enable <= 1'b0;
+      history_write <= 1'b0;
+      history_write_data[63:49] <= 15'd0;
+    end else begin
+      history_enable <= next_history_enable;
+      history_write <= next_history_write;
+      history_write_data[63:49] <= 15'd0;
     end
   end
 
@@ -535,8 +543,8 @@ module redundancy (
     .gated_clk   (history_data_clk)
   );
 
-  always_ff @(posedge history_data_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge history_data_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       history_write_data[48:0] <= '0;
     end else begin
       history_write_data[48:0] <= next_history_data;
@@ -560,8 +568,8 @@ module redundancy (
     .gated_clk   (history_address_clk)
   );
 
-  always_ff @(posedge history_address_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge history_address_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       history_address <= 8'd0;
     end else begin
       history_address <= next_history_address;

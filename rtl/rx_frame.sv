@@ -1,6 +1,7 @@
 module rx_frame (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
   input  logic        scan_en,
   input  logic        fifo_valid,
   input  logic [36:0] fifo_data,
@@ -560,7 +561,6 @@ module rx_frame (
   // outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      classify_valid      <= 1'b0;
       lookup_valid        <= 1'b0;
       end_valid           <= 1'b0;
       end_good            <= 1'b0;
@@ -575,10 +575,7 @@ module rx_frame (
       overflow            <= 1'b0;
       latency_valid       <= 1'b0;
       latency             <= 4'd0;
-      stage_write         <= 1'b0;
-      stage_write_data    <= 32'd0;
     end else begin
-      classify_valid      <= classify_valid_next;
       lookup_valid        <= lookup_valid_next;
       end_valid           <= end_valid_next;
       end_good            <= end_good_next;
@@ -593,6 +590,17 @@ module rx_frame (
       overflow            <= overflow_next;
       latency_valid       <= latency_valid_next;
       latency             <= latency_next;
+    end
+  end
+
+  // staging write and classifier request, on the memory reset
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
+      classify_valid      <= 1'b0;
+      stage_write         <= 1'b0;
+      stage_write_data    <= 32'd0;
+    end else begin
+      classify_valid      <= classify_valid_next;
       stage_write         <= stage_write_next;
       stage_write_data    <= word_data;
     end
@@ -625,8 +633,8 @@ module rx_frame (
     .gated_clk   (stream_clk)
   );
 
-  always_ff @(posedge stream_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stream_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       stream <= 8'd0;
     end else if (tag_match) begin
       stream <= word_data[31:24];
@@ -713,8 +721,8 @@ module rx_frame (
     .gated_clk   (stage_address_clk)
   );
 
-  always_ff @(posedge stage_address_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage_address_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       stage_write_address <= 9'd0;
     end else begin
       stage_write_address <= write_address;

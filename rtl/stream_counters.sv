@@ -1,6 +1,7 @@
 module stream_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
   input  logic        scan_en,
   input  logic        count_valid,
   input  logic [7:0]  count_stream,
@@ -126,12 +127,8 @@ module stream_counters (
     if (!rst_n) begin
       state       <= IDLE;
       field       <= 2'd0;
-      sram_enable <= 1'b0;
-      sram_write  <= 1'b0;
       table_done  <= 1'b0;
     end else begin
-      sram_enable <= 1'b0;
-      sram_write  <= 1'b0;
       table_done  <= 1'b0;
 
       case (state)
@@ -139,11 +136,8 @@ module stream_counters (
           if (event_pop) begin
             state        <= UPDATE_READ;
             field        <= head_field;
-            sram_enable  <= 1'b1;
           end else if (table_request) begin
             state       <= TABLE_READ;
-            sram_enable <= 1'b1;
-            sram_write  <= table_write;
           end
         end
 
@@ -157,8 +151,6 @@ module stream_counters (
 
         UPDATE_DATA: begin
           state       <= IDLE;
-          sram_enable <= 1'b1;
-          sram_write  <= 1'b1;
         end
 
         TABLE_READ: begin
@@ -185,6 +177,18 @@ module stream_counters (
     end
   end
 
+  // memory enables, on the memory reset
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write  <= 1'b0;
+    end else begin
+      sram_enable <= ((state == IDLE) & (event_pop | table_request)) | (state == UPDATE_DATA);
+      sram_write  <= ((state == IDLE) & ~event_pop & table_request & table_write)
+                   | (state == UPDATE_DATA);
+    end
+  end
+
   // memory address, loaded when an access starts
   assign address_load = (state == IDLE) & ((event_level != 3'd0) | table_request);
 
@@ -195,8 +199,8 @@ module stream_counters (
     .gated_clk   (address_clk)
   );
 
-  always_ff @(posedge address_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge address_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       sram_address <= 8'd0;
     end else if (event_pop) begin
       sram_address <= head_stream;
@@ -216,8 +220,8 @@ module stream_counters (
     .gated_clk   (write_data_clk)
   );
 
-  always_ff @(posedge write_data_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge write_data_clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       sram_write_data <= 32'd0;
     end else if (state == UPDATE_DATA) begin
       sram_write_data <= updated;

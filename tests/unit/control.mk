@@ -8,6 +8,7 @@ CELL_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CONTROL_SOURCES := \
 	rtl/sync_2ff.sv \
 	rtl/reset_sync.sv \
+	rtl/clocked_reset_sync.sv \
 	rtl/clock_gate.sv \
 	rtl/clock_mux.sv \
 	rtl/mbist_collar.sv \

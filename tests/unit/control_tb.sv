@@ -36,6 +36,7 @@ module control_tb;
   always #(CORE_PERIOD / 2.0) core_clk = !core_clk;
 
   logic core_rst_n;
+  logic core_memory_rst_n;
   logic port_a_rst_n;
   logic port_b_rst_n;
   logic tck_rst_n;
@@ -49,6 +50,15 @@ module control_tb;
     .test_mode   (1'b0),
     .test_reset_n (1'b1),
     .reset_n_out (core_rst_n)
+  );
+
+  clocked_reset_sync u_core_memory_reset_sync (
+    .clk          (core_clk),
+    .reset_n      (rst_n),
+    .soft_reset   (1'b0),
+    .test_mode    (1'b0),
+    .test_reset_n (1'b1),
+    .reset_n_out  (core_memory_rst_n)
   );
 
   reset_sync u_port_a_reset_sync (
@@ -187,6 +197,7 @@ module control_tb;
   config_regs u_config_regs (
     .clk                     (core_clk),
     .rst_n                   (core_rst_n),
+    .memory_rst_n            (core_memory_rst_n),
     .scan_en                 (1'b0),
     .reg_write               (reg_write),
     .reg_read                (reg_read),
@@ -260,6 +271,7 @@ module control_tb;
   mbist_ctrl u_mbist_ctrl (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .memory_rst_n      (core_memory_rst_n),
     .scan_en           (1'b0),
     .start_request      (mbist_start_request),
     .start_allowed     (mbist_start_allowed),
@@ -286,7 +298,7 @@ module control_tb;
 
   // memories, functional ports idle except staging buffer A and the buffer pointers
   sram_2p_512x32 u_stage_a (
-    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
+    .clk (core_clk), .rst_n (core_memory_rst_n), .scan_en (1'b0),
     .write (stage_write), .write_address (stage_write_address), .write_data (stage_write_data),
     .read (stage_read), .read_address (stage_read_address), .read_data (stage_a_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
@@ -296,7 +308,7 @@ module control_tb;
   );
 
   sram_2p_512x32 u_stage_b (
-    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
+    .clk (core_clk), .rst_n (core_memory_rst_n), .scan_en (1'b0),
     .write (1'b0), .write_address (9'd0), .write_data (32'd0),
     .read (1'b0), .read_address (9'd0), .read_data (stage_b_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
@@ -306,7 +318,7 @@ module control_tb;
   );
 
   sram_1p_256x64 u_sched_a (
-    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
+    .clk (core_clk), .rst_n (core_memory_rst_n), .scan_en (1'b0),
     .enable (1'b0), .write (1'b0), .address (8'd0), .write_data (64'd0), .read_data (sched_a_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
     .mbist_write (mbist_write), .mbist_data (mbist_data), .mbist_address (mbist_address),
@@ -315,7 +327,7 @@ module control_tb;
   );
 
   sram_1p_256x64 u_sched_b (
-    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
+    .clk (core_clk), .rst_n (core_memory_rst_n), .scan_en (1'b0),
     .enable (1'b0), .write (1'b0), .address (8'd0), .write_data (64'd0), .read_data (sched_b_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
     .mbist_write (mbist_write), .mbist_data (mbist_data), .mbist_address (mbist_address),
@@ -324,7 +336,7 @@ module control_tb;
   );
 
   sram_1p_256x64 u_history (
-    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
+    .clk (core_clk), .rst_n (core_memory_rst_n), .scan_en (1'b0),
     .enable (1'b0), .write (1'b0), .address (8'd0), .write_data (64'd0), .read_data (history_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
     .mbist_write (mbist_write), .mbist_data (mbist_data), .mbist_address (mbist_address),
@@ -333,7 +345,7 @@ module control_tb;
   );
 
   sram_1p_256x32 u_bufptr (
-    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
+    .clk (core_clk), .rst_n (core_memory_rst_n), .scan_en (1'b0),
     .enable (bufptr_enable), .write (bufptr_write), .address (bufptr_address),
     .write_data (bufptr_write_data), .read_data (bufptr_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
@@ -343,7 +355,7 @@ module control_tb;
   );
 
   sram_1p_256x32 u_count_a (
-    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
+    .clk (core_clk), .rst_n (core_memory_rst_n), .scan_en (1'b0),
     .enable (1'b0), .write (1'b0), .address (8'd0), .write_data (32'd0), .read_data (count_a_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
     .mbist_write (mbist_write), .mbist_data (mbist_data), .mbist_address (mbist_address),
@@ -352,7 +364,7 @@ module control_tb;
   );
 
   sram_1p_256x32 u_count_b (
-    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
+    .clk (core_clk), .rst_n (core_memory_rst_n), .scan_en (1'b0),
     .enable (1'b0), .write (1'b0), .address (8'd0), .write_data (32'd0), .read_data (count_b_read_data),
     .mbist_hold (mbist_hold), .mbist_bist_enable (mbist_bist_enable), .mbist_valid (mbist_valid),
     .mbist_write (mbist_write), .mbist_data (mbist_data), .mbist_address (mbist_address),
@@ -470,6 +482,27 @@ module control_tb;
   end
 
   assign table_done = {owner_done[5:4], bufptr_done, owner_done[2:0]};
+
+  // The table bus reaches the schedule macros through the classifiers' logic, and the hold, the
+  // BIST enable and the collars drive the macros, so all of them may change only in the time step
+  // of a rising edge.
+  realtime last_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(table_request, table_write, table_index, table_write_data, mbist_hold, mbist_bist_enable,
+           u_stage_a.bist_memory_enable_a, u_stage_a.bist_memory_enable_b, u_stage_a.bist_write,
+           u_stage_a.bist_read, u_stage_a.bist_address, u_stage_a.bist_data,
+           u_sched_a.bist_memory_enable, u_sched_a.bist_write, u_sched_a.bist_read,
+           u_sched_a.bist_address, u_sched_a.bist_data,
+           u_count_a.bist_memory_enable, u_count_a.bist_write, u_count_a.bist_read,
+           u_count_a.bist_address, u_count_a.bist_data) begin
+    if ($realtime > 0.0 && $realtime != last_edge) begin
+      check(1'b0, $sformatf("macro inputs changed %0.3f ns after the clock edge", $realtime - last_edge));
+    end
+  end
 
   // request rules: held until done with a steady bus, none during a memory test
   logic [5:0]  request_previous = '0;
@@ -1076,6 +1109,19 @@ module control_tb;
     owner_stall = 0;
     #(30000.0);
     spi_expect(STATUS, 32'h0000_0013, "STATUS after the refused start");
+
+    // rst_n between two edges in the middle of a run
+    mbist_start();
+    #(3000.0);
+    spi_expect(STATUS, 32'h0000_000B, "STATUS while running before rst_n");
+    @(posedge core_clk);
+    #3;
+    rst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    #(300.0);
+    check(!mbist_hold && !mbist_bist_enable, "memory test still holds the macros after rst_n");
+    spi_expect(STATUS, 32'h0000_0003, "STATUS after rst_n in a run");
 
     #(1000.0);
     check(requests_seen > 12, "too few table requests");

@@ -7,6 +7,7 @@ FRONTEND_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 FRONTEND_SOURCES := \
 	rtl/sync_2ff.sv \
 	rtl/reset_sync.sv \
+	rtl/clocked_reset_sync.sv \
 	rtl/clock_gate.sv \
 	rtl/crc32_word.sv \
 	rtl/rmii_rx.sv \

@@ -40,6 +40,8 @@ module frontend_tb;
   logic rmii_rst_n;
   logic port_rst_n;
   logic core_rst_n;
+  logic port_memory_rst_n;
+  logic core_memory_rst_n;
   logic scan_en = 1'b0;
 
   always #(CORE_HALF) core_clk = ~core_clk;
@@ -75,6 +77,24 @@ module frontend_tb;
     .test_mode   (1'b0),
     .test_reset_n (1'b1),
     .reset_n_out (core_rst_n)
+  );
+
+  clocked_reset_sync u_port_memory_reset (
+    .clk          (core_clk),
+    .reset_n      (~read_reset),
+    .soft_reset   (1'b0),
+    .test_mode    (1'b0),
+    .test_reset_n (1'b1),
+    .reset_n_out  (port_memory_rst_n)
+  );
+
+  clocked_reset_sync u_core_memory_reset (
+    .clk          (core_clk),
+    .reset_n      (~core_reset),
+    .soft_reset   (1'b0),
+    .test_mode    (1'b0),
+    .test_reset_n (1'b1),
+    .reset_n_out  (core_memory_rst_n)
   );
 
   // rmii pins
@@ -188,6 +208,7 @@ module frontend_tb;
   rx_frame u_rx_frame (
     .clk                 (core_clk),
     .rst_n               (port_rst_n),
+    .memory_rst_n        (port_memory_rst_n),
     .scan_en             (scan_en),
     .fifo_valid          (fifo_valid),
     .fifo_data           (fifo_data),
@@ -238,6 +259,7 @@ module frontend_tb;
   classifier u_classifier (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .memory_rst_n       (core_memory_rst_n),
     .scan_en            (scan_en),
     .classify_valid     (classify_valid),
     .classify_stream    (classify_stream),
@@ -262,6 +284,7 @@ module frontend_tb;
   stream_counters u_counters (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .memory_rst_n     (core_memory_rst_n),
     .scan_en          (scan_en),
     .count_valid      (count_valid),
     .count_stream     (count_stream),
@@ -283,6 +306,7 @@ module frontend_tb;
   stream_counters u_burst_counters (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .memory_rst_n     (core_memory_rst_n),
     .scan_en          (scan_en),
     .count_valid      (burst_valid),
     .count_stream     (burst_stream),
@@ -363,6 +387,23 @@ module frontend_tb;
       $display("%t check failed: %s", $time, what);
     end
   endtask
+
+  // Macro inputs that the units drive may change only in the time step of a rising edge. The
+  // schedule macro's other inputs come from this testbench's table bus, which moves at falling
+  // edges, and are left out.
+  realtime last_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(stage_write, stage_write_address, stage_write_data, classify_valid, classify_stream,
+           count_enable, count_write, count_address, count_write_data,
+           burst_enable, burst_write, burst_address, burst_write_data) begin
+    if ($realtime > 0.0 && $realtime != last_edge) begin
+      check(1'b0, $sformatf("macro inputs changed %0.3f ns after the clock edge", $realtime - last_edge));
+    end
+  end
 
   // tallies of the running case, kept by the monitor
   int          cycle = 0;
@@ -1092,6 +1133,28 @@ module frontend_tb;
     time_now = NOW;
     repeat (2) @(negedge core_clk);
     check(frame_open_time == NOW + 23'd77, $sformatf("frame time %0d taken after the test enable", frame_open_time));
+
+    // core reset between two edges while a counter update writes back
+    table_access(2, 1'b1, 8'd9, 64'h00000000_00000041, data);
+    @(negedge core_clk);
+    burst_valid = 1'b1;
+    burst_stream = 8'd9;
+    burst_field = 2'd0;
+    @(negedge core_clk);
+    burst_valid = 1'b0;
+    do begin
+      @(posedge core_clk);
+      #1;
+    end while (!(burst_enable && burst_write));
+    check(burst_address == 8'd9 && burst_write_data == 32'h00000042,
+          $sformatf("update writes %h to stream %0d", burst_write_data, burst_address));
+    #2;
+    core_reset = 1'b1;
+    settle(4);
+    core_reset = 1'b0;
+    settle(4);
+    check(burst_memory[9] == 32'h00000041 || burst_memory[9] == 32'h00000042,
+          $sformatf("counters of stream 9 are %h after the core reset", burst_memory[9]));
 
     $display("frontend_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -2,7 +2,8 @@ BUILD ?= build
 HOST_BUILD = $(BUILD)/host
 HOST_SEED ?= 1
 HOST_RTL = rtl/dma.sv rtl/dma_channel.sv rtl/dma_bufptr.sv rtl/dma_completion.sv rtl/dma_arbiter.sv \
-	rtl/completion_queue.sv rtl/host_port.sv rtl/clock_gate.sv
+	rtl/completion_queue.sv rtl/host_port.sv rtl/clock_gate.sv rtl/sync_2ff.sv \
+	rtl/clocked_reset_sync.sv
 HOST_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 HOST_LIBRARY = $(HOST_CELLS)/sg13g2_stdcell.v $(HOST_CELLS)/sg13g2_udp.v
 HOST_BENCH = $(HOST_BUILD)/verilator/Vhost_tb

@@ -37,8 +37,18 @@ module host_tb #(
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic memory_rst_n;
 
   always #(PERIOD / 2.0) clk = ~clk;
+
+  clocked_reset_sync u_memory_reset_sync (
+    .clk          (clk),
+    .reset_n      (rst_n),
+    .soft_reset   (1'b0),
+    .test_mode    (1'b0),
+    .test_reset_n (rst_n),
+    .reset_n_out  (memory_rst_n)
+  );
 
   // dut connections, index 0 is network A
   logic        port_reset [2];
@@ -96,6 +106,7 @@ module host_tb #(
   ) u_dma (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .memory_rst_n          (memory_rst_n),
     .scan_en               (1'b0),
     .port_reset_a          (port_reset[0]),
     .port_reset_b          (port_reset[1]),
@@ -231,6 +242,20 @@ module host_tb #(
       if (stage_macro_valid[p]) begin
         stage_read_data[p] <= stage_macro_data[p];
       end
+    end
+  end
+
+  // the macros take their inputs at the rising edge, so they may change in that time step alone
+  realtime last_edge = 0.0;
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(bufptr_enable, bufptr_write, bufptr_address, bufptr_write_data,
+           stage_read[0], stage_read[1], stage_read_address[0], stage_read_address[1]) begin
+    if (($realtime > 0.0) && ($realtime != last_edge)) begin
+      fail($sformatf("macro inputs changed %0.3f ns after the clock edge", $realtime - last_edge));
     end
   end
 
@@ -1093,6 +1118,32 @@ module host_tb #(
     end
   endtask
 
+  // rst_n between two edges while a table write is at the macro inputs, after all traffic
+  task automatic chip_reset_phase();
+    logic [31:0] old_entry;
+    logic [31:0] new_entry;
+    $display("host_tb: rst_n during a table write");
+    old_entry = bufptr_memory[200];
+    new_entry = {8'd3, 4'd2, 20'h5a5a5};
+    tick();
+    table_request = 1'b1;
+    table_write = 1'b1;
+    table_index = 8'd200;
+    table_write_data = new_entry;
+    do begin
+      tick();
+    end while (!(bufptr_enable && bufptr_write));
+    #2;
+    rst_n = 1'b0;
+    table_request = 1'b0;
+    repeat (4) tick();
+    rst_n = 1'b1;
+    repeat (4) tick();
+    if ((bufptr_memory[200] !== old_entry) && (bufptr_memory[200] !== new_entry)) begin
+      fail($sformatf("entry 200 is %h after the reset, neither old nor new", bufptr_memory[200]));
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -1109,6 +1160,7 @@ module host_tb #(
     reset_phase();
     line_rate_phase();
     ring_check();
+    chip_reset_phase();
 
     $display("host_tb: %0d records, %0d data, %0d completions, %0d reservations, %0d padded beats",
              records_seen, data_records, completions_seen, reservations, padded_beats);

@@ -5,6 +5,8 @@ REDUNDANCY_BUILD := build/redundancy/unit
 REDUNDANCY_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 REDUNDANCY_SOURCES := \
+	rtl/sync_2ff.sv \
+	rtl/clocked_reset_sync.sv \
 	rtl/clock_gate.sv \
 	rtl/redundancy.sv \
 	tests/unit/redundancy_tb.sv

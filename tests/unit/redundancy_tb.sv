@@ -11,6 +11,7 @@ module redundancy_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        memory_rst_n;
   logic [1:0]  port_reset = 2'b00;
   logic [1:0]  lookup_valid = 2'b00;
   logic [7:0]  lookup_stream [2];
@@ -35,9 +36,19 @@ module redundancy_tb;
 
   always #4.255 clk = ~clk;
 
+  clocked_reset_sync u_memory_reset_sync (
+    .clk(clk),
+    .reset_n(rst_n),
+    .soft_reset(1'b0),
+    .test_mode(1'b0),
+    .test_reset_n(rst_n),
+    .reset_n_out(memory_rst_n)
+  );
+
   redundancy dut (
     .clk(clk),
     .rst_n(rst_n),
+    .memory_rst_n(memory_rst_n),
     .scan_en(1'b0),
     .port_reset_a(port_reset[0]),
     .port_reset_b(port_reset[1]),
@@ -88,6 +99,19 @@ module redundancy_tb;
       macro_output <= memory[history_address];
     end
     history_read_data <= macro_output;
+  end
+
+  // the macro takes its inputs at the rising edge, so they may change in that time step alone
+  realtime last_edge = 0.0;
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(history_enable, history_write, history_address, history_write_data) begin
+    if ($realtime > 0.0 && $realtime != last_edge) begin
+      fail($sformatf("history macro inputs changed %0.3f ns after the clock edge", $realtime - last_edge));
+    end
   end
 
   // rx_frame and DMA channel of each port
@@ -824,6 +848,36 @@ module redundancy_tb;
     end_case(failures_at_start);
   endtask
 
+  // rst_n between two edges while a commit write is at the macro inputs
+  task automatic chip_reset_during_commit();
+    int failures_at_start = failures;
+    logic [63:0] old_record;
+    logic [63:0] new_record;
+    start_case("rst_n between edges during a commit write");
+    old_record = record_of(40, 32'h1);
+    new_record = record_of(41, 32'h3);
+    write_record(2, old_record);
+    look_up(0, 2, 41);
+    tick(12);
+    expect_decisions(0, '{ACCEPT});
+    finish_frame(0, 1'b1);
+    do begin
+      tick(1);
+    end while (!(history_enable && history_write));
+    if (history_address != 8'd2 || history_write_data != new_record) begin
+      fail($sformatf("commit writes %h to stream %0d", history_write_data, history_address));
+    end
+    #2;
+    rst_n = 1'b0;
+    tick(4);
+    rst_n = 1'b1;
+    tick(4);
+    if (memory[2] !== old_record && memory[2] !== new_record) begin
+      fail($sformatf("record of stream 2 is %h after the reset, neither old nor new", memory[2]));
+    end
+    end_case(failures_at_start);
+  endtask
+
   // random traffic: two networks carry the same streams with loss, skew, corruption and resets
   int next_position [2][4];
   int sent_count;
@@ -956,10 +1010,11 @@ module redundancy_tb;
     trace_write_slot();
     trace_commit_priority();
     trace_worst_latency();
+    chip_reset_during_commit();
     random_traffic();
 
-    $display("redundancy: %0d passed, %0d failed", passes, 24 - passes);
-    if (failures != 0 || passes != 24) begin
+    $display("redundancy: %0d passed, %0d failed", passes, 25 - passes);
+    if (failures != 0 || passes != 25) begin
       $fatal(1, "redundancy unit test failed");
     end
     $finish;

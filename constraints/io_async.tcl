@@ -12,9 +12,11 @@ set_false_path -hold -from $sampled
 
 # rst_n asserts asynchronously and is released through a reset_sync in each domain, whose outputs
 # release the domain's registers under recovery and removal checks at the clock's period. Its own
-# release into the synchronizers is held to the grade's core period too.
+# release into the synchronizers is held to the grade's core period too, and so is its path into
+# the first flop of each clocked_reset_sync, which samples it for the registers that drive the
+# SRAM macros.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# no removal check at the synchronizers, whose two stages take the release asynchronously
+# no removal or hold check at the synchronizers, whose first stages take rst_n asynchronously
 set_false_path -hold -from [get_ports rst_n]
 
 # spi_miso leaves a core_clk register and the SPI master samples it on its own clock, so one

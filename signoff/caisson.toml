@@ -105,6 +105,13 @@ from = ["u_core.u_mbist_ctrl.fail_address_out", "u_core.u_mbist_ctrl.fail_macro"
 reason = "MBIST result, held stable from the cycle done is set, captured by the TAP only once the synchronized done is seen"
 
 [[crossing]]
+scheme = "synchroniser"
+modes = ["func", "mbist", "tap"]
+from = ["rst_n"]
+to = ["u_core.u_core_memory_reset_sync.u_sync.stage1", "u_core.u_port_a_memory_reset_sync.u_sync.stage1", "u_core.u_port_b_memory_reset_sync.u_sync.stage1"]
+reason = "chip reset sampled through sync_2ff by each clocked_reset_sync, whose output resets the registers that drive the SRAM macros at a core clock edge"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func", "mbist", "tap"]
 from = ["rst_n", "trst_n", "u_core.u_config_regs.soft_reset_a", "u_core.u_config_regs.soft_reset_b", "u_core.u_rmii_a_reset_sync.u_sync.stage2", "u_core.u_rmii_b_reset_sync.u_sync.stage2"]

@@ -627,7 +627,7 @@ Clocks and resets
      - 58.75 MHz or 62.5 MHz, ``core_clk`` divided by 2
      - 
 
-``rst_n`` is asserted asynchronously and released through a reset synchronizer in each clock domain, so ``core_clk`` must run for the release to take effect. The chip responds from the fourth ``core_clk`` cycle after the rising edge of ``rst_n``, with both network ports held in their soft reset. ``trst_n`` resets the TAP alone, and the TAP stays in Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n`` rises.
+``rst_n`` is asserted asynchronously and released through a reset synchronizer in each clock domain, so ``core_clk`` must run for the release to take effect. The registers that drive the SRAM macros take the assertion of ``rst_n`` from ``core_clk`` too, so the clock must also run while ``rst_n`` is low (Caisson-ESR interface, section Clocks and resets). The chip responds from the fourth ``core_clk`` cycle after the rising edge of ``rst_n``, with both network ports held in their soft reset. ``trst_n`` resets the TAP alone, and the TAP stays in Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n`` rises.
 
 Speed grades
 ------------

@@ -77,6 +77,8 @@ Clocks and resets
 
 ``rst_n`` resets the whole chip except the TAP. It is asserted asynchronously and released through a reset synchronizer in each clock domain, so the chip responds from the fourth ``core_clk`` cycle after the rising edge of ``rst_n``. After ``rst_n`` both network ports are held in their soft reset (``CONTROL`` bits 1 and 0), so that software can load the tables before traffic is accepted.
 
+The inputs of the SRAM macros change only at a rising edge of ``core_clk``, also when ``rst_n`` falls, so a write that is under way when ``rst_n`` falls leaves its entry with the old value or the new one. The registers that drive the macros take ``rst_n`` through a synchronizer of their own and are reset at the second or third rising edge of ``core_clk`` after it falls, so ``rst_n`` must stay low for at least two ``core_clk`` periods with the clock running.
+
 .. list-table:: What each reset does
    :header-rows: 1
 

@@ -6,7 +6,7 @@ The core (``caisson_core``) is one flat level of units joined by the wiring in `
 Clocks and resets
 -----------------
 
-``clock_mux`` instances at the roots of the RMII and TCK domains select ``core_clk`` when ``test_mode`` is high. ``reset_sync`` asserts its output asynchronously when ``reset_n`` is low or ``soft_reset`` is high, and releases it after two clock edges. With ``test_mode`` high its output follows ``reset_n`` and ``soft_reset`` is ignored, so no scan pattern can reset a domain.
+``clock_mux`` instances at the roots of the RMII and TCK domains select ``core_clk`` when ``test_mode`` is high. ``reset_sync`` asserts its output asynchronously when ``reset_n`` is low or ``soft_reset`` is high, and releases it after two clock edges. ``clocked_reset_sync`` samples the same condition through two flops without reset, so its output asserts and releases at a clock edge. With ``test_mode`` high the output of either follows ``reset_n`` and ``soft_reset`` is ignored, so no scan pattern can reset a domain.
 
 .. list-table:: Reset domains
    :header-rows: 1
@@ -26,6 +26,14 @@ Clocks and resets
    * - ``tck_rst_n``
      - ``tck``
      - ``jtag_tap``
+   * - ``core_memory_rst_n``
+     - ``core_clk``
+     - the registers that drive SRAM pins outside ``rx_frame`` (listed below), the memory wrappers and their collars
+   * - ``port_a_memory_rst_n``, ``port_b_memory_rst_n``
+     - ``core_clk``
+     - the staging write enable, address and data and the classifier request and stream of one port's ``rx_frame``
+
+Every register whose output reaches an SRAM macro input, directly or through the wrapper's gating or a classifier's logic, takes a memory reset from ``clocked_reset_sync`` in place of the unit's own reset. An asynchronous reset could change a macro input inside its setup or hold window and corrupt the entry being written, so these registers change only at a ``core_clk`` edge. They are the classifier request and stream and the staging write registers of ``rx_frame``, the table bus of ``config_regs`` (requests, index, write flag and both data registers), each classifier's table stages, the enables, address and write data of ``stream_counters``, ``redundancy`` and ``dma_bufptr``, the staging read request and address of each ``dma_channel``, and ``mbist_hold`` and ``mbist_bist_enable``. The logic in front of these registers keeps its unit's reset, so a chip reset that falls inside their own setup or hold window can still load the next access partly from the reset state, and the macro then carries that access out. A memory reset asserts two or three cycles after the unit's own reset and is released within a cycle of it. No unit requests a memory access in the first cycle after a release, because the ports leave ``rst_n`` in soft reset, a table access needs an SPI write, and ``mbist_ctrl`` ignores its start line for three cycles after a reset.
 
 ``port_reset_a`` and ``port_reset_b`` (high while a port's core side is in reset) tell the units outside the port reset, the redundancy unit and the DMA, that a port has gone away.
 

@@ -281,4 +281,7 @@ Port A is network A. Cycles count from the first step.
 Further cases cover the first copy, the wrap from 65535 to 0, the window edge
 at 31 and 32 behind, commits 31 and 32 ahead, the hold, promotion and cancel
 paths, the SPI clear after a sender restart and 800 copies of random traffic
-with loss, skew, corruption and resets, checked for ownership and data.
+with loss, skew, corruption and resets, checked for ownership and data. One
+more case lowers ``rst_n`` 3 ns after the edge that presents a commit write to
+the history macro and expects the record written or left as it was. In every
+case an input of that macro may change only in the time step of a rising edge.

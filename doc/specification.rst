@@ -70,7 +70,7 @@ Units
 
 The completion-queue depth ``CQ_DEPTH`` is the sizing parameter. It may lie between 16 and 40 and was planned at 32. It is set after the first synthesis to the value that brings the cell count nearest 31,000 (runs/ holds the count per unit). The 31,000 cells are an estimate. The sign-off limit of 62,000 cells is a ceiling set at twice the estimate on purpose, because synthesis settings alone can move the count by half. Release 1.2 gates the register groups that load together, which removes one enable multiplexer for each gated register. Synthesis then counts 22,617 cells without buffers and ties, against release 1.1's 31,424 (runs/synthesis.rst), and that count is the planned size of release 1.2. ``CQ_DEPTH`` stays at 16, because the testbench holds the queue's highest level to its 16 entries, and no logic is added to make up the size.
 
-SRAMs, clock gates, clock muxes, synchronizers and lockup latches are used only through wrappers (``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``lockup_latch``).
+SRAMs, clock gates, clock muxes, synchronizers and lockup latches are used only through wrappers (``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``clocked_reset_sync``, ``lockup_latch``).
 
 Throughput
 ----------
@@ -171,7 +171,7 @@ Each bound that the constraints set on an asynchronous path follows one rule, wr
      - sampled, launched or toggled by the core clock
    * - ``rst_n`` into the reset synchronizers
      - one core period of the grade
-     - released through ``reset_sync``, whose outputs release each domain under recovery and removal checks at the domain's period
+     - released through ``reset_sync``, whose outputs release each domain under recovery and removal checks at the domain's period, and sampled by the first flop of each ``clocked_reset_sync``
    * - the reset synchronizers' test bypass
      - none in ``func``, ``mbist`` and ``tap``; shift and capture time it at 40 ns
      - live only with ``test_mode`` high
@@ -215,7 +215,7 @@ Modes
      - 0
      - as ``func``, with the JTAG port budgets and the TAP-to-core synchronizers in view
 
-Each mode has its own constraints file under ``constraints/``. In the test modes a ``clock_mux`` at each domain root selects the core clock, every ``reset_sync`` output follows the ``rst_n`` pad, and the soft reset bits are gated off, so that no scan pattern can reset a domain.
+Each mode has its own constraints file under ``constraints/``. In the test modes a ``clock_mux`` at each domain root selects the core clock, every ``reset_sync`` and ``clocked_reset_sync`` output follows the ``rst_n`` pad, and the soft reset bits are gated off, so that no scan pattern can reset a domain.
 
 Local time
 ~~~~~~~~~~
@@ -246,7 +246,7 @@ The 32-bit accumulator keeps the error of the rounding far below a cycle over a 
 Resets
 ~~~~~~
 
-``rst_n`` asserts asynchronously and is released through a ``reset_sync`` in each domain. Each network port also has a soft reset bit, which resets that port's RMII domain and its core-side path alone. ``trst_n`` resets the TAP alone. What each reset does at the pins is given in the interface document (Clocks and resets). No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` asserts asynchronously and is released through a ``reset_sync`` in each domain. The registers that drive the SRAM macros take it through a ``clocked_reset_sync`` instead, which asserts and releases at a ``core_clk`` edge, because an asynchronous assertion could change a macro input inside its setup or hold window and corrupt the entry being written. Each network port also has a soft reset bit, which resets that port's RMII domain and its core-side path alone. ``trst_n`` resets the TAP alone. What each reset does at the pins is given in the interface document (Clocks and resets). No port accepts a transfer while the logic behind it is in reset.
 
 Pad ring
 --------

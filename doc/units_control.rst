@@ -1,7 +1,7 @@
 Control and test units
 ======================
 
-The control units configure the chip and keep its local time: the SPI slave and the configuration registers, and the timebase. The test units start and check the memory test: the TAP, the MBIST controller and one collar per SRAM. All of them except the TAP run on ``core_clk`` and are reset by ``core_rst_n``. The wrappers hold every kit cell that the RTL instantiates by name. Register addresses, fields and reset values, the SPI frame, the TAP instructions and the macro numbers are given in the interface document (Caisson-ESR interface) and are not repeated here.
+The control units configure the chip and keep its local time: the SPI slave and the configuration registers, and the timebase. The test units start and check the memory test: the TAP, the MBIST controller and one collar per SRAM. All of them except the TAP run on ``core_clk`` and are reset by ``core_rst_n``. The registers among them that reach the SRAM pins (the table bus, ``mbist_hold``, ``mbist_bist_enable``, the wrappers and the collars) take ``core_memory_rst_n`` instead (Caisson-ESR microarchitecture, section Clocks and resets). The wrappers hold every kit cell that the RTL instantiates by name. Register addresses, fields and reset values, the SPI frame, the TAP instructions and the macro numbers are given in the interface document (Caisson-ESR interface) and are not repeated here.
 
 Wrappers
 --------
@@ -23,6 +23,10 @@ Each wrapper holds one kit cell or macro under a fixed instance name, so that co
      - ``sync_2ff``
      - ``u_sync``
      - asserts at once when ``reset_n`` is low or ``soft_reset`` is high, releases after two clock edges. With ``test_mode`` high the output is ``reset_n`` and ``soft_reset`` is ignored.
+   * - ``clocked_reset_sync``
+     - ``sync_2ff`` with its reset tied off, ``sg13g2_mux2_1``
+     - ``u_sync``, ``u_mux``
+     - as ``reset_sync``, but the reset passes two flops without reset, so that the output asserts and releases at a clock edge, two edges after the input changes
    * - ``clock_mux``
      - ``sg13g2_mux2_2``
      - ``u_mux``
@@ -132,7 +136,7 @@ Each collar has three stages. The operation stage registers the broadcast operat
 Verification
 ------------
 
-``make unit-control`` runs the unit testbench (``tests/unit/control_tb.sv``) in Verilator and in the simulator named by ``SIM_RUN``, with the kit's SRAM models, and then once more with two stuck-at-1 cells planted during the run that must pass, where it has to report FAIL. The file holds two tops, ``control_tb`` and ``timebase_saturation_tb``, and both run in both simulators. ``control_tb`` checks every register's reset value, write, read-only and clear behaviour (``TICK_INCREMENT`` and its output to ``timebase`` among them), a cut-short write, a transaction started during reset, table writes and reads of all six tables against an owner model (the buffer-pointer table through the real wrapper), busy and a second start while busy, TIME and SECONDS with ``pps``, ``time_now`` against a cycle-by-cycle reference of the time base in every cycle of the run, a ``pps`` edge in a cycle that carries, a staging-buffer read at t + 2, ID, IDCODE, instruction capture, BYPASS for 0xF and an unknown code, a refused start with the ports out of reset, the clock gate and clock mux on their kit cells, a passing run with a ``trst_n`` in its middle, its length and its BIST accesses on each port, a run with faults in macros 1 and 6 that reports macro 1 at address 300, and a start refused by a pending table access.
+``make unit-control`` runs the unit testbench (``tests/unit/control_tb.sv``) in Verilator and in the simulator named by ``SIM_RUN``, with the kit's SRAM models, and then once more with two stuck-at-1 cells planted during the run that must pass, where it has to report FAIL. The file holds two tops, ``control_tb`` and ``timebase_saturation_tb``, and both run in both simulators. ``control_tb`` checks every register's reset value, write, read-only and clear behaviour (``TICK_INCREMENT`` and its output to ``timebase`` among them), a cut-short write, a transaction started during reset, table writes and reads of all six tables against an owner model (the buffer-pointer table through the real wrapper), busy and a second start while busy, TIME and SECONDS with ``pps``, ``time_now`` against a cycle-by-cycle reference of the time base in every cycle of the run, a ``pps`` edge in a cycle that carries, a staging-buffer read at t + 2, ID, IDCODE, instruction capture, BYPASS for 0xF and an unknown code, a refused start with the ports out of reset, the clock gate and clock mux on their kit cells, a passing run with a ``trst_n`` in its middle, its length and its BIST accesses on each port, a run with faults in macros 1 and 6 that reports macro 1 at address 300, a start refused by a pending table access, and an ``rst_n`` between two edges in the middle of a run. Throughout, it fails if the table bus, ``mbist_hold``, ``mbist_bist_enable`` or the BIST outputs of the collars change other than in the time step of a rising edge of ``core_clk``.
 
 ``timebase_saturation_tb`` drives a ``timebase`` of its own with an increment of 0xFFFFFFFF, which ticks in every cycle but the first after reset. It checks ``time_now`` against the same reference in every cycle, that it reaches 0x7FFFFF after exactly 8,388,608 cycles and stays there for 1,000 more, and that a ``pps`` edge then restarts it. The check is a top of its own because a cycle of ``control_tb`` costs about a hundred times more. It takes 10 s in Verilator and 41 s in the simulator.
 

@@ -156,7 +156,7 @@ At line rate, with minimum frames on both ports and ``host_ready`` high, each fr
 Unit testbench
 --------------
 
-``tests/unit/host_tb.sv`` drives ``dma``, ``completion_queue`` and ``host_port`` with models of the two staging buffers and of the buffer-pointer SRAM, and plays the frame side of both ports cycle by cycle. Its checker parses the beats at the pins into records and compares each with the frames in the order each port opened them. It checks headers, addresses, data, masked tail bytes, completion fields and index, ring slots, padding and the order per port. The models report a read of a word in the cycle it is written and a read beyond the published words. ``make unit-host`` runs it in the simulator and in Verilator and requires a ``FAIL`` when one staging word is corrupted (``+plant``).
+``tests/unit/host_tb.sv`` drives ``dma``, ``completion_queue`` and ``host_port`` with models of the two staging buffers and of the buffer-pointer SRAM, and plays the frame side of both ports cycle by cycle. Its checker parses the beats at the pins into records and compares each with the frames in the order each port opened them. It checks headers, addresses, data, masked tail bytes, completion fields and index, ring slots, padding and the order per port. The models report a read of a word in the cycle it is written, a read beyond the published words, and a change of a macro input other than in the time step of a rising clock edge. ``make unit-host`` runs it in the simulator and in Verilator and requires a ``FAIL`` when one staging word is corrupted (``+plant``).
 
 .. list-table:: Testbench phases
    :header-rows: 1
@@ -182,3 +182,6 @@ Unit testbench
    * - line rate
      - 40 minimum frames per port, one per 790 cycles
      - no frame lost, completion within 790 cycles of the close
+   * - chip reset
+     - a buffer-pointer table write, with ``rst_n`` falling 3 ns after the edge that presents it
+     - the entry written or left as it was

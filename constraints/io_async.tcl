@@ -10,11 +10,10 @@ set_max_delay $core_period -ignore_clock_latency -from $sampled
 # no hold check on an asynchronous input
 set_false_path -hold -from $sampled
 
-# rst_n asserts asynchronously and is released through a reset_sync in each domain, whose outputs
-# release the domain's registers under recovery and removal checks at the clock's period. Its own
-# release into the synchronizers is held to the grade's core period too, and so is its path into
-# the first flop of each clocked_reset_sync, which samples it for the registers that drive the
-# SRAM macros.
+# rst_n is sampled by a clocked_reset_sync for each reset of the core clock domain, and asserts
+# asynchronously through a reset_sync in the RMII domains. The synchronizers' outputs reset and
+# release their domains' registers under recovery and removal checks at the clock's period. Its
+# own path into each synchronizer is held to the grade's core period too.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # no removal or hold check at the synchronizers, whose first stages take rst_n asynchronously
 set_false_path -hold -from [get_ports rst_n]

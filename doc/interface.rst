@@ -77,7 +77,7 @@ Clocks and resets
 
 ``rst_n`` resets the whole chip except the TAP. It is asserted asynchronously and released through a reset synchronizer in each clock domain, so the chip responds from the fourth ``core_clk`` cycle after the rising edge of ``rst_n``. After ``rst_n`` both network ports are held in their soft reset (``CONTROL`` bits 1 and 0), so that software can load the tables before traffic is accepted.
 
-The inputs of the SRAM macros change only at a rising edge of ``core_clk``, also when ``rst_n`` falls, so a write that is under way when ``rst_n`` falls leaves its entry with the old value or the new one. The registers that drive the macros take ``rst_n`` through a synchronizer of their own and are reset at the second or third rising edge of ``core_clk`` after it falls, so ``rst_n`` must stay low for at least two ``core_clk`` periods with the clock running.
+The inputs of the SRAM macros change only at a rising edge of ``core_clk``, also when ``rst_n`` falls, so a write that is under way when ``rst_n`` falls leaves its entry with the old value or the new one. The core clock domain takes ``rst_n`` through synchronizers and is reset at the second or third rising edge of ``core_clk`` after it falls, so ``rst_n`` must stay low for at least two ``core_clk`` periods with the clock running.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -98,7 +98,7 @@ The inputs of the SRAM macros change only at a rising edge of ``core_clk``, also
      - the TAP controller (Test-Logic-Reset) and its instruction register (IDCODE)
      - an MBIST run in progress and its result
 
-No port accepts a transfer while the logic behind it is in reset. A network port ignores its RMII pins while in reset, and a frame already in progress when the reset ends is ignored up to the end of its carrier; the first frame whose preamble starts after the reset ends is received. The SPI slave ignores a transaction that started while ``rst_n`` was low. The host port drives ``host_valid`` low during ``rst_n``. Software sets or clears a soft reset bit with an ordinary SPI write. The register changes within four ``core_clk`` cycles after the 40th rising edge of ``spi_sclk``, and the port's logic leaves reset three cycles after the register clears.
+No port accepts a transfer while the logic behind it is in reset. A network port ignores its RMII pins while in reset, and a frame already in progress when the reset ends is ignored up to the end of its carrier; the first frame whose preamble starts after the reset ends is received. The SPI slave ignores a transaction that started while ``rst_n`` was low. The host port drives ``host_valid`` low from the second or third rising edge of ``core_clk`` after ``rst_n`` falls until the reset ends. Software sets or clears a soft reset bit with an ordinary SPI write. The register changes within four ``core_clk`` cycles after the 40th rising edge of ``spi_sclk``, and the port's logic leaves reset three cycles after the register clears.
 
 Frames
 ------

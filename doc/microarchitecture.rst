@@ -16,7 +16,7 @@ Clocks and resets
      - Units
    * - ``core_rst_n``
      - ``core_clk``
-     - timebase, SPI slave, configuration registers, MBIST controller, classifiers, stream counters, redundancy, DMA, completion queue, host port, memory collars
+     - timebase, SPI slave, configuration registers, MBIST controller, classifiers, stream counters, redundancy, DMA, completion queue, host port, memory wrappers and collars
    * - ``port_a_rst_n``, ``port_b_rst_n``
      - ``core_clk``
      - ``rx_frame`` and the read side of ``rx_cdc_fifo`` of one port
@@ -26,14 +26,8 @@ Clocks and resets
    * - ``tck_rst_n``
      - ``tck``
      - ``jtag_tap``
-   * - ``core_memory_rst_n``
-     - ``core_clk``
-     - the registers that drive SRAM pins outside ``rx_frame`` (listed below), the memory wrappers and their collars
-   * - ``port_a_memory_rst_n``, ``port_b_memory_rst_n``
-     - ``core_clk``
-     - the staging write enable, address and data and the classifier request and stream of one port's ``rx_frame``
 
-Every register whose output reaches an SRAM macro input, directly or through the wrapper's gating or a classifier's logic, takes a memory reset from ``clocked_reset_sync`` in place of the unit's own reset. An asynchronous reset could change a macro input inside its setup or hold window and corrupt the entry being written, so these registers change only at a ``core_clk`` edge. They are the classifier request and stream and the staging write registers of ``rx_frame``, the table bus of ``config_regs`` (requests, index, write flag and both data registers), each classifier's table stages, the enables, address and write data of ``stream_counters``, ``redundancy`` and ``dma_bufptr``, the staging read request and address of each ``dma_channel``, and ``mbist_hold`` and ``mbist_bist_enable``. The logic in front of these registers keeps its unit's reset, so a chip reset that falls inside their own setup or hold window can still load the next access partly from the reset state, and the macro then carries that access out. A memory reset asserts two or three cycles after the unit's own reset and is released within a cycle of it. No unit requests a memory access in the first cycle after a release, because the ports leave ``rst_n`` in soft reset, a table access needs an SPI write, and ``mbist_ctrl`` ignores its start line for three cycles after a reset.
+The three resets of the ``core_clk`` domain come from ``clocked_reset_sync``, the RMII and TCK resets from ``reset_sync``. An asynchronous assertion in the core domain could change an SRAM macro input inside its setup or hold window, or change the logic in front of the registers that drive the macros inside their own setup window, and so corrupt the entry being written. With the assertion clocked, every register of the domain changes only at a ``core_clk`` edge, and an access that a register presents when ``rst_n`` falls is carried out whole. ``rst_n`` must therefore stay low for at least two ``core_clk`` periods with the clock running. Each unit that drives a macro takes the reset of those registers on a port of its own, ``memory_rst_n``, which the core ties to the unit's reset. They are the classifier request and stream and the staging write registers of ``rx_frame``, the table bus of ``config_regs`` (requests, index, write flag and both data registers), each classifier's table stages, the enables, address and write data of ``stream_counters``, ``redundancy`` and ``dma_bufptr``, the staging read request and address of each ``dma_channel``, and ``mbist_hold`` and ``mbist_bist_enable``.
 
 ``port_reset_a`` and ``port_reset_b`` (high while a port's core side is in reset) tell the units outside the port reset, the redundancy unit and the DMA, that a port has gone away.
 

@@ -171,7 +171,7 @@ Each bound that the constraints set on an asynchronous path follows one rule, wr
      - sampled, launched or toggled by the core clock
    * - ``rst_n`` into the reset synchronizers
      - one core period of the grade
-     - released through ``reset_sync``, whose outputs release each domain under recovery and removal checks at the domain's period, and sampled by the first flop of each ``clocked_reset_sync``
+     - sampled by the first flop of each ``clocked_reset_sync`` of the core domain, and released through each ``reset_sync`` of the RMII domains, whose outputs release their domain under recovery and removal checks at the domain's period
    * - the reset synchronizers' test bypass
      - none in ``func``, ``mbist`` and ``tap``; shift and capture time it at 40 ns
      - live only with ``test_mode`` high
@@ -246,7 +246,7 @@ The 32-bit accumulator keeps the error of the rounding far below a cycle over a 
 Resets
 ~~~~~~
 
-``rst_n`` asserts asynchronously and is released through a ``reset_sync`` in each domain. The registers that drive the SRAM macros take it through a ``clocked_reset_sync`` instead, which asserts and releases at a ``core_clk`` edge, because an asynchronous assertion could change a macro input inside its setup or hold window and corrupt the entry being written. Each network port also has a soft reset bit, which resets that port's RMII domain and its core-side path alone. ``trst_n`` resets the TAP alone. What each reset does at the pins is given in the interface document (Clocks and resets). No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` reaches the core clock domain through a ``clocked_reset_sync``, which asserts and releases at a ``core_clk`` edge, because an asynchronous assertion could change an SRAM macro input, or the logic in front of the registers that drive one, inside a setup or hold window and corrupt the entry being written. It asserts asynchronously in the RMII domains and is released there through a ``reset_sync``. Each network port also has a soft reset bit, which resets that port's RMII domain and its core-side path alone. ``trst_n`` resets the TAP alone. What each reset does at the pins is given in the interface document (Clocks and resets). No port accepts a transfer while the logic behind it is in reset.
 
 Pad ring
 --------

@@ -1,7 +1,7 @@
 Control and test units
 ======================
 
-The control units configure the chip and keep its local time: the SPI slave and the configuration registers, and the timebase. The test units start and check the memory test: the TAP, the MBIST controller and one collar per SRAM. All of them except the TAP run on ``core_clk`` and are reset by ``core_rst_n``. The registers among them that reach the SRAM pins (the table bus, ``mbist_hold``, ``mbist_bist_enable``, the wrappers and the collars) take ``core_memory_rst_n`` instead (Caisson-ESR microarchitecture, section Clocks and resets). The wrappers hold every kit cell that the RTL instantiates by name. Register addresses, fields and reset values, the SPI frame, the TAP instructions and the macro numbers are given in the interface document (Caisson-ESR interface) and are not repeated here.
+The control units configure the chip and keep its local time: the SPI slave and the configuration registers, and the timebase. The test units start and check the memory test: the TAP, the MBIST controller and one collar per SRAM. All of them except the TAP run on ``core_clk`` and are reset by ``core_rst_n``. The registers among them that reach the SRAM pins (the table bus, ``mbist_hold``, ``mbist_bist_enable``, the wrappers and the collars) take it on a ``memory_rst_n`` port of their own (Caisson-ESR microarchitecture, section Clocks and resets). The wrappers hold every kit cell that the RTL instantiates by name. Register addresses, fields and reset values, the SPI frame, the TAP instructions and the macro numbers are given in the interface document (Caisson-ESR interface) and are not repeated here.
 
 Wrappers
 --------

@@ -15,15 +15,9 @@ Each network port has its own receive path of five units. ``rmii_rx`` runs on th
    * - read side of ``rx_cdc_fifo``, ``rx_frame``, ``crc32_word``
      - ``core_clk``
      - ``port_x_rst_n``
-   * - ``rx_frame``: staging write enable, address and data, classifier request and stream
-     - ``core_clk``
-     - ``port_x_memory_rst_n``
    * - ``classifier``, ``stream_counters``
      - ``core_clk``
      - ``core_rst_n``
-   * - ``classifier``: table stages; ``stream_counters``: memory enables, address and write data
-     - ``core_clk``
-     - ``core_memory_rst_n``
 
 RMII receiver
 -------------

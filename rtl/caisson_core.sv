@@ -57,7 +57,8 @@ module caisson_core #(
     .clk_out        (tck_clk)
   );
 
-  // resets
+  // The core clock domain's resets assert and release at a core_clk edge, so that no register
+  // of the domain, and no SRAM macro input behind one, changes between edges when rst_n falls.
   logic core_rst_n;
   logic port_a_rst_n;
   logic port_b_rst_n;
@@ -69,7 +70,7 @@ module caisson_core #(
   logic port_reset_a;
   logic port_reset_b;
 
-  reset_sync u_core_reset_sync (
+  clocked_reset_sync u_core_reset_sync (
     .clk        (core_clk),
     .reset_n    (rst_n),
     .soft_reset (1'b0),
@@ -78,7 +79,7 @@ module caisson_core #(
     .reset_n_out(core_rst_n)
   );
 
-  reset_sync u_port_a_reset_sync (
+  clocked_reset_sync u_port_a_reset_sync (
     .clk        (core_clk),
     .reset_n    (rst_n),
     .soft_reset (soft_reset_a),
@@ -87,7 +88,7 @@ module caisson_core #(
     .reset_n_out(port_a_rst_n)
   );
 
-  reset_sync u_port_b_reset_sync (
+  clocked_reset_sync u_port_b_reset_sync (
     .clk        (core_clk),
     .reset_n    (rst_n),
     .soft_reset (soft_reset_b),
@@ -126,40 +127,6 @@ module caisson_core #(
 
   assign port_reset_a = ~port_a_rst_n;
   assign port_reset_b = ~port_b_rst_n;
-
-  // Registers that drive SRAM pins take resets that assert at a core_clk edge. An asynchronous
-  // assertion could change a macro input inside its setup or hold window and corrupt the entry
-  // being written.
-  logic core_memory_rst_n;
-  logic port_a_memory_rst_n;
-  logic port_b_memory_rst_n;
-
-  clocked_reset_sync u_core_memory_reset_sync (
-    .clk          (core_clk),
-    .reset_n      (rst_n),
-    .soft_reset   (1'b0),
-    .test_mode    (test_mode),
-    .test_reset_n (rst_n),
-    .reset_n_out  (core_memory_rst_n)
-  );
-
-  clocked_reset_sync u_port_a_memory_reset_sync (
-    .clk          (core_clk),
-    .reset_n      (rst_n),
-    .soft_reset   (soft_reset_a),
-    .test_mode    (test_mode),
-    .test_reset_n (rst_n),
-    .reset_n_out  (port_a_memory_rst_n)
-  );
-
-  clocked_reset_sync u_port_b_memory_reset_sync (
-    .clk          (core_clk),
-    .reset_n      (rst_n),
-    .soft_reset   (soft_reset_b),
-    .test_mode    (test_mode),
-    .test_reset_n (rst_n),
-    .reset_n_out  (port_b_memory_rst_n)
-  );
 
   // local time
   logic [22:0] time_now;
@@ -246,7 +213,7 @@ module caisson_core #(
   config_regs u_config_regs (
     .clk                     (core_clk),
     .rst_n                   (core_rst_n),
-    .memory_rst_n            (core_memory_rst_n),
+    .memory_rst_n            (core_rst_n),
     .scan_en                 (scan_en),
     .reg_write               (reg_write),
     .reg_read                (reg_read),
@@ -340,7 +307,7 @@ module caisson_core #(
   mbist_ctrl u_mbist_ctrl (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
-    .memory_rst_n        (core_memory_rst_n),
+    .memory_rst_n        (core_rst_n),
     .scan_en             (scan_en),
     .start_request        (mbist_start_request),
     .start_allowed       (mbist_start_allowed),
@@ -514,7 +481,7 @@ module caisson_core #(
   rx_frame u_rx_frame_a (
     .clk                 (core_clk),
     .rst_n               (port_a_rst_n),
-    .memory_rst_n        (port_a_memory_rst_n),
+    .memory_rst_n        (port_a_rst_n),
     .scan_en             (scan_en),
     .fifo_valid          (fifo_a_valid),
     .fifo_data           (fifo_a_data),
@@ -565,7 +532,7 @@ module caisson_core #(
   rx_frame u_rx_frame_b (
     .clk                 (core_clk),
     .rst_n               (port_b_rst_n),
-    .memory_rst_n        (port_b_memory_rst_n),
+    .memory_rst_n        (port_b_rst_n),
     .scan_en             (scan_en),
     .fifo_valid          (fifo_b_valid),
     .fifo_data           (fifo_b_data),
@@ -628,7 +595,7 @@ module caisson_core #(
   classifier u_classifier_a (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .memory_rst_n       (core_memory_rst_n),
+    .memory_rst_n       (core_rst_n),
     .scan_en            (scan_en),
     .classify_valid     (classify_valid_a),
     .classify_stream    (classify_stream_a),
@@ -653,7 +620,7 @@ module caisson_core #(
   classifier u_classifier_b (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .memory_rst_n       (core_memory_rst_n),
+    .memory_rst_n       (core_rst_n),
     .scan_en            (scan_en),
     .classify_valid     (classify_valid_b),
     .classify_stream    (classify_stream_b),
@@ -690,7 +657,7 @@ module caisson_core #(
   stream_counters u_counters_a (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .memory_rst_n     (core_memory_rst_n),
+    .memory_rst_n     (core_rst_n),
     .scan_en          (scan_en),
     .count_valid      (count_valid_a),
     .count_stream     (count_stream_a),
@@ -711,7 +678,7 @@ module caisson_core #(
   stream_counters u_counters_b (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .memory_rst_n     (core_memory_rst_n),
+    .memory_rst_n     (core_rst_n),
     .scan_en          (scan_en),
     .count_valid      (count_valid_b),
     .count_stream     (count_stream_b),
@@ -739,7 +706,7 @@ module caisson_core #(
   redundancy u_redundancy (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .memory_rst_n       (core_memory_rst_n),
+    .memory_rst_n       (core_rst_n),
     .scan_en            (scan_en),
     .port_reset_a       (port_reset_a),
     .port_reset_b       (port_reset_b),
@@ -797,7 +764,7 @@ module caisson_core #(
   ) u_dma (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .memory_rst_n          (core_memory_rst_n),
+    .memory_rst_n          (core_rst_n),
     .scan_en               (scan_en),
     .port_reset_a          (port_reset_a),
     .port_reset_b          (port_reset_b),
@@ -898,7 +865,7 @@ module caisson_core #(
   // memories, each with its test collar
   sram_2p_512x32 u_stage_a (
     .clk                (core_clk),
-    .rst_n              (core_memory_rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .write              (stage_a_write),
     .write_address      (stage_a_write_address),
@@ -920,7 +887,7 @@ module caisson_core #(
 
   sram_2p_512x32 u_stage_b (
     .clk                (core_clk),
-    .rst_n              (core_memory_rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .write              (stage_b_write),
     .write_address      (stage_b_write_address),
@@ -942,7 +909,7 @@ module caisson_core #(
 
   sram_1p_256x64 u_sched_a (
     .clk                (core_clk),
-    .rst_n              (core_memory_rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .enable             (sched_a_enable),
     .write              (sched_a_write),
@@ -963,7 +930,7 @@ module caisson_core #(
 
   sram_1p_256x64 u_sched_b (
     .clk                (core_clk),
-    .rst_n              (core_memory_rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .enable             (sched_b_enable),
     .write              (sched_b_write),
@@ -984,7 +951,7 @@ module caisson_core #(
 
   sram_1p_256x64 u_history (
     .clk                (core_clk),
-    .rst_n              (core_memory_rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .enable             (history_enable),
     .write              (history_write),
@@ -1005,7 +972,7 @@ module caisson_core #(
 
   sram_1p_256x32 u_bufptr (
     .clk                (core_clk),
-    .rst_n              (core_memory_rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .enable             (bufptr_enable),
     .write              (bufptr_write),
@@ -1026,7 +993,7 @@ module caisson_core #(
 
   sram_1p_256x32 u_count_a (
     .clk                (core_clk),
-    .rst_n              (core_memory_rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .enable             (count_a_enable),
     .write              (count_a_write),
@@ -1047,7 +1014,7 @@ module caisson_core #(
 
   sram_1p_256x32 u_count_b (
     .clk                (core_clk),
-    .rst_n              (core_memory_rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .enable             (count_b_enable),
     .write              (count_b_write),

@@ -684,7 +684,7 @@ module redundancy (
   assign lookup_inside[1] = request_state[1] != REQUEST_IDLE;
 
   for (genvar p = 0; p < 2; p++) begin : decision_bound
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(lookup_inside[p] && $past(lookup_inside[p], 1) && $past(lookup_inside[p], 2)
         && $past(lookup_inside[p], 3) && $past(lookup_inside[p], 4) && $past(lookup_inside[p], 5)
         && $past(lookup_inside[p], 6) && $past(lookup_inside[p], 7) && $past(lookup_inside[p], 8)))

@@ -108,20 +108,20 @@ reason = "MBIST result, held stable from the cycle done is set, captured by the 
 scheme = "synchroniser"
 modes = ["func", "mbist", "tap"]
 from = ["rst_n"]
-to = ["u_core.u_core_memory_reset_sync.u_sync.stage1", "u_core.u_port_a_memory_reset_sync.u_sync.stage1", "u_core.u_port_b_memory_reset_sync.u_sync.stage1"]
-reason = "chip reset sampled through sync_2ff by each clocked_reset_sync, whose output resets the registers that drive the SRAM macros at a core clock edge"
+to = ["u_core.u_core_reset_sync.u_sync.stage1", "u_core.u_port_a_reset_sync.u_sync.stage1", "u_core.u_port_b_reset_sync.u_sync.stage1"]
+reason = "chip reset sampled through sync_2ff by each clocked_reset_sync, whose output resets the core clock domain at a core clock edge"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func", "mbist", "tap"]
 from = ["rst_n", "trst_n", "u_core.u_config_regs.soft_reset_a", "u_core.u_config_regs.soft_reset_b", "u_core.u_rmii_a_reset_sync.u_sync.stage2", "u_core.u_rmii_b_reset_sync.u_sync.stage2"]
-reason = "chip reset, TAP reset and port soft resets, each asserted asynchronously and released through reset_sync in its domain"
+reason = "chip reset, TAP reset and port soft resets, each asserted asynchronously and released through reset_sync in the RMII and TAP domains"
 
 [[crossing]]
 scheme = "other"
 modes = ["capture", "shift"]
 from = ["rst_n", "trst_n"]
-reason = "in the test modes every reset_sync passes the rst_n pad straight through and the soft resets are gated off, so rst_n is a static test input"
+reason = "in the test modes every reset synchronizer passes the rst_n pad straight through and the soft resets are gated off, so rst_n is a static test input"
 
 # Line-rate power is measured over 1 ms of the workload's traffic, inside its first completion at
 # 357.2 us and its last at 1,378.4 us.

@@ -774,7 +774,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture val
      - ``BYPASS``
      - 1 bit, captures 0
 
-The memory test runs March C- on all eight SRAMs at the ``core_clk`` rate, with ``test_mode`` low. A start is accepted only while both network ports are in soft reset and no table access is pending, which holds after ``rst_n``. A ``trst_n`` during a run does not stop it.
+The memory test runs March C- on all eight SRAMs at the ``core_clk`` rate, with ``test_mode`` low. A start is accepted only while both network ports are in soft reset, no table access is pending and neither DMA channel still sends a frame that the soft reset kept, which holds after ``rst_n``. A ``trst_n`` during a run does not stop it.
 
 .. list-table:: MBIST sequence
    :header-rows: 1

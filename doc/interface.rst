@@ -428,7 +428,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Boundary scan is 
      - ``BYPASS``
      - 1 bit, captures 0
 
-MBIST runs March C- on all eight SRAM macros at once at the ``core_clk`` rate, and marches each two-port staging buffer through both of its ports. A start is accepted only while both network ports are in soft reset and no table access is pending. Otherwise it is refused and status bit 15 is set. Frames that a soft reset keeps are read from the staging buffers until they have been sent, so a run started before then corrupts their data. A run takes about 10 * 512 * 2 ``core_clk`` cycles. Done and pass stay stable once done is set, until the next accepted start. A ``trst_n`` during a run does not stop it. The result is also readable in ``STATUS`` and ``MBIST_RESULT``.
+MBIST runs March C- on all eight SRAM macros at once at the ``core_clk`` rate, and marches each two-port staging buffer through both of its ports. A start is accepted only while both network ports are in soft reset, no table access is pending and neither DMA channel holds a frame, since frames that a soft reset keeps are read from the staging buffers until they have been sent. Otherwise it is refused and status bit 15 is set. A run takes about 10 * 512 * 2 ``core_clk`` cycles. Done and pass stay stable once done is set, until the next accepted start. A ``trst_n`` during a run does not stop it. The result is also readable in ``STATUS`` and ``MBIST_RESULT``.
 
 .. list-table:: Macro numbers
    :header-rows: 1

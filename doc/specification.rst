@@ -319,4 +319,4 @@ Test
 
 Full scan uses eight chains stitched in placement order, one from each scan input to a north scan output, with the longest within 2% of the shortest. Each chain ends on one of the ``host_data[7:0]`` output registers, so no scan mux sits in the functional output path. A lockup latch sits wherever a chain crosses from one clock domain or top-level tree branch to another, and no chain ends on a synchronizer's first stage. A gated register takes the branch of its gate. In ``shift`` mode ``scan_en`` opens every clock gate, and in ``capture`` mode the gates follow their functional enables. ``scan_en`` is buffered as a tree.
 
-The MBIST sequencer runs March C- on all eight macros at once through their BIST ports at the core clock, and marches each two-port macro through both ports. A start is accepted only while both ports are in soft reset and no table access is pending. The sequencer drives ``BIST_EN`` itself, with every functional and BIST memory enable low for one cycle on each side of a change, as the SRAM datasheet requires. Data and mask bits to the BIST ports fan out from shared drivers, because each SRAM input needs about 1 ns of hold at the slow corner and a hold chain on every bit would cost area. The TAP starts MBIST and reads done, pass, the failing macro and the failing address through synchronizers. Boundary scan is not part of this chip.
+The MBIST sequencer runs March C- on all eight macros at once through their BIST ports at the core clock, and marches each two-port macro through both ports. A start is accepted only while both ports are in soft reset, no table access is pending and neither DMA channel holds a frame. The sequencer drives ``BIST_EN`` itself, with every functional and BIST memory enable low for one cycle on each side of a change, as the SRAM datasheet requires. Data and mask bits to the BIST ports fan out from shared drivers, because each SRAM input needs about 1 ns of hold at the slow corner and a hold chain on every bit would cost area. The TAP starts MBIST and reads done, pass, the failing macro and the failing address through synchronizers. Boundary scan is not part of this chip.

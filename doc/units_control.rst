@@ -88,7 +88,7 @@ A write to ``TABLE_CONTROL`` while not busy loads index, table and direction. Fo
    * - counter at 0xFFFFFFFF
      - stays there until cleared
 
-``mbist_start_allowed`` is high while both ``CONTROL`` soft reset bits are set and no table access is busy, and low in any cycle that carries a write to ``CONTROL`` or ``TABLE_CONTROL``. A start in such a cycle is refused, because the write would take effect after the run had begun.
+``mbist_start_allowed`` is high while both ``CONTROL`` soft reset bits are set and no table access is busy, and low in any cycle that carries a write to ``CONTROL`` or ``TABLE_CONTROL``. A start in such a cycle is refused, because the write would take effect after the run had begun. The core lets a start through only while both DMA channels also report no frame (``descriptor_empty``), because frames kept across a soft reset are still read from the staging buffers.
 
 Timebase
 --------

@@ -187,6 +187,7 @@ module caisson_core #(
   logic [7:0]  queue_level;
 
   logic        mbist_start_allowed;
+  logic        mbist_start_free;
   logic        mbist_start_request;
   logic        mbist_running;
   logic        mbist_done;
@@ -304,13 +305,17 @@ module caisson_core #(
   logic [8:0]  mbist_fail_address_count_a;
   logic [8:0]  mbist_fail_address_count_b;
 
+  // A soft reset keeps the frames that ended good, which their DMA channel still reads from the
+  // staging buffers, so a start waits until both channels hold no frame.
+  assign mbist_start_free = mbist_start_allowed && descriptor_empty_a && descriptor_empty_b;
+
   mbist_ctrl u_mbist_ctrl (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
     .memory_rst_n        (core_rst_n),
     .scan_en             (scan_en),
     .start_request        (mbist_start_request),
-    .start_allowed       (mbist_start_allowed),
+    .start_allowed       (mbist_start_free),
     .mbist_hold          (mbist_hold),
     .mbist_bist_enable   (mbist_bist_enable),
     .mbist_valid         (mbist_valid),
@@ -458,6 +463,7 @@ module caisson_core #(
   logic [8:0]  stage_write_pointer_a;
   logic [8:0]  stage_read_pointer_a;
   logic        descriptor_full_a;
+  logic        descriptor_empty_a;
   logic        frame_open_b;
   logic        frame_open_hold_b;
   logic [7:0]  frame_open_stream_b;
@@ -470,6 +476,7 @@ module caisson_core #(
   logic [8:0]  stage_write_pointer_b;
   logic [8:0]  stage_read_pointer_b;
   logic        descriptor_full_b;
+  logic        descriptor_empty_b;
 
   logic        count_valid_a;
   logic [7:0]  count_stream_a;
@@ -780,6 +787,7 @@ module caisson_core #(
     .stage_write_pointer_a (stage_write_pointer_a),
     .stage_read_pointer_a  (stage_read_pointer_a),
     .descriptor_full_a     (descriptor_full_a),
+    .descriptor_empty_a    (descriptor_empty_a),
     .held_release_a        (held_release_a),
     .held_cancel_a         (held_cancel_a),
     .stage_read_a          (stage_a_read),
@@ -797,6 +805,7 @@ module caisson_core #(
     .stage_write_pointer_b (stage_write_pointer_b),
     .stage_read_pointer_b  (stage_read_pointer_b),
     .descriptor_full_b     (descriptor_full_b),
+    .descriptor_empty_b    (descriptor_empty_b),
     .held_release_b        (held_release_b),
     .held_cancel_b         (held_cancel_b),
     .stage_read_b          (stage_b_read),

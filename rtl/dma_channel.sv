@@ -19,6 +19,7 @@ module dma_channel #(
   input  logic [8:0]                 stage_write_pointer,
   output logic [8:0]                 stage_read_pointer,
   output logic                       descriptor_full,
+  output logic                       descriptor_empty,
   input  logic                       held_release,
   input  logic                       held_cancel,
   output logic                       stage_read,
@@ -164,6 +165,7 @@ module dma_channel #(
       tail <= 4'd0;
       count <= 5'd0;
       descriptor_full <= 1'b0;
+      descriptor_empty <= 1'b1;
     end else begin
       if (retire) begin
         head <= head + 4'd1;
@@ -173,6 +175,7 @@ module dma_channel #(
       end
       count <= count_next;
       descriptor_full <= (count_next == 5'd16);
+      descriptor_empty <= (count_next == 5'd0);
     end
   end
 

@@ -142,7 +142,8 @@ check-scan-lockup-bad: scan-definition
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-lockup-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-capture-sdf check-capture-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \
 	check-kit-antenna check-kit-antenna-bad check-fill-under-pads check-fill-under-pads-bad \
-	check-bench-125 check-bench-125-bad check-power check-power-bad check-spares check-spares-bad
+	check-bench-125 check-bench-125-bad check-power check-power-bad check-spares check-spares-bad \
+	check-reset-assert check-reset-assert-bad
 
 # every check runs, one at a time, and the last line counts them
 own-checks:
@@ -155,6 +156,27 @@ own-checks:
 	test -z "$$failures" || echo "failed checks:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+.PHONY: check-reset-assert check-reset-assert-bad
+
+# the core domain's clocked reset assertion through the registers' clear pins to every SRAM macro
+# input, setup and hold, at the slow and at the fast corner
+check-reset-assert:
+	@$(call require,reset assertion: no final DEF,$(DEF))
+	mkdir -p $(CHECKS_DIR)
+	failed=0; for corner in slow fast; do \
+		DEF=$(DEF) CORNER=$$corner $(CHECK_TIMEOUT) openroad -no_splash -exit checks/reset_assert_timing.tcl \
+			> $(CHECKS_DIR)/reset_assert_$$corner.log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/reset_assert_$$corner.log || { tail -n 5 $(CHECKS_DIR)/reset_assert_$$corner.log; failed=1; }; \
+	done; test $$failed -eq 0
+
+# the synchronizer's output held back by 7 ns must fail setup
+check-reset-assert-bad:
+	@$(call require,reset assertion: no final DEF,$(DEF))
+	mkdir -p $(CHECKS_DIR)
+	! DEF=$(DEF) CORNER=slow CASE=tests/cases/reset_tree_late.tcl $(CHECK_TIMEOUT) openroad -no_splash -exit \
+		checks/reset_assert_timing.tcl > $(CHECKS_DIR)/reset_assert_bad.log 2>&1
+	grep -E '^FAIL reset assertion slow setup: worst slack -' $(CHECKS_DIR)/reset_assert_bad.log
 
 .PHONY: check-bench-125 check-bench-125-bad
 

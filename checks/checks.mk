@@ -142,7 +142,7 @@ check-scan-lockup-bad: scan-definition
 OWN_CHECKS = check-scan-shift check-scan-shift-bad check-scan-lockup-bad check-scan-shift-sdf check-scan-shift-sdf-bad check-capture-sdf check-capture-sdf-bad check-mbist check-mbist-bad check-mbist-fault check-mbist-sdf \
 	check-floorplan check-clock-tree check-clock-tree-bad check-hold-area check-hold-area-bad check-ir-drop check-ir-drop-bad \
 	check-kit-antenna check-kit-antenna-bad check-fill-under-pads check-fill-under-pads-bad \
-	check-bench-125 check-bench-125-bad check-power check-power-bad check-spares check-spares-bad \
+	check-power check-power-bad check-spares check-spares-bad \
 	check-reset-assert check-reset-assert-bad
 
 # every check runs, one at a time, and the last line counts them

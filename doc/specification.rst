@@ -302,6 +302,8 @@ Three 784 um macros cannot share a row of a 1,613 um core with their halos, so t
 
 The host output registers sit in the strip between the north row and the core edge, each under its pad. The north channel below the row holds the staging-buffer write sides, the DMA and the completion queue, which reach the host strip through the 240 um gap between the staging buffers. The middle channel between rows 2 and 3 holds port A's front end (west), port B's (east) and the redundancy request path. The south channel holds the redundancy unit over ``u_history``, the buffer-pointer interface, SPI and registers, timebase, TAP and MBIST sequencer. Each MBIST collar sits at its macro's pin edge. The gaps in rows 2 and 3 lie at opposite ends and serve as routing corridors. Buffer-pointer lookups are made once a frame and cross the core through two register stages.
 
+After placement, 36 groups of nine spare cells (a reset flop, a multiplexer, NAND, NOR, two inverters, a buffer and two tie-low cells), about 1% of the logic cells, are placed in the gaps so that every point of the rows lies within 200 um of a group. They serve later metal-only changes, and stay where they are through the clock tree and the repairs.
+
 Clock tree
 ----------
 

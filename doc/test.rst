@@ -219,12 +219,12 @@ Testbench at 125 MHz
 
 Release 1.3's sign-off runs its testbench at 8.511 ns in both grades. Target ``check-bench-125`` builds it in Verilator and runs its twelve runs on the RTL at the layout grade's period, 8.000 ns, each with the sign-off's seed, and ``checks/bench_grade.py`` judges the logs. Every run must end in ``BENCH PASS`` but the workload. Its completions come at line rate, one minimum frame every 840 cycles at 125 MHz, and the bench holds them to 790 cycles, the line rate at 117.5 MHz, so it ends in ``BENCH FAIL``. That run passes the check when its only miss is that bound, no other error is printed, its accept latency is at most 11 cycles, and its spacing is within the same bound in time, 790 cycles at 8.511 ns or 6,723.7 ns a frame. The failing case, ``check-bench-125-bad``, raises the spacing of a workload log to 845 cycles (6,760 ns) and must fail.
 
-The check is not run on release 1.4, and ``make eco-own-checks`` leaves it and its failing case out. Release 1.4's testbench judges the line rate in time, and the 125 MHz grade's ECO configuration runs it at 8.000 ns in its own sign-off, where every run passes (Caisson-ESR verification, section Release 1.4).
+``make own-checks`` leaves the check and its failing case out since release 1.4. The testbench now judges the line rate in time, and the 125 MHz grade's sign-off runs it at 8.000 ns, where every run passes (Caisson-ESR verification, section Release 1.4).
 
 Power of both grades
 --------------------
 
-Target ``check-power`` runs the workload on the final netlist in the gate-level simulator at each grade's core period, once ending at the end of release 1.3's line-rate window of the sign-off (360 to 1,360 us) and counting from its start, and once over the whole run. The simulator writes each net's toggle count and high time, and ``checks/power_grade.tcl`` puts them on each net's driver in OpenSTA at the typical corner, with the functional constraints of the grade and the parasitics extracted from the DEF, and reports the power by group. The window run must reach the window's end, the whole run must pass as ``checks/bench_grade.py`` judges it (section Testbench at 125 MHz), and the activity must reach at least 95% of the driven nets. The failing case, ``check-power-bad``, drops one net in five from the activity and must fail on that. Release 1.4's write of ``TICK_INCREMENT`` moves the workload's traffic 4.2 us later, and its sign-off moves the window with it (364.2 to 1,364.2 us), while this check keeps release 1.3's window.
+Target ``check-power`` runs the workload on the final netlist in the gate-level simulator at each grade's core period, once ending at the end of the sign-off's line-rate window (364.2 to 1,364.2 us) and counting from its start, and once over the whole run. The simulator writes each net's toggle count and high time, and ``checks/power_grade.tcl`` puts them on each net's driver in OpenSTA at the typical corner, with the functional constraints of the grade and the parasitics extracted from the DEF, and reports the power by group. The window run must reach the window's end, the whole run must pass as ``checks/bench_grade.py`` judges it (section Testbench at 125 MHz), and the activity must reach at least 95% of the driven nets. The failing case, ``check-power-bad``, drops one net in five from the activity and must fail on that.
 
 .. list-table:: Power of release 1.3 (mW, typical corner, own check)
    :header-rows: 1
@@ -240,6 +240,16 @@ Target ``check-power`` runs the workload on the final netlist in the gate-level 
      - 19.30
 
 On the same layout the sign-off's power reads 20.54 mW on the window at 117.5 MHz, so this check reads about 7% lower. It serves to compare the grades, and on release 1.3 it gives the 125 MHz grade's line-rate figure, which that release's sign-off cannot take from a workload that fails at that period. From release 1.4 the workload passes at 8.000 ns, and the sign-off of the 125 MHz grade takes its power over the workload's line-rate window.
+
+Spare cells
+-----------
+
+The placement stage puts 36 groups of spare cells into the gaps that placement left, for later metal changes: in each group a reset flop, a multiplexer, NAND, NOR, inverters and a buffer, every input on the group's tie-low cells and every output open (``flow/spares.tcl``, record in ``build/place/spares.txt``). Target ``check-spares`` (``checks/spares_check.py``) compares the placed DEF before the spare cells with the DEF after them, so that no other cell moved, and requires each recorded spare cell on a row's site, clear of every other cell and halo, with its ties, in that DEF and again in the final layout. Its failing case puts one spare cell onto a placed cell and moves that cell by one site.
+
+Reset assertion
+---------------
+
+The core clock domain's resets assert at a ``core_clk`` edge through the clear pins of its registers, whose arcs the timer leaves out by default. Target ``check-reset-assert`` (``checks/reset_assert_timing.tcl``) enables them and times every path from the three clocked reset synchronizers through a register's clear pin to an SRAM macro input, setup and hold, at the slow and at the fast corner, with the functional constraints of the layout grade and parasitics extracted from the DEF at nominal RC. Its failing case holds the core synchronizer's output back by 7 ns, which must fail setup.
 
 Targets
 -------
@@ -274,8 +284,8 @@ Targets
      - ``SCAN_DEFINITION``, read by the chain check of ``check-scan-shift``
      - (itself the failing case) one lockup latch between two ``core_clk`` branches left out of a copy of the definition
    * - ``check-floorplan``
-     - the floorplan and the placed design, for release 1.1's core and 50% +- 1% utilization at the floorplan
-     - one pad on the wrong side
+     - the floorplan and the placed design, for 53% +- 1% utilization at the floorplan
+     - one pad on the wrong side, and the floorplan with the top 6% of its rows cut away
    * - ``check-clock-tree``
      - ``DEF``
      - four buffers inserted ahead of the clock pin of ``host_data[0]``'s register
@@ -291,9 +301,12 @@ Targets
    * - ``check-fill-under-pads``
      - ``GDS``
      - one Activ fill square under an opening
-   * - ``check-bench-125``
-     - the RTL and the locked testbench
-     - a workload log with its spacing raised to 845 cycles
    * - ``check-power``
      - ``NETLIST``, ``DEF``
      - one net in five left out of the activity
+   * - ``check-spares``
+     - the placed DEF before and after the spare cells, their record, and ``DEF``
+     - one spare cell put onto a placed cell, which is moved by one site, in the DEF after the spare cells and in the final DEF
+   * - ``check-reset-assert``
+     - ``DEF``
+     - the core reset synchronizer's output held back by 7 ns

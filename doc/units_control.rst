@@ -46,7 +46,7 @@ Each wrapper holds one kit cell or macro under a fixed instance name, so that co
 
 A read requested in cycle t gives ``read_data`` in cycle t + 2 and holds it until the next read. The macro output goes into the read-data register with no logic between, except in the two-port wrapper, where a two-input mux selects port A's output for BIST reads in the first pass. Its select comes from a collar flop, so only its data-to-output delay adds to the 6.6 ns access time. ``A_DLY`` and ``B_DLY`` are tied to 1, the functional byte masks and all BIST masks to ones, and each BIST clock pin to ``clk``. While ``mbist_hold`` is high the wrapper holds ``A_MEN`` and ``B_MEN`` low. ``BIST_EN`` of every port is ``mbist_bist_enable``. Each BIST data bus is one collar flop repeated on every bit, so hold repair at the macro needs one delay chain per macro rather than one per bit.
 
-Each SRAM wrapper carries a concurrent assertion that every functional and BIST memory enable of its macro is low in the cycle before and the cycle after each change of ``BIST_EN``, which is the datasheet rule that timing analysis cannot check.
+Each SRAM wrapper carries a concurrent assertion that every functional and BIST memory enable of its macro is low in the cycle before and the cycle after each change of ``BIST_EN``, which is the datasheet rule that timing analysis cannot check. Further assertions require each functional port's enable to change only at a rising edge of ``clk``, and its write enable, address and write data too while the port is enabled. ``rst_n`` does not disable them, because its assertion between two edges must not reach a macro inside its setup or hold window, which the kit's model does not check.
 
 SPI slave
 ---------

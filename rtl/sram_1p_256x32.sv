@@ -109,4 +109,15 @@ module sram_1p_256x32 (
     $changed(mbist_bist_enable) |-> !(memory_enable || bist_memory_enable)
                                     && !$past(memory_enable || bist_memory_enable));
 
+  // The macro takes its inputs at the rising edge of clk, and its model has no setup or hold, so
+  // an access must see no change of them between two rising edges. Address and data are free while
+  // the macro is not enabled. rst_n disables nothing here, since its assertion between two edges is
+  // the hazard. The first two checks catch a change while clk is high, the third one a change
+  // between a falling edge and the next rising one. At a rising edge clk still samples 0, and the
+  // sample before it is that of the falling edge.
+  assert property (@(memory_enable) clk !== 1'b1);
+  assert property (@({write, address, write_data}) clk !== 1'b1 || !memory_enable);
+  assert property (@(clk) $past(clk) === 1'b1 && clk === 1'b0
+                   |-> $stable(memory_enable) && (!memory_enable || $stable({write, address, write_data})));
+
 endmodule

@@ -139,4 +139,20 @@ module sram_2p_512x32 (
   assert property (@(posedge clk) disable iff (!rst_n)
     $changed(mbist_bist_enable) |-> !any_enable && !$past(any_enable));
 
+  // Each port takes its inputs at the rising edge of clk, and the model has no setup or hold, so
+  // an access must see no change of them between two rising edges. Address and data are free while
+  // the port is not enabled. rst_n disables nothing here, since its assertion between two edges is
+  // the hazard. The first two checks of a port catch a change while clk is high, the third one a
+  // change between a falling edge and the next rising one. At a rising edge clk still samples 0,
+  // and the sample before it is that of the falling edge.
+  assert property (@(write_enable) clk !== 1'b1);
+  assert property (@({write_address, write_data}) clk !== 1'b1 || !write_enable);
+  assert property (@(clk) $past(clk) === 1'b1 && clk === 1'b0
+                   |-> $stable(write_enable) && (!write_enable || $stable({write_address, write_data})));
+
+  assert property (@(read_enable) clk !== 1'b1);
+  assert property (@(read_address) clk !== 1'b1 || !read_enable);
+  assert property (@(clk) $past(clk) === 1'b1 && clk === 1'b0
+                   |-> $stable(read_enable) && (!read_enable || $stable(read_address)));
+
 endmodule

@@ -148,6 +148,11 @@ module control_tb;
   logic [8:0]  stage_read_address  = 9'd0;
   logic [31:0] stage_a_read_data;
   logic [31:0] stage_b_read_data;
+  logic        stage_write_next         = 1'b0;
+  logic [8:0]  stage_write_address_next = 9'd0;
+  logic [31:0] stage_write_data_next    = 32'd0;
+  logic        stage_read_next          = 1'b0;
+  logic [8:0]  stage_read_address_next  = 9'd0;
   logic        bufptr_enable       = 1'b0;
   logic        bufptr_write        = 1'b0;
   logic [7:0]  bufptr_address      = 8'd0;
@@ -283,6 +288,16 @@ module control_tb;
     .fail_macro        (mbist_fail_macro),
     .fail_address_out  (mbist_fail_address)
   );
+
+  // Staging buffer A's inputs are registered, as in the core, because the wrapper requires them
+  // to change only at the rising edge of its clock.
+  always @(posedge core_clk) begin
+    stage_write         <= stage_write_next;
+    stage_write_address <= stage_write_address_next;
+    stage_write_data    <= stage_write_data_next;
+    stage_read          <= stage_read_next;
+    stage_read_address  <= stage_read_address_next;
+  end
 
   // memories, functional ports idle except staging buffer A and the buffer pointers
   sram_2p_512x32 u_stage_a (
@@ -956,22 +971,24 @@ module control_tb;
     spi_write(TABLE_CONTROL, {19'd0, 1'b0, 1'b0, 3'd6, 8'd1});
     spi_expect(TABLE_CONTROL, 32'h0000_0601, "TABLE_CONTROL of table 6");
 
-    // functional staging buffer path: read in cycle t, data in t+2
+    // functional staging buffer path: read in cycle t, data in t+2, one cycle later here
+    // behind the input register
     next_cycle();
-    stage_write         = 1'b1;
-    stage_write_address = 9'd17;
-    stage_write_data    = 32'hC0DE_0017;
+    stage_write_next         = 1'b1;
+    stage_write_address_next = 9'd17;
+    stage_write_data_next    = 32'hC0DE_0017;
     next_cycle();
-    stage_write_address = 9'd18;
-    stage_write_data    = 32'hC0DE_0018;
+    stage_write_address_next = 9'd18;
+    stage_write_data_next    = 32'hC0DE_0018;
     next_cycle();
-    stage_write        = 1'b0;
-    stage_read         = 1'b1;
-    stage_read_address = 9'd17;
+    stage_write_next        = 1'b0;
+    stage_read_next         = 1'b1;
+    stage_read_address_next = 9'd17;
     next_cycle();
-    stage_read_address = 9'd18;
+    stage_read_address_next = 9'd18;
     next_cycle();
-    stage_read = 1'b0;
+    stage_read_next = 1'b0;
+    next_cycle();
     check_value(stage_a_read_data, 32'hC0DE_0017, "staging buffer read at t+2");
     next_cycle();
     check_value(stage_a_read_data, 32'hC0DE_0018, "staging buffer second read");

@@ -92,9 +92,14 @@ package caisson_test_pkg;
       host.pps = 0;
     endtask
 
-    task chip_reset(int cycles);
-      @(posedge host.core_clk);
-      #(1.0);
+    // rst_n falls 1 ns after a core edge, or at fall_at where given
+    task chip_reset(int cycles, realtime fall_at = 0);
+      if (fall_at > 0) begin
+        #(fall_at - $realtime);
+      end else begin
+        @(posedge host.core_clk);
+        #(1.0);
+      end
       host.rst_n = 0;
       host.checking = 0;
       model.chip_reset_seen();
@@ -801,9 +806,37 @@ package caisson_test_pkg;
       configure_stream(50, schedule_entry(64));
       configure_stream(51, schedule_entry(64));
       configure_stream(52, schedule_entry(64));
+      configure_stream(53, schedule_entry(64));
       control_write(2'b00);
       traffic_on = 1;
       for (int i = 0; i < 3; i++) send_both(frame(52, 300 + i), 1000);
+
+      // rst_n falls three quarters through the core cycle in which the commit of A's copy is
+      // written to the history, 18 cycles after A's carrier end, among the counter updates of both
+      // copies. The wrappers' assertions must see no change of an access between clock edges.
+      // Stream 53's record, counters and ring are written afresh after it, because the reset may
+      // split a commit from its counter updates.
+      begin
+        tt_frame original = frame(53, 1, 64, "rst_n at its commit");
+        realtime start;
+        realtime end_edge;
+        plan_end(network_a, 64, start, end_edge);
+        fork
+          network_a.send(copy_frame(original, 0), start);
+          network_b.send(copy_frame(original, 1), start + 700.0);
+          chip_reset(20, end_edge + 18.25 * core_period);
+        join
+        reg_write(REG_COMPLETION_BASE, 32'h40000000);
+        reg_write(REG_COMPLETION_SIZE, 5);
+        scoreboard.completion_base = 32'h40000000;
+        scoreboard.completion_size_log2 = 5;
+        table_write(TABLE_HISTORY, 53, 64'h0);
+        table_write(TABLE_COUNTERS_A, 53, 64'h0);
+        table_write(TABLE_COUNTERS_B, 53, 64'h0);
+        table_write(TABLE_BUFFER_POINTER, 53, {32'h0, ring_entry(53)});
+        control_write(2'b00);
+        send_both(frame(53, 2), 700);
+      end
 
       // trst_n in mid-traffic, then IDCODE from the first TCK cycle after it
       jtag.pins.clock_on = 1;
@@ -1825,6 +1858,44 @@ package caisson_test_pkg;
       end
       send_both(frame(35, 7), 300);
       history_read(35);
+    endtask
+
+    // The time of a core clock edge and the period between edges, as the simulator rounds it
+    task core_grid(output realtime core_edge, output realtime core);
+      @(posedge host.core_clk);
+      core_edge = $realtime;
+      @(posedge host.core_clk);
+      core = $realtime - core_edge;
+    endtask
+
+    // a time within a nanosecond of the middle of a core cycle
+    function bit mid_cycle(realtime t, realtime core_edge, realtime core);
+      realtime phase = t - core_edge - $floor((t - core_edge) / core) * core;
+      return phase - core / 2 <= 1.0 && core / 2 - phase <= 1.0;
+    endfunction
+
+    // The start of a frame whose carrier end is seen within a nanosecond of the middle of a core
+    // cycle, so that the chip takes the end in a known cycle. A reference edge moves about 3 ns
+    // against the core clock from one to the next, so a few edges are enough. The start returned
+    // is a nanosecond ahead of the planned edge.
+    task plan_end(rmii_transmitter network, int length, output realtime start, output realtime end_edge);
+      realtime period = network.period();
+      realtime core_edge;
+      realtime core;
+      realtime clock_edge;
+      bit found = 0;
+      wait (!network.busy);
+      core_grid(core_edge, core);
+      @(posedge network.pins.ref_clk);
+      clock_edge = $realtime;
+      start = clock_edge + $ceil(((network.line_free > $realtime ? network.line_free : $realtime) - clock_edge) / period + 1) * period;
+      for (int step = 0; step < 100 && !found; step++) begin
+        end_edge = start + (32 + 4 * length + 2) * period;
+        found = mid_cycle(end_edge, core_edge, core);
+        if (!found) start += period;
+      end
+      if (!found) bench_miss("bench: no start within 100 edges puts the carrier end in the middle of a core cycle");
+      start -= 1.0;
     endtask
 
     // cases from the design review and the protocol models

@@ -220,11 +220,24 @@ package caisson_tb_pkg;
       return -1;
     endfunction
 
-    // a frame takes the next slot of its ring, or of the ring being written when the write is near
+    // a buffer whose frame has sent data and has no completion yet
+    function bit filling(int block);
+      return fills.exists(block) && fills[block].open;
+    endfunction
+
+    // The next slot, or the one after it where the next slot's buffer still takes a frame of the
+    // other port.
+    function int free_slot(ring slot_ring);
+      if (filling(slot_ring.base + slot_ring.next)) return (slot_ring.next + 1) % (1 << slot_ring.size_log2);
+      return slot_ring.next;
+    endfunction
+
+    // a frame takes the next free slot of its ring, or of the ring being written when the write is near
     function bit take_slot(int stream, int block);
       ring slot_ring = rings[stream];
-      if (block == slot_ring.base + slot_ring.next) begin
-        slot_ring.next = (slot_ring.next + 1) % (1 << slot_ring.size_log2);
+      int slot = free_slot(slot_ring);
+      if (block == slot_ring.base + slot) begin
+        slot_ring.next = (slot + 1) % (1 << slot_ring.size_log2);
         return 1;
       end
       if (slot_ring.change_pending && block == slot_ring.new_base + slot_ring.new_next) begin
@@ -238,7 +251,7 @@ package caisson_tb_pkg;
     endfunction
 
     function int expected_block(int stream);
-      return rings[stream].base + rings[stream].next;
+      return rings[stream].base + free_slot(rings[stream]);
     endfunction
 
     function void chip_reset();
@@ -293,7 +306,7 @@ package caisson_tb_pkg;
         bench_miss($sformatf("host: data record at %h with %0d beats runs past its 2048-byte buffer", record_address, record_data.size()));
       end
       if (offset == 0) begin
-        if (fills.exists(block) && fills[block].open)
+        if (filling(block))
           bench_miss($sformatf("host: buffer %h of stream %0d starts a new frame before the completion of the last one", record_address, stream));
         if (!take_slot(stream, block))
           bench_miss($sformatf("host: stream %0d wrote a frame to buffer %h, expected the next slot of its ring, %h", stream, record_address, expected_block(stream) << 11));

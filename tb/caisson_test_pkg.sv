@@ -1921,6 +1921,9 @@ package caisson_test_pkg;
       configure_stream(22, schedule_entry(64));
       configure_stream(34, schedule_entry(0));
       configure_stream(35, schedule_entry(64));
+      configure_stream(36, schedule_entry(0));
+      table_write(TABLE_HISTORY, 36, {15'h0, 1'b1, 16'd63, 32'h1});
+      table_write(TABLE_BUFFER_POINTER, 36, {32'h0, 8'd0, 4'd1, 20'h04000});
       control_write(2'b00);
       traffic_on = 1;
 
@@ -1937,6 +1940,20 @@ package caisson_test_pkg;
       send_on(1, copy_frame(frame(31, 11), 1));
       send_both(frame(31, 12), 0);
       history_read(31);
+
+      // Two frames of one stream in flight with a ring of two slots at block 0x4000: B's 65 and 66
+      // (A lost them) pass A's 300-byte 64 (B lost it). 64 takes slot 0 and 65 slot 1. 66 finds
+      // slot 0 still taken by 64, takes slot 1, and leaves the next slot at 0.
+      begin
+        realtime now = $realtime;
+        fork
+          network_a.send(copy_frame(frame(36, 64, 300, "long, in slot 0"), 0), now);
+          begin
+            network_b.send(copy_frame(frame(36, 65, 64, "in slot 1"), 1), now + 3000.0);
+            network_b.send(copy_frame(frame(36, 66, 64, "slot 0 still taken"), 1));
+          end
+        join
+      end
 
       // case b: one copy fails at its end with the other within a few core cycles of it: CRC, length
       // (four bytes long, so it ends after the good copy) or rx_er. Network B's clock runs 0.25%

@@ -152,7 +152,14 @@ package caisson_tb_pkg;
     buffer_fill fills[int];
     bit [31:0] completion_base;
     int completion_size_log2;
-    int index;
+    // every completion since rst_n, masked where it is used
+    bit [15:0] index;
+    // Settings before a write during traffic. A record that started before the write took effect
+    // may still carry them, until the first record with the new ones or settings_settle.
+    bit settings_pending;
+    bit [31:0] previous_base;
+    int previous_size_log2;
+    realtime settings_settle;
 
     // record parser
     int beat_number;
@@ -160,6 +167,7 @@ package caisson_tb_pkg;
     int record_type;
     int record_beats;
     bit [31:0] record_address;
+    realtime record_header;
     bit [15:0] record_data[$];
     bit in_record;
 
@@ -175,6 +183,7 @@ package caisson_tb_pkg;
       completion_base = 0;
       completion_size_log2 = 4;
       index = 0;
+      settings_pending = 0;
       in_record = 0;
       data_records = 0;
       data_beats = 0;
@@ -254,9 +263,21 @@ package caisson_tb_pkg;
       return rings[stream].base + free_slot(rings[stream]);
     endfunction
 
+    // COMPLETION_BASE and COMPLETION_SIZE as written, where settle is the latest header that can
+    // still carry the old ones, or 0 where no completion can be under way
+    function void completion_settings(bit [31:0] base, int size_log2, realtime settle = 0);
+      settings_pending = settle > 0;
+      previous_base = completion_base;
+      previous_size_log2 = completion_size_log2;
+      settings_settle = settle;
+      completion_base = {base[31:4], 4'h0};
+      completion_size_log2 = size_log2;
+    endfunction
+
     function void chip_reset();
       in_record = 0;
       index = 0;
+      settings_pending = 0;
       completion_base = 0;
       completion_size_log2 = 4;
       fills.delete();
@@ -274,6 +295,7 @@ package caisson_tb_pkg;
         if (record_type == 2 && record_beats != 8)
           bench_miss($sformatf("host: completion record with %0d data beats, expected 8", record_beats));
         in_record = 1;
+        record_header = $realtime;
         beat_number = 1;
         record_data.delete();
         return;
@@ -341,15 +363,20 @@ package caisson_tb_pkg;
       fill.next_offset = offset + 2 * record_data.size();
     endfunction
 
+    // the address and beat 7 of a record that takes one copy of the two settings
+    function bit settings_match(bit [31:0] base, int size_log2, bit [15:0] seen_index, output string expected);
+      bit [15:0] masked = index & ((1 << size_log2) - 1);
+      expected = $sformatf("%h with index %0d", base + 16 * masked, masked);
+      return record_address == base + 16 * masked && seen_index == masked;
+    endfunction
+
     function void completion_record();
       completion_seen seen = new();
-      bit [31:0] expected_address = completion_base + 16 * index;
-      int mask = (1 << completion_size_log2) - 1;
       int block;
       int stream;
+      string expected_new;
+      string expected_old;
       if (record_data.size() != 8) return;
-      if (record_address != expected_address)
-        bench_miss($sformatf("host: completion record written to %h, expected %h (index %0d)", record_address, expected_address, index));
       seen.t = $realtime;
       seen.status = record_data[0][15:12];
       seen.port = record_data[0][8];
@@ -361,9 +388,14 @@ package caisson_tb_pkg;
       seen.index = record_data[7];
       if (record_data[0][11:9] != 0 || record_data[6][15:7] != 0)
         bench_miss($sformatf("host: reserved completion bits set (%h, %h)", record_data[0], record_data[6]));
-      if (seen.index != (index & mask))
-        bench_miss($sformatf("host: completion index %0d, expected %0d", seen.index, index & mask));
-      index = (index + 1) & mask;
+      if (settings_pending && record_header > settings_settle) settings_pending = 0;
+      if (settings_match(completion_base, completion_size_log2, seen.index, expected_new)) settings_pending = 0;
+      else if (!settings_pending)
+        bench_miss($sformatf("host: completion record written to %h with index %0d, expected %s", record_address, seen.index, expected_new));
+      else if (!settings_match(previous_base, previous_size_log2, seen.index, expected_old))
+        bench_miss($sformatf("host: completion record written to %h with index %0d, expected %s or, with the settings before the write, %s",
+                             record_address, seen.index, expected_new, expected_old));
+      index++;
       block = seen.buffer >> 11;
       stream = ring_of(block);
       if (fills.exists(block) && fills[block].open && seen.buffer[10:0] == 0 && stream == seen.stream) begin

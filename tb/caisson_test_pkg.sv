@@ -342,8 +342,7 @@ package caisson_test_pkg;
       pulse_pps();
       reg_write(REG_COMPLETION_BASE, 32'h40000000);
       reg_write(REG_COMPLETION_SIZE, completion_size_log2);
-      scoreboard.completion_base = 32'h40000000;
-      scoreboard.completion_size_log2 = completion_size_log2;
+      scoreboard.completion_settings(32'h40000000, completion_size_log2);
     endtask
 
     task wait_quiet(realtime quiet_ns = 20000.0);
@@ -828,8 +827,7 @@ package caisson_test_pkg;
         join
         reg_write(REG_COMPLETION_BASE, 32'h40000000);
         reg_write(REG_COMPLETION_SIZE, 5);
-        scoreboard.completion_base = 32'h40000000;
-        scoreboard.completion_size_log2 = 5;
+        scoreboard.completion_settings(32'h40000000, 5);
         table_write(TABLE_HISTORY, 53, 64'h0);
         table_write(TABLE_COUNTERS_A, 53, 64'h0);
         table_write(TABLE_COUNTERS_B, 53, 64'h0);
@@ -886,8 +884,7 @@ package caisson_test_pkg;
       table_read(TABLE_COUNTERS_B, 52, entry);
       reg_write(REG_COMPLETION_BASE, 32'h40000000);
       reg_write(REG_COMPLETION_SIZE, 5);
-      scoreboard.completion_base = 32'h40000000;
-      scoreboard.completion_size_log2 = 5;
+      scoreboard.completion_settings(32'h40000000, 5);
       for (int stream = 50; stream < 52; stream++) begin
         table_write(TABLE_HISTORY, stream, 64'h0);
         table_write(TABLE_BUFFER_POINTER, stream, {32'h0, ring_entry(stream, 2, 1)});
@@ -912,8 +909,7 @@ package caisson_test_pkg;
       join
       reg_write(REG_COMPLETION_BASE, 32'h40000000);
       reg_write(REG_COMPLETION_SIZE, 5);
-      scoreboard.completion_base = 32'h40000000;
-      scoreboard.completion_size_log2 = 5;
+      scoreboard.completion_settings(32'h40000000, 5);
       for (int stream = 50; stream < 52; stream++) begin
         table_write(TABLE_HISTORY, stream, 64'h0);
         table_write(TABLE_BUFFER_POINTER, stream, {32'h0, ring_entry(stream, 2, 2)});
@@ -1088,6 +1084,7 @@ package caisson_test_pkg;
       bit [63:0] entry;
       bit [31:0] value;
       int seq[int];
+      realtime header_after = 0;
 
       watchdog_ns = 3.0e6;
       // The narrowest high time that the interface allows (35%), and RMII pins that hold each value
@@ -1255,11 +1252,65 @@ package caisson_test_pkg;
       send_both(make_frame(80, seq[80]++, 64, random, 24'h01F1C2, "new tag"), 1000);
       tag_write(24'h00F1C1);
       send_both(frame(80, seq[80]++), 1000);
+
+      // COMPLETION_BASE and then COMPLETION_SIZE written as a completion record starts. The size
+      // goes from 3 to 5 bits with index bits 4:3 not both 0, so that the two settings give another
+      // index in beat 7 and another address.
+      settings_meet_record(REG_COMPLETION_BASE, 32'h8BF131F0, 32'h944A11E0, '{5, 6, 7, 8}, seq[80], header_after);
+      settings_write(REG_COMPLETION_BASE, 32'h11110000, 0);
+      settings_write(REG_COMPLETION_SIZE, 3, 0);
+      while (scoreboard.index[4:3] == 0) begin
+        send_on(0, bad_copy(80, seq[80]++, 64, 0, "CRC error, completion index"));
+        #(3000.0);
+      end
+      settings_meet_record(REG_COMPLETION_SIZE, 3, 5, '{5, 6, 7, 8}, seq[80], header_after);
+      settings_write(REG_COMPLETION_BASE, 32'h40000000, 0);
+      settings_write(REG_COMPLETION_SIZE, 4, 0);
       reg_write(REG_QUEUE, 32'h0);
       wait_quiet();
       reg_expect(REG_QUEUE, 32'hFFFF, 32'h0, "QUEUE after its highest level was cleared");
       history_read(80);
       history_read(84);
+    endtask
+
+    // COMPLETION_BASE or COMPLETION_SIZE, and the scoreboard told of it. Near a record, one that
+    // started before the write took effect may still carry the old settings within 2 us of the
+    // write, which covers its wait behind the data records of both channels.
+    task settings_write(bit [6:0] address, bit [31:0] value, bit near_record);
+      realtime settle;
+      reg_write(address, value);
+      settle = near_record ? spi.t_last_edge + 2000.0 : 0;
+      if (address == REG_COMPLETION_BASE) scoreboard.completion_settings(value, scoreboard.completion_size_log2, settle);
+      else scoreboard.completion_settings(scoreboard.completion_base, value[3:0], settle);
+    endtask
+
+    // COMPLETION_BASE or COMPLETION_SIZE written as a completion record starts. Each frame fails
+    // its CRC, so that its completion comes alone, and its carrier end is put in the middle of a
+    // core cycle. A first frame without a write gives the time from that end to the cycle in which
+    // the bench takes the header beat (header_after, unless given), and the write's 40th spi_sclk
+    // edge then comes the given numbers of cycles before it, in the middle of a cycle. The scoreboard takes either setting for a record near the
+    // write, but one copy of both registers for its address and its beat 7. The old value is
+    // written back once the record is in.
+    task settings_meet_record(bit [6:0] address, bit [31:0] old_value, bit [31:0] new_value, int cycles[$], inout int seq,
+                              inout realtime header_after);
+      realtime start;
+      realtime end_edge;
+      int count;
+      settings_write(address, old_value, 0);
+      for (int i = header_after > 0 ? 0 : -1; i < cycles.size(); i++) begin
+        count = scoreboard.completions.size();
+        plan_end(network_a, 64, start, end_edge);
+        fork
+          send_on(0, bad_copy(80, seq++, 64, 0, "CRC error, completion meets a settings write"), start);
+          if (i >= 0) begin
+            #(end_edge + header_after - cycles[i] * core_period - 79 * spi.half_period - $realtime);
+            settings_write(address, new_value, 1);
+          end
+        join
+        wait (scoreboard.completions.size() > count);
+        if (i < 0) header_after = scoreboard.record_header - end_edge;
+        else settings_write(address, old_value, 0);
+      end
     endtask
 
     // Frames of stream 90 whose first word enters the core at given times after a pps, on

@@ -1203,10 +1203,12 @@ package caisson_model_pkg;
         state.held_ended[port] = 0;
         state.held_good[port] = 0;
       end
-      // frames that wait for the channel are dropped, or go out whole if they were already on their way
+      // A frame that ended good before the reset keeps its place and goes out whole. Any other that
+      // waits for the channel is dropped, or goes out whole if it was already on its way.
       for (int i = 0; i < state.expect_count(port); i++) begin
         expect_t entry = state.expect_at(port, i);
         if (entry.epoch != state.epoch) continue;
+        if (entry.done && entry.statuses == 4'b0001) continue;
         entry.optional = 1;
         entry.statuses = entry.statuses | 4'b0100;
         entry.length_low = 0;

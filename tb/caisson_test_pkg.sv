@@ -734,6 +734,7 @@ package caisson_test_pkg;
       configure_stream(40, schedule_entry(64));
       configure_stream(41, schedule_entry(64));
       configure_stream(42, schedule_entry(0));
+      configure_stream(43, schedule_entry(0), 8);
       control_write(2'b00);
       traffic_on = 1;
 
@@ -787,6 +788,22 @@ package caisson_test_pkg;
         end
       join
       for (int i = 0; i < 3; i++) send_led(port, frame(40 + i % 2, seq++), 1200);
+
+      // With the host stalled, this port's frame ends good and commits, and the other network's
+      // copy 20 us later is dropped as its duplicate. A reset of this port while the frame still
+      // waits for the host must leave it to go out whole with status 0.
+      host.ready_mode = READY_STALL;
+      begin
+        tt_frame original = frame(43, seq++, 200, "committed, then its port reset");
+        realtime now = $realtime;
+        fork
+          send_on(port, copy_frame(original, port), now);
+          send_on(other, copy_frame(original, other), now + 20000.0);
+        join
+      end
+      control_write(held_in_reset);
+      control_write(2'b00);
+      host.ready_mode = READY_ALWAYS;
 
       history_read(40);
       history_read(41);

@@ -1966,6 +1966,96 @@ package caisson_test_pkg;
       start -= 1.0;
     endtask
 
+    // Plans a copy on each network so that the edge of B's clock that samples the last dibit of
+    // B's byte 20 (B's word 4 is then complete) falls offset ns after the edge of A's clock at which
+    // A's carrier end is seen, the second one with crs_dv low. A's end, or B's byte 20 where
+    // centre_b is set, is put in the middle of a core cycle, so that the outcome does not hang on
+    // where the run has brought the clocks. A's start moves on one edge at a time until all fits,
+    // which takes a few hundred edges at most with B's clock 0.25% slow. The starts returned are a
+    // nanosecond ahead of the planned edges.
+    task plan_meeting(int length_a, realtime offset, bit centre_b, output realtime start_a, output realtime start_b,
+                      output realtime byte20_b);
+      realtime period_a = network_a.period();
+      realtime period_b = network_b.period();
+      realtime end_after = (32 + 4 * length_a + 2) * period_a;
+      realtime byte20_after = (32 + 4 * 21) * period_b;
+      realtime core_edge;
+      realtime core;
+      realtime edge_a;
+      realtime edge_b;
+      realtime end_a;
+      bit found = 0;
+      wait (!network_a.busy && !network_b.busy);
+      core_grid(core_edge, core);
+      @(posedge network_a.pins.ref_clk);
+      edge_a = $realtime;
+      @(posedge network_b.pins.ref_clk);
+      edge_b = $realtime;
+      start_a = edge_a + $ceil(((network_a.line_free > $realtime ? network_a.line_free : $realtime) - edge_a) / period_a + 1) * period_a;
+      for (int step = 0; step < 2000 && !found; step++) begin
+        end_a = start_a + end_after;
+        byte20_b = end_a + offset;
+        start_b = edge_b + $floor((byte20_b - byte20_after - edge_b) / period_b + 0.5) * period_b;
+        found = mid_cycle(centre_b ? byte20_b : end_a, core_edge, core) && start_b + byte20_after - byte20_b <= 0.5 &&
+                byte20_b - start_b - byte20_after <= 0.5 && start_b > network_b.line_free && start_b > $realtime + period_b;
+        if (!found) start_a += period_a;
+      end
+      if (!found) bench_miss($sformatf("bench: no start of A within 2000 edges puts B's byte 20 %0.1f ns from A's end", offset));
+      byte20_b = start_b + byte20_after;
+      start_a -= 1.0;
+      start_b -= 1.0;
+    endtask
+
+    // waits until 5 us after a frame's end for its completion
+    task expect_completion(tt_frame sent);
+      bit seen = 0;
+      while (!seen && $realtime < sent.t_end + 5000.0) begin
+        #(500.0);
+        foreach (scoreboard.completions[c])
+          if (scoreboard.completions[c].port == sent.port && scoreboard.completions[c].stream == sent.stream() &&
+              scoreboard.completions[c].seq == sent.seq())
+            seen = 1;
+      end
+      if (!seen) bench_miss($sformatf("no completion of %s within 5 us of its end", sent.name()));
+    endtask
+
+    // A held copy released or cancelled in the cycle in which it is opened to the DMA. B's copy is
+    // held while A's is tentative, and B's byte 20 meets A's carrier end at the pins within a few
+    // nanoseconds. A good end drops B's copy, and B's next frame must then come out. A CRC error
+    // (kind 1) delivers B's copy, and so does a soft reset of A (kind 2) about 100 ns after B's
+    // byte 20, 2 us before A's end. Each copy is checked at once, because a release or cancel of a
+    // later copy could free a channel that an earlier one left stalled.
+    task held_copy_meets_end(int stream, int kind, realtime offsets[$], inout int seq);
+      string against[3] = '{"a good end", "a bad end", "a reset"};
+      string label = {"B held against ", against[kind]};
+      foreach (offsets[i]) begin
+        tt_frame copy_a = copy_frame(make_frame(stream, seq, 128, random, 24'h00F1C1, label), 0);
+        tt_frame copy_b = copy_frame(make_frame(stream, seq, 86, random, 24'h00F1C1, label), 1);
+        realtime start_a;
+        realtime start_b;
+        realtime byte20_b;
+        if (kind == 1) corrupt(copy_a, 100, 8'h08);
+        plan_meeting(128, kind == 2 ? -2000.0 : offsets[i], kind == 2, start_a, start_b, byte20_b);
+        fork
+          network_a.send(copy_a, start_a);
+          network_b.send(copy_b, start_b);
+          if (kind == 2) begin
+            #(byte20_b + offsets[i] - 79 * spi.half_period - $realtime);
+            control_write(2'b01);
+          end
+        join
+        seq++;
+        if (kind == 0) begin
+          tt_frame next = copy_frame(frame(stream, seq++, 64, "B after its copy was dropped"), 1);
+          send_on(1, next);
+          expect_completion(next);
+        end else begin
+          expect_completion(copy_b);
+        end
+        if (kind == 2) control_write(2'b00);
+      end
+    endtask
+
     // cases from the design review and the protocol models
 
     task run_review_cases();
@@ -1977,6 +2067,7 @@ package caisson_test_pkg;
       int numbers[$];
       int gaps[$];
       int restart_index;
+      int held_number = 0;
 
       watchdog_ns = 3.0e6;
       start_networks(20.0, 20.05, 3.7);
@@ -1992,6 +2083,8 @@ package caisson_test_pkg;
       configure_stream(36, schedule_entry(0));
       table_write(TABLE_HISTORY, 36, {15'h0, 1'b1, 16'd63, 32'h1});
       table_write(TABLE_BUFFER_POINTER, 36, {32'h0, 8'd0, 4'd1, 20'h04000});
+      configure_stream(37, schedule_entry(0), 8);
+      table_write(TABLE_HISTORY, 37, {15'h0, 1'b1, 16'hFFFF, 32'h1});
       control_write(2'b00);
       traffic_on = 1;
 
@@ -2103,6 +2196,12 @@ package caisson_test_pkg;
       wait_quiet();
       reset_behind_record(73, 10, 72, 1, 0);
       send_on(0, copy_frame(frame(72, 2), 0));
+
+      // A held copy released or cancelled as it opens: B's byte 20 within a few nanoseconds of A's
+      // end, and a reset of A in one of the three core cycles around 100 ns after B's byte 20
+      held_copy_meets_end(37, 0, '{-2.0, 2.0}, held_number);
+      held_copy_meets_end(37, 1, '{-2.0, 2.0}, held_number);
+      held_copy_meets_end(37, 2, '{11 * core_period, 12 * core_period, 13 * core_period}, held_number);
     endtask
   endclass
 

@@ -71,7 +71,7 @@ A frame marked by the bench as meeting a full frame queue or staging buffer at i
 
 The bench accepts two outcomes in two places that the interface does not settle:
 
-* A port's frames still waiting for its DMA channel at a soft reset are discarded or sent whole, and the frame in progress gets status 2 or no completion.
+* A port's frames still waiting for its DMA channel at a soft reset are discarded or sent whole, and the frame in progress gets status 2 or no completion. A frame that ended good before the reset is not among them: it must go out whole with status 0.
 * A carrier that holds no byte after the delimiter, or no delimiter (the dibit before the closing 11 is 00), may count once in ``UNTAGGED_A`` or ``UNTAGGED_B``. It never gives a completion.
 
 Runs
@@ -98,16 +98,16 @@ Runs
      - history record read back (top never 17385), trailing dibits without an error
      - R4
    * - ``reset_port_a``, ``reset_port_b``
-     - Redundant traffic with the reset port leading. Soft reset while its copy is tentative and the other port holds, frames during the reset, a frame whose preamble starts 1 ns after the latest release (seven core cycles after the 40th ``spi_sclk`` edge), a soft reset while the port holds a copy, and a release in the middle of one of its frames.
-     - STATUS bits of the reset port, ``TICK_INCREMENT`` kept while one port is in reset, the first frame after the release received
+     - Redundant traffic with the reset port leading. Soft reset while its copy is tentative and the other port holds, frames during the reset, a frame whose preamble starts 1 ns after the latest release (seven core cycles after the 40th ``spi_sclk`` edge), a soft reset while the port holds a copy, and a release in the middle of one of its frames. Then, with ``host_ready`` low, a 200-byte frame of the reset port that ends good, its copy on the other network 20 us later, and a soft reset of the port before ``host_ready`` rises.
+     - STATUS bits of the reset port, ``TICK_INCREMENT`` kept while one port is in reset, the first frame after the release received, the frame that ended good before the reset delivered whole with status 0
      - R5, resets alone, access after each reset
    * - ``clock_stop``
      - On each network in turn the reference clock stops for 6 us at byte 40 of a tentative copy, the other network's copy held
      - the other copy delivered, the stopped port's next frames received
      - R5
    * - ``reset_chip``
-     - ``trst_n`` pulsed in mid-traffic, then IDCODE read with its first TCK edge at the third rising edge after ``trst_n`` rises. ``tms`` is 0 and then 1 at the two edges before it, which the TAP must ignore. ``rst_n`` in mid-frame with an SPI write that starts while it is low. A second ``rst_n`` followed by an SPI read that starts in the fourth core cycle after its release.
-     - CONTROL, TAG, ``TICK_INCREMENT`` and COMPLETION_SIZE at reset values, the ignored write, counters kept, completion index restarting at 0
+     - ``trst_n`` pulsed in mid-traffic, then IDCODE read with its first TCK edge at the third rising edge after ``trst_n`` rises. ``tms`` is 0 and then 1 at the two edges before it, which the TAP must ignore. ``rst_n`` in mid-frame with an SPI write that starts while it is low. A second ``rst_n`` followed by an SPI read that starts in the fourth core cycle after its release. Before these, ``rst_n`` falling three quarters through the core cycle in which the commit of A's copy is written to the history, 18 cycles after its carrier end, with the counter updates of both copies around it.
+     - CONTROL, TAG, ``TICK_INCREMENT`` and COMPLETION_SIZE at reset values, the ignored write, counters kept, completion index restarting at 0, the SRAM wrappers' assertions
      - resets alone, access after each reset
    * - ``max_frames``
      - 1518-byte frames on both networks with B 3 us behind (held copies of a full frame), a 1522-byte frame with its expected length, a 1530-byte frame, B 3 us ahead
@@ -118,7 +118,7 @@ Runs
      - refused frames without a completion, ``OVERFLOW_A``, status 3, padding of a record cut by a reset, every record delivered to a host that waits for ``host_valid``, ``QUEUE`` highest level
      - R1, S3, overflow
    * - ``spi_traffic``
-     - RMII pins on both networks that hold each value only from 10 ns after a rising edge of the reference clock (the PHY's latest clock-to-output) to 2 ns after the next (its least hold) and carry the inverted values in between, with a high time of 7 ns (35%). Counter reads, a counter clear, a schedule change, a new schedule entry and a buffer ring change during line-rate traffic. Then an expected length, ``rx_er``, three trailing dibits, frames of 22, 65, 66, 67 and 69 bytes into a ring of 256 slots wrapping from slot 254, runts of 0, 1 and 17 bytes, a carrier without a delimiter, saturated counters, a foreign EtherType, a foreign high byte, a 16-byte frame, an unscheduled stream, a receive window that wraps through the second, four frames against a window of ticks 400 to 600 (51.2 us to 76.8 us at 128 ns) whose first words enter the core 49, 53, 75 and 79 us after a ``pps``, on alternate networks, and a new TAG.
+     - RMII pins on both networks that hold each value only from 10 ns after a rising edge of the reference clock (the PHY's latest clock-to-output) to 2 ns after the next (its least hold) and carry the inverted values in between, with a high time of 7 ns (35%). Counter reads, a counter clear, a schedule change, a new schedule entry and a buffer ring change during line-rate traffic. Then an expected length, ``rx_er``, three trailing dibits, frames of 22, 65, 66, 67 and 69 bytes into a ring of 256 slots wrapping from slot 254, runts of 0, 1 and 17 bytes, a carrier without a delimiter, saturated counters, a foreign EtherType, a foreign high byte, a 16-byte frame, an unscheduled stream, a receive window that wraps through the second, four frames against a window of ticks 400 to 600 (51.2 us to 76.8 us at 128 ns) whose first words enter the core 49, 53, 75 and 79 us after a ``pps``, on alternate networks, and a new TAG. Last, ``COMPLETION_BASE`` written from 0x8BF131F0 to 0x944A11E0, and ``COMPLETION_SIZE`` from 3 to 5 with index bits 4:3 not both 0, each with its 40th ``spi_sclk`` edge 5, 6, 7 and 8 core cycles before the bench takes the header beat of a completion of a frame with a CRC error.
      - register reset values, unused address, a write cut short, ``COMPLETION_BASE`` bits 3:0, ``TIME`` against the model's count (section Release 1.4), ``TICK_INCREMENT`` read back after each write and after a ``pps``, the two middle frames inside the 128 ns window and the outer two outside, ``SECONDS``, ``LATENCY_A/B`` clear, ``QUEUE`` clear
      - tables and registers, the sampling edge of the RMII receivers
    * - ``mbist``
@@ -126,8 +126,8 @@ Runs
      - capture 0101, status through the TAP and in STATUS and MBIST_RESULT, run length at least 9000 core cycles, status stable after done, a taken start with the ports still in reset, CONTROL unchanged by a write during the run, no busy and the written fields in TABLE_CONTROL for tables 6 and 7. The faulty run: MBIST_STATUS exactly 0x5B49 (done, pass clear, failing macro 1, failing address 0x16D), STATUS done without pass, MBIST_RESULT 0x1B69. Against the history write: starts refused (MBIST_STATUS bit 15) with the write made at once, up to the offset before the CONTROL sweep's; the start taken at that offset, the write busy throughout the run, a ``TABLE_DATA_LOW`` write during the wait ignored, busy clear once the run has ended, and the entry then read back as written. The read: busy throughout the run and the entry read as 0, which March C- leaves in every word. Both runs done and passing.
      - R6, MBIST failure, table accesses against MBIST
    * - ``review_cases``
-     - Cases a to d of the design review, the testbench cases of the protocol models (Redundancy protocol models, section Testbench cases) as far as the pins reach them, and a reset of A while its first header waits behind B's record
-     - history records read back
+     - Cases a to d of the design review, the testbench cases of the protocol models (Redundancy protocol models, section Testbench cases) as far as the pins reach them, a reset of A while its first header waits behind B's record, two frames of a stream in flight with a ring of two slots, and held copies released or cancelled in the cycle in which they open
+     - history records read back, completions within 5 us after the held copies
      - S1 to S4, protocol models
 
 Review cases and protocol cases
@@ -165,6 +165,10 @@ Review cases and protocol cases
      - a history clear taken at a pair's lookup, then at its end
    * - reset of a port whose first header waits
      - With ``host_ready`` low, B's 300-byte frame holds the host port and A's 300-byte frame starts 3 us later. A's soft reset is taken 12 us after B's start, while A's first header has not been granted. A has sent no data, so it gives no completion, or one with buffer address 0 and its ring unchanged, or one with the ring's next buffer and the ring advanced.
+   * - two frames in flight with a ring of two slots
+     - Stream 36 has a ring of two slots at block 0x4000. A's 300-byte frame of 64 takes slot 0. B's 65 and 66 (A lost them, B lost 64) follow from 3 us later. 65 takes slot 1, and 66 takes slot 1 again, since slot 0 still takes 64.
+   * - held copy released or cancelled as it opens
+     - B's 86-byte copy is held while A's 128-byte copy is tentative. The edge of B's clock that samples the last dibit of B's byte 20 comes 2 ns before or after the edge at which A's carrier end is seen, with A's end placed in the middle of a core cycle. A's copy ends good (B's copy dropped) or with a CRC error (B's copy delivered). Then A is reset by a CONTROL write whose 40th ``spi_sclk`` edge comes 11, 12 or 13 core cycles after B's byte 20, 2 us before A's end (B's copy delivered). Every copy of B that is delivered, and B's next frame alone after one that is dropped, must give its completion within 5 us of its end.
 
 The protocol models' cycle-by-cycle traces and the lookup behind a port's own commit need two lookups on one port closer than line rate allows, so they stay with the unit testbench.
 
@@ -184,10 +188,14 @@ These checks run throughout every run, except where a run is named, and fail the
      - ``host_ready`` changes just after every core edge, and a beat is taken only at a rising edge of ``host_clk`` with ``host_valid`` and the ``host_ready`` seen there both high. A chip that samples it on another edge repeats or loses beats, which the record parser and the buffer images catch.
    * - records
      - a header of type 1 or 2 with bits 11:5 at 0 and 1 to 16 beats, completions of 8 beats at ``COMPLETION_BASE + 16 * index``, data records of whole words in a known ring, chunks of a frame contiguous from byte 0, no byte written twice, nothing after a frame's completion
+   * - settings of a completion
+     - the address and beat 7 of a completion from one copy of ``COMPLETION_BASE`` and ``COMPLETION_SIZE``, the index counting every completion since ``rst_n`` and masked to ``COMPLETION_SIZE`` bits. A record whose header comes within 2 us of a write of either register, and before any record with the new settings, may carry the settings before the write.
+   * - buffer ring
+     - the first data record of a frame in the next slot of its stream's ring, or in the slot after it when the next slot's buffer still takes a frame of the other port, so that no two frames in flight share a buffer
    * - completion after data
      - a good completion finds every byte of its frame already written and the bytes beyond its length 0
    * - frame without data
-     - a completion of a frame that wrote no byte gives buffer address 0 or the ring's next buffer, and the next frame of its stream takes the slot that follows
+     - a completion of a frame that wrote no byte gives buffer address 0 or the ring's next free buffer, and the next frame of its stream takes the slot that follows
    * - ready after valid
      - a host that raises ``host_ready`` only once it sees ``host_valid`` receives every record (``backpressure``)
    * - reset
@@ -209,6 +217,7 @@ Some rules are checked only indirectly, or not at all, from the pins:
 * Which frame was tentative and which held, and in which cycle two lookups met, cannot be seen. The bench brings events within a few cycles of each other and sweeps their offset, and the model accepts every order inside the windows above. The protocol models and the unit testbench cover the exact cycles.
 * ``TIME`` saturates at 0x7FFFFF only after 2^23 ticks, 1.074 s at 128 ns, which no run reaches. The control unit's testbench checks the saturation and the restart on ``pps`` (Control and test units, section Verification).
 * The idle cycles around each ``BIST_EN`` change (R6) are checked by the assertion in each SRAM wrapper, not here.
+* The setup and hold of the SRAM macros have no model. The assertions in each SRAM wrapper require the enable of each port to change only at a rising edge of ``core_clk``, and its write enable, address and data too while the port is enabled, also when ``rst_n`` falls between two edges. ``reset_chip`` drops ``rst_n`` in a cycle in which a commit is written.
 * A failing MBIST run cannot be made from the pins. The bench's model of the two-port macro holds a stuck cell that ``mbist`` switches on in staging buffer B. The other macros are the kit's models, so a failure is seen for macro 1 alone, and which of several failing macros the status names is not checked.
 * Staging-buffer words that a failed frame never sends, and the exact word at which a frame overflows, are not visible. The bench checks only the bytes sent.
 * Completions of good frames alone cannot fill the completion queue, because a port's next data record waits until its last completion has left the queue. Failed frames that sent no data do not wait, so ``backpressure`` fills the queue with them. Which entry a completion took is not visible, and the bench sets the queue's write pointer only by the number of completions since ``rst_n``.

@@ -92,9 +92,14 @@ package caisson_test_pkg;
       host.pps = 0;
     endtask
 
-    task chip_reset(int cycles);
-      @(posedge host.core_clk);
-      #(1.0);
+    // rst_n falls 1 ns after a core edge, or at fall_at where given
+    task chip_reset(int cycles, realtime fall_at = 0);
+      if (fall_at > 0) begin
+        #(fall_at - $realtime);
+      end else begin
+        @(posedge host.core_clk);
+        #(1.0);
+      end
       host.rst_n = 0;
       host.checking = 0;
       model.chip_reset_seen();
@@ -337,8 +342,7 @@ package caisson_test_pkg;
       pulse_pps();
       reg_write(REG_COMPLETION_BASE, 32'h40000000);
       reg_write(REG_COMPLETION_SIZE, completion_size_log2);
-      scoreboard.completion_base = 32'h40000000;
-      scoreboard.completion_size_log2 = completion_size_log2;
+      scoreboard.completion_settings(32'h40000000, completion_size_log2);
     endtask
 
     task wait_quiet(realtime quiet_ns = 20000.0);
@@ -730,6 +734,7 @@ package caisson_test_pkg;
       configure_stream(40, schedule_entry(64));
       configure_stream(41, schedule_entry(64));
       configure_stream(42, schedule_entry(0));
+      configure_stream(43, schedule_entry(0), 8);
       control_write(2'b00);
       traffic_on = 1;
 
@@ -784,6 +789,22 @@ package caisson_test_pkg;
       join
       for (int i = 0; i < 3; i++) send_led(port, frame(40 + i % 2, seq++), 1200);
 
+      // With the host stalled, this port's frame ends good and commits, and the other network's
+      // copy 20 us later is dropped as its duplicate. A reset of this port while the frame still
+      // waits for the host must leave it to go out whole with status 0.
+      host.ready_mode = READY_STALL;
+      begin
+        tt_frame original = frame(43, seq++, 200, "committed, then its port reset");
+        realtime now = $realtime;
+        fork
+          send_on(port, copy_frame(original, port), now);
+          send_on(other, copy_frame(original, other), now + 20000.0);
+        join
+      end
+      control_write(held_in_reset);
+      control_write(2'b00);
+      host.ready_mode = READY_ALWAYS;
+
       history_read(40);
       history_read(41);
     endtask
@@ -801,9 +822,36 @@ package caisson_test_pkg;
       configure_stream(50, schedule_entry(64));
       configure_stream(51, schedule_entry(64));
       configure_stream(52, schedule_entry(64));
+      configure_stream(53, schedule_entry(64));
       control_write(2'b00);
       traffic_on = 1;
       for (int i = 0; i < 3; i++) send_both(frame(52, 300 + i), 1000);
+
+      // rst_n falls three quarters through the core cycle in which the commit of A's copy is
+      // written to the history, 18 cycles after A's carrier end, among the counter updates of both
+      // copies. The wrappers' assertions must see no change of an access between clock edges.
+      // Stream 53's record, counters and ring are written afresh after it, because the reset may
+      // split a commit from its counter updates.
+      begin
+        tt_frame original = frame(53, 1, 64, "rst_n at its commit");
+        realtime start;
+        realtime end_edge;
+        plan_end(network_a, 64, start, end_edge);
+        fork
+          network_a.send(copy_frame(original, 0), start);
+          network_b.send(copy_frame(original, 1), start + 700.0);
+          chip_reset(20, end_edge + 18.25 * core_period);
+        join
+        reg_write(REG_COMPLETION_BASE, 32'h40000000);
+        reg_write(REG_COMPLETION_SIZE, 5);
+        scoreboard.completion_settings(32'h40000000, 5);
+        table_write(TABLE_HISTORY, 53, 64'h0);
+        table_write(TABLE_COUNTERS_A, 53, 64'h0);
+        table_write(TABLE_COUNTERS_B, 53, 64'h0);
+        table_write(TABLE_BUFFER_POINTER, 53, {32'h0, ring_entry(53)});
+        control_write(2'b00);
+        send_both(frame(53, 2), 700);
+      end
 
       // trst_n in mid-traffic, then IDCODE from the first TCK cycle after it
       jtag.pins.clock_on = 1;
@@ -853,8 +901,7 @@ package caisson_test_pkg;
       table_read(TABLE_COUNTERS_B, 52, entry);
       reg_write(REG_COMPLETION_BASE, 32'h40000000);
       reg_write(REG_COMPLETION_SIZE, 5);
-      scoreboard.completion_base = 32'h40000000;
-      scoreboard.completion_size_log2 = 5;
+      scoreboard.completion_settings(32'h40000000, 5);
       for (int stream = 50; stream < 52; stream++) begin
         table_write(TABLE_HISTORY, stream, 64'h0);
         table_write(TABLE_BUFFER_POINTER, stream, {32'h0, ring_entry(stream, 2, 1)});
@@ -879,8 +926,7 @@ package caisson_test_pkg;
       join
       reg_write(REG_COMPLETION_BASE, 32'h40000000);
       reg_write(REG_COMPLETION_SIZE, 5);
-      scoreboard.completion_base = 32'h40000000;
-      scoreboard.completion_size_log2 = 5;
+      scoreboard.completion_settings(32'h40000000, 5);
       for (int stream = 50; stream < 52; stream++) begin
         table_write(TABLE_HISTORY, stream, 64'h0);
         table_write(TABLE_BUFFER_POINTER, stream, {32'h0, ring_entry(stream, 2, 2)});
@@ -1055,6 +1101,7 @@ package caisson_test_pkg;
       bit [63:0] entry;
       bit [31:0] value;
       int seq[int];
+      realtime header_after = 0;
 
       watchdog_ns = 3.0e6;
       // The narrowest high time that the interface allows (35%), and RMII pins that hold each value
@@ -1222,11 +1269,65 @@ package caisson_test_pkg;
       send_both(make_frame(80, seq[80]++, 64, random, 24'h01F1C2, "new tag"), 1000);
       tag_write(24'h00F1C1);
       send_both(frame(80, seq[80]++), 1000);
+
+      // COMPLETION_BASE and then COMPLETION_SIZE written as a completion record starts. The size
+      // goes from 3 to 5 bits with index bits 4:3 not both 0, so that the two settings give another
+      // index in beat 7 and another address.
+      settings_meet_record(REG_COMPLETION_BASE, 32'h8BF131F0, 32'h944A11E0, '{5, 6, 7, 8}, seq[80], header_after);
+      settings_write(REG_COMPLETION_BASE, 32'h11110000, 0);
+      settings_write(REG_COMPLETION_SIZE, 3, 0);
+      while (scoreboard.index[4:3] == 0) begin
+        send_on(0, bad_copy(80, seq[80]++, 64, 0, "CRC error, completion index"));
+        #(3000.0);
+      end
+      settings_meet_record(REG_COMPLETION_SIZE, 3, 5, '{5, 6, 7, 8}, seq[80], header_after);
+      settings_write(REG_COMPLETION_BASE, 32'h40000000, 0);
+      settings_write(REG_COMPLETION_SIZE, 4, 0);
       reg_write(REG_QUEUE, 32'h0);
       wait_quiet();
       reg_expect(REG_QUEUE, 32'hFFFF, 32'h0, "QUEUE after its highest level was cleared");
       history_read(80);
       history_read(84);
+    endtask
+
+    // COMPLETION_BASE or COMPLETION_SIZE, and the scoreboard told of it. Near a record, one that
+    // started before the write took effect may still carry the old settings within 2 us of the
+    // write, which covers its wait behind the data records of both channels.
+    task settings_write(bit [6:0] address, bit [31:0] value, bit near_record);
+      realtime settle;
+      reg_write(address, value);
+      settle = near_record ? spi.t_last_edge + 2000.0 : 0;
+      if (address == REG_COMPLETION_BASE) scoreboard.completion_settings(value, scoreboard.completion_size_log2, settle);
+      else scoreboard.completion_settings(scoreboard.completion_base, value[3:0], settle);
+    endtask
+
+    // COMPLETION_BASE or COMPLETION_SIZE written as a completion record starts. Each frame fails
+    // its CRC, so that its completion comes alone, and its carrier end is put in the middle of a
+    // core cycle. A first frame without a write gives the time from that end to the cycle in which
+    // the bench takes the header beat (header_after, unless given), and the write's 40th spi_sclk
+    // edge then comes the given numbers of cycles before it, in the middle of a cycle. The scoreboard takes either setting for a record near the
+    // write, but one copy of both registers for its address and its beat 7. The old value is
+    // written back once the record is in.
+    task settings_meet_record(bit [6:0] address, bit [31:0] old_value, bit [31:0] new_value, int cycles[$], inout int seq,
+                              inout realtime header_after);
+      realtime start;
+      realtime end_edge;
+      int count;
+      settings_write(address, old_value, 0);
+      for (int i = header_after > 0 ? 0 : -1; i < cycles.size(); i++) begin
+        count = scoreboard.completions.size();
+        plan_end(network_a, 64, start, end_edge);
+        fork
+          send_on(0, bad_copy(80, seq++, 64, 0, "CRC error, completion meets a settings write"), start);
+          if (i >= 0) begin
+            #(end_edge + header_after - cycles[i] * core_period - 79 * spi.half_period - $realtime);
+            settings_write(address, new_value, 1);
+          end
+        join
+        wait (scoreboard.completions.size() > count);
+        if (i < 0) header_after = scoreboard.record_header - end_edge;
+        else settings_write(address, old_value, 0);
+      end
     endtask
 
     // Frames of stream 90 whose first word enters the core at given times after a pps, on
@@ -1827,6 +1928,134 @@ package caisson_test_pkg;
       history_read(35);
     endtask
 
+    // The time of a core clock edge and the period between edges, as the simulator rounds it
+    task core_grid(output realtime core_edge, output realtime core);
+      @(posedge host.core_clk);
+      core_edge = $realtime;
+      @(posedge host.core_clk);
+      core = $realtime - core_edge;
+    endtask
+
+    // a time within a nanosecond of the middle of a core cycle
+    function bit mid_cycle(realtime t, realtime core_edge, realtime core);
+      realtime phase = t - core_edge - $floor((t - core_edge) / core) * core;
+      return phase - core / 2 <= 1.0 && core / 2 - phase <= 1.0;
+    endfunction
+
+    // The start of a frame whose carrier end is seen within a nanosecond of the middle of a core
+    // cycle, so that the chip takes the end in a known cycle. A reference edge moves about 3 ns
+    // against the core clock from one to the next, so a few edges are enough. The start returned
+    // is a nanosecond ahead of the planned edge.
+    task plan_end(rmii_transmitter network, int length, output realtime start, output realtime end_edge);
+      realtime period = network.period();
+      realtime core_edge;
+      realtime core;
+      realtime clock_edge;
+      bit found = 0;
+      wait (!network.busy);
+      core_grid(core_edge, core);
+      @(posedge network.pins.ref_clk);
+      clock_edge = $realtime;
+      start = clock_edge + $ceil(((network.line_free > $realtime ? network.line_free : $realtime) - clock_edge) / period + 1) * period;
+      for (int step = 0; step < 100 && !found; step++) begin
+        end_edge = start + (32 + 4 * length + 2) * period;
+        found = mid_cycle(end_edge, core_edge, core);
+        if (!found) start += period;
+      end
+      if (!found) bench_miss("bench: no start within 100 edges puts the carrier end in the middle of a core cycle");
+      start -= 1.0;
+    endtask
+
+    // Plans a copy on each network so that the edge of B's clock that samples the last dibit of
+    // B's byte 20 (B's word 4 is then complete) falls offset ns after the edge of A's clock at which
+    // A's carrier end is seen, the second one with crs_dv low. A's end, or B's byte 20 where
+    // centre_b is set, is put in the middle of a core cycle, so that the outcome does not hang on
+    // where the run has brought the clocks. A's start moves on one edge at a time until all fits,
+    // which takes a few hundred edges at most with B's clock 0.25% slow. The starts returned are a
+    // nanosecond ahead of the planned edges.
+    task plan_meeting(int length_a, realtime offset, bit centre_b, output realtime start_a, output realtime start_b,
+                      output realtime byte20_b);
+      realtime period_a = network_a.period();
+      realtime period_b = network_b.period();
+      realtime end_after = (32 + 4 * length_a + 2) * period_a;
+      realtime byte20_after = (32 + 4 * 21) * period_b;
+      realtime core_edge;
+      realtime core;
+      realtime edge_a;
+      realtime edge_b;
+      realtime end_a;
+      bit found = 0;
+      wait (!network_a.busy && !network_b.busy);
+      core_grid(core_edge, core);
+      @(posedge network_a.pins.ref_clk);
+      edge_a = $realtime;
+      @(posedge network_b.pins.ref_clk);
+      edge_b = $realtime;
+      start_a = edge_a + $ceil(((network_a.line_free > $realtime ? network_a.line_free : $realtime) - edge_a) / period_a + 1) * period_a;
+      for (int step = 0; step < 2000 && !found; step++) begin
+        end_a = start_a + end_after;
+        byte20_b = end_a + offset;
+        start_b = edge_b + $floor((byte20_b - byte20_after - edge_b) / period_b + 0.5) * period_b;
+        found = mid_cycle(centre_b ? byte20_b : end_a, core_edge, core) && start_b + byte20_after - byte20_b <= 0.5 &&
+                byte20_b - start_b - byte20_after <= 0.5 && start_b > network_b.line_free && start_b > $realtime + period_b;
+        if (!found) start_a += period_a;
+      end
+      if (!found) bench_miss($sformatf("bench: no start of A within 2000 edges puts B's byte 20 %0.1f ns from A's end", offset));
+      byte20_b = start_b + byte20_after;
+      start_a -= 1.0;
+      start_b -= 1.0;
+    endtask
+
+    // waits until 5 us after a frame's end for its completion
+    task expect_completion(tt_frame sent);
+      bit seen = 0;
+      while (!seen && $realtime < sent.t_end + 5000.0) begin
+        #(500.0);
+        foreach (scoreboard.completions[c])
+          if (scoreboard.completions[c].port == sent.port && scoreboard.completions[c].stream == sent.stream() &&
+              scoreboard.completions[c].seq == sent.seq())
+            seen = 1;
+      end
+      if (!seen) bench_miss($sformatf("no completion of %s within 5 us of its end", sent.name()));
+    endtask
+
+    // A held copy released or cancelled in the cycle in which it is opened to the DMA. B's copy is
+    // held while A's is tentative, and B's byte 20 meets A's carrier end at the pins within a few
+    // nanoseconds. A good end drops B's copy, and B's next frame must then come out. A CRC error
+    // (kind 1) delivers B's copy, and so does a soft reset of A (kind 2) about 100 ns after B's
+    // byte 20, 2 us before A's end. Each copy is checked at once, because a release or cancel of a
+    // later copy could free a channel that an earlier one left stalled.
+    task held_copy_meets_end(int stream, int kind, realtime offsets[$], inout int seq);
+      string against[3] = '{"a good end", "a bad end", "a reset"};
+      string label = {"B held against ", against[kind]};
+      foreach (offsets[i]) begin
+        tt_frame copy_a = copy_frame(make_frame(stream, seq, 128, random, 24'h00F1C1, label), 0);
+        tt_frame copy_b = copy_frame(make_frame(stream, seq, 86, random, 24'h00F1C1, label), 1);
+        realtime start_a;
+        realtime start_b;
+        realtime byte20_b;
+        if (kind == 1) corrupt(copy_a, 100, 8'h08);
+        plan_meeting(128, kind == 2 ? -2000.0 : offsets[i], kind == 2, start_a, start_b, byte20_b);
+        fork
+          network_a.send(copy_a, start_a);
+          network_b.send(copy_b, start_b);
+          if (kind == 2) begin
+            #(byte20_b + offsets[i] - 79 * spi.half_period - $realtime);
+            control_write(2'b01);
+          end
+        join
+        seq++;
+        if (kind == 0) begin
+          tt_frame next = copy_frame(frame(stream, seq++, 64, "B after its copy was dropped"), 1);
+          send_on(1, next);
+          expect_completion(next);
+        end else begin
+          expect_completion(copy_b);
+        end
+        if (kind == 2) control_write(2'b00);
+      end
+    endtask
+
     // cases from the design review and the protocol models
 
     task run_review_cases();
@@ -1838,6 +2067,7 @@ package caisson_test_pkg;
       int numbers[$];
       int gaps[$];
       int restart_index;
+      int held_number = 0;
 
       watchdog_ns = 3.0e6;
       start_networks(20.0, 20.05, 3.7);
@@ -1850,6 +2080,11 @@ package caisson_test_pkg;
       configure_stream(22, schedule_entry(64));
       configure_stream(34, schedule_entry(0));
       configure_stream(35, schedule_entry(64));
+      configure_stream(36, schedule_entry(0));
+      table_write(TABLE_HISTORY, 36, {15'h0, 1'b1, 16'd63, 32'h1});
+      table_write(TABLE_BUFFER_POINTER, 36, {32'h0, 8'd0, 4'd1, 20'h04000});
+      configure_stream(37, schedule_entry(0), 8);
+      table_write(TABLE_HISTORY, 37, {15'h0, 1'b1, 16'hFFFF, 32'h1});
       control_write(2'b00);
       traffic_on = 1;
 
@@ -1866,6 +2101,20 @@ package caisson_test_pkg;
       send_on(1, copy_frame(frame(31, 11), 1));
       send_both(frame(31, 12), 0);
       history_read(31);
+
+      // Two frames of one stream in flight with a ring of two slots at block 0x4000: B's 65 and 66
+      // (A lost them) pass A's 300-byte 64 (B lost it). 64 takes slot 0 and 65 slot 1. 66 finds
+      // slot 0 still taken by 64, takes slot 1, and leaves the next slot at 0.
+      begin
+        realtime now = $realtime;
+        fork
+          network_a.send(copy_frame(frame(36, 64, 300, "long, in slot 0"), 0), now);
+          begin
+            network_b.send(copy_frame(frame(36, 65, 64, "in slot 1"), 1), now + 3000.0);
+            network_b.send(copy_frame(frame(36, 66, 64, "slot 0 still taken"), 1));
+          end
+        join
+      end
 
       // case b: one copy fails at its end with the other within a few core cycles of it: CRC, length
       // (four bytes long, so it ends after the good copy) or rx_er. Network B's clock runs 0.25%
@@ -1947,6 +2196,12 @@ package caisson_test_pkg;
       wait_quiet();
       reset_behind_record(73, 10, 72, 1, 0);
       send_on(0, copy_frame(frame(72, 2), 0));
+
+      // A held copy released or cancelled as it opens: B's byte 20 within a few nanoseconds of A's
+      // end, and a reset of A in one of the three core cycles around 100 ns after B's byte 20
+      held_copy_meets_end(37, 0, '{-2.0, 2.0}, held_number);
+      held_copy_meets_end(37, 1, '{-2.0, 2.0}, held_number);
+      held_copy_meets_end(37, 2, '{11 * core_period, 12 * core_period, 13 * core_period}, held_number);
     endtask
   endclass
 

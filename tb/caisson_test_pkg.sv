@@ -1572,6 +1572,25 @@ package caisson_test_pkg;
       traffic_on = 1;
       for (int i = 0; i < 6; i++) frames.push_back(frame(90 + i % 2, i));
       send_redundant(frames, 1500);
+
+      // A soft reset keeps a frame that ended good while the host is stalled, and its channel still
+      // reads it from the staging buffer, so a start must be refused until the frame has gone out.
+      wait_quiet();
+      host.ready_mode = READY_STALL;
+      send_on(0, copy_frame(frame(90, 6, 200, "kept by a soft reset ahead of an MBIST start"), 0));
+      #(2000.0);
+      control_write(2'b11);
+      jtag.pins.clock_on = 1;
+      jtag.shift_ir(IR_MBIST_START, captured);
+      jtag.shift_dr(1, 64'h1, data_out);
+      #(2000.0);
+      jtag.shift_ir(IR_MBIST_STATUS, captured);
+      jtag.shift_dr(16, 64'h0, status);
+      if (status[15] != 1 || status[2] != 0)
+        bench_miss($sformatf("TAP: MBIST_STATUS %h after a start while a kept frame waits for the host, expected refused (bit 15) and not running", status[15:0]));
+      jtag.pins.clock_on = 0;
+      host.ready_mode = READY_ALWAYS;
+      wait_quiet();
     endtask
 
     // MBIST starts against a register write. TCK is stopped and restarted 2 ns after a core edge,

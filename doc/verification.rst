@@ -122,9 +122,9 @@ Runs
      - register reset values, unused address, a write cut short, ``COMPLETION_BASE`` bits 3:0, ``TIME`` against the model's count (section Release 1.4), ``TICK_INCREMENT`` read back after each write and after a ``pps``, the two middle frames inside the 128 ns window and the outer two outside, ``SECONDS``, ``LATENCY_A/B`` clear, ``QUEUE`` clear
      - tables and registers, the sampling edge of the RMII receivers
    * - ``mbist``
-     - IDCODE with its first TCK edge at the third after ``trst_n`` rises, scans through Pause-DR, Pause-IR and Exit2, scans with no bit shifted, BYPASS, an unused instruction, five TMS-high cycles, an MBIST start refused with port A running, an Update-DR with nothing shifted, starts on table 6 and 7, then MBIST starts swept in 4 ns steps against a CONTROL write of 0 until one is taken, a CONTROL write during the run, ``trst_n`` pulsed during the run with IDCODE after it. Then a run with a stuck cell in staging buffer B (bit 13 of word 0x16D reads 1 on either port), starts against a history write (``TABLE_CONTROL``) at the offset where the CONTROL sweep's start was first taken and at the five offsets before it, a history read during a run, then tables reloaded and traffic
-     - capture 0101, status through the TAP and in STATUS and MBIST_RESULT, run length at least 9000 core cycles, status stable after done, a taken start with the ports still in reset, CONTROL unchanged by a write during the run, no busy and the written fields in TABLE_CONTROL for tables 6 and 7. The faulty run: MBIST_STATUS exactly 0x5B49 (done, pass clear, failing macro 1, failing address 0x16D), STATUS done without pass, MBIST_RESULT 0x1B69. Against the history write: starts refused (MBIST_STATUS bit 15) with the write made at once, up to the offset before the CONTROL sweep's; the start taken at that offset, the write busy throughout the run, a ``TABLE_DATA_LOW`` write during the wait ignored, busy clear once the run has ended, and the entry then read back as written. The read: busy throughout the run and the entry read as 0, which March C- leaves in every word. Both runs done and passing.
-     - R6, MBIST failure, table accesses against MBIST
+     - IDCODE with its first TCK edge at the third after ``trst_n`` rises, scans through Pause-DR, Pause-IR and Exit2, scans with no bit shifted, BYPASS, an unused instruction, five TMS-high cycles, an MBIST start refused with port A running, an Update-DR with nothing shifted, starts on table 6 and 7, then MBIST starts swept in 4 ns steps against a CONTROL write of 0 until one is taken, a CONTROL write during the run, ``trst_n`` pulsed during the run with IDCODE after it. Then a run with a stuck cell in staging buffer B (bit 13 of word 0x16D reads 1 on either port), starts against a history write (``TABLE_CONTROL``) at the offset where the CONTROL sweep's start was first taken and at the five offsets before it, a history read during a run, then tables reloaded and traffic, and last a good frame on A kept by a soft reset of both ports with the host stalled and an MBIST start during its wait
+     - capture 0101, status through the TAP and in STATUS and MBIST_RESULT, run length at least 9000 core cycles, status stable after done, a taken start with the ports still in reset, CONTROL unchanged by a write during the run, no busy and the written fields in TABLE_CONTROL for tables 6 and 7. The faulty run: MBIST_STATUS exactly 0x5B49 (done, pass clear, failing macro 1, failing address 0x16D), STATUS done without pass, MBIST_RESULT 0x1B69. Against the history write: starts refused (MBIST_STATUS bit 15) with the write made at once, up to the offset before the CONTROL sweep's; the start taken at that offset, the write busy throughout the run, a ``TABLE_DATA_LOW`` write during the wait ignored, busy clear once the run has ended, and the entry then read back as written. The read: busy throughout the run and the entry read as 0, which March C- leaves in every word. Both runs done and passing. The start during the kept frame's wait refused and nothing running, and the frame then sent whole.
+     - R6, MBIST failure, table accesses against MBIST, a start while a kept frame is still sent
    * - ``review_cases``
      - Cases a to d of the design review, the testbench cases of the protocol models (Redundancy protocol models, section Testbench cases) as far as the pins reach them, a reset of A while its first header waits behind B's record, two frames of a stream in flight with a ring of two slots, and held copies released or cancelled in the cycle in which they open
      - history records read back, completions within 5 us after the held copies

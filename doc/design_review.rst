@@ -204,3 +204,49 @@ The plan for release 1.4, a functional ECO on release 1.3's layout, was reviewed
      - ``make signoff`` from a clean checkout, and ``frozen`` in ``caisson_eco`` and ``caisson_125_eco``
 
 The smaller points of that review are in the plan: the accumulator and adder cost about 0.2 to 0.3 mW, the carry on the time gate's enable is the one exception to the rule for gate enables (the microarchitecture document, Clock gates), the gate-level MBIST and TAP bench reads IDCODE too, the power window moves with the traffic, and the spare flops are non-scan so that no scan flop stands on no chain.
+
+Release 1.5: faults found after release 1.4
+-------------------------------------------
+
+Five faults of release 1.4's RTL against the interface were found after its release, and the floorplan had kept release 1.1's core below the required utilization. Release 1.5 mends each at its cause and is laid out in one new run. The identifiers below belong to this list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - B's copy is held against A's open tentative copy, and A's end, good or bad, or a soft reset of port A is taken in the cycle after B's decision. The release or cancel then reaches the DMA in the cycle of B's open, which takes precedence, so B's channel stalls for good and a later pulse frees the wrong frame.
+     - high
+     - The open takes a release or cancel of the same cycle into the new entry's flags.
+     - bench run ``review_cases`` (B's lookup within 2 ns of A's carrier end, and A reset 11 to 13 core cycles after B's byte 20); unit bench ``host_tb``, phase held at open
+   * - F2
+     - With a ring of two slots, a long frame on A holds slot 0 while B's next two frames of the stream take slots 1 and 0, so two frames are written into one buffer at once under good completions.
+     - high
+     - A frame steps over the slot whose buffer the other port's frame still holds, until that frame's completion is queued.
+     - bench run ``review_cases`` (a 300-byte frame on A, two short ones on B); unit bench ``host_tb``, phase buffer held by the other channel
+   * - F3
+     - A port's soft reset cut every frame of its queue, among them frames that had ended good and committed, whose copies on the other network were dropped as duplicates, so those numbers were never delivered good.
+     - high
+     - The reset cuts only the frame still arriving; every frame that ended good goes out whole with status 0. An MBIST start then waits until both channels hold no frame, since they still read the kept frames from the staging buffers.
+     - bench runs ``reset_port_a``, ``reset_port_b`` and ``mbist``; unit bench ``host_tb``, phase reset after good ends
+   * - F4
+     - A write of ``COMPLETION_BASE`` or ``COMPLETION_SIZE`` while a completion goes out gives a record whose address halves, or address and index, come from different settings.
+     - medium
+     - Each record takes one copy of both registers when it starts.
+     - bench run ``spi_traffic`` (writes 5 to 8 core cycles before a header beat); unit bench ``host_tb``, phase completion settings
+   * - F5
+     - ``rst_n`` falling between two ``core_clk`` edges changes the registers in front of the SRAM macros asynchronously, so a write under way can leave its entry corrupt or land on entry 0.
+     - high
+     - Every reset of the core clock domain asserts at a ``core_clk`` edge through ``clocked_reset_sync``; ``rst_n`` must stay low for two core cycles with the clock running.
+     - assertions in the SRAM wrappers in every run, with ``rst_n`` falling inside a history commit's cycle in ``reset_chip``; the unit benches' chip reset phases; own check ``check-reset-assert``
+   * - U1
+     - The floorplan kept release 1.1's core with release 1.2's smaller netlist, 50% against the required 53% starting utilization.
+     - medium
+     - The core is sized again from the synthesized netlist with its scan twins at 53%, which shrinks the die from 2,400 to 2,360 um.
+     - own check ``check-floorplan`` (53% +- 1%; a core cut short fails it)
+

@@ -55,7 +55,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - S1
      - Network A lost frame 10 of stream S and receives 11 while network B receives 10. Both are accepted and both DMA channels use the stream's single buffer pointer, so their chunks mix in one host buffer under good completions.
      - high
-     - Each buffer-pointer entry is a ring of buffers. The DMA takes the next slot at a frame's first chunk, and the completion reports the buffer address. A ring must have two slots or more.
+     - Each buffer-pointer entry is a ring of buffers. The DMA takes the next slot at a frame's first chunk, stepping over one whose buffer the other port's frame still holds (F2), and the completion reports the buffer address. A ring must have two slots or more.
      - bench run ``review_cases`` case a (passes)
    * - S2
      - The held copy ends good one cycle before the tentative copy fails. Promoted into its port's tentative register after its end, it is never committed, or it overwrites that port's next tentative frame.
@@ -201,7 +201,7 @@ The plan for release 1.4, a functional ECO on release 1.3's layout, was reviewed
      - The plan edited the frozen design's RTL, testbench and model on the main branch, so a clean checkout could not have built the ``[frozen]`` start.
      - medium
      - Release 1.3 stays on the main branch as the frozen design. The ECO's changes are a patch under ``eco/`` that ``make`` applies to a copy in the build folder, and each grade has an ECO configuration with the same locked limits, a ``[frozen]`` table whose start is the database that ``make`` builds, a design file naming the patched copy and the ECO's own targets.
-     - ``make signoff`` from a clean checkout, and ``frozen`` in ``caisson_eco`` and ``caisson_125_eco``
+     - ``make signoff`` from a clean checkout of release 1.4's commit, and ``frozen`` in ``caisson_eco`` and ``caisson_125_eco``
 
 The smaller points of that review are in the plan: the accumulator and adder cost about 0.2 to 0.3 mW, the carry on the time gate's enable is the one exception to the rule for gate enables (the microarchitecture document, Clock gates), the gate-level MBIST and TAP bench reads IDCODE too, the power window moves with the traffic, and the spare flops are non-scan so that no scan flop stands on no chain.
 

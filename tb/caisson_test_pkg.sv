@@ -1955,31 +1955,38 @@ package caisson_test_pkg;
       core = $realtime - core_edge;
     endtask
 
-    // a time within a nanosecond of the middle of a core cycle
-    function bit mid_cycle(realtime t, realtime core_edge, realtime core);
+    // a time within tolerance ns of the middle of a core cycle
+    function bit mid_cycle(realtime t, realtime core_edge, realtime core, realtime tolerance = 1.0);
       realtime phase = t - core_edge - $floor((t - core_edge) / core) * core;
-      return phase - core / 2 <= 1.0 && core / 2 - phase <= 1.0;
+      return phase - core / 2 <= tolerance && core / 2 - phase <= tolerance;
     endfunction
 
     // The start of a frame whose carrier end is seen within a nanosecond of the middle of a core
     // cycle, so that the chip takes the end in a known cycle. A reference edge moves about 3 ns
-    // against the core clock from one to the next, so a few edges are enough. The start returned
-    // is a nanosecond ahead of the planned edge.
+    // against the core clock from one to the next, so a few edges are enough. At 8.000 ns a 20 ns
+    // reference edge takes only two phases of the core cycle, 4 ns apart, so where neither lies
+    // that close the search takes a quarter of a core cycle on either side of the middle. The start
+    // returned is a nanosecond ahead of the planned edge.
     task plan_end(rmii_transmitter network, int length, output realtime start, output realtime end_edge);
       realtime period = network.period();
       realtime core_edge;
       realtime core;
       realtime clock_edge;
+      realtime tolerances[2];
       bit found = 0;
       wait (!network.busy);
       core_grid(core_edge, core);
+      tolerances = '{1.0, core / 4};
       @(posedge network.pins.ref_clk);
       clock_edge = $realtime;
-      start = clock_edge + $ceil(((network.line_free > $realtime ? network.line_free : $realtime) - clock_edge) / period + 1) * period;
-      for (int step = 0; step < 100 && !found; step++) begin
-        end_edge = start + (32 + 4 * length + 2) * period;
-        found = mid_cycle(end_edge, core_edge, core);
-        if (!found) start += period;
+      foreach (tolerances[t]) begin
+        if (found) break;
+        start = clock_edge + $ceil(((network.line_free > $realtime ? network.line_free : $realtime) - clock_edge) / period + 1) * period;
+        for (int step = 0; step < 100 && !found; step++) begin
+          end_edge = start + (32 + 4 * length + 2) * period;
+          found = mid_cycle(end_edge, core_edge, core, tolerances[t]);
+          if (!found) start += period;
+        end
       end
       if (!found) bench_miss("bench: no start within 100 edges puts the carrier end in the middle of a core cycle");
       start -= 1.0;
@@ -1988,10 +1995,10 @@ package caisson_test_pkg;
     // Plans a copy on each network so that the edge of B's clock that samples the last dibit of
     // B's byte 20 (B's word 4 is then complete) falls offset ns after the edge of A's clock at which
     // A's carrier end is seen, the second one with crs_dv low. A's end, or B's byte 20 where
-    // centre_b is set, is put in the middle of a core cycle, so that the outcome does not hang on
-    // where the run has brought the clocks. A's start moves on one edge at a time until all fits,
-    // which takes a few hundred edges at most with B's clock 0.25% slow. The starts returned are a
-    // nanosecond ahead of the planned edges.
+    // centre_b is set, is put in the middle of a core cycle, with plan_end's two tolerances, so that
+    // the outcome does not hang on where the run has brought the clocks. A's start moves on one edge
+    // at a time until all fits, which takes a few hundred edges at most with B's clock 0.25% slow.
+    // The starts returned are a nanosecond ahead of the planned edges.
     task plan_meeting(int length_a, realtime offset, bit centre_b, output realtime start_a, output realtime start_b,
                       output realtime byte20_b);
       realtime period_a = network_a.period();
@@ -2003,21 +2010,26 @@ package caisson_test_pkg;
       realtime edge_a;
       realtime edge_b;
       realtime end_a;
+      realtime tolerances[2];
       bit found = 0;
       wait (!network_a.busy && !network_b.busy);
       core_grid(core_edge, core);
+      tolerances = '{1.0, core / 4};
       @(posedge network_a.pins.ref_clk);
       edge_a = $realtime;
       @(posedge network_b.pins.ref_clk);
       edge_b = $realtime;
-      start_a = edge_a + $ceil(((network_a.line_free > $realtime ? network_a.line_free : $realtime) - edge_a) / period_a + 1) * period_a;
-      for (int step = 0; step < 2000 && !found; step++) begin
-        end_a = start_a + end_after;
-        byte20_b = end_a + offset;
-        start_b = edge_b + $floor((byte20_b - byte20_after - edge_b) / period_b + 0.5) * period_b;
-        found = mid_cycle(centre_b ? byte20_b : end_a, core_edge, core) && start_b + byte20_after - byte20_b <= 0.5 &&
-                byte20_b - start_b - byte20_after <= 0.5 && start_b > network_b.line_free && start_b > $realtime + period_b;
-        if (!found) start_a += period_a;
+      foreach (tolerances[t]) begin
+        if (found) break;
+        start_a = edge_a + $ceil(((network_a.line_free > $realtime ? network_a.line_free : $realtime) - edge_a) / period_a + 1) * period_a;
+        for (int step = 0; step < 2000 && !found; step++) begin
+          end_a = start_a + end_after;
+          byte20_b = end_a + offset;
+          start_b = edge_b + $floor((byte20_b - byte20_after - edge_b) / period_b + 0.5) * period_b;
+          found = mid_cycle(centre_b ? byte20_b : end_a, core_edge, core, tolerances[t]) && start_b + byte20_after - byte20_b <= 0.5 &&
+                  byte20_b - start_b - byte20_after <= 0.5 && start_b > network_b.line_free && start_b > $realtime + period_b;
+          if (!found) start_a += period_a;
+        end
       end
       if (!found) bench_miss($sformatf("bench: no start of A within 2000 edges puts B's byte 20 %0.1f ns from A's end", offset));
       byte20_b = start_b + byte20_after;

@@ -1,7 +1,7 @@
 Caisson-ESR integration notes
 =============================
 
-Caisson-ESR is handed to chip integration as a finished, padded die of 2,400 um by 2,400 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.3, which has release 1.2's outline, pinout, bond pads and function, closed at 8.000 ns so that one die serves two speed grades, 117.5 MHz and 125 MHz. Release 1.4 is a functional ECO on that layout, which makes the ``TIME`` tick 128 ns in both grades through the new register ``TICK_INCREMENT`` and changes ``ID`` and IDCODE (section Software). Its pins, outline and bond pads are release 1.3's, and the measured figures in this document are release 1.3's until the ECO's own are recorded. What the release leaves open stands in the last section.
+Caisson-ESR is handed to chip integration as a finished, padded die of 2,360 um by 2,360 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.3, which has release 1.2's outline, pinout, bond pads and function, closed at 8.000 ns so that one die serves two speed grades, 117.5 MHz and 125 MHz. Release 1.4 is a functional ECO on that layout, which makes the ``TIME`` tick 128 ns in both grades through the new register ``TICK_INCREMENT`` and changes ``ID`` and IDCODE (section Software). Its pins, outline and bond pads are release 1.3's, and the measured figures in this document are release 1.3's until the ECO's own are recorded. What the release leaves open stands in the last section.
 
 Hand-off views
 --------------
@@ -103,349 +103,349 @@ Each bond pad stands 5 um clear of its pad cell and is joined to the cell's oute
      - ``sg13g2_IOPadOut16mA``
      - ``host_valid``
      - 366.0
-     - 2300.0
+     - 2260.0
    * - 2
      - north
      - ``u_pad_host_data_15``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[15]``
-     - 449.0
-     - 2300.0
+     - 447.0
+     - 2260.0
    * - 3
      - north
      - ``u_pad_host_data_14``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[14]``
-     - 532.0
-     - 2300.0
+     - 528.0
+     - 2260.0
    * - 4
      - north
      - ``u_pad_host_data_13``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[13]``
-     - 615.0
-     - 2300.0
+     - 609.0
+     - 2260.0
    * - 5
      - north
      - ``u_pad_host_data_12``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[12]``
-     - 698.0
-     - 2300.0
+     - 690.0
+     - 2260.0
    * - 6
      - north
      - ``u_pad_host_data_11``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[11]``
-     - 781.0
-     - 2300.0
+     - 771.0
+     - 2260.0
    * - 7
      - north
      - ``u_pad_host_data_10``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[10]``
-     - 864.0
-     - 2300.0
+     - 852.0
+     - 2260.0
    * - 8
      - north
      - ``u_pad_host_data_9``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[9]``
-     - 947.0
-     - 2300.0
+     - 933.0
+     - 2260.0
    * - 9
      - north
      - ``u_pad_host_data_8``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[8]``
-     - 1030.0
-     - 2300.0
+     - 1014.0
+     - 2260.0
    * - 10
      - north
      - ``u_pad_iovdd_n0``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
-     - 1115.0
-     - 2300.0
+     - 1097.0
+     - 2260.0
    * - 11
      - north
      - ``u_pad_host_clk``
      - ``sg13g2_IOPadOut16mA``
      - ``host_clk``
-     - 1200.0
-     - 2300.0
+     - 1180.0
+     - 2260.0
    * - 12
      - north
      - ``u_pad_iovss_n0``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
-     - 1285.0
-     - 2300.0
+     - 1263.0
+     - 2260.0
    * - 13
      - north
      - ``u_pad_host_data_7``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[7]``
-     - 1370.0
-     - 2300.0
+     - 1346.0
+     - 2260.0
    * - 14
      - north
      - ``u_pad_host_data_6``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[6]``
-     - 1453.0
-     - 2300.0
+     - 1427.0
+     - 2260.0
    * - 15
      - north
      - ``u_pad_host_data_5``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[5]``
-     - 1536.0
-     - 2300.0
+     - 1508.0
+     - 2260.0
    * - 16
      - north
      - ``u_pad_host_data_4``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[4]``
-     - 1619.0
-     - 2300.0
+     - 1589.0
+     - 2260.0
    * - 17
      - north
      - ``u_pad_host_data_3``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[3]``
-     - 1702.0
-     - 2300.0
+     - 1670.0
+     - 2260.0
    * - 18
      - north
      - ``u_pad_host_data_2``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[2]``
-     - 1785.0
-     - 2300.0
+     - 1751.0
+     - 2260.0
    * - 19
      - north
      - ``u_pad_host_data_1``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[1]``
-     - 1868.0
-     - 2300.0
+     - 1832.0
+     - 2260.0
    * - 20
      - north
      - ``u_pad_host_data_0``
      - ``sg13g2_IOPadOut16mA``
      - ``host_data[0]``
-     - 1951.0
-     - 2300.0
+     - 1913.0
+     - 2260.0
    * - 21
      - north
      - ``u_pad_host_ready``
      - ``sg13g2_IOPadIn``
      - ``host_ready``
-     - 2034.0
-     - 2300.0
+     - 1994.0
+     - 2260.0
    * - 22
      - east
      - ``u_pad_iovss_e0``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
-     - 2300.0
-     - 1966.0
+     - 2260.0
+     - 1926.0
    * - 23
      - east
      - ``u_pad_vss_e1``
      - ``sg13g2_IOPadVss``
      - ``VSS``
-     - 2300.0
-     - 1812.0
+     - 2260.0
+     - 1776.0
    * - 24
      - east
      - ``u_pad_vdd_e1``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
-     - 2300.0
-     - 1658.0
+     - 2260.0
+     - 1626.0
    * - 25
      - east
      - ``u_pad_rmii_b_rx_er``
      - ``sg13g2_IOPadIn``
      - ``rmii_b_rx_er``
-     - 2300.0
-     - 1504.0
+     - 2260.0
+     - 1476.0
    * - 26
      - east
      - ``u_pad_rmii_b_rxd_1``
      - ``sg13g2_IOPadIn``
      - ``rmii_b_rxd[1]``
-     - 2300.0
-     - 1352.0
+     - 2260.0
+     - 1328.0
    * - 27
      - east
      - ``u_pad_rmii_b_ref_clk``
      - ``sg13g2_IOPadIn``
      - ``rmii_b_ref_clk``
-     - 2300.0
-     - 1200.0
+     - 2260.0
+     - 1180.0
    * - 28
      - east
      - ``u_pad_rmii_b_rxd_0``
      - ``sg13g2_IOPadIn``
      - ``rmii_b_rxd[0]``
-     - 2300.0
-     - 1048.0
+     - 2260.0
+     - 1032.0
    * - 29
      - east
      - ``u_pad_rmii_b_crs_dv``
      - ``sg13g2_IOPadIn``
      - ``rmii_b_crs_dv``
-     - 2300.0
-     - 896.0
+     - 2260.0
+     - 884.0
    * - 30
      - east
      - ``u_pad_vss_e0``
      - ``sg13g2_IOPadVss``
      - ``VSS``
-     - 2300.0
-     - 742.0
+     - 2260.0
+     - 734.0
    * - 31
      - east
      - ``u_pad_vdd_e0``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
-     - 2300.0
-     - 588.0
+     - 2260.0
+     - 584.0
    * - 32
      - east
      - ``u_pad_iovdd_e0``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
-     - 2300.0
+     - 2260.0
      - 434.0
    * - 33
      - south
      - ``u_pad_vdd_s1``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
-     - 2015.0
+     - 1978.0
      - 100.0
    * - 34
      - south
      - ``u_pad_vss_s1``
      - ``sg13g2_IOPadVss``
      - ``VSS``
-     - 1918.0
+     - 1883.0
      - 100.0
    * - 35
      - south
      - ``u_pad_tdo``
      - ``sg13g2_IOPadOut16mA``
      - ``tdo``
-     - 1821.0
+     - 1788.0
      - 100.0
    * - 36
      - south
      - ``u_pad_trst_n``
      - ``sg13g2_IOPadIn``
      - ``trst_n``
-     - 1726.0
+     - 1695.0
      - 100.0
    * - 37
      - south
      - ``u_pad_tdi``
      - ``sg13g2_IOPadIn``
      - ``tdi``
-     - 1631.0
+     - 1602.0
      - 100.0
    * - 38
      - south
      - ``u_pad_tms``
      - ``sg13g2_IOPadIn``
      - ``tms``
-     - 1536.0
+     - 1509.0
      - 100.0
    * - 39
      - south
      - ``u_pad_tck``
      - ``sg13g2_IOPadIn``
      - ``tck``
-     - 1441.0
+     - 1416.0
      - 100.0
    * - 40
      - south
      - ``u_pad_iovss_s0``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
-     - 1344.0
+     - 1321.0
      - 100.0
    * - 41
      - south
      - ``u_pad_spi_miso``
      - ``sg13g2_IOPadOut16mA``
      - ``spi_miso``
-     - 1247.0
+     - 1226.0
      - 100.0
    * - 42
      - south
      - ``u_pad_spi_mosi``
      - ``sg13g2_IOPadIn``
      - ``spi_mosi``
-     - 1152.0
+     - 1133.0
      - 100.0
    * - 43
      - south
      - ``u_pad_spi_cs_n``
      - ``sg13g2_IOPadIn``
      - ``spi_cs_n``
-     - 1057.0
+     - 1040.0
      - 100.0
    * - 44
      - south
      - ``u_pad_spi_sclk``
      - ``sg13g2_IOPadIn``
      - ``spi_sclk``
-     - 962.0
+     - 947.0
      - 100.0
    * - 45
      - south
      - ``u_pad_iovdd_s0``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
-     - 865.0
+     - 852.0
      - 100.0
    * - 46
      - south
      - ``u_pad_pps``
      - ``sg13g2_IOPadIn``
      - ``pps``
-     - 768.0
+     - 757.0
      - 100.0
    * - 47
      - south
      - ``u_pad_scan_en``
      - ``sg13g2_IOPadIn``
      - ``scan_en``
-     - 673.0
+     - 664.0
      - 100.0
    * - 48
      - south
      - ``u_pad_test_mode``
      - ``sg13g2_IOPadIn``
      - ``test_mode``
-     - 578.0
+     - 571.0
      - 100.0
    * - 49
      - south
      - ``u_pad_vss_s0``
      - ``sg13g2_IOPadVss``
      - ``VSS``
-     - 481.0
+     - 476.0
      - 100.0
    * - 50
      - south
      - ``u_pad_vdd_s0``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
-     - 384.0
+     - 381.0
      - 100.0
    * - 51
      - west
@@ -453,105 +453,105 @@ Each bond pad stands 5 um clear of its pad cell and is joined to the cell's oute
      - ``sg13g2_IOPadIn``
      - ``core_clk``
      - 100.0
-     - 399.0
+     - 393.0
    * - 52
      - west
      - ``u_pad_rst_n``
      - ``sg13g2_IOPadIn``
      - ``rst_n``
      - 100.0
-     - 512.0
+     - 504.0
    * - 53
      - west
      - ``u_pad_iovdd_w0``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - 100.0
-     - 627.0
+     - 617.0
    * - 54
      - west
      - ``u_pad_vdd_w0``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - 100.0
-     - 742.0
+     - 730.0
    * - 55
      - west
      - ``u_pad_vss_w0``
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - 100.0
-     - 857.0
+     - 843.0
    * - 56
      - west
      - ``u_pad_rmii_a_crs_dv``
      - ``sg13g2_IOPadIn``
      - ``rmii_a_crs_dv``
      - 100.0
-     - 972.0
+     - 956.0
    * - 57
      - west
      - ``u_pad_rmii_a_rxd_0``
      - ``sg13g2_IOPadIn``
      - ``rmii_a_rxd[0]``
      - 100.0
-     - 1085.0
+     - 1067.0
    * - 58
      - west
      - ``u_pad_rmii_a_ref_clk``
      - ``sg13g2_IOPadIn``
      - ``rmii_a_ref_clk``
      - 100.0
-     - 1198.0
+     - 1178.0
    * - 59
      - west
      - ``u_pad_rmii_a_rxd_1``
      - ``sg13g2_IOPadIn``
      - ``rmii_a_rxd[1]``
      - 100.0
-     - 1311.0
+     - 1289.0
    * - 60
      - west
      - ``u_pad_rmii_a_rx_er``
      - ``sg13g2_IOPadIn``
      - ``rmii_a_rx_er``
      - 100.0
-     - 1424.0
+     - 1400.0
    * - 61
      - west
      - ``u_pad_iovss_w0``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - 100.0
-     - 1539.0
+     - 1513.0
    * - 62
      - west
      - ``u_pad_vdd_w1``
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - 100.0
-     - 1654.0
+     - 1626.0
    * - 63
      - west
      - ``u_pad_vss_w1``
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - 100.0
-     - 1769.0
+     - 1739.0
    * - 64
      - west
      - ``u_pad_iovdd_w1``
      - ``sg13g2_IOPadIOVdd``
      - ``IOVDD``
      - 100.0
-     - 1884.0
+     - 1852.0
    * - 65
      - west
      - ``u_pad_iovss_w1``
      - ``sg13g2_IOPadIOVss``
      - ``IOVSS``
      - 100.0
-     - 1999.0
+     - 1965.0
 
 .. End of the generated bond-pad table.
 
@@ -627,7 +627,7 @@ Clocks and resets
      - 58.75 MHz or 62.5 MHz, ``core_clk`` divided by 2
      - 
 
-``rst_n`` is asserted asynchronously and released through a reset synchronizer in each clock domain, so ``core_clk`` must run for the release to take effect. The registers that drive the SRAM macros take the assertion of ``rst_n`` from ``core_clk`` too, so the clock must also run while ``rst_n`` is low (Caisson-ESR interface, section Clocks and resets). The chip responds from the fourth ``core_clk`` cycle after the rising edge of ``rst_n``, with both network ports held in their soft reset. ``trst_n`` resets the TAP alone, and the TAP stays in Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n`` rises.
+``rst_n`` is sampled by ``core_clk`` for the whole core clock domain, which is reset from the second or third ``core_clk`` edge after ``rst_n`` falls and released the same way, so ``core_clk`` must run while ``rst_n`` is low, for at least two periods, and for the release to take effect. The RMII domains take its assertion at once and its release through a synchronizer (Caisson-ESR interface, section Clocks and resets). The chip responds from the fourth ``core_clk`` cycle after the rising edge of ``rst_n``, with both network ports held in their soft reset. ``trst_n`` resets the TAP alone, and the TAP stays in Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n`` rises.
 
 Speed grades
 ------------

@@ -348,3 +348,30 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0 (sign-off ``drc``)
      - 1,562,678
+   * - release 1.5 floorplan: core sized from the netlist at 53% with release 1.4's RTL, die 2,360 um; ``signoff --only timing`` of ``caisson_125`` (runs/release_1_5.rst)
+     - fb9b301
+     - GDS, development build; floorplan check 53.00%; timing group passes at 8.000 ns
+     - +0.187
+     - 0
+     - +0.069
+     - 0
+     - 0 (router)
+     - 1,563,100
+   * - the same with 36 groups of spare cells placed after detailed placement; whole sign-off of ``caisson`` on the routed DEF (runs/release_1_5.rst)
+     - d445bc6
+     - GDS, development build; spare-cell check passes; ``ir`` passes at the new supply points; ``drc`` and ``lvs`` read the GDS of the run before and are not counted; stopped once the RTL changed
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 1,574,379
+   * - first layout of the mended RTL (all five faults, the core domain's clocked reset and the MBIST guard); ``signoff --only timing`` of ``caisson_125`` (runs/release_1_5.rst)
+     - 25409f7
+     - GDS, development build; timing group passes at 8.000 ns; own check ``check-reset-assert`` passes
+     - +0.170
+     - 0
+     - +0.053
+     - 0
+     - 0 (router)
+     - 1,578,309

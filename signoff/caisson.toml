@@ -73,6 +73,13 @@ ports = ["scan_en", "test_mode"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds both test inputs low"
 
+# The test leg of an input is a kit mux whose two data inputs carry the same pin, so that the
+# layout can put a hold delay on the test leg alone. It passes its pin in every mode, and a mutant
+# of its select changes no value, which the mutants' proof cannot show through the kit cell.
+[[mutants.keep]]
+module = "test_input_leg"
+reason = "a kit mux with both data inputs on the same pin, there for the test leg's hold delay in the layout; no change of its select can reach an output"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

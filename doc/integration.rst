@@ -646,12 +646,12 @@ The same die runs at either grade. Everything that the interface counts in core 
    * - ``host_clk``, one beat a period
      - 58.75 MHz, 17.022 ns
      - 62.5 MHz, 16.000 ns
-   * - host port setup at the pins, worst output (sign-off, slow corner)
-     - +1.070 ns
-     - +0.559 ns
-   * - ``host_ready`` setup at its sampling register (sign-off, slow corner)
-     - +0.845 ns or more
-     - +0.287 ns
+   * - host port setup at the pins, worst output (sign-off, release 1.5)
+     - +1.282 ns
+     - +0.770 ns
+   * - ``host_ready`` setup at its sampling register (sign-off, slow corner, release 1.5)
+     - +0.879 ns or more
+     - +0.170 ns
    * - ``TICK_INCREMENT``
      - 0x11057262, written by software
      - 0x10000000, the reset value
@@ -670,14 +670,14 @@ The same die runs at either grade. Everything that the interface counts in core 
    * - line rate, one minimum frame
      - 790 cycles
      - 840 cycles
-   * - power, line-rate window (typical corner)
-     - 20.54 mW (sign-off), 19.20 mW (own check)
-     - 20.30 mW (own check)
-   * - power, whole workload run
-     - 19.50 mW (sign-off), 18.20 mW (own check)
+   * - power, line-rate window (typical corner, release 1.5)
+     - 21.80 mW (sign-off), 20.30 mW (own check)
+     - 22.78 mW (sign-off), 21.30 mW (own check)
+   * - power, whole workload run (release 1.5)
      - 19.30 mW (own check)
+     - 20.20 mW (own check)
 
-The own check's power runs the workload on the final netlist at each grade's period and reads about 7% under the sign-off's at 117.5 MHz, so the two grades compare within that column (+5.7% at 125 MHz). Release 1.3's sign-off measures the 125 MHz grade over the testbench's ``max_frames`` run, maximum frames at line rate on both networks (21.78 mW), because its workload run fails at 8.000 ns. Release 1.4's testbench passes the workload at 8.000 ns, and the sign-off of the 125 MHz grade then takes its power over the workload's line-rate window, as at 117.5 MHz.
+The own check's power runs the workload on the final netlist at each grade's period and reads about 7% under the sign-off's. The sign-off of each grade takes its power over the workload's line-rate window at the grade's period.
 
 Board timing
 ------------
@@ -819,7 +819,7 @@ A write to ``TICK_INCREMENT`` takes effect from the next core cycle without a ju
 Open items
 ----------
 
-Release 1.3 leaves no check of the sign-off open in either grade, and its pending list is empty. The items below are outside the sign-off's checks or were not run.
+Release 1.5 leaves no check of the sign-off open in either grade, and its pending list is empty. The items below are outside the sign-off's checks or were not run.
 
 .. list-table::
    :header-rows: 1
@@ -827,12 +827,12 @@ Release 1.3 leaves no check of the sign-off open in either grade, and its pendin
    * - Item
      - State
    * - the kit's extra DRC rules
-     - left out by the sign-off for a die this size, and run by name (``check-kit-extra-rules``); on release 1.3, as on release 1.2, no rule gives a marker but ``Pad.kR``, whose 576 markers are the TopVia2 cuts under the opening inside the kit's own bond pad cell, which the check counts apart, as on release 1.1
+     - left out by the sign-off for a die this size, and run by name (``check-kit-extra-rules``); on release 1.5, as on every release since 1.1, no rule gives a marker but ``Pad.kR``, whose 576 markers are the TopVia2 cuts under the opening inside the kit's own bond pad cell, which the check counts apart
    * - antennas of the output pads' inputs
      - the router cannot check them, for want of antenna areas in the pads' LEF; the kit's antenna deck on the final GDS gives no marker, but it counts a diffusion joined only on a higher metal as protection from the first metal
    * - capture with layout delays, ATPG
      - the scan shift and one capture cycle of a random pattern pass with slow and fast SDF (Caisson-ESR test, section Capture cycle), but one pattern exercises few of the capture paths, and no ATPG patterns exist
    * - testbench
-     - release 1.1's testbench judges release 1.3 unchanged, at 8.511 ns in both grades; its workload run cannot pass at 8.000 ns, because it holds its completions to 790 core cycles apart, which is line rate only at 117.5 MHz, so the 125 MHz grade's line-rate power comes from the project's own check; it misses survivors 8 and 107, which the control unit's testbench catches, and 13 and 26 (Caisson-ESR verification, section Release 1.3); its simulator starts with ``rst_n`` low, so the configuration unit's tag register, whose reset value is not zero, stays ungated. Release 1.4's testbench judges the line rate in time and passes at 8.000 ns, where the 125 MHz grade's ECO configuration runs it, and it misses the same survivors (Caisson-ESR verification, section Release 1.4)
+     - the testbench runs at 8.511 ns in the 117.5 MHz grade and at 8.000 ns in the 125 MHz grade, where every run passes; its mutants leave survivors 8, 13, 23, 25, 90, 95, 102 and 107, of which 8 and 107 are caught by the control unit's testbench (Caisson-ESR verification, section Release 1.5); its simulator starts with ``rst_n`` low, so the configuration unit's tag register, whose reset value is not zero, stays ungated
    * - Liberty revision
      - the flow closes timing with the kit's standard-cell Liberty (revision 0.1.4) and the sign-off reads the flow platform's copy (revision 0.1.3); the hand-off views are written with the kit's

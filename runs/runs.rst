@@ -375,3 +375,12 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0 (router)
      - 1,578,309
+   * - release 1.5: ``make layout`` into an empty build folder, the record of both grades, ``make signoff SIGNOFF_FLAGS=--release`` twice, the kit's extra rules (runs/release_1_5.rst)
+     - 5161a5e
+     - SIGNOFF PASS with ``--release`` in ``caisson`` and ``caisson_125`` (30 checks each, nothing open) on the second run, after the first failed ``mutants`` at 83.3% and the spare-cell check's failing case; own checks 28 of 28; the kit's extra rules pass
+     - +0.170
+     - 0
+     - +0.053
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,578,308

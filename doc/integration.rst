@@ -36,13 +36,13 @@ Hand-off views
 
 The parasitics are extracted once with the flow platform's rules for IHP SG13G2 and the technology LEF's via resistances. The max and min sets are the nominal set with every capacitance scaled by 1.12 and 0.88 through the unit line of the file, and the resistances kept. The sign-off times the slow corner with max RC and the fast corner with min RC, and derives them from the same rules in the same way.
 
-Each mode's SDC is written out with the clock tree built and every clock propagated, so it is read with the netlist and the parasitics and no other file. Where a port's budget counts from the mean clock arrival at the registers (``rst_n``, the SPI pins, ``pps`` and ``spi_miso`` in the functional modes), the delay names a ``-reference_pin`` on the register whose arrival lies nearest that mean at both corners, and the timer finds the latency at each corner itself. The board's driving cell is named without its library, so each corner takes its own ``sg13g2_buf_8``.
+Each mode's SDC is written out with the clock tree built and every clock propagated, so it is read with the netlist and the parasitics and no other file. Where a port's budget counts from the mean clock arrival at the registers (``rst_n``, the SPI pins, ``pps`` and ``spi_miso`` in the functional modes), the delay names a ``-reference_pin`` on the register whose arrival lies nearest that mean at the slow corner, where those budgets bind, and the timer finds the latency at each corner itself. The board's driving cell is named without its library, so each corner takes its own ``sg13g2_buf_8``.
 
 The timing models are written from the 125 MHz grade's functional constraints without the driving cell. Their arcs do not depend on the clock periods, so they serve both grades. The driving cell would otherwise be counted into every arc from an input. Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models are tighter than the chip. Budgets at the pins are given below.
 
 ``make check-handoff`` reads every view again in a fresh session. Each hand-off SDC of each grade is timed in OpenSTA on the final netlist with the max and min SPEF, one corner a session, beside the committed constraints of its mode and grade in the same kind of session. The worst setup and hold slack must agree within 3 ps, with the same clocks and the same ``check_setup`` result. The LEF's die size must equal the GDS boundary, and every LEF pin shape must equal a pin shape of the GDS that carries a label of the pin's name. The Liberty views must read without error, carry the LEF's signal pins, and order every output arc slow, typical, fast. ``make check-handoff-bad`` runs the same check with the ``tck`` clock taken out of the 125 MHz grade's functional SDC and the ``tdo`` pin moved by 10 um in the LEF, and passes only when the check fails on both.
 
-.. list-table:: Hand-off SDC against the committed constraints (release 1.3, development build of the release layout)
+.. list-table:: Hand-off SDC against the committed constraints (release 1.5)
    :header-rows: 1
 
    * - Grade, mode
@@ -51,32 +51,32 @@ The timing models are written from the 125 MHz grade's functional constraints wi
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - 117.5 MHz, ``func``, ``tap``
-     - +0.7941
-     - +0.1599
-     - +1.1500
-     - +0.0363
+     - +0.8214
+     - +0.1809
+     - +1.2621
+     - +0.0346
    * - 117.5 MHz, ``mbist``
-     - +0.7941
-     - +0.2197
-     - +1.1500
-     - +0.0363
+     - +0.8214
+     - +0.2475
+     - +1.2621
+     - +0.0581
    * - 125 MHz, ``func``, ``tap``
-     - +0.2223
-     - +0.1599
-     - +0.6390
-     - +0.0363
+     - +0.1066
+     - +0.1809
+     - +0.7511
+     - +0.0346
    * - 125 MHz, ``mbist``
-     - +0.2223
-     - +0.2197
-     - +0.6390
-     - +0.0363
+     - +0.1066
+     - +0.2475
+     - +0.7511
+     - +0.0581
    * - either grade, ``shift``, ``capture``
-     - +2.2622
-     - +0.1599
-     - +6.5313
-     - +0.0363
+     - +2.0001
+     - +0.1809
+     - +6.4230
+     - +0.0346
 
-Every figure is the same for the hand-off SDC and the committed constraints, but the 117.5 MHz grade's slow setup in ``func``, ``mbist`` and ``tap``, where the hand-off SDC reads 0.9 ps more (the check allows 3 ps). The LEF check passed with 47 pins on the 65 bond pads. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.845 ns (117.5 MHz) and +0.287 ns (125 MHz) of setup and +0.057 ns of hold for the same layout.
+Every figure is the same for the hand-off SDC and the committed constraints, but the 117.5 MHz grade's slow setup in ``func``, ``mbist`` and ``tap``, where the hand-off SDC reads 1.8 ps more (the check allows 3 ps). The LEF check passed with 47 pins on the 65 bond pads. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.879 ns (117.5 MHz) and +0.170 ns (125 MHz) of setup and +0.053 ns of hold for the same layout.
 
 Bond pads
 ---------

@@ -11,7 +11,7 @@ Release 1.5 mends five faults of release 1.4's RTL against the interface, sizes 
    make signoff SIGNOFF_FLAGS=--release                first run: own checks beside both sign-offs
    make signoff SIGNOFF_FLAGS=--release                second run, after the two fixes below
    make check-kit-extra-rules GDS=build/final/caisson_chip.gds DEF=build/final/caisson_chip.def CHECKS_DIR=build/checks_extra
-   make handoff check-handoff check-handoff-bad        the hand-off views and their check
+   make handoff check-handoff check-handoff-bad        the hand-off views and their check, twice (section Hand-off)
 
 The five faults
 ---------------
@@ -175,26 +175,32 @@ Extra rules
 Hand-off
 --------
 
-``make handoff`` wrote the views of runs/handoff_1_5.rst from the final database, and ``make check-handoff`` read each one again: the GDS, netlist, scan definition and SPEF copies, the LEF die and its 47 pins, the three Liberty views and 17 of the 20 SDC files pass. Three fail, the 117.5 MHz grade's ``func``, ``mbist`` and ``tap`` at the slow corner:
+``make handoff`` wrote the views from the final database, and ``make check-handoff`` read each one again. On the first try three SDC files failed, the 117.5 MHz grade's ``func``, ``mbist`` and ``tap`` at the slow corner:
 
 .. code-block:: text
 
    FAIL sdc func caisson slow: setup differs by +7.3 ps
-   FAIL sdc mbist caisson slow: setup differs by +7.3 ps
-   FAIL sdc tap caisson slow: setup differs by +7.3 ps
 
-The worst setup of that grade is the ``pps`` synchronizer's input, whose budget counts from the mean clock arrival. The hand-off SDC names that arrival as the clock pin of the one register that lies nearest the mean at both corners, and on this tree the nearest one is 7.3 ps off at the slow corner, where release 1.4's lay within 0.4 ps. The 125 MHz grade's worst paths do not count from the mean, so its files pass. ``make check-handoff-bad`` then failed too: its case fails on the ``tck`` clock taken out of the 125 MHz grade's SDC and on the moved ``tdo`` LEF pin as it must, but it also requires the untouched 117.5 MHz ``func`` SDC to pass, which it does not. The hand-off views are handed off as written, and the miss is listed below.
+The worst setup of that grade is the ``pps`` synchronizer's input, whose budget counts from the mean clock arrival. The hand-off SDC names that arrival as one register's clock pin, which was chosen nearest the mean at both corners, and on this tree the best such register lay 7.3 ps off at the slow corner (release 1.4's lay within 0.4 ps). The writer (flow/mode_sdc.tcl, commit f2e9cb0) now chooses it in a session of the slow corner alone, where those budgets bind: the SPI and ``pps`` inputs and ``spi_miso`` take no hold check, and at the fast corner every mode's worst paths are others. The views of runs/handoff_1_5.rst were then written again, and every view passed:
+
+.. code-block:: text
+
+   PASS lef die: LEF (2360.0, 2360.0) um, GDS boundary (2360.0, 2360.0) um
+   PASS lef pins: 47 pins, 65 shapes, each on a GDS pin shape with its label
+   PASS liberty corners: 40 output arcs, each slowest at slow and fastest at fast
+   PASS hand-off views: 0 checks failed
+
+All 20 SDC files time as the committed constraints at both corners but the 117.5 MHz grade's slow setup in ``func``, ``mbist`` and ``tap``, 1.8 ps apart against the check's 3 ps. ``make check-handoff-bad`` failed as it must, on the ``tck`` clock taken out of the 125 MHz grade's ``func`` SDC and on the ``tdo`` pin moved in the LEF.
 
 What is open
 ------------
 
 Nothing of the two sign-offs. Outside them:
 
-* ``check-handoff`` fails on three hand-off SDC files of the 117.5 MHz grade by 7.3 ps against its bound of 3 ps, and its failing case cannot show its own failure apart from that (section Hand-off).
 
 * The release was built in the project's checkout into an empty build folder, not from a fresh clone. The flow is deterministic (release 1.4's record), and the continuous-integration test (``.ci/run`` on a fresh clone of commit 09c69ce with an empty HOME) rebuilt synthesis and placement and ended with ``8 passed, 0 failed``.
 * ``test_input_leg`` is kept out of the mutants, as above. The survivors of the draw are 8, 13, 23, 25, 90, 95, 102 and 107; 23 and 25 are new, and neither changes an output that the runs can reach (Caisson-ESR verification, section Release 1.5).
 * The timer leaves the clear arcs of the clocked reset out, so the sign-off does not time the reset's assertion into the macros; ``check-reset-assert`` does, on this layout. An ``rst_n`` pulse shorter than two core cycles is outside the interface and was not simulated.
 * ``ID`` and IDCODE keep release 1.4's values, since this release makes no other change, so software cannot tell the two apart.
 * The open items of release 1.3 stand: no ATPG patterns, the tag register left ungated, the kit antenna deck's leniency on the pads' inputs (runs/release_1_3.rst).
-* The integration notes give release 1.5's slack and power; their supply currents, hand-off SDC table and the power table by release are release 1.3's and say so.
+* The integration notes give release 1.5's slack, power and hand-off SDC figures; their supply currents and the power table by release are earlier releases' and say so.

@@ -1,7 +1,7 @@
 Caisson-ESR integration notes
 =============================
 
-Caisson-ESR is handed to chip integration as a finished, padded die of 2,360 um by 2,360 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.3, which has release 1.2's outline, pinout, bond pads and function, closed at 8.000 ns so that one die serves two speed grades, 117.5 MHz and 125 MHz. Release 1.4 is a functional ECO on that layout, which makes the ``TIME`` tick 128 ns in both grades through the new register ``TICK_INCREMENT`` and changes ``ID`` and IDCODE (section Software). Its pins, outline and bond pads are release 1.3's, and the measured figures in this document are release 1.3's until the ECO's own are recorded. What the release leaves open stands in the last section.
+Caisson-ESR is handed to chip integration as a finished, padded die of 2,360 um by 2,360 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.5, a new layout of sources that carry release 1.4's time base, with release 1.2's pinout and bond pads, closed at 8.000 ns so that one die serves two speed grades, 117.5 MHz and 125 MHz. ``TIME`` ticks 128 ns in both grades through the register ``TICK_INCREMENT``, and ``ID`` and IDCODE read as in release 1.4 (section Software). The measured figures in this document are release 1.5's. What the release leaves open stands in the last section.
 
 Hand-off views
 --------------
@@ -576,34 +576,28 @@ Supplies
 
 One IOVDD and one IOVSS pad flank ``host_clk`` on the north side and serve the 18 host outputs that switch on one edge. Every supply pad should have its own bond wire, because the static drop was computed with all six core pads of each rail feeding the ring.
 
-The power below is the sign-off's figure at the typical corner (1.2 V, 25 C) with 5 pF on every output, on the testbench's workload run of the final netlist at 117.5 MHz. The 125 MHz grade's figures are in section Speed grades. The line-rate figure is one millisecond of continuous traffic on both ports, and the whole run adds SPI configuration and readback with no frames. The pad group is the pad cells' own power, which is drawn mostly from IOVDD. Release 1.2 gates the clocks of registers that hold their value, so its power falls where the traffic is and where it is not.
+The power below is release 1.5's at the typical corner (1.2 V, 25 C) with 5 pF on every output, on the testbench's workload run of the final netlist at 117.5 MHz. The 125 MHz grade's figures are in section Speed grades. The line-rate window is one millisecond of continuous traffic on both ports, and the whole run, 1.81 ms, adds SPI configuration and readback with no frames. The sign-off takes the window alone, and the own power check takes both. The pad group is the pad cells' own power, which is drawn mostly from IOVDD.
 
-.. list-table:: Power (mW, typical corner)
+.. list-table:: Power (mW, typical corner, 117.5 MHz)
    :header-rows: 1
 
    * - Workload
-     - Release 1.1 total
-     - Release 1.1 pads
-     - Release 1.2 total
-     - Release 1.2 pads
-     - Release 1.3 total
-     - Release 1.3 pads
+     - Sign-off total
+     - Sign-off pads
+     - Own check total
+     - Own check pads
    * - line rate, 1 ms window
-     - 50.00
-     - 5.94
-     - 21.04
+     - 21.80
      - 5.93
-     - 20.54
-     - 5.93
+     - 20.30
+     - 5.92
    * - whole workload run, 1.81 ms
-     - 48.94
-     - 5.22
-     - 19.99
-     - 5.21
-     - 19.50
-     - 5.21
+     - not taken
+     - not taken
+     - 19.30
+     - 5.20
 
-At line rate release 1.3 draws about 12.2 mA from VDD for the core at 117.5 MHz, release 1.2 12.6 mA and release 1.1 36.7 mA, from the total less the pad group at 1.2 V. The static drop and the supply current density were checked at 1.25 times the worst of line-rate traffic, scan capture and all-macro MBIST (Caisson-ESR test, section Static IR drop). Scan capture and MBIST draw more than line-rate traffic and set the supply's peak.
+At line rate the core draws about 13.2 mA from VDD at 117.5 MHz, the sign-off's total less its pad group at 1.2 V. The static drop and the supply current density were checked at 1.25 times the worst of line-rate traffic, scan capture and all-macro MBIST (Caisson-ESR test, section Static IR drop). Scan capture and MBIST draw more than line-rate traffic and set the supply's peak.
 
 Clocks and resets
 -----------------
@@ -719,7 +713,7 @@ The timing was closed with 5 pF on every output and an ``sg13g2_buf_8`` driving 
 Production test
 ---------------
 
-``test_mode`` high puts every clock domain on ``core_clk``, makes every reset synchronizer follow ``rst_n`` and gates the soft reset bits off. ``scan_en`` high shifts the eight chains, and low captures. Both are 0 in operation and are changed only between patterns. The chains run from the RMII input pins to the ``host_data[7:0]`` outputs, each of 1,011 or 1,012 flip-flops.
+``test_mode`` high puts every clock domain on ``core_clk``, makes every reset synchronizer follow ``rst_n`` and gates the soft reset bits off. ``scan_en`` high shifts the eight chains, and low captures. Both are 0 in operation and are changed only between patterns. The chains run from the RMII input pins to the ``host_data[7:0]`` outputs, each of 1,026 or 1,027 flip-flops.
 
 .. list-table:: Scan pins
    :header-rows: 1
@@ -801,7 +795,7 @@ The memory test runs March C- on all eight SRAMs at the ``core_clk`` rate, with 
      - 16-bit data scans until done or refused, for at most 40,000 ``core_clk`` cycles
      - 0x0003 (done and pass)
 
-A run takes about 10 * 512 * 2 ``core_clk`` cycles, and done was first seen 10,422 cycles after the start on the final netlist. A start made while a network port is out of soft reset is refused with status 0x8000. A failing run reads done without pass, with the failing macro (0 and 1 staging buffers A and B, 2 and 3 schedules A and B, 4 history, 5 buffer pointer, 6 and 7 counters A and B) and the failing address. The SRAM contents are unknown after a run, so software must write every table again.
+A run takes about 10 * 512 * 2 ``core_clk`` cycles, and done was first seen 10,431 cycles after the start on the final netlist. A start made while a network port is out of soft reset is refused with status 0x8000. A failing run reads done without pass, with the failing macro (0 and 1 staging buffers A and B, 2 and 3 schedules A and B, 4 history, 5 buffer pointer, 6 and 7 counters A and B) and the failing address. The SRAM contents are unknown after a run, so software must write every table again.
 
 Software
 --------

@@ -75,7 +75,7 @@ All signal pins are 3.3 V I/O pads. Inputs have no pull resistors, outputs are p
 Clocks and resets
 -----------------
 
-``rst_n`` resets the whole chip except the TAP. It is asserted asynchronously and released through a reset synchronizer in each clock domain, so the chip responds from the fourth ``core_clk`` cycle after the rising edge of ``rst_n``. After ``rst_n`` both network ports are held in their soft reset (``CONTROL`` bits 1 and 0), so that software can load the tables before traffic is accepted.
+``rst_n`` resets the whole chip except the TAP. The RMII clock domains take its assertion at once and the core clock domain at the second or third rising edge of ``core_clk`` after it falls. Each domain leaves reset through a synchronizer, so the chip responds from the fourth ``core_clk`` cycle after the rising edge of ``rst_n``. After ``rst_n`` both network ports are held in their soft reset (``CONTROL`` bits 1 and 0), so that software can load the tables before traffic is accepted.
 
 The inputs of the SRAM macros change only at a rising edge of ``core_clk``, also when ``rst_n`` falls, so a write that is under way when ``rst_n`` falls leaves its entry with the old value or the new one. The core clock domain takes ``rst_n`` through synchronizers and is reset at the second or third rising edge of ``core_clk`` after it falls, so ``rst_n`` must stay low for at least two ``core_clk`` periods with the clock running.
 
@@ -86,7 +86,7 @@ The inputs of the SRAM macros change only at a rising edge of ``core_clk``, also
      - Logic reset
      - Kept
    * - ``rst_n`` low
-     - every register and state machine of the core and both RMII domains, the configuration registers (to their reset values), the completion queue. ``host_valid`` is low and ``spi_miso`` is low.
+     - every register and state machine of the core and both RMII domains, the configuration registers (to their reset values), the completion queue. ``host_valid`` and ``spi_miso`` are low from the second or third rising edge of ``core_clk`` after ``rst_n`` falls.
      - SRAM contents (tables and counters), the TAP and its instruction
    * - port A soft reset (``CONTROL[0]`` = 1)
      - network A RMII receiver, its clock-crossing FIFO, the core-side frame logic and classifier lookups of port A. Port A's tentative frame in the redundancy unit fails (the network B held copy of it, if any, is accepted) and port A's held copy is cancelled. DMA channel A cuts only the frame of port A that is still arriving: an open host record of it is closed with padding beats (zeros) and, if its first chunk had started, a completion with status 2 is posted whose length is four times the words written. A frame that ended not good before the reset and whose first chunk had started gets a completion with its own status. Every other frame of port A that is not kept, a held copy among them, is discarded with no record.
@@ -98,7 +98,7 @@ The inputs of the SRAM macros change only at a rising edge of ``core_clk``, also
      - the TAP controller (Test-Logic-Reset) and its instruction register (IDCODE)
      - an MBIST run in progress and its result
 
-No port accepts a transfer while the logic behind it is in reset. A network port ignores its RMII pins while in reset, and a frame already in progress when the reset ends is ignored up to the end of its carrier; the first frame whose preamble starts after the reset ends is received. The SPI slave ignores a transaction that started while ``rst_n`` was low. The host port drives ``host_valid`` low from the second or third rising edge of ``core_clk`` after ``rst_n`` falls until the reset ends. Software sets or clears a soft reset bit with an ordinary SPI write. The register changes within four ``core_clk`` cycles after the 40th rising edge of ``spi_sclk``, and the port's logic leaves reset three cycles after the register clears.
+No port accepts a transfer while the logic behind it is in reset. A network port ignores its RMII pins while in reset, and a frame already in progress when the reset ends is ignored up to the end of its carrier; the first frame whose preamble starts after the reset ends is received. The SPI slave ignores a transaction that started while ``rst_n`` was low. The host port drives ``host_valid`` low from the second or third rising edge of ``core_clk`` after ``rst_n`` falls until the reset ends. Software sets or clears a soft reset bit with an ordinary SPI write. The register changes within four ``core_clk`` cycles after the 40th rising edge of ``spi_sclk``. The port's logic enters reset by the second rising edge of ``core_clk`` after the register sets, and leaves it three cycles after the register clears.
 
 Frames
 ------
@@ -400,7 +400,7 @@ A table access is started by writing ``TABLE_CONTROL`` after ``TABLE_DATA_LOW`` 
    * - 4, 5
      - counters A, counters B
      - 32
-     - [15:0] good frames, [23:16] copies dropped as duplicate or late, [31:24] errors (CRC, length, window, unscheduled, timeout, overflow). Each field saturates. A frame cut by its port's soft reset before its end is not counted.
+     - [15:0] good frames, [23:16] copies dropped as duplicate or late, [31:24] errors (CRC, length, window, unscheduled, timeout, overflow). Each field saturates. A frame that its port's soft reset cuts before its end, and a held copy that the reset cancels, are counted only where they were dropped before the reset.
 
 Tables are SRAM and are not cleared by any reset. After power-up and after an MBIST run their contents are unknown, and software must write every entry it uses. Each stream needs a buffer ring of at least two slots, because copies of two different numbers of one stream, one on each network, can be accepted at the same time.
 

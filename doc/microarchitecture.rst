@@ -88,7 +88,7 @@ On accept or hold, ``rx_frame`` opens the frame to the DMA in the next cycle (``
 
 ``held_release`` and ``held_cancel`` for a port can come in the first cycle after the ``decision_valid`` that made the hold, when the other port's end or reset is taken in the cycle of ``decision_valid``. That is the cycle in which ``rx_frame`` opens the held frame, so the DMA channel applies a release or cancel also to the frame it opens in the same cycle. ``rx_frame`` registers the hold together with the decision and takes the pulse in that cycle too.
 
-Each tagged frame that its port's reset does not cut gives exactly one ``count_valid`` event on its port once its outcome is known: field 0 when its copy is committed, field 1 when it is dropped as duplicate or late (including a held copy cancelled because the other copy committed), field 2 for every error (unscheduled, window, CRC, length, error flag, too long, timeout, overflow, a held copy that ended bad). ``untagged`` pulses for each frame dropped without the tag.
+Each tagged frame gives exactly one ``count_valid`` event on its port once its outcome is known, unless its port's reset cuts it, or cancels it as a held copy, before then: field 0 when its copy is committed, field 1 when it is dropped as duplicate or late (including a held copy cancelled because the other copy committed), field 2 for every error (unscheduled, window, CRC, length, error flag, too long, timeout, overflow, a held copy that ended bad). ``untagged`` pulses for each frame dropped without the tag.
 
 DMA and host port
 -----------------

@@ -448,7 +448,7 @@ The mutants are drawn afresh from each release's RTL, so their numbers differ. S
      - Reason
    * - 8
      - ``mbist_ctrl``, the start value of bit 2 of the March element inverted when a start is accepted
-     - The march then begins at a later element, and a stuck cell is still found by the elements that run. The ``mbist`` run checks done, pass and the failing macro and address, but not the length of the run or its order of elements. The gate-level MBIST check counts 10,422 cycles to done, but it is not part of the mutant runs.
+     - The march then begins at a later element, and a stuck cell is still found by the elements that run. The ``mbist`` run checks done, pass and the failing macro and address, but not the length of the run or its order of elements. The gate-level MBIST check counts 10,431 cycles to done, but it is not part of the mutant runs.
    * - 13
      - ``scan_en`` stuck at 0 at its pad
      - Every testbench run holds ``scan_en`` low, since the testbench tests function only. Scan is tested on the netlist by the own scan shift check, whose chains would not shift.

@@ -192,15 +192,56 @@ The worst setup of that grade is the ``pps`` synchronizer's input, whose budget 
 
 All 20 SDC files time as the committed constraints at both corners but the 117.5 MHz grade's slow setup in ``func``, ``mbist`` and ``tap``, 1.8 ps apart against the check's 3 ps. ``make check-handoff-bad`` failed as it must, on the ``tck`` clock taken out of the 125 MHz grade's ``func`` SDC and on the ``tdo`` pin moved in the LEF.
 
+Rebuild from a clean clone
+--------------------------
+
+Release 1.5 was built again from a clean clone of commit 8e43d1a into an empty build folder on the same machine, with these commands:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release                synthesis to GDS, then own checks beside both sign-offs: 49 min
+   make handoff check-handoff check-handoff-bad
+   make check-kit-extra-rules GDS=build/final/caisson_chip.gds DEF=build/final/caisson_chip.def CHECKS_DIR=build/checks_extra
+
+The commits after 5161a5e change no file that the layout reads, and the rebuild gave the same final netlist, checksum for checksum (``3e42358...``), and every figure of the sign-off as above:
+
+.. code-block:: text
+
+   SIGNOFF PASS caisson: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     power_mw=21.805 period_ns=8.511 setup_slack_ns=0.87904 hold_slack_ns=0.053342
+   SIGNOFF PASS caisson_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     power_mw=22.785 period_ns=8 setup_slack_ns=0.16999 hold_slack_ns=0.053342
+   own checks: 28 passed, 0 failed
+   PASS power caisson window: 20.30 mW (sequential 7.35, combinational 0.27, clock 5.72, macro 1.08, pad 5.92)
+   PASS power caisson whole run: 19.30 mW (sequential 7.24, combinational 0.21, clock 5.68, macro 0.96, pad 5.20)
+   PASS power caisson_125 window: 21.30 mW (sequential 7.71, combinational 0.18, clock 6.04, macro 1.13, pad 6.19)
+   PASS power caisson_125 whole run: 20.20 mW (sequential 7.59, combinational 0.12, clock 6.00, macro 1.01, pad 5.47)
+   PASS capture_sdf_slow: 7991 bits and 40 output strobes as in the reference run, seed 1, capture period 40.000 ns
+   mbist_tap_tb: PASS, status 6949, IDCODE 2ca15001, done seen 10431 core cycles after the start    (+fault)
+   FAIL capture_sdf_bad: 4037 mismatches against the reference run                                     (failing case)
+
+The sign-off's power of the window, by group, is in its report: sequential 7.35, combinational 0.34, clock 7.10, macro 1.08 and pad 5.93 mW at 117.5 MHz; 7.71, 0.24, 7.51, 1.13 and 6.20 mW at 125 MHz. The integration notes' power table and supply current and the test document's capture, MBIST and power tables are taken from this rebuild.
+
+Of the hand-off views, the LEF, the three Liberty files, both netlists, the scan definition and all 20 SDC files have the checksums of runs/handoff_1_5.rst. The GDS and the three SPEF files have the same sizes in bytes and other checksums; each carries the date it was written (the GDS library and structure dates, the SPEF ``*DATE`` line), and the files of the first build were not kept to compare further. ``make check-handoff`` passed every view and ``check-handoff-bad`` failed as it must.
+
+The kit's extra rules on the rebuilt GDS took 75 min on three threads, beside the hand-off run:
+
+.. code-block:: text
+
+   kit extra rules: 576 markers of Pad.kR lie inside the 65 bond pads, in the kit's bond pad cell as drawn, and are not counted
+   PASS kit extra rules: no marker over 272 rules but the 576 of the kit's bond pad cell
+
+``.ci/run`` on a clean clone of commit 1deaaa4, whose documents give release 1.5's figures, with an empty HOME, ended with ``8 passed, 0 failed``.
+
 What is open
 ------------
 
 Nothing of the two sign-offs. Outside them:
 
 
-* The release was built in the project's checkout into an empty build folder, not from a fresh clone. The flow is deterministic (release 1.4's record), and the continuous-integration test (``.ci/run`` on a fresh clone of commit 09c69ce with an empty HOME) rebuilt synthesis and placement and ended with ``8 passed, 0 failed``.
+* The release build ran in the project's checkout into an empty build folder. A rebuild from a clean clone of 8e43d1a gave the same netlist and figures and passed the same checks (section Rebuild from a clean clone).
 * ``test_input_leg`` is kept out of the mutants, as above. The survivors of the draw are 8, 13, 23, 25, 90, 95, 102 and 107; 23 and 25 are new, and neither changes an output that the runs can reach (Caisson-ESR verification, section Release 1.5).
 * The timer leaves the clear arcs of the clocked reset out, so the sign-off does not time the reset's assertion into the macros; ``check-reset-assert`` does, on this layout. An ``rst_n`` pulse shorter than two core cycles is outside the interface and was not simulated.
-* ``ID`` and IDCODE keep release 1.4's values, since this release makes no other change, so software cannot tell the two apart.
+* ``ID`` and IDCODE keep release 1.4's values, so software cannot tell the two apart.
 * The open items of release 1.3 stand: no ATPG patterns, the tag register left ungated, the kit antenna deck's leniency on the pads' inputs (runs/release_1_3.rst).
-* The integration notes give release 1.5's slack, power and hand-off SDC figures; their supply currents and the power table by release are earlier releases' and say so.
+* The integration notes and the test document give release 1.5's figures.

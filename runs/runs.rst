@@ -384,3 +384,12 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0 (sign-off ``drc``)
      - 1,578,308
+   * - release 1.5 again from a clean clone: ``make signoff SIGNOFF_FLAGS=--release``, the hand-off views and the kit's extra rules (runs/release_1_5.rst)
+     - 8e43d1a
+     - the same final netlist; SIGNOFF PASS with ``--release`` in ``caisson`` and ``caisson_125`` (30 checks each, nothing open); own checks 28 of 28; hand-off views pass; the kit's extra rules pass
+     - +0.170
+     - 0
+     - +0.053
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,578,308

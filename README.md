@@ -8,7 +8,7 @@ The picture is the routed chip of release 1.5: the bond pads and the pad ring, t
 
 ## Targets
 
-Release 1.5, from the build of commit `5161a5e` in an empty build folder (runs/release_1_5.rst), in the configurations `caisson` and `caisson_125`:
+Release 1.5, from the build of commit `5161a5e` in an empty build folder and again from a clean clone of commit `8e43d1a`, which gave the same netlist and figures (runs/release_1_5.rst), in the configurations `caisson` and `caisson_125`:
 
 | Target | Limit | 117.5 MHz (`caisson`) | 125 MHz (`caisson_125`) | Run |
 |---|---|---|---|---|
@@ -40,9 +40,9 @@ The own checks' figures come from `make signoff`'s own checks in the same build.
 
 ## Status
 
-**Release 1.5 is the current release.** `caisson` (117.5 MHz) and `caisson_125` (125 MHz) are **signed off**: SIGNOFF PASS with `--release`, 30 checks each and nothing open, from `make signoff SIGNOFF_FLAGS=--release` run to its end on the build of commit `5161a5e`, with its 28 own checks passed beside them. It mends five faults of release 1.4 against the interface: a release or cancel of a held copy in the cycle of its open, which stalled the port's DMA channel; two frames of one stream in one buffer with a ring of two slots; a port's soft reset that cut frames which had ended good and committed; a completion record made of two settings of `COMPLETION_BASE` or `COMPLETION_SIZE`; and SRAM macro inputs that changed between clock edges when `rst_n` fell. The whole core clock domain now takes the assertion of `rst_n` at a `core_clk` edge, so `rst_n` must stay low for two core cycles with the clock running, and an MBIST start waits until neither DMA channel still sends a frame that a soft reset kept. Each mend has a test in the testbench that fails on release 1.4's RTL and passes on release 1.5's, and a case in the unit testbenches (runs/release_1_5.rst). The floorplan again sizes the core for the required 53% starting utilization, which makes the die 2,360 um square in place of 2,400 um, and the placement stage places the spare cells itself. `ID` and IDCODE keep release 1.4's values, so software cannot tell the two releases apart. The hand-off views of both grades (runs/handoff_1_5.rst) pass their check, and the kit's extra rules pass on the final GDS. The pending list is empty.
+**Release 1.5 is the current release.** `caisson` (117.5 MHz) and `caisson_125` (125 MHz) are **signed off**: SIGNOFF PASS with `--release`, 30 checks each and nothing open, from `make signoff SIGNOFF_FLAGS=--release` run to its end on the build of commit `5161a5e` and again on a clean clone of commit `8e43d1a`, with its 28 own checks passed beside them each time. It mends five faults of release 1.4 against the interface: a release or cancel of a held copy in the cycle of its open, which stalled the port's DMA channel; two frames of one stream in one buffer with a ring of two slots; a port's soft reset that cut frames which had ended good and committed; a completion record made of two settings of `COMPLETION_BASE` or `COMPLETION_SIZE`; and SRAM macro inputs that changed between clock edges when `rst_n` fell. The whole core clock domain now takes the assertion of `rst_n` at a `core_clk` edge, so `rst_n` must stay low for two core cycles with the clock running, and an MBIST start waits until neither DMA channel still sends a frame that a soft reset kept. Each mend has a test in the testbench that fails on release 1.4's RTL and passes on release 1.5's, and a case in the unit testbenches (runs/release_1_5.rst). The floorplan again sizes the core for the required 53% starting utilization, which makes the die 2,360 um square in place of 2,400 um, and the placement stage places the spare cells itself. `ID` and IDCODE keep release 1.4's values, so software cannot tell the two releases apart. The hand-off views of both grades (runs/handoff_1_5.rst) pass their check, and the kit's extra rules pass on the final GDS. The pending list is empty.
 
-What is open lies outside the sign-off's checks. The release was built in the project's checkout into an empty build folder, not from a fresh clone; the flow is deterministic, and the continuous-integration run on a fresh clone rebuilds synthesis and placement. The sign-off's mutants keep `test_input_leg` out of the draw: its kit mux carries the same pin on both data inputs, and the first whole sign-off drew a mutant of its select that no input can make visible and the check's proof could not decide (25 of 30, 83.3%). The survivors of the draw are 8, 13, 23 and 25 over all modules and 90, 95, 102 and 107 in control logic; 8 and 107 are caught by the control unit's testbench, and 13, 23 and 25 change no output that the runs can reach (doc/verification.rst, section Release 1.5). A fall of `rst_n` shorter than two core cycles is outside the interface, and the timer leaves the clear arcs of the clocked reset out, which the own check `check-reset-assert` times instead. The open items of release 1.3 stand: no ATPG patterns, the tag register left ungated, the kit antenna deck's leniency on the pads' inputs (runs/release_1_3.rst). The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster; the router's own extraction reads port paths up to 2.2 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
+What is open lies outside the sign-off's checks. The sign-off's mutants keep `test_input_leg` out of the draw: its kit mux carries the same pin on both data inputs, and the first whole sign-off drew a mutant of its select that no input can make visible and the check's proof could not decide (25 of 30, 83.3%). The survivors of the draw are 8, 13, 23 and 25 over all modules and 90, 95, 102 and 107 in control logic; 8 and 107 are caught by the control unit's testbench, and 13, 23 and 25 change no output that the runs can reach (doc/verification.rst, section Release 1.5). A fall of `rst_n` shorter than two core cycles is outside the interface, and the timer leaves the clear arcs of the clocked reset out, which the own check `check-reset-assert` times instead. The open items of release 1.3 stand: no ATPG patterns, the tag register left ungated, the kit antenna deck's leniency on the pads' inputs (runs/release_1_3.rst). The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster; the router's own extraction reads port paths up to 2.2 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
 
 ### Earlier releases
 

@@ -2,6 +2,7 @@ module rx_frame (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        memory_rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        fifo_valid,
   input  logic [36:0] fifo_data,
@@ -103,7 +104,10 @@ module rx_frame (
   logic [8:0]  write_address;
   logic        resumed;
 
-  // held copy that ended good and still waits for release or cancel
+  // A held copy that ended good and still waits for release or cancel, and its count on the way
+  // to the counters. These registers take the core reset, because the redundancy unit, the DMA
+  // and the history act on a release or cancel in the cycle it comes, also where that is the
+  // first cycle of this port's reset, and the count follows one to three cycles later.
   logic        held_waiting;
   logic [7:0]  held_stream;
   logic        held_event;
@@ -136,6 +140,9 @@ module rx_frame (
   logic        held_waiting_next;
   logic        held_event_next;
   logic [1:0]  held_event_field_next;
+  logic        frame_count_valid;
+  logic        held_count_valid;
+  logic        held_count_valid_next;
 
   logic        classify_valid_next;
   logic        lookup_valid_next;
@@ -277,6 +284,7 @@ module rx_frame (
     frame_close_next        = 1'b0;
     frame_close_status_next = frame_close_status;
     count_valid_next        = 1'b0;
+    held_count_valid_next   = 1'b0;
     count_stream_next       = count_stream;
     count_field_next        = count_field;
     untagged_next           = 1'b0;
@@ -462,6 +470,9 @@ module rx_frame (
       held_waiting_next     = 1'b0;
       held_event_next       = 1'b1;
       held_event_field_next = FIELD_DROPPED;
+    end else if (!rst_n) begin
+      // the port's reset drops a held copy whose pulse has not come by its first cycle
+      held_waiting_next     = 1'b0;
     end
 
     if (held_start) begin
@@ -474,7 +485,7 @@ module rx_frame (
       count_stream_next = stream;
       count_field_next  = event_field;
     end else if (held_event) begin
-      count_valid_next  = 1'b1;
+      held_count_valid_next = 1'b1;
       count_stream_next = held_stream;
       count_field_next  = held_event_field;
       held_event_next   = 1'b0;
@@ -534,9 +545,6 @@ module rx_frame (
       idle_count       <= 9'd0;
       write_address    <= 9'd0;
       resumed          <= 1'b0;
-      held_waiting     <= 1'b0;
-      held_event       <= 1'b0;
-      held_event_field <= FIELD_GOOD;
     end else begin
       active           <= active_next;
       receiving        <= receiving_next;
@@ -561,11 +569,31 @@ module rx_frame (
       idle_count       <= idle_count_next;
       write_address    <= write_address_next;
       resumed          <= 1'b1;
+    end
+  end
+
+  // the held copy's count, on the core reset
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_waiting     <= 1'b0;
+      held_event       <= 1'b0;
+      held_event_field <= FIELD_GOOD;
+      held_count_valid <= 1'b0;
+      count_stream     <= 8'd0;
+      count_field      <= FIELD_GOOD;
+    end else begin
       held_waiting     <= held_waiting_next;
       held_event       <= held_event_next;
       held_event_field <= held_event_field_next;
+      held_count_valid <= held_count_valid_next;
+      count_stream     <= count_stream_next;
+      count_field      <= count_field_next;
     end
   end
+
+  // A frame's own count is cut by the port's reset like the frame, and the held copy's is not. The
+  // held copy's count goes out only in a cycle without one of the frame's own.
+  assign count_valid = frame_count_valid | held_count_valid;
 
   // outputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -577,9 +605,7 @@ module rx_frame (
       frame_open_hold     <= 1'b0;
       frame_close         <= 1'b0;
       frame_close_status  <= STATUS_GOOD;
-      count_valid         <= 1'b0;
-      count_stream        <= 8'd0;
-      count_field         <= FIELD_GOOD;
+      frame_count_valid   <= 1'b0;
       untagged            <= 1'b0;
       overflow            <= 1'b0;
       latency_valid       <= 1'b0;
@@ -592,9 +618,7 @@ module rx_frame (
       frame_open_hold     <= frame_open_hold_next;
       frame_close         <= frame_close_next;
       frame_close_status  <= frame_close_status_next;
-      count_valid         <= count_valid_next;
-      count_stream        <= count_stream_next;
-      count_field         <= count_field_next;
+      frame_count_valid   <= count_valid_next;
       untagged            <= untagged_next;
       overflow            <= overflow_next;
       latency_valid       <= latency_valid_next;
@@ -710,8 +734,8 @@ module rx_frame (
     .gated_clk   (held_stream_clk)
   );
 
-  always_ff @(posedge held_stream_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge held_stream_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       held_stream <= 8'd0;
     end else if (held_start) begin
       held_stream <= stream;
@@ -756,6 +780,9 @@ module rx_frame (
   // word 4 of a tagged frame comes at least six reference cycles after word 3,
   // and the schedule result three core cycles after it
   assert property (@(posedge clk) disable iff (!rst_n) word4 && tag_valid_now |-> class_known);
+
+  // a frame's own count and a held copy's never go out in the same cycle
+  assert property (@(posedge clk) disable iff (!core_rst_n) !(frame_count_valid && held_count_valid));
 
   // a frame is resolved long before the next preamble is through
   assert property (@(posedge clk) disable iff (!rst_n) fifo_valid && word_first |-> !active || receiving);

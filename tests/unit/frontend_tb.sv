@@ -209,6 +209,7 @@ module frontend_tb;
     .clk                 (core_clk),
     .rst_n               (port_rst_n),
     .memory_rst_n        (port_memory_rst_n),
+    .core_rst_n          (core_rst_n),
     .scan_en             (scan_en),
     .fifo_valid          (fifo_valid),
     .fifo_data           (fifo_data),

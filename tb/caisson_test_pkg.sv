@@ -1966,8 +1966,10 @@ package caisson_test_pkg;
     // against the core clock from one to the next, so a few edges are enough. At 8.000 ns a 20 ns
     // reference edge takes only two phases of the core cycle, 4 ns apart, so where neither lies
     // that close the search takes a quarter of a core cycle on either side of the middle. The start
-    // returned is a nanosecond ahead of the planned edge.
-    task plan_end(rmii_transmitter network, int length, output realtime start, output realtime end_edge);
+    // returned is a nanosecond ahead of the planned edge. With centre_after set, the edge that many
+    // reference cycles after the carrier end is the one placed, and end_edge is still the carrier end.
+    task plan_end(rmii_transmitter network, int length, output realtime start, output realtime end_edge,
+                  input int centre_after = 0);
       realtime period = network.period();
       realtime core_edge;
       realtime core;
@@ -1984,7 +1986,7 @@ package caisson_test_pkg;
         start = clock_edge + $ceil(((network.line_free > $realtime ? network.line_free : $realtime) - clock_edge) / period + 1) * period;
         for (int step = 0; step < 100 && !found; step++) begin
           end_edge = start + (32 + 4 * length + 2) * period;
-          found = mid_cycle(end_edge, core_edge, core, tolerances[t]);
+          found = mid_cycle(end_edge + centre_after * period, core_edge, core, tolerances[t]);
           if (!found) start += period;
         end
       end
@@ -2037,17 +2039,20 @@ package caisson_test_pkg;
       start_b -= 1.0;
     endtask
 
-    // waits until 5 us after a frame's end for its completion
-    task expect_completion(tt_frame sent);
-      bit seen = 0;
-      while (!seen && $realtime < sent.t_end + 5000.0) begin
-        #(500.0);
-        foreach (scoreboard.completions[c])
-          if (scoreboard.completions[c].port == sent.port && scoreboard.completions[c].stream == sent.stream() &&
-              scoreboard.completions[c].seq == sent.seq())
-            seen = 1;
-      end
-      if (!seen) bench_miss($sformatf("no completion of %s within 5 us of its end", sent.name()));
+    function completion_seen completion_of(tt_frame sent);
+      foreach (scoreboard.completions[c])
+        if (scoreboard.completions[c].port == sent.port && scoreboard.completions[c].stream == sent.stream() &&
+            scoreboard.completions[c].seq == sent.seq())
+          return scoreboard.completions[c];
+      return null;
+    endfunction
+
+    // waits until 5 us after a frame's end, or after release_at where later, for its completion
+    task expect_completion(tt_frame sent, realtime release_at = 0);
+      realtime deadline = (release_at > sent.t_end ? release_at : sent.t_end) + 5000.0;
+      string since = release_at > sent.t_end ? "release" : "end";
+      while (completion_of(sent) == null && $realtime < deadline) #(500.0);
+      if (completion_of(sent) == null) bench_miss($sformatf("no completion of %s within 5 us of its %s", sent.name(), since));
     endtask
 
     // A held copy released or cancelled in the cycle in which it is opened to the DMA. B's copy is
@@ -2087,6 +2092,68 @@ package caisson_test_pkg;
       end
     endtask
 
+    // A held copy that ended good meets its own port's soft reset. A's 400-byte copy is tentative
+    // and B's 64-byte copy, 2 us behind it, is held and ends good long before A's ends. A's copy
+    // then ends with a bad FCS, which releases B's copy, or good (good_a), which cancels it, and
+    // B's reset is taken at the edge of that pulse or one or two edges after it. B's copy must
+    // count once in counters B, in field 0 with a completion of status 0, or in field 1 without one.
+    task held_copy_meets_reset(int stream, bit good_a, inout int seq);
+      // On the RTL the release or cancel comes 10 cycles after the cycle in which A's last word
+      // enters the clock-crossing FIFO, three reference edges after the carrier end, and B's reset
+      // 6 cycles after the cycle of the CONTROL write's 40th spi_sclk edge. That edge is therefore
+      // placed 4 cycles after the last word, and the word in the middle of a core cycle.
+      int write_after_word = 4;
+      string pulse = good_a ? "cancel" : "release";
+      string expected = good_a ? "dropped 1 alone" : "good 1 alone";
+      for (int lag = 0; lag < 3; lag++) begin
+        string label = $sformatf("B held, its reset %0d edges after the %s", lag, pulse);
+        tt_frame copy_a = copy_frame(make_frame(stream, seq, 400, random, 24'h00F1C1, label), 0);
+        tt_frame copy_b = copy_frame(make_frame(stream, seq, 64, random, 24'h00F1C1, label), 1);
+        realtime start_a;
+        realtime end_a;
+        realtime core_edge;
+        realtime core;
+        longint write_cycle;
+        bit [63:0] entry;
+        completion_seen seen;
+        seq++;
+        if (!good_a) corrupt(copy_a, 398, 8'h10);
+        wait (!network_b.busy);
+
+        // last word and CONTROL write at known phases, counters B read while B is still in reset
+        plan_end(network_a, 400, start_a, end_a, 3);
+        fork
+          network_a.send(copy_a, start_a);
+          network_b.send(copy_b, start_a + 2000.0);
+          begin
+            core_grid(core_edge, core);
+            write_cycle = core_edges - 1 + longint'($floor((end_a + 3 * network_a.period() - core_edge) / core))
+                        + write_after_word + lag;
+            table_write(TABLE_COUNTERS_B, stream, 64'h0);
+            spi_align(last_edge(), write_cycle);
+            control_write(2'b10);
+            if (spi.last_edge_cycle != write_cycle)
+              bench_miss($sformatf("bench: CONTROL write's last edge in cycle %0d, planned for %0d", spi.last_edge_cycle, write_cycle));
+            if (!good_a) expect_completion(copy_b, copy_a.t_end);
+            table_read(TABLE_COUNTERS_B, stream, entry);
+            if (entry[31:0] != (good_a ? 32'h00010000 : 32'h00000001))
+              bench_miss($sformatf("counters B entry %0d reads good %0d dropped %0d errors %0d after %s, expected %s",
+                                   stream, entry[15:0], entry[23:16], entry[31:24], copy_b.name(), expected));
+            control_write(2'b00);
+          end
+        join
+
+        if (good_a) begin
+          if ($realtime < copy_a.t_end + 5000.0) #(copy_a.t_end + 5000.0 - $realtime);
+          if (completion_of(copy_b) != null) bench_miss($sformatf("%s was cancelled and gave a completion", copy_b.name()));
+        end else begin
+          seen = completion_of(copy_b);
+          if (seen != null && (seen.status != STATUS_GOOD || seen.length != 64))
+            bench_miss($sformatf("%s was released and gave status %0d length %0d", copy_b.name(), seen.status, seen.length));
+        end
+      end
+    endtask
+
     // cases from the design review and the protocol models
 
     task run_review_cases();
@@ -2099,6 +2166,7 @@ package caisson_test_pkg;
       int gaps[$];
       int restart_index;
       int held_number = 0;
+      int reset_number = 0;
 
       watchdog_ns = 3.0e6;
       start_networks(20.0, 20.05, 3.7);
@@ -2116,6 +2184,8 @@ package caisson_test_pkg;
       table_write(TABLE_BUFFER_POINTER, 36, {32'h0, 8'd0, 4'd1, 20'h04000});
       configure_stream(37, schedule_entry(0), 8);
       table_write(TABLE_HISTORY, 37, {15'h0, 1'b1, 16'hFFFF, 32'h1});
+      // stream 37's ring of 256 slots reaches into the blocks of streams 38 to 68
+      configure_stream(70, schedule_entry(0));
       control_write(2'b00);
       traffic_on = 1;
 
@@ -2233,6 +2303,10 @@ package caisson_test_pkg;
       held_copy_meets_end(37, 0, '{-2.0, 2.0}, held_number);
       held_copy_meets_end(37, 1, '{-2.0, 2.0}, held_number);
       held_copy_meets_end(37, 2, '{11 * core_period, 12 * core_period, 13 * core_period}, held_number);
+
+      // a held copy that ended good, released or cancelled as its port's reset is taken
+      held_copy_meets_reset(70, 0, reset_number);
+      held_copy_meets_reset(70, 1, reset_number);
     endtask
   endclass
 

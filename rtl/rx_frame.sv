@@ -782,7 +782,7 @@ module rx_frame (
   assert property (@(posedge clk) disable iff (!rst_n) word4 && tag_valid_now |-> class_known);
 
   // a frame's own count and a held copy's never go out in the same cycle
-  assert property (@(posedge clk) disable iff (!core_rst_n) !(frame_count_valid && held_count_valid));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(frame_count_valid && held_count_valid));
 
   // a frame is resolved long before the next preamble is through
   assert property (@(posedge clk) disable iff (!rst_n) fifo_valid && word_first |-> !active || receiving);

@@ -34,13 +34,14 @@ check-hold-area-bad:
 	python3 checks/hold_area.py tests/cases/hold_heavy.def | grep -q '^FAIL hold buffers: 3 cells'
 
 # ir_run WORKLOAD,RESULT,CASE: power and drop of one workload on each rail
-ir_run = DEF=$(DEF) WORKLOAD=$(1) RESULT=$(2) CASE=$(3) VCD=$(CHECKS_DIR)/workload/activity.vcd \
+ir_run = DEF=$(DEF) WORKLOAD=$(1) RESULT=$(2) CASE=$(3) VCD=$(CHECKS_DIR)/workload/activity_bits.vcd \
 	$(CHECK_TIMEOUT) openroad -no_splash -exit checks/ir_drop.tcl > $(basename $(2)).log 2>&1; \
 	status=$$?; grep -E '^(ir drop|FAIL)' $(basename $(2)).log || tail -n 5 $(basename $(2)).log; test $$status -eq 0
 
 check-ir-drop:
 	@$(call require,ir drop: no final database,$(DEF))
 	$(MAKE) --no-print-directory activity-workload
+	python3 checks/vcd_bits.py $(CHECKS_DIR)/workload/activity.vcd $(CHECKS_DIR)/workload/activity_bits.vcd
 	mkdir -p $(CHECKS_DIR)/ir
 	rm -f $(CHECKS_DIR)/ir/*.ir
 	failed=0; \

@@ -16,10 +16,10 @@ Clocks and resets
      - Units
    * - ``core_rst_n``
      - ``core_clk``
-     - timebase, SPI slave, configuration registers, MBIST controller, classifiers, stream counters, redundancy, DMA, completion queue, host port, memory wrappers and collars
+     - timebase, SPI slave, configuration registers, MBIST controller, classifiers, stream counters, redundancy, DMA, completion queue, host port, memory wrappers and collars, and the held copy's count in each ``rx_frame``
    * - ``port_a_rst_n``, ``port_b_rst_n``
      - ``core_clk``
-     - ``rx_frame`` and the read side of ``rx_cdc_fifo`` of one port
+     - ``rx_frame`` (but for its held copy's count) and the read side of ``rx_cdc_fifo`` of one port
    * - ``rmii_a_rst_n``, ``rmii_b_rst_n``
      - RMII reference clock
      - ``rmii_rx`` and the write side of ``rx_cdc_fifo`` of one port
@@ -90,12 +90,14 @@ On accept or hold, ``rx_frame`` opens the frame to the DMA in the next cycle (``
 
 Each tagged frame gives exactly one ``count_valid`` event on its port once its outcome is known, unless its port's reset cuts it, or cancels it as a held copy, before then: field 0 when its copy is committed, field 1 when it is dropped as duplicate or late (including a held copy cancelled because the other copy committed), field 2 for every error (unscheduled, window, CRC, length, error flag, too long, timeout, overflow, a held copy that ended bad). ``untagged`` pulses for each frame dropped without the tag.
 
+A held copy that ended good is counted from the release or cancel one to three cycles after the pulse, later where the port's own frame events take those cycles. The pulse can come in the first cycle of the port's reset, and the redundancy unit, the history and the DMA act on it there. ``rx_frame`` therefore keeps the held copy's wait, its count event, stream and field, and the stream and field of its counter output on the core reset (its port ``core_rst_n``), so that a count already on its way reaches the counters. The port's reset clears the wait where no pulse comes in that first cycle, and the counter output's valid bit for the frame's own events keeps the port's reset, like the frame.
+
 DMA and host port
 -----------------
 
 The DMA has one channel per port and a descriptor queue of 16 frames per channel. A channel takes its frames in order. It stalls on a held frame until ``held_release`` (send it) or ``held_cancel`` (drop its words, no completion). For an accepted frame it reserves the stream's next buffer from the buffer-pointer table at the first chunk (a read-modify-write of the entry, atomic because the DMA is the table's only traffic user). A slot whose buffer the other channel still holds, from its own first chunk to its completion push, is stepped over. The channel then sends chunks of up to 8 words as soon as they are readable. After the last chunk, or when the frame fails, it pushes a completion entry. ``stage_read_pointer`` is the first word of the oldest frame still needed.
 
-A port reset cuts only the frame that is still arriving. If the channel is working on it, the channel pads any record it has started with zero beats up to the announced count and pushes a completion with status 2 for it if its data had started. Every descriptor that closed with status 0 before the reset and is not held stays in the queue and is sent as usual, because the redundancy unit has committed its number. The other descriptors are cancelled in place. During the reset ``stage_read_pointer`` shows the write pointer seen before it, and the port's ``rx_frame`` takes its first write address from there, behind the kept frames.
+A port reset cuts only the frame that is still arriving. If the channel is working on it, the channel pads any record it has started with zero beats up to the announced count and pushes a completion with status 2 for it if its data had started. Every descriptor that closed with status 0 before the reset and is not held, or is released in the first cycle of the reset, stays in the queue and is sent as usual, because the redundancy unit has committed its number. The other descriptors are cancelled in place. During the reset ``stage_read_pointer`` shows the write pointer seen before it, and the port's ``rx_frame`` takes its first write address from there, behind the kept frames.
 
 The host arbiter takes whole records from channel A, channel B and the completion queue in turn. The completion entry is 93 bits: [0] port, [2:1] status, [10:3] stream, [26:11] sequence number, [37:27] length in bytes, [69:38] buffer address, [92:70] arrival time. The completion index is counted in the DMA.
 

@@ -14,7 +14,7 @@ Each network port has its own receive path of five units. ``rmii_rx`` runs on th
      - ``rmii_x_rst_n``
    * - read side of ``rx_cdc_fifo``, ``rx_frame``, ``crc32_word``
      - ``core_clk``
-     - ``port_x_rst_n``
+     - ``port_x_rst_n``, and ``core_rst_n`` for the held copy's count in ``rx_frame``
    * - ``classifier``, ``stream_counters``
      - ``core_clk``
      - ``core_rst_n``
@@ -119,12 +119,12 @@ A frame is good when the residue of the CRC over all its bytes is right, the err
      - 1, 1
      - 0 at the release, 1 at the cancel
 
-``decision`` is 0 for accept, 1 for hold, 2 for a duplicate and 3 for a late copy. ``end_valid`` is sent once for every frame decided accept or hold, including a held copy already cancelled, which the redundancy unit ignores. ``held_release`` and ``held_cancel`` go to the held copy that has ended and still waits, if there is one, else to the frame being received. A pulse for the frame being received can come in the cycle in which it is opened to the DMA. The counter event of a held copy that waits can meet an event of the next frame in the same cycle. The frame's event goes first and the held copy's event follows in the next free cycle.
+``decision`` is 0 for a duplicate, 1 for accept, 2 for hold and 3 for a late copy. ``end_valid`` is sent once for every frame decided accept or hold, including a held copy already cancelled, which the redundancy unit ignores. ``held_release`` and ``held_cancel`` go to the held copy that has ended and still waits, if there is one, else to the frame being received. A pulse for the frame being received can come in the cycle in which it is opened to the DMA. The counter event of a held copy that waits can meet an event of the next frame in the same cycle. The frame's event goes first and the held copy's event follows in the next free cycle.
 
 Special cases
 ~~~~~~~~~~~~~
 
-Port reset. The DMA channel keeps the frames that ended good before a port reset in the staging buffer. In the first cycle after its reset ``rx_frame`` therefore loads its write address from ``stage_read_pointer``, which the channel points behind those frames during the reset.
+Port reset. The DMA channel keeps the frames that ended good before a port reset in the staging buffer. In the first cycle after its reset ``rx_frame`` therefore loads its write address from ``stage_read_pointer``, which the channel points behind those frames during the reset. A release or cancel of a held copy that ended good can come in the first cycle of the reset, and the DMA channel and the history act on it there. The held copy's wait and its counter event, with the stream and field of the counter output, are therefore reset by ``core_rst_n``, and the port's reset clears the wait only where no pulse comes in that cycle. The count then reaches the counters one to three cycles later as usual.
 
 Overflow. A word is written only when the address after it differs from ``stage_read_pointer``, so one word of the ring is always free. A frame that has been opened and finds the buffer full is closed at once with status 3 and the bytes written so far, and the rest of it is discarded. A frame that finds the buffer full before its decision, or whose decision comes while ``descriptor_full`` is high, is never opened. It is rewound, and on accept or hold ``end_valid`` follows with ``end_good`` low. Both cases pulse ``overflow`` and count field 2. A frame that is dropped for another reason is not counted as an overflow.
 

@@ -2154,6 +2154,72 @@ package caisson_test_pkg;
       end
     endtask
 
+    // B's held copy that ended good is dropped by B's own reset, and B's next held copy must then
+    // take the release itself. In the first pair A's 240-byte copy is tentative and B's 64-byte
+    // copy, 2 us behind it, is held and ends good. B's soft reset is set 10 us before A's end and
+    // cleared 5 us before it, so no release or cancel comes near it, and A's copy ends good. In the
+    // second pair A's 128-byte copy fails on its FCS while B's 400-byte copy is still arriving.
+    task held_copy_dropped_by_reset(int stream, inout int seq);
+      tt_frame copy_a = copy_frame(make_frame(stream, seq, 240, random, 24'h00F1C1, "tentative, ends good"), 0);
+      tt_frame copy_b = copy_frame(make_frame(stream, seq, 64, random, 24'h00F1C1, "held, dropped by its reset"), 1);
+      realtime start_a;
+      realtime start_b;
+      realtime end_a;
+      realtime byte20_b;
+      bit [63:0] entry;
+      completion_seen seen;
+      seq++;
+      table_write(TABLE_COUNTERS_B, stream, 64'h0);
+
+      // B reset while its held copy waits
+      plan_end(network_a, 240, start_a, end_a);
+      fork
+        network_a.send(copy_a, start_a);
+        network_b.send(copy_b, start_a + 2000.0);
+        begin
+          control_at(2'b10, end_a - 10000.0 - $realtime);
+          if (network_b.busy) bench_miss($sformatf("bench: B's reset set before the end of %s", copy_b.name()));
+          control_at(2'b00, end_a - 5000.0 - $realtime);
+          if (!network_a.busy) bench_miss($sformatf("bench: B's reset cleared after the end of %s", copy_a.name()));
+        end
+      join
+      table_read(TABLE_COUNTERS_B, stream, entry);
+      if (entry[31:0] != 32'h0)
+        bench_miss($sformatf("counters B entry %0d reads good %0d dropped %0d errors %0d after %s, expected nothing counted",
+                             stream, entry[15:0], entry[23:16], entry[31:24], copy_b.name()));
+      if ($realtime < copy_a.t_end + 5000.0) #(copy_a.t_end + 5000.0 - $realtime);
+      if (completion_of(copy_b) != null) bench_miss($sformatf("%s was dropped by its port's reset and gave a completion", copy_b.name()));
+
+      // next held copy of B released while it arrives
+      copy_a = copy_frame(make_frame(stream, seq, 128, random, 24'h00F1C1, "tentative, bad FCS"), 0);
+      copy_b = copy_frame(make_frame(stream, seq, 400, random, 24'h00F1C1, "held, released while arriving"), 1);
+      seq++;
+      corrupt(copy_a, 126, 8'h10);
+      plan_meeting(128, -2000.0, 0, start_a, start_b, byte20_b);
+      fork
+        network_b.send(copy_b, start_b);
+        begin
+          network_a.send(copy_a, start_a);
+          #(1000.0);
+          // Counters B are read before B's copy ends, because a release taken by a wait left
+          // over from the first pair counts at once, and the totals at the end would match.
+          table_read(TABLE_COUNTERS_B, stream, entry);
+          if (!network_b.busy) bench_miss($sformatf("bench: counters B read after the end of %s", copy_b.name()));
+          if (entry[31:0] != 32'h0)
+            bench_miss($sformatf("counters B entry %0d reads good %0d dropped %0d errors %0d while %s arrives, expected nothing counted",
+                                 stream, entry[15:0], entry[23:16], entry[31:24], copy_b.name()));
+        end
+      join
+      expect_completion(copy_b);
+      seen = completion_of(copy_b);
+      if (seen != null && (seen.status != STATUS_GOOD || seen.length != 400))
+        bench_miss($sformatf("%s was released and gave status %0d length %0d", copy_b.name(), seen.status, seen.length));
+      table_read(TABLE_COUNTERS_B, stream, entry);
+      if (entry[31:0] != 32'h00000001)
+        bench_miss($sformatf("counters B entry %0d reads good %0d dropped %0d errors %0d after %s, expected good 1 alone",
+                             stream, entry[15:0], entry[23:16], entry[31:24], copy_b.name()));
+    endtask
+
     // cases from the design review and the protocol models
 
     task run_review_cases();
@@ -2167,6 +2233,7 @@ package caisson_test_pkg;
       int restart_index;
       int held_number = 0;
       int reset_number = 0;
+      int stale_number = 0;
 
       watchdog_ns = 3.0e6;
       start_networks(20.0, 20.05, 3.7);
@@ -2186,6 +2253,7 @@ package caisson_test_pkg;
       table_write(TABLE_HISTORY, 37, {15'h0, 1'b1, 16'hFFFF, 32'h1});
       // stream 37's ring of 256 slots reaches into the blocks of streams 38 to 68
       configure_stream(70, schedule_entry(0));
+      configure_stream(71, schedule_entry(0));
       control_write(2'b00);
       traffic_on = 1;
 
@@ -2307,6 +2375,9 @@ package caisson_test_pkg;
       // a held copy that ended good, released or cancelled as its port's reset is taken
       held_copy_meets_reset(70, 0, reset_number);
       held_copy_meets_reset(70, 1, reset_number);
+
+      // a held copy dropped by its port's reset, then a release of B's next held copy
+      held_copy_dropped_by_reset(71, stale_number);
     endtask
   endclass
 

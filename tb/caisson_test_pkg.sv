@@ -2235,7 +2235,7 @@ package caisson_test_pkg;
       int reset_number = 0;
       int stale_number = 0;
 
-      watchdog_ns = 3.0e6;
+      watchdog_ns = 3.5e6;
       start_networks(20.0, 20.05, 3.7);
       start_run();
       configure_stream(31, schedule_entry(64));

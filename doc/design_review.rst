@@ -250,3 +250,23 @@ Five faults of release 1.4's RTL against the interface were found after its rele
      - The core is sized again from the synthesized netlist with its scan twins at 53%, which shrinks the die from 2,400 to 2,360 um.
      - own check ``check-floorplan`` (53% +- 1%; a core cut short fails it)
 
+
+Release 1.6: a held copy's count at its port's reset
+----------------------------------------------------
+
+One fault of release 1.5's RTL against the interface was found after its release. Release 1.6 mends it at its cause and is laid out in one new run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F6
+     - A held copy that ended good is released or cancelled in the cycle in which its port enters its soft reset, or up to two cycles before. The redundancy unit, the history and the DMA act on the pulse, so a released copy is sent with status 0, but ``rx_frame`` made the count in registers that the port's reset clears, and the copy was never counted in field 0 (or, cancelled, in field 1).
+     - medium
+     - The held copy's wait and count take the core reset, and the port's reset clears the wait only where no pulse comes in its first cycle.
+     - bench run ``review_cases`` (B's reset at the edge of the release or cancel and one or two edges after it; a held copy dropped by its port's reset, then the port's next held copy released while arriving)

@@ -169,6 +169,10 @@ Review cases and protocol cases
      - Stream 36 has a ring of two slots at block 0x4000. A's 300-byte frame of 64 takes slot 0. B's 65 and 66 (A lost them, B lost 64) follow from 3 us later. 65 takes slot 1, and 66 takes slot 1 again, since slot 0 still takes 64.
    * - held copy released or cancelled as it opens
      - B's 86-byte copy is held while A's 128-byte copy is tentative. The edge of B's clock that samples the last dibit of B's byte 20 comes 2 ns before or after the edge at which A's carrier end is seen, with A's end placed in the middle of a core cycle. A's copy ends good (B's copy dropped) or with a CRC error (B's copy delivered). Then A is reset by a CONTROL write whose 40th ``spi_sclk`` edge comes 11, 12 or 13 core cycles after B's byte 20, 2 us before A's end (B's copy delivered). Every copy of B that is delivered, and B's next frame alone after one that is dropped, must give its completion within 5 us of its end.
+   * - held copy released or cancelled as its port's reset is taken
+     - B's 64-byte copy is held against A's 400-byte tentative copy, 2 us behind it, and ends good. A's copy then ends with a bad FCS, which releases B's copy, or good, which cancels it. A's last word enters the clock-crossing FIFO in the middle of a core cycle, and the 40th ``spi_sclk`` edge of a CONTROL write that resets B comes half a cycle after a core edge 4, 5 or 6 cycles later, so that B's reset is taken at the edge of the release or cancel or one or two edges after it. A released copy must give a completion of status 0 and length 64 and a cancelled one none, and counters B, written 0 before each pair and read while B is still in reset, must read good 1 alone or dropped 1 alone.
+   * - held copy dropped by its port's reset
+     - A's 240-byte copy is tentative while B's 64-byte copy is held and ends good, and B's soft reset is set 10 us and cleared 5 us before A's copy ends good. B's copy must give no completion and no count. In the next pair A's 128-byte copy fails on its FCS while B's 400-byte copy is still arriving. Counters B must read 0 before B's copy ends, and good 1 alone after it, with a completion of status 0 and length 400.
 
 The protocol models' cycle-by-cycle traces and the lookup behind a port's own commit need two lookups on one port closer than line rate allows, so they stay with the unit testbench.
 
@@ -593,3 +597,29 @@ The mutants are drawn with ``test_input_leg`` kept out. Its kit mux carries the 
 
 * 23, the staging buffer wrapper's ``read_pending`` stuck at 1. The read data register then loads in every cycle, but the macro's read port holds its output between reads, and the DMA channel takes each word in the fixed cycle after its read, so no output changes.
 * 25, ``rst_n`` stuck at 1 in port B's clocked reset synchronizer. Port B's core side is then reset by its soft reset bit alone, which the chip reset sets to 1, two cycles after the rest of the core, while the units that take port B's outputs are still in reset.
+
+Release 1.6
+-----------
+
+Release 1.6 adds two cases to ``review_cases`` for the count of a held copy at its port's soft reset (Caisson-ESR design review, section Release 1.6): the held copy released or cancelled as its port's reset is taken, and the held copy dropped by its port's reset (table of review cases above). On release 1.5's RTL the first fails in all six pairs at 8.511 and 8.000 ns, with seeds 1 and 12, each on its counters B read. With the whole testbench of release 1.6 on release 1.5's RTL, ``review_cases`` at 8.511 ns and seed 12 ends with those six misses and three of the model at later completions, and the second case reads its counters as expected. The second fails on a copy of release 1.6's RTL whose port reset leaves the held copy's wait set, on the counters B read made while the port's next held copy still arrives. The reference model alone catches neither: it allows a held copy that its port's reset drops to count 0 or 1 as dropped and as an error, and on the second case the totals at the end of the run are the same, so the cases read the counters themselves. ``review_cases`` runs 2.89 ms of simulated time in place of 2.35 ms, with its watchdog at 3.5 ms. All twelve runs pass at 8.511 and 8.000 ns and in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Release 1.6
+     - Limit
+   * - RTL lines
+     - 99.16 % (1997 of 2014)
+     - 90 %
+   * - RTL branches
+     - 98.52 % (868 of 881)
+     - 90 %
+   * - mutants, all modules
+     - 26 of 30 (86.7 %, 1 proved equivalent)
+     - 85 %
+   * - mutants, control logic
+     - 16 of 20 (80 %, 1 proved equivalent)
+     - 70 %
+
+The figures are from the sign-off of the release build (runs/release_1_6.rst). The survivors are 8, 13, 23, 25, 91, 96, 102 and 107. 91 and 96 are release 1.5's 90 and 95 (``prefer_b`` of ``dma_bufptr`` inverted, ``word_valid`` of ``rmii_rx`` without reset), numbered one higher in this draw, and the reasons above stand for all eight.

@@ -393,3 +393,21 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0 (sign-off ``drc``)
      - 1,578,308
+   * - development layout of the held-count mend: ``make layout`` into an empty build folder and ``make signoff`` (runs/release_1_6.rst)
+     - 9302328
+     - GDS; every sign-off check but ``record`` passes in both grades; own checks 27 of 28, the IR check's traffic workload unread
+     - +0.297
+     - 0
+     - +0.059
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,584,596
+   * - release 1.6: the record of both grades, ``make signoff SIGNOFF_FLAGS=--release``, the hand-off views and the kit's extra rules on the same layout (runs/release_1_6.rst)
+     - 235bfb1
+     - SIGNOFF PASS with ``--release`` in ``caisson`` and ``caisson_125`` (30 checks each, nothing open); own checks 28 of 28; hand-off views pass; the kit's extra rules pass
+     - +0.297
+     - 0
+     - +0.059
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,584,596

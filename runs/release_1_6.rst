@@ -165,6 +165,8 @@ Extra rules
    kit extra rules: 576 markers of Pad.kR lie inside the 65 bond pads, in the kit's bond pad cell as drawn, and are not counted
    PASS kit extra rules: no marker over 272 rules but the 576 of the kit's bond pad cell
 
+``.ci/run`` on a clean clone of commit 609fa13, whose documents give release 1.6's figures, with an empty HOME, ended with ``8 passed, 0 failed``.
+
 What is open
 ------------
 

@@ -1288,6 +1288,21 @@ package caisson_test_pkg;
       reg_expect(REG_QUEUE, 32'hFFFF, 32'h0, "QUEUE after its highest level was cleared");
       history_read(80);
       history_read(84);
+
+      // Both schedule tables read back. Stream 82's entries differ since its change during traffic
+      // (B's is not valid), and stream 85's window fills the high word of both.
+      schedule_expect(TABLE_SCHEDULE_A, 82, schedule_entry(64));
+      schedule_expect(TABLE_SCHEDULE_B, 82, schedule_entry(64, 0));
+      schedule_expect(TABLE_SCHEDULE_A, 85, schedule_entry(0, 1, 1, 7000000, 600));
+      schedule_expect(TABLE_SCHEDULE_B, 85, schedule_entry(0, 1, 1, 7000000, 600));
+    endtask
+
+    task schedule_expect(int table_id, int stream, bit [63:0] expected);
+      bit [63:0] entry;
+      table_read(table_id, stream, entry);
+      if (entry != expected)
+        bench_miss($sformatf("schedule %s entry %0d reads %h, expected %h",
+                             table_id == TABLE_SCHEDULE_A ? "A" : "B", stream, entry, expected));
     endtask
 
     // COMPLETION_BASE or COMPLETION_SIZE, and the scoreboard told of it. Near a record, one that

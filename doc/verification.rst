@@ -118,8 +118,8 @@ Runs
      - refused frames without a completion, ``OVERFLOW_A``, status 3, padding of a record cut by a reset, every record delivered to a host that waits for ``host_valid``, ``QUEUE`` highest level
      - R1, S3, overflow
    * - ``spi_traffic``
-     - RMII pins on both networks that hold each value only from 10 ns after a rising edge of the reference clock (the PHY's latest clock-to-output) to 2 ns after the next (its least hold) and carry the inverted values in between, with a high time of 7 ns (35%). Counter reads, a counter clear, a schedule change, a new schedule entry and a buffer ring change during line-rate traffic. Then an expected length, ``rx_er``, three trailing dibits, frames of 22, 65, 66, 67 and 69 bytes into a ring of 256 slots wrapping from slot 254, runts of 0, 1 and 17 bytes, a carrier without a delimiter, saturated counters, a foreign EtherType, a foreign high byte, a 16-byte frame, an unscheduled stream, a receive window that wraps through the second, four frames against a window of ticks 400 to 600 (51.2 us to 76.8 us at 128 ns) whose first words enter the core 49, 53, 75 and 79 us after a ``pps``, on alternate networks, and a new TAG. Last, ``COMPLETION_BASE`` written from 0x8BF131F0 to 0x944A11E0, and ``COMPLETION_SIZE`` from 3 to 5 with index bits 4:3 not both 0, each with its 40th ``spi_sclk`` edge 5, 6, 7 and 8 core cycles before the bench takes the header beat of a completion of a frame with a CRC error.
-     - register reset values, unused address, a write cut short, ``COMPLETION_BASE`` bits 3:0, ``TIME`` against the model's count (section Release 1.4), ``TICK_INCREMENT`` read back after each write and after a ``pps``, the two middle frames inside the 128 ns window and the outer two outside, ``SECONDS``, ``LATENCY_A/B`` clear, ``QUEUE`` clear
+     - RMII pins on both networks that hold each value only from 10 ns after a rising edge of the reference clock (the PHY's latest clock-to-output) to 2 ns after the next (its least hold) and carry the inverted values in between, with a high time of 7 ns (35%). Counter reads, a counter clear, a schedule change, a new schedule entry and a buffer ring change during line-rate traffic. Then an expected length, ``rx_er``, three trailing dibits, frames of 22, 65, 66, 67 and 69 bytes into a ring of 256 slots wrapping from slot 254, runts of 0, 1 and 17 bytes, a carrier without a delimiter, saturated counters, a foreign EtherType, a foreign high byte, a 16-byte frame, an unscheduled stream, a receive window that wraps through the second, four frames against a window of ticks 400 to 600 (51.2 us to 76.8 us at 128 ns) whose first words enter the core 49, 53, 75 and 79 us after a ``pps``, on alternate networks, and a new TAG. Last, ``COMPLETION_BASE`` written from 0x8BF131F0 to 0x944A11E0, and ``COMPLETION_SIZE`` from 3 to 5 with index bits 4:3 not both 0, each with its 40th ``spi_sclk`` edge 5, 6, 7 and 8 core cycles before the bench takes the header beat of a completion of a frame with a CRC error. At the end, entries 82 and 85 of both schedule tables read back: entry 82 differs between A and B since its change during traffic (B's is not valid), and entry 85's window fills the high word.
+     - register reset values, unused address, a write cut short, ``COMPLETION_BASE`` bits 3:0, ``TIME`` against the model's count (section Release 1.4), ``TICK_INCREMENT`` read back after each write and after a ``pps``, the two middle frames inside the 128 ns window and the outer two outside, ``SECONDS``, ``LATENCY_A/B`` clear, ``QUEUE`` clear, each schedule entry read back as written, low and high word
      - tables and registers, the sampling edge of the RMII receivers
    * - ``mbist``
      - IDCODE with its first TCK edge at the third after ``trst_n`` rises, scans through Pause-DR, Pause-IR and Exit2, scans with no bit shifted, BYPASS, an unused instruction, five TMS-high cycles, an MBIST start refused with port A running, an Update-DR with nothing shifted, starts on table 6 and 7, then MBIST starts swept in 4 ns steps against a CONTROL write of 0 until one is taken, a CONTROL write during the run, ``trst_n`` pulsed during the run with IDCODE after it. Then a run with a stuck cell in staging buffer B (bit 13 of word 0x16D reads 1 on either port), starts against a history write (``TABLE_CONTROL``) at the offset where the CONTROL sweep's start was first taken and at the five offsets before it, a history read during a run, then tables reloaded and traffic, and last a good frame on A kept by a soft reset of both ports with the host stalled and an MBIST start during its wait
@@ -623,3 +623,5 @@ Release 1.6 adds two cases to ``review_cases`` for the count of a held copy at i
      - 70 %
 
 The figures are from the sign-off of the release build (runs/release_1_6.rst). The survivors are 8, 13, 23, 25, 91, 96, 102 and 107. 91 and 96 are release 1.5's 90 and 95 (``prefer_b`` of ``dma_bufptr`` inverted, ``word_valid`` of ``rmii_rx`` without reset), numbered one higher in this draw, and the reasons above stand for all eight.
+
+``spi_traffic`` reads entries 82 and 85 of schedule A and schedule B back at its end through ``TABLE_CONTROL`` and checks each against the entry written, beside the reference model's check of every table read (table of runs above). It is the only run that reads a schedule table. On a copy of the RTL whose ``config_regs`` selects schedule A's read data for table 1 in place of table 0, so that table 0 reads counters B and table 1 reads schedule A, the run fails at 8.511 ns with seed 1 on six misses: schedule A entries 82 and 85 both read 0x00000000000B0001, the word held at the read port of counters B, which the access does not read, and schedule B entry 82 reads schedule A's 0x0000000000000840. On the RTL all twelve runs pass at 8.511 ns with seed 1 and at 8.000 ns with seed 12, and ``spi_traffic`` passes in the four-state simulator at both periods. The mutants of the sign-off are drawn from the RTL and do not change with the bench, so the figures above are those of the release build.

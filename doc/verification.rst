@@ -624,4 +624,4 @@ Release 1.6 adds two cases to ``review_cases`` for the count of a held copy at i
 
 The figures are from the sign-off of the release build (runs/release_1_6.rst). The survivors are 8, 13, 23, 25, 91, 96, 102 and 107. 91 and 96 are release 1.5's 90 and 95 (``prefer_b`` of ``dma_bufptr`` inverted, ``word_valid`` of ``rmii_rx`` without reset), numbered one higher in this draw, and the reasons above stand for all eight.
 
-``spi_traffic`` reads entries 82 and 85 of schedule A and schedule B back at its end through ``TABLE_CONTROL`` and checks each against the entry written, beside the reference model's check of every table read (table of runs above). It is the only run that reads a schedule table. On a copy of the RTL whose ``config_regs`` selects schedule A's read data for table 1 in place of table 0, so that table 0 reads counters B and table 1 reads schedule A, the run fails at 8.511 ns with seed 1 on six misses: schedule A entries 82 and 85 both read 0x00000000000B0001, the word held at the read port of counters B, which the access does not read, and schedule B entry 82 reads schedule A's 0x0000000000000840. On the RTL all twelve runs pass at 8.511 ns with seed 1 and at 8.000 ns with seed 12, and ``spi_traffic`` passes in the four-state simulator at both periods. The mutants of the sign-off are drawn from the RTL and do not change with the bench, so the figures above are those of the release build.
+``spi_traffic`` reads entries 82 and 85 of schedule A and schedule B back at its end through ``TABLE_CONTROL`` and checks each against the entry written, beside the reference model's check of every table read (table of runs above). It is the only run that reads a schedule table. On a copy of the RTL whose ``config_regs`` selects schedule A's read data for table 1 in place of table 0, so that table 0 reads counters B and table 1 reads schedule A, the run fails at 8.511 ns with seed 1 on six misses: schedule A entries 82 and 85 both read 0x00000000000B0001, the word held at the read port of counters B, which the access does not read, and schedule B entry 82 reads schedule A's 0x0000000000000840. On the RTL all twelve runs pass at 8.511 ns with seed 1 and at 8.000 ns with seed 12, and ``spi_traffic`` passes in the four-state simulator at both periods. The sign-off's bench, coverage and mutants on the tree with this read-back (``make signoff-ci`` at commit 09693ae) gave the figures and the eight survivors above.

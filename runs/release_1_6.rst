@@ -167,12 +167,45 @@ Extra rules
 
 ``.ci/run`` on a clean clone of commit 609fa13, whose documents give release 1.6's figures, with an empty HOME, ended with ``8 passed, 0 failed``.
 
+Rebuilt from a clean clone
+--------------------------
+
+After release 1.6, ``spi_traffic`` gained a read-back of both schedule tables (Caisson-ESR verification, section Release 1.6); the RTL, constraints and flow are those of release 1.6. A clean clone of commit b5adb15, with ``build/`` linked to an empty folder, ran these commands on a 15-core machine:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release                layout from the sources, own checks beside both sign-offs: 164 min 48 s
+   make handoff check-handoff check-handoff-bad        9 min 48 s
+   make check-kit-extra-rules GDS=build/final/caisson_chip.gds DEF=build/final/caisson_chip.def CHECKS_DIR=build/checks_extra
+   make picture-final
+
+The sign-off ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS caisson: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: bench_frame_cycles=790 bench_accept_latency_cycles=8 synth_cells=25505 die_area_um2=5.5696e+06
+     core_area_um2=2.6798e+06 cell_area_um2=8.5529e+05 wire_length_um=2.7587e+06 power_mw=22.497 period_ns=8.511
+     setup_slack_ns=0.80781 hold_slack_ns=0.058712 timed_endpoints=1.0634e+05 exceptions=29 excepted_endpoints=927
+     max_delays_ns=58.511 multicycles=3
+
+   SIGNOFF PASS caisson_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The synthesized cells, areas, wire length, power, slacks, coverage (99.16% and 98.52%), mutants (26 of 30 and 16 of 20, survivors 8, 13, 23, 25, 91, 96, 102 and 107) and the sign-off's IR drop (0.15% and 0.16%) are those of the release build, and ``record`` passed against runs/signoff.csv unchanged. The own checks passed 28 of 28 with the release build's figures: chains of 1,027 to 1,028 flops with 28 latches, capture of 8,089 bits at slow and fast SDF, clock insertion 1.776 to 2.170 ns with skew 0.395 ns, hold buffers 3.91% (4,304 cells), static IR 0.44% and 0.34%, power 21.10 and 20.00 mW (``caisson``) and 22.00 and 21.00 mW (``caisson_125``), reset assertion slow setup +0.711 ns. The picture of the final layout equals runs/layout_1_6.png pixel for pixel.
+
+``make check-handoff`` passed every view, and ``make check-handoff-bad`` failed as it must. The manifest's checksums equal those of runs/handoff_1_6.rst for every view but the GDS, of the same size, and the three SPEF files, one byte shorter, whose headers carry the date they were written.
+
+The bench's twelve runs took 125 s and 129 s of processor time in the two sign-offs, against 66 s and 68 s in the release build. The machine of this rebuild runs the bench more slowly: release 1.6's own bench, run here, took 21.3 s for ``spi_traffic`` and 35.5 s for ``review_cases``, 56.8 s for those two runs alone, and the read-back adds 66 us of simulated time to ``spi_traffic`` (2.09 ms in place of 2.03 ms, 24.0 s here). The check notes, as before, that over 40 s makes gatesim and mutants slow. Both passed.
+
+``make check-kit-extra-rules`` on the rebuilt GDS ran from 18:47 to 21:20, 153 min, on three threads beside the other runs, and had not finished when it was stopped so that the work could land; it gave no verdict and counts as not run. The kit's extra rules passed on the release build's GDS (section Extra rules), whose layout figures this build repeats; the rebuilt GDS itself was judged by the sign-off's ``drc`` and ``lvs``, which passed.
+
+``.ci/run`` on a clean clone of commit 919ff48, with an empty HOME, ended with ``8 passed, 0 failed`` in 19 min 43 s.
+
 What is open
 ------------
 
 Nothing of the two sign-offs. Outside them:
 
-* The release build ran in the project's checkout into an empty build folder, not from a clean clone.
 * ``test_input_leg`` is kept out of the mutants, as in release 1.5. The survivors of the draw are 8, 13, 23 and 25 over all modules and 91, 96, 102 and 107 in control logic. 91 (``prefer_b`` of ``dma_bufptr`` inverted) and 96 (``word_valid`` of ``rmii_rx`` without reset) are release 1.5's 90 and 95, numbered one higher in this draw of the changed RTL; the reasons for all eight stand (Caisson-ESR verification, sections Coverage and mutants and Release 1.5).
 * The timer leaves the clear arcs of the clocked reset out, so the sign-off does not time the reset's assertion into the macros; ``check-reset-assert`` does, on this layout.
 * ``ID`` and IDCODE keep release 1.4's values, so software cannot tell releases 1.4, 1.5 and 1.6 apart.

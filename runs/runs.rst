@@ -411,3 +411,12 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0 (sign-off ``drc``)
      - 1,584,596
+   * - release 1.6 again from a clean clone, with the schedule read-back in the bench: ``make signoff SIGNOFF_FLAGS=--release``, the hand-off views and the kit's extra rules (runs/release_1_6.rst, section Rebuilt from a clean clone)
+     - b5adb15
+     - the same figures and picture as release 1.6; SIGNOFF PASS with ``--release`` in ``caisson`` and ``caisson_125`` (30 checks each, nothing open); own checks 28 of 28; hand-off views pass; the kit's extra rules stopped unfinished after 153 min, no verdict
+     - +0.297
+     - 0
+     - +0.059
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,584,596

@@ -8,7 +8,7 @@ The picture is the routed chip of release 1.6: the bond pads and the pad ring, t
 
 ## Targets
 
-Release 1.6, from the build in an empty build folder whose layout was made at commit `9302328` and signed off at commit `235bfb1` (runs/release_1_6.rst), in the configurations `caisson` and `caisson_125`:
+Release 1.6, from the build in an empty build folder whose layout was made at commit `9302328` and signed off at commit `235bfb1`, and rebuilt with the same figures from a clean clone of commit `b5adb15` (runs/release_1_6.rst), in the configurations `caisson` and `caisson_125`:
 
 | Target | Limit | 117.5 MHz (`caisson`) | 125 MHz (`caisson_125`) | Run |
 |---|---|---|---|---|
@@ -42,9 +42,11 @@ The own checks' figures come from `make signoff`'s own checks in the same build.
 
 **Release 1.6 is the current release.** `caisson` (117.5 MHz) and `caisson_125` (125 MHz) are **signed off**: SIGNOFF PASS with `--release`, 30 checks each and nothing open, from `make signoff SIGNOFF_FLAGS=--release` run to its end at commit `235bfb1` on the layout built into an empty build folder at commit `9302328`, with its 28 own checks passed beside it. It mends one fault of release 1.5 against the interface: a held copy that ended good and was released or cancelled in the cycle in which its port entered its soft reset, or up to two cycles before, went out with status 0 (or was dropped) but was never counted, because `rx_frame` kept its count in registers that the port's reset cleared. Those registers now take the core reset, and the port's reset clears the held copy's wait only where no release or cancel comes in its first cycle. Two cases in the testbench's `review_cases` run test it; the first fails on release 1.5's RTL in all six of its pairs, and the second fails on a copy of the RTL whose port reset leaves the wait set (runs/release_1_6.rst). The layout is new, from the same scripts, and the die is again 2,360 um square. `ID` and IDCODE keep release 1.4's values, so software cannot tell releases 1.4, 1.5 and 1.6 apart. The hand-off views of both grades (runs/handoff_1_6.rst) pass their check, and the kit's extra rules pass on the final GDS. The pending list is empty.
 
+The testbench's `spi_traffic` run reads both schedule tables back and checks each entry against the one written; no run read a schedule table before. It fails on a copy of the RTL whose `config_regs` reads counters B for table 0 and schedule A for table 1 (doc/verification.rst, section Release 1.6). With that bench, a clean clone of commit `b5adb15`, with `build/` linked to an empty folder, ran `make signoff SIGNOFF_FLAGS=--release` to its end: the same layout and figures as the release build, SIGNOFF PASS with `--release` in both configurations, 30 checks each, and 28 of 28 own checks. The hand-off views pass their check there. The kit's extra rules did not finish on the rebuilt GDS: the run was stopped after 153 min without a verdict, so they stand as passed on the release build's GDS alone (runs/release_1_6.rst, section Rebuilt from a clean clone).
+
 The own IR check failed once on this layout, because the timer's VCD reader misread the identifier of a real variable of the SRAM models; it now reads the dump without real variables (`checks/vcd_bits.py`), and passes. The window's power rose by 0.70 mW against release 1.5, all in the clock tree, which has 121 buffers more on this placement; it stays far inside the 37.5 mW goal.
 
-What is open lies outside the sign-off's checks. The release was built in the project's checkout into an empty build folder, not from a clean clone. The sign-off's mutants keep `test_input_leg` out of the draw: its kit mux carries the same pin on both data inputs, so no input can make a change of its select visible. The survivors of the draw are 8, 13, 23 and 25 over all modules and 91, 96, 102 and 107 in control logic (91 and 96 are release 1.5's 90 and 95, numbered one higher in this draw); 8 and 107 are caught by the control unit's testbench, and 13, 23 and 25 change no output that the runs can reach (doc/verification.rst, sections Release 1.5 and Release 1.6). The reference model allows a held copy that its port's reset drops to count as dropped or as an error, where the interface allows neither, so the new cases read the counters themselves. A fall of `rst_n` shorter than two core cycles is outside the interface, and the timer leaves the clear arcs of the clocked reset out, which the own check `check-reset-assert` times instead. The open items of release 1.3 stand: no ATPG patterns, the tag register left ungated, the kit antenna deck's leniency on the pads' inputs (runs/release_1_3.rst). The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster; the router's own extraction reads port paths up to 2.2 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
+What is open lies outside the sign-off's checks. The sign-off's mutants keep `test_input_leg` out of the draw: its kit mux carries the same pin on both data inputs, so no input can make a change of its select visible. The survivors of the draw are 8, 13, 23 and 25 over all modules and 91, 96, 102 and 107 in control logic (91 and 96 are release 1.5's 90 and 95, numbered one higher in this draw); 8 and 107 are caught by the control unit's testbench, and 13, 23 and 25 change no output that the runs can reach (doc/verification.rst, sections Release 1.5 and Release 1.6). The reference model allows a held copy that its port's reset drops to count as dropped or as an error, where the interface allows neither, so the new cases read the counters themselves. A fall of `rst_n` shorter than two core cycles is outside the interface, and the timer leaves the clear arcs of the clocked reset out, which the own check `check-reset-assert` times instead. The open items of release 1.3 stand: no ATPG patterns, the tag register left ungated, the kit antenna deck's leniency on the pads' inputs (runs/release_1_3.rst). The flow closes timing with the kit's own Liberty files (revision 0.1.4), while the sign-off command reads the flow platform's copies (revision 0.1.3), which are slightly faster; the router's own extraction reads port paths up to 2.2 ns worse than the sign-off does (tools/README.rst). Neither affects the verdict.
 
 ### Earlier releases
 

@@ -218,7 +218,7 @@ Every transfer is a record: one header beat, two address beats and 1 to 16 data 
 
 Frame data goes out in chunks of up to 8 words (16 beats) as it arrives. The first chunk of a frame starts at byte 0 of its buffer (the destination address). Each 32-bit word is sent low half first. The last word of a frame is sent whole, and bytes beyond the frame's length are 0. Before the first chunk of a frame, the DMA takes the stream's next buffer from the buffer-pointer table and advances the table's next-slot field. Where the frame that the other port's DMA channel is still sending holds that buffer, the DMA takes the slot after it instead, and the next-slot field then points past the slot taken. No two frames in flight therefore share a buffer while the ring has two slots or more.
 
-After the last chunk of a frame, a completion record of 8 data beats is written to ``COMPLETION_BASE + 16 * index``. The index counts every completion record from 0 after ``rst_n``, and the address and beat 7 use its low ``COMPLETION_SIZE`` bits. Each record takes one copy of ``COMPLETION_BASE`` and ``COMPLETION_SIZE`` when the DMA starts it, and its address and the index in beat 7 both come from that copy. A write to either register that lands later applies from the next record. The host must consume completions fast enough, because the chip does not read back a host index.
+After the last chunk of a frame, a completion record of 8 data beats is written to ``COMPLETION_BASE + 16 * index``. The index counts every completion record from 0 after ``rst_n``, and the address and beat 7 use its low ``COMPLETION_SIZE`` bits. Each record takes one copy of ``COMPLETION_BASE`` and ``COMPLETION_SIZE`` when the DMA starts it, and its address and the index in beat 7 both come from that copy. The DMA starts a completion record as soon as its entry is the oldest in the completion queue and the previous completion record has been handed on, so its header can still wait behind one data record of each port before it shows on the pins. A write to either register that lands later applies from the next record. The host must consume completions fast enough, because the chip does not read back a host index.
 
 .. list-table:: Completion record data beats
    :header-rows: 1

@@ -2235,6 +2235,127 @@ package caisson_test_pkg;
                              stream, entry[15:0], entry[23:16], entry[31:24], copy_b.name()));
     endtask
 
+    // Plans a copy on each network so that A's last word enters its clock-crossing FIFO in the
+    // middle of a core cycle, three reference edges after its carrier end, and B's last word enters
+    // its own within half a nanosecond of cycles_after core cycles later. Both words are then taken
+    // in known cycles. A's start moves on one edge at a time until both fit, which takes a few
+    // hundred edges at most with B's clock 0.25% slow. The starts returned are a nanosecond ahead
+    // of the planned edges, and word_a is the edge at which A's last word is written.
+    task plan_ends(int length_a, int length_b, int cycles_after, output realtime start_a, output realtime start_b,
+                   output realtime word_a);
+      realtime period_a = network_a.period();
+      realtime period_b = network_b.period();
+      realtime word_after_a = (32 + 4 * length_a + 2 + 3) * period_a;
+      realtime word_after_b = (32 + 4 * length_b + 2 + 3) * period_b;
+      realtime core_edge;
+      realtime core;
+      realtime edge_a;
+      realtime edge_b;
+      realtime word_b;
+      realtime tolerances[2];
+      bit found = 0;
+      wait (!network_a.busy && !network_b.busy);
+      core_grid(core_edge, core);
+      tolerances = '{1.0, core / 4};
+      @(posedge network_a.pins.ref_clk);
+      edge_a = $realtime;
+      @(posedge network_b.pins.ref_clk);
+      edge_b = $realtime;
+      foreach (tolerances[t]) begin
+        if (found) break;
+        start_a = edge_a + $ceil(((network_a.line_free > $realtime ? network_a.line_free : $realtime) - edge_a) / period_a + 1) * period_a;
+        for (int step = 0; step < 2000 && !found; step++) begin
+          word_a = start_a + word_after_a;
+          word_b = word_a + cycles_after * core;
+          start_b = edge_b + $floor((word_b - word_after_b - edge_b) / period_b + 0.5) * period_b;
+          found = mid_cycle(word_a, core_edge, core, tolerances[t]) && start_b + word_after_b - word_b <= 0.5 &&
+                  word_b - start_b - word_after_b <= 0.5 && start_b > network_b.line_free && start_b > $realtime + period_b;
+          if (!found) start_a += period_a;
+        end
+      end
+      if (!found) bench_miss($sformatf("bench: no start of A within 2000 edges puts B's last word %0d cycles after A's", cycles_after));
+      start_a -= 1.0;
+      start_b -= 1.0;
+    endtask
+
+    // whether the history record read holds number n
+    function bit history_holds(bit [63:0] entry, int n);
+      bit [15:0] behind = entry[47:32] - 16'(n);
+      return entry[48] && behind < 16'd32 && entry[behind[4:0]];
+    endfunction
+
+    // A held copy whose end meets the first cycle of its own port's soft reset. A's 400-byte copy
+    // is tentative, B's 64-byte copy is held, and A's copy ends with a bad FCS, which releases B's,
+    // or good (good_a), which cancels it. B's reset is taken at the edge of that pulse, and B's last
+    // word is taken so that B's copy ends good in the cycle before that edge (end_at 0), one cycle
+    // earlier (-1) or one cycle later (1). Released, B's copy must count good in counters B exactly
+    // where it goes out with status 0, and the history must hold its number exactly then too.
+    // Cancelled, it must not go out, the history holds A's copy, and B's copy counts as dropped
+    // only where its end was taken before the reset (end_at -1).
+    task held_end_meets_reset(int stream, bit good_a, int end_at, inout int seq);
+      // On the RTL the release comes 10 cycles after the cycle in which A's last word enters the
+      // clock-crossing FIFO, and B's reset 6 cycles after the cycle of the CONTROL write's 40th
+      // spi_sclk edge, placed 4 cycles after A's last word. B's copy ends good in the cycle before
+      // the release where its last word enters B's FIFO 2 cycles after A's.
+      int write_after_word = 4;
+      string label = $sformatf("B held, its end %0d cycles from its reset's first, then a %0s", end_at - 1,
+                               good_a ? "cancel" : "release");
+      tt_frame copy_a = copy_frame(make_frame(stream, seq, 400, random, 24'h00F1C1, label), 0);
+      tt_frame copy_b = copy_frame(make_frame(stream, seq, 64, random, 24'h00F1C1, label), 1);
+      int number = seq;
+      realtime start_a;
+      realtime start_b;
+      realtime word_a;
+      realtime core_edge;
+      realtime core;
+      longint write_cycle;
+      bit [63:0] counters;
+      bit [63:0] history;
+      completion_seen seen;
+      bit sent;
+      seq++;
+      if (!good_a) corrupt(copy_a, 398, 8'h10);
+      table_write(TABLE_COUNTERS_B, stream, 64'h0);
+      plan_ends(400, 64, 2 + end_at, start_a, start_b, word_a);
+      fork
+        network_a.send(copy_a, start_a);
+        network_b.send(copy_b, start_b);
+        begin
+          core_grid(core_edge, core);
+          write_cycle = core_edges - 1 + longint'($floor((word_a - core_edge) / core)) + write_after_word;
+          spi_align(last_edge(), write_cycle);
+          control_write(2'b10);
+          if (spi.last_edge_cycle != write_cycle)
+            bench_miss($sformatf("bench: CONTROL write's last edge in cycle %0d, planned for %0d", spi.last_edge_cycle, write_cycle));
+        end
+      join
+      if ($realtime < copy_a.t_end + 5000.0) #(copy_a.t_end + 5000.0 - $realtime);
+      control_write(2'b00);
+      table_read(TABLE_COUNTERS_B, stream, counters);
+      table_read(TABLE_HISTORY, stream, history);
+      seen = completion_of(copy_b);
+      if (good_a) begin
+        if (seen != null) bench_miss($sformatf("%s was cancelled and gave a completion", copy_b.name()));
+        if (counters[31:0] != {8'h0, 7'h0, end_at < 0, 16'h0})
+          bench_miss($sformatf("counters B entry %0d reads good %0d dropped %0d errors %0d after %s, expected %s",
+                               stream, counters[15:0], counters[23:16], counters[31:24], copy_b.name(),
+                               end_at < 0 ? "dropped 1 alone" : "nothing counted"));
+        if (!history_holds(history, number))
+          bench_miss($sformatf("history of stream %0d (top %0d, bitmap %h) lacks number %0d of %s",
+                               stream, history[47:32], history[31:0], number, copy_a.name()));
+        return;
+      end
+      if (seen != null && (seen.status != STATUS_GOOD || seen.length != 64))
+        bench_miss($sformatf("%s gave status %0d length %0d", copy_b.name(), seen.status, seen.length));
+      sent = seen != null && seen.status == STATUS_GOOD;
+      if (counters[31:0] != {31'h0, sent})
+        bench_miss($sformatf("counters B entry %0d reads good %0d dropped %0d errors %0d after %s, with %0d completion of status 0",
+                             stream, counters[15:0], counters[23:16], counters[31:24], copy_b.name(), sent));
+      if (history_holds(history, number) != sent)
+        bench_miss($sformatf("history of stream %0d (top %0d, bitmap %h) %s number %0d, with %0d completion of %s of status 0",
+                             stream, history[47:32], history[31:0], sent ? "lacks" : "holds", number, sent, copy_b.name()));
+    endtask
+
     // cases from the design review and the protocol models
 
     task run_review_cases();
@@ -2250,7 +2371,7 @@ package caisson_test_pkg;
       int reset_number = 0;
       int stale_number = 0;
 
-      watchdog_ns = 3.5e6;
+      watchdog_ns = 4.0e6;
       start_networks(20.0, 20.05, 3.7);
       start_run();
       configure_stream(31, schedule_entry(64));
@@ -2393,6 +2514,11 @@ package caisson_test_pkg;
 
       // a held copy dropped by its port's reset, then a release of B's next held copy
       held_copy_dropped_by_reset(71, stale_number);
+
+      // a held copy whose end meets the first cycle of its port's reset, with the release or
+      // cancel there
+      for (int end_at = -1; end_at <= 1; end_at++) held_end_meets_reset(70, 0, end_at, reset_number);
+      for (int end_at = -1; end_at <= 1; end_at++) held_end_meets_reset(70, 1, end_at, reset_number);
     endtask
   endclass
 

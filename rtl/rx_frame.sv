@@ -108,7 +108,11 @@ module rx_frame (
   // to the counters. These registers take the core reset, because the redundancy unit, the DMA
   // and the history act on a release or cancel in the cycle it comes, also where that is the
   // first cycle of this port's reset, and the count follows one to three cycles later.
+  // held_closed is set once the copy's close and end have been out for a cycle: only then have
+  // the DMA channel and the redundancy unit taken its end, which the port's reset clears from
+  // those outputs where it asserts at the edge that registers them.
   logic        held_waiting;
+  logic        held_closed;
   logic [7:0]  held_stream;
   logic        held_event;
   logic [1:0]  held_event_field;
@@ -138,6 +142,7 @@ module rx_frame (
   logic [8:0]  idle_count_next;
   logic [8:0]  write_address_next;
   logic        held_waiting_next;
+  logic        held_closed_next;
   logic        held_event_next;
   logic [1:0]  held_event_field_next;
   logic        frame_count_valid;
@@ -176,6 +181,7 @@ module rx_frame (
   logic        class_pass;
   logic        decision_event;
   logic        held_now;
+  logic        held_taken;
   logic        crc_result_valid;
   logic        crc_result_good;
   logic        write_request;
@@ -297,6 +303,7 @@ module rx_frame (
     finish      = 1'b0;
     good        = 1'b0;
     held_now    = 1'b0;
+    held_taken  = 1'b0;
     held_start  = 1'b0;
     event_valid = 1'b0;
     event_field = FIELD_GOOD;
@@ -461,23 +468,28 @@ module rx_frame (
       end
     end
 
-    // held copy that ended good, counted at its release or cancel
-    if (held_waiting && held_release) begin
+    // Held copy that ended good, counted at its release or cancel. In the first cycle of the
+    // port's reset a pulse counts only where the copy's end was taken before the reset, and the
+    // reset drops a held copy whose pulse has not come by then.
+    held_taken = held_waiting && (rst_n || held_closed);
+
+    if (held_taken && held_release) begin
       held_waiting_next     = 1'b0;
       held_event_next       = 1'b1;
       held_event_field_next = FIELD_GOOD;
-    end else if (held_waiting && held_cancel) begin
+    end else if (held_taken && held_cancel) begin
       held_waiting_next     = 1'b0;
       held_event_next       = 1'b1;
       held_event_field_next = FIELD_DROPPED;
     end else if (!rst_n) begin
-      // the port's reset drops a held copy whose pulse has not come by its first cycle
       held_waiting_next     = 1'b0;
     end
 
     if (held_start) begin
       held_waiting_next = 1'b1;
     end
+
+    held_closed_next = held_waiting_next && !held_start;
 
     // one counter event a cycle, the held copy's waits
     if (event_valid) begin
@@ -576,6 +588,7 @@ module rx_frame (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       held_waiting     <= 1'b0;
+      held_closed      <= 1'b0;
       held_event       <= 1'b0;
       held_event_field <= FIELD_GOOD;
       held_count_valid <= 1'b0;
@@ -583,6 +596,7 @@ module rx_frame (
       count_field      <= FIELD_GOOD;
     end else begin
       held_waiting     <= held_waiting_next;
+      held_closed      <= held_closed_next;
       held_event       <= held_event_next;
       held_event_field <= held_event_field_next;
       held_count_valid <= held_count_valid_next;

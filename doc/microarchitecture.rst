@@ -90,7 +90,7 @@ On accept or hold, ``rx_frame`` opens the frame to the DMA in the next cycle (``
 
 Each tagged frame gives exactly one ``count_valid`` event on its port once its outcome is known, unless its port's reset cuts it, or cancels it as a held copy, before then: field 0 when its copy is committed, field 1 when it is dropped as duplicate or late (including a held copy cancelled because the other copy committed), field 2 for every error (unscheduled, window, CRC, length, error flag, too long, timeout, overflow, a held copy that ended bad). ``untagged`` pulses for each frame dropped without the tag.
 
-A held copy that ended good is counted from the release or cancel one to three cycles after the pulse, later where the port's own frame events take those cycles. The pulse can come in the first cycle of the port's reset, and the redundancy unit, the history and the DMA act on it there. ``rx_frame`` therefore keeps the held copy's wait, its count event, stream and field, and the stream and field of its counter output on the core reset (its port ``core_rst_n``), so that a count already on its way reaches the counters. The port's reset clears the wait where no pulse comes in that first cycle, and the counter output's valid bit for the frame's own events keeps the port's reset, like the frame.
+A held copy that ended good is counted from the release or cancel one to three cycles after the pulse, later where the port's own frame events take those cycles. The pulse can come in the first cycle of the port's reset, and the redundancy unit, the history and the DMA act on it there where they took the copy's end before the reset. ``rx_frame`` therefore keeps the held copy's wait, its count event, stream and field, and the stream and field of its counter output on the core reset (its port ``core_rst_n``), so that a count already on its way reaches the counters. The copy's ``frame_close`` and ``end_valid`` keep the port's reset: where it asserts at the edge that registers them, it clears them at once, neither the DMA channel nor the redundancy unit sees the copy end, and the copy is cut like a frame still arriving. A register beside the wait, also on the core reset, is set once those outputs have been out for a cycle, and a pulse in the first cycle of the port's reset counts only where it is set. The port's reset clears the wait at the end of that first cycle, and the counter output's valid bit for the frame's own events keeps the port's reset, like the frame.
 
 DMA and host port
 -----------------

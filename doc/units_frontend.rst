@@ -124,7 +124,7 @@ A frame is good when the residue of the CRC over all its bytes is right, the err
 Special cases
 ~~~~~~~~~~~~~
 
-Port reset. The DMA channel keeps the frames that ended good before a port reset in the staging buffer. In the first cycle after its reset ``rx_frame`` therefore loads its write address from ``stage_read_pointer``, which the channel points behind those frames during the reset. A release or cancel of a held copy that ended good can come in the first cycle of the reset, and the DMA channel and the history act on it there. The held copy's wait and its counter event, with the stream and field of the counter output, are therefore reset by ``core_rst_n``, and the port's reset clears the wait only where no pulse comes in that cycle. The count then reaches the counters one to three cycles later as usual.
+Port reset. The DMA channel keeps the frames that ended good before a port reset in the staging buffer. In the first cycle after its reset ``rx_frame`` therefore loads its write address from ``stage_read_pointer``, which the channel points behind those frames during the reset. A release or cancel of a held copy that ended good can come in the first cycle of the reset, and the DMA channel and the history act on it there where they took the copy's end before the reset. The held copy's wait and its counter event, with the stream and field of the counter output, are therefore reset by ``core_rst_n``. ``held_closed``, also on ``core_rst_n``, is set from the cycle after the one in which the copy's ``frame_close`` and ``end_valid`` went out while the wait stays set. Those outputs keep the port's reset, so where the reset asserts at the edge that registers them they never reach the DMA channel or the redundancy unit, and ``held_closed`` is still clear in the reset's first cycle. A pulse in that cycle counts only with ``held_closed`` set, and the port's reset clears the wait at the end of the cycle. The count then reaches the counters one to three cycles later as usual.
 
 Overflow. A word is written only when the address after it differs from ``stage_read_pointer``, so one word of the ring is always free. A frame that has been opened and finds the buffer full is closed at once with status 3 and the bytes written so far, and the rest of it is discarded. A frame that finds the buffer full before its decision, or whose decision comes while ``descriptor_full`` is high, is never opened. It is rewound, and on accept or hold ``end_valid`` follows with ``end_good`` low. Both cases pulse ``overflow`` and count field 2. A frame that is dropped for another reason is not counted as an overflow.
 

@@ -270,3 +270,23 @@ One fault of release 1.5's RTL against the interface was found after its release
      - medium
      - The held copy's wait and count take the core reset, and the port's reset clears the wait only where no pulse comes in its first cycle.
      - bench run ``review_cases`` (B's reset at the edge of the release or cancel and one or two edges after it; a held copy dropped by its port's reset, then the port's next held copy released while arriving)
+
+Release 1.7: a held copy whose end meets its port's reset
+---------------------------------------------------------
+
+One fault of release 1.6's RTL against the interface was found after its release. Release 1.7 mends it at its cause and is laid out in one new run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F7
+     - A held copy ends good in the cycle before the edge at which its port enters its soft reset, and the other port's tentative copy fails or commits so that the release or cancel comes in the reset's first cycle. The port's reset clears the copy's ``frame_close`` and ``end_valid`` at that edge, so neither the DMA channel nor the redundancy unit sees the end and the copy is neither committed nor sent, but ``rx_frame``'s wait, on the core reset, takes the pulse and counts the copy in field 0 (or, cancelled, in field 1).
+     - medium
+     - A register beside the wait, on the core reset, is set once the copy's close and end have been out for a cycle, and a pulse in the first cycle of the port's reset counts only where it is set.
+     - bench run ``review_cases`` (B's copy ends good in the cycle before its reset's edge, one cycle earlier or one cycle later, and is released or cancelled in the reset's first cycle)

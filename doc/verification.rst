@@ -171,6 +171,8 @@ Review cases and protocol cases
      - B's 86-byte copy is held while A's 128-byte copy is tentative. The edge of B's clock that samples the last dibit of B's byte 20 comes 2 ns before or after the edge at which A's carrier end is seen, with A's end placed in the middle of a core cycle. A's copy ends good (B's copy dropped) or with a CRC error (B's copy delivered). Then A is reset by a CONTROL write whose 40th ``spi_sclk`` edge comes 11, 12 or 13 core cycles after B's byte 20, 2 us before A's end (B's copy delivered). Every copy of B that is delivered, and B's next frame alone after one that is dropped, must give its completion within 5 us of its end.
    * - held copy released or cancelled as its port's reset is taken
      - B's 64-byte copy is held against A's 400-byte tentative copy, 2 us behind it, and ends good. A's copy then ends with a bad FCS, which releases B's copy, or good, which cancels it. A's last word enters the clock-crossing FIFO in the middle of a core cycle, and the 40th ``spi_sclk`` edge of a CONTROL write that resets B comes half a cycle after a core edge 4, 5 or 6 cycles later, so that B's reset is taken at the edge of the release or cancel or one or two edges after it. A released copy must give a completion of status 0 and length 64 and a cancelled one none, and counters B, written 0 before each pair and read while B is still in reset, must read good 1 alone or dropped 1 alone.
+   * - held copy whose end meets its port's reset
+     - B's 64-byte copy is held against A's 400-byte tentative copy and ends about 17 ns after it. A's copy ends with a bad FCS, which releases B's copy, or good, which cancels it. A's last word enters the clock-crossing FIFO in the middle of a core cycle, B's last word enters its own within 0.5 ns of 1, 2 or 3 core cycles later, and the 40th ``spi_sclk`` edge of a CONTROL write that resets B comes half a cycle after a core edge 4 cycles after A's last word, so that B's reset is taken at the edge that starts the pulse's cycle and B's copy ends good in the cycle before that edge, one cycle earlier, or one cycle later (the reset's first cycle). Counters B are written 0 before each pair and read 5 us after A's end, after B's reset is cleared, with the history of the stream. Released, B's copy must count good 1 exactly where it gave a completion of status 0 and length 64, with no other count and no other completion, and the history must hold its number exactly then. Cancelled, it must give no completion, the history must hold the number, and counters B must read dropped 1 alone where B's copy ended one cycle earlier, and nothing otherwise.
    * - held copy dropped by its port's reset
      - A's 240-byte copy is tentative while B's 64-byte copy is held and ends good, and B's soft reset is set 10 us and cleared 5 us before A's copy ends good. B's copy must give no completion and no count. In the next pair A's 128-byte copy fails on its FCS while B's 400-byte copy is still arriving. Counters B must read 0 before B's copy ends, and good 1 alone after it, with a completion of status 0 and length 400.
 

@@ -1,4 +1,4 @@
-set start_db $::env(BUILD)/drt/caisson_chip.odb
+set start_db $::env(BUILD)/eco/caisson_chip.odb
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/clock.tcl

@@ -16,7 +16,7 @@ PLACE_INPUTS = $(FLOORPLAN_DIR)/caisson_chip.odb $(SDC_FILES) $(FLOW_COMMON) flo
 REPORT_INPUTS = $(PLACE_DIR)/caisson_chip.odb $(SDC_FILES) $(FLOW_COMMON) flow/report.tcl
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-bad pnr-force
-.PHONY: cts grt drt final layout picture-final check-modes handoff
+.PHONY: cts grt drt eco final layout picture-final check-modes handoff
 
 floorplan: $(FLOORPLAN_DIR)/caisson_chip.odb
 
@@ -97,6 +97,7 @@ check-floorplan-bad: $(FLOORPLAN_DIR)/caisson_chip.def
 CTS_DIR = $(BUILD)/cts
 GRT_DIR = $(BUILD)/grt
 DRT_DIR = $(BUILD)/drt
+ECO_DIR = $(BUILD)/eco
 FINAL_DIR = $(BUILD)/final
 GDS_DIR = $(BUILD)/gds
 MODES = func shift capture mbist tap
@@ -105,7 +106,8 @@ ROUTE_COMMON = $(FLOW_COMMON) $(wildcard constraints/*.sdc) $(wildcard constrain
 CTS_INPUTS = $(PLACE_DIR)/caisson_chip.odb $(PLACE_DIR)/scan_chains.txt $(ROUTE_COMMON) flow/cts.tcl
 GRT_INPUTS = $(CTS_DIR)/caisson_chip.odb $(ROUTE_COMMON) flow/route.tcl
 DRT_INPUTS = $(GRT_DIR)/caisson_chip.odb $(ROUTE_COMMON) flow/route.tcl
-FINAL_INPUTS = $(DRT_DIR)/caisson_chip.odb $(PLACE_DIR)/scan_chains.txt $(ROUTE_COMMON) flow/finish.tcl
+ECO_INPUTS = $(DRT_DIR)/caisson_chip.odb $(ROUTE_COMMON) flow/eco_hold.tcl
+FINAL_INPUTS = $(ECO_DIR)/caisson_chip.odb $(PLACE_DIR)/scan_chains.txt $(ROUTE_COMMON) flow/finish.tcl
 GDS_INPUTS = $(FINAL_DIR)/caisson_chip.def flow/gds.py flow/fill.py
 
 cts: $(CTS_DIR)/caisson_chip.def
@@ -113,6 +115,8 @@ cts: $(CTS_DIR)/caisson_chip.def
 grt: $(GRT_DIR)/caisson_chip.def
 
 drt: $(DRT_DIR)/caisson_chip.def
+
+eco: $(ECO_DIR)/caisson_chip.def
 
 final: $(FINAL_DIR)/caisson_chip.def
 
@@ -129,6 +133,9 @@ $(GRT_DIR)/inputs.sha256: $(GRT_INPUTS) pnr-force
 	$(content_stamp)
 
 $(DRT_DIR)/inputs.sha256: $(DRT_INPUTS) pnr-force
+	$(content_stamp)
+
+$(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) pnr-force
 	$(content_stamp)
 
 $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) pnr-force
@@ -155,6 +162,12 @@ $(GRT_DIR)/caisson_chip.odb $(GRT_DIR)/caisson_chip.def &: $(GRT_DIR)/inputs.sha
 $(DRT_DIR)/caisson_chip.odb $(DRT_DIR)/caisson_chip.def &: $(DRT_DIR)/inputs.sha256
 	$(call run_stage,$(DRT_DIR),flow/route.tcl,drt.log,STAGE=drt)
 	grep -E 'DRT-0199' $(DRT_DIR)/drt.log | tail -n 1
+
+# the ECO on the routed database: hold buffers behind a test input leg
+$(ECO_DIR)/caisson_chip.odb $(ECO_DIR)/caisson_chip.def &: $(ECO_DIR)/inputs.sha256
+	$(call run_stage,$(ECO_DIR),flow/eco_hold.tcl,eco.log)
+	cat $(ECO_DIR)/eco_hold.rpt
+	grep -E 'DRT-0199' $(ECO_DIR)/eco.log | tail -n 1
 
 $(FINAL_DIR)/caisson_chip.odb $(FINAL_DIR)/caisson_chip.def $(FINAL_DIR)/caisson_chip.v \
 		$(FINAL_DIR)/scan_chains.txt &: $(FINAL_DIR)/inputs.sha256

@@ -1,7 +1,7 @@
 Caisson-ESR integration notes
 =============================
 
-Caisson-ESR is handed to chip integration as a finished, padded die of 2,360 um by 2,360 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.6, a new layout of sources that carry release 1.4's time base and release 1.6's count of a held copy at its port's reset, with release 1.2's pinout and bond pads, closed at 8.000 ns so that one die serves two speed grades, 117.5 MHz and 125 MHz. ``TIME`` ticks 128 ns in both grades through the register ``TICK_INCREMENT``, and ``ID`` and IDCODE read as in release 1.4 (section Software). The measured figures in this document are release 1.6's. What the release leaves open stands in the last section.
+Caisson-ESR is handed to chip integration as a finished, padded die of 2,360 um by 2,360 um in IHP SG13G2, with 65 bond pads, a seal ring and fill. This document gives what the package, board and test engineers need beyond the interface document (Caisson-ESR interface) and the test document (Caisson-ESR test): the views that are handed off, the bond pads, the supplies, the board timing, the test pins and the open items. It is the die of release 1.7, a new layout of sources that carry release 1.4's time base and release 1.7's count of a held copy at its port's reset, with release 1.2's pinout and bond pads, closed at 8.000 ns so that one die serves two speed grades, 117.5 MHz and 125 MHz. ``TIME`` ticks 128 ns in both grades through the register ``TICK_INCREMENT``, and ``ID`` and IDCODE read as in release 1.4 (section Software). The measured figures in this document are release 1.7's. What the release leaves open stands in the last section.
 
 Hand-off views
 --------------
@@ -42,7 +42,7 @@ The timing models are written from the 125 MHz grade's functional constraints wi
 
 ``make check-handoff`` reads every view again in a fresh session. Each hand-off SDC of each grade is timed in OpenSTA on the final netlist with the max and min SPEF, one corner a session, beside the committed constraints of its mode and grade in the same kind of session. The worst setup and hold slack must agree within 3 ps, with the same clocks and the same ``check_setup`` result. The LEF's die size must equal the GDS boundary, and every LEF pin shape must equal a pin shape of the GDS that carries a label of the pin's name. The Liberty views must read without error, carry the LEF's signal pins, and order every output arc slow, typical, fast. ``make check-handoff-bad`` runs the same check with the ``tck`` clock taken out of the 125 MHz grade's functional SDC and the ``tdo`` pin moved by 10 um in the LEF, and passes only when the check fails on both.
 
-.. list-table:: Hand-off SDC against the committed constraints (release 1.6)
+.. list-table:: Hand-off SDC against the committed constraints (release 1.7)
    :header-rows: 1
 
    * - Grade, mode
@@ -51,32 +51,32 @@ The timing models are written from the 125 MHz grade's functional constraints wi
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - 117.5 MHz, ``func``, ``tap``
-     - +0.7521
-     - +0.1764
-     - +1.2159
-     - +0.0395
+     - +0.7441
+     - +0.2130
+     - +1.1432
+     - +0.0497
    * - 117.5 MHz, ``mbist``
-     - +0.7521
-     - +0.2088
-     - +1.2159
-     - +0.0410
+     - +0.7441
+     - +0.2634
+     - +1.1432
+     - +0.0619
    * - 125 MHz, ``func``, ``tap``
-     - +0.2180
-     - +0.1764
-     - +0.7049
-     - +0.0395
+     - +0.2331
+     - +0.2130
+     - +0.6322
+     - +0.0497
    * - 125 MHz, ``mbist``
-     - +0.2180
-     - +0.2088
-     - +0.7049
-     - +0.0410
+     - +0.2331
+     - +0.2634
+     - +0.6322
+     - +0.0619
    * - either grade, ``shift``, ``capture``
-     - +2.1929
-     - +0.1764
-     - +6.4775
-     - +0.0395
+     - +2.3041
+     - +0.2130
+     - +6.5381
+     - +0.0497
 
-Every figure is the same for the hand-off SDC and the committed constraints, but the 117.5 MHz grade's slow setup in ``func``, ``mbist`` and ``tap``, where the hand-off SDC reads 1.6 ps more (the check allows 3 ps). The LEF check passed with 47 pins on the 65 bond pads. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.808 ns (117.5 MHz) and +0.297 ns (125 MHz) of setup and +0.059 ns of hold for the same layout.
+Every figure is the same for the hand-off SDC and the committed constraints, but the slow setup in ``func``, ``mbist`` and ``tap`` of both grades, where the hand-off SDC reads 0.3 ps more (the check allows 3 ps). The LEF check passed with 47 pins on the 65 bond pads. These sessions read the kit's standard-cell Liberty, as the flow does. The sign-off reads the flow platform's copy, an earlier release of the same library, and reported +0.809 ns (117.5 MHz) and +0.298 ns (125 MHz) of setup and +0.071 ns of hold for the same layout.
 
 Bond pads
 ---------
@@ -576,7 +576,7 @@ Supplies
 
 One IOVDD and one IOVSS pad flank ``host_clk`` on the north side and serve the 18 host outputs that switch on one edge. Every supply pad should have its own bond wire, because the static drop was computed with all six core pads of each rail feeding the ring.
 
-The power below is release 1.6's at the typical corner (1.2 V, 25 C) with 5 pF on every output, on the testbench's workload run of the final netlist at 117.5 MHz. The 125 MHz grade's figures are in section Speed grades. The line-rate window is one millisecond of continuous traffic on both ports, and the whole run, 1.81 ms, adds SPI configuration and readback with no frames. The sign-off takes the window alone, and the own power check takes both. The pad group is the pad cells' own power, which is drawn mostly from IOVDD.
+The power below is release 1.7's at the typical corner (1.2 V, 25 C) with 5 pF on every output, on the testbench's workload run of the final netlist at 117.5 MHz. The 125 MHz grade's figures are in section Speed grades. The line-rate window is one millisecond of continuous traffic on both ports, and the whole run, 1.81 ms, adds SPI configuration and readback with no frames. The sign-off takes the window alone, and the own power check takes both. The pad group is the pad cells' own power, which is drawn mostly from IOVDD.
 
 .. list-table:: Power (mW, typical corner, 117.5 MHz)
    :header-rows: 1
@@ -587,17 +587,17 @@ The power below is release 1.6's at the typical corner (1.2 V, 25 C) with 5 pF o
      - Own check total
      - Own check pads
    * - line rate, 1 ms window
-     - 22.50
+     - 21.37
      - 5.93
-     - 21.10
+     - 20.10
      - 5.92
    * - whole workload run, 1.81 ms
      - not taken
      - not taken
-     - 20.00
+     - 19.00
      - 5.20
 
-At line rate the core draws about 13.8 mA from VDD at 117.5 MHz, the sign-off's total less its pad group at 1.2 V. The static drop and the supply current density were checked at 1.25 times the worst of line-rate traffic, scan capture and all-macro MBIST (Caisson-ESR test, section Static IR drop). Scan capture and MBIST draw more than line-rate traffic and set the supply's peak.
+At line rate the core draws about 12.9 mA from VDD at 117.5 MHz, the sign-off's total less its pad group at 1.2 V. The static drop and the supply current density were checked at 1.25 times the worst of line-rate traffic, scan capture and all-macro MBIST (Caisson-ESR test, section Static IR drop). Scan capture and MBIST draw more than line-rate traffic and set the supply's peak.
 
 Clocks and resets
 -----------------
@@ -640,12 +640,12 @@ The same die runs at either grade. Everything that the interface counts in core 
    * - ``host_clk``, one beat a period
      - 58.75 MHz, 17.022 ns
      - 62.5 MHz, 16.000 ns
-   * - host port setup at the pins, worst output (sign-off, release 1.6)
-     - +1.242 ns
-     - +0.731 ns
-   * - ``host_ready`` setup at its sampling register (sign-off, slow corner, release 1.6), no less than the worst setup of the grade
-     - +0.808 ns or more
-     - +0.297 ns or more
+   * - host port setup at the pins, worst output (sign-off's libraries, extraction and constraints, release 1.7)
+     - +1.025 ns
+     - +0.514 ns
+   * - ``host_ready`` setup at its sampling register (sign-off's libraries, extraction and constraints, slow corner, release 1.7)
+     - +1.795 ns
+     - +0.773 ns
    * - ``TICK_INCREMENT``
      - 0x11057262, written by software
      - 0x10000000, the reset value
@@ -664,14 +664,14 @@ The same die runs at either grade. Everything that the interface counts in core 
    * - line rate, one minimum frame
      - 790 cycles
      - 840 cycles
-   * - power, line-rate window (typical corner, release 1.6)
-     - 22.50 mW (sign-off), 21.10 mW (own check)
-     - 23.55 mW (sign-off), 22.00 mW (own check)
-   * - power, whole workload run (release 1.6)
-     - 20.00 mW (own check)
-     - 21.00 mW (own check)
+   * - power, line-rate window (typical corner, release 1.7)
+     - 21.37 mW (sign-off), 20.10 mW (own check)
+     - 22.33 mW (sign-off), 21.00 mW (own check)
+   * - power, whole workload run (release 1.7)
+     - 19.00 mW (own check)
+     - 19.90 mW (own check)
 
-The own check's power runs the workload on the final netlist at each grade's period and reads about 7% under the sign-off's. The sign-off of each grade takes its power over the workload's line-rate window at the grade's period.
+The own check's power runs the workload on the final netlist at each grade's period and reads about 6% under the sign-off's. The sign-off of each grade takes its power over the workload's line-rate window at the grade's period.
 
 Board timing
 ------------
@@ -813,7 +813,7 @@ A write to ``TICK_INCREMENT`` takes effect from the next core cycle without a ju
 Open items
 ----------
 
-Release 1.6 leaves no check of the sign-off open in either grade, and its pending list is empty. The items below are outside the sign-off's checks or were not run.
+Release 1.7 leaves no check of the sign-off open in either grade, and its pending list is empty. The items below are outside the sign-off's checks or were not run.
 
 .. list-table::
    :header-rows: 1
@@ -821,12 +821,12 @@ Release 1.6 leaves no check of the sign-off open in either grade, and its pendin
    * - Item
      - State
    * - the kit's extra DRC rules
-     - left out by the sign-off for a die this size, and run by name (``check-kit-extra-rules``); on release 1.6, as on every release since 1.1, no rule gives a marker but ``Pad.kR``, whose 576 markers are the TopVia2 cuts under the opening inside the kit's own bond pad cell, which the check counts apart
+     - left out by the sign-off for a die this size, and run by name (``check-kit-extra-rules``); not run to a verdict on release 1.7's GDS; on release 1.6, as on every release from 1.1 to 1.6, no rule gave a marker but ``Pad.kR``, whose 576 markers are the TopVia2 cuts under the opening inside the kit's own bond pad cell, which the check counts apart
    * - antennas of the output pads' inputs
      - the router cannot check them, for want of antenna areas in the pads' LEF; the kit's antenna deck on the final GDS gives no marker, but it counts a diffusion joined only on a higher metal as protection from the first metal
    * - capture with layout delays, ATPG
      - the scan shift and one capture cycle of a random pattern pass with slow and fast SDF (Caisson-ESR test, section Capture cycle), but one pattern exercises few of the capture paths, and no ATPG patterns exist
    * - testbench
-     - the testbench runs at 8.511 ns in the 117.5 MHz grade and at 8.000 ns in the 125 MHz grade, where every run passes; its mutants leave survivors 8, 13, 23, 25, 91, 96, 102 and 107, of which 8 and 107 are caught by the control unit's testbench (Caisson-ESR verification, section Release 1.6); its simulator starts with ``rst_n`` low, so the configuration unit's tag register, whose reset value is not zero, stays ungated
+     - the testbench runs at 8.511 ns in the 117.5 MHz grade and at 8.000 ns in the 125 MHz grade, where every run passes; its mutants leave survivors 8, 13, 23, 25, 91, 96, 102 and 107, of which 8 and 107 are caught by the control unit's testbench (Caisson-ESR verification, section Release 1.7); its simulator starts with ``rst_n`` low, so the configuration unit's tag register, whose reset value is not zero, stays ungated
    * - Liberty revision
      - the flow closes timing with the kit's standard-cell Liberty (revision 0.1.4) and the sign-off reads the flow platform's copy (revision 0.1.3); the hand-off views are written with the kit's

@@ -57,7 +57,7 @@ The run without layout delays is the reference, with the 100 ps output delay abo
 
 Every failed timing check counts, by the time at which it fired: in the load, at the capture edge (while ``scan_en`` is low, from a quarter period after the last shift edge to a quarter period after the capture edge) or in the unload. No check is left out, not even one on a pin that the flip-flop does not use in that phase (``D`` in shift, ``SCD`` in capture), because each cell model has one notifier for all its checks and makes the flip-flop unknown whichever pin failed. A single failed check or mismatch fails the run. The simulator's log lists only the first 200 failed checks, so they are counted from its report of every failure.
 
-.. list-table:: Capture cycle on release 1.6, seed 1
+.. list-table:: Capture cycle on release 1.7, seed 1
    :header-rows: 1
 
    * - Run
@@ -67,29 +67,29 @@ Every failed timing check counts, by the time at which it fired: in the load, at
      - Failed timing checks
      - Mismatches
    * - slow SDF, maximum delays
-     - 8,089 of 8,217
-     - 128
+     - 8,155 of 8,219
+     - 64
      - 40
      - 0
      - 0
    * - fast SDF, minimum delays
-     - 8,089 of 8,217
-     - 128
+     - 8,155 of 8,219
+     - 64
      - 40
      - 0
      - 0
    * - slow SDF, 4 ns capture cycle (``check-capture-sdf-bad``)
-     - 8,089 of 8,217
-     - 128
+     - 8,155 of 8,219
+     - 64
      - 40
-     - 2 at the capture edge
-     - 4,117
+     - 8 at the capture edge
+     - 3,936
 
-The 128 bits left out are the read data registers of the history (64) and schedule B (64), which take words of macros that nothing has written. The first output changes 7.768 ns after the capture edge at the slow corner and 2.987 ns at the fast one, against 0.100 ns without delays, which shows that the delays took effect. Of the compared flip-flops, 688 capture a value other than the one loaded, and the others keep theirs. One pattern therefore exercises a small share of the capture paths, and the sign-off's timing of the ``capture`` mode remains the measure of them.
+The 64 bits left out are the read data registers of counters B (32) and staging buffer B (32), which take words of macros that nothing has written. The first output changes 6.935 ns after the capture edge at the slow corner and 2.663 ns at the fast one, against 0.100 ns without delays, which shows that the delays took effect. Of the compared flip-flops, 838 capture a value other than the one loaded, and the others keep theirs. One pattern therefore exercises a small share of the capture paths, and the sign-off's timing of the ``capture`` mode remains the measure of them.
 
 Both test modes hold ``scan_en`` constant, so no timing analysis covers its change between shift and capture. In these runs it changes 10 ns after the last shift edge and 10 ns after the capture edge, well after the clock tree's insertion delay.
 
-The failing case, ``check-capture-sdf-bad``, runs the slow corner with a capture cycle of 4 ns, half the period at which the layout is closed, and must fail on mismatches and on timing checks at the capture edge. The pins of the capture mode then change 1 ns after the last shift edge, which reaches the clock gates about 2 ns after the pin, so the last shift edge already finds ``scan_en`` low. On release 1.6 most unloaded bits are those that the last shift should have moved on, and at the capture edge the setup checks of one clock gate and of one data pin fail. The run fails on 4,117 bits. The target then flips the first known bit of chain 0 in a copy of the reference, compares the reference with that copy and must fail on exactly that bit.
+The failing case, ``check-capture-sdf-bad``, runs the slow corner with a capture cycle of 4 ns, half the period at which the layout is closed, and must fail on mismatches and on timing checks at the capture edge. The pins of the capture mode then change 1 ns after the last shift edge, which reaches the clock gates about 2 ns after the pin, so the last shift edge already finds ``scan_en`` low. On release 1.7 most unloaded bits are those that the last shift should have moved on, and eight timing checks fail at the capture edge. The run fails on 3,936 bits. The target then flips the first known bit of chain 0 in a copy of the reference, compares the reference with that copy and must fail on exactly that bit.
 
 Memory test through the TAP
 ---------------------------
@@ -125,7 +125,7 @@ One status scan takes 21 TCK cycles (about 123 core cycles), so the length of th
 
 The run with ``+fault`` gives staging buffer B (macro 1) a stuck-at-1 cell, bit 17 of word 421, as seen through port A. The netlist is left as it is. The testbench watches the macro's BIST pins, and after each BIST read of that word it forces bit 17 of the macro's ``A_DOUT`` pin to 1 for the cycle in which the read data register takes it. The first such read is the read of 0 in the second March element, so the collar records word 421, and the run must end with status 0x6949 (done, not passing, failing macro 1, failing address 421, neither running nor refused).
 
-.. list-table:: Result on release 1.6's final netlist
+.. list-table:: Result on release 1.7's final netlist
    :header-rows: 1
 
    * - Item
@@ -228,20 +228,20 @@ Power of both grades
 
 Target ``check-power`` runs the workload on the final netlist in the gate-level simulator at each grade's core period, once ending at the end of the sign-off's line-rate window (364.2 to 1,364.2 us) and counting from its start, and once over the whole run. The simulator writes each net's toggle count and high time, and ``checks/power_grade.tcl`` puts them on each net's driver in OpenSTA at the typical corner, with the functional constraints of the grade and the parasitics extracted from the DEF, and reports the power by group. The window run must reach the window's end, the whole run must pass as ``checks/bench_grade.py`` judges it (section Testbench at 125 MHz), and the activity must reach at least 95% of the driven nets. The failing case, ``check-power-bad``, drops one net in five from the activity and must fail on that.
 
-.. list-table:: Power of release 1.6 (mW, typical corner, own check)
+.. list-table:: Power of release 1.7 (mW, typical corner, own check)
    :header-rows: 1
 
    * - Run
      - 117.5 MHz
      - 125 MHz
    * - line-rate window
-     - 21.10
-     - 22.00
-   * - whole workload run
-     - 20.00
+     - 20.10
      - 21.00
+   * - whole workload run
+     - 19.00
+     - 19.90
 
-On the same layout the sign-off's power reads 22.50 mW and 23.55 mW on the window, so this check reads about 6% lower. It serves to compare the grades and gives the whole run, which the sign-off does not take.
+On the same layout the sign-off's power reads 21.37 mW and 22.33 mW on the window, so this check reads about 6% lower. It serves to compare the grades and gives the whole run, which the sign-off does not take.
 
 Spare cells
 -----------

@@ -627,3 +627,29 @@ Release 1.6 adds two cases to ``review_cases`` for the count of a held copy at i
 The figures are from the sign-off of the release build (runs/release_1_6.rst). The survivors are 8, 13, 23, 25, 91, 96, 102 and 107. 91 and 96 are release 1.5's 90 and 95 (``prefer_b`` of ``dma_bufptr`` inverted, ``word_valid`` of ``rmii_rx`` without reset), numbered one higher in this draw, and the reasons above stand for all eight.
 
 ``spi_traffic`` reads entries 82 and 85 of schedule A and schedule B back at its end through ``TABLE_CONTROL`` and checks each against the entry written, beside the reference model's check of every table read (table of runs above). It is the only run that reads a schedule table. On a copy of the RTL whose ``config_regs`` selects schedule A's read data for table 1 in place of table 0, so that table 0 reads counters B and table 1 reads schedule A, the run fails at 8.511 ns with seed 1 on six misses: schedule A entries 82 and 85 both read 0x00000000000B0001, the word held at the read port of counters B, which the access does not read, and schedule B entry 82 reads schedule A's 0x0000000000000840. On the RTL all twelve runs pass at 8.511 ns with seed 1 and at 8.000 ns with seed 12, and ``spi_traffic`` passes in the four-state simulator at both periods. The sign-off's bench, coverage and mutants on the tree with this read-back (``make signoff-ci`` at commit 09693ae) gave the figures and the eight survivors above.
+
+Release 1.7
+-----------
+
+Release 1.7 adds a case to ``review_cases`` for a held copy whose end meets its port's soft reset (Caisson-ESR design review, section Release 1.7, and the table of review cases above). It makes six pairs: B's copy ends in the cycle before the edge at which B's reset is taken, one cycle earlier or one cycle later, and A's copy ends bad, which releases B's copy in the reset's first cycle, or good, which cancels it there. On release 1.6's RTL the run fails at 8.511 ns with seed 1 and at 8.000 ns with seed 12, each with 8 misses: the released copy that ends in the cycle before the reset's edge counts good 1 with no completion, and its cancelled twin counts dropped 1. The reference model then finds no allowed outcome at the next history reads and at the end of the run, since the counters read that the RTL gave had ruled out the outcome without delivery. On release 1.7's RTL all twelve runs pass at 8.511 ns with seed 1 and at 8.000 ns with seed 12, and ``review_cases`` passes in the four-state simulator at both periods. ``review_cases`` runs 3.14 ms of simulated time, with its watchdog at 4.0 ms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Release 1.7
+     - Limit
+   * - RTL lines
+     - 99.16 % (2002 of 2019)
+     - 90 %
+   * - RTL branches
+     - 98.52 % (868 of 881)
+     - 90 %
+   * - mutants, all modules
+     - 26 of 30 (86.7 %, 1 proved equivalent)
+     - 85 %
+   * - mutants, control logic
+     - 16 of 20 (80 %, 1 proved equivalent)
+     - 70 %
+
+The figures are from the sign-off of the release build (runs/release_1_7.rst). The survivors are 8, 13, 23, 25, 91, 96, 102 and 107, the same mutants as in release 1.6's draw, and the reasons above stand for all eight.

@@ -420,3 +420,21 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 0
      - 0 (sign-off ``drc``)
      - 1,584,596
+   * - first layout of the mend of a held copy whose end meets its port's reset: ``make layout`` into an empty build folder, then the record run of both grades (runs/release_1_7.rst)
+     - 443a3d1
+     - GDS; the 125 MHz grade's ``slack`` fails: ``host_ready`` to its sampling register -0.283 ns (``func``, ``mbist`` and ``tap``, slow corner), behind 10 hold buffers that the global route's repair put after the test leg's mux
+     - -0.283
+     - -0.283
+     - +0.071
+     - 0
+     - 0 (route)
+     - 1,583,835
+   * - release 1.7: the ECO stage on the routed database (``flow/eco_hold.tcl``), ``make layout`` again from the detailed route, the record of both grades, ``make signoff SIGNOFF_FLAGS=--release`` and the hand-off views (runs/release_1_7.rst)
+     - b5da054
+     - SIGNOFF PASS with ``--release`` in ``caisson`` and ``caisson_125`` (30 checks each, nothing open); own checks 28 of 28; hand-off views pass
+     - +0.298
+     - 0
+     - +0.071
+     - 0
+     - 0 (sign-off ``drc``)
+     - 1,583,756

@@ -180,7 +180,7 @@ The window's power fell by 1.13 mW, mostly in the clock group (7.80 to 6.65 mW i
 Hand-off
 --------
 
-``make handoff`` wrote the views from the final database (runs/handoff_1_7.rst), and ``make check-handoff`` read each one again in 10 min: every view passed, and the 20 SDC files time within 0.3 ps of the committed constraints at both corners. ``make check-handoff-bad`` failed as it must, on the ``tck`` clock taken out of the 125 MHz grade's ``func`` SDC and on the ``tdo`` pin moved in the LEF.
+``make handoff`` wrote the views from the final database (runs/handoff_1_7.rst), and ``make check-handoff`` read each one again in 10 min: every view passed, and the 20 SDC files time within 0.3 ps of the committed constraints at both corners. ``make check-handoff-bad`` failed as it must, on the ``tck`` clock taken out of the 125 MHz grade's ``func`` SDC and on the ``tdo`` pin moved in the LEF. The bond-pad table of the integration notes, written again from the final DEF (``make pad-table``), did not change.
 
 The picture
 -----------
@@ -191,6 +191,11 @@ Extra rules
 -----------
 
 ``make check-kit-extra-rules`` started on the final GDS at 00:11 UTC, on three threads beside the record runs, the release run and the hand-off, and had given no verdict when this record was written. It counts as not run on this layout. The sign-off's ``drc`` and ``lvs`` passed on the same GDS.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit ce526b9, whose documents give release 1.7's figures, with an empty HOME, ended with ``8 passed, 0 failed`` in 17 min 20 s.
 
 What is open
 ------------

@@ -821,7 +821,7 @@ Release 1.7 leaves no check of the sign-off open in either grade, and its pendin
    * - Item
      - State
    * - the kit's extra DRC rules
-     - left out by the sign-off for a die this size, and run by name (``check-kit-extra-rules``); not run to a verdict on release 1.7's GDS; on release 1.6, as on every release from 1.1 to 1.6, no rule gave a marker but ``Pad.kR``, whose 576 markers are the TopVia2 cuts under the opening inside the kit's own bond pad cell, which the check counts apart
+     - left out by the sign-off for a die this size, and run by name (``check-kit-extra-rules``); on release 1.7, as on every release since 1.1, no rule gives a marker but ``Pad.kR``, whose 576 markers are the TopVia2 cuts under the opening inside the kit's own bond pad cell, which the check counts apart
    * - antennas of the output pads' inputs
      - the router cannot check them, for want of antenna areas in the pads' LEF; the kit's antenna deck on the final GDS gives no marker, but it counts a diffusion joined only on a higher metal as protection from the first metal
    * - capture with layout delays, ATPG

@@ -13,6 +13,7 @@ Release 1.7 mends one fault of release 1.6's RTL against the interface and is la
    make signoff SIGNOFF_FLAGS=--release                own checks beside both sign-offs, at b5da054
    make handoff check-handoff check-handoff-bad        the hand-off views and their check
    make check-kit-extra-rules GDS=build/final/caisson_chip.gds DEF=build/final/caisson_chip.def CHECKS_DIR=build/checks_extra
+                                                       209 min: pass
 
 The fault
 ---------
@@ -190,7 +191,12 @@ runs/layout_1_7.png is the final layout's picture (``make picture-final``), shru
 Extra rules
 -----------
 
-``make check-kit-extra-rules`` started on the final GDS at 00:11 UTC, on three threads beside the record runs, the release run and the hand-off, and had given no verdict when this record was written. It counts as not run on this layout. The sign-off's ``drc`` and ``lvs`` passed on the same GDS.
+``make check-kit-extra-rules`` ran the kit's maximal deck in deep mode on three threads on the final GDS, beside the record runs, the release run, the hand-off and continuous integration, and finished in 209 min:
+
+.. code-block:: text
+
+   kit extra rules: 576 markers of Pad.kR lie inside the 65 bond pads, in the kit's bond pad cell as drawn, and are not counted
+   PASS kit extra rules: no marker over 272 rules but the 576 of the kit's bond pad cell
 
 Continuous integration
 ----------------------
@@ -202,7 +208,6 @@ What is open
 
 Nothing of the two sign-offs. Outside them:
 
-* The kit's extra rules have no verdict on this GDS (section Extra rules).
 * ``test_input_leg`` is kept out of the mutants, as since release 1.5. The survivors of the draw are 8, 13, 23 and 25 over all modules and 91, 96, 102 and 107 in control logic, with the reasons of the verification document (Caisson-ESR verification, sections Coverage and mutants and Release 1.5).
 * The ECO stage removes hold buffers in the flow's own view of hold, with a 0.2 ns allowance over the repairs' margin for the joined nets' new wires; it does not read the sign-off's timing. A session of the sign-off's libraries, extraction and constraints read the endpoint's hold at the fast corner as +0.685 ns before the stage and +0.284 ns after it in ``capture`` and ``shift`` (+0.664 ns in ``func``), against the flow's estimate of about +0.317 ns.
 * The timer leaves the clear arcs of the clocked reset out, so the sign-off does not time the reset's assertion into the macros; ``check-reset-assert`` does, on this layout, where its fast hold margin is +0.059 ns.

@@ -431,7 +431,7 @@ One row for each run that decided something. Setup slack is at the slow corner w
      - 1,583,835
    * - release 1.7: the ECO stage on the routed database (``flow/eco_hold.tcl``), ``make layout`` again from the detailed route, the record of both grades, ``make signoff SIGNOFF_FLAGS=--release`` and the hand-off views (runs/release_1_7.rst)
      - b5da054
-     - SIGNOFF PASS with ``--release`` in ``caisson`` and ``caisson_125`` (30 checks each, nothing open); own checks 28 of 28; hand-off views pass
+     - SIGNOFF PASS with ``--release`` in ``caisson`` and ``caisson_125`` (30 checks each, nothing open); own checks 28 of 28; hand-off views pass; the kit's extra rules pass
      - +0.298
      - 0
      - +0.071

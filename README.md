@@ -29,7 +29,7 @@ Release 1.7, from the build in an empty build folder whose layout was made at co
 | Static IR drop at 1.25 times the worst of traffic, capture and MBIST | 2% a rail | | VDD 0.40%, VSS 0.33% (all-macro MBIST at 125 MHz) | own IR check |
 | Static IR drop on the sign-off's workload | 2% a rail | 0.14% | 0.15% | sign-off `ir` |
 | DRC with density, and LVS, of the filled GDS with bond pads and seal ring | no marker, every pin on its net | pass, pass | pass, pass | sign-off `drc`, `lvs` |
-| Kit's extra DRC rules | no marker but the `Pad.kR` cuts of the kit's own bond pad cell | not run to a verdict on release 1.7's GDS (release 1.6's: none but the 576 `Pad.kR` cuts inside the kit's bond pad cell, over 272 rules) | the same GDS | own extra-rules check |
+| Kit's extra DRC rules | no marker but the `Pad.kR` cuts of the kit's own bond pad cell | none but the 576 `Pad.kR` cuts inside the kit's bond pad cell, over 272 rules | the same GDS | own extra-rules check |
 | Spare cells | on free sites, inputs tied, in place after the repairs | 36 groups, 324 cells, farthest point of the rows 182 um from a group | the same layout | own spare-cell check |
 | Hand-off views read again in a fresh session | every view; each SDC's worst setup and hold within 3 ps of the committed constraints | every view passes; SDC within 0.3 ps | every view passes; SDC within 0.3 ps | own check `check-handoff` |
 | Equivalence | the netlist with the RTL | netlist equal to the RTL (8,243 registers, 20 outputs, 1,932 macro inputs), and the final netlist to the synthesized one | | sign-off `rtl`, `equiv` |
@@ -40,7 +40,7 @@ The own checks' figures come from `make signoff`'s own checks in the same build.
 
 ## Status
 
-**Release 1.7 is the current release.** `caisson` (117.5 MHz) and `caisson_125` (125 MHz) are **signed off**: SIGNOFF PASS with `--release`, 30 checks each and nothing open, from `make signoff SIGNOFF_FLAGS=--release` run to its end at commit `b5da054` on the layout built into an empty build folder at commit `d7392fe`, with its 28 own checks passed beside it. It mends one fault of release 1.6 against the interface: a held copy that ended good in the cycle before the edge at which its port entered its soft reset, and was released or cancelled in the reset's first cycle, was counted (good, or dropped) although the reset had cleared its end from the DMA channel and the redundancy unit, so that it was neither committed nor sent. `rx_frame` now counts a pulse in the reset's first cycle only where the copy's close and end were out for a cycle before the reset (`held_closed`). A case of the testbench's `review_cases` run tests it in six pairs and fails on release 1.6's RTL with 8 misses at both periods (runs/release_1_7.rst). The layout is new, from the same scripts and the same die of 2,360 um, with one new stage: an ECO on the routed database (`flow/eco_hold.tcl`) that takes hold buffers off the functional part of a test input leg's path. The first layout of the mend missed setup at 125 MHz by 0.283 ns from `host_ready` to its sampling register, behind 10 hold buffers that the global route's repair had put after the leg's mux; the stage removed them, keeping 0.3 ns of hold slack in the flow's view. `ID` and IDCODE keep release 1.4's values, so software cannot tell releases 1.4 to 1.7 apart. The hand-off views of both grades (runs/handoff_1_7.rst) pass their check, and its failing case fails as it must. The kit's extra rules were started on the final GDS beside the other runs and had given no verdict when this was written, so they count as not run on this layout (runs/release_1_7.rst, section Extra rules). The pending list is empty.
+**Release 1.7 is the current release.** `caisson` (117.5 MHz) and `caisson_125` (125 MHz) are **signed off**: SIGNOFF PASS with `--release`, 30 checks each and nothing open, from `make signoff SIGNOFF_FLAGS=--release` run to its end at commit `b5da054` on the layout built into an empty build folder at commit `d7392fe`, with its 28 own checks passed beside it. It mends one fault of release 1.6 against the interface: a held copy that ended good in the cycle before the edge at which its port entered its soft reset, and was released or cancelled in the reset's first cycle, was counted (good, or dropped) although the reset had cleared its end from the DMA channel and the redundancy unit, so that it was neither committed nor sent. `rx_frame` now counts a pulse in the reset's first cycle only where the copy's close and end were out for a cycle before the reset (`held_closed`). A case of the testbench's `review_cases` run tests it in six pairs and fails on release 1.6's RTL with 8 misses at both periods (runs/release_1_7.rst). The layout is new, from the same scripts and the same die of 2,360 um, with one new stage: an ECO on the routed database (`flow/eco_hold.tcl`) that takes hold buffers off the functional part of a test input leg's path. The first layout of the mend missed setup at 125 MHz by 0.283 ns from `host_ready` to its sampling register, behind 10 hold buffers that the global route's repair had put after the leg's mux; the stage removed them, keeping 0.3 ns of hold slack in the flow's view. `ID` and IDCODE keep release 1.4's values, so software cannot tell releases 1.4 to 1.7 apart. The hand-off views of both grades (runs/handoff_1_7.rst) pass their check, and its failing case fails as it must. The kit's extra rules pass on the final GDS (209 min beside the other runs). The pending list is empty.
 
 The window's power fell by 1.13 mW (117.5 MHz) against release 1.6, mostly in the clock group (7.80 to 6.65 mW in the sign-off). The reset-assertion check's fast hold margin is +0.059 ns on this layout (+0.368 ns on release 1.6's); it passes.
 

@@ -204,7 +204,7 @@ Antennas of the GDS
 
 The router checks and repairs antennas from the antenna areas of the cells' LEF. The pad cells' LEF has none, so the router cannot see the gates of the output pads that the core drives. Target ``check-kit-antenna`` runs the kit's antenna deck on the final GDS, pads, bond pads and SRAMs included as drawn, on four threads, and ``checks/drc_report.py`` counts the markers of its report. A single marker, a report that cannot be read or one with fewer than the deck's 31 rules fails the check. The deck counts a diffusion that joins a net only on a higher metal as protection on the lower metals too, so it can pass a gate that the router's check, with the areas it has, would flag. The failing case, ``check-kit-antenna-bad``, runs the deck on one of the kit's inverters with a 500 um Metal1 wire on its input (``tests/cases/antenna_long_wire.py``) and must fail on rule ``Ant.b_Metal1``.
 
-Target ``check-kit-extra-rules`` runs the kit's maximal deck, the extra rules that the sign-off leaves out at this size, on the final GDS and counts its markers in the same way (272 rules). It takes 75 to 80 minutes on three threads of an otherwise idle machine, and up to two hours beside the sign-off runs, and is run by name, outside ``make own-checks``. The markers of ``Pad.kR`` (TopVia2 under a pad opening) that lie wholly inside a bond pad of the DEF are counted apart and printed, not failed: they are the TopVia2 cuts that the kit's own bond pad cell draws under its own opening, which no change to the design can remove. Every other marker, a ``Pad.kR`` marker outside a bond pad included, fails the check. On the layout of release 1.0 it failed with 658 markers, run before this counting was written: 576 of ``Pad.kR`` inside the kit's bond pad cell, and 82 of ``Pad.d1R``, which the bond pads' place since release 1.1 removes (runs/eco_bond_pads.rst).
+Target ``check-kit-extra-rules`` runs the kit's maximal deck, the extra rules that the sign-off leaves out at this size, on the final GDS and counts its markers in the same way (272 rules). It takes 75 to 80 minutes on three threads of an otherwise idle machine, and took up to three and a half hours beside the sign-off runs (release 1.7), and is run by name, outside ``make own-checks``. The markers of ``Pad.kR`` (TopVia2 under a pad opening) that lie wholly inside a bond pad of the DEF are counted apart and printed, not failed: they are the TopVia2 cuts that the kit's own bond pad cell draws under its own opening, which no change to the design can remove. Every other marker, a ``Pad.kR`` marker outside a bond pad included, fails the check. On the layout of release 1.0 it failed with 658 markers, run before this counting was written: 576 of ``Pad.kR`` inside the kit's bond pad cell, and 82 of ``Pad.d1R``, which the bond pads' place since release 1.1 removes (runs/eco_bond_pads.rst).
 
 Clock gate enables
 ------------------

@@ -64,7 +64,7 @@ Release 1.6 (layout at commit `9302328`, signed off at commit `235bfb1`, runs/re
 | `make signoff` | the layout, then the own checks beside the whole sign-off of `caisson` and `caisson_125`; `SIGNOFF_FLAGS=--release` for a release, once runs/signoff.csv holds the build's figures (a `--record` run of its own). It fails when an own check fails or a configuration does not end in SIGNOFF PASS |
 | `make handoff` | the hand-off views from the final layout, with a manifest |
 | `make check-handoff`, `make check-handoff-bad` | each hand-off view read again in a fresh session, and the failing case |
-| `make check-kit-extra-rules` | the kit's extra DRC rules on the final GDS, about two hours, run by name |
+| `make check-kit-extra-rules` | the kit's extra DRC rules on the final GDS, 75 min to three and a half hours, run by name |
 
 `signoff` is the project's sign-off command and is needed for `make ci` and `make signoff`; only its verdict SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in tools/README.rst. `build/` is a link to a folder outside the checkout, made by hand, so that CI and release runs start empty.
 
